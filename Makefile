@@ -1,0 +1,32 @@
+SHELL := /bin/bash
+CONFIG := signoff/tsu.toml
+JOBS ?= 8
+
+.PHONY: all bench mutants coverage function early flow-check ci signoff clean-signoff
+
+all: place
+
+# FUNCTION
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+
+# EARLY CHECKS ON THE PLACED DATABASE
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
+
+# FULL SIGN-OFF
+signoff:
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/tsu
+
+include model/model.mk
+include flow/flow.mk

@@ -1,0 +1,64 @@
+export TSU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TSU_DESIGN_JSON ?= $(TSU_ROOT)/design.json
+export TSU_WORK ?= $(TSU_ROOT)/build/flow
+
+export DESIGN_NAME = tsu
+export DESIGN_NICKNAME = tsu
+export PLATFORM = asap7
+export WORK_HOME = $(TSU_WORK)
+
+export VERILOG_FILES = $(addprefix $(TSU_ROOT)/,$(shell jq -r '.files[]' $(TSU_DESIGN_JSON)))
+export TSU_SDC = $(TSU_ROOT)/constraints/tsu_func.sdc
+export SDC_FILE = $(TSU_SDC)
+
+# MACROS
+TSU_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(TSU_MACRO_LIBS)
+
+# CORNERS
+# Synthesis maps at SS; placement and repair see SS and FF together. The macros have only a typical view,
+# which serves both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TSU_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TSU_MACRO_LIBS)
+
+# SYNTHESIS
+# The first Vt named gives the flops, ties and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(TSU_ROOT)/flow/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(TSU_ROOT)/flow/synth_units.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_ARGS = -noabc
+export SYNTH_REPEATABLE_BUILD = 1
+# The version status and slot counter arrays are flops by design.
+export SYNTH_MEMORY_MAX_BITS = 32768
+# The stock FAx1 and HAxp5 adder map gives slow carry chains at the slow corner.
+export ADDER_MAP_FILE =
+export POST_SYNTH_TCL = $(TSU_ROOT)/flow/synth_report.tcl
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TSU_ROOT)/flow/outline.tcl
+export TSU_UTILIZATION = 0.52
+export TSU_ASPECT = 1.6
+export POST_FLOORPLAN_TCL = $(TSU_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TSU_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TSU_ROOT)/flow/pins.tcl
+export TAPCELL_TCL = $(TSU_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(TSU_ROOT)/flow/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(TSU_ROOT)/flow/spares.tcl
+export PRE_RESIZE_TCL = $(TSU_ROOT)/flow/scan_nets.tcl
+export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/supply_connect.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,62 @@
+TSU_WORK ?= build/flow
+TSU_DESIGN_JSON ?= design.json
+TSU_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS in its config.mk, so the list goes on make's command line. DFFHQx4 has
+# no scan twin, and every flop must become an SDFH cell after the floorplan.
+TSU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TSU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	TSU_WORK=$(abspath $(TSU_WORK)) TSU_DESIGN_JSON=$(abspath $(TSU_DESIGN_JSON)) \
+	NUM_CORES=$(TSU_CORES) DONT_USE_CELLS='$(TSU_DONT_USE)'
+TSU_RESULTS = $(TSU_WORK)/results/asap7/tsu/base
+TSU_REPORTS = $(TSU_WORK)/reports/asap7/tsu/base
+TSU_LOGS = $(TSU_WORK)/logs/asap7/tsu/base
+TSU_STAMPS = $(TSU_WORK)/stamps
+TSU_RTL = $(shell jq -r '.files[]' $(TSU_DESIGN_JSON))
+TSU_SOURCES = $(shell jq -c '{top, files, inc, defines}' $(TSU_DESIGN_JSON))
+
+.PHONY: synth floorplan place flow-check tsu-stage-inputs
+synth: $(TSU_RESULTS)/1_synth.odb
+floorplan: $(TSU_RESULTS)/2_floorplan.odb
+place: $(TSU_RESULTS)/3_place.odb
+
+# STAGE INPUTS
+# Each stage reruns only when the digest of what it reads changes.
+$(TSU_STAMPS)/synth: tsu-stage-inputs
+	@flow/stamp.sh $@ "MACROS CORNERS SYNTHESIS" '$(TSU_DONT_USE) $(TSU_SOURCES)' $(TSU_RTL) \
+		constraints/tsu_func.sdc constraints/tsu_common.sdc flow/synth.tcl flow/synth_units.tcl flow/synth_report.tcl
+
+$(TSU_STAMPS)/floorplan: $(TSU_RESULTS)/1_synth.odb tsu-stage-inputs
+	@flow/stamp.sh $@ "MACROS CORNERS FLOORPLAN" "$(TSU_DONT_USE)" $(TSU_RESULTS)/1_2_yosys.v \
+		$(TSU_RESULTS)/1_synth.sdc $(TSU_REPORTS)/synth_summary.txt flow/outline.tcl flow/scan_swap.tcl \
+		flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+
+$(TSU_STAMPS)/place: $(TSU_RESULTS)/2_floorplan.odb tsu-stage-inputs
+	@flow/stamp.sh $@ "MACROS CORNERS PLACEMENT" "$(TSU_DONT_USE)" $(TSU_RESULTS)/2_floorplan.odb \
+		$(TSU_RESULTS)/2_floorplan.sdc flow/spares.tcl flow/scan_nets.tcl flow/supply_connect.tcl flow/place_report.tcl
+
+# STAGES
+$(TSU_RESULTS)/1_synth.odb: $(TSU_STAMPS)/synth
+	$(TSU_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TSU_RESULTS)/2_floorplan.odb: $(TSU_STAMPS)/floorplan
+	$(TSU_ORFS) do-floorplan
+
+$(TSU_RESULTS)/3_place.odb: $(TSU_STAMPS)/place
+	$(TSU_ORFS) do-place
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_6_place_report
+
+# CI FLOW CHECK
+# The tools' own reports on the placed design, then signoff's early run, then the floorplan and scan targets.
+flow-check: $(TSU_RESULTS)/3_place.odb
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/flow_check.tcl) RUN_LOG_NAME_STEM=flow_check_func \
+		TSU_CHECK_SDC=$(abspath constraints/tsu_func.sdc) TSU_UNTIMED_INPUTS='rst_n hresetn scan_in*'
+	tclsh flow/flow_check_log.tcl $(TSU_LOGS)/flow_check_func.log
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/flow_check.tcl) RUN_LOG_NAME_STEM=flow_check_shift \
+		TSU_CHECK_SDC=$(abspath constraints/tsu_shift.sdc) TSU_UNTIMED_INPUTS='rst_n hresetn'
+	tclsh flow/flow_check_log.tcl $(TSU_LOGS)/flow_check_shift.log
+	signoff run signoff/tsu.toml --early $(TSU_RESULTS)/3_place.odb --out $(TSU_WORK)/early
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/plan_check.tcl) RUN_LOG_NAME_STEM=plan_check
+
+tsu-stage-inputs: ;

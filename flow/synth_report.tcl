@@ -1,0 +1,39 @@
+# SYNTHESIS SUMMARY
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set macros 0
+set cell_area 0.0
+set macro_area 0.0
+array set vt_count {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    incr macros
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    incr vt_count($vt)
+  }
+}
+
+set flops 0
+foreach register [all_registers -cells] {
+  if {![[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
+    incr flops
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/synth_summary.txt w]
+foreach {key value} [list cells $cells flops $flops cell_area_um2 [format %.1f $cell_area] \
+                         macros $macros macro_area_um2 [format %.1f $macro_area] \
+                         lvt_cells $vt_count(L) rvt_cells $vt_count(R) slvt_cells $vt_count(SL) \
+                         slvt_pct [format %.1f [expr {100.0 * $vt_count(SL) / max($cells, 1)}]]] {
+  puts $report "$key $value"
+  puts "synthesis $key $value"
+}
+close $report

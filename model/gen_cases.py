@@ -1,0 +1,1243 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+from collections import deque
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tsu_ref as ref  # noqa: E402
+
+RECORD_BITS = 320
+SCRIPT_BASE = 0x2000
+SUMMARY_ADDR = 0x3FFF
+MAX_TASKS = 0x2000
+FORMAT_TAG = 0x54534331
+
+# script operations, shared with tb/tsu_tb.sv
+OP = dict(END=0, OFFER=1, WAIT_TAKEN=2, WAIT_DSP=3, WAIT_HELD=4, CYCLES=5, QUIET=6,
+          OPEN=7, CLOSE=8, PUSH=9, CREDITS=10, CPL=11, READ=12, WRITE=13, DRAIN=14,
+          CHECK_COUNTS=15, NOT_DSP=16, RATE=17, INTAKE_MODE=18, CPL_MODE=19, PAIR=20,
+          LATENCY=21, RESET_CORE=22, RESET_FABRIC=23, POLL=24, AHB_SUITE=25, NO_TAKE=26,
+          NO_DSP=27, CREDIT_PULSE=28, SWEEP_CHECK=29, FILL=30)
+
+# READ flags
+POOL_RELATIVE = 1
+POOL_EMPTY = 2
+SINCE_MARK = 4
+MARK = 8
+
+X_BASE = 0x0100_0000
+Y_BASE = 0x0800_0000
+
+
+def x_addr(j, recurring):
+    return X_BASE + 64 * (j % 64 if recurring else j)
+
+
+def y_addr(j, recurring):
+    return Y_BASE + 64 * (j % 64 if recurring else j)
+
+
+def reference_operands(i, recurring):
+    if i < 24:
+        reads = [(ref.UNUSED, 0), (ref.UNUSED, 0)]
+    else:
+        reads = [(ref.READ, x_addr(i - 24, recurring)), (ref.READ, y_addr(i - 24, recurring))]
+    return reads + [(ref.WRITE, x_addr(i, recurring)), (ref.WRITE, y_addr(i, recurring))]
+
+
+def one_set(base, count):
+    return [ref.same_set(base, k) for k in range(count)]
+
+
+def random_set_tasks(case, addresses, count, writes=0.5):
+    rng = case.rng
+    for _ in range(count):
+        operands = []
+        for _ in range(rng.randint(1, 4)):
+            mode = rng.choice((ref.READ, ref.WRITE, ref.READ_WRITE)) if rng.random() < writes else ref.READ
+            operands.append((mode, rng.choice(addresses)))
+        case.task(operands, exec_cycles=rng.choice((4, 6, 20, 44)))
+
+
+class Case:
+    def __init__(self, name, seed, revision, versions, credits, id_base=None):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.revision = revision
+        self.versions = versions
+        self.credits = credits
+        self.id_base = self.rng.getrandbits(36) << 12 if id_base is None else id_base
+        self.records = []
+        self.script = []
+        self.flags = 0
+        self.model = ref.Scheduler(versions=versions, credits=credits, revision=revision)
+        self.model_tasks = []
+        self.queue = deque()
+        self.offered = 0
+        self.last_writer = {}
+        self.slot_owner = {}
+        self.used_slots = set()
+
+    # TASKS
+    def task(self, operands, group=0, exec_cycles=None, task_id=None):
+        index = len(self.records)
+        assert index < MAX_TASKS
+        operands = list(operands) + [(ref.UNUSED, 0)] * (4 - len(operands))
+        filled = []
+        for mode, addr in operands:
+            if mode == ref.UNUSED and addr == 0:
+                addr = self.rng.getrandbits(42)
+            filled.append((mode, addr))
+        if task_id is None:
+            task_id = self.id_base + index
+        descriptor = ref.pack_descriptor(task_id, filled)
+        merged, removed = ref.merge_operands(filled)
+        producers = [ref.NO_TASK] * 4
+        for mode, addr, positions in merged:
+            if mode & ref.READ and addr in self.last_writer:
+                producers[positions[0]] = self.last_writer[addr]
+        for mode, addr, _ in merged:
+            if mode & ref.WRITE:
+                self.last_writer[addr] = index
+        slot = task_id & (ref.SLOTS - 1)
+        previous = self.slot_owner.get(slot, ref.NO_TASK)
+        self.slot_owner[slot] = index
+        self.used_slots.add(slot)
+        if exec_cycles is None:
+            exec_cycles = self.rng.randint(4, 44)
+        self.records.append(dict(descriptor=descriptor, producers=producers, previous=previous,
+                                 exec_cycles=exec_cycles, group=group, merged=removed,
+                                 task_id=task_id))
+        self.model_tasks.append(ref.Task(index, descriptor, group))
+        return index
+
+    def tag(self, index, flip=0):
+        return (self.records[index]["task_id"] ^ (flip << 9)) & 0xFFF
+
+    def idle_slot_tag(self, quiet=False, avoid=()):
+        # a slot that no task of the run takes, or one idle now while nothing moves
+        candidates = [s for s in range(ref.SLOTS) if s not in self.used_slots]
+        if quiet:
+            candidates = [s for s in range(ref.SLOTS)
+                          if self.model.slots[s] is None and s not in avoid]
+        assert candidates, f"{self.name}: no idle slot"
+        return (self.rng.randrange(8) << 9) | self.rng.choice(candidates)
+
+    # SCRIPT AND MODEL
+    def emit(self, name, a=0, b=0, c=0, d=0):
+        self.script.append((OP[name], a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF,
+                            d & 0xFFFFFFFF))
+
+    def settle(self):
+        self.model.run(self.queue)
+
+    def offer(self, upto=None):
+        upto = len(self.records) if upto is None else upto
+        for index in range(self.offered, upto):
+            self.queue.append(self.model_tasks[index])
+        self.offered = max(self.offered, upto)
+        self.emit("OFFER", upto)
+        self.settle()
+
+    def model_task(self, index):
+        return self.model_tasks[index]
+
+    def wait_taken(self, index):
+        assert self.model_task(index).state != "offered", f"{self.name}: task {index} never taken"
+        self.emit("WAIT_TAKEN", index)
+
+    def wait_dispatched(self, index, within=0):
+        state = self.model_task(index).state
+        assert state in ("dispatched", "completed"), f"{self.name}: task {index} is {state}"
+        self.emit("WAIT_DSP", index, within)
+
+    def wait_held(self, index):
+        task = self.model_task(index)
+        assert task.state == "dispatched" and task.group not in self.model.open_groups, \
+            f"{self.name}: task {index} is not held"
+        self.emit("WAIT_HELD", index)
+
+    def not_dispatched(self, index):
+        state = self.model_task(index).state
+        assert state not in ("dispatched", "completed"), f"{self.name}: task {index} is {state}"
+        self.emit("NOT_DSP", index)
+
+    def quiet(self, cycles=100):
+        self.emit("QUIET", cycles)
+
+    def cycles(self, count):
+        self.emit("CYCLES", count)
+
+    def open(self, group):
+        self.model.open_groups.add(group)
+        self.emit("OPEN", group)
+        self.settle()
+
+    def close(self, group):
+        self.model.open_groups.discard(group)
+        self.emit("CLOSE", group)
+
+    def push(self, index):
+        task = self.model_task(index)
+        assert task in self.model.running, f"{self.name}: task {index} is not held"
+        self.model.running.remove(task)
+        self.model.complete(task.task_id & 0xFFF)
+        self.emit("PUSH", index)
+        self.settle()
+
+    def credit_return(self, enable):
+        self.model.credit_hold = not enable
+        self.emit("CREDITS", int(enable))
+        self.settle()
+
+    def completion(self, tag):
+        outcome = self.model.complete(tag)
+        assert outcome != ref.VALID, f"{self.name}: injected completion {tag:03x} would be valid"
+        self.emit("CPL", tag, outcome)
+        self.settle()
+        return outcome
+
+    def write(self, offset, data):
+        if offset == ref.REG_CTRL:
+            self.model.intake_enable = bool(data & 1)
+            self.model.dispatch_enable = bool(data & 2)
+        if offset == ref.REG_ERR_LOG:
+            self.model.err_log = 0
+        self.emit("WRITE", offset, data)
+        self.settle()
+
+    def read(self, offset, low=None, high=None, flags=0):
+        if low is None:
+            low, high, flags = self.expected(offset)
+        self.emit("READ", offset, low, high if high is not None else low, flags)
+
+    def expected(self, offset):
+        model = self.model
+        waiting = list(self.queue)
+        stalled = model.intake is not None
+        counters = model.counters
+        if offset == ref.REG_TASKS_IN:
+            low = counters["tasks_in"]
+            return low, low + (len(waiting) if stalled else 0), 0
+        if offset == ref.REG_OPS_MERGED:
+            low = counters["ops_merged"]
+            return low, low + (sum(t.merged for t in waiting) if stalled else 0), 0
+        if offset == ref.REG_IN_FLIGHT:
+            low = model.in_flight()
+            return low, low + (len(waiting) if stalled else 0), 0
+        if offset == ref.REG_POOL_FREE:
+            if stalled and model.pool_free() == 0:
+                return 0, 0, POOL_EMPTY
+            live = model.live_versions()
+            return live, live, POOL_RELATIVE
+        if offset == ref.REG_CREDITS:
+            return model.credits, model.credits, 0
+        if offset == ref.REG_ERR_LOG:
+            return model.err_log, model.err_log, 0
+        if offset == ref.REG_STATUS:
+            value = 2 if model.in_flight() == 0 and model.intake is None else 0
+            return value, value, 0
+        if offset == ref.REG_CTRL:
+            value = int(model.intake_enable) | (int(model.dispatch_enable) << 1)
+            return value, value, 0
+        names = {ref.REG_TASKS_OUT: "tasks_out", ref.REG_TASKS_DONE: "tasks_done",
+                 ref.REG_CPL_STALE: "cpl_stale", ref.REG_CPL_EARLY: "cpl_early",
+                 ref.REG_CPL_DUP: "cpl_dup", ref.REG_EVICTIONS: "evictions"}
+        value = counters[names[offset]]
+        return value, value, 0
+
+    def mark_evictions(self):
+        self.evictions_mark = self.model.counters["evictions"]
+        self.emit("READ", ref.REG_EVICTIONS, 0, 0, MARK)
+
+    def read_evictions(self, spare=0):
+        count = self.model.counters["evictions"] - self.evictions_mark
+        self.emit("READ", ref.REG_EVICTIONS, count, count + spare, SINCE_MARK)
+
+    def read_all(self):
+        for offset in (ref.REG_TASKS_IN, ref.REG_TASKS_OUT, ref.REG_TASKS_DONE,
+                       ref.REG_OPS_MERGED, ref.REG_CPL_STALE, ref.REG_CPL_EARLY,
+                       ref.REG_CPL_DUP, ref.REG_ERR_LOG, ref.REG_CREDITS, ref.REG_IN_FLIGHT,
+                       ref.REG_POOL_FREE, ref.REG_STATUS):
+            self.read(offset)
+
+    def drain(self):
+        self.settle()
+        assert not self.queue and self.model.idle(), f"{self.name}: model not idle at drain"
+        assert self.model.pool_free() == self.versions, f"{self.name}: model pool leaked"
+        self.emit("DRAIN")
+
+    def pair(self, producer, dependent, offset):
+        assert self.offered == dependent
+        task = self.model_task(producer)
+        assert task in self.model.running
+        self.queue.append(self.model_tasks[dependent])
+        self.offered = dependent + 1
+        if offset < 0:
+            self.settle()
+        self.model.running.remove(task)
+        self.model.complete(task.task_id & 0xFFF)
+        self.emit("PAIR", producer, dependent, offset)
+        self.settle()
+
+    def fill(self, first, count, per_task, reserve):
+        # The bench offers only as many as its own pool takes and skips the rest.
+        assert self.offered == first
+        offered = (self.versions - reserve) // per_task
+        assert offered <= count
+        for index in range(first, first + offered):
+            self.queue.append(self.model_tasks[index])
+        self.offered = first + count
+        self.emit("FILL", first, count, per_task, reserve)
+        self.settle()
+
+    def reset_core(self, low_cycles, next_task, mode):
+        credit_hold = self.model.credit_hold
+        groups = set(self.model.open_groups)
+        self.model.reset()
+        self.model.credit_hold = credit_hold
+        self.model.open_groups = groups
+        tag = self.idle_slot_tag(quiet=True, avoid={self.records[next_task]["task_id"] & 511})
+        self.queue.clear()
+        self.last_writer = {}
+        self.slot_owner = {}
+        self.offered = next_task
+        self.model.complete(tag)
+        self.queue.append(self.model_tasks[next_task])
+        self.offered = next_task + 1
+        self.emit("RESET_CORE", low_cycles, next_task, tag, mode)
+        self.settle()
+
+    def segment(self):
+        # tasks written after this point depend only on each other
+        self.last_writer = {}
+        self.slot_owner = {}
+
+    # OUTPUT
+    def write_file(self, path, title):
+        script_length = len(self.script) + 1
+        merged_total = sum(r["merged"] for r in self.records)
+        lines = [f"// generated by model/gen_cases.py ({self.name}, seed {self.seed}, "
+                 f"revision {self.revision}, VERSIONS {self.versions}); do not edit",
+                 f"// {title}"]
+        lines.append("@0000")
+        for record in self.records:
+            value = record["descriptor"]
+            for position, producer in enumerate(record["producers"]):
+                value |= producer << (224 + 16 * position)
+            value |= record["previous"] << 288
+            value |= (record["exec_cycles"] & 0xFF) << 304
+            value |= (record["group"] & 0xF) << 312
+            value |= (record["merged"] & 0x3) << 316
+            lines.append(f"{value:080x}")
+        lines.append(f"@{SCRIPT_BASE:04x}")
+        for op, a, b, c, d in self.script + [(OP["END"], 0, 0, 0, 0)]:
+            value = op | (a << 16) | (b << 48) | (c << 80) | (d << 112)
+            lines.append(f"{value:080x}")
+        summary = (len(self.records) | (merged_total << 16) | (script_length << 32)
+                   | (self.versions << 48) | (self.credits << 64) | (self.flags << 80)
+                   | (FORMAT_TAG << 96))
+        lines.append(f"@{SUMMARY_ADDR:04x}")
+        lines.append(f"{summary:080x}")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+FLAG_LATENCY = 1
+
+
+# RUNS
+def workload(case, count=4480, recurring=True):
+    for i in range(count):
+        case.task(reference_operands(i, recurring))
+    case.emit("POLL", 1)
+    case.offer()
+    case.emit("RATE", 256, 4352)
+    case.emit("POLL", 0)
+    case.drain()
+
+
+def stream(case):
+    workload(case, count=4416, recurring=False)
+
+    # the same tasks without retirement never get past the pool
+    plain = ref.Scheduler(versions=case.versions, credits=case.credits, retire=False)
+    pending = deque(ref.Task(index, record["descriptor"]) for index, record in enumerate(case.records))
+    plain.run(pending)
+    assert pending, f"{case.name}: the pool lasts without retirement"
+    return f"without retirement the pool runs dry after {len(plain.tasks)} tasks"
+
+
+def latency(case):
+    case.flags |= FLAG_LATENCY
+    case.emit("LATENCY", 1)
+    rng = case.rng
+    written = []
+
+    def alone(operands, group=0):
+        index = case.task(operands, group=group, exec_cycles=rng.randint(4, 12))
+        case.offer()
+        case.quiet(40)
+        return index
+
+    # no pending input
+    for count in range(1, 5):
+        address = [X_BASE + 0x40000 + 64 * (8 * count + k) for k in range(4)]
+        alone([(ref.WRITE, a) for a in address[:count]])
+        written.extend(address[:count])
+    alone([])
+    alone([(ref.READ, written[0]), (ref.READ, written[1]), (ref.WRITE, Y_BASE + 0x40000),
+           (ref.WRITE, Y_BASE + 0x40040)])
+    alone([(ref.READ, 0x3_0000_0000), (ref.READ_WRITE, written[2]), (ref.WRITE, written[3]),
+           (ref.READ, written[4])])
+    alone([(ref.READ, 0x3_0000_0040), (ref.READ, 0x3_0000_0080), (ref.READ, 0x3_0000_00C0),
+           (ref.READ, 0x3_0000_0100)])
+
+    # reader of a held but ready version
+    holder = alone([(ref.WRITE, 0x2_0000_0000)])
+    consumer = alone([(ref.READ, 0x2_0000_0000)], group=1)
+    alone([(ref.READ, 0x2_0000_0000), (ref.WRITE, 0x2_0000_0040), (ref.READ, written[5]),
+           (ref.WRITE, 0x2_0000_0080)])
+
+    # wake after the last producer
+    for shape in range(8):
+        base = 0x4_0000_0000 + 0x1000 * shape
+        producer = alone([(ref.WRITE, base)], group=2)
+        case.wait_held(producer)
+        if shape == 0:
+            operands = [(ref.READ, base)]
+        elif shape == 1:
+            operands = [(ref.READ, base), (ref.WRITE, base + 64)]
+        elif shape == 2:
+            operands = [(ref.WRITE, base + 64), (ref.WRITE, base + 128), (ref.READ, base),
+                        (ref.WRITE, base + 192)]
+        elif shape == 3:
+            operands = [(ref.READ_WRITE, base), (ref.READ, written[0])]
+        elif shape == 4:
+            operands = [(ref.WRITE, base + 64), (ref.READ, written[1]), (ref.READ, written[2]),
+                        (ref.READ, base)]
+        else:
+            operands = [(ref.READ, base), (ref.READ, 0x5_0000_0000 + 64 * shape),
+                        (ref.WRITE, base + 64 * shape), (ref.WRITE, base + 2048)]
+        dependent = alone(operands)
+        case.not_dispatched(dependent)
+        case.push(producer)
+        case.wait_dispatched(dependent)
+        case.quiet(40)
+
+    # two producers, the later one last
+    first = alone([(ref.WRITE, 0x6_0000_0000)], group=2)
+    second = alone([(ref.WRITE, 0x6_0000_0040)], group=2)
+    case.wait_held(second)
+    dependent = alone([(ref.READ, 0x6_0000_0000), (ref.READ, 0x6_0000_0040)])
+    case.push(first)
+    case.quiet(40)
+    case.not_dispatched(dependent)
+    case.push(second)
+    case.wait_dispatched(dependent)
+    case.quiet(40)
+
+    case.open(1)
+    case.open(2)
+    case.quiet(60)
+    case.drain()
+
+
+def pair_sweep(case, offsets, kinds, group, base):
+    achieved = 0
+    for kind in kinds:
+        for offset in offsets:
+            address = base + 0x100 * achieved
+            achieved += 1
+            producer = case.task([(ref.WRITE, address)], group=group, exec_cycles=6)
+            if kind == "reader_held":
+                # an earlier reader keeps the version mapped after the completion
+                case.task([(ref.READ, address)], group=group + 1, exec_cycles=4)
+            case.offer()
+            case.quiet(30)
+            case.wait_held(producer)
+            if kind in ("read", "reader_held"):
+                operands = [(ref.READ, address)]
+            elif kind == "write":
+                operands = [(ref.WRITE, address)]
+            elif kind == "read_write":
+                operands = [(ref.READ_WRITE, address)]
+            else:
+                operands = [(ref.READ, address), (ref.WRITE, address + 64),
+                            (ref.READ, address + 128), (ref.WRITE, address + 192)]
+            dependent = case.task(operands, exec_cycles=5)
+            case.pair(producer, dependent, offset)
+            case.quiet(40)
+    case.open(group + 1)
+    case.quiet(40)
+    case.close(group + 1)
+    case.emit("SWEEP_CHECK", offsets[0], offsets[-1])
+
+
+def chains(case):
+    rng = case.rng
+    case.emit("INTAKE_MODE", 0)
+
+    # read after write, back to back
+    a = 0x1_0000_0000
+    case.task([(ref.WRITE, a)])
+    for k in range(8):
+        case.task([(ref.READ, a), (ref.WRITE, a + 64 * (k + 1))])
+    for k in range(8):
+        case.task([(ref.READ, a + 64 * (k + 1)), (ref.WRITE, a + 64 * (k + 9))])
+    case.offer()
+
+    # write after write, then a reader, back to back
+    b = 0x1_0001_0000
+    first = case.task([(ref.WRITE, b)], group=1)
+    second = case.task([(ref.WRITE, b)], group=2)
+    reader = case.task([(ref.READ, b)])
+    case.offer()
+    case.quiet(60)
+    case.not_dispatched(reader)
+    case.open(1)
+    case.quiet(60)
+    case.not_dispatched(reader)
+    case.read(ref.REG_POOL_FREE)
+    case.open(2)
+    case.wait_dispatched(reader)
+    case.close(1)
+    case.close(2)
+
+    # write after read: the writer never waits
+    c = 0x1_0002_0000
+    writer = case.task([(ref.WRITE, c)], group=3)
+    early_reader = case.task([(ref.READ, c)])
+    overwriter = case.task([(ref.WRITE, c)], group=4)
+    late_reader = case.task([(ref.READ, c)])
+    case.offer()
+    case.wait_held(writer)
+    case.wait_held(overwriter)
+    case.not_dispatched(early_reader)
+    case.not_dispatched(late_reader)
+    case.open(4)
+    case.wait_dispatched(late_reader)
+    case.quiet(60)
+    case.not_dispatched(early_reader)
+    case.read(ref.REG_POOL_FREE)
+    case.open(3)
+    case.wait_dispatched(early_reader)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+
+    # next writer completes before the writer, while the pool turns over
+    d = 0x1_0003_0000
+    slow = case.task([(ref.WRITE, d)], group=5)
+    fast = case.task([(ref.WRITE, d)])
+    case.offer()
+    case.wait_held(slow)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+    blockers = []
+    readers = []
+    for k in range(90):
+        addresses = [0x1_1000_0000 + 0x1000 * k + 64 * n for n in range(4)]
+        blockers.append(case.task([(ref.WRITE, x) for x in addresses], group=6))
+        readers.append(case.task([(ref.READ, x) for x in reversed(addresses)]))
+    case.offer()
+    case.quiet(100)
+    case.open(5)
+    case.quiet(100)
+    for index in readers[::9]:
+        case.not_dispatched(index)
+    case.open(6)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # the same cases on one map set, with more tags than locations
+    tags = one_set(0x1_4000_0040, 6)
+    held = case.task([(ref.WRITE, tags[0]), (ref.WRITE, tags[1])], group=9)
+    first_reader = case.task([(ref.READ, tags[0]), (ref.WRITE, tags[2])])
+    case.task([(ref.WRITE, tags[1])], group=9)
+    case.task([(ref.READ, tags[1]), (ref.WRITE, tags[3])])
+    case.task([(ref.READ, tags[2]), (ref.READ, tags[3])])
+    blocked = case.task([(ref.WRITE, tags[4])])
+    case.quiet(100)
+    case.mark_evictions()
+    case.offer()
+    case.quiet(100)
+    case.not_dispatched(first_reader)
+    case.not_dispatched(blocked)
+    case.read_evictions()
+    case.open(9)
+    case.wait_dispatched(blocked)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+    random_set_tasks(case, tags, 120)
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # completion against rename, the whole window
+    pair_sweep(case, list(range(-4, 13)), ["read", "reader_held", "write", "read_write", "mixed"], 7,
+               0x1_2000_0000)
+
+    # out-of-order completion on chains
+    case.emit("INTAKE_MODE", 30)
+    e = 0x1_3000_0000
+    for k in range(160):
+        lane = rng.randrange(4)
+        ops = [(ref.READ, e + 64 * lane), (ref.WRITE, e + 64 * ((lane + 1) % 4))]
+        if rng.random() < 0.3:
+            ops.append((ref.READ_WRITE, e + 64 * (4 + rng.randrange(3))))
+        case.task(ops, exec_cycles=rng.choice([4, 5, 40, 44]))
+    case.offer()
+    case.emit("INTAKE_MODE", 0)
+    case.quiet(100)
+    case.drain()
+
+
+def readwrite(case):
+    rng = case.rng
+    modes = (ref.READ, ref.WRITE, ref.READ_WRITE)
+    base = 0x2_0000_0000
+    count = 0
+    for first in range(4):
+        for second in range(first + 1, 4):
+            for mode_first in modes:
+                for mode_second in modes:
+                    address = base + 0x100 * count
+                    count += 1
+                    case.task([(ref.WRITE, address)], exec_cycles=rng.randint(4, 20))
+                    operands = [(ref.UNUSED, 0)] * 4
+                    operands[first] = (mode_first, address)
+                    operands[second] = (mode_second, address)
+                    for position in range(4):
+                        if operands[position][0] == ref.UNUSED and rng.random() < 0.5:
+                            operands[position] = (rng.choice(modes), address + 64 + 64 * position)
+                    case.task(operands, exec_cycles=rng.randint(4, 20))
+                    case.task([(ref.READ, address)], exec_cycles=rng.randint(4, 20))
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_OPS_MERGED)
+
+    # three and four operands on one address
+    for shape in range(40):
+        address = base + 0x10_0000 + 0x100 * shape
+        width = 3 if shape < 24 else 4
+        operands = [(rng.choice(modes), address) for _ in range(width)]
+        if width == 3:
+            operands.insert(rng.randrange(4), (ref.WRITE, address + 64))
+        case.task([(ref.WRITE, address)], exec_cycles=rng.randint(4, 30))
+        case.task(operands, exec_cycles=rng.randint(4, 30))
+        case.task([(ref.READ, address), (ref.READ, address + 64)], exec_cycles=4)
+
+    # an unused operand naming a used address is not merged
+    for shape in range(8):
+        address = base + 0x20_0000 + 0x100 * shape
+        operands = [(ref.READ_WRITE, address), (ref.UNUSED, address),
+                    (ref.WRITE, address + 64), (ref.UNUSED, address + 64)]
+        rng.shuffle(operands)
+        case.task(operands)
+
+    # read-write chains with out-of-order completion
+    chain = base + 0x30_0000
+    for k in range(48):
+        case.task([(ref.READ_WRITE, chain + 64 * (k % 3)), (ref.READ, chain + 64 * ((k + 1) % 3))],
+                  exec_cycles=rng.choice([4, 44, 10, 30]))
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_OPS_MERGED)
+    case.drain()
+
+
+def random_line(rng):
+    return rng.getrandbits(36) << 6
+
+
+def capacity(case):
+    rng = case.rng
+    case.emit("INTAKE_MODE", 0)
+    case.quiet(40)
+
+    # a set full of unready versions, both ways and the bank's overflow
+    case.mark_evictions()
+    tags = one_set(0x3_1000_0080, 5)
+    writers = [case.task([(ref.WRITE, tags[k])], group=8) for k in range(4)]
+    case.offer()
+    case.wait_held(writers[-1])
+    late = case.task([(ref.WRITE, tags[4])])
+    case.offer()
+    case.quiet(100)
+    case.not_dispatched(late)
+    case.read(ref.REG_POOL_FREE)
+    case.push(writers[1])
+    case.wait_dispatched(late)
+    case.open(8)
+    case.quiet(100)
+    case.read_all()
+    # the waiting write may evict the freed writer's version before its retirement clears it
+    case.read_evictions(spare=1)
+
+    # a full set of ready versions with consumers is evicted
+    tags = one_set(0x3_2000_00C0, 5)
+    writers = [case.task([(ref.WRITE, tags[k])], group=10) for k in range(2)]
+    readers = [case.task([(ref.READ, tags[k])], group=9) for k in range(2)]
+    case.offer()
+    case.quiet(100)
+    case.open(10)
+    case.quiet(100)
+    case.mark_evictions()
+    case.task([(ref.WRITE, tags[2])])
+    case.offer()
+    case.quiet(100)
+    case.read_evictions()
+    case.task([(ref.READ, tags[0]), (ref.READ, tags[1]), (ref.READ, tags[2])])
+    case.task([(ref.WRITE, tags[3]), (ref.WRITE, tags[0])])
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+    case.open(9)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+    del readers
+
+    # fifteen consumers of one version, then a sixteenth
+    key = 0x3_3000_0100
+    writer = case.task([(ref.WRITE, key)], group=11)
+    readers = [case.task([(ref.READ, key)], group=12) for _ in range(18)]
+    case.offer()
+    case.wait_held(writer)
+    case.quiet(60)
+    case.push(writer)
+    case.wait_held(readers[14])
+    case.quiet(60)
+    case.not_dispatched(readers[15])
+    case.push(readers[0])
+    case.wait_dispatched(readers[15])
+    case.open(12)
+    case.quiet(100)
+    case.read_all()
+
+    # credits spent; credits above DSP_CREDITS are ignored
+    case.emit("CREDIT_PULSE", 3)
+    case.credit_return(False)
+    for _ in range(20):
+        case.task([])
+    case.offer()
+    case.quiet(100)
+    case.emit("CHECK_COUNTS")
+    case.read(ref.REG_CREDITS)
+    case.read(ref.REG_TASKS_OUT)
+    case.read(ref.REG_IN_FLIGHT)
+    case.credit_return(True)
+    case.quiet(100)
+    case.read_all()
+
+    # every slot in flight and one more descriptor behind them
+    while (case.records[-1]["task_id"] + 1) & (ref.SLOTS - 1) != 0:
+        case.task([], exec_cycles=4)
+    case.offer()
+    case.quiet(60)
+    case.credit_return(False)
+    first = len(case.records)
+    for _ in range(ref.SLOTS + 2):
+        case.task([], exec_cycles=rng.randint(4, 12))
+    case.offer()
+    case.quiet(200)
+    case.emit("CHECK_COUNTS")
+    case.read(ref.REG_IN_FLIGHT)
+    case.read(ref.REG_TASKS_IN)
+    case.read(ref.REG_STATUS)
+    case.not_dispatched(first + ref.SLOTS)
+    case.credit_return(True)
+    case.wait_dispatched(first + ref.SLOTS + 1)
+    case.quiet(100)
+    case.read_all()
+
+    # pool empty with a few addresses superseded over and over
+    case.credit_return(False)
+    addresses = [0x3_0000_0000 + 64 * n for n in range(4)]
+    assert sorted(ref.map_location(a)[0] for a in addresses) == [0, 1, 2, 3]
+    for _ in range(case.versions // 4 + 40):
+        case.task([(ref.WRITE, a) for a in addresses], exec_cycles=rng.randint(4, 10))
+    case.offer()
+    case.quiet(300)
+    case.read(ref.REG_POOL_FREE)
+    case.read(ref.REG_CREDITS)
+    case.read(ref.REG_TASKS_OUT)
+    case.credit_return(True)
+    case.quiet(100)
+    case.read_all()
+
+    # map sets full of unready versions on random addresses
+    case.credit_return(False)
+    for _ in range(230):
+        case.task([(ref.WRITE, random_line(rng)) for _ in range(4)], exec_cycles=rng.randint(4, 12))
+    case.offer()
+    case.quiet(300)
+    case.read(ref.REG_CREDITS)
+    case.credit_return(True)
+    case.quiet(100)
+    case.read_all()
+
+    # full sets of ready versions that still have consumers are evicted
+    lines = []
+    for _ in range(100):
+        group = [random_line(rng) for _ in range(4)]
+        lines.append(group)
+        case.task([(ref.WRITE, a) for a in group], exec_cycles=44)
+        case.task([(ref.READ, a) for a in group], group=5)
+    case.offer()
+    case.quiet(100)
+    for _ in range(100):
+        case.task([(ref.WRITE, random_line(rng)) for _ in range(4)], exec_cycles=rng.randint(4, 10))
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_EVICTIONS, 1, 0xFFFFFFFF)
+    for group in lines[:40]:
+        case.task([(ref.READ, a) for a in group] + [], exec_cycles=4)
+    case.offer()
+    case.quiet(100)
+    case.open(5)
+    case.quiet(100)
+    case.drain()
+    return f"model evictions {case.model.counters['evictions']}"
+
+
+def errors(case):
+    rng = case.rng
+    case.emit("INTAKE_MODE", 0)
+    x = 0x5_0000_0000
+    writer = case.task([(ref.WRITE, x)], group=1)
+    reader = case.task([(ref.READ, x), (ref.READ, x), (ref.WRITE, x + 64)])
+    runner = case.task([(ref.WRITE, x + 128), (ref.READ_WRITE, x + 128)], group=2)
+    case.offer()
+    case.wait_held(writer)
+    case.wait_held(runner)
+    case.quiet(60)
+
+    # one of each, the first one logged
+    case.completion(case.tag(reader))
+    case.completion(case.tag(runner, flip=3))
+    case.completion(case.idle_slot_tag())
+    case.quiet(40)
+    case.read_all()
+
+    # clearing the log, then a duplicate of a finished task
+    case.write(ref.REG_ERR_LOG, 0)
+    case.read(ref.REG_ERR_LOG)
+    case.push(writer)
+    case.wait_dispatched(reader)
+    case.quiet(60)
+    case.completion(case.tag(writer))
+    case.completion(case.tag(runner, flip=1))
+    case.read(ref.REG_ERR_LOG)
+    case.read(ref.REG_CPL_DUP)
+    case.write(ref.REG_ERR_LOG, 0xFFFFFFFF)
+    case.read(ref.REG_ERR_LOG)
+    case.completion(case.tag(runner, flip=4))
+    case.read(ref.REG_ERR_LOG)
+    case.write(ref.REG_ERR_LOG, 0x8003_0ABC)
+    case.open(2)
+    case.quiet(60)
+    case.read_all()
+
+    # early completions while dispatch is held
+    case.write(ref.REG_CTRL, 1)
+    held = [case.task([(ref.WRITE, x + 0x1000 + 64 * k)]) for k in range(4)]
+    case.offer()
+    case.quiet(60)
+    for index in held:
+        case.completion(case.tag(index))
+    case.completion(case.tag(held[0], flip=2))
+    case.read_all()
+    case.write(ref.REG_CTRL, 3)
+    case.quiet(60)
+
+    # duplicate addresses inside descriptors
+    for k in range(12):
+        address = x + 0x2000 + 0x100 * k
+        ops = [(rng.choice((1, 2, 3)), address) for _ in range(rng.randint(2, 4))]
+        case.task(ops)
+    case.offer()
+    case.quiet(60)
+    case.read(ref.REG_OPS_MERGED)
+
+    # duplicates on idle slots in the middle of traffic
+    case.write(ref.REG_ERR_LOG, 0)
+    for i in range(200):
+        case.task(reference_operands(i, True), exec_cycles=rng.randint(4, 20))
+    case.offer()
+    for _ in range(24):
+        case.cycles(rng.randint(0, 12))
+        tag = case.idle_slot_tag()
+        assert case.model.complete(tag) == ref.DUPLICATE
+        case.emit("CPL", tag, ref.DUPLICATE)
+    case.quiet(100)
+    case.read_all()
+    case.drain()
+
+
+def reset_core(case):
+    first_segment = 400
+    for i in range(first_segment):
+        case.task(reference_operands(i, True))
+    case.emit("POLL", 1)
+    case.offer()
+    case.emit("WAIT_DSP", 150)
+    case.credit_return(False)
+    case.cycles(30)
+    case.segment()
+    second = case.task([(ref.WRITE, 0x6_1000_0000)])
+    case.reset_core(24, second, 0)
+    case.emit("POLL", 0)
+    case.credit_return(True)
+    case.quiet(60)
+    case.read_all()
+
+    # addresses written before the reset have no version after it
+    rng = case.rng
+    holders = [case.task([(ref.WRITE, 0x6_0000_0000 + 0x100 * k + 64 * n) for n in range(4)], group=3)
+               for k in range(16)]
+    case.offer()
+    case.wait_held(holders[-1])
+    for k in range(8):
+        j = rng.sample(range(64), 4)
+        reader = case.task([(ref.READ, x_addr(j[0], True)), (ref.READ, y_addr(j[1], True)),
+                            (ref.READ, x_addr(j[2], True)), (ref.READ, y_addr(j[3], True))])
+        case.offer()
+        case.wait_dispatched(reader, within=40)
+    case.open(3)
+    case.quiet(60)
+    case.emit("POLL", 1)
+    rest = len(case.records)
+    for i in range(200):
+        case.task(reference_operands(i, True))
+    case.offer()
+    case.emit("WAIT_DSP", rest + 120)
+    case.emit("POLL", 0)
+    case.segment()
+    third = len(case.records)
+    for i in range(160):
+        case.task(reference_operands(i, True))
+    case.reset_core(40, third, 1)
+    case.quiet(60)
+    case.read_all()
+    case.offer()
+    case.drain()
+
+
+def reset_fabric(case):
+    rng = case.rng
+    for i in range(600):
+        case.task(reference_operands(i, True), exec_cycles=rng.randint(4, 30))
+    case.write(ref.REG_ERR_LOG, 0)
+    case.completion(case.idle_slot_tag(quiet=True))
+    case.read(ref.REG_ERR_LOG)
+    case.emit("POLL", 1)
+    case.emit("OFFER", 200)
+    case.emit("WAIT_TAKEN", 100)
+    case.emit("RESET_FABRIC", 12, 0)
+    case.read(ref.REG_ERR_LOG)
+    case.emit("OFFER", 400)
+    case.emit("WAIT_TAKEN", 300)
+    case.emit("RESET_FABRIC", 6, 1)
+    case.read(ref.REG_ERR_LOG)
+    case.read(ref.REG_CTRL)
+    case.emit("POLL", 0)
+    case.offer()
+    case.drain()
+
+
+def ahb(case):
+    case.emit("AHB_SUITE")
+    case.emit("INTAKE_MODE", 0)
+
+    # intake disabled
+    case.write(ref.REG_CTRL, 2)
+    for k in range(6):
+        case.task([(ref.WRITE, 0x7_0000_0000 + 64 * k)])
+    case.offer()
+    case.emit("NO_TAKE", 200)
+    case.read(ref.REG_TASKS_IN)
+    case.read(ref.REG_CTRL)
+    case.write(ref.REG_CTRL, 3)
+    case.quiet(60)
+
+    # dispatch disabled
+    case.write(ref.REG_CTRL, 1)
+    for k in range(6):
+        case.task([(ref.READ, 0x7_0000_0000 + 64 * k)])
+    case.offer()
+    case.emit("NO_DSP", 200)
+    case.read(ref.REG_CREDITS)
+    case.read(ref.REG_IN_FLIGHT)
+    case.read(ref.REG_STATUS)
+    case.write(ref.REG_CTRL, 3)
+    case.quiet(60)
+
+    # both off, then on together
+    case.write(ref.REG_CTRL, 0)
+    for k in range(4):
+        case.task([(ref.READ_WRITE, 0x7_0000_0000 + 64 * k)])
+    case.offer()
+    case.emit("NO_TAKE", 100)
+    case.write(ref.REG_CTRL, 3)
+    case.quiet(60)
+    case.read_all()
+    case.drain()
+
+
+def review(case):
+    rng = case.rng
+    case.emit("INTAKE_MODE", 0)
+
+    # O1: back-to-back on one address
+    a = 0x8_0000_0000
+    for k in range(6):
+        case.task([(ref.WRITE, a + 0x100 * k)], exec_cycles=30)
+        case.task([(ref.READ, a + 0x100 * k)], exec_cycles=4)
+        case.task([(ref.WRITE, a + 0x100 * k), (ref.READ, a + 0x100 * k + 64)], exec_cycles=44)
+        case.task([(ref.WRITE, a + 0x100 * k)], exec_cycles=4)
+        case.task([(ref.READ, a + 0x100 * k)], exec_cycles=4)
+    case.offer()
+    case.quiet(100)
+
+    # O2 and case 2: a read against the producer's completion and the retirement after it
+    pair_sweep(case, list(range(-3, 9)), ["read", "reader_held"], 2, 0x8_1000_0000)
+
+    # O3 and case 3: the next writer completes first
+    b = 0x8_2000_0000
+    for k in range(8):
+        slow = case.task([(ref.WRITE, b + 0x100 * k), (ref.WRITE, b + 0x100 * k + 64)], group=4,
+                         exec_cycles=40)
+        case.task([(ref.WRITE, b + 0x100 * k), (ref.WRITE, b + 0x100 * k + 64)], exec_cycles=4)
+        case.offer()
+        case.wait_held(slow)
+        case.quiet(40)
+        blocker = case.task([(ref.WRITE, b + 0x10000 + 0x100 * k + 64 * n) for n in range(4)],
+                            group=5)
+        reader = case.task([(ref.READ, b + 0x10000 + 0x100 * k + 64 * n) for n in range(4)])
+        case.offer()
+        case.wait_held(blocker)
+        case.push(slow)
+        case.quiet(40)
+        case.not_dispatched(reader)
+    case.read(ref.REG_POOL_FREE)
+    case.open(5)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # L1: a task reads both ways of a set and writes a third tag, then three and four writes in one set
+    tags = one_set(0x8_6000_0140, 4)
+    owners = [case.task([(ref.WRITE, tags[k])], exec_cycles=4, group=13) for k in range(2)]
+    holder = case.task([(ref.READ, tags[0]), (ref.READ, tags[1])], group=14)
+    case.offer()
+    case.quiet(60)
+    case.open(13)
+    case.wait_held(holder)
+    caller = case.task([(ref.READ, tags[0]), (ref.READ, tags[1]), (ref.WRITE, tags[2])])
+    case.offer()
+    case.wait_dispatched(caller)
+    case.open(14)
+    case.quiet(60)
+    tags = one_set(0x8_6000_0180, 4)
+    case.task([(ref.WRITE, tags[0]), (ref.WRITE, tags[1]), (ref.WRITE, tags[2])])
+    case.task([(ref.WRITE, tags[0]), (ref.WRITE, tags[1]), (ref.WRITE, tags[2]), (ref.WRITE, tags[3])])
+    case.task([(ref.READ, tags[3]), (ref.READ_WRITE, tags[2]), (ref.WRITE, tags[1]), (ref.READ, tags[0])])
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+    del owners
+
+    # L1 again at random, on a crowded map
+    lines = [random_line(rng) for _ in range(240)]
+    for k in range(60):
+        case.task([(ref.WRITE, lines[4 * k + n]) for n in range(4)], exec_cycles=4)
+    for k in range(60):
+        case.task([(ref.READ, lines[4 * k + n]) for n in range(4)], group=6)
+    for k in range(60):
+        case.task([(ref.READ, rng.choice(lines)), (ref.READ, rng.choice(lines)),
+                   (ref.WRITE, random_line(rng))], exec_cycles=rng.randint(4, 20))
+        case.task([(ref.WRITE, random_line(rng)) for _ in range(3)],
+                  exec_cycles=rng.randint(4, 20))
+    case.offer()
+    case.quiet(100)
+    case.open(6)
+    case.quiet(100)
+
+    # case 1: the second pair stalls while the first pair is woken, on an empty pool
+    z = 0x8_3000_0000
+    producers = [case.task([(ref.WRITE, z + 64 * k)], group=7) for k in range(8)]
+    case.offer()
+    case.wait_held(producers[-1])
+    first = len(case.records)
+    for _ in range((1024 - 8) // 4):
+        case.task([(ref.WRITE, z + 0x1000 + 64 * n) for n in range(4)], group=8)
+    stalled = [case.task([(ref.READ, z + 64 * k), (ref.READ, z + 64 * ((k + 1) % 8)),
+                          (ref.WRITE, z + 0x2000 + 128 * k), (ref.WRITE, z + 0x2040 + 128 * k)])
+               for k in range(8)]
+    case.fill(first, (1024 - 8) // 4, 4, 8)
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+    case.open(7)
+    case.cycles(100)
+    case.open(8)
+    case.quiet(100)
+    for index in stalled:
+        case.wait_dispatched(index)
+    case.read(ref.REG_POOL_FREE)
+
+    # case 1 on a map set full of other tasks' unready versions
+    tags = one_set(0x8_3000_81C0, 5)
+    producer = case.task([(ref.WRITE, z + 0x8000)], group=15)
+    fillers = [case.task([(ref.WRITE, tags[k])], group=15) for k in range(4)]
+    case.offer()
+    case.wait_held(fillers[-1])
+    stalled_on_set = case.task([(ref.READ, z + 0x8000), (ref.UNUSED, 0), (ref.WRITE, tags[4]),
+                                (ref.WRITE, z + 0x8040)])
+    case.offer()
+    case.quiet(60)
+    case.push(producer)
+    case.quiet(60)
+    case.not_dispatched(stalled_on_set)
+    case.push(fillers[2])
+    case.wait_dispatched(stalled_on_set)
+    case.open(15)
+    case.quiet(60)
+
+    # case 1 again on random addresses
+    producers = [case.task([(ref.WRITE, z + 0x4000 + 64 * k)], group=9) for k in range(16)]
+    case.offer()
+    case.wait_held(producers[-1])
+    stalled = []
+    for k in range(16):
+        for _ in range(7):
+            case.task([(ref.WRITE, random_line(rng)) for _ in range(4)], group=10)
+        stalled.append(case.task([(ref.READ, z + 0x4000 + 64 * k), (ref.READ, z + 0x4000),
+                                  (ref.WRITE, random_line(rng)), (ref.WRITE, random_line(rng))]))
+    case.offer()
+    case.cycles(100)
+    case.open(9)
+    case.cycles(100)
+    case.open(10)
+    case.quiet(100)
+    for index in stalled:
+        case.wait_dispatched(index)
+
+    # L2: every pair of modes on one address
+    c = 0x8_4000_0000
+    count = 0
+    for mode_first in (1, 2, 3):
+        for mode_second in (1, 2, 3):
+            for positions in ((0, 1), (1, 3)):
+                address = c + 0x100 * count
+                count += 1
+                operands = [(ref.UNUSED, 0)] * 4
+                operands[positions[0]] = (mode_first, address)
+                operands[positions[1]] = (mode_second, address)
+                case.task([(ref.WRITE, address)], exec_cycles=rng.randint(4, 20))
+                case.task(operands, exec_cycles=rng.randint(4, 20))
+                case.task([(ref.READ, address)], exec_cycles=4)
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_OPS_MERGED)
+
+    # L3 and case 5: frees in pairs, many times
+    d = 0x8_5000_0000
+    for k in range(40):
+        shape = k % 4
+        if shape == 0:
+            addresses = [d + 64 * n for n in range(4)]
+        elif shape == 1:
+            addresses = [d + 0x100 + 64 * n for n in range(2)]
+        elif shape == 2:
+            addresses = [d + 0x200, None, d + 0x240, None]
+        else:
+            addresses = [None, d + 0x300, None, d + 0x340]
+        operands = [(ref.WRITE, x) if x is not None else (ref.UNUSED, 0) for x in addresses]
+        case.task(operands, group=11, exec_cycles=4)
+        case.task(operands, group=12, exec_cycles=4)
+        case.task(operands, exec_cycles=4)
+    case.offer()
+    case.quiet(60)
+    case.open(11)
+    case.quiet(60)
+    case.open(12)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # B1: objects written once
+    base = len(case.records)
+    for i in range(640):
+        case.task(reference_operands(base + i, False), exec_cycles=rng.randint(4, 44))
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # case 4, O4 and O5: the sustained rate over both table halves
+    case.emit("INTAKE_MODE", 0)
+    start = len(case.records)
+    while (case.records[-1]["task_id"] + 1) & (ref.SLOTS - 1) != 0:
+        case.task([], exec_cycles=4)
+    case.offer()
+    case.quiet(60)
+    start = len(case.records)
+    case.segment()
+    for i in range(1344):
+        case.task(reference_operands(i, True))
+    case.offer()
+    case.emit("RATE", start + 256, start + 1280)
+
+    # L4 and L5: each reset alone with traffic and an access pending
+    case.quiet(100)
+    case.segment()
+    after = len(case.records)
+    for i in range(120):
+        case.task(reference_operands(i, True))
+    case.reset_core(16, after, 1)
+    case.offer()
+    case.emit("POLL", 1)
+    case.emit("WAIT_TAKEN", after + 60)
+    case.emit("RESET_FABRIC", 8, 0)
+    case.emit("POLL", 0)
+    case.drain()
+
+
+RUNS = dict(workload=(workload, 0, "recurring reference mix, intake offered every cycle"),
+            stream=(stream, None, "reference mix on objects written once"),
+            latency=(latency, None, "intake and wake latency without contention"),
+            chains=(chains, None, "dependence chains and the completion-to-rename window"),
+            readwrite=(readwrite, None, "read-write operands and merging"),
+            capacity=(capacity, None, "credits, slots, pool and map capacity"),
+            errors=(errors, None, "dropped completions and the error log"),
+            reset_core=(reset_core, None, "core reset alone in mid-traffic"),
+            reset_fabric=(reset_fabric, None, "fabric reset alone in mid-traffic"),
+            ahb=(ahb, None, "register access and control bits"),
+            review=(review, None, "plan review cases"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                       "..", "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--revision", choices=("A", "B"), default="A")
+    parser.add_argument("--versions", type=int, default=1024)
+    parser.add_argument("--credits", type=int, default=8)
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for number, (name, (builder, id_base, title)) in enumerate(RUNS.items()):
+        if args.runs and name not in args.runs:
+            continue
+        case = Case(name, args.seed * 1000 + number, args.revision, args.versions, args.credits,
+                    id_base=id_base)
+        result = builder(case)
+        case.write_file(os.path.join(args.out, f"{name}.hex"), title)
+        note = f", {result}" if result is not None else ""
+        print(f"{name}: {len(case.records)} tasks, {len(case.script)} steps{note}")
+
+
+if __name__ == "__main__":
+    main()
