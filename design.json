@@ -48,7 +48,41 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tsu_tb",
+    "files": [
+      "tb/tsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/stream.hex",
+      "tests/cases/latency.hex",
+      "tests/cases/chains.hex",
+      "tests/cases/readwrite.hex",
+      "tests/cases/capacity.hex",
+      "tests/cases/errors.hex",
+      "tests/cases/reset_core.hex",
+      "tests/cases/reset_fabric.hex",
+      "tests/cases/ahb.hex",
+      "tests/cases/review.hex"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=stream",
+      "+test=latency",
+      "+test=chains",
+      "+test=readwrite",
+      "+test=capacity",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=ahb",
+      "+test=review"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "model/tsu_ref.py",
   "macros": [

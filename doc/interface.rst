@@ -117,7 +117,7 @@ Parameters
      - Default
      - Meaning
    * - ``VERSIONS``
-     - 1024
+     - 768
      - versions in the pool, a multiple of 128 from 768 to 1024
    * - ``DSP_CREDITS``
      - 8
@@ -153,8 +153,7 @@ A descriptor is taken on a rising edge where ``in_valid`` and ``in_ready`` are b
 
 - while ``rst_n`` is low, and until the map clear that follows the reset has finished (256 cycles),
 - while ``CTRL.INTAKE_EN`` is 0,
-- while a taken descriptor waits because its slot still holds an earlier task, which lasts until that task's completion has been released,
-- while the rename lanes are full.
+- while the two-entry intake buffer is full. The buffer fills when the descriptor at its head waits because its slot still holds an earlier task (until that task's completion has been released), or when the rename lanes are full. One more descriptor is therefore taken after a descriptor that waits for its slot.
 
 The TSU takes at most one descriptor every two cycles when the descriptor has three or four operands after merging. The descriptor's fields need not be held after the transfer.
 

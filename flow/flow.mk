@@ -13,6 +13,7 @@ TSU_RESULTS = $(TSU_WORK)/results/asap7/tsu/base
 TSU_REPORTS = $(TSU_WORK)/reports/asap7/tsu/base
 TSU_LOGS = $(TSU_WORK)/logs/asap7/tsu/base
 TSU_STAMPS = $(TSU_WORK)/stamps
+PLACED_ODB = $(TSU_RESULTS)/3_place.odb
 TSU_RTL = $(shell jq -r '.files[]' $(TSU_DESIGN_JSON))
 TSU_SOURCES = $(shell jq -c '{top, files, inc, defines}' $(TSU_DESIGN_JSON))
 
@@ -49,14 +50,20 @@ $(TSU_RESULTS)/3_place.odb: $(TSU_STAMPS)/place
 
 # CI FLOW CHECK
 # The tools' own reports on the placed design, then signoff's early run, then the floorplan and scan targets.
-flow-check: $(TSU_RESULTS)/3_place.odb
+# In shift mode OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so every gated
+# scan flop would count as an unconstrained endpoint; that category is judged in functional mode here and by
+# signoff's early run in both modes.
+TSU_SETUP_CHECKS = -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+flow-check: $(PLACED_ODB)
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/flow_check.tcl) RUN_LOG_NAME_STEM=flow_check_func \
-		TSU_CHECK_SDC=$(abspath constraints/tsu_func.sdc) TSU_UNTIMED_INPUTS='rst_n hresetn scan_in*'
+		TSU_CHECK_SDC=$(abspath constraints/tsu_func.sdc) TSU_UNTIMED_INPUTS='rst_n hresetn' \
+		TSU_SETUP_CHECKS='$(TSU_SETUP_CHECKS) -unconstrained_endpoints'
 	tclsh flow/flow_check_log.tcl $(TSU_LOGS)/flow_check_func.log
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/flow_check.tcl) RUN_LOG_NAME_STEM=flow_check_shift \
-		TSU_CHECK_SDC=$(abspath constraints/tsu_shift.sdc) TSU_UNTIMED_INPUTS='rst_n hresetn'
+		TSU_CHECK_SDC=$(abspath constraints/tsu_shift.sdc) TSU_UNTIMED_INPUTS='rst_n hresetn' \
+		TSU_SETUP_CHECKS='$(TSU_SETUP_CHECKS)'
 	tclsh flow/flow_check_log.tcl $(TSU_LOGS)/flow_check_shift.log
-	signoff run signoff/tsu.toml --early $(TSU_RESULTS)/3_place.odb --out $(TSU_WORK)/early
+	signoff run signoff/tsu.toml --early $(PLACED_ODB) --out $(TSU_WORK)/early
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/plan_check.tcl) RUN_LOG_NAME_STEM=plan_check
 
 tsu-stage-inputs: ;

@@ -21,8 +21,8 @@ proc result {name count} {
 }
 
 # CONSTRAINTS
-# Inputs named in TSU_UNTIMED_INPUTS (asynchronous resets, idle scan inputs) carry a bound or a false path in
-# place of an input delay; any other input without one fails, as does every other finding of check_setup.
+# Inputs named in TSU_UNTIMED_INPUTS (the asynchronous resets) carry a bound in place of an input delay; any
+# other input without one fails, as does every finding of the check_setup categories in TSU_SETUP_CHECKS.
 proc read_report {file} {
   set report [open $file]
   set lines [split [string trimright [read $report]] "\n"]
@@ -50,8 +50,7 @@ foreach line [read_report $inputs_file] {
 result input_delays $missing
 
 set setup_file $::env(REPORTS_DIR)/flow_check_setup.txt
-check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks \
-  > $setup_file
+check_setup -verbose {*}$::env(TSU_SETUP_CHECKS) > $setup_file
 set setup_lines 0
 foreach line [read_report $setup_file] {
   if {[string trim $line] eq ""} continue

@@ -52,7 +52,7 @@ figure slvt_pct [format %.1f [expr {100.0 * $vt_count(SL) / $cells}]]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set congestion_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 file delete -force $congestion_file
-global_route -allow_congestion -congestion_report_file $congestion_file
+global_route -allow_congestion -congestion_report_file $congestion_file -verbose
 set overflow_lines 0
 if {[file exists $congestion_file]} {
   set report [open $congestion_file]

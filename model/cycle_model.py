@@ -22,12 +22,10 @@ def hash_address(address):
 
 # QUEUES
 
+# An item is seen one cycle after its push. With registered room the producer
+# sees the count at the start of the cycle, so a pop frees an entry only for
+# the next cycle.
 class Queue:
-    """Bounded FIFO whose items become visible one cycle after the push.
-
-    With registered room the producer sees the count at the start of the
-    cycle, so a pop frees an entry only for the next cycle.
-    """
 
     def __init__(self, model, name, capacity, registered_room=True):
         self.model = model
@@ -407,30 +405,25 @@ class MapBank:
             if op is not None:
                 self.compare_stage = op
                 read = True
-                if op["kind"] == "clear" and self.options.clear_one_way:
-                    read = (op["location"] & 3) < 2
-                    if read and self.posted.visible():
-                        self.write_posted(other_than=op["location"] & 3)
 
-        # posted writes in cycles without a lookup
-        if not read:
+        # posted writes in cycles without a lookup; a held M1 op keeps them, or its overlay would miss one
+        if not read and self.compare_stage is None:
             self.write_posted()
         if measuring and read:
             model.stats.count(f"map{self.bank} lookups")
         if measuring:
             model.stats.count(f"map{self.bank} port busy", 1 if read or self.posted_written else 0)
-        self.peak_overflow = max(self.peak_overflow, sum(item is not None for item in self.overflow)) if measuring else self.peak_overflow
+        if measuring:
+            self.peak_overflow = max(self.peak_overflow, sum(item is not None for item in self.overflow))
 
-    posted_written = False
-
-    def write_posted(self, other_than=None):
-        writes = 2 if self.options.posted_both_ways and other_than is None else 1
+    def write_posted(self):
+        writes = 2 if self.options.posted_both_ways else 1
         used = set()
         for _ in range(writes):
             items = self.posted.visible()
             choice = None
             for position, way in enumerate(items):
-                if way not in used and way != other_than:
+                if way not in used:
                     choice = position
                     break
             if choice is None:
@@ -472,9 +465,7 @@ class VstBank:
         self.lookup_stage = None
         self.process_stage = None
         self.reserved = 0
-        self.lazy = options.lazy_writeback
         self.fresh_last = options.fresh_rows_last
-        self.last_row = None
         self.last_data = None
         self.peak_dirty = 0
 
@@ -548,9 +539,6 @@ class VstBank:
                     self.last_data = self.row_buffer[row]["data"]
                 else:
                     self.last_data = snapshot
-                self.last_row = row
-            else:
-                self.last_row = None
 
         # lookup stage
         if self.lookup_stage is not None and self.process_stage is None:
@@ -582,7 +570,7 @@ class VstBank:
         # write-back in a cycle without a read
         full = len(self.row_buffer) + self.reserved >= self.buffer_rows and all(
             line["dirty"] for line in self.row_buffer.values())
-        if not port and (not self.lazy or full):
+        if not port:
             order = list(self.row_buffer.items())
             if self.fresh_last:
                 order.sort(key=lambda item: not (self.ready[item[0]] or self.waiters[item[0]]))
@@ -1027,6 +1015,8 @@ class Model:
         self.completion_next = 0
         self.slots_peak = 0
         self.slot_task = [None] * SLOTS
+        self.flits_due = []
+        self.next_flits = []
         self.versions_peak = 0
         self.pushes = 0
         self.flits = 0
@@ -1142,9 +1132,6 @@ class Model:
             self.slots_peak = max(self.slots_peak, busy)
             self.versions_peak = max(self.versions_peak, self.options.versions - self.alloc.pool_free)
 
-    flits_due = []
-    next_flits = []
-
     def idle(self):
         return (self.completion_next == len(self.tasks) and all(state == "idle" for state in self.wake.state)
                 and all(len(queue) == 0 for queue in self.queues if "grant" not in queue.name))
@@ -1193,7 +1180,6 @@ def report(model, out):
     rate = model.tasks_measured / cycles
     print(f"  tasks per cycle         {rate:.4f}", file=out)
     print(f"  lost intake cycles      {model.lost_cycles}", file=out)
-    reads = sum(1 for task in model.tasks for operand in task.operands if operand["mode"] == 1)
     print(f"  pushes measured         {model.pushes}", file=out)
     print(f"  evictions               {model.evictions}", file=out)
     print(f"  peak slots in flight    {model.slots_peak}", file=out)
@@ -1293,12 +1279,10 @@ def parser():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--paired-next-writer", action="store_true")
     parser.add_argument("--posted-both-ways", action="store_true")
-    parser.add_argument("--clear-one-way", action="store_true")
     parser.add_argument("--clear-credits", action="store_true")
     parser.add_argument("--alternate-ways", action="store_true")
     parser.add_argument("--row-buffer", type=int, default=8)
     parser.add_argument("--row-reads-bypass", action="store_true")
-    parser.add_argument("--lazy-writeback", action="store_true")
     parser.add_argument("--fresh-rows-last", action="store_true")
     parser.add_argument("--rename-queue", type=int, default=8)
     parser.add_argument("--window", type=int, default=WINDOW_ENTRIES)

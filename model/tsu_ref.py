@@ -38,7 +38,6 @@ REG_VERSIONS = 0x034
 REG_IN_FLIGHT = 0x038
 REG_EVICTIONS = 0x03C
 
-ID_VALUE = 0x54535541
 
 
 def pack_descriptor(task_id, operands):
@@ -399,25 +398,3 @@ class Scheduler:
     def idle(self):
         return self.intake is None and not self.ready and not self.dispatcher \
             and not self.running and all(task is None for task in self.slots)
-
-
-def producers(descriptors):
-    """Latest earlier writer of each read operand, by position, in intake order."""
-    last_writer = {}
-    result = []
-    for index, descriptor in enumerate(descriptors):
-        if descriptor is None:
-            last_writer = {}
-            result.append([NO_TASK] * 4)
-            continue
-        _, operands = unpack_descriptor(descriptor)
-        merged, _ = merge_operands(operands)
-        entry = [NO_TASK] * 4
-        for mode, addr, positions in merged:
-            if mode & READ and addr in last_writer:
-                entry[positions[0]] = last_writer[addr]
-        for mode, addr, _ in merged:
-            if mode & WRITE:
-                last_writer[addr] = index
-        result.append(entry)
-    return result

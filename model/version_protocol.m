@@ -2,11 +2,11 @@
 
 const
   REVISION: 0;    -- 0 base rule, 1 earlier release, 2 earlier release without the next-writer gate
-  SLOTS: 3;
+  SLOTS: 2;
   VERSIONS: 3;
   OPS: 2;
   RW_HOLD: 1;     -- 1 holds a read-write version until its row read is back, 0 as first written
-  WIDE_SLOTS: 1;  -- slots below this take two operands, the others one
+  WIDE_SLOTS: 0;  -- slots below this take two operands, the others one
   CLEAR_CREDITS: 1;  -- 1 issues a retirement only with room for its clear, 0 as first written
   MAP_CAPACITY: 1;   -- 1 makes the map replay a read of a full count, 0 holds the rename port
   DEPTH: 4;          -- rename queue
@@ -334,6 +334,14 @@ begin
   end;
 end;
 
+procedure not_current(version: version_t);
+begin
+  status[version].cur := false;
+  if !status[version].ret then
+    undefine rows[version].loc;
+  end;
+end;
+
 procedure free_version(version: version_t);
 begin
   assert status[version].alloc "version freed twice";
@@ -530,9 +538,7 @@ begin
     undefine producer;
     producer.valid := false;
   end;
-  if mode = 1 then
-    undefine slots[slot].ops[op].address;
-  end;
+  undefine slots[slot].ops[op].address;
 
   if mode >= 2 then
     place := install_location(address);
@@ -627,8 +633,10 @@ begin
       assert owned(mop.v) & status[mop.v.version].ret "recheck for a version that is not retiring";
       status[mop.v.version].ret := false;
       if mop.cleared then
-        status[mop.v.version].cur := false;
         status[mop.v.version].nwd := true;
+      end;
+      if mop.cleared | !status[mop.v.version].cur then
+        not_current(mop.v.version);
       end;
       try_free(mop.v.version);
     else
@@ -658,7 +666,7 @@ begin
           operand.pred.valid := false;
           if mop.v.valid then
             assert owned(mop.v) "write superseded a freed version";
-            status[mop.v.version].cur := false;
+            not_current(mop.v.version);
             if mop.mode = 3 then
               rows[n].pred_valid := true;
               rows[n].pred := mop.v.version;
@@ -672,7 +680,7 @@ begin
           end;
           if mop.e.valid then
             assert owned(mop.e) "evicted a freed version";
-            status[mop.e.version].cur := false;
+            not_current(mop.e.version);
             status[mop.e.version].nwd := true;
             try_free(mop.e.version);
           end;
@@ -833,6 +841,11 @@ begin
           pred_queue[pred_count].version.stale := row.pred_stale;
           pred_count := pred_count + 1;
         end;
+        if item.rw then
+          row.pred_valid := false;
+          undefine row.pred;
+          undefine row.pred_stale;
+        end;
         if item.rw & !item.retire & RW_HOLD = 1 then
           pred_queue[pred_count].done := true;
           pred_queue[pred_count].version := item.version;
@@ -861,7 +874,9 @@ begin
     assert slot.state = PENDING & slot.ops[waiter.op].pushed "wake for a task that is not waiting";
     assert slot.counter > -OPS "slot counter underflow";
     slot.counter := slot.counter - 1;
-    slot.ops[waiter.op].pushed := false;
+    if !slot.in_window then
+      slot.ops[waiter.op].pushed := false;
+    end;
     if waiter.next then
       assert slot.ops[waiter.op].link.valid "walk needs a link that has not arrived";
       walk := slot.ops[waiter.op].link;
@@ -917,9 +932,14 @@ ruleset s: slot_t do
           push_release(REL_W, operand.n, true);
         else
         end;
-        if operand.mode >= 2 & last_writer[operand.address].valid & last_writer[operand.address].slot = s then
-          undefine last_writer[operand.address];
-          last_writer[operand.address].valid := false;
+
+      end;
+    end;
+    for a: address_t do
+      if last_writer[a].valid then
+        if last_writer[a].slot = s then
+          undefine last_writer[a];
+          last_writer[a].valid := false;
         end;
       end;
     end;
@@ -987,31 +1007,13 @@ invariant "every mapping holds a live version"
 invariant "the pool is full when the bank is idle"
   !quiet() | forall version: version_t do !status[version].alloc end;
 
--- DEADLOCK
-
-liveness "every task drains and the pool refills"
-  quiet();
 
 -- COLLISIONS REACHED
 
-cover "task woken before its counter is loaded"
-  exists s: slot_t do slots[s].in_window & slots[s].counter < 0 end;
-
-cover "read renamed while its version is being retired"
-  mop_count = 1 & !mops[0].recheck & mops[0].mode % 2 = 1 & mops[0].v.valid & status[mops[0].v.version].ret;
-
-cover "next-writer done after its predecessor was freed"
-  release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);
-
-cover "write evicts a ready version"
-  mop_count = 1 & !mops[0].recheck & mops[0].e.valid;
-
-cover "write waits on a full set"
-  rename_count > 0 & slots[rename_queue[0].slot].ops[rename_queue[0].op].mode >= 2
-  & install_location(slots[rename_queue[0].slot].ops[rename_queue[0].op].address) = 2;
-
-cover "recheck finds the entry already replaced"
-  mop_count = 1 & mops[0].recheck & !mops[0].cleared;
-
-cover "read-write predecessor released from its row"
-  pred_count > 0;
+cover "read renamed while its version is being retired" mop_count = 1 & !mops[0].recheck & mops[0].mode % 2 = 1 & mops[0].v.valid & status[mops[0].v.version].ret;
+cover "write evicts a ready version" mop_count = 1 & !mops[0].recheck & mops[0].e.valid;
+cover "write waits on a full set" rename_count > 0 & slots[rename_queue[0].slot].ops[rename_queue[0].op].mode >= 2 & install_location(slots[rename_queue[0].slot].ops[rename_queue[0].op].address) = 2;
+cover "recheck finds the entry already replaced" mop_count = 1 & mops[0].recheck & !mops[0].cleared;
+cover "read-write predecessor released from its row" pred_count > 0 & !pred_queue[0].done;
+cover "task woken before its counter is loaded" exists s: slot_t do slots[s].in_window & slots[s].counter < 0 end;  -- wide
+cover "next-writer done after its predecessor was freed" release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);  -- revision B

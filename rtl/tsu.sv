@@ -2,7 +2,7 @@
 module tsu
   import tsu_pkg::*;
 #(
-  parameter int VERSIONS = 1024,
+  parameter int VERSIONS = 768,
   parameter int DSP_CREDITS = 8
 )
 (
@@ -129,6 +129,7 @@ module tsu
   logic [3:0][VER_W-1:0]       clr_version;
   logic [3:0][9:0]             clr_loc;
   logic [3:0][VPB-1:0]         evictable;
+  logic [3:0][VPB-1:0]         current;
 
   // VST TO RENAME WINDOW
   logic [3:0]                  res_valid;
@@ -315,6 +316,7 @@ module tsu
     .alloc_grant_version  (alloc_grant_version),
     .alloc_take           (alloc_take),
     .evictable            (evictable),
+    .current              (current),
     .mop_valid            (mop_valid),
     .mop_ready            (mop_ready),
     .mop_kind             (mop_kind),
@@ -383,7 +385,8 @@ module tsu
     .free_valid    (free_valid),
     .free_version  (free_version),
     .free_ready    (free_ready),
-    .evictable     (evictable)
+    .evictable     (evictable),
+    .current       (current)
   );
 
   // ALLOCATOR

@@ -31,6 +31,7 @@ module tsu_map
   input  logic [3:0][VER_W-1:0]      alloc_grant_version,
   output logic [3:0]                 alloc_take,
   input  logic [3:0][VERSIONS/4-1:0] evictable,
+  input  logic [3:0][VERSIONS/4-1:0] current,
 
   // ops to the VST rename ports
   output logic [3:0]                 mop_valid,
@@ -131,6 +132,7 @@ module tsu_map
       .grant_version (alloc_grant_version[b]),
       .alloc_take    (alloc_take[b]),
       .evictable     (evictable[b]),
+      .current       (current[b]),
       .way_ce        (way_ce),
       .way_we        (way_we),
       .way_addr      (way_addr),

@@ -35,6 +35,7 @@ module tsu_map_bank
   input  logic [VER_W-1:0]           grant_version,
   output logic                       alloc_take,
   input  logic [VPB-1:0]             evictable,
+  input  logic [VPB-1:0]             current,
 
   // way macros
   output logic [1:0]                 way_ce,
@@ -158,6 +159,8 @@ module tsu_map_bank
 
   logic [CQ_DEPTH-1:0][VER_W-1:0]   cq_version;
   logic [CQ_DEPTH-1:0][9:0]         cq_loc;
+  logic [CQ_DEPTH-1:0][SET_W-1:0]   cq_set;
+  logic [CQ_DEPTH-1:0]              cq_overflow;
   logic [1:0]                       cq_head;
   logic [1:0]                       cq_tail;
   logic [2:0]                       cq_count;
@@ -169,6 +172,9 @@ module tsu_map_bank
 
   for (genvar i = 0; i < CQ_DEPTH; i++) begin : g_clear_entry
     logic entry_clk;
+
+    assign cq_set[i] = cq_loc[i][9:2];
+    assign cq_overflow[i] = cq_loc[i][1];
 
     tsu_clock_gate u_gate (
       .clk         (clk),
@@ -199,7 +205,8 @@ module tsu_map_bank
 
   // Both queues keep an op until it leaves M1, and M1 reads most of it at
   // the queue head. The next op is issued while one is in M1, so a rename op
-  // issued behind a stalling rename op is squashed and issued again.
+  // issued behind a stalling rename op is squashed and issued again. Only
+  // rename ops read the way macros.
   logic                      m1_rename;
   logic                      m1_may_add;
   logic                      rename_stall;
@@ -207,14 +214,16 @@ module tsu_map_bank
   logic [2:0]                pwb_count;
   logic [1:0]                out_count;
   logic                      buffer_room;
+  logic                      rename_room;
   logic                      queue_room;
-  logic                      can_issue;
   logic                      pick_clear;
   logic                      pick_rename;
   logic [1:0]                cq_index;
   logic [2:0]                rq_index;
-  logic [9:0]                issue_loc;
+  logic [SET_W-1:0]          issue_clear_set;
+  logic                      issue_overflow;
   logic [1:0]                issue_mode;
+  logic [SET_W-1:0]          issue_set;
   logic [1:0]                m0_read;
   logic [SET_W-1:0]          m0_set;
 
@@ -225,21 +234,26 @@ module tsu_map_bank
     end
   end
 
-  // room for what M1 and this op may still add to the buffer and the queue
+  // Room for what M1 and this op may still add to the buffer and the queue.
+  // Only a write may add to the buffer. A clear op never waits for room,
+  // because it reads no macro, so a way with a buffered write drains in the
+  // clear's M0 cycle. Counting M1's posted write, the buffer then holds at
+  // most four entries, and at least one of them leaves.
   assign buffer_room = {1'b0, pwb_count} + {3'b0, m1_may_add} <= 4'd3;
+  assign rename_room = !issue_mode[1] | buffer_room;
   assign queue_room = {1'b0, out_count} + {2'b0, m1_clear | m1_rename} <= 3'd2;
-  assign can_issue = !clearing & buffer_room & queue_room;
-  assign pick_clear = can_issue & (cq_count > {2'b0, m1_clear});
-  assign pick_rename = can_issue & (cq_count == {2'b0, m1_clear}) & (rq_count > {3'b0, m1_rename});
+  assign pick_clear = !clearing & queue_room & (cq_count > {2'b0, m1_clear});
+  assign pick_rename = !clearing & queue_room & rename_room & (cq_count == {2'b0, m1_clear}) & (rq_count > {3'b0, m1_rename});
   assign cq_index = cq_head + {1'b0, m1_clear};
   assign rq_index = rq_head + {2'b0, m1_rename};
-  assign issue_loc = cq_loc[cq_index];
+  assign issue_clear_set = cq_set[cq_index];
+  assign issue_overflow = cq_overflow[cq_index];
   // Elements picked by a variable are copied whole before bits are taken,
   // because Icarus cannot select bits of such an element directly.
   assign issue_mode = rq_mode[rq_index];
-  assign m0_set = pick_clear ? issue_loc[9:2] : rq_set[rq_index];
-  assign m0_read[0] = pick_rename | (pick_clear & (issue_loc[1:0] == 2'd0));
-  assign m0_read[1] = pick_rename | (pick_clear & (issue_loc[1:0] == 2'd1));
+  assign issue_set = rq_set[rq_index];
+  assign m0_set = pick_clear ? issue_clear_set : issue_set;
+  assign m0_read = {2{pick_rename}};
 
   // M1 OP
 
@@ -260,7 +274,7 @@ module tsu_map_bank
     end else begin
       m1_clear <= pick_clear;
       m1_rename <= pick_rename & !rename_stall;
-      m1_may_add <= pick_clear ? !issue_loc[1] : (pick_rename & !rename_stall & issue_mode[1]);
+      m1_may_add <= pick_clear ? !issue_overflow : (pick_rename & !rename_stall & issue_mode[1]);
     end
   end
 
@@ -323,7 +337,7 @@ module tsu_map_bank
       if (clearing) begin
         way_addr[w] = clear_set;
       end else if (m0_read[w]) begin
-        way_addr[w] = m0_set;
+        way_addr[w] = issue_set;
       end else begin
         way_addr[w] = pwb_set[drain_index[w]];
       end
@@ -352,10 +366,11 @@ module tsu_map_bank
   assign evictable_row = 256'(evictable);
 
   // The buffer match for the op in M1 is found in M0, against the buffer as it
-  // will be after this cycle's write. A slot that drains meanwhile is on a way
-  // that M0 does not read, so its stale match is never used. The tag is
-  // compared on the macro data and on the buffered entry side by side, which
-  // keeps the compare ahead of the select on the macro read path.
+  // will be after this cycle's write. A rename op reads both ways in M0, so
+  // no slot drains meanwhile. A clear op reads neither, and its merge below
+  // checks the valid bit. The tag is compared on the macro data and on the
+  // buffered entry side by side, which keeps the compare ahead of the select
+  // on the macro read path.
   logic [PWB_DEPTH-1:0]       match_next [2];
   logic [PWB_DEPTH-1:0]       written;
   logic                       same_set;
@@ -431,6 +446,7 @@ module tsu_map_bank
   logic             install;
   logic             evict;
   logic             cleared;
+  logic             prefer_way1;
 
   always_comb begin
     hit = loc_hit != 4'd0;
@@ -446,7 +462,9 @@ module tsu_map_bank
     // invalid way, evictable way, invalid overflow, evictable overflow
     miss_found = 1'b1;
     miss_evicts = 1'b0;
-    if (!loc_valid[0]) begin
+    if (!loc_valid[0] & !loc_valid[1]) begin
+      miss_sel = {1'b0, prefer_way1};
+    end else if (!loc_valid[0]) begin
       miss_sel = 2'd0;
     end else if (!loc_valid[1]) begin
       miss_sel = 2'd1;
@@ -476,7 +494,17 @@ module tsu_map_bank
     rename_done = m1_rename & !rename_stall;
     install = rename_done & write_mode;
     evict = install & !hit & miss_evicts;
-    cleared = m1_clear & loc_valid[m1_sel] & (loc_version[m1_sel] == m1_version);
+  end
+
+  // A miss into a set with both ways free takes the way not taken by the last
+  // such miss. Taking way 0 first would send nearly every posted write to one
+  // macro. The choice comes from a flop to keep it off the macro read path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_way1 <= 1'b0;
+    end else if (install & !hit & !loc_valid[0] & !loc_valid[1]) begin
+      prefer_way1 <= !prefer_way1;
+    end
   end
 
   assign alloc_take = install;
@@ -496,12 +524,13 @@ module tsu_map_bank
 
   // A write to a location already in the buffer replaces that entry, unless
   // the entry goes to the macro in this cycle. The issue rule leaves a free
-  // slot for every write that reaches M1.
+  // slot for every write that reaches M1. A clear op's match may name a slot
+  // that drained in its M0 cycle, which only the valid bit shows.
   always_comb begin
     logic [PWB_DEPTH-1:0] place_match;
     place_match = pwb_match[place_sel[0]];
     for (int i = 0; i < PWB_DEPTH; i++) begin
-      merge[i] = place & !place_sel[1] & place_match[i] & !draining[i];
+      merge[i] = place & !place_sel[1] & place_match[i] & pwb_valid[i] & !draining[i];
     end
     append = place & !place_sel[1] & (merge == '0);
     free_index = 2'd0;
@@ -726,6 +755,46 @@ module tsu_map_bank
   assign mop_e = out_version[0];
   assign mop_loc = out_loc[0];
   assign mop_cleared = out_cleared[0];
+
+  // CLEAR DECISION
+
+  // A clear op reads no macro. Its version still sits at its location when
+  // the VST shows it current and no rename op that replaced it is on its way
+  // to the VST. Such an op may wait in the output queue, or it left in the
+  // last cycle and its status write is not yet in the VST flops.
+  logic [255:0]         current_row;
+  logic [OUT_DEPTH-1:0] out_replaces;
+  logic                 sent_replaces;
+  logic [VER_W-1:0]     sent_version;
+  logic                 replaced;
+
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out_replaces
+    assign out_replaces[i] = !out_kind[i] & (out_mode[i][1] & out_v_valid[i] | out_e_valid[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_replaces <= 1'b0;
+    end else begin
+      sent_replaces <= out_pop & out_replaces[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_pop) begin
+      sent_version <= out_version[0];
+    end
+  end
+
+  always_comb begin
+    replaced = sent_replaces & (sent_version == m1_version);
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      replaced = replaced | ((out_count > 2'(i)) & out_replaces[i] & (out_version[i] == m1_version));
+    end
+  end
+
+  assign current_row = 256'(current);
+  assign cleared = m1_clear & current_row[m1_version[9:2]] & !replaced;
 
   // EVICTION PULSE
 

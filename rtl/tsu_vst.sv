@@ -63,7 +63,8 @@ module tsu_vst
   output logic [3:0][1:0][VER_W-1:0]   free_version,
   input  logic [3:0]                   free_ready,
 
-  output logic [3:0][VERSIONS/4-1:0]   evictable
+  output logic [3:0][VERSIONS/4-1:0]   evictable,
+  output logic [3:0][VERSIONS/4-1:0]   current
 );
 
   localparam int VPB = VERSIONS / 4;
@@ -146,6 +147,7 @@ module tsu_vst
       .free_version (free_version[b]),
       .free_ready   (free_ready[b]),
       .evictable    (evictable[b]),
+      .current      (current[b]),
       .sram_ce      (sram_ce),
       .sram_we      (sram_we),
       .sram_addr    (sram_addr),

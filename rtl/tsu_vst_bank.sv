@@ -64,6 +64,7 @@ module tsu_vst_bank
   input  logic                     free_ready,
 
   output logic [VPB-1:0]           evictable,
+  output logic [VPB-1:0]           current,
 
   // row macro
   output logic                     sram_ce,
@@ -200,9 +201,13 @@ module tsu_vst_bank
     assign status[g * 32 +: 32] = group_status;
   end
 
+  // A supersede or eviction still in the pending register already counts,
+  // so the map never clears an entry that a newer write has taken over.
   always_comb begin
     for (int v = 0; v < VPB; v++) begin
       evictable[v] = status[v][5];
+      current[v] = (status[v][7:6] == LIFE_CURRENT)
+                 & !(write_rename[v] & (pending_rename_status[7:6] != LIFE_CURRENT));
     end
   end
 

@@ -125,11 +125,12 @@ module tsu_wake
   end
 
   // LINK STEPS
-  // The chain register holds the step that a link gave. A step with a
-  // successor first has its link read, from the rename window or else from
-  // the table, and is counted down from the pending register in the next
-  // cycle. This reads the link before the waiter can complete and lose its
-  // row, and keeps the lookup off the path to the slot counters.
+  // The chain register holds a step with a successor, from a queue head or
+  // from a link. Its link is read from the rename window or else from the
+  // table, and the step is counted down from the pending register in the
+  // next cycle. This reads the link before the waiter can complete and lose
+  // its row. Lookups start only from the chain register, so the window
+  // lookup begins at flops and stays off the path to the slot counters.
 
   logic              chain_valid;
   step_t             chain;
@@ -141,7 +142,7 @@ module tsu_wake
 
   logic              pending_free;
   logic              chain_lookup;
-  logic              head_lookup;
+  logic              head_move;
   logic              table_read;
   logic              table_granted;
 
@@ -149,12 +150,14 @@ module tsu_wake
   assign pending_free = !pending_valid | !replay_valid;
 
   assign chain_lookup = pending_free & chain_valid & chain.next & !chain_table;
-  assign head_lookup = pending_free & !chain_valid & !tbl_link_rdata_valid & linked_found;
   assign table_read = pending_free & chain_valid & chain.next & chain_table;
 
-  assign lk_valid = chain_lookup | head_lookup;
-  assign lk_slot = chain_valid ? chain.slot : linked_head.slot;
-  assign lk_op = chain_valid ? chain.op : linked_head.op;
+  // A table read in flight fills the chain register at the next edge.
+  assign head_move = !chain_valid & !tbl_link_rdata_valid & linked_found;
+
+  assign lk_valid = chain_lookup;
+  assign lk_slot = chain.slot;
+  assign lk_op = chain.op;
 
   assign tbl_link_valid = table_read;
   assign tbl_link_slot = chain.slot;
@@ -246,7 +249,7 @@ module tsu_wake
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      used[b] = port0_bank[b] | (port1_go & port1_bank[b]) | (head_lookup & linked_first[b]);
+      used[b] = port0_bank[b] | (port1_go & port1_bank[b]) | (head_move & linked_first[b]);
       pop[b] = queued[b] & used[b];
       push[b] = wk_valid[b] & wk_ready[b] & (queued[b] | !used[b]);
     end
@@ -304,8 +307,8 @@ module tsu_wake
         chain_valid <= table_link[LINK_W-1];
       end else if (lk_valid & lk_hit) begin
         chain_valid <= lk_link[LINK_W-1];
-      end else if (head_lookup | table_granted | special_used[2]) begin
-        chain_valid <= head_lookup;
+      end else if (head_move | table_granted | special_used[2]) begin
+        chain_valid <= head_move;
       end
 
       if ((lk_valid & lk_hit) | table_granted) begin
@@ -324,13 +327,13 @@ module tsu_wake
       chain <= window_step;
       chain_table <= 1'b0;
     end else if (lk_valid) begin
-      chain <= chain_valid ? chain : linked_head;
       chain_table <= 1'b1;
+    end else if (head_move) begin
+      chain <= linked_head;
+      chain_table <= 1'b0;
     end
 
-    if (lk_valid) begin
-      pending_slot <= lk_slot;
-    end else if (table_granted) begin
+    if (lk_valid | table_granted) begin
       pending_slot <= chain.slot;
     end
   end
@@ -425,25 +428,43 @@ module tsu_wake
 
   assign ready_word = ready;
 
-  // The lowest set bit, from a prefix OR rather than an increment, so the
-  // pick stays shallow.
+  // The lowest set bit and its index, both built as trees, so the pick
+  // stays shallow.
   function automatic logic [31:0] lowest(input logic [31:0] bits);
     logic [31:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < 32; i++) begin
-      below[i] = below[i-1] | bits[i-1];
+    below = bits << 1;
+    for (int d = 1; d < 32; d = d * 2) begin
+      below = below | (below << d);
     end
     return bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [31:0]      any;
+    logic [31:0][4:0] index;
+    any = bits;
+    index = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int g = 0; g < (32 >> (level + 1)); g++) begin
+        logic       low_any;
+        logic [4:0] low_index;
+        logic [4:0] high_index;
+        low_any = any[2*g];
+        low_index = index[2*g];
+        high_index = index[2*g+1];
+        high_index[level] = 1'b1;
+        index[g] = low_any ? low_index : high_index;
+        any[g] = low_any | any[2*g+1];
+      end
+    end
+    return index[0];
   endfunction
 
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
       word_ready[w] = |ready_word[w];
       word_lowest[w] = lowest(ready_word[w]);
-      word_index[w] = 5'd0;
-      for (int i = 0; i < 32; i++) begin
-        word_index[w] = word_index[w] | (word_lowest[w][i] ? 5'(i) : 5'd0);
-      end
+      word_index[w] = lowest_index(ready_word[w]);
       after_last[w] = WORD_W'(w) > last_word;
     end
 

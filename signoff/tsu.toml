@@ -33,6 +33,34 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "fabric reset pin, asserted asynchronously and released through the fabric reset synchronizer"
 
+# AHB HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.fabric_link_rst", "u_csr.core_link_rst"]
+reason = "crossing resets, each held until the other side has seen it, into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req"]
+gated_by = ["u_csr.core_link_rst", "u_csr.u_fabric_link_sync.q", "u_core_reset.rst"]
+reason = "request level, held until acknowledged; the core side clears its synchronizer while either side of the crossing is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack"]
+gated_by = ["u_ahb.fabric_link_rst"]
+reason = "acknowledge level, held until the request falls; the fabric side clears its synchronizer while the crossing is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_offset", "u_ahb.req_wdata"]
+reason = "request fields, loaded before the request rises and held until it falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata"]
+reason = "read data, loaded before the acknowledge rises and held until it falls"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -230,7 +230,7 @@ module tsu_tb;
   logic [11:0] inject_tag;
   int inject_class;
 
-  // AHB MANAGER
+  // AHB STATE
   bit ahb_lock;
   bit poll_on;
   bit poll_busy;
@@ -1035,9 +1035,12 @@ module tsu_tb;
     while (poll_busy) @(negedge hclk);
     poll_on = 0;
 
-    // first transfer in the first cycle after the release
+    // first transfer in the first cycle after the fabric reset ends,
+    // two hclk edges after the release
     ahb_lock = 1;
     hresetn = 1;
+    repeat (2) @(posedge hclk);
+    #(SKEW);
     hsel = 1;
     htrans = 2'b10;
     haddr = REG_VERSIONS;
