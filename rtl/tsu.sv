@@ -175,6 +175,7 @@ module tsu
   logic [SLOTS-1:0]            slot_taken;
 
   // READY PICK AND FLIT
+  logic                        load_take;
   logic                        pick_valid;
   logic                        pick_ready;
   logic [SLOT_W-1:0]           pick_slot;
@@ -449,6 +450,7 @@ module tsu
     .wake_load_valid       (wake_load_valid),
     .wake_load_slot        (wake_load_slot),
     .wake_load_count       (wake_load_count),
+    .load_take             (load_take),
     .wk_valid              (wk_valid),
     .wk_ready              (wk_ready),
     .wk_slot               (wk_slot),
@@ -510,7 +512,9 @@ module tsu
     .pick_slot            (pick_slot),
     .pick_ready           (pick_ready),
     .wake_load_valid      (wake_load_valid),
+    .wake_load_count      (wake_load_count),
     .wake_load_task_id    (wake_load_task_id),
+    .load_take            (load_take),
     .tbl_tid_valid        (tbl_tid_valid),
     .tbl_tid_slot         (tbl_tid_slot),
     .tbl_tid_ready        (tbl_tid_ready),

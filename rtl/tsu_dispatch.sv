@@ -14,9 +14,11 @@ module tsu_dispatch
   input  logic [SLOT_W-1:0]    pick_slot,
   output logic                 pick_ready,
 
-  // task ID of the task loaded in this cycle
+  // task loaded in this cycle, and its flit sent at once
   input  logic                 wake_load_valid,
+  input  logic [2:0]           wake_load_count,
   input  logic [TASK_W-1:0]    wake_load_task_id,
+  output logic                 load_take,
 
   // task ID read
   output logic                 tbl_tid_valid,
@@ -90,11 +92,32 @@ module tsu_dispatch
   assign head_read = tbl_tid_valid & tbl_tid_ready;
 
   assign bypass_flit = dispatch_en & head_valid & head_bypass & !tbl_tid_rdata_valid;
-  assign flit = tbl_tid_rdata_valid | bypass_flit;
   assign pop = head_read | bypass_flit;
 
+  // LOAD FLIT
+  // A task loaded with no waits is ready at once. When nothing else is
+  // queued its flit goes out at the next edge and it never enters the pick.
+  // A load whose waits all ended before the load is left to the pick, so
+  // the early count compare in wake stays off this path. A pick taken in
+  // the same cycle needs a second credit.
+
+  logic load_room;
+
+  assign load_room = !head_valid & !tbl_tid_rdata_valid & ((credits > 4'd1) | ((credits != 4'd0) & !pick_valid));
+  assign load_take = dispatch_en & wake_load_valid & (wake_load_count == 3'd0) & load_room;
+  assign flit = tbl_tid_rdata_valid | bypass_flit | load_take;
+
   assign dispatch_valid = flit;
-  assign dispatch_slot = tbl_tid_rdata_valid ? read_slot : queue_slot[0];
+
+  always_comb begin
+    if (tbl_tid_rdata_valid) begin
+      dispatch_slot = read_slot;
+    end else if (load_take) begin
+      dispatch_slot = wake_load_task_id[SLOT_W-1:0];
+    end else begin
+      dispatch_slot = queue_slot[0];
+    end
+  end
 
   assign unsent_valid[0] = head_valid;
   assign unsent_valid[1] = queue_count == 2'd2;
@@ -155,6 +178,8 @@ module tsu_dispatch
         dsp_data <= {tbl_tid_rdata[TASK_W-SLOT_W-1:0], read_slot};
       end else if (bypass_flit) begin
         dsp_data <= bypass_task;
+      end else if (load_take) begin
+        dsp_data <= wake_load_task_id;
       end
     end
   end

@@ -228,8 +228,9 @@ module tsu_release
   end
 
   // OP SOURCE
-  // The drain head goes first. With the drain queue empty, a completing
-  // row is released straight from the table data.
+  // Every completing row waits one cycle in the drain queue. Releasing it
+  // straight from the table data put the macro read, the lane pick and the
+  // VST's room check on one path, which missed the period by 0.38 ns.
 
   logic                  from_drain;
   logic                  source_valid;
@@ -239,11 +240,11 @@ module tsu_release
   logic [7:0]            source_sent;
 
   assign from_drain = drain_count != 2'd0;
-  assign source_valid = from_drain | complete;
-  assign source_slot = from_drain ? drain_slot[0] : stage_tag[SLOT_W-1:0];
-  assign source_modes = from_drain ? drain_modes[0] : tbl_cpl_rdata[46:39];
-  assign source_entries = from_drain ? drain_entries[0] : tbl_cpl_rdata[159:64];
-  assign source_sent = from_drain ? drain_sent[0] : 8'd0;
+  assign source_valid = from_drain;
+  assign source_slot = drain_slot[0];
+  assign source_modes = drain_modes[0];
+  assign source_entries = drain_entries[0];
+  assign source_sent = drain_sent[0];
 
   // RELEASE OPS
   // Operand k gives op 2k (its read or write) and op 2k+1 (the
@@ -336,7 +337,7 @@ module tsu_release
   logic [0:0] push_index;
 
   assign drain_pop = from_drain & finish;
-  assign drain_push = complete & (from_drain | !finish);
+  assign drain_push = complete;
   assign push_index = 1'(drain_count - 2'(drain_pop));
 
   always_ff @(posedge clk) begin
@@ -361,7 +362,7 @@ module tsu_release
       drain_slot[push_index] <= stage_tag[SLOT_W-1:0];
       drain_modes[push_index] <= tbl_cpl_rdata[46:39];
       drain_entries[push_index] <= tbl_cpl_rdata[159:64];
-      drain_sent[push_index] <= from_drain ? 8'd0 : lane_sent;
+      drain_sent[push_index] <= 8'd0;
     end
   end
 

@@ -11,6 +11,7 @@ module tsu_wake
   input  logic                          wake_load_valid,
   input  logic [SLOT_W-1:0]             wake_load_slot,
   input  logic [2:0]                    wake_load_count,
+  input  logic                          load_take,        // dispatch sends the loaded task at once
 
   // wake events from the VST banks
   input  logic [3:0]                    wk_valid,
@@ -531,7 +532,8 @@ module tsu_wake
 
   // SLOT STATE
   // A busy slot holds a task from start to free. Taken marks a task that
-  // the pick has passed to dispatch, and it is cleared at the next start.
+  // the pick, or dispatch straight at its load, has passed to dispatch, and
+  // it is cleared at the next start.
   // The per-slot counter holds the open waits less one, from load on. A
   // count down before load also reaches the counter, which load then
   // overwrites, so only the ready bit needs the loaded bit.
@@ -552,7 +554,7 @@ module tsu_wake
         waits[s] <= waits[s] - 2'd1;
       end
 
-      if (take_hit[s]) begin
+      if (take_hit[s] | (load_hit[s] & load_take)) begin
         slot_taken[s] <= 1'b1;
       end else if (start_hit[s]) begin
         slot_taken[s] <= 1'b0;
@@ -573,7 +575,7 @@ module tsu_wake
         slot_busy[s] <= 1'b0;
       end else begin
         if (load_hit[s]) begin
-          ready[s] <= load_zero;
+          ready[s] <= load_zero & !load_take;
         end else if (count_hit[s] & loaded[s]) begin
           ready[s] <= waits[s] == 2'd0;
         end else if (take_hit[s]) begin
