@@ -759,35 +759,18 @@ module tsu_map_bank
   // CLEAR DECISION
 
   // A clear op reads no macro. Its version still sits at its location when
-  // the VST shows it current and no rename op that replaced it is on its way
-  // to the VST. Such an op may wait in the output queue, or it left in the
-  // last cycle and its status write is not yet in the VST flops.
+  // the VST shows it current and no rename op in the output queue replaced
+  // it. The VST counts an op it took in the last cycle already.
   logic [255:0]         current_row;
   logic [OUT_DEPTH-1:0] out_replaces;
-  logic                 sent_replaces;
-  logic [VER_W-1:0]     sent_version;
   logic                 replaced;
 
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out_replaces
     assign out_replaces[i] = !out_kind[i] & (out_mode[i][1] & out_v_valid[i] | out_e_valid[i]);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sent_replaces <= 1'b0;
-    end else begin
-      sent_replaces <= out_pop & out_replaces[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_pop) begin
-      sent_version <= out_version[0];
-    end
-  end
-
   always_comb begin
-    replaced = sent_replaces & (sent_version == m1_version);
+    replaced = 1'b0;
     for (int i = 0; i < OUT_DEPTH; i++) begin
       replaced = replaced | ((out_count > 2'(i)) & out_replaces[i] & (out_version[i] == m1_version));
     end
