@@ -65,9 +65,10 @@
       "tests/cases/reset_core.hex",
       "tests/cases/reset_fabric.hex",
       "tests/cases/ahb.hex",
-      "tests/cases/review.hex"
+      "tests/cases/review.hex",
+      "tests/cases/banks.hex"
     ],
-    "seconds": 12,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=stream",
@@ -79,7 +80,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=ahb",
-      "+test=review"
+      "+test=review",
+      "+test=banks"
     ],
     "timescale": "1ns/1ps"
   },

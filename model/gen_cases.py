@@ -18,7 +18,8 @@ OP = dict(END=0, OFFER=1, WAIT_TAKEN=2, WAIT_DSP=3, WAIT_HELD=4, CYCLES=5, QUIET
           OPEN=7, CLOSE=8, PUSH=9, CREDITS=10, CPL=11, READ=12, WRITE=13, DRAIN=14,
           CHECK_COUNTS=15, NOT_DSP=16, RATE=17, INTAKE_MODE=18, CPL_MODE=19, PAIR=20,
           LATENCY=21, RESET_CORE=22, RESET_FABRIC=23, POLL=24, AHB_SUITE=25, NO_TAKE=26,
-          NO_DSP=27, CREDIT_PULSE=28, SWEEP_CHECK=29, FILL=30)
+          NO_DSP=27, CREDIT_PULSE=28, SWEEP_CHECK=29, FILL=30, PACE=31,
+          CREDIT_CPL=32)
 
 # READ flags
 POOL_RELATIVE = 1
@@ -647,6 +648,12 @@ def readwrite(case):
     case.drain()
 
 
+def line_at(bank, row, upper):
+    """The line address with this bank and set whose bits 41:16 are upper."""
+    fold = (upper ^ (upper >> 10) ^ (upper >> 20)) & 0x3FF
+    return (upper << 16) | ((((row << 2) | bank) ^ fold) << 6)
+
+
 def random_line(rng):
     return rng.getrandbits(36) << 6
 
@@ -1203,6 +1210,202 @@ def review(case):
     case.drain()
 
 
+def banks(case):
+    rng = case.rng
+    case.emit("INTAKE_MODE", 0)
+
+    # every set bit in every bank, with a held producer and the same tag one set away
+    upper = 0x2A5_A5A5
+    producers = []
+    for bank in range(4):
+        for bit in range(8):
+            for row in (1 << bit, 0xFF ^ (1 << bit)):
+                address = line_at(bank, row, upper)
+                assert ref.map_location(address) == (bank, row)
+                producers.append((case.task([(ref.WRITE, address)], group=1, exec_cycles=4),
+                                  address, line_at(bank, row ^ (1 << bit), upper)))
+    case.offer()
+    case.wait_held(producers[-1][0])
+    waiting = []
+    free = []
+    for _, address, other in producers:
+        waiting.append(case.task([(ref.READ, address)], exec_cycles=4))
+        free.append(case.task([(ref.READ, other), (ref.WRITE, other ^ (1 << 40))], exec_cycles=4))
+    case.offer()
+    for index in free:
+        case.wait_dispatched(index, within=2000)
+    for index in waiting:
+        case.not_dispatched(index)
+    case.open(1)
+    for index in waiting:
+        case.wait_dispatched(index)
+    case.close(1)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # one descriptor a cycle with one or two operands, and one every two cycles with four
+    for width, cycles in ((1, 1), (2, 1), (4, 2)):
+        first = len(case.records)
+        for k in range(96):
+            case.task([(ref.WRITE, line_at((k + n) % 4, k % 64, 0x31_0000 + n)) for n in range(width)],
+                      exec_cycles=4)
+        case.offer()
+        case.emit("PACE", first + 16, first + 80, 64 * cycles + 16)
+        case.quiet(100)
+
+    # four operands of each descriptor in one bank
+    for bank in range(4):
+        first = len(case.records)
+        for k in range(64):
+            reads = [line_at(bank, (4 * k + n) % 256, 0x32_0000 + bank) for n in range(2)]
+            writes = [line_at(bank, (4 * k + 2 + n) % 256, 0x33_0000 + bank) for n in range(2)]
+            case.task([(ref.READ, reads[0]), (ref.WRITE, writes[0]), (ref.READ, reads[1]),
+                       (ref.WRITE, writes[1])], exec_cycles=4)
+        case.offer()
+        case.emit("PACE", first + 8, first + 56, 48 * 10)
+        case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # readers pushed on each new version while the bank goes on granting
+    for bank in range(4):
+        pairs = []
+        for k in range(40):
+            address = line_at(bank, (37 * k + 5) % 256, 0x34_0000 + bank)
+            writer = case.task([(ref.WRITE, address)], group=2, exec_cycles=rng.randint(4, 12))
+            pairs.append((writer, case.task([(ref.READ, address)], exec_cycles=4)))
+        case.offer()
+        case.wait_held(pairs[-1][0])
+        for _, reader in pairs:
+            case.not_dispatched(reader)
+        case.open(2)
+        for _, reader in pairs:
+            case.wait_dispatched(reader)
+        case.close(2)
+        case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+
+    # each bank's pool to its last versions, with a reader waiting on every version, then a few
+    # versions freed from one part of each bitmap word and taken again
+    for bank, shift in ((0, 0), (1, 0), (2, 0), (3, 0), (1, 6), (2, 6), (3, 6)):
+        first = len(case.records)
+        for k in range(0, 256, 2):
+            addresses = [line_at(bank, k + n, 0x35_0000 + 0x10 * bank + shift) for n in range(2)]
+            freed = (k % 32) // 4 == (k // 32 + shift) % 8 and k % 4 == 0
+            case.task([(ref.WRITE, x) for x in addresses], group=8 if freed else 3, exec_cycles=4)
+            case.task([(ref.READ, x) for x in addresses], exec_cycles=4)
+        case.fill(first, 256, 4, 8)
+        last = [case.task([(ref.WRITE, line_at(bank, k, 0x35_0008 + 0x10 * bank + shift))], group=3,
+                          exec_cycles=4) for k in range(2)]
+        case.offer()
+        for index in last:
+            case.wait_dispatched(index, within=3000)
+        case.quiet(60)
+        case.open(8)
+        case.quiet(100)
+        again = [case.task([(ref.WRITE, line_at(bank, k, 0x35_0009 + 0x10 * bank + shift))], group=3,
+                           exec_cycles=4) for k in range(12)]
+        case.offer()
+        for index in again:
+            case.wait_dispatched(index, within=3000)
+        case.close(8)
+        case.open(3)
+        case.quiet(100)
+        case.close(3)
+        case.read(ref.REG_POOL_FREE)
+
+    # bursts of retirements in every bank, then the addresses again
+    for bank in range(4):
+        lines = [line_at(bank, (11 * k + 3) % 256, 0x36_0000 + bank) for k in range(120)]
+        for k in range(30):
+            case.task([(ref.WRITE, lines[4 * k + n]) for n in range(4)], group=4, exec_cycles=4)
+        case.offer()
+        case.quiet(60)
+        case.open(4)
+        for k in range(30):
+            case.task([(ref.READ, lines[4 * k + n]) for n in range(2)] +
+                      [(ref.WRITE, lines[4 * k + 2 + n]) for n in range(2)], exec_cycles=4)
+        case.offer()
+        case.close(4)
+        case.quiet(100)
+        writers = [case.task([(ref.WRITE, lines[4 * k + n]) for n in range(4)], group=5, exec_cycles=4)
+                   for k in range(0, 30, 3)]
+        readers = [case.task([(ref.READ, lines[4 * k + n]) for n in (1, 3)], exec_cycles=4)
+                   for k in range(0, 30, 3)]
+        case.offer()
+        case.wait_held(writers[-1])
+        for index in readers:
+            case.not_dispatched(index)
+        case.open(5)
+        for index in readers:
+            case.wait_dispatched(index)
+        case.close(5)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+
+    # writes into sets whose ways hold ready and unready versions
+    for bank in range(4):
+        row = (29 * bank + 7) % 256
+        tags = [line_at(bank, row, 0x37_0000 + k) for k in range(6)]
+        spare = [line_at(bank, (row + 1 + k) % 256, 0x37_0100 + k) for k in range(4)]
+        case.task([(ref.WRITE, tags[0])], exec_cycles=4)
+        case.task([(ref.READ, tags[0])], group=9, exec_cycles=4)
+        case.task([(ref.WRITE, tags[1])], group=6, exec_cycles=4)
+        case.offer()
+        case.quiet(60)
+        case.mark_evictions()
+        case.task([(ref.WRITE, tags[2])], group=6, exec_cycles=4)
+        case.offer()
+        case.quiet(60)
+        case.read_evictions()
+        reader = case.task([(ref.READ, tags[2]), (ref.READ, tags[1])], exec_cycles=4)
+        case.task([(ref.WRITE, tags[3]), (ref.WRITE, spare[0])], group=6, exec_cycles=4)
+        case.task([(ref.WRITE, tags[4]), (ref.WRITE, spare[1])], group=6, exec_cycles=4)
+        blocked = case.task([(ref.WRITE, tags[5]), (ref.READ, tags[3])], exec_cycles=4)
+        case.offer()
+        case.quiet(100)
+        case.not_dispatched(reader)
+        case.not_dispatched(blocked)
+        case.open(6)
+        case.wait_dispatched(blocked)
+        case.wait_dispatched(reader)
+        case.open(9)
+        case.quiet(60)
+        case.close(6)
+        case.close(9)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+    case.emit("CHECK_COUNTS")
+
+    # completions at and after the edge of a flit, for its slot and for the slot 32 above
+    base = case.id_base & ~0x1FF
+    flit_slots = [slot for slot in range(0x180) if not slot & 0x20][:96]
+    held = {}
+    for item, slot in enumerate(flit_slots):
+        if item % 2:
+            held[item] = case.task([], group=7, exec_cycles=4, task_id=base + 0x10000 + (slot | 0x20))
+    case.offer()
+    case.wait_held(held[95])
+    case.credit_return(False)
+    for n in range(case.credits):
+        case.task([], exec_cycles=4, task_id=base + 0x20000 + 0x1F0 + n)
+    case.offer()
+    case.quiet(40)
+    for item, slot in enumerate(flit_slots):
+        task_id = base + 0x40000 + slot
+        case.task([], exec_cycles=4, task_id=task_id)
+        case.offer()
+        case.quiet(20)
+        tag = case.tag(held[item], flip=1) if item % 2 else (task_id ^ 0x200) & 0xFFF
+        case.model.credits += 1
+        case.emit("CREDIT_CPL", tag, (item // 8) % 12)
+        case.settle()
+    case.credit_return(True)
+    case.open(7)
+    case.quiet(100)
+    case.emit("CHECK_COUNTS")
+    case.drain()
+
+
 RUNS = dict(workload=(workload, 0, "recurring reference mix, intake offered every cycle"),
             stream=(stream, None, "reference mix on objects written once"),
             latency=(latency, None, "intake and wake latency without contention"),
@@ -1213,7 +1416,8 @@ RUNS = dict(workload=(workload, 0, "recurring reference mix, intake offered ever
             reset_core=(reset_core, None, "core reset alone in mid-traffic"),
             reset_fabric=(reset_fabric, None, "fabric reset alone in mid-traffic"),
             ahb=(ahb, None, "register access and control bits"),
-            review=(review, None, "plan review cases"))
+            review=(review, None, "plan review cases"),
+            banks=(banks, None, "every bank: set bits, pool limits, retirement bursts and the flit edge"))
 
 
 def main():

@@ -78,6 +78,8 @@ module tsu_tb;
   localparam int OP_CREDIT_PULSE = 28;
   localparam int OP_SWEEP_CHECK = 29;
   localparam int OP_FILL = 30;
+  localparam int OP_PACE = 31;
+  localparam int OP_CREDIT_CPL = 32;
 
   // READ flags
   localparam int POOL_RELATIVE = 1;
@@ -450,7 +452,11 @@ module tsu_tb;
       cpl_current = -1;
     end else begin
       outcome = classify(cpl_tag);
-      if (outcome != inject_class)
+      if (outcome == VALID) fail($sformatf("injected completion %h would complete its task", cpl_tag));
+      if (inject_class < 0)
+        $display("completion %h taken %0d cycles after the last flit (%h), class %0d", cpl_tag, cycle - flit_cycle,
+                 history_flit, outcome);
+      if (inject_class >= 0 && outcome != inject_class)
         fail($sformatf("injected completion %h is %0d on the bench's slot view, the case file says %0d",
                        cpl_tag, outcome, inject_class));
       case (outcome)
@@ -560,6 +566,7 @@ module tsu_tb;
   endtask
 
   logic [47:0] history_flit;
+  longint flit_cycle;
   longint inject_cycle;
 
   always @(posedge clk) begin : clk_side
@@ -602,7 +609,10 @@ module tsu_tb;
       end
       if (dsp_valid) on_flit();
       else if (dsp_data != history_flit) fail($sformatf("dsp_data moved from %h to %h between flits", history_flit, dsp_data));
-      if (dsp_valid) history_flit = dsp_data;
+      if (dsp_valid) begin
+        history_flit = dsp_data;
+        flit_cycle = cycle;
+      end
       if (dsp_credit) begin
         if (outstanding > 0) outstanding--;
         last_event = cycle;
@@ -1305,6 +1315,25 @@ module tsu_tb;
           skip_from = a + count;
           skip_to = a + b;
           in_limit = a + b;
+        end
+        OP_PACE: begin
+          wait_taken(b);
+          $display("step %0d: tasks %0d to %0d taken in %0d cycles", pc, a, b, take_cycle[b] - take_cycle[a]);
+          if (take_cycle[b] - take_cycle[a] > c)
+            fail($sformatf("step %0d: tasks %0d to %0d taken in %0d cycles, at most %0d expected", pc, a, b,
+                           take_cycle[b] - take_cycle[a], c));
+        end
+        OP_CREDIT_CPL: begin
+          // One credit frees one flit, and a completion follows it at a set offset. The class is the
+          // bench's own, from the slot state at the edge that takes the completion.
+          while (inject_request) step_clk();
+          extra_credits = 1;
+          repeat (b) step_clk();
+          inject_tag = 12'(a);
+          inject_class = -1;
+          inject_after_reset = 0;
+          inject_request = 1;
+          while (inject_request || extra_credits > 0) step_clk();
         end
         default: fail($sformatf("unknown script step %0d at %0d", op, pc));
       endcase
