@@ -885,12 +885,20 @@ The measured figures are entered in the table below.
      - Cell area (um2)
      - Core (um2)
      - Outline (um)
-   * -
-     -
-     -
-     -
-     -
-     -
+   * - 1024 (run synth-1)
+     - 151,512
+     - 24,004
+     - 19,713
+     - 60,590
+     - 194.8 x 311.0
+   * - 768 (run synth-2)
+     - 138,310
+     - 21,704
+     - 17,867
+     - 57,220
+     - 189.2 x 302.4
+
+Both counts are far above 50,000 cells, so ``VERSIONS`` is 768, the lowest setting. Half of the cells are the version status flops and their two read ports in the VST. The specification's planned size of 100,000 cells allows 150,000 in the synthesized netlist, and synth-2 is inside that. The count against the requirement of about 50,000 cells stays an open item.
 
 Floorplan
 ~~~~~~~~~

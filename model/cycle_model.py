@@ -214,7 +214,7 @@ class Rename:
             if all(k in record["results"] for k in used) and all(k in record["links"] for k in record["waits"]):
                 model.entries[task.slot] = record["results"]
                 model.table_requests[task.slot & 1].append(("write", task.slot))
-                model.wake.load(task.slot, len(record["waits"]), task)
+                model.wake.load(task.slot, len(record["waits"]))
                 self.window[index] = None
                 if index == self.stage_entry:
                     self.stage_entry = None
@@ -854,7 +854,7 @@ class Wake:
         self.counter[slot] = 0
         self.loaded[slot] = False
 
-    def load(self, slot, count, task):
+    def load(self, slot, count):
         self.counter[slot] += count
         self.loaded[slot] = True
         if self.counter[slot] == 0:
@@ -932,7 +932,7 @@ class Release:
         self.requested = False
         self.model.wake.state[task.slot] = "done"
 
-    def read_granted(self, slot):
+    def read_granted(self):
         self.data_ready.append(self.accepted)
         self.accepted = None
 
@@ -1076,7 +1076,7 @@ class Model:
                 self.stats.count(f"table{half} operand columns", 1 if operand_used else 0)
             for kind, value in granted:
                 if kind == "completion":
-                    self.release.read_granted(value)
+                    self.release.read_granted()
                 elif kind == "link":
                     self.wake.link_waiting.remove(value)
                     self.wake.continuations.append((self.cycle, self.links[value]))

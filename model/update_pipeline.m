@@ -1,5 +1,3 @@
--- Map and VST update pipelines of one bank, cycle by cycle.
-
 const
   REVISION: 0;       -- 0 base rule, 1 earlier release, 2 earlier release without the next-writer gate
   RW_HOLD: 1;        -- 1 holds a read-write version until its row read is back, 0 as first written
@@ -27,7 +25,7 @@ type
   location_t: 0..1;            -- 0 the way, 1 the overflow entry
   count_t: 0..MAX_CONSUMERS;
   counter_t: -1..1;
-  state_t: enum {IDLE, PENDING, DISPATCHED};
+  state_t: enum {IDLE, PENDING};
   release_kind_t: enum {REL_R, REL_W, REL_NWD};
   macro_kind_t: enum {PUSH, READ_ROW};
 
@@ -350,11 +348,6 @@ begin
   end;
   frees[free_count] := version;
   free_count := free_count + 1;
-end;
-
-procedure not_current(version: version_t);
-begin
-  status[version].cur := false;
 end;
 
 -- MAP

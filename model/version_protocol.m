@@ -1,5 +1,3 @@
--- Version protocol of one map and VST bank, one message at a time.
-
 const
   REVISION: 0;    -- 0 base rule, 1 earlier release, 2 earlier release without the next-writer gate
   SLOTS: 2;
@@ -27,7 +25,7 @@ type
   count_t: 0..MAX_CONSUMERS;
   counter_t: -OPS..OPS;
   index_t: 0..DEPTH;
-  state_t: enum {IDLE, PENDING, DISPATCHED};
+  state_t: enum {IDLE, PENDING};
   release_kind_t: enum {REL_R, REL_W, REL_NWD};
   macro_kind_t: enum {PUSH, READ_ROW};
 
@@ -153,7 +151,7 @@ var
   mops: array[0..0] of mop_t;      -- the registered map output
   mop_count: 0..1;
   release_queue: array[0..RELEASE_DEPTH-1] of release_item_t;
-  release_count: index_t;
+  release_count: 0..RELEASE_DEPTH;
   pred_queue: array[0..PRED_DEPTH-1] of pred_item_t;
   pred_count: 0..PRED_DEPTH;
   macro_fifo: array[0..MACRO_DEPTH-1] of macro_item_t;
