@@ -23,79 +23,79 @@ Plan review
      - serious
      - M1 overrides the way data with the posted writes to the same set, newest first, and with the overflow. Every install enters the posted-write buffer or the overflow in M1, so the next operation sees it and a chosen location is taken at once.
      - chains (back-to-back read after write and write after write on one address and on one set), pipeline model
-     -
+     - chains and review pass
    * - O2
      - T2 finds V1 not ready and writes its push a cycle later, but T1's completion has already read V1's chain head. The walk misses T2, which is not dispatched and keeps its slot for good.
      - serious
      - The ready bit is in the status flops, where the release port acts before the rename port in the same cycle. Pushes and walk reads go through one in-order macro pipeline per bank. A push is therefore on the chain when it is walked, or is not made because the version is already ready.
      - chains (completion-to-rename offset swept over the pipeline), pipeline model
-     -
+     - chains passes, pipeline model finds no error
    * - O3
      - T1 (long) and T3 (short) both write A and nobody reads V1. T3 completes first, V1 is freed and granted again, and T1's late completion marks the reused version ready and wakes its waiters early.
      - serious
      - Revision A frees a version only when it is ready, its next writer is done and it has no consumers, and tests at each of these events. Revision B also requires the version to be ready.
      - review (write after write with completions reversed and no reader, on both revisions), message model
-     -
+     - review passes on revision A, message model passes for revision A and gated revision B
    * - O4
      - A VST bank taken from ``version[9:8]`` with a lowest-free pick puts most live versions in banks 0 and 2, and those banks limit the rate to 0.33 tasks per cycle.
      - serious
      - Replaced by change C1. A version comes from the VST bank of its address's map bank, and the address hash spreads the addresses over the four banks.
      - workload (throughput figure), cycle model (accesses per bank)
-     -
+     - open: workload gives 359 M tasks/s, and the VST row pipeline binds
    * - O5
      - The fakeram has no write mask, so putting the predecessor into a new VST row costs a whole-row write at every write rename, 8 of the 8 VST accesses of a task.
      - serious
      - A plain write keeps its predecessor in its operand entry in the table. A read-write's predecessor sits in the new row, which is held in the row buffer and reaches the macro only when the buffer needs its place.
      - cycle model (VST macro accesses per task), workload
-     -
+     - open: the VST row pipeline binds (cycle model, bench probe)
    * - L1
      - T reads A and B and writes C, all in one set whose two ways hold A and B. T is a consumer of both, so neither way frees before T completes, and T never gets past rename.
      - serious, deadlock
      - A write may evict any ready version, with or without consumers, and the evicted version is treated as superseded with its next writer done. Each bank has a two-entry overflow for a task's own unready installs.
      - capacity (two reads and a write, three writes and four writes into one set), message model with one-way sets
-     -
+     - capacity passes, message model finds no error
    * - L2
      - A descriptor names one address twice, for example a write in op0 and a read in op2. The task waits on its own write, or two lanes install the address in both ways.
      - serious
      - Intake merges operands with one address into one operand with the union of their modes, and counts the removed operands in ``OPS_MERGED``.
      - readwrite (every pair of modes on one address, and three and four operands on one address)
-     -
+     - readwrite passes
    * - L3
      - Two releases free two versions of one allocator half in one cycle and one free is lost for good. Writes that always sit in op0 and op2 take their versions from one half only.
      - serious
      - Each bank has a free FIFO of 4 that takes one free from each status port per cycle and holds the ports when full, and each half reclaims one version per cycle. Grants follow the address's bank (C1), so the operand position no longer picks the half.
      - capacity (paired frees in the two banks of one allocator half), every run ending with ``POOL_FREE`` equal to ``VERSIONS``
-     -
+     - capacity and review pass, and every run ends with the pool full
    * - L4
      - With every credit spent, ``rst_n`` alone sets the credit count back to 8 while the dispatcher still holds flits. A completion from before the reset whose tag matches a new task releases that task early.
      - serious
      - The dispatcher's credit side and the completion source are reset with ``rst_n``.
      - reset_core (core reset in mid-traffic with the credits spent, and a transfer in the first cycle after it)
-     -
+     - reset_core passes
    * - L5
      - After ``hresetn`` alone the core side sees the request toggle and writes a register that the fabric never wrote. A four-phase handshake reset on one side only can also return stale data.
      - serious
      - Either reset resets both sides of the crossing. The ``hclk`` side starts a request only when it sees the acknowledge low. A transfer that waits across a core reset is held and carried out after it.
      - reset_fabric and reset_core (each reset alone with an access pending, and an access in the first cycle after it), ahb
-     -
+     - reset_fabric, reset_core and ahb pass
    * - B1
      - Tasks that write new addresses take two versions each and free none, so the pool is empty after about 512 tasks under either release rule. A scan for idle versions cannot keep up.
      - serious, deadlock
      - Both revisions retire a current version that is ready and has no consumers. The map entry is cleared first and the version is freed after (C5).
      - stream (at least 4 x ``VERSIONS`` tasks of the written-once pattern), message model with retirement, cycle model on both patterns
-     -
+     - stream passes
    * - B2
      - The plan counted 9,000 flops, but the status bits of 1,024 versions, the allocator and the slot counters alone come to more than 11,000.
      - moderate
      - The flops are estimated again with the status in flops, the centre band is widened, and ``VERSIONS`` is set from the first synthesis count.
      - first synthesis, with its figures in the specification's measured table
-     -
+     - open: synth-2 has 138,310 cells and 21,704 flops
    * - B3
      - M6 and M8 both run horizontally, so nothing joins them and the M9 pins do not reliably feed the lower grid.
      - serious
      - Sparse M7 straps join M6 and M8, with via cut pitches that the ASAP7 rule deck accepts.
      - grid and IR checks of the first full sign-off run
-     -
+     - not run: no routed grid yet
 
 Architecture changes
 --------------------
@@ -115,31 +115,31 @@ Architecture changes
      - moderate
      - A version is taken from the VST bank whose number equals its address's map bank. The two rename and two release lanes feed four independent bank pipelines through queues, the crossbar goes, and per-address order follows from per-bank order. Each allocator half serves two banks, and a bank's pool is ``VERSIONS``/4.
      - pipeline model, cycle model (bank balance), chains, capacity (one bank's pool empty while the others have room)
-     -
+     - chains and capacity pass, both models find no error
    * - C2
      - A 2-bit consumer count that spills to the VST row makes read renames and releases read and write the bank whenever the count overflows or empties, which the VST budget cannot carry.
      - moderate
      - The consumer count is 4 bits in the status flops. A read of a version that already has 15 consumers waits until one is released. Reads that find a ready version, and read releases, never touch the VST macro.
      - capacity (16 readers of one version), cycle model
-     -
+     - capacity passes
    * - C3
      - Walking a chain took a table link read for every waiter, the last one included, and the table has no cycle to spare at the required rate (R4).
      - serious
      - The VST row holds the chain head with a has-successor bit, the map location and the read-write predecessor. Links carry the same bit, so the last waiter needs no link read.
      - chains (chains of one, two and many waiters), cycle model (table accesses per task)
-     -
+     - chains passes
    * - C4
      - A task whose first pair is on a waiter chain can be woken before its second pair is renamed, before its counter is set and before its link is in the table (R1).
      - serious
      - The slot counter starts at zero when the task enters the rename window, may go below zero, and is loaded with the number of pushes at the table write. Links of tasks still in the window are answered from the window.
      - chains (producer completing during the dependent's rename), pipeline model
-     -
+     - chains and review pass, pipeline model finds no error
    * - C5
      - Freeing a version at retirement loses a read that looked it up just before the free (R2).
      - serious
      - Retirement clears the map entry first. A recheck behind all earlier lookups frees the version only if it has no consumers, and otherwise leaves it as an evicted version that its last release frees.
      - stream, message model, pipeline model
-     -
+     - stream passes; the models check a clear that reads the entry, not the RTL's clear without a read
 
 Second reading
 --------------
@@ -159,28 +159,59 @@ Second reading
      - serious, hang
      - The counter is loaded at the table write and may go below zero before it. Links are served from the rename window while the task is there (C4).
      - chains, pipeline model
-     -
+     - fixed: review case passes, both models hold
    * - R2
      - A version is retired and freed while a read that found it in the map before the clear has not yet added its consumer. The version is granted again and the read counts on the reused version.
      - serious
      - Clear, then recheck behind the earlier lookups (C5).
      - stream, message model, pipeline model
-     -
+     - fixed: review case passes, both models hold
    * - R3
      - In revision B a write hit frees the superseded version V at rename and V is granted again. When the next writer completes, its next-writer-done event tests V once more and frees the reused version a second time.
      - serious
      - In revision B the next-writer-done event neither tests nor updates the predecessor. The ECO carries this change.
      - review on revision B (write after write with the first writer completing first, and reuse of the freed version), message model with the revision B rule
-     -
+     - not built yet: both models fail without the gate and pass with it
    * - R4
      - At one task every two cycles each table half has four cycles per column group per task. The row write, the completion read and one link read per waiter fill the operand group, so a chain that needs one more read slows the rate.
      - serious
      - Has-successor bit on chain heads and links (C3), and the table accesses per task counted in the bank budget.
      - cycle model (table accesses per task), chains
-     -
+     - fixed for the table, which does not bind; the rate is still open
    * - R5
      - In revision B a write that supersedes an idle version asks for a free on the port that eviction frees also use. When both meet on that port in one cycle, one free is lost and the pool shrinks for good.
      - serious
      - Each VST status port sends at most one free per cycle into the bank's free FIFO, which takes two writes per cycle and holds the ports when it is full.
      - capacity on revision B (frees from both ports of one bank in one cycle), every run ending with ``POOL_FREE`` equal to ``VERSIONS``
-     -
+     - revision A ports in place, review case passes; revision B not built yet
+
+
+Model findings
+--------------
+
+The Murphi models found these cases in the contract as first written. Results of the bench are from ``signoff run --only lock,design,bench,mutants`` at commit 0a2dfff, and of the models from ``make model`` at commit e566f69.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Result
+   * - M1
+     - T1 has a read-write of A and T2 writes A, so T2's predecessor is T1's new version N1. With the VST op FIFO backed up, T1's release queues the row read that carries its predecessor's release, and T2's next-writer-done frees N1 before that read is carried out. The predecessor's consumer is never removed and the pool stays one short.
+     - serious
+     - Mark N1 retiring until its row read has been carried out, and run the free and retire tests then.
+     - open: not checked in the RTL, and the bench does not back up the FIFO this way
+   * - M2
+     - Retire credits that hold the release port deadlock with a read held at 15 consumers, whose releases sit behind the held retirement.
+     - serious, deadlock
+     - The RTL skips a retirement without a credit and retries it with a sweep of the bank's versions.
+     - the sweep is not in the models; capacity (16 readers) passes
+   * - M3
+     - A posted write drains while M1 holds an op on old macro data, and a younger read misses the newer version.
+     - serious
+     - The RTL replays a held op from M0 with a fresh read.
+     - chains and banks pass

@@ -961,41 +961,88 @@ Resets are synchronous except in the reset synchronizers, because no ASAP7 scan 
 Model results
 -------------
 
-The protocol is model-checked in Murphi at the smallest size at which requests collide: three addresses in one-way sets, three slots, three versions, with completions out of order. The message model covers rename, wake, both release rules, eviction, overflow and retirement. The pipeline model follows the map and VST pipelines cycle by cycle with their queues and bypasses. The cycle model runs both reference workloads.
-
-The Murphi results are given in the table below.
+The protocol is model-checked in Murphi (rumur, C at -O2) in two models. The message model covers rename, wake, both release rules, eviction, overflow and retirement. The pipeline model follows one map bank and one VST bank cycle by cycle with the posted-write buffer, the replay, the two status ports with release first, the macro op FIFO and the row buffer, and takes the window, wake and release lanes at message level. Both run at one bank, three addresses in one set of one way plus one overflow entry, three versions and two slots, with completions out of order. Three slots did not finish within five minutes (over 19 million states), so the models were cut to two. They check ownership (one holder per version, no double free), order (no dispatch before a producer completes, a read sees the newest earlier write), unexpected messages and deadlock (stuck states, and a full pool whenever the bank is quiet). ``make model`` runs every variant below, one at a time on four threads. The figures are from the run of ``make model`` at commit e566f69.
 
 .. list-table::
    :header-rows: 1
 
-   * - Model
-     - Rule
-     - States
-     - Run time
+   * - Variant
      - Result
-     - Left out
-   * -
-     -
-     -
-     -
-     -
-     -
+     - States
+     - Time (s)
+   * - message model, revision A
+     - no error
+     - 6,274,943
+     - 90
+   * - message model, revision B with the next-writer-done gate
+     - no error
+     - 8,926,603
+     - 124
+   * - message model, revision A, two-operand tasks (depth 26)
+     - no error
+     - 16,708,736
+     - 163
+   * - message model, revision B without the gate
+     - fails: next-writer-done for a predecessor no longer owned
+     - 8,108
+     - 0.1
+   * - message model, read-write release as first written
+     - fails: row access for a freed version
+     - 11,795
+     - 0.1
+   * - message model, retire credits alone
+     - fails: deadlock
+     - 2,842,624
+     - 37
+   * - pipeline model, revision A
+     - no error
+     - 6,942,537
+     - 81
+   * - pipeline model, revision B with the gate
+     - no error
+     - 7,547,655
+     - 87
+   * - pipeline model, posted write drained under a held M1
+     - fails: a read did not find the newest earlier write
+     - 131,226
+     - 1.0
 
-The cycle model's results are given in the table below.
+What the models found, and what it means for the RTL:
+
+- Revision B must gate the next-writer-done event so that it neither tests nor updates the predecessor. Without the gate the predecessor can already be free and granted again.
+- A read-write's new version must not be freed while its row read is still queued, because that read carries the predecessor's release. The model's fix marks the version retiring until the row read has been carried out. The RTL has not been checked against this case, and the bench does not reach it (the macro FIFO must be backed up). It is listed as open.
+- Retire credits that hold the release port deadlock with a read held at 15 consumers. The RTL skips a retirement that has no credit and retries it with a sweep, which the models do not contain.
+- A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data.
+- The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.
+- The four review cases on a half-renamed task, a read during retirement, revision B's next-writer-done event and two frees on one port hold in both models, and each of their covers is reached.
+
+The cycle model measures the bank, port and queue occupancy of the contract at 1024 versions over 20,000 cycles after 2,000 cycles of warm-up. A lost cycle is one in which the rename lanes moved fewer than two operands. At a lag of 32 cycles no read waits; at 100 every read waits with one reader per version. The figures are from ``python3 model/cycle_model.py --suite`` at commit e566f69.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pattern
-     - Tasks per cycle
-     - Map bank cycles per task
-     - VST macro accesses per task
-     - Table accesses per task
-   * -
-     -
-     -
-     -
-     -
+   * - Configuration
+     - Recurring addresses
+     - Written once
+     - Random, recurring
+     - Random, written once
+   * - contract as first written, lag 32
+     - 0.400
+     - 0.400
+     - 0.346
+     - 0.337
+   * - contract as first written, lag 100
+     - 0.338
+     - 0.400
+     - 0.338
+     - deadlock
+   * - with the six changes, lags 32 to 160
+     - 0.500, no lost cycle
+     - 0.500, no lost cycle
+     - 0.40 to 0.50
+     - 0.39 to 0.42
+
+The six changes are: both release operations of a plain write in one lane slot, two posted writes a cycle (one per way) with installs alternating between empty ways, retire credits with the consumer capacity check moved into map M1, a 16-row VST row buffer that writes new rows back last, and row reads that bypass the row buffer. The RTL has the balanced ways, the two posted writes and a clear without a macro read, but still has the 8-row buffer, split release operations and the capacity check in the VST. With the reference mix it reaches 0.42 to 0.44 tasks per cycle (359 to 376 M tasks/s in the bench), and its VST row pipeline is the binding resource: row buffer hits are about 8%, and each miss costs a cycle at the head of the macro op FIFO.
 
 Verification plan
 -----------------
@@ -1008,6 +1055,39 @@ The testbench runs and what each checks are given in the table below.
    * - Run
      - Stimulus
      - Checks
-   * -
-     -
-     -
+   * - workload
+     - reference mix, recurring addresses, a descriptor offered every cycle, 4,352 tasks
+     - every dispatch after its producers, each task dispatched once, the intake rate between tasks 256 and 4352 (``FIGURE mtasks_per_s``), pool back to ``VERSIONS``; gives the activity for power
+   * - stream
+     - reference mix, addresses written once, four times ``VERSIONS`` tasks
+     - as workload; the pool would run dry without retirement
+   * - latency
+     - single tasks without contention
+     - ``FIGURE intake_latency_cycles`` (limit 10) and ``FIGURE wake_latency_cycles`` (limit 9), printed by this run only
+   * - chains
+     - read after write, write after write and write after read on one address and one set, out-of-order completion, the completion-to-rename offset swept from -4 to +12 cycles
+     - order of dispatch against the reference model's producers, pool count
+   * - readwrite
+     - read-write operands, every pairing of modes on one address in a descriptor
+     - merging, ``OPS_MERGED``, order
+   * - capacity
+     - pool empty, a set full of unready versions, all 512 slots busy, credits spent, a descriptor whose slot is in flight
+     - no overfill, no loss, intake held and released as the interface states
+   * - errors
+     - stale, duplicate and early completions, duplicate addresses
+     - ``CPL_STALE``, ``CPL_EARLY``, ``CPL_DUP``, ``ERR_LOG`` and its clearing
+   * - reset_core
+     - ``rst_n`` alone in mid-traffic, then a descriptor and a completion in the first cycle they can be taken
+     - ready signals low through the reset and the 256-cycle clear, counters and credits back to reset values
+   * - reset_fabric
+     - ``hresetn`` alone in mid-transfer while tasks flow, then a transfer in the first cycle after the fabric reset ends
+     - tasks unaffected, registers kept, the first transfer served
+   * - ahb
+     - every register, reset values, ``CTRL`` enables, non-word and unaligned transfers, IDLE transfers, unused offsets
+     - values, ERROR response, ``hrdata`` 0 outside a read's last cycle
+   * - review
+     - one case for each serious review finding and for R1 to R5
+     - as chains and capacity, pool count
+   * - banks
+     - every set bit of every bank with waiting readers, intake pace, one-bank bursts, pools filled to the last version, retirement bursts, full sets, completions at the flit edge
+     - order, ``EVICTIONS``, ``POOL_FREE``, intake pace
