@@ -644,7 +644,6 @@ module tsu_map_bank
   // One version field carries V or E, which never occur together.
   logic                             out_push;
   logic                             out_pop;
-  logic [1:0]                       out_place;
   logic [OUT_DEPTH-1:0]             out_kind;
   logic [OUT_DEPTH-1:0][WIN_W-1:0]  out_win;
   logic [OUT_DEPTH-1:0][1:0]        out_op;
@@ -664,7 +663,6 @@ module tsu_map_bank
 
   assign out_push = rename_done | m1_clear;
   assign out_pop = mop_valid & mop_ready;
-  assign out_place = out_count - {1'b0, out_pop};
 
   // rechecks carry no task fields
   assign push_task_win = m1_clear ? '0 : m1_win;
@@ -673,62 +671,49 @@ module tsu_map_bank
   assign push_task_mode = m1_clear ? 2'd0 : m1_mode;
   assign push_version = m1_clear ? m1_version : (hit ? hit_version : loc_version[miss_sel]);
 
-  // The queue shifts toward entry 0, which drives the outputs.
+  // The queue is a ring, so the VST's accept moves only the head pointer.
+  // A shifting queue put that accept in front of every entry's load and
+  // missed the period by 0.14 ns after placement.
+  logic [1:0]           out_head;
+  logic [1:0]           out_tail;
+  logic [OUT_DEPTH-1:0] out_valid;
+
+  function automatic logic [1:0] ring_next(input logic [1:0] index);
+    return (index == 2'(OUT_DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out_entry
     logic take;
     logic entry_clk;
 
-    assign take = out_push & (out_place == 2'(i));
+    assign take = out_push & (out_tail == 2'(i));
 
     tsu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take | out_pop),
+      .enable      (take),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    if (i < OUT_DEPTH - 1) begin : g_shift
-      always_ff @(posedge entry_clk) begin
-        if (take) begin
-          out_kind[i] <= m1_clear;
-          out_win[i] <= push_task_win;
-          out_op[i] <= push_task_op;
-          out_slot[i] <= push_task_slot;
-          out_mode[i] <= push_task_mode;
-          out_v_valid[i] <= m1_clear | hit;
-          out_e_valid[i] <= evict;
-          out_version[i] <= push_version;
-          out_n[i] <= grant_version;
-          out_loc[i] <= {m1_set, place_sel};
-          out_cleared[i] <= cleared;
-        end else begin
-          out_kind[i] <= out_kind[i+1];
-          out_win[i] <= out_win[i+1];
-          out_op[i] <= out_op[i+1];
-          out_slot[i] <= out_slot[i+1];
-          out_mode[i] <= out_mode[i+1];
-          out_v_valid[i] <= out_v_valid[i+1];
-          out_e_valid[i] <= out_e_valid[i+1];
-          out_version[i] <= out_version[i+1];
-          out_n[i] <= out_n[i+1];
-          out_loc[i] <= out_loc[i+1];
-          out_cleared[i] <= out_cleared[i+1];
-        end
-      end
-    end else begin : g_last
-      // the last entry is only ever filled from M1
-      always_ff @(posedge entry_clk) begin
-        out_kind[i] <= m1_clear;
-        out_win[i] <= push_task_win;
-        out_op[i] <= push_task_op;
-        out_slot[i] <= push_task_slot;
-        out_mode[i] <= push_task_mode;
-        out_v_valid[i] <= m1_clear | hit;
-        out_e_valid[i] <= evict;
-        out_version[i] <= push_version;
-        out_n[i] <= grant_version;
-        out_loc[i] <= {m1_set, place_sel};
-        out_cleared[i] <= cleared;
+    always_ff @(posedge entry_clk) begin
+      out_kind[i] <= m1_clear;
+      out_win[i] <= push_task_win;
+      out_op[i] <= push_task_op;
+      out_slot[i] <= push_task_slot;
+      out_mode[i] <= push_task_mode;
+      out_v_valid[i] <= m1_clear | hit;
+      out_e_valid[i] <= evict;
+      out_version[i] <= push_version;
+      out_n[i] <= grant_version;
+      out_loc[i] <= {m1_set, place_sel};
+      out_cleared[i] <= cleared;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_valid[i] <= 1'b0;
+      end else begin
+        out_valid[i] <= take | (out_valid[i] & !(out_pop & (out_head == 2'(i))));
       end
     end
   end
@@ -736,25 +721,33 @@ module tsu_map_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       out_count <= 2'd0;
+      out_head <= 2'd0;
+      out_tail <= 2'd0;
     end else begin
-      out_count <= out_push ? out_place + 2'd1 : out_place;
+      out_count <= out_count + {1'b0, out_push} - {1'b0, out_pop};
+      if (out_pop) begin
+        out_head <= ring_next(out_head);
+      end
+      if (out_push) begin
+        out_tail <= ring_next(out_tail);
+      end
     end
   end
 
   assign mop_valid = out_count != 2'd0;
-  assign mop_kind = out_kind[0];
-  assign mop_win = out_win[0];
-  assign mop_op = out_op[0];
-  assign mop_slot = out_slot[0];
-  assign mop_mode = out_mode[0];
-  assign mop_v_valid = out_v_valid[0];
-  assign mop_v = out_version[0];
-  assign mop_n_valid = !out_kind[0] & out_mode[0][1];
-  assign mop_n = out_n[0];
-  assign mop_e_valid = out_e_valid[0];
-  assign mop_e = out_version[0];
-  assign mop_loc = out_loc[0];
-  assign mop_cleared = out_cleared[0];
+  assign mop_kind = out_kind[out_head];
+  assign mop_win = out_win[out_head];
+  assign mop_op = out_op[out_head];
+  assign mop_slot = out_slot[out_head];
+  assign mop_mode = out_mode[out_head];
+  assign mop_v_valid = out_v_valid[out_head];
+  assign mop_v = out_version[out_head];
+  assign mop_n_valid = !out_kind[out_head] & out_mode[out_head][1];
+  assign mop_n = out_n[out_head];
+  assign mop_e_valid = out_e_valid[out_head];
+  assign mop_e = out_version[out_head];
+  assign mop_loc = out_loc[out_head];
+  assign mop_cleared = out_cleared[out_head];
 
   // CLEAR DECISION
 
@@ -772,7 +765,7 @@ module tsu_map_bank
   always_comb begin
     replaced = 1'b0;
     for (int i = 0; i < OUT_DEPTH; i++) begin
-      replaced = replaced | ((out_count > 2'(i)) & out_replaces[i] & (out_version[i] == m1_version));
+      replaced = replaced | (out_valid[i] & out_replaces[i] & (out_version[i] == m1_version));
     end
   end
 
