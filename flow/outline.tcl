@@ -22,8 +22,8 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin + $core_width}] [
 set outline [open $::env(REPORTS_DIR)/floorplan_outline.txt w]
 foreach {key value} [list cell_area_um2 $synthesized(cell_area_um2) macro_area_um2 $synthesized(macro_area_um2) \
                          utilization $::env(TSU_UTILIZATION) aspect $::env(TSU_ASPECT) \
-                         core_width_um $core_width core_height_um $core_height] {
+                         core_width_um [format %.3f $core_width] core_height_um [format %.3f $core_height]] {
   puts $outline "$key $value"
 }
 close $outline
-puts "Core $core_width x $core_height um from [format %.0f $core_area] um2 of cells and macros."
+puts [format "Core %.3f x %.3f um from %.0f um2 of cells and macros." $core_width $core_height $core_area]

@@ -1,6 +1,6 @@
 # TAPS
-# Every row segment gets a tap at each end and every 25 um between. The macros sit flush or at least 14 um
-# from each other and the core edges, and no rows are left between stacked macros.
+# The endcap is the tap cell itself, so every row segment, however short, has a tap at each end and the
+# narrow bands beside the macro columns stay within the tap distance. Rows within the halo are cut.
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \

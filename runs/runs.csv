@@ -3,3 +3,5 @@ synth-1,18:06 checkout,synthesis,,,,,,19712.8,151512,first_synthesis.rst
 place-1,18:06 checkout,detailed placement,-0.381,-228.2,-0.007,none reported,,21864.5,150649,first_placement.rst
 synth-2,371509e,synthesis,,,,,,17867.3,138310,placement_2.rst
 place-2,371509e,detailed placement and global route,-0.140,-13.1,-0.004,0 (global route),,19645.8,135570,placement_2.rst
+synth-3,working tree of 19:50 after 371509e,synthesis,,,,,,18021.7,139146,placement_3.rst
+place-3,working tree of 19:50 after 371509e,detailed placement and global route,-0.065,-17.9,0.001,0,,19737.4,135642,placement_3.rst
