@@ -5,3 +5,5 @@ synth-2,371509e,synthesis,,,,,,17867.3,138310,placement_2.rst
 place-2,371509e,detailed placement and global route,-0.140,-13.1,-0.004,0 (global route),,19645.8,135570,placement_2.rst
 synth-3,working tree of 19:50 after 371509e,synthesis,,,,,,18021.7,139146,placement_3.rst
 place-3,working tree of 19:50 after 371509e,detailed placement and global route,-0.065,-17.9,0.001,0,,19737.4,135642,placement_3.rst
+synth-4,3fc1be5,synthesis,,,,,,17838.4,138002,placement_4.rst
+place-4,3fc1be5,detailed placement and global route,-0.132,-6.0,-0.008,0 (global route),,19551.1,134547,placement_4.rst

@@ -4,25 +4,25 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 ![Placed TSU](runs/place.png)
 
-The picture is the placed design of run `place-2` (west: the map ways, centre: the version state banks, east: the two table columns).
+The picture is the placed design of run `place-4` (west: the map ways, centre: the version state banks, east: the two table columns).
 
-**Status: not signed off.** The RTL, bench, models, constraints and flow are complete through global and detailed placement. Clock tree, routing, GDS and a whole sign-off run have not been done. RTL freeze has not been declared. The figures below come from commits 371509e (synthesis and placement) and 0a2dfff (bench and mutants) unless the run says otherwise.
+**Status: not signed off.** The RTL, bench, models, constraints and flow are complete through global and detailed placement. Clock tree, routing, GDS and a whole sign-off run have not been done. RTL freeze has not been declared. The figures below come from commits 3fc1be5 (synthesis and placement, run place-4) and 0a2dfff (bench and mutants; the RTL changed after it only in the map's output queue, which the bench passes with the same figures in a direct Verilator build) unless the run says otherwise.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz), WNS no worse than -0.059 ns after placement | WNS -0.140 ns, TNS -13.1 ns after placement, ideal clocks | place-2 (371509e) |
-| hold at FF, 8 ps uncertainty | no negative slack | -0.004 ns after placement, ideal clocks; hold repair follows the clock tree, not built | place-2 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz), WNS no worse than -0.059 ns after placement | WNS -0.132 ns, TNS -6.0 ns after placement, ideal clocks | place-4 (3fc1be5) |
+| hold at FF, 8 ps uncertainty | no negative slack | -0.008 ns after placement, ideal clocks; hold repair follows the clock tree, not built | place-4 |
 | sustained rate, reference mix | at least 425.0 M tasks/s | 359.18 M tasks/s (365.02 with addresses written once) | bench workload and stream (0a2dfff) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench latency (0a2dfff) |
 | completion to dependent's dispatch | at most 9 cycles | 9 | bench latency (0a2dfff) |
-| cells | about 50,000 (limit 100,000 planned, 150,000 synthesized) | 138,310 synthesized at `VERSIONS` 768 | synth-2 (371509e) |
-| SLVT share | at most 35% of cells | 15.1% | place-2 |
-| outline | 1.6:1 at 52% starting utilization | 189.2 x 302.4 um core (1.598:1) at 52% | place-2 |
-| congestion | routable | global route without overflow, 31% of resources | place-2 |
+| cells | about 50,000 (limit 100,000 planned, 150,000 synthesized) | 138,002 synthesized at `VERSIONS` 768 | synth-4 (3fc1be5) |
+| SLVT share | at most 35% of cells | 13.9% | place-4 |
+| outline | 1.6:1 at 52% starting utilization | 189.2 x 302.4 um core (1.598:1) at 52% | place-4 |
+| congestion | routable | global route without overflow, 29% of resources | place-4 |
 | pins and macros | plan's sides, columns and orientations | held by the plan check | `make flow-check` (runs/flow_checks.rst) |
-| signal layers | M1 to M7 | routing limited to M7; no detailed route yet | place-2 |
+| signal layers | M1 to M7 | routing limited to M7; no detailed route yet | place-4 |
 | bench and mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 16 of 16 bench items; mutants PASS | signoff bench and mutants (0a2dfff) |
 | skew, insertion delay | 80 ps, 350 ps | not built (no clock tree) | |
 | static IR drop | 3% per rail | not run (no routed grid) | |
@@ -44,8 +44,8 @@ Closed:
 Open (each is in `signoff/pending`):
 
 - the sustained rate: 359 M tasks/s against 425. The VST row pipeline binds: about 8% of row reads hit the row buffer and each miss costs a cycle at the head of the macro op FIFO. The cycle model reaches 0.5 tasks per cycle only with six changes, three of which are not in the RTL (runs/placement_2.rst, doc/spec.rst, Model results);
-- setup after placement: -0.140 ns at SS in place-2, against -0.059. Commit 3fc1be5 takes the worst loop apart (run place-3);
-- the cell count: 138,310 against about 50,000. Half of it is the version status flops and their two read ports;
+- setup after placement: -0.132 ns at SS in place-4, against -0.059. The worst paths are the rename lanes waiting on the map's queue room in the same cycle (runs/placement_4.rst);
+- the cell count: 138,002 against about 50,000. Half of it is the version status flops and their two read ports;
 - a weakness found by the Murphi model and not checked in the RTL: a read-write's new version freed while its row read is still queued (doc/design_review.rst, M1);
 - scan chain stitching, clock tree, routing, GDS, hand-off views, the whole sign-off run, coverage in CI and RTL freeze: none of these has been done;
 - revision B (the ECO) is not built.
@@ -56,7 +56,7 @@ The design is flat, so there is no flat timing across levels to judge.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it uses, runs the bench, then the mutants, then the flow through placement with its checks and `signoff run --early` |
+| `bash .ci/run` | the test command: installs what it uses, runs the bench, then the mutants, then the flow through placement with its checks and `signoff run --early` (about 70 minutes on this machine) |
 | `make bench` | `signoff run signoff/tsu.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | those sign-off checks alone |
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes |
