@@ -55,3 +55,5 @@ The ring removed the map-to-VST loop of place-2, and TNS halved. The worst paths
    u_intake.task_mode[2]$_SDFF_PP0_ -> ... -> u_wake.idle$_SDFF_PP1_                                                    slack -131.2
 
 The fix is to give the rename queues a registered room count that allows for the pair sent in the same cycle, so that ``ren_ready`` comes from flops, and to start the wake slot from a registered start. place-3 (a working tree with other RTL) reached -0.065 ns, so the remaining paths are within about 0.07 ns of the target. Not run here: the clock tree, hold after the tree, scan stitching.
+
+``runs/place.png`` is this run's placement picture (``reports/asap7/tsu/base/3_place.png`` of the flow), scaled to 400 pixels wide with ``convert -resize 400x -colors 64``.

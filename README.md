@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is the placed design of run `place-4` (west: the map ways, centre: the version state banks, east: the two table columns).
 
-**Status: not signed off.** The RTL, bench, models, constraints and flow are complete through global and detailed placement. Clock tree, routing, GDS and a whole sign-off run have not been done. RTL freeze has not been declared. The figures below come from commits 3fc1be5 (synthesis and placement, run place-4) and 0a2dfff (bench and mutants; the RTL changed after it only in the map's output queue, which the bench passes with the same figures in a direct Verilator build) unless the run says otherwise.
+**Status: not signed off.** The RTL, bench, models, constraints and flow are complete through global and detailed placement. Clock tree, routing, GDS and a whole sign-off run have not been done. RTL freeze has not been declared. The figures below come from commits 3fc1be5 (synthesis and placement, run place-4) and a11a0d5 (bench and mutants, `signoff run --only lock,design,bench,mutants`, whose RTL is that of 3fc1be5) unless the run says otherwise.
 
 ## Targets and measured results
 
@@ -14,16 +14,16 @@ The picture is the placed design of run `place-4` (west: the map ways, centre: t
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz), WNS no worse than -0.059 ns after placement | WNS -0.132 ns, TNS -6.0 ns after placement, ideal clocks | place-4 (3fc1be5) |
 | hold at FF, 8 ps uncertainty | no negative slack | -0.008 ns after placement, ideal clocks; hold repair follows the clock tree, not built | place-4 |
-| sustained rate, reference mix | at least 425.0 M tasks/s | 359.18 M tasks/s (365.02 with addresses written once) | bench workload and stream (0a2dfff) |
-| intake to dispatch, no contention | at most 10 cycles | 10 | bench latency (0a2dfff) |
-| completion to dependent's dispatch | at most 9 cycles | 9 | bench latency (0a2dfff) |
+| sustained rate, reference mix | at least 425.0 M tasks/s | 359.18 M tasks/s (365.02 with addresses written once) | bench workload and stream (a11a0d5) |
+| intake to dispatch, no contention | at most 10 cycles | 10 | bench latency (a11a0d5) |
+| completion to dependent's dispatch | at most 9 cycles | 9 | bench latency (a11a0d5) |
 | cells | about 50,000 (limit 100,000 planned, 150,000 synthesized) | 138,002 synthesized at `VERSIONS` 768 | synth-4 (3fc1be5) |
 | SLVT share | at most 35% of cells | 13.9% | place-4 |
 | outline | 1.6:1 at 52% starting utilization | 189.2 x 302.4 um core (1.598:1) at 52% | place-4 |
 | congestion | routable | global route without overflow, 29% of resources | place-4 |
 | pins and macros | plan's sides, columns and orientations | held by the plan check | `make flow-check` (runs/flow_checks.rst) |
 | signal layers | M1 to M7 | routing limited to M7; no detailed route yet | place-4 |
-| bench and mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 16 of 16 bench items; mutants PASS | signoff bench and mutants (0a2dfff) |
+| bench and mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 16 of 16 bench items; mutants PASS | signoff bench and mutants (a11a0d5) |
 | skew, insertion delay | 80 ps, 350 ps | not built (no clock tree) | |
 | static IR drop | 3% per rail | not run (no routed grid) | |
 | scan shift | 100 MHz, sixteen chains | flops swapped for scan flops; chains not stitched | |
@@ -39,7 +39,7 @@ Closed:
 - the Murphi message and pipeline models and the cycle model, run by `make model`, with their results in the specification;
 - intake and wake latency;
 - the floorplan by the plan's bands, pins by edge, the power grid with M7 straps, scan flop swap, spare cells, and the flow through global route without overflow;
-- CI: bench, mutants, the flow through placement with the tools' own checks, `signoff run --early` and the floorplan and scan check.
+- CI: bench, mutants, the flow through placement with the tools' own checks, `signoff run --early` and the floorplan and scan check; a whole run of `.ci/run` at 0a2dfff in a clean clone gave 9 passed, 0 failed in about 70 minutes.
 
 Open (each is in `signoff/pending`):
 
