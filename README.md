@@ -35,7 +35,7 @@ The picture is the placed design of run `place-4` (west: the map ways, centre: t
 Closed:
 
 - the full-size RTL of every unit, with `VERSIONS` at 768, the lowest setting, because the cell count is far above 50,000;
-- the bench (twelve runs, 16 s) passing on that RTL with the mutant bars met, in CI;
+- the bench (twelve runs, 16 s) passing on that RTL with the mutant bars met, both run by the CI script;
 - the Murphi message and pipeline models and the cycle model, run by `make model`, with their results in the specification;
 - intake and wake latency;
 - the floorplan by the plan's bands, pins by edge, the power grid with M7 straps, scan flop swap, spare cells, and the flow through global route without overflow;
