@@ -25,10 +25,11 @@ ci:
 	bash .ci/run
 
 # FULL SIGN-OFF
-# From the RTL to GDS, then signoff's own run in both modes and our own scripts. Both verdicts are kept
+# From the RTL to GDS, then signoff's own run in both modes and our own scripts.
+# The run writes its figures to runs/signoff.csv. Both verdicts are kept
 # even when the first fails.
 signoff: final
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/tsu; status=$$?; \
+	signoff run $(CONFIG) --record -j $(JOBS) --out build/signoff/tsu; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -73,6 +73,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 # In ps, the library's unit.
 export HOLD_SLACK_MARGIN = 10
+# The repair after global route keeps slews 20% under the limit: signoff-1 found 52 pins at SS up to 0.377 ns
+# against 0.32 on routed parasitics.
+export SLEW_MARGIN = 20
 
 # ROUTING
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

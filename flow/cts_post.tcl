@@ -79,6 +79,17 @@ foreach inst $::tsu_macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(TSU_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# HOLD GUARD AT THE MACROS (flow only)
+# signoff-1 missed hold by 47 ps at FF on a map way's we_in while the flow's own timing, at the same margin
+# everywhere, showed it met. The macros have one typical timing view for both corners and all their inputs
+# on one edge. Their registers get 40 ps more hold margin in the flow's repair than the rest: 48 ps of hold
+# uncertainty on each macro clock pin, since a pin's uncertainty replaces the clock's 8 ps. The flow writes
+# it into 4_cts.sdc, so global route repairs with it too; sign-off reads the constraints without it.
+foreach inst $::tsu_macro_clocks {
+  set_clock_uncertainty -hold 48 [get_pins [$inst getName]/clk]
+}
+puts "Macro clock pins with the hold guard: [llength $::tsu_macro_clocks]"
 estimate_parasitics -placement
 
 # REPAIR
@@ -87,12 +98,15 @@ detailed_placement
 check_placement -verbose
 
 # TRUNK RULE
-# Double width and spacing on the nets above the leaf level, from M5 up.
+# Double spacing at the layers' own width on the nets above the leaf level, from M5 up. A double-width rule
+# (route-1) left 108 rect-only markers on M5 where the wide wire meets a via, and the kit's rules M5.W.3 and
+# M6.W.3 forbid a width that is an even multiple of the minimum (signoff-1); the wider spacing keeps the
+# trunk's coupling low.
 set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {1.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
