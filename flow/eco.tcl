@@ -62,3 +62,12 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unguided.odb
+
+# EXTRACTION
+# After the database is written: the extraction rewrites each net's wire in the session's database and
+# drops the router's patches. eco-2, which extracted in the session that wrote 5_route.odb, lost all
+# 294,713 patches of 5_3_fillcell.odb, and their bare via stacks broke V1.M2.EN.2 at sign-off. The swaps
+# of the next session change no wire, so this extraction serves it throughout.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef

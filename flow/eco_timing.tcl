@@ -13,6 +13,27 @@ proc report_slack {label} {
   puts [format "eco %s setup_tns_ns %.3f" $label [expr {[sta::total_negative_slack -max] / 1000.0}]]
 }
 
+# The entries of all wires: a swap changes none, and an extraction in this session would drop the
+# router's patches and merge paths (on a small routed block it took 12,590 entries to 2,264).
+proc wire_entries {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr count [$wire count]
+    }
+  }
+  return $count
+}
+set ::entries [wire_entries $block]
+
+proc check_wires {block} {
+  set now [wire_entries $block]
+  if {$now != $::entries} {
+    error "ECO: the wires hold $now entries, $::entries when loaded"
+  }
+}
+
 proc unrouted_nets {block} {
   set count 0
   foreach net [$block getNets] {
@@ -24,10 +45,9 @@ proc unrouted_nets {block} {
 }
 
 # ROUTED TIMING
-# Both corners read the one extraction, as sign-off does, so that hold at FF sees the routed wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::spef
+# Both corners read the one extraction, as sign-off does, so that hold at FF sees the routed wires. The
+# extraction was made by the first session, after it had written the database: extracting here would
+# drop the router's patches from the database that this session writes.
 foreach corner {slow fast} {
   read_spef -corner $corner $::spef
 }
@@ -35,6 +55,7 @@ report_slack before
 
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   puts "eco nothing to repair"
+  check_wires $block
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -136,4 +157,5 @@ if {[unrouted_nets $block] != $unrouted} {
 set setup_left [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 puts "eco endpoints left: setup $setup_left, hold $hold_left"
+check_wires $block
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

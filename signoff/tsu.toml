@@ -69,3 +69,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "only CTRL takes write data, and it has two bits (INTAKE_EN, DISPATCH_EN); the other write data bits are ignored, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "SEQ and NONSEQ are treated alike and IDLE and BUSY alike, so only htrans[1] starts a transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "held high by the tester in shift mode for the scan flow; the chains and the clock gates' test enables take scan_en, and no logic reads test_mode"
+
+# SYNTHESIS MERGES
+[[retimed]]
+registers = ["u_release.drain_op_kind[3]", "u_release.drain_op_kind[7]", "u_release.drain_op_kind[11]", "u_release.drain_op_kind[15]", "u_release.drain_op_kind[19]", "u_release.drain_op_kind[23]", "u_release.drain_op_kind[27]", "u_release.drain_op_kind[31]"]
+reason = "the odd lanes of the release drain queue only ever load the constant kind REL_NWD, so synthesis merged the second entry's upper kind bits into the first's; they differ only from a start state that no push has written"
