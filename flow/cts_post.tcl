@@ -79,17 +79,6 @@ foreach inst $::tsu_macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(TSU_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# HOLD GUARD AT THE MACROS (flow only)
-# signoff-1 missed hold by 47 ps at FF on a map way's we_in while the flow's own timing, at the same margin
-# everywhere, showed it met. The macros have one typical timing view for both corners and all their inputs
-# on one edge. Their registers get 40 ps more hold margin in the flow's repair than the rest: 48 ps of hold
-# uncertainty on each macro clock pin, since a pin's uncertainty replaces the clock's 8 ps. The flow writes
-# it into 4_cts.sdc, so global route repairs with it too; sign-off reads the constraints without it.
-foreach inst $::tsu_macro_clocks {
-  set_clock_uncertainty -hold 48 [get_pins [$inst getName]/clk]
-}
-puts "Macro clock pins with the hold guard: [llength $::tsu_macro_clocks]"
 estimate_parasitics -placement
 
 # REPAIR
