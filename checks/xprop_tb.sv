@@ -137,7 +137,7 @@ module xprop_tb;
   logic [11:0] pending [$];
 
   always @(posedge clk)
-    if (dsp_valid === 1'b1) begin
+    if (rst_n && dsp_valid === 1'b1) begin
       flits++;
       pending.push_back(dsp_data[11:0]);
     end
