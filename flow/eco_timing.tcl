@@ -139,9 +139,10 @@ proc swap_round {check} {
 }
 
 # Setup swaps to faster flavors where hold has 15 ps to spare at FF, hold swaps to slower ones where setup
-# has 25 ps to spare at SS.
+# has 25 ps to spare at SS. Up to 16 rounds each: eco-3 still swapped 7 cells in its eighth setup round,
+# with 45 endpoints left.
 foreach check {setup hold} {
-  for {set round 1} {$round <= 8} {incr round} {
+  for {set round 1} {$round <= 16} {incr round} {
     lassign [swap_round $check] ends swapped
     puts "eco $check round $round: $ends endpoints, $swapped cells swapped"
     if {$swapped == 0} {
