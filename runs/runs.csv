@@ -18,3 +18,9 @@ grt-2,01e346c (flow of d63a233),global route and repair,0.000,0.0,0.010,0 (34% o
 route-1,01e346c (flow of d63a233),detailed route,,,,,108 (router markers),,,routing_1.rst
 eco-1,01e346c (ECO stage of c64627a),ECO on the routed database,-0.048 before (flow's extraction),-3.3 before,-0.008 before,,108 (router markers) and 797 nets unrouted by the stage,,144866,routing_1.rst
 eco-2,01e346c (ECO stage of d725d67),ECO on the routed database of route-1,-0.030,-0.27,-0.008,,108 (router markers),,144866,routing_1.rst
+cts-3,01e346c (flow of 1231a0b),clock tree and repair,,,-0.102 (stopped in hold repair),,,,,routing_2.rst
+cts-4,01e346c (flow of e6e9758),clock tree and repair,-0.012,-0.014,0.008,,,,144013,routing_2.rst
+grt-3,01e346c (flow of e6e9758),global route and repair,0.022,0.0,0.010,0 (33.5% of resources),,,145246,routing_2.rst
+route-2,01e346c (flow of 3305fb4),detailed route,,,,,0 (router markers),,,routing_2.rst
+eco-3,01e346c (ECO stage of 4a43bb5 on route-1),ECO on the routed database of route-1,-0.030,-0.27,-0.008,,108 (router markers),,144866,routing_2.rst
+eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.15,-0.004,,0 (router markers),,145246,routing_2.rst
