@@ -98,3 +98,73 @@ Functional budgets of the scan ports
 ------------------------------------
 
 The sdc check of eco-3's database failed on the scan ports in functional mode. The constraints give the idle chains' ports no budget there (``scan_budget`` 0), and sign-off wants a positive maximum delay against the mean clock arrival. A budget in the configuration alone does not meet it. The fix is a budget in the constraints, which synthesis reads too, so it waits for the next rebuild from synthesis.
+
+Sign-off (signoff-2)
+--------------------
+
+``signoff run signoff/tsu.toml --record -j 10`` ran in the same clone at 3305fb4 on the GDS of eco-4, in 47 minutes, with ``make own-checks`` beside it. It ended in SIGNOFF FAIL only because the pending list still held rows of checks that now pass (structure, rtl, routing, drc, lvs, parasitics, constrained, exceptions, record). Every other miss was a pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-1 (eco-1)
+     - signoff-2 (eco-4)
+   * - setup at SS, func
+     - met
+     - -0.0194 ns, 22 endpoints
+   * - hold at FF
+     - -0.0468 ns, 4 endpoints
+     - -0.0017 ns, 6 endpoints
+   * - slew over 0.32 ns at SS
+     - 52 pins, worst 0.377 ns
+     - 9 pins, worst 0.338 ns
+   * - clock slew at TT (60 ps)
+     - not reported
+     - 134.65 ps on 198 of 21,790 pins
+   * - DRC rules broken (not stock)
+     - 9
+     - 0
+   * - open nets, wires missing from the GDS
+     - 797, 18
+     - 0, 0
+   * - router rules in the database
+     - not reported
+     - 0
+   * - IR drop VDD, VSS
+     - 1.44%, 2.62%
+     - 1.44%, 1.82%
+   * - power (workload, TT)
+     - not recorded
+     - 143.0 mW
+
+The worst setup path runs from a map bank's output queue through the VST's status read back to the queue's valid flag, with 1.07 ns of logic::
+
+   0.5393 ^ u_map.g_bank[2].u_bank.out_v_valid[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   1.0722 v u_vst._86589_/Y (OAI22x1_ASAP7_75t_SL)
+   1.6106 v u_map.g_bank[2].u_bank.out_valid[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+           -0.019375 slack (VIOLATED)
+
+The worst hold path is a scan link between two gated branches, whose capture clock is 57 ps later than the launch clock::
+
+   0.2650 ^ u_intake.task_tag[72]$_DFF_P_/CLK
+   0.3222 v u_vst.g_bank[1].u_bank.g_group[0].group_status[154]$_DFF_P_/SI
+   0.3221 ^ u_vst.g_bank[1].u_bank.g_group[0].group_status[154]$_DFF_P_/CLK
+           -0.00166 slack (VIOLATED)
+
+The IR drop was 10.1 mV on VDD at a map way's macro and 12.7 mV on VSS. The DRC deck ran 258 rules on 124 of the die's 620 windows, and 66,015 markers lay in 17 rules that stock blocks break too. The own checks on the same database: scan shift PASS (16 chains, 21,786 flops), SLVT 13.9% PASS, utilization 52.1% at the start and 57.8% routed PASS, clock tree FAIL (172.1 ps and 612.3 ps at SS, 127.8 ps and 403.8 ps at FF), four-state FAIL (``xprop_1.rst``).
+
+Sign-off again (signoff-3)
+--------------------------
+
+With the pending list brought up to date at c452347, the same database was judged again by a whole run (``--record -j 13``, 42 minutes). Every figure and ``runs/signoff.csv`` came out as in signoff-2::
+
+   SIGNOFF OPEN tsu (not signed off): 23 passed; open: slack, clocks, electrical, sdc, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+What failed or went unchecked
+-----------------------------
+
+- Setup at SS and hold at FF are still short, and the ECO stage was stopped by its round limit while still swapping.
+- The clock tree misses its skew and insertion targets, and 198 clock pins exceed the 60 ps slew at TT. The tree stage was not changed in this pass.
+- The scan ports' functional budgets need a change of the constraints and a rebuild from synthesis.
+- The DRC deck sampled a fifth of the die, as sign-off does at this size.

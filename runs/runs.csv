@@ -24,3 +24,5 @@ grt-3,01e346c (flow of e6e9758),global route and repair,0.022,0.0,0.010,0 (33.5%
 route-2,01e346c (flow of 3305fb4),detailed route,,,,,0 (router markers),,,routing_2.rst
 eco-3,01e346c (ECO stage of 4a43bb5 on route-1),ECO on the routed database of route-1,-0.030,-0.27,-0.008,,108 (router markers),,144866,routing_2.rst
 eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.15,-0.004,,0 (router markers),,145246,routing_2.rst
+signoff-2,01e346c (flow of 3305fb4),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
+signoff-3,01e346c (flow of 3305fb4; pending of c452347),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst

@@ -4,30 +4,33 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 ![Routed TSU](runs/final.png)
 
-The picture is the routed design of run route-1 with its eco-1 database (the flow's own final image, scaled to 400 pixels). The white crosses are the router's last markers.
+The picture is the routed design of run route-2 after its ECO (eco-4), the flow's own final routing image scaled to 400 pixels with ImageMagick.
 
-**Status: not signed off.** The RTL is frozen at commit 01e346c. Its first whole pass, from a clean checkout through GDS and `signoff run` in both modes (runs synth-6 to signoff-1 in `runs/routing_1.rst`), was built with the flow of 830f1b8 and the ECO stage of c64627a. That ECO stage destroyed the wires of 797 nets, so the routing, DRC and LVS verdicts of signoff-1 judge a damaged database. The ECO stage was rewritten after it (d725d67) and has not yet been run through sign-off on the full design.
+**Status: not signed off, SIGNOFF OPEN.** The RTL is frozen at commit 01e346c. Its second whole pass (runs cts-4 to signoff-3 in `runs/routing_2.rst`) was built from the placed database of place-6 with the flow of 3305fb4 in a clean clone, and signoff-2 and signoff-3 are whole `signoff run`s in both modes on its GDS, with our own checks beside them. signoff-3 ran at c452347, on the same database as signoff-2 with the pending list brought up to date, and ended in SIGNOFF OPEN: 23 checks passed, and slack, clocks, electrical, sdc and goals are open, each miss in `signoff/pending` with its figure. The figures below come from that pass unless a row names another run; `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement WNS no worse than -0.059 ns | -0.045 ns after placement; -0.012 ns after the tree; +0.000 ns at global route; -0.048 ns routed (flow's extraction, before the ECO) | place-6, cts-2, grt-2, eco-1 |
-| hold at FF, 8 ps uncertainty | no negative slack | +0.008 ns after the tree, +0.010 ns at global route; -0.004 ns at FF and -0.008 ns at SS routed, before the ECO | cts-2, grt-2, eco-1 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement WNS no worse than -0.059 ns | -0.045 ns after placement; -0.012 ns after the tree; +0.022 ns at global route; -0.019 ns routed, 22 endpoints (met at TT and FF) | place-6, cts-4, grt-3, signoff-2 |
+| hold, 8 ps uncertainty | no negative slack | -0.0017 ns at FF on 6 endpoints (scan links into VST status flops); met at SS and TT | signoff-2 |
 | sustained rate, reference mix | at least 425.0 M tasks/s | 359.18 M tasks/s | bench workload (01e346c) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench latency (01e346c) |
 | completion to dependent's dispatch | at most 9 cycles | 9 | bench latency (01e346c) |
-| cells | about 50,000 (limit 100,000 planned, 150,000 synthesized) | 136,894 synthesized at `VERSIONS` 768; 144,866 routed | synth-6, grt-2 |
-| SLVT share | at most 35% of cells | 14.1% routed | own check on signoff-1's database |
-| outline | 1.6:1 at 52% starting utilization | 188.8 x 302.4 um core, 52.1% at the start, 57.7% routed | own check on signoff-1's database |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps, 350 ps | 163.6 ps and 601.3 ps at SS, 119.3 ps and 393.5 ps at FF (routed, extracted) | own check on signoff-1's database |
-| congestion | routable | global route without overflow, 34% of resources; 108 rect-only markers left by the router on M5 | grt-2, route-1 |
-| line and branch coverage | 90% | passed | signoff-1 |
-| bench, gate-level bench and mutants | every run passes, mutant bars | 16 of 16 runs on the RTL, every run on both netlists, mutants passed | signoff-1 |
-| scan | sixteen chains, 15 on clk and 1 on hclk, none ending on a synchronizer's first stage | 15 chains of 1,439 to 1,465 flops and one of 55, 21,786 flops, every chain flushed in simulation of the final netlist | cts-2, own check on signoff-1's netlist |
-| four-state check of the final netlist | no unknown control output after reset | `in_ready` and `dsp_valid` unknown | own check on signoff-1's netlist |
-| static IR drop | 3% per rail | 1.44% on VDD and 2.62% on VSS, fed at the M9 block pins, on the workload's activity with 3 mW and 2 mW per macro | signoff-1 |
-| sign-off | SIGNOFF PASS | no verdict yet: signoff-1 had not reported routing, clocks, sdc, constrained and exceptions when it was recorded, and fails structure, rtl, lvs, drc, slack, electrical and parasitics | signoff-1 |
+| cells | about 50,000 (limit 100,000 planned, 150,000 synthesized) | 136,894 synthesized at `VERSIONS` 768; 145,246 routed | synth-6, eco-4 |
+| SLVT share | at most 35% of cells | 13.9% routed | own check on signoff-2's database |
+| outline | 1.6:1 at 52% starting utilization | 188.8 x 302.4 um core, 52.1% at the start, 57.8% routed | own check on signoff-2's database |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps, 350 ps | 172.1 ps and 612.3 ps at SS, 127.8 ps and 403.8 ps at FF (routed, extracted) | own check on signoff-2's database |
+| clock slew | at most 60 ps at TT | 134.65 ps on 198 of 21,790 clock pins | signoff-2 |
+| signal slew | at most 0.32 ns | 9 pins over at SS, worst 0.338 ns; met at FF | signoff-2 |
+| congestion and routing | routable, no router marker | global route without overflow at 33.5% of resources; detailed route ended with no marker; no open, short or rule violation in the routed database | grt-3, route-2, signoff-2 |
+| DRC and LVS | no marker, no open or short | no marker outside the rules that stock blocks break too (124 of 620 windows); every net traced with no open or short, every database wire in the GDS | signoff-2 |
+| line and branch coverage | 90% | passed | signoff-2 |
+| bench, gate-level bench and mutants | every run passes, mutant bars | 16 of 16 runs on the RTL, every run on both netlists, mutants passed | signoff-2 |
+| scan | sixteen chains, 15 on clk and 1 on hclk, none ending on a synchronizer's first stage | 15 chains of 1,439 to 1,465 flops and one of 55, 21,786 flops, every chain flushed in simulation of the final netlist | cts-4, own check on signoff-2's netlist |
+| four-state check of the final netlist | no unknown control output after reset | `in_ready` and `dsp_valid` unknown (`runs/xprop_1.rst`) | own check on signoff-2's netlist |
+| static IR drop | 3% per rail | 1.44% on VDD and 1.82% on VSS, fed at the M9 block pins, on the workload's activity with 3 mW and 2 mW per macro | signoff-2 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks passed; slack, clocks, electrical, sdc and goals open | signoff-3 |
 
 ## Closed and open
 
@@ -38,25 +41,23 @@ Closed:
 - the Murphi message and pipeline models and the cycle model, run by `make model`, with their results in the specification;
 - intake and wake latency;
 - setup after placement on the frozen RTL, and setup and hold met at global route;
-- the flow from synthesis to GDS with our own hooks: outline from synthesis, macro columns, pins by edge, power grid up to M9, scan flop swap, spare cells, scan chains stitched leaf by leaf after the tree, macros hung on the register tree, the SDC read again after the tree, repair at SS and FF with a hold margin, and an ECO stage on the routed database;
-- equivalence of the final netlist with the synthesized one, clock-domain crossings, the power grid, placement and macros, power on the workload's activity;
+- the flow from synthesis to GDS with our own hooks: outline from synthesis, macro columns, pins by edge, power grid up to M9, scan flop swap, spare cells, scan chains stitched leaf by leaf after the tree, macros hung on the register tree, a trunk rule of double spacing, the SDC read again after the tree, repair at SS and FF with a hold margin, and an ECO stage on the routed database that keeps every wire and patch;
+- detailed routing with no marker, and routing, DRC, LVS, parasitics, gate-level simulation, rtl and structure on the routed design (signoff-3);
+- equivalence of the final netlist with the synthesized one and with the RTL, clock-domain crossings, the power grid, placement and macros, power and IR drop on the workload's activity, corners, structure;
 - scan shift through every chain of the final netlist, the SLVT share and the starting utilization.
 
 Open (each is in `signoff/pending` with its figure):
 
-- hold: -0.047 ns at FF and -0.004 ns at SS (signoff-1), on the map ways' write enables and one completion port path; setup was met at every corner in signoff-1, on a database whose 797 unwired nets had no parasitics. The rewritten ECO stage (eco-2) left routed setup at -0.030 ns at SS by the flow's extraction and has not been through sign-off;
-- the database of signoff-1: the ECO stage destroyed the wires of 797 nets, which lvs and parasitics count. The rewritten stage (eco-2) keeps every wire, and `signoff run --only lvs` on its GDS found no open net;
-- DRC: nine rules broken in signoff-1, most of them V1 enclosure and M2 and M3 corner spacing near the clk pin, and 18 wires missing from the GDS;
-- slew: 52 pins over 0.32 ns at SS;
-- structure and rtl: 32 unread inputs to list with reasons, and four registers that synthesis merged to state as such;
-- routing, clocks, sdc, constrained and exceptions: signoff-1 had not reported them when it was recorded;
+- setup at SS: 19 ps short on 22 endpoints of the map banks' output queue (signoff-2). The ECO's swaps were still finding cells in their last round;
+- hold at FF: 1.7 ps short on 6 shift paths into VST status flops (signoff-2). No cell on them can take a slower flavor with 25 ps of setup to spare, and the ECO stage inserts no delay cells;
+- signal slew: 9 pins over 0.32 ns at SS, against 52 in signoff-1;
+- the clock tree: 172 ps of skew and 612 ps of insertion at SS against 80 and 350, and 198 clock pins over the 60 ps slew at TT. Tree-only experiments (`runs/clock_tree_2.rst`) came no nearer than 131 ps and 625 ps on placement parasitics;
+- sdc: the constraints give the scan ports no budget in functional mode, and sign-off wants a positive one. The fix is in the constraints, which synthesis reads, so it waits for the next rebuild from synthesis;
 - the sustained rate: 359 M tasks/s against 425. The VST row pipeline binds: about 8% of row reads hit the row buffer and each miss costs a cycle at the head of the macro op FIFO;
 - the cell count: 136,894 against about 50,000. Half of it is the version status flops and their two read ports;
-- the clock tree: 164 ps of skew and 601 ps of insertion at SS against 80 and 350. Tree-only experiments (`runs/clock_tree_2.rst`) came no nearer than 131 ps and 625 ps on placement parasitics;
-- the routing markers: 108 rect-only markers on M5 where the double-width clock trunk rule meets vias. The ECO stage's repair of them stopped with DRT-1231 and is switched off; the rule must leave M5 at single width;
+- the four-state X check of the final netlist fails on `in_ready` and `dsp_valid`. The unknowns come from unreset data registers whose X meets again on paths that cancel (`runs/xprop_1.rst`), and random power-up runs of the netlist and the RTL agree on every output;
 - a weakness found by the Murphi model and not checked in the RTL: a read-write's new version freed while its row read is still queued (doc/design_review.rst, M1);
 - a weakness found by a probe: with the lane pick gated on room in all four map banks at once, the stream run lost two versions (doc/spec.rst, Model results);
-- the four-state X check of the gate netlist fails on `in_ready` and `dsp_valid`; a four-state run of the RTL in the same scenario has no unknown output, so the gate netlist's X pessimism through unreset data registers is the cause found so far;
 - revision B (the functional ECO) is not built.
 
 The design is flat, so there is no flat timing across levels to judge.
@@ -69,7 +70,7 @@ The design is flat, so there is no flat timing across levels to judge.
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml` in both modes and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
+| `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
 
 The project needs these installed tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, `jq`, Python 3, and for `make model` `rumur` from Debian. `build/` is a link to a folder outside the checkout; CI starts with an empty one.
