@@ -955,7 +955,7 @@ Intake and completion pins are on the west edge, dispatch on the east, AHB-Lite 
 Clocking
 ~~~~~~~~
 
-``clk`` enters at the north-east corner, where the cluster's clock spine ends. That is the corner farthest from most sinks, about 420 um from the south-west corner of a 160 by 257 um core. A trunk on M6 and M7 with double width and spacing runs to the centre of the core, and the tree below it is balanced with the macro clock pins on the register tree, not on a tree of their own. The targets are 80 ps of skew and 350 ps of insertion delay, measured over the registers and the macro clock pins. A tree of about 300 ps and a trunk of about 50 ps leave no margin on the insertion. A larger outline lengthens the trunk, and the tree must then be faster by as much.
+``clk`` enters at the north-east corner, where the cluster's clock spine ends. That is the corner farthest from most sinks, about 420 um from the south-west corner of a 160 by 257 um core. A trunk on M5 to M7 with double spacing at the layers' own width runs to the centre of the core (the kit forbids wire widths that are even multiples of the minimum on these layers), and the tree below it is balanced with the macro clock pins on the register tree, not on a tree of their own. The targets are 80 ps of skew and 350 ps of insertion delay, measured over the registers and the macro clock pins. A tree of about 300 ps and a trunk of about 50 ps leave no margin on the insertion. A larger outline lengthens the trunk, and the tree must then be faster by as much.
 
 ``hclk`` enters at the south edge and clocks only the AHB side of the crossing.
 
