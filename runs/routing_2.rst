@@ -165,6 +165,6 @@ What failed or went unchecked
 -----------------------------
 
 - Setup at SS and hold at FF are still short, and the ECO stage was stopped by its round limit while still swapping.
-- The clock tree misses its skew and insertion targets, and 198 clock pins exceed the 60 ps slew at TT. The tree stage was not changed in this pass.
+- The clock tree misses its skew and insertion targets, and 198 clock pins exceed the 60 ps slew at TT. An own query of signoff-3's database at TT (OpenSTA, sign-off's extraction) put 188 of the 198 behind the last buffers of the rename entries' gated trees (``clkbuf_2_*__f_u_rename.g_entry[*].entry_clk``, BUFx24), which drive the spread entry flops with no leaf buffer. The tree stage was not changed in this pass.
 - The scan ports' functional budgets need a change of the constraints and a rebuild from synthesis.
 - The DRC deck sampled a fifth of the die, as sign-off does at this size.
