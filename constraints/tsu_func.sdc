@@ -14,8 +14,9 @@ set intake_budget 530
 set completion_budget 590
 set dispatch_budget 470
 set ahb_budget 1000
-# The chains idle in functional use, so their ports are held only to the clock edge itself.
-set scan_budget 0
+# The chains idle in functional use. Their ports still get half a core cycle, so the first and last
+# flops of each chain stay close to their pins and no functional path can lean on the scan pins.
+set scan_budget [expr {$clk_period / 2}]
 
 # A crossing's held data must settle within one core cycle, the shorter of the two periods.
 set crossing_bound $clk_period

@@ -703,11 +703,15 @@ Outputs leave from registers placed at their edge, and inputs go to registers ne
      - 1,000 ps
      - 965 ps
    * - ``scan_*``
+     - ``clk``, functional
+     - 588 ps
+     - 553 ps
+   * - ``scan_*``
      - shift, 10 ns
      - 3,000 ps
      - 6,965 ps
 
-An output loses the 350 ps of clock insertion from the inside budget and an input gains it.
+An output loses the 350 ps of clock insertion from the inside budget and an input gains it. The chains idle in functional use, and their ports get half a core cycle (chain 15 against ``hclk``), so a chain's end flops stay near their pins.
 
 Bank budget
 ~~~~~~~~~~~

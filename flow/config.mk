@@ -32,7 +32,6 @@ export SYNTH_SCRIPT = $(TSU_ROOT)/flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(TSU_ROOT)/flow/synth_units.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
-export SYNTH_ARGS = -noabc
 export SYNTH_REPEATABLE_BUILD = 1
 # The version status and slot counter arrays are flops by design.
 export SYNTH_MEMORY_MAX_BITS = 32768

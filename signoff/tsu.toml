@@ -22,6 +22,15 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# SCAN PORT BUDGETS
+# The limits budget the scan ports in shift mode only. In functional use the chains idle, and the
+# constraints give their ports half a core cycle against the mean clock arrival.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
 # RESETS
 [[crossing]]
 scheme = "reset"
