@@ -116,6 +116,7 @@ if {$macros != 22} {
 }
 
 # PIN SIDES
+set placed [dict create]
 set die_right [$die xMax]
 set die_top [$die yMax]
 set centre [expr {$die_right / 2}]
@@ -150,7 +151,51 @@ foreach bterm [$block getBTerms] {
   if {[$layer getRoutingLevel] > 7} {
     fault "port $name is on [$layer getName], above M7"
   }
+  dict set placed $name [list $edge [$layer getName] [expr {$edge in {west east} ? $y : $x}]]
 }
+
+# PIN ORDER
+# Edge, layer and order along the edge of every port as the pin order file gives them.
+if {[info exists ::env(TSU_PIN_ORDER)]} {
+  set pin_file $::env(TSU_PIN_ORDER)
+} else {
+  set pin_file $::env(TSU_ROOT)/flow/pin_order.csv
+}
+set listed [dict create]
+set handle [open $pin_file]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line] || [string match port,* $line] || [string trim $line] eq ""} continue
+  lassign [split $line ,] name edge layer span order
+  dict set listed $name [list $edge $layer $order]
+  if {![dict exists $placed $name]} {
+    fault "port $name of $pin_file has no pin"
+  } elseif {[lrange [dict get $placed $name] 0 1] ne [list $edge $layer]} {
+    fault "port $name is on the [lindex [dict get $placed $name] 0] edge on [lindex [dict get $placed $name] 1], not on $edge on $layer as $pin_file gives"
+  }
+}
+close $handle
+dict for {name where} $placed {
+  if {![dict exists $listed $name]} {
+    fault "port $name is not in $pin_file"
+  }
+}
+foreach edge {west north east south} {
+  set along {}
+  dict for {name where} $placed {
+    if {[lindex $where 0] eq $edge && [dict exists $listed $name]} {
+      lappend along [list $name [lindex $where 2]]
+    }
+  }
+  set position 0
+  foreach entry [lsort -integer -index 1 $along] {
+    set name [lindex $entry 0]
+    incr position
+    if {[lindex [dict get $listed $name] 2] != $position} {
+      fault "port $name is number $position along the $edge edge, not [lindex [dict get $listed $name] 2] as $pin_file gives"
+    }
+  }
+}
+puts "plan: [dict size $listed] ports in $pin_file, [dict size $placed] placed"
 
 # SIGNAL LAYERS
 if {$::env(MAX_ROUTING_LAYER) ne "M7" || $::env(MIN_ROUTING_LAYER) ne "M2"} {
