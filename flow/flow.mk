@@ -36,7 +36,7 @@ $(TSU_STAMPS)/synth: tsu-stage-inputs
 $(TSU_STAMPS)/floorplan: $(TSU_RESULTS)/1_synth.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS FLOORPLAN" "$(TSU_DONT_USE)" $(TSU_RESULTS)/1_2_yosys.v \
 		$(TSU_RESULTS)/1_synth.sdc $(TSU_REPORTS)/synth_summary.txt flow/outline.tcl flow/scan_swap.tcl \
-		flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+		flow/macro_place.tcl flow/pins.tcl flow/pin_order.csv flow/tapcell.tcl flow/pdn.tcl
 
 $(TSU_STAMPS)/place: $(TSU_RESULTS)/2_floorplan.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS PLACEMENT" "$(TSU_DONT_USE)" $(TSU_RESULTS)/2_floorplan.odb \
@@ -109,3 +109,56 @@ flow-check: $(PLACED_ODB)
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/plan_check.tcl) RUN_LOG_NAME_STEM=plan_check
 
 tsu-stage-inputs: ;
+
+# HAND-OFF VIEWS
+# Built from a results folder as it stands, with no rule back into the flow, so the revision's database must
+# be final first. Revision B: make views TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B
+TSU_VIEWS_REVISION ?= A
+TSU_VIEWS_RESULTS ?= $(TSU_RESULTS)
+TSU_VIEWS_FROM = $(abspath $(TSU_VIEWS_RESULTS))
+TSU_VIEWS_DIR = $(abspath build/views/$(TSU_VIEWS_REVISION))
+TSU_VIEWS_FILES = tsu.gds tsu.lef tsu.v pin_order.csv \
+	$(foreach corner,ss ff,tsu_$(corner).lib tsu_$(corner).spef tsu_func_$(corner).sdc tsu_shift_$(corner).sdc)
+TSU_VIEWS_RUN = $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) LOG_DIR=$(TSU_VIEWS_DIR)/logs \
+	TSU_VIEWS_RESULTS=$(TSU_VIEWS_FROM) TSU_VIEWS_OUT=$(TSU_VIEWS_DIR)
+TSU_VIEWS_CORNER_ss = slow
+TSU_VIEWS_CORNER_ff = fast
+
+.PHONY: views
+views: $(addprefix $(TSU_VIEWS_DIR)/,$(TSU_VIEWS_FILES))
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/views_check.tcl) LOG_DIR=$(TSU_VIEWS_DIR)/logs \
+		RUN_LOG_NAME_STEM=views_check_abstract TSU_VIEWS_OUT=$(TSU_VIEWS_DIR) TSU_VIEWS_CHECK=abstract
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/views_check.tcl) LOG_DIR=$(TSU_VIEWS_DIR)/logs \
+		RUN_LOG_NAME_STEM=views_check_netlist TSU_VIEWS_OUT=$(TSU_VIEWS_DIR) TSU_VIEWS_CHECK=netlist
+	$(PYTHON_EXE) flow/views_gds.py $(TSU_VIEWS_DIR)/tsu.gds $(TSU_VIEWS_DIR)/tsu.lef
+
+$(TSU_VIEWS_DIR)/tsu.gds: $(TSU_VIEWS_FROM)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TSU_VIEWS_DIR)/tsu.v: $(TSU_VIEWS_FROM)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TSU_VIEWS_DIR)/pin_order.csv: flow/pin_order.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TSU_VIEWS_DIR)/tsu.lef: $(TSU_VIEWS_FROM)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)/logs
+	$(TSU_VIEWS_RUN) TSU_VIEW=lef RUN_LOG_NAME_STEM=lef
+
+# The extraction, each Liberty and each mode's constraints get a session of their own.
+$(TSU_VIEWS_DIR)/tsu_%.spef: $(TSU_VIEWS_FROM)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)/logs
+	$(TSU_VIEWS_RUN) TSU_VIEW=spef TSU_VIEW_CORNER=$(TSU_VIEWS_CORNER_$*) RUN_LOG_NAME_STEM=spef_$*
+
+$(TSU_VIEWS_DIR)/tsu_%.lib: $(TSU_VIEWS_DIR)/tsu_%.spef flow/views.tcl constraints/tsu_func.sdc constraints/tsu_common.sdc
+	@mkdir -p $(@D)/work/$*
+	$(TSU_VIEWS_RUN) TSU_VIEW=liberty TSU_VIEW_CORNER=$(TSU_VIEWS_CORNER_$*) RUN_LOG_NAME_STEM=liberty_$*
+
+$(TSU_VIEWS_DIR)/tsu_func_%.sdc: $(TSU_VIEWS_DIR)/tsu_%.spef flow/views.tcl constraints/tsu_func.sdc constraints/tsu_common.sdc
+	$(TSU_VIEWS_RUN) TSU_VIEW=sdc TSU_VIEW_MODE=func TSU_VIEW_CORNER=$(TSU_VIEWS_CORNER_$*) RUN_LOG_NAME_STEM=sdc_func_$*
+
+$(TSU_VIEWS_DIR)/tsu_shift_%.sdc: $(TSU_VIEWS_DIR)/tsu_%.spef flow/views.tcl constraints/tsu_shift.sdc constraints/tsu_common.sdc
+	$(TSU_VIEWS_RUN) TSU_VIEW=sdc TSU_VIEW_MODE=shift TSU_VIEW_CORNER=$(TSU_VIEWS_CORNER_$*) RUN_LOG_NAME_STEM=sdc_shift_$*

@@ -1,0 +1,191 @@
+Salmon-TSU integration notes
+============================
+
+The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. This note gives what the die needs to place the block, feed it, clock it, reset it and scan it, and what the views leave out. The ports and their protocols are specified in *Salmon-TSU interface*.
+
+The figures below come from revision A, the routed database of run eco-4 (RTL 01e346c, flow 3305fb4), judged by sign-off runs signoff-2 and signoff-3 and by our own checks on the same database. The views themselves were built from it by run views-1 (``runs/views_1.rst``).
+
+Hand-off views
+--------------
+
+``make views`` builds the views of one routed database into ``build/views/REVISION``. It takes the results folder and the revision name as ``TSU_VIEWS_RESULTS`` and ``TSU_VIEWS_REVISION`` (``A`` by default, from the flow's own results), and it never starts the flow, so the database must be final first. None of the views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tsu.gds``
+     - the layout, a copy of the flow's ``6_final.gds``
+   * - ``tsu.lef``
+     - abstract: outline, signal pins, supply pins, obstructions
+   * - ``tsu.v``
+     - netlist without physical-only cells, a copy of ``6_final.v``
+   * - ``tsu_ss.lib``, ``tsu_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF, functional mode
+   * - ``tsu_ss.spef``, ``tsu_ff.spef``
+     - parasitics extracted from the routed database
+   * - ``tsu_func_ss.sdc``, ``tsu_func_ff.sdc``, ``tsu_shift_ss.sdc``, ``tsu_shift_ff.sdc``
+     - constraints of each mode as sign-off reads them at each corner
+   * - ``pin_order.csv``
+     - the cluster pin order, a copy of ``flow/pin_order.csv``
+
+Each Liberty view, each extraction and each mode's constraints are written in an OpenROAD session of their own, with one corner loaded. A session with both corners loaded gives the fast model the slow clock-to-output. The extraction session reads the routed database and never writes one. The SDC files are the committed constraints read on the routed database with the clock tree propagated, as sign-off reads them, and written out flat. Their port budgets therefore carry the reference pin that sign-off picks at that corner.
+
+``make views`` then checks what it built:
+
+- ``tsu.lef`` opens in OpenROAD and holds every port of the pin order file and the two supplies on M9,
+- both Liberty views open, and every clock-to-output arc of the FF view is under 90% of the SS view's,
+- ``tsu.v``, ``tsu_ss.spef`` and ``tsu_func_ss.sdc`` read together give the same setup and hold slack as the routed database gave when the SDC was written,
+- ``tsu.gds`` opens in KLayout as the one top cell ``tsu``, with the outline of the LEF.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 193.104 by 306.720 um (59,229 um2), and its core of 188.784 by 302.400 um is inset by 2.16 um on every side (floorplan of place-6). Eight instances take 473,832 um2 of die area before any channel between them.
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so no die wire or cell may lie over the block. Every signal is reached at the block's edge from outside the outline. The block's own keep-outs (macro halos of 1.08 um and the soft blockages along the macro pin edges) lie inside it and need nothing from the die.
+
+All our checks were made on the block in its own orientation (R0). The pin edges and orders below are those of R0. A mirrored instance turns them around, and a copy mirrored about the vertical axis would put ``clk`` at the north-west corner and the intake links on the east edge.
+
+Pins
+----
+
+Every signal pin is a 24 nm wide rectangle on a routing track, reaching 0.384 um into the block from its edge. West and east pins are on M4, north and south pins on M5. The order runs from south to north on the west and east edges and from west to east on the north and south edges. ``pin_order.csv`` gives each port's edge, layer, span and position in that order. The team keeps that file, the flow places the pins from it (``flow/pins.tcl``), and the flow's plan check fails when a placed pin leaves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - First and last pin centre (um)
+     - Pitch (um)
+   * - west
+     - ``cpl_tag[0]`` to ``cpl_tag[11]``, ``cpl_valid``, ``cpl_ready``, ``in_desc[0]`` to ``in_desc[223]``, ``in_valid``, ``in_ready``
+     - M4
+     - y 2.796 to 303.948
+     - 1.260
+   * - east
+     - ``dsp_credit``, ``dsp_valid``, ``dsp_data[0]`` to ``dsp_data[47]``
+     - M4
+     - y 79.260 to 227.436
+     - 3.024
+   * - south
+     - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``, ``haddr``, ``hwdata``, ``hrdata`` (each bus from bit 0), ``hreadyout``, ``hresp``
+     - M5
+     - x 2.700 to 96.012
+     - 1.073
+   * - north
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
+     - M5
+     - x 83.580 to 136.620
+     - 1.560
+   * - north-east corner
+     - ``clk``
+     - M5
+     - x 190.092
+     -
+
+The AHB-Lite pins stay west of the block's vertical centre line, and the north pins lie over the centre band, between the map and VST macro columns.
+
+Clock
+-----
+
+``clk`` enters on M5 at the north-east corner, 3.012 um from the east edge, where the cluster's clock spine ends. The specification asks for 350 ps of insertion delay to match the neighbours. The routed block does not meet it, so the spine and the neighbours must be balanced to the block's own figures below and not to 350 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Source
+   * - earliest arrival at a register or macro clock pin
+     - 440.2
+     - 276.0
+     - own clock tree check on signoff-2's database
+   * - latest arrival (insertion delay)
+     - 612.3
+     - 403.8
+     - own clock tree check on signoff-2's database
+   * - skew
+     - 172.1
+     - 127.8
+     - own clock tree check on signoff-2's database
+   * - mean arrival, from which the port budgets count
+     - 484.5
+     - 304.9
+     - views-1, functional mode
+   * - clock tree path in the Liberty view, minimum and maximum (rise)
+     - 397.6, 590.6
+     - 256.7, 395.9
+     - views-1
+
+The clock tree check counts 21,755 sinks from the ``clk`` pin, with the SDC's BUFx4 driver on the pin and without the OCV derates. The mean arrival is taken with the derates, and the Liberty's clock tree paths without the pin's driver, so the three sets of figures differ. In the Liberty views an input of the cluster links must therefore be held well after the clock edge at the pin (``in_valid`` needs 299.2 ps at SS and 193.3 ps at FF), and an output changes well after it (``dsp_valid`` after 657.9 ps at SS and 386.9 ps at FF into 11.52 fF, views-1). A neighbour whose launching registers see the spine's edge much earlier than that will miss hold into the TSU.
+
+``hclk`` enters at the south edge, as the first pin of the AHB-Lite span. Its tree is short (clock tree path 61.9 to 68.2 ps at SS in views-1), and it is asynchronous to ``clk``.
+
+Power
+-----
+
+The block's supply pins are on M9 only. ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 304.569 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
+
+Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-2 measured a static drop of 10.1 mV on ``VDD`` (1.44%) and 12.7 mV on ``VSS`` (1.82%) of 0.70 V, and 143.0 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 10.9 mV on ``VDD`` and 8.3 mV on ``VSS`` up to the block's pins. Eight instances draw 1.144 W at TT on that workload.
+
+Resets
+------
+
+- ``rst_n`` (north edge, first pin) resets the core domain. It is asserted asynchronously and released through the block's two-stage synchronizer, so it needs no timing to a clock edge. The constraints bound its path inside the block to one ``clk`` period (1,176 ps). The cluster's dispatcher (its credit side) and the completion source must be reset by the same ``rst_n``, so that no credit or completion from before the reset arrives after it. ``in_ready`` and ``cpl_ready`` stay low during the reset and the 256-cycle map clear that follows it.
+- ``hresetn`` (south edge, second pin) resets the AHB subordinate in the same way, with a bound of one ``hclk`` period (2,000 ps). The AHB manager must be held in reset by the same synchronized reset. The first transfer can start in the third ``hclk`` cycle after ``hresetn`` rises.
+
+A reset of one domain alone leaves the other running. Both resets may come from the die's reset controller without synchronizing them first.
+
+Scan
+----
+
+Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``, so the tester must drive both clocks. The stitch of run cts-4 gives chains 0 to 14 lengths from 1,439 to 1,465 flops and chain 15 a length of 55, 21,786 flops in all. The ASAP7 scan flop has only an inverted output, and each flop passes it to the next flop's scan input, so the value inverts at every stage of a chain. The shift-mode constraints give every scan port 3,000 ps of budget at each end.
+
+In functional use ``scan_en`` and ``test_mode`` must be held at 0. No logic reads ``test_mode``, which is kept as a port for the tester.
+
+Timing models
+-------------
+
+The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-1 the clock-to-output arcs of the FF view were 0.54 to 0.61 times those of the SS view on all 66 outputs clocked by ``clk``.
+
+The models leave out the following:
+
+- The outside driver. The models were written from a copy of the functional constraints without ``set_driving_cell``, because the model generator counts the clock port's driver into every arc. The die's own drivers and wires come on top.
+- The TT corner and the shift mode. Shift timing is given by the shift SDC files for the block alone.
+- Timing inside the block. Its internal misses at sign-off (setup 19 ps short at SS on 22 endpoints, hold 1.7 ps short at FF on 6 endpoints, signoff-2) do not show at the die.
+- Separate SS and FF parasitics. The ASAP7 platform's extraction rules hold one model, so the two SPEF files differ only in their date.
+- True macro timing. The SRAM macros have only a typical view at 0.7 V and 25 C, which serves both corners with a 10% derate, so every path through a macro is an estimate.
+- Power, noise and crossings. The asynchronous resets and the AHB crossing are bounded inside the block and appear at the pins only as plain checks.
+
+Revisions A and B
+-----------------
+
+Revision A ships the base release rule. It frees a version once it is ready, its next writer has completed and its consumer count is zero. Revision B is a functional ECO on the routed revision A database. It frees a version once the version is superseded, its writer has completed and its consumer count is zero, so the next writer's completion no longer matters.
+
+The ECO adds at most 150 cells, moves at most 1% of the placed cells, and keeps the macros, the clock tree and the other logic frozen. New flops go on existing clock leaves and scan chains. For the die this means:
+
+- the ports, the pin order, the outline, the supply pins and the abstract stay as in revision A, and revision B's ``make views`` must show this,
+- the timing models, the netlist, the SPEF and the GDS change, so revision B needs its own views,
+- the scan chains may grow by the new flops, and the tester must take the chain lengths from revision B's own stitch report,
+- software sees versions freed earlier, so ``POOL_FREE`` recovers sooner.
+
+Revision B is not built yet, so none of its views exists. They are made with ``make views TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``.
+
+What is not signed off
+----------------------
+
+Revision A is not signed off. Its last whole sign-off run, signoff-3, ended in SIGNOFF OPEN with 23 checks passed and slack, clocks, electrical, sdc and goals open. The misses below stand in ``signoff/pending`` with their figures, and those marked for the die change what the die can assume:
+
+- setup 19 ps short at SS and hold 1.7 ps short at FF inside the block (signoff-2),
+- 9 signal pins over the 0.32 ns slew limit at SS (signoff-2),
+- for the die, the clock tree: 172.1 ps of skew and 612.3 ps of insertion at SS against 80 and 350, and 198 clock pins over the 60 ps slew limit at TT,
+- for the die, the scan ports' functional budgets: the functional constraints hold them to the clock edge (a budget of 0), which sign-off does not accept,
+- for the die, the sustained rate: 359.18 M tasks/s against 425 on the reference workload,
+- the cell count, 136,894 synthesized against about 50,000,
+- the four-state check of the final netlist, in which ``in_ready`` is unknown in 425 cycles and ``dsp_valid`` in 689 cycles after reset (signoff-2's netlist),
+- revision B, which has not been built.
