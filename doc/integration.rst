@@ -1,7 +1,7 @@
 Salmon-TSU integration notes
 ============================
 
-The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. This note gives what the die needs to place the block, feed it, clock it, reset it and scan it, and what the views leave out. The ports and their protocols are specified in *Salmon-TSU interface*.
+The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
 The figures below come from revision A, the routed database of run eco-4 (RTL 01e346c, flow 3305fb4), judged by sign-off runs signoff-2 and signoff-3 and by our own checks on the same database. The views themselves were built from it by run views-1 (``runs/views_1.rst``).
 
