@@ -26,5 +26,5 @@ eco-3,01e346c (ECO stage of 4a43bb5 on route-1),ECO on the routed database of ro
 eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.15,-0.004,,0 (router markers),,145246,routing_2.rst
 signoff-2,01e346c (flow of 3305fb4),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 signoff-3,01e346c (flow of 3305fb4; pending of c452347),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
-pins-1,01e346c (pin placement of 998a155 on place-6's floorplan),pin placement from the pin order file,,,,,,,,views_1.rst
+pins-1,01e346c (pins of 998a155 on place-6's synthesis),floorplan with pins from the pin order file,,,,,,,,views_1.rst
 views-1,01e346c (views of 2fa2364 on eco-4's database),hand-off views (SDC sessions at SS and FF),-0.019,,-0.002,,,,,views_1.rst

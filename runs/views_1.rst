@@ -26,7 +26,7 @@ The plan check now holds every placed port to the file's edge, layer and order. 
    plan: port hresp is on the south edge on M5, not on south on M4 as .../pin_order_layer.csv gives
    PLAN CHECK FAIL (1) on .../3_place.odb
 
-The damaged copies and the comparison script lived in ``build/`` and are not kept. The floorplan stage itself was not run again, because the stage's new input digest would rebuild every later stage.
+The whole floorplan stage then ran again with ``make floorplan TSU_CORES=3`` (its input digest had changed, synthesis was up to date), in under two minutes. A dump of every port's layer, rectangle and status from the old and the new ``2_2_floorplan_macro.odb`` and ``2_floorplan.odb`` came out identical (414 signal pins, and 18 supply straps after the grid), and the plan check passed on the new ``2_floorplan.odb``. The later stages were not run on it. The damaged copies, the comparison and dump scripts lived in ``build/`` and are not kept.
 
 Views (views-1)
 ---------------
