@@ -30,12 +30,12 @@ Hand-off views
    * - ``pin_order.csv``
      - the cluster pin order, a copy of ``flow/pin_order.csv``
 
-Each Liberty view, each extraction and each mode's constraints are written in an OpenROAD session of their own, with one corner loaded. A session with both corners loaded gives the fast model the slow clock-to-output. The extraction session reads the routed database and never writes one. The SDC files are the committed constraints read on the routed database with the clock tree propagated, as sign-off reads them, and written out flat. Their port budgets therefore carry the reference pin that sign-off picks at that corner.
+Each Liberty view, each extraction and each mode's constraints are written in an OpenROAD session of their own, with one corner loaded. A session with both corners loaded gave the fast model nearly the slow clock-to-output (views-1). The extraction session reads the routed database and never writes one. The SDC files are the committed constraints read on the routed database with the clock tree propagated, as sign-off reads them, and written out flat. Their port budgets therefore carry the reference pin that sign-off picks at that corner.
 
 ``make views`` then checks what it built:
 
 - ``tsu.lef`` opens in OpenROAD and holds every port of the pin order file and the two supplies on M9,
-- both Liberty views open, and every clock-to-output arc of the FF view is under 90% of the SS view's,
+- both Liberty views open, and every clock-to-output arc of the FF view is under 90% of the SS view's at the smallest load,
 - ``tsu.v``, ``tsu_ss.spef`` and ``tsu_func_ss.sdc`` read together give the same setup and hold slack as the routed database gave when the SDC was written,
 - ``tsu.gds`` opens in KLayout as the one top cell ``tsu``, with the outline of the LEF.
 
@@ -151,7 +151,7 @@ In functional use ``scan_en`` and ``test_mode`` must be held at 0. No logic read
 Timing models
 -------------
 
-The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-1 the clock-to-output arcs of the FF view were 0.54 to 0.61 times those of the SS view on all 66 outputs clocked by ``clk``.
+The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-1 the clock-to-output arcs of the FF view were 0.57 to 0.67 times those of the SS view at the smallest load on all 66 outputs clocked by ``clk``.
 
 The models leave out the following:
 

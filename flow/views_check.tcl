@@ -56,9 +56,9 @@ if {$::env(TSU_VIEWS_CHECK) eq "abstract"} {
   read_liberty $out/tsu_ff.lib
 
   # CLOCK TO OUTPUT
-  # The largest figure of each output's rising_edge arc from clk, from the Liberty text. A fast view written
-  # with the slow corner loaded shows about the slow figures, where the FF tables should be well under 90% of
-  # the SS ones.
+  # Each output's rising_edge arc from clk at the smallest load, where the clock tree dominates. A fast view
+  # written with the slow corner also loaded shows about the slow figures there, where the FF tables should
+  # be well under 90% of the SS ones.
   proc clock_to_output {file} {
     set found [dict create]
     lassign {"" 0 "" "" ""} pin output related type table
@@ -78,9 +78,9 @@ if {$::env(TSU_VIEWS_CHECK) eq "abstract"} {
       regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|\S+_constraint)\(} $line -> table
       if {$output && $related eq "clk" && $type eq "rising_edge" && $table in {cell_rise cell_fall} &&
           [regexp {values\("([^"]+)"\)} $line -> values]} {
-        set worst [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]]
-        if {![dict exists $found $pin] || $worst > [dict get $found $pin]} {
-          dict set found $pin $worst
+        set lightest [lindex [split [string map {" " ""} $values] ,] 0]
+        if {![dict exists $found $pin] || $lightest > [dict get $found $pin]} {
+          dict set found $pin $lightest
         }
       }
     }

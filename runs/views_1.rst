@@ -72,14 +72,34 @@ The extraction with the platform's rules gave the same file at both corners, sin
 The checks of ``make views``::
 
    views: tsu.lef 193.104 x 306.720 um, 416 pins
-   views: clock to output on 66 outputs, SS 846.5956 to 1117.0708, FF 473.8969 to 672.4442, FF over SS 0.54 to 0.61
+   views: clock to output on 66 outputs, SS 614.8430 to 813.7365, FF 368.6654 to 533.8530, FF over SS 0.57 to 0.67
    VIEWS CHECK PASS (abstract)
    views: func at SS from the netlist, SPEF and SDC: setup -0.019 ns, hold 0.002 ns; from the database -0.019 and 0.002
    VIEWS CHECK PASS (netlist)
    views: .../tsu.gds top cells ['tsu'], box 0.000 0.000 193.104 306.720 um
    VIEWS CHECK PASS (gds)
 
-Each check was seen failing once on a damaged input. A copy of the SS model renamed as the FF model gave 66 faults (FF over SS 1.00). The shift SDC offered as the functional one gave setup 6.397 ns against the database's -0.019. A LEF with the outline cut to 300 um gave ``VIEWS CHECK FAIL: the GDS is not one cell tsu of 193.104 x 300.0 um``.
+Each check was seen failing once on a damaged input. A copy of the SS model renamed as the FF model gave 66 faults (FF over SS 1.00).
+
+The fault that the model check is for was also made on purpose. A scratch session loaded both corners, read both SPEF files and wrote the FF model with ``write_timing_model -scene fast``. Its clock tree path was the FF one, but its clock-to-output arcs were nearly the slow ones (``dsp_valid`` into 11.52 fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` maximum tree path (ps)
+     - ``dsp_valid`` rise (ps)
+   * - SS, own session
+     - 590.6
+     - 657.9
+   * - FF, own session
+     - 395.9
+     - 386.9
+   * - FF, both corners loaded
+     - 395.9
+     - 644.5
+
+The first version of the check compared each arc's largest figure, at the heaviest load, where the output driver's own speed counts most. There the mixed model came to 0.84 to 0.89 of the SS figures, under the check's limit of 0.9, and would have passed. The check now compares the figures at the smallest load, where the clock tree dominates, and the mixed model fails it with FF over SS at 1.00 to 1.04 on all 66 outputs, against 0.57 to 0.67 for the views of ``make views``. The shift SDC offered as the functional one gave setup 6.397 ns against the database's -0.019. A LEF with the outline cut to 300 um gave ``VIEWS CHECK FAIL: the GDS is not one cell tsu of 193.104 x 300.0 um``.
 
 What was not checked
 --------------------
