@@ -30,7 +30,7 @@ Hand-off views
    * - ``pin_order.csv``
      - the cluster pin order, a copy of ``flow/pin_order.csv``
 
-Each Liberty view, each extraction and each mode's constraints are written in an OpenROAD session of their own, with one corner loaded. A session with both corners loaded gave the fast model nearly the slow clock-to-output (views-1). The extraction session reads the routed database and never writes one. The SDC files are the committed constraints read on the routed database with the clock tree propagated, as sign-off reads them, and written out flat. Their port budgets therefore carry the reference pin that sign-off picks at that corner.
+Each Liberty view, each extraction and each mode's constraints are written in an OpenROAD session of their own, with one corner loaded. A session with both corners loaded gave the fast model nearly the slow clock-to-output (views-1). The extraction session reads the routed database and never writes one. The SDC files are the committed constraints read on the routed database with the clock tree propagated, as sign-off reads them, and written out flat. Their port budgets therefore carry the reference pin that sign-off picks at that corner. They are in ps and fF, the units of the ASAP7 libraries, and hold no comments, so the reason for each exception is found in the committed constraints (``constraints/``).
 
 ``make views`` then checks what it built:
 
