@@ -129,7 +129,7 @@ The clock tree check counts 21,755 sinks from the ``clk`` pin, with the SDC's BU
 Power
 -----
 
-The block's supply pins are on M9 only. ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 304.569 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
+The block's supply pins are on M9 only. ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 304.569 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. A grid of Pad straps with a macro grid that only connects M9 to Pad joined the abstract's pins in a scratch top (views-1). The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
 
 Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-2 measured a static drop of 10.1 mV on ``VDD`` (1.44%) and 12.7 mV on ``VSS`` (1.82%) of 0.70 V, and 143.0 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 10.9 mV on ``VDD`` and 8.3 mV on ``VSS`` up to the block's pins. Eight instances draw 1.144 W at TT on that workload.
 

@@ -101,6 +101,11 @@ The fault that the model check is for was also made on purpose. A scratch sessio
 
 The first version of the check compared each arc's largest figure, at the heaviest load, where the output driver's own speed counts most. There the mixed model came to 0.84 to 0.89 of the SS figures, under the check's limit of 0.9, and would have passed. The check now compares the figures at the smallest load, where the clock tree dominates, and the mixed model fails it with FF over SS at 1.00 to 1.04 on all 66 outputs, against 0.57 to 0.67 for the views of ``make views``. The shift SDC offered as the functional one gave setup 6.397 ns against the database's -0.019. A LEF with the outline cut to 300 um gave ``VIEWS CHECK FAIL: the GDS is not one cell tsu of 193.104 x 300.0 um``.
 
+Supply connection through the abstract
+--------------------------------------
+
+The abstract marks M9 as blocked over the whole outline, its own supply straps included. A scratch top of one instance (the abstract and the SS model, a 240 by 340 um die) got a grid of 2 um Pad straps at a 24 um pitch and a macro grid on the instance with only ``add_pdn_connect -layers {M9 Pad}``. ``pdngen`` ran without a warning and placed 117 vias on ``VDD`` and 108 on ``VSS`` between the Pad straps and the block's M9 pins. The top was neither routed nor checked further.
+
 What was not checked
 --------------------
 
