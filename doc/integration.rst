@@ -136,7 +136,7 @@ Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 2
 Resets
 ------
 
-- ``rst_n`` (north edge, first pin) resets the core domain. It is asserted asynchronously and released through the block's two-stage synchronizer, so it needs no timing to a clock edge. The constraints bound its path inside the block to one ``clk`` period (1,176 ps). The cluster's dispatcher (its credit side) and the completion source must be reset by the same ``rst_n``, so that no credit or completion from before the reset arrives after it. ``in_ready`` and ``cpl_ready`` stay low during the reset and the 256-cycle map clear that follows it.
+- ``rst_n`` (north edge, first pin) resets the core domain. It is asserted asynchronously and released through the block's two-stage synchronizer. Its path inside the block is bounded to one ``clk`` period (1,176 ps) with no hold check, and the Liberty views show that bound as a setup check against ``clk``. The cluster's dispatcher (its credit side) and the completion source must be reset by the same ``rst_n``, so that no credit or completion from before the reset arrives after it. ``in_ready`` and ``cpl_ready`` stay low during the reset and the 256-cycle map clear that follows it.
 - ``hresetn`` (south edge, second pin) resets the AHB subordinate in the same way, with a bound of one ``hclk`` period (2,000 ps). The AHB manager must be held in reset by the same synchronized reset. The first transfer can start in the third ``hclk`` cycle after ``hresetn`` rises.
 
 A reset of one domain alone leaves the other running. Both resets may come from the die's reset controller without synchronizing them first.
