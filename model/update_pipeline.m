@@ -4,6 +4,12 @@ const
   CLEAR_CREDITS: 1;  -- 1 issues a retirement only with room for its clear, 0 as first written
   MAP_CAPACITY: 1;   -- 1 makes the map replay a read of a full count, 0 holds the rename port
   POSTED_HOLD: 1;    -- 1 keeps posted writes while M1 holds an op, 0 as first written
+  PAIRED_RELEASE: 1; -- 1 sends REL_W and REL_NWD of a plain write as one queue entry, 0 as two
+  PORT_WAIT: 1;      -- 1 the rename port waits a cycle behind a release of its version, 0 sees it at once
+  ROW_BYPASS: 1;     -- 1 row reads that miss go to the read stage and take no row, 0 as first written
+  BYPASS_LOOKUP: 1;  -- 1 a row read takes its row from the buffer when it is dirty there, 0 reads the macro
+  FRESH_LAST: 1;     -- 1 writes a fresh row back only when the buffer is full of them, 0 in any idle cycle
+  BUFFER_ROWS: 2;    -- fewer than the versions, as 16 rows are fewer than a bank's versions
   SLOTS: 2;
   VERSIONS: 3;
   RENAME_DEPTH: 2;
@@ -116,6 +122,8 @@ type
     kind: release_kind_t;
     version: reference_t;
     rw: boolean;
+    pred: reference_t;           -- REL_NWD paired with a REL_W
+    paired: boolean;             -- a pair's REL_NWD, after its REL_W
   end;
 
   pred_item_t: record
@@ -132,11 +140,19 @@ type
     rw: boolean;
   end;
 
-  buffer_t: record               -- row buffer of one row
-    valid: boolean;
+  buffer_t: record               -- a row held dirty in the row buffer
     dirty: boolean;
-    version: version_t;
+    fresh: boolean;              -- not ready and never pushed
     row: row_t;
+  end;
+
+  stage_t: record                -- row read that missed, carried out from the macro data
+    valid: boolean;
+    item: macro_item_t;
+  end;
+
+  fill_t: record                 -- macro read into a place in the buffer, data in the next cycle
+    valid: boolean;
   end;
 
 var
@@ -157,8 +173,10 @@ var
   -- vst
   status: array[version_t] of status_t;
   rows: array[version_t] of row_t;                   -- VST macro
-  buffer: buffer_t;
-  read_pending: boolean;
+  buffer: array[version_t] of buffer_t;
+  fill: fill_t;
+  stage: stage_t;
+  truth: array[version_t] of row_t;                  -- every row as last written
   release_queue: array[0..RELEASE_DEPTH-1] of release_item_t;
   release_count: 0..RELEASE_DEPTH;
   pred_queue: array[0..PRED_DEPTH-1] of pred_item_t;
@@ -239,11 +257,13 @@ begin
   posted_count := posted_count - 1;
 end;
 
-procedure push_release(kind: release_kind_t; version: reference_t; rw: boolean);
+procedure push_release(kind: release_kind_t; version: reference_t; rw: boolean; pred: reference_t);
 begin
   release_queue[release_count].kind := kind;
   release_queue[release_count].version := version;
   release_queue[release_count].rw := rw;
+  release_queue[release_count].pred := pred;
+  release_queue[release_count].paired := false;
   release_count := release_count + 1;
 end;
 
@@ -317,7 +337,10 @@ begin
   end;
   if compare.valid & compare.is_clear then stale(compare.item.version, version); end;
   for i: 0..RELEASE_DEPTH-1 do
-    if i < release_count then stale(release_queue[i].version, version); end;
+    if i < release_count then
+      stale(release_queue[i].version, version);
+      stale(release_queue[i].pred, version);
+    end;
   end;
   for i: 0..PRED_DEPTH-1 do
     if i < pred_count then stale(pred_queue[i].version, version); end;
@@ -325,6 +348,7 @@ begin
   for i: 0..MACRO_DEPTH-1 do
     if i < macro_count then stale(macro_fifo[i].version, version); end;
   end;
+  if stage.valid then stale(stage.item.version, version); end;
   if mop.valid then
     stale(mop.v, version);
     stale(mop.n, version);
@@ -340,12 +364,9 @@ begin
   mark_stale(version);
   clear status[version];
   undefine rows[version];
-  if buffer.valid then
-    if buffer.version = version then
-      undefine buffer;
-      buffer.valid := false;
-    end;
-  end;
+  undefine truth[version];
+  undefine buffer[version];
+  buffer[version].dirty := false;
   frees[free_count] := version;
   free_count := free_count + 1;
 end;
@@ -554,89 +575,221 @@ begin
   end;
 end;
 
+-- ROW BUFFER
+
+-- Clean rows are not kept: a clean row holds what the macro holds, so reading the macro
+-- instead only delays a hit by a cycle.
+function buffered(): 0..VERSIONS+1;
+var count: 0..VERSIONS+1;
+begin
+  count := 0;
+  for v: version_t do
+    if buffer[v].dirty then count := count + 1; end;
+  end;
+  if fill.valid then count := count + 1; end;
+  return count;
+end;
+
+-- write-back candidates, fresh rows last
+function write_back_choice(version: version_t): boolean;
+begin
+  if !buffer[version].dirty then return false; end;
+  if FRESH_LAST = 0 | !buffer[version].fresh then return true; end;
+  return buffered() >= BUFFER_ROWS & !exists v: version_t do buffer[v].dirty & !buffer[v].fresh end;
+end;
+
+function write_back_choices(): 0..VERSIONS;
+var count: 0..VERSIONS;
+begin
+  count := 0;
+  for v: version_t do
+    if write_back_choice(v) then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function same_row(seen: row_t; written: row_t): boolean;
+begin
+  if isundefined(seen.head.valid) | isundefined(seen.loc) | isundefined(seen.pred_valid) then return false; end;
+  if seen.head.valid != written.head.valid | seen.loc != written.loc | seen.pred_valid != written.pred_valid then
+    return false;
+  end;
+  if seen.head.valid then
+    if isundefined(seen.head.slot) | isundefined(seen.head.next) then return false; end;
+    if seen.head.slot != written.head.slot | seen.head.next != written.head.next then return false; end;
+  end;
+  if seen.pred_valid then
+    if isundefined(seen.pred) then return false; end;
+    if seen.pred != written.pred then return false; end;
+  end;
+  return true;
+end;
+
+-- The macro copy of a dirty row is never read, so it is dropped.
+procedure hold_row(version: version_t; row: row_t);
+begin
+  buffer[version].dirty := true;
+  buffer[version].fresh := false;
+  buffer[version].row := row;
+  truth[version] := row;
+  undefine rows[version];
+end;
+
+-- Nothing reads a chain head after its walk, so the model drops it without a row write.
+procedure drop_head(version: version_t);
+begin
+  undefine truth[version].head;
+  truth[version].head.valid := false;
+  if buffer[version].dirty then
+    undefine buffer[version].row.head;
+    buffer[version].row.head.valid := false;
+  else
+    undefine rows[version].head;
+    rows[version].head.valid := false;
+  end;
+end;
+
+procedure end_fill();
+begin
+  undefine fill;
+  fill.valid := false;
+end;
+
 -- MACRO PIPELINE
 
-procedure macro_cycle();
-var port: boolean; old: waiter_t; need: 0..2;
+function row_read_holds(item: macro_item_t; data: row_t): boolean;
+var need: 0..2;
+begin
+  need := 0;
+  if item.rw & data.pred_valid then need := need + 1; end;
+  if item.rw & !item.retire & RW_HOLD = 1 then need := need + 1; end;
+  return item.walk & data.head.valid & wake_count = WAKE_DEPTH | item.retire & clear_count = CLEAR_DEPTH
+         | pred_count + need > PRED_DEPTH;
+end;
+
+procedure row_read(item: macro_item_t; var data: row_t);
+var version: version_t;
+begin
+  version := item.version.version;
+  if item.walk & data.head.valid then
+    wake_fifo[wake_count] := data.head;
+    wake_count := wake_count + 1;
+  end;
+  if item.walk & ROW_BYPASS = 0 then
+    undefine data.head;
+    data.head.valid := false;
+    hold_row(version, data);
+  elsif item.walk then
+    drop_head(version);
+  end;
+  if item.retire then
+    clear_queue[clear_count].version := item.version;
+    clear_queue[clear_count].loc := data.loc;
+    clear_count := clear_count + 1;
+  end;
+  if item.rw & data.pred_valid then
+    pred_queue[pred_count].done := false;
+    pred_queue[pred_count].version.valid := true;
+    pred_queue[pred_count].version.version := data.pred;
+    pred_queue[pred_count].version.stale := false;
+    pred_count := pred_count + 1;
+  end;
+  if item.rw & !item.retire & RW_HOLD = 1 then
+    pred_queue[pred_count].done := true;
+    pred_queue[pred_count].version := item.version;
+    pred_count := pred_count + 1;
+  end;
+end;
+
+procedure macro_cycle(written: version_t; write_back: boolean);
+var port: boolean; held: boolean; finished: boolean; waits: boolean; have: boolean; takes_place: boolean;
+    version: version_t; data: row_t; old: waiter_t;
 begin
   port := false;
-  if read_pending then
-    buffer.row := rows[buffer.version];
-    read_pending := false;
+
+  -- read stage, from the macro data of the last cycle
+  held := stage.valid;
+  finished := false;
+  if stage.valid then
+    assert owned(stage.item.version) "row access for a version that was freed";
+    data := rows[stage.item.version.version];
+    assert same_row(data, truth[stage.item.version.version]) "row read returned stale data";
+    if row_read_holds(stage.item, data) then
+      port := true;
+    else
+      row_read(stage.item, data);
+      finished := true;
+      undefine stage;
+      stage.valid := false;
+    end;
   end;
+
+  -- head of the fifo
   if macro_count > 0 then
     alias item: macro_fifo[0] do
       assert owned(item.version) "row access for a version that was freed";
-      if buffer.valid & buffer.version = item.version.version & !read_pending then
+      version := item.version.version;
+      have := false;
+
+      -- behind a read stage that holds, and a hit also behind one that finishes
+      waits := held & !finished & (item.kind = READ_ROW | version = stage.item.version.version)
+               | held & item.kind = READ_ROW & buffer[version].dirty;
+      if waits then
+        have := false;
+      elsif fill.valid then
+        data := rows[version];
+        have := true;
+      elsif buffer[version].dirty & (item.kind = PUSH | BYPASS_LOOKUP = 1) then
+        data := buffer[version].row;
+        have := true;
+      elsif !port then
+        -- miss: a push reads into a place in the buffer, a row read goes to the read stage
+        takes_place := item.kind = PUSH | ROW_BYPASS = 0;
+        if !takes_place then
+          port := true;
+          stage.valid := true;
+          stage.item := item;
+          pop_macro();
+        elsif buffered() < BUFFER_ROWS then
+          port := true;
+          fill.valid := true;
+        end;
+      end;
+
+      if have then
+        assert same_row(data, truth[version]) "row read returned stale data";
         if item.kind = PUSH then
-          old := buffer.row.head;
-          buffer.row.head := item.waiter;
-          buffer.row.head.next := old.valid;
-          buffer.dirty := true;
+          old := data.head;
+          data.head := item.waiter;
+          data.head.next := old.valid;
+          hold_row(version, data);
           slots[item.waiter.slot].link := old;
           slots[item.waiter.slot].linked := true;
           table_write(item.waiter.slot);
+          end_fill();
           pop_macro();
-        else
-          need := 0;
-          if item.rw & buffer.row.pred_valid then need := need + 1; end;
-          if item.rw & !item.retire & RW_HOLD = 1 then need := need + 1; end;
-          if !(item.walk & buffer.row.head.valid & wake_count = WAKE_DEPTH)
-             & !(item.retire & clear_count = CLEAR_DEPTH) & pred_count + need <= PRED_DEPTH then
-            if item.walk & buffer.row.head.valid then
-              wake_fifo[wake_count] := buffer.row.head;
-              wake_count := wake_count + 1;
-            end;
-            if item.walk then
-              undefine buffer.row.head;
-              buffer.row.head.valid := false;
-              buffer.dirty := true;
-            end;
-            if item.retire then
-              clear_queue[clear_count].version := item.version;
-              clear_queue[clear_count].loc := buffer.row.loc;
-              clear_count := clear_count + 1;
-            end;
-            if item.rw & buffer.row.pred_valid then
-              pred_queue[pred_count].done := false;
-              pred_queue[pred_count].version.valid := true;
-              pred_queue[pred_count].version.version := buffer.row.pred;
-              pred_queue[pred_count].version.stale := false;
-              pred_count := pred_count + 1;
-            end;
-            if item.rw & !item.retire & RW_HOLD = 1 then
-              pred_queue[pred_count].done := true;
-              pred_queue[pred_count].version := item.version;
-              pred_count := pred_count + 1;
-            end;
-            pop_macro();
-          end;
-        end;
-      elsif !read_pending then
-        -- miss: make room, then read the row
-        port := true;
-        if buffer.valid & buffer.dirty then
-          rows[buffer.version] := buffer.row;
-          buffer.dirty := false;
-        else
-          buffer.valid := true;
-          buffer.dirty := false;
-          buffer.version := item.version.version;
-          undefine buffer.row;
-          read_pending := true;
+        elsif !row_read_holds(item, data) then
+          row_read(item, data);
+          end_fill();
+          pop_macro();
         end;
       end;
     end;
   end;
-  if !port & !read_pending & buffer.valid & buffer.dirty then
-    rows[buffer.version] := buffer.row;
-    buffer.dirty := false;
+
+  -- write-back in a cycle without a read
+  if !port & write_back then
+    if write_back_choice(written) then
+      rows[written] := buffer[written].row;
+      undefine buffer[written];
+      buffer[written].dirty := false;
+    end;
   end;
 end;
 
 -- VST RELEASE PORT
 
-procedure release_cycle();
+procedure release_cycle(var acted: boolean; var acted_on: version_t);
 var version: version_t; reference: reference_t; kind: release_kind_t; retires: boolean; reads: boolean;
     frees_now: boolean; none: waiter_t; rw: boolean;
 begin
@@ -672,6 +825,8 @@ begin
         free_version(version);
       end;
     end;
+    acted := true;
+    acted_on := version;
     pop_pred();
     return;
   end;
@@ -715,6 +870,19 @@ begin
     if retires | rw & RW_HOLD = 1 then status[version].ret := true; end;
     if retires then retirements := retirements + 1; end;
     if frees_now then free_version(version); end;
+    if buffer[version].dirty then buffer[version].fresh := false; end;
+
+    -- a pair becomes its REL_NWD and leaves the queue after that
+    if release_queue[0].pred.valid then
+      release_queue[0].kind := REL_NWD;
+      release_queue[0].version := release_queue[0].pred;
+      undefine release_queue[0].pred;
+      release_queue[0].pred.valid := false;
+      release_queue[0].paired := true;
+      acted := true;
+      acted_on := version;
+      return;
+    end;
   case REL_NWD:
     if REVISION != 1 then
       assert owned(reference) & !status[version].nwd "REL_NWD for a predecessor that is no longer owned";
@@ -728,16 +896,18 @@ begin
       end;
     end;
   end;
+  acted := true;
+  acted_on := version;
   pop_release();
   return;
 end;
 
 -- VST RENAME PORT
 
-procedure rename_cycle(release_pushed: boolean);
+procedure rename_cycle(release_pushed: boolean; waits: boolean);
 var n: version_t; pushes: boolean; waiter: waiter_t; free_one: boolean; victim: version_t; used: 0..1;
 begin
-  if !mop.valid then return; end;
+  if !mop.valid | waits then return; end;
 
   if mop.recheck then
     assert owned(mop.v) & status[mop.v.version].ret "recheck for a version that is not retiring";
@@ -768,7 +938,7 @@ begin
   used := 0;
   if release_pushed then used := 1; end;
   if pushes & macro_start + used >= MACRO_DEPTH then return; end;
-  if mop.mode >= 2 & buffer.valid & (buffer.dirty | read_pending) then return; end;
+  if mop.mode >= 2 & buffered() >= BUFFER_ROWS then return; end;
   free_one := false;
   if mop.e.valid then
     assert owned(mop.e) "evicted a freed version";
@@ -809,26 +979,26 @@ begin
       status[n].cnt := 0;
       status[n].wt := false;
       status[n].ret := false;
-      buffer.valid := true;
-      buffer.dirty := true;
-      buffer.version := n;
-      buffer.row.head.valid := false;
-      undefine buffer.row.head.slot;
-      undefine buffer.row.head.next;
-      buffer.row.loc := mop.loc;
-      buffer.row.pred_valid := false;
-      undefine buffer.row.pred;
+      buffer[n].dirty := true;
+      buffer[n].fresh := true;
+      buffer[n].row.head.valid := false;
+      undefine buffer[n].row.head.slot;
+      undefine buffer[n].row.head.next;
+      buffer[n].row.loc := mop.loc;
+      buffer[n].row.pred_valid := false;
+      undefine buffer[n].row.pred;
       slot.pred.valid := false;
       if mop.v.valid then
         assert owned(mop.v) "write superseded a freed version";
         status[mop.v.version].cur := false;
         if mop.mode = 3 then
-          buffer.row.pred_valid := true;
-          buffer.row.pred := mop.v.version;
+          buffer[n].row.pred_valid := true;
+          buffer[n].row.pred := mop.v.version;
         else
           slot.pred := mop.v;
         end;
       end;
+      truth[n] := buffer[n].row;
       if mop.e.valid then
         status[mop.e.version].cur := false;
         status[mop.e.version].nwd := true;
@@ -870,31 +1040,65 @@ begin
   return grant_count < GRANT_DEPTH & exists v: version_t do pool[v] end;
 end;
 
+procedure clock(pick: version_t; written: version_t; write_back: boolean);
+var evictable: array[version_t] of boolean; frees_at_start: 0..FREE_DEPTH; grants_at_start: 0..GRANT_DEPTH;
+    macro_before: 0..MACRO_DEPTH; pushed: boolean; acted: boolean; acted_on: version_t; waits: boolean;
+begin
+  for v: version_t do
+    evictable[v] := status[v].alloc & status[v].ready;
+  end;
+  frees_at_start := free_count;
+  grants_at_start := grant_count;
+  macro_start := macro_count;
+  clear_start := clear_count;
+  pred_start := pred_count;
+  grant_start := grant_count;
+  free_room := free_count <= FREE_DEPTH - 2;
+
+  macro_cycle(written, write_back);
+  macro_before := macro_count;
+  acted := false;
+  acted_on := pick;
+  release_cycle(acted, acted_on);
+  pushed := macro_count > macro_before;
+  waits := false;
+  if PORT_WAIT = 1 & acted & mop.valid then
+    waits := mop.v.valid & mop.v.version = acted_on;
+    if !mop.recheck then
+      waits := waits | mop.e.valid & mop.e.version = acted_on;
+    end;
+  end;
+  rename_cycle(pushed, waits);
+  alloc_cycle(pick, frees_at_start, grants_at_start);
+  map_cycle(evictable);
+end;
+
+-- The row to write back is a rule parameter only when two rows qualify, so that a clock step is
+-- not fired once for every version.
 ruleset pick: version_t do
   rule "clock"
-    pool[pick] | !can_pick()
+    (pool[pick] | !can_pick()) & write_back_choices() <= 1
   ==>
-  var evictable: array[version_t] of boolean; frees_at_start: 0..FREE_DEPTH; grants_at_start: 0..GRANT_DEPTH;
-      macro_before: 0..MACRO_DEPTH; pushed: boolean;
+  var written: version_t; write_back: boolean;
   begin
+    written := pick;
+    write_back := false;
     for v: version_t do
-      evictable[v] := status[v].alloc & status[v].ready;
+      if write_back_choice(v) then
+        written := v;
+        write_back := true;
+      end;
     end;
-    frees_at_start := free_count;
-    grants_at_start := grant_count;
-    macro_start := macro_count;
-    clear_start := clear_count;
-    pred_start := pred_count;
-    grant_start := grant_count;
-    free_room := free_count <= FREE_DEPTH - 2;
+    clock(pick, written, write_back);
+  end;
+end;
 
-    macro_cycle();
-    macro_before := macro_count;
-    release_cycle();
-    pushed := macro_count > macro_before;
-    rename_cycle(pushed);
-    alloc_cycle(pick, frees_at_start, grants_at_start);
-    map_cycle(evictable);
+ruleset pick: version_t; written: version_t do
+  rule "clock, two rows to write back"
+    (pool[pick] | !can_pick()) & write_back_choices() >= 2 & write_back_choice(written)
+  ==>
+  begin
+    clock(pick, written, true);
   end;
 end;
 
@@ -970,7 +1174,7 @@ begin
   if slots[s].mode = 1 then
     if slots[s].v.valid then return 1; end;
     return 0;
-  elsif slots[s].mode = 2 & slots[s].pred.valid then
+  elsif slots[s].mode = 2 & slots[s].pred.valid & PAIRED_RELEASE = 0 then
     return 2;
   end;
   return 1;
@@ -981,16 +1185,23 @@ ruleset s: slot_t do
     slots[s].state = PENDING & slots[s].loaded & slots[s].counter = 0
     & release_count + release_need(s) <= RELEASE_DEPTH
   ==>
+  var none: reference_t;
   begin
     assert forall t: slot_t do !slots[s].depends[t] end "task dispatched before a producer completed";
+    undefine none;
+    none.valid := false;
     switch slots[s].mode
     case 1:
-      if slots[s].v.valid then push_release(REL_R, slots[s].v, false); end;
+      if slots[s].v.valid then push_release(REL_R, slots[s].v, false, none); end;
     case 2:
-      push_release(REL_W, slots[s].n, false);
-      if slots[s].pred.valid then push_release(REL_NWD, slots[s].pred, false); end;
+      if slots[s].pred.valid & PAIRED_RELEASE = 1 then
+        push_release(REL_W, slots[s].n, false, slots[s].pred);
+      else
+        push_release(REL_W, slots[s].n, false, none);
+        if slots[s].pred.valid then push_release(REL_NWD, slots[s].pred, false, none); end;
+      end;
     case 3:
-      push_release(REL_W, slots[s].n, true);
+      push_release(REL_W, slots[s].n, true, none);
     end;
     for a: address_t do
       if last_writer[a].valid then
@@ -1041,10 +1252,14 @@ begin
     pool[v] := true;
   end;
   undefine buffer;
-  buffer.valid := false;
-  read_pending := false;
+  for v: version_t do buffer[v].dirty := false; end;
+  undefine truth;
+  undefine fill;
+  fill.valid := false;
   undefine release_queue;
   release_count := 0;
+  undefine stage;
+  stage.valid := false;
   undefine pred_queue;
   pred_count := 0;
   undefine macro_fifo;
@@ -1105,7 +1320,7 @@ end;
 function quiet(): boolean;
 begin
   return rename_count = 0 & clear_count = 0 & !compare.valid & !replay.valid & !mop.valid
-         & release_count = 0 & pred_count = 0 & macro_count = 0 & wake_count = 0 & !walk.valid
+         & release_count = 0 & !stage.valid & !fill.valid & pred_count = 0 & macro_count = 0 & wake_count = 0 & !walk.valid
          & forall s: slot_t do slots[s].state = IDLE end;
 end;
 
@@ -1136,4 +1351,9 @@ cover "lookup sees a posted write" compare.valid & posted_count > 0 & !compare.i
 cover "both ports free in one cycle" free_count >= 2;
 cover "release and rename ports on one version" mop.valid & !mop.recheck & mop.v.valid & release_count > 0 & release_queue[0].version.version = mop.v.version;
 cover "read-write predecessor released from its row" pred_count > 0 & !pred_queue[0].done;
+cover "row read meets its row dirty in the buffer" macro_count > 0 & macro_fifo[0].kind = READ_ROW & buffer[macro_fifo[0].version.version].dirty;  -- bypass
+cover "row read bypasses a full buffer" stage.valid & buffered() = BUFFER_ROWS;  -- bypass
+cover "fresh row chosen for write-back in a full buffer" buffered() = BUFFER_ROWS & exists v: version_t do write_back_choice(v) & buffer[v].fresh end;
+cover "REL_W and REL_NWD of a write in one queue entry" release_count > 0 & release_queue[0].kind = REL_W & release_queue[0].pred.valid;  -- paired
+cover "REL_PRED between the two halves of a pair" pred_count > 0 & !pred_queue[0].done & release_count > 0 & release_queue[0].paired;  -- paired
 cover "next-writer done after its predecessor was freed" release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);  -- revision B

@@ -7,6 +7,7 @@ const
   WIDE_SLOTS: 0;  -- slots below this take two operands, the others one
   CLEAR_CREDITS: 1;  -- 1 issues a retirement only with room for its clear, 0 as first written
   MAP_CAPACITY: 1;   -- 1 makes the map replay a read of a full count, 0 holds the rename port
+  PAIRED_RELEASE: 1; -- 1 sends REL_W and REL_NWD of a plain write as one queue entry, 0 as two
   DEPTH: 4;          -- rename queue
   RELEASE_DEPTH: 3;
   MACRO_DEPTH: 2;
@@ -120,6 +121,8 @@ type
     kind: release_kind_t;
     version: reference_t;
     rw: boolean;
+    pred: reference_t;           -- REL_NWD paired with a REL_W
+    paired: boolean;             -- a pair's REL_NWD, after its REL_W
   end;
 
   pred_item_t: record
@@ -223,12 +226,14 @@ begin
   wake_count := wake_count - 1;
 end;
 
-procedure push_release(kind: release_kind_t; version: reference_t; rw: boolean);
+procedure push_release(kind: release_kind_t; version: reference_t; rw: boolean; pred: reference_t);
 begin
   assert release_count < RELEASE_DEPTH "release queue overflow";
   release_queue[release_count].kind := kind;
   release_queue[release_count].version := version;
   release_queue[release_count].rw := rw;
+  release_queue[release_count].pred := pred;
+  release_queue[release_count].paired := false;
   release_count := release_count + 1;
 end;
 
@@ -314,7 +319,10 @@ begin
     end;
   end;
   for i: 0..RELEASE_DEPTH-1 do
-    if i < release_count then stale(release_queue[i].version, version); end;
+    if i < release_count then
+      stale(release_queue[i].version, version);
+      stale(release_queue[i].pred, version);
+    end;
   end;
   for i: 0..CLEAR_DEPTH-1 do
     if i < clear_count then stale(clear_queue[i].version, version); end;
@@ -784,7 +792,16 @@ begin
     try_free(reference.version);
   else
     release_op(release_queue[0].kind, release_queue[0].version, release_queue[0].rw);
-    pop_release();
+    if release_queue[0].kind = REL_W & release_queue[0].pred.valid then
+      -- a pair becomes its REL_NWD and leaves the queue after that
+      release_queue[0].kind := REL_NWD;
+      release_queue[0].version := release_queue[0].pred;
+      undefine release_queue[0].pred;
+      release_queue[0].pred.valid := false;
+      release_queue[0].paired := true;
+    else
+      pop_release();
+    end;
   end;
 end;
 
@@ -898,7 +915,7 @@ begin
         if operand.v.valid then need := need + 1; end;
       elsif operand.mode = 2 then
         need := need + 1;
-        if operand.pred.valid then need := need + 1; end;
+        if operand.pred.valid & PAIRED_RELEASE = 0 then need := need + 1; end;
       elsif operand.mode = 3 then
         need := need + 1;
       end;
@@ -912,22 +929,29 @@ ruleset s: slot_t do
     slots[s].state = PENDING & slots[s].loaded & slots[s].counter = 0
     & release_count + release_need(s) <= RELEASE_DEPTH
   ==>
+  var none: reference_t;
   begin
+    undefine none;
+    none.valid := false;
     assert forall t: slot_t do !slots[s].depends[t] end "task dispatched before a producer completed";
     for k: op_t do
       alias operand: slots[s].ops[k] do
         switch operand.mode
         case 1:
           if operand.v.valid then
-            push_release(REL_R, operand.v, false);
+            push_release(REL_R, operand.v, false, none);
           end;
         case 2:
-          push_release(REL_W, operand.n, false);
-          if operand.pred.valid then
-            push_release(REL_NWD, operand.pred, false);
+          if operand.pred.valid & PAIRED_RELEASE = 1 then
+            push_release(REL_W, operand.n, false, operand.pred);
+          else
+            push_release(REL_W, operand.n, false, none);
+            if operand.pred.valid then
+              push_release(REL_NWD, operand.pred, false, none);
+            end;
           end;
         case 3:
-          push_release(REL_W, operand.n, true);
+          push_release(REL_W, operand.n, true, none);
         else
         end;
 
@@ -1014,4 +1038,6 @@ cover "write waits on a full set" rename_count > 0 & slots[rename_queue[0].slot]
 cover "recheck finds the entry already replaced" mop_count = 1 & mops[0].recheck & !mops[0].cleared;
 cover "read-write predecessor released from its row" pred_count > 0 & !pred_queue[0].done;
 cover "task woken before its counter is loaded" exists s: slot_t do slots[s].in_window & slots[s].counter < 0 end;  -- wide
+cover "REL_W and REL_NWD of a write in one queue entry" exists i: 0..RELEASE_DEPTH-1 do i < release_count & release_queue[i].kind = REL_W & release_queue[i].pred.valid end;  -- paired
+cover "REL_PRED between the two halves of a pair" pred_count > 0 & !pred_queue[0].done & release_count > 0 & release_queue[0].paired;  -- paired
 cover "next-writer done after its predecessor was freed" release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);  -- revision B
