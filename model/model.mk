@@ -5,11 +5,11 @@ MODEL_PYTHON ?= python3
 MODEL_CC ?= cc -O2 -mcx16
 MODEL_TIMEOUT ?= 300
 
-# Variants that must pass, and first-written variants that must fail with the error named.
+# Variants that must pass, and contract variants that must fail with the error named.
 MODEL_VARIANTS := \
   vp_a vp_b vp_b_ungated vp_a_rw_contract vp_a_clear_contract vp_a_credits_only vp_a_wide vp_a_split \
   up_a up_b up_b_ungated up_a_rw_contract up_a_posted_contract up_a_clear_contract up_a_split \
-  up_a_bypass_contract
+  up_a_bypass_contract up_a_order_contract
 
 SINGLE := -e '/-- wide$$/d'
 REVISION_A := -e '/-- revision B$$/d'
@@ -21,7 +21,7 @@ vp_b_EDIT := $(SINGLE) -e 's/REVISION: 0;/REVISION: 1;/'
 vp_b_EXPECT := No error found
 vp_b_ungated_EDIT := $(SINGLE) -e 's/REVISION: 0;/REVISION: 2;/'
 vp_b_ungated_EXPECT := REL_NWD for a predecessor that is no longer owned
-vp_a_rw_contract_EDIT := $(SINGLE) $(REVISION_A) -e 's/RW_HOLD: 1;/RW_HOLD: 0;/'
+vp_a_rw_contract_EDIT := $(SINGLE) $(REVISION_A) -e 's/RW_HOLD: 2;/RW_HOLD: 0;/'
 vp_a_rw_contract_EXPECT := row access for a version that was freed
 vp_a_clear_contract_EDIT := $(SINGLE) $(REVISION_A) -e 's/CLEAR_CREDITS: 1;/CLEAR_CREDITS: 0;/' -e 's/MAP_CAPACITY: 1;/MAP_CAPACITY: 0;/'
 vp_a_clear_contract_EXPECT := No error found
@@ -39,7 +39,7 @@ up_b_EDIT := -e 's/REVISION: 0;/REVISION: 1;/'
 up_b_EXPECT := No error found
 up_b_ungated_EDIT := -e 's/REVISION: 0;/REVISION: 2;/'
 up_b_ungated_EXPECT := REL_NWD for a predecessor that is no longer owned
-up_a_rw_contract_EDIT := $(REVISION_A) -e 's/RW_HOLD: 1;/RW_HOLD: 0;/'
+up_a_rw_contract_EDIT := $(REVISION_A) -e 's/RW_HOLD: 2;/RW_HOLD: 0;/'
 up_a_rw_contract_EXPECT := row access for a version that was freed
 up_a_posted_contract_EDIT := $(REVISION_A) -e 's/POSTED_HOLD: 1;/POSTED_HOLD: 0;/'
 up_a_posted_contract_EXPECT := read did not find the newest earlier write
@@ -49,6 +49,8 @@ up_a_split_EDIT := $(REVISION_A) $(SPLIT)
 up_a_split_EXPECT := No error found
 up_a_bypass_contract_EDIT := $(REVISION_A) -e 's/BYPASS_LOOKUP: 1;/BYPASS_LOOKUP: 0;/'
 up_a_bypass_contract_EXPECT := row read returned stale data
+up_a_order_contract_EDIT := $(REVISION_A) -e 's/ROW_ORDER: 1;/ROW_ORDER: 0;/'
+up_a_order_contract_EXPECT := row access for a version that was freed
 
 .PHONY: model model-murphi model-cycle model-rumur
 

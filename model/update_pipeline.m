@@ -1,9 +1,10 @@
 const
   REVISION: 0;       -- 0 base rule, 1 earlier release, 2 earlier release without the next-writer gate
-  RW_HOLD: 1;        -- 1 holds a read-write version until its row read is back, 0 as first written
+  RW_HOLD: 2;        -- 2 keeps a freed version's row for its queued row read, 1 holds the version, 0 as first written
   CLEAR_CREDITS: 1;  -- 1 issues a retirement only with room for its clear, 0 as first written
   MAP_CAPACITY: 1;   -- 1 makes the map replay a read of a full count, 0 holds the rename port
   POSTED_HOLD: 1;    -- 1 keeps posted writes while M1 holds an op, 0 as first written
+  ROW_ORDER: 1;      -- 1 a new row waits for a queued row read of the version's last use, 0 does not
   PAIRED_RELEASE: 1; -- 1 sends REL_W and REL_NWD of a plain write as one queue entry, 0 as two
   PORT_WAIT: 1;      -- 1 the rename port waits a cycle behind a release of its version, 0 sees it at once
   ROW_BYPASS: 1;     -- 1 row reads that miss go to the read stage and take no row, 0 as first written
@@ -357,18 +358,39 @@ begin
 end;
 
 -- a port frees at most one version a cycle
+function row_pending(version: version_t): boolean;
+begin
+  return exists i: 0..MACRO_DEPTH-1 do i < macro_count & macro_fifo[i].version.version = version end
+         | stage.valid & stage.item.version.version = version;
+end;
+
+procedure drop_row(version: version_t);
+begin
+  undefine rows[version];
+  undefine truth[version];
+  undefine buffer[version];
+  buffer[version].dirty := false;
+end;
+
 procedure free_version(version: version_t);
 begin
   assert status[version].alloc "version freed twice";
   assert free_count < FREE_DEPTH "free fifo overflow";
   mark_stale(version);
   clear status[version];
-  undefine rows[version];
-  undefine truth[version];
-  undefine buffer[version];
-  buffer[version].dirty := false;
+  if !(RW_HOLD = 2 & row_pending(version)) then
+    drop_row(version);
+  end;
   frees[free_count] := version;
   free_count := free_count + 1;
+end;
+
+-- A read-write's row read may outlive its version's free. It finds the row
+-- only while no new row has been written for the version.
+function row_held(item: macro_item_t): boolean;
+begin
+  return owned(item.version)
+         | RW_HOLD = 2 & item.kind = READ_ROW & item.rw & !status[item.version.version].alloc;
 end;
 
 -- MAP
@@ -699,6 +721,9 @@ begin
     pred_queue[pred_count].version := item.version;
     pred_count := pred_count + 1;
   end;
+  if !owned(item.version) then
+    drop_row(version);
+  end;
 end;
 
 procedure macro_cycle(written: version_t; write_back: boolean);
@@ -711,7 +736,7 @@ begin
   held := stage.valid;
   finished := false;
   if stage.valid then
-    assert owned(stage.item.version) "row access for a version that was freed";
+    assert row_held(stage.item) "row access for a version that was freed";
     data := rows[stage.item.version.version];
     assert same_row(data, truth[stage.item.version.version]) "row read returned stale data";
     if row_read_holds(stage.item, data) then
@@ -727,7 +752,7 @@ begin
   -- head of the fifo
   if macro_count > 0 then
     alias item: macro_fifo[0] do
-      assert owned(item.version) "row access for a version that was freed";
+      assert row_held(item) "row access for a version that was freed";
       version := item.version.version;
       have := false;
 
@@ -939,6 +964,9 @@ begin
   if release_pushed then used := 1; end;
   if pushes & macro_start + used >= MACRO_DEPTH then return; end;
   if mop.mode >= 2 & buffered() >= BUFFER_ROWS then return; end;
+
+  -- The RTL queues the new row behind the old row read, which the model does by waiting.
+  if mop.mode >= 2 & RW_HOLD = 2 & ROW_ORDER = 1 & row_pending(mop.n.version) then return; end;
   free_one := false;
   if mop.e.valid then
     assert owned(mop.e) "evicted a freed version";
@@ -1356,4 +1384,6 @@ cover "row read bypasses a full buffer" stage.valid & buffered() = BUFFER_ROWS; 
 cover "fresh row chosen for write-back in a full buffer" buffered() = BUFFER_ROWS & exists v: version_t do write_back_choice(v) & buffer[v].fresh end;
 cover "REL_W and REL_NWD of a write in one queue entry" release_count > 0 & release_queue[0].kind = REL_W & release_queue[0].pred.valid;  -- paired
 cover "REL_PRED between the two halves of a pair" pred_count > 0 & !pred_queue[0].done & release_count > 0 & release_queue[0].paired;  -- paired
+cover "row read of a read-write version after its free" macro_count > 0 & macro_fifo[0].rw & !owned(macro_fifo[0].version) | stage.valid & stage.item.rw & !owned(stage.item.version);
+cover "new row waits for the row read of the version's last use" ROW_ORDER = 1 & mop.valid & !mop.recheck & mop.mode >= 2 & row_pending(mop.n.version);
 cover "next-writer done after its predecessor was freed" release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);  -- revision B

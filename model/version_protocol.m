@@ -3,7 +3,7 @@ const
   SLOTS: 2;
   VERSIONS: 3;
   OPS: 2;
-  RW_HOLD: 1;     -- 1 holds a read-write version until its row read is back, 0 as first written
+  RW_HOLD: 2;     -- 2 keeps a freed version's row for its queued row read, 1 holds the version, 0 as first written
   WIDE_SLOTS: 0;  -- slots below this take two operands, the others one
   CLEAR_CREDITS: 1;  -- 1 issues a retirement only with room for its clear, 0 as first written
   MAP_CAPACITY: 1;   -- 1 makes the map replay a read of a full count, 0 holds the rename port
@@ -348,13 +348,28 @@ begin
   end;
 end;
 
+function row_pending(version: version_t): boolean;
+begin
+  return exists i: 0..MACRO_DEPTH-1 do i < macro_count & macro_fifo[i].version.version = version end;
+end;
+
 procedure free_version(version: version_t);
 begin
   assert status[version].alloc "version freed twice";
   mark_stale(version);
   clear status[version];
-  undefine rows[version];
+  if !(RW_HOLD = 2 & row_pending(version)) then
+    undefine rows[version];
+  end;
   pool[version] := true;
+end;
+
+-- A read-write's row read may outlive its version's free. It finds the row
+-- only while no new row has been written for the version.
+function row_held(item: macro_item_t): boolean;
+begin
+  return owned(item.version)
+         | RW_HOLD = 2 & item.kind = READ_ROW & item.rw & !status[item.version.version].alloc;
 end;
 
 procedure try_free(version: version_t);
@@ -629,8 +644,14 @@ begin
          & !status[mops[0].v.version].ready;
 end;
 
+-- The RTL queues the new row behind the old row read, which the model does by waiting.
+function rename_waits_for_row(): boolean;
+begin
+  return RW_HOLD = 2 & mop_count = 1 & !mops[0].recheck & mops[0].mode >= 2 & row_pending(mops[0].n.version);
+end;
+
 rule "vst rename port"
-  mop_count > 0 & !capacity_stall() & !(rename_needs_fifo() & macro_count = MACRO_DEPTH)
+  mop_count > 0 & !capacity_stall() & !(rename_needs_fifo() & macro_count = MACRO_DEPTH) & !rename_waits_for_row()
 ==>
 var n: version_t;
 begin
@@ -811,7 +832,7 @@ function macro_holds(): boolean;
 var item: macro_item_t; need: 0..2;
 begin
   item := macro_fifo[0];
-  if item.kind = PUSH | !owned(item.version) then return false; end;
+  if item.kind = PUSH | !row_held(item) then return false; end;
   if item.walk & rows[item.version.version].head.valid & wake_count = WAKE_DEPTH then return true; end;
   if item.retire & clear_count = CLEAR_DEPTH then return true; end;
   need := 0;
@@ -826,7 +847,7 @@ rule "macro pipeline"
 var old: waiter_t;
 begin
   alias item: macro_fifo[0] do
-    assert owned(item.version) "row access for a version that was freed";
+    assert row_held(item) "row access for a version that was freed";
     alias row: rows[item.version.version] do
       if item.kind = PUSH then
         old := row.head;
@@ -867,6 +888,9 @@ begin
           pred_count := pred_count + 1;
         end;
       end;
+    end;
+    if !owned(item.version) then
+      undefine rows[item.version.version];
     end;
   end;
   pop_macro();
@@ -1040,4 +1064,6 @@ cover "read-write predecessor released from its row" pred_count > 0 & !pred_queu
 cover "task woken before its counter is loaded" exists s: slot_t do slots[s].in_window & slots[s].counter < 0 end;  -- wide
 cover "REL_W and REL_NWD of a write in one queue entry" exists i: 0..RELEASE_DEPTH-1 do i < release_count & release_queue[i].kind = REL_W & release_queue[i].pred.valid end;  -- paired
 cover "REL_PRED between the two halves of a pair" pred_count > 0 & !pred_queue[0].done & release_count > 0 & release_queue[0].paired;  -- paired
+cover "row read of a read-write version after its free" macro_count > 0 & macro_fifo[0].rw & !owned(macro_fifo[0].version);
+cover "new row waits for the row read of the version's last use" rename_waits_for_row();
 cover "next-writer done after its predecessor was freed" release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);  -- revision B
