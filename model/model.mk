@@ -8,8 +8,9 @@ MODEL_TIMEOUT ?= 300
 # Variants that must pass, and contract variants that must fail with the error named.
 MODEL_VARIANTS := \
   vp_a vp_b vp_b_ungated vp_a_rw_contract vp_a_clear_contract vp_a_credits_only vp_a_wide vp_a_split \
+  vp_a_order_contract \
   up_a up_b up_b_ungated up_a_rw_contract up_a_posted_contract up_a_clear_contract up_a_split \
-  up_a_bypass_contract up_a_order_contract
+  up_a_bypass_contract
 
 SINGLE := -e '/-- wide$$/d'
 REVISION_A := -e '/-- revision B$$/d'
@@ -32,6 +33,8 @@ vp_a_wide_EXPECT := No error found
 vp_a_wide_BOUND := --bound 26
 vp_a_split_EDIT := $(SINGLE) $(REVISION_A) $(SPLIT)
 vp_a_split_EXPECT := No error found
+vp_a_order_contract_EDIT := $(SINGLE) $(REVISION_A) -e 's/ROW_ORDER: 1;/ROW_ORDER: 0;/'
+vp_a_order_contract_EXPECT := row access for a version that was freed
 
 up_a_EDIT := $(REVISION_A)
 up_a_EXPECT := No error found
@@ -42,15 +45,13 @@ up_b_ungated_EXPECT := REL_NWD for a predecessor that is no longer owned
 up_a_rw_contract_EDIT := $(REVISION_A) -e 's/RW_HOLD: 2;/RW_HOLD: 0;/'
 up_a_rw_contract_EXPECT := row access for a version that was freed
 up_a_posted_contract_EDIT := $(REVISION_A) -e 's/POSTED_HOLD: 1;/POSTED_HOLD: 0;/'
-up_a_posted_contract_EXPECT := read did not find the newest earlier write
+up_a_posted_contract_EXPECT := read renamed to a freed version
 up_a_clear_contract_EDIT := $(REVISION_A) -e 's/CLEAR_CREDITS: 1;/CLEAR_CREDITS: 0;/' -e 's/MAP_CAPACITY: 1;/MAP_CAPACITY: 0;/'
 up_a_clear_contract_EXPECT := No error found
 up_a_split_EDIT := $(REVISION_A) $(SPLIT)
 up_a_split_EXPECT := No error found
 up_a_bypass_contract_EDIT := $(REVISION_A) -e 's/BYPASS_LOOKUP: 1;/BYPASS_LOOKUP: 0;/'
 up_a_bypass_contract_EXPECT := row read returned stale data
-up_a_order_contract_EDIT := $(REVISION_A) -e 's/ROW_ORDER: 1;/ROW_ORDER: 0;/'
-up_a_order_contract_EXPECT := row access for a version that was freed
 
 .PHONY: model model-murphi model-cycle model-rumur
 

@@ -1385,5 +1385,4 @@ cover "fresh row chosen for write-back in a full buffer" buffered() = BUFFER_ROW
 cover "REL_W and REL_NWD of a write in one queue entry" release_count > 0 & release_queue[0].kind = REL_W & release_queue[0].pred.valid;  -- paired
 cover "REL_PRED between the two halves of a pair" pred_count > 0 & !pred_queue[0].done & release_count > 0 & release_queue[0].paired;  -- paired
 cover "row read of a read-write version after its free" macro_count > 0 & macro_fifo[0].rw & !owned(macro_fifo[0].version) | stage.valid & stage.item.rw & !owned(stage.item.version);
-cover "new row waits for the row read of the version's last use" ROW_ORDER = 1 & mop.valid & !mop.recheck & mop.mode >= 2 & row_pending(mop.n.version);
 cover "next-writer done after its predecessor was freed" release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);  -- revision B

@@ -4,6 +4,7 @@ const
   VERSIONS: 3;
   OPS: 2;
   RW_HOLD: 2;     -- 2 keeps a freed version's row for its queued row read, 1 holds the version, 0 as first written
+  ROW_ORDER: 1;   -- 1 a new row waits for a queued row read of the version's last use, 0 does not
   WIDE_SLOTS: 0;  -- slots below this take two operands, the others one
   CLEAR_CREDITS: 1;  -- 1 issues a retirement only with room for its clear, 0 as first written
   MAP_CAPACITY: 1;   -- 1 makes the map replay a read of a full count, 0 holds the rename port
@@ -647,7 +648,8 @@ end;
 -- The RTL queues the new row behind the old row read, which the model does by waiting.
 function rename_waits_for_row(): boolean;
 begin
-  return RW_HOLD = 2 & mop_count = 1 & !mops[0].recheck & mops[0].mode >= 2 & row_pending(mops[0].n.version);
+  return RW_HOLD = 2 & ROW_ORDER = 1 & mop_count = 1 & !mops[0].recheck & mops[0].mode >= 2
+         & row_pending(mops[0].n.version);
 end;
 
 rule "vst rename port"
