@@ -976,7 +976,18 @@ Resets are synchronous except in the reset synchronizers, because no ASAP7 scan 
 Model results
 -------------
 
-The protocol is model-checked in Murphi (rumur, C at -O2) in two models. The message model covers rename, wake, both release rules, eviction, overflow and retirement. The pipeline model follows one map bank and one VST bank cycle by cycle with the posted-write buffer, the replay, the two status ports with release first, the macro op FIFO and the row buffer, and takes the window, wake and release lanes at message level. Both run at one bank, three addresses in one set of one way plus one overflow entry, three versions and two slots, with completions out of order. Three slots did not finish within five minutes (over 19 million states), so the models were cut to two. They check ownership (one holder per version, no double free), order (no dispatch before a producer completes, a read sees the newest earlier write), unexpected messages and deadlock (stuck states, and a full pool whenever the bank is quiet). ``make model`` runs every variant below, one at a time on four threads. The figures are from the run of ``make model`` at commit e566f69.
+The protocol is model-checked in Murphi (rumur, C at -O2) in two models. The message model covers rename, wake, both release rules, eviction, overflow, retirement and the paired release entry. The pipeline model follows one map bank and one VST bank cycle by cycle with the posted-write buffer, the replay, the two status ports, the macro op FIFO, the row buffer and the read stage, and takes the window, wake and release lanes at message level. Both run at one bank, three addresses in one set of one way plus one overflow entry, three versions and two slots, with completions out of order. Three slots did not finish within five minutes (over 19 million states), so the models were cut to two. They check ownership (one holder per version, no double free), order (no dispatch before a producer completes, a read sees the newest earlier write), data (every row access of the pipeline model gets the row as last written), unexpected messages and deadlock (stuck states, and a full pool whenever the bank is quiet). A variant passes only if it reaches every one of its covers. ``make model`` runs every variant below, one at a time on four threads, and a variant that runs past 300 s fails.
+
+Both models are set up as the RTL is built after the throughput change. A plain write's ``REL_W(N, 0)`` and ``REL_NWD(P)`` travel as one release queue entry, the consumer capacity is checked in map M1, a retirement needs a retire credit, row reads that miss bypass the row buffer, and fresh rows are written back last. In the pipeline model:
+
+- The row buffer holds dirty rows only. A clean row holds what the macro holds, so the model reads the macro instead, which delays a hit by a cycle and changes nothing else. Two rows stand for the 16, fewer than the three versions, so that rows must be written back to make room.
+- A push that misses reads the macro into a place in the buffer and is carried out in the next cycle. A row read that misses leaves the FIFO for the read stage, which carries it out from the macro data in the next cycle or reads the macro again. While the read stage holds a read that does not finish, a row read at the head and any operation on the stage's row wait. A row read that hits also waits for a read stage that finishes.
+- In a cycle without a macro read, one dirty row is written back. A fresh row goes only when every dirty row is fresh and the buffer is full. When two rows qualify, the model tries both.
+- The release port carries out a pair's ``REL_W`` first and leaves the entry in place as its ``REL_NWD``. A ``REL_PRED`` may come between the two.
+- When the release port carries out an operation on the version that the rename port's operation names, the rename port waits a cycle.
+- A read-write's new version is freed when its free test passes, even with its row read still queued, and its row is kept for that read. The RTL keeps the row until the version's next fresh row, which joins the macro FIFO behind the old read. The models write the fresh row at rename, so their rename port waits for the old read instead.
+
+The models leave out the fresh row as an operation of the macro FIFO (see above), clean rows and the victim pointer, the row of a freed version once no read of it is queued, the registered ``crowded`` and ``full`` signals of the capacity check (the models replay in M1 on the count itself), and the read stage's extra macro reads for an output that it does not need. The figures are from the run of ``make model`` at commit c79fa95, recorded in *Model check of the throughput change*. The state counts of failing variants change from run to run, because the four threads find the error in a different order.
 
 .. list-table::
    :header-rows: 1
@@ -987,52 +998,86 @@ The protocol is model-checked in Murphi (rumur, C at -O2) in two models. The mes
      - Time (s)
    * - message model, revision A
      - no error
-     - 6,274,943
-     - 90
+     - 4,362,783
+     - 53
    * - message model, revision B with the next-writer-done gate
      - no error
-     - 8,926,603
-     - 124
+     - 7,608,309
+     - 88
    * - message model, revision A, two-operand tasks (depth 26)
      - no error
-     - 16,708,736
-     - 163
+     - 15,569,339
+     - 155
+   * - message model, revision A, ``REL_W`` and ``REL_NWD`` as two entries
+     - no error
+     - 3,844,833
+     - 56
+   * - message model, revision A, retirement and capacity check as first written
+     - no error
+     - 4,723,275
+     - 55
+   * - message model, retire credits with the capacity check in the VST
+     - fails: deadlock
+     - 920,977
+     - 8.7
    * - message model, revision B without the gate
      - fails: next-writer-done for a predecessor no longer owned
-     - 8,108
+     - 2,621
      - 0.1
    * - message model, read-write release as first written
      - fails: row access for a freed version
-     - 11,795
+     - 4,367
      - 0.1
-   * - message model, retire credits alone
-     - fails: deadlock
-     - 2,842,624
-     - 37
+   * - message model, new row not held behind the old row read
+     - fails: row access for a freed version
+     - 18,918
+     - 0.3
    * - pipeline model, revision A
      - no error
-     - 6,942,537
-     - 81
+     - 4,211,759
+     - 66
    * - pipeline model, revision B with the gate
      - no error
-     - 7,547,655
-     - 87
+     - 5,560,821
+     - 78
+   * - pipeline model, revision A, ``REL_W`` and ``REL_NWD`` as two entries
+     - no error
+     - 3,807,305
+     - 53
+   * - pipeline model, revision A, retirement and capacity check as first written
+     - no error
+     - 4,330,861
+     - 63
+   * - pipeline model, revision B without the gate
+     - fails: next-writer-done for a predecessor no longer owned
+     - 11,216
+     - 0.1
+   * - pipeline model, read-write release as first written
+     - fails: row access for a freed version
+     - 28,405
+     - 0.3
    * - pipeline model, posted write drained under a held M1
-     - fails: a read did not find the newest earlier write
-     - 131,226
-     - 1.0
+     - fails: a read renamed to a freed version
+     - 42,561
+     - 0.4
+   * - pipeline model, row read that ignores a dirty buffered row
+     - fails: row read returned stale data
+     - 1,189
+     - 0.0
 
 What the models found, and what it means for the RTL:
 
 - Revision B must gate the next-writer-done event so that it neither tests nor updates the predecessor. Without the gate the predecessor can already be free and granted again.
-- A read-write's new version must not be freed while its row read is still queued, because that read carries the predecessor's release. The model's fix marks the version retiring until the row read has been carried out. The RTL has not been checked against this case, and the bench does not reach it (the macro FIFO must be backed up). It is listed as open.
+- A read-write's new version can be freed while its row read is still queued (review case M1), and that read carries the predecessor's release. The RTL frees the version and keeps its row, and both models pass with the row kept and the version's next row held behind the read. When the next row may overtake the read, the message model fails. So the RTL depends on a new row joining the macro FIFO behind every queued row read of its version, and on the read stage holding back any operation on its row. The pipeline model does not reach the case at its size, and the bench has not been run against it (the macro FIFO must be backed up).
 - Retire credits that hold the release port deadlock with a read held at 15 consumers. The RTL skips a retirement that has no credit and retries it with a sweep, which the models do not contain.
-- A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data.
+- A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data. With the rename port's wait behind a release, the contract variant now fails first as a read of the version that the clear's recheck frees.
 - The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.
 - A probe of the RTL, not a model, found a second suspect. With the lane pick gated on room for two in every map bank at once (a change of traffic order only, tried while the lane handshake was registered), the bench's stream run ended with ``POOL_FREE`` at 766 against 768. The committed RTL keeps the per-bank room flags and passes, so the lost versions point to a race in the map clear and VST free path that the present traffic does not reach. It is listed as open, and the change that exposed it is kept out.
+- A row read may bypass the buffer only because a row that is dirty in the buffer always hits. When a row read that misses goes to the macro past a dirty row, the pipeline model fails after twelve rule firings: a read-write's fresh row is still in the buffer when its writer completes, the retire test passes, and the retirement's row read finds no row in the macro.
+- The paired release entry (with a ``REL_PRED`` between its halves), a row read in the read stage while the buffer is full and a fresh row written back from a full buffer are reached in both revisions, and no check fails.
 - The four review cases on a half-renamed task, a read during retirement, revision B's next-writer-done event and two frees on one port hold in both models, and each of their covers is reached.
 
-The cycle model measures the bank, port and queue occupancy of the contract at 1024 versions over 20,000 cycles after 2,000 cycles of warm-up. A lost cycle is one in which the rename lanes moved fewer than two operands. At a lag of 32 cycles no read waits; at 100 every read waits with one reader per version. The figures are from ``python3 model/cycle_model.py --suite`` at commit e566f69.
+The cycle model measures the bank, port and queue occupancy of the contract at 1024 versions over 20,000 cycles after 2,000 cycles of warm-up. A lost cycle is one in which the rename lanes moved fewer than two operands. At a lag of 32 cycles no read waits; at 100 every read waits with one reader per version. The figures are from ``python3 model/cycle_model.py --suite`` at commit e566f69, and the run of ``make model`` at c79fa95 gave the same.
 
 .. list-table::
    :header-rows: 1
