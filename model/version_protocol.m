@@ -3,10 +3,12 @@ const
   SLOTS: 2;
   VERSIONS: 3;
   OPS: 2;
-  RW_HOLD: 1;     -- 1 holds a read-write version until its row read is back, 0 as first written
+  RW_HOLD: 2;     -- 2 keeps a freed version's row for its queued row read, 1 holds the version, 0 as first written
+  ROW_ORDER: 1;   -- 1 a new row waits for a queued row read of the version's last use, 0 does not
   WIDE_SLOTS: 0;  -- slots below this take two operands, the others one
   CLEAR_CREDITS: 1;  -- 1 issues a retirement only with room for its clear, 0 as first written
   MAP_CAPACITY: 1;   -- 1 makes the map replay a read of a full count, 0 holds the rename port
+  PAIRED_RELEASE: 1; -- 1 sends REL_W and REL_NWD of a plain write as one queue entry, 0 as two
   DEPTH: 4;          -- rename queue
   RELEASE_DEPTH: 3;
   MACRO_DEPTH: 2;
@@ -120,6 +122,8 @@ type
     kind: release_kind_t;
     version: reference_t;
     rw: boolean;
+    pred: reference_t;           -- REL_NWD paired with a REL_W
+    paired: boolean;             -- a pair's REL_NWD, after its REL_W
   end;
 
   pred_item_t: record
@@ -223,12 +227,14 @@ begin
   wake_count := wake_count - 1;
 end;
 
-procedure push_release(kind: release_kind_t; version: reference_t; rw: boolean);
+procedure push_release(kind: release_kind_t; version: reference_t; rw: boolean; pred: reference_t);
 begin
   assert release_count < RELEASE_DEPTH "release queue overflow";
   release_queue[release_count].kind := kind;
   release_queue[release_count].version := version;
   release_queue[release_count].rw := rw;
+  release_queue[release_count].pred := pred;
+  release_queue[release_count].paired := false;
   release_count := release_count + 1;
 end;
 
@@ -314,7 +320,10 @@ begin
     end;
   end;
   for i: 0..RELEASE_DEPTH-1 do
-    if i < release_count then stale(release_queue[i].version, version); end;
+    if i < release_count then
+      stale(release_queue[i].version, version);
+      stale(release_queue[i].pred, version);
+    end;
   end;
   for i: 0..CLEAR_DEPTH-1 do
     if i < clear_count then stale(clear_queue[i].version, version); end;
@@ -340,13 +349,28 @@ begin
   end;
 end;
 
+function row_pending(version: version_t): boolean;
+begin
+  return exists i: 0..MACRO_DEPTH-1 do i < macro_count & macro_fifo[i].version.version = version end;
+end;
+
 procedure free_version(version: version_t);
 begin
   assert status[version].alloc "version freed twice";
   mark_stale(version);
   clear status[version];
-  undefine rows[version];
+  if !(RW_HOLD = 2 & row_pending(version)) then
+    undefine rows[version];
+  end;
   pool[version] := true;
+end;
+
+-- A read-write's row read may outlive its version's free. It finds the row
+-- only while no new row has been written for the version.
+function row_held(item: macro_item_t): boolean;
+begin
+  return owned(item.version)
+         | RW_HOLD = 2 & item.kind = READ_ROW & item.rw & !status[item.version.version].alloc;
 end;
 
 procedure try_free(version: version_t);
@@ -621,8 +645,15 @@ begin
          & !status[mops[0].v.version].ready;
 end;
 
+-- The RTL queues the new row behind the old row read, which the model does by waiting.
+function rename_waits_for_row(): boolean;
+begin
+  return RW_HOLD = 2 & ROW_ORDER = 1 & mop_count = 1 & !mops[0].recheck & mops[0].mode >= 2
+         & row_pending(mops[0].n.version);
+end;
+
 rule "vst rename port"
-  mop_count > 0 & !capacity_stall() & !(rename_needs_fifo() & macro_count = MACRO_DEPTH)
+  mop_count > 0 & !capacity_stall() & !(rename_needs_fifo() & macro_count = MACRO_DEPTH) & !rename_waits_for_row()
 ==>
 var n: version_t;
 begin
@@ -784,7 +815,16 @@ begin
     try_free(reference.version);
   else
     release_op(release_queue[0].kind, release_queue[0].version, release_queue[0].rw);
-    pop_release();
+    if release_queue[0].kind = REL_W & release_queue[0].pred.valid then
+      -- a pair becomes its REL_NWD and leaves the queue after that
+      release_queue[0].kind := REL_NWD;
+      release_queue[0].version := release_queue[0].pred;
+      undefine release_queue[0].pred;
+      release_queue[0].pred.valid := false;
+      release_queue[0].paired := true;
+    else
+      pop_release();
+    end;
   end;
 end;
 
@@ -794,7 +834,7 @@ function macro_holds(): boolean;
 var item: macro_item_t; need: 0..2;
 begin
   item := macro_fifo[0];
-  if item.kind = PUSH | !owned(item.version) then return false; end;
+  if item.kind = PUSH | !row_held(item) then return false; end;
   if item.walk & rows[item.version.version].head.valid & wake_count = WAKE_DEPTH then return true; end;
   if item.retire & clear_count = CLEAR_DEPTH then return true; end;
   need := 0;
@@ -809,7 +849,7 @@ rule "macro pipeline"
 var old: waiter_t;
 begin
   alias item: macro_fifo[0] do
-    assert owned(item.version) "row access for a version that was freed";
+    assert row_held(item) "row access for a version that was freed";
     alias row: rows[item.version.version] do
       if item.kind = PUSH then
         old := row.head;
@@ -850,6 +890,9 @@ begin
           pred_count := pred_count + 1;
         end;
       end;
+    end;
+    if !owned(item.version) then
+      undefine rows[item.version.version];
     end;
   end;
   pop_macro();
@@ -898,7 +941,7 @@ begin
         if operand.v.valid then need := need + 1; end;
       elsif operand.mode = 2 then
         need := need + 1;
-        if operand.pred.valid then need := need + 1; end;
+        if operand.pred.valid & PAIRED_RELEASE = 0 then need := need + 1; end;
       elsif operand.mode = 3 then
         need := need + 1;
       end;
@@ -912,22 +955,29 @@ ruleset s: slot_t do
     slots[s].state = PENDING & slots[s].loaded & slots[s].counter = 0
     & release_count + release_need(s) <= RELEASE_DEPTH
   ==>
+  var none: reference_t;
   begin
+    undefine none;
+    none.valid := false;
     assert forall t: slot_t do !slots[s].depends[t] end "task dispatched before a producer completed";
     for k: op_t do
       alias operand: slots[s].ops[k] do
         switch operand.mode
         case 1:
           if operand.v.valid then
-            push_release(REL_R, operand.v, false);
+            push_release(REL_R, operand.v, false, none);
           end;
         case 2:
-          push_release(REL_W, operand.n, false);
-          if operand.pred.valid then
-            push_release(REL_NWD, operand.pred, false);
+          if operand.pred.valid & PAIRED_RELEASE = 1 then
+            push_release(REL_W, operand.n, false, operand.pred);
+          else
+            push_release(REL_W, operand.n, false, none);
+            if operand.pred.valid then
+              push_release(REL_NWD, operand.pred, false, none);
+            end;
           end;
         case 3:
-          push_release(REL_W, operand.n, true);
+          push_release(REL_W, operand.n, true, none);
         else
         end;
 
@@ -1014,4 +1064,8 @@ cover "write waits on a full set" rename_count > 0 & slots[rename_queue[0].slot]
 cover "recheck finds the entry already replaced" mop_count = 1 & mops[0].recheck & !mops[0].cleared;
 cover "read-write predecessor released from its row" pred_count > 0 & !pred_queue[0].done;
 cover "task woken before its counter is loaded" exists s: slot_t do slots[s].in_window & slots[s].counter < 0 end;  -- wide
+cover "REL_W and REL_NWD of a write in one queue entry" exists i: 0..RELEASE_DEPTH-1 do i < release_count & release_queue[i].kind = REL_W & release_queue[i].pred.valid end;  -- paired
+cover "REL_PRED between the two halves of a pair" pred_count > 0 & !pred_queue[0].done & release_count > 0 & release_queue[0].paired;  -- paired
+cover "row read of a read-write version after its free" macro_count > 0 & macro_fifo[0].rw & !owned(macro_fifo[0].version);
+cover "new row waits for the row read of the version's last use" rename_waits_for_row();
 cover "next-writer done after its predecessor was freed" release_count > 0 & release_queue[0].kind = REL_NWD & !owned(release_queue[0].version);  -- revision B
