@@ -125,7 +125,7 @@ Capacity and errors
      - a write waits for a grant from its own bank
    * - consumers of one version
      - 15
-     - a read of a version that already has 15 consumers waits until one is released
+     - a read of a version that already has 15 consumers is replayed in map M1 until one is released
    * - locations for one set
      - 2 ways, plus 2 overflow entries shared by the bank
      - a write waits while every location holds an unready version
@@ -358,10 +358,17 @@ M1 then acts on the operation:
 
 Every install goes to the posted-write buffer or the overflow in M1, so the next operation's M1 already sees it and no location is chosen twice. The map sends one operation per cycle to the VST rename port of the same bank and holds while that port is busy. Evictions are counted in ``EVICTIONS``.
 
+The consumer capacity is checked in M1, so the VST rename port never waits for a release. A read or read-write that hits version V is checked with two signals from the VST bank of the same number:
+
+- ``crowded``, a register that is 1 when some version of the bank had at least 10 consumers in the last cycle,
+- ``full[V]``, which is 1 when ``cnt[V]`` is 15, counting the status write that the rename port made in the last cycle.
+
+While ``crowded`` is 0 the operation goes on. At most six reads of one version can be on their way to its count at once (the operation in M1, three in the output queue and two in the VST rename port's registers), so the count stays at 15 or below. While ``crowded`` is 1, an operation that is not a replay is replayed once. M1 registers the hit version at every replay, and in the next cycle registers ``full[V]`` and whether a read or read-write of V is in the output queue. On the replay the operation goes on when both are 0 and is replayed again otherwise. A replay that no longer hits needs no check. Only clears pass a replayed operation, and a clear can only invalidate the entry, so the registered lookup still names the hit version.
+
 VST status stage
 ~~~~~~~~~~~~~~~~
 
-Each VST bank keeps the status bits of its ``VPB`` versions in flops. After a reset all bits are zero, which means all versions are free. Two ports act on the bits in each cycle. The release port goes first, and when both name one version the rename port sees the release port's result.
+Each VST bank keeps the status bits of its ``VPB`` versions in flops. After a reset all bits are zero, which means all versions are free. Two ports act on the bits in each cycle. The release port goes first. When both name one version and the release port carries out its operation in that cycle, the rename port waits a cycle and then sees the release port's result. A release port that holds does not hold the rename port, which then goes first.
 
 The rename port takes the operations of its map bank:
 
@@ -372,7 +379,7 @@ The rename port takes the operations of its map bank:
      - Effect
      - Result to the window
    * - read of V
-     - ``cnt[V]`` plus one (wait while it is 15). If V is not ready, ``wt[V]`` is set and a push of the waiter goes to the macro pipeline.
+     - ``cnt[V]`` plus one (map M1 has made sure that it is below 15). If V is not ready, ``wt[V]`` is set and a push of the waiter goes to the macro pipeline.
      - read entry with V, pushed if V was not ready
    * - read, no version
      - none
@@ -389,7 +396,7 @@ The rename port takes the operations of its map bank:
 
 In revision A a write hit makes no free test on its predecessor. In revision B it does.
 
-The release port takes operations from the bank's release queue (8 entries, written two at a time by ``tsu_release``) and from a two-entry predecessor queue fed by the macro pipeline, which goes first:
+The release port takes operations from the bank's release queue (8 entries, written two at a time by ``tsu_release``) and from a two-entry predecessor queue fed by the macro pipeline. The predecessor queue goes first in every cycle. A plain write with a predecessor is one queue entry, ``REL_W(N, 0)`` paired with ``REL_NWD(P)``. The port carries out ``REL_W(N, 0)`` first and turns the entry into ``REL_NWD(P)``, which it carries out at its next turn on the release queue before the entry leaves. A ``REL_PRED`` from the predecessor queue can come between the two.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +414,12 @@ The release port takes operations from the bank's release queue (8 entries, writ
 
 The two tests, for revision A:
 
-- **Free test on X** passes when ``alloc & ready & nwd & !cur & !ret & cnt == 0``. X is then freed, sent to the bank's free FIFO, and its row is dropped from the row buffer. Revision B leaves ``nwd`` out of the test.
+- **Free test on X** passes when ``alloc & ready & nwd & !cur & !ret & cnt == 0``. X is then freed and sent to the bank's free FIFO. Its row stays in the row buffer until it is taken as a victim. Revision B leaves ``nwd`` out of the test.
 - **Retire test on X** passes when ``alloc & ready & cur & !ret & cnt == 0``. It sets ``ret[X]`` and sends a row read with the retire flag to the macro pipeline.
 
-Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready`` for all its versions to the map.
+A retirement needs a retire credit. Each bank has 4, one for each entry of its clear queue. A credit is taken when the retire test sets ``ret`` and returned when the map's clear queue takes the clear from the bank's own clear queue (4 entries), so that queue always has room. When the retire test passes and no credit is left, the release port holds the operation and changes nothing until a credit comes back. The hold cannot deadlock, because the credits come back through map M0, which needs only room in the output queue, and the rename port that drains that queue never waits for the release port (the consumer capacity is checked in map M1).
+
+Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready``, ``full`` and ``crowded`` for its versions to the map.
 
 VST macro pipeline and row buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,12 +443,38 @@ Each VST bank has one 256x64 macro. Its row for a version holds the waiter-chain
      - 10
    * - ``pred_valid``
      - 1
-   * - ``pred``
-     - 10
+   * - ``pred_row``
+     - 8
 
-The remaining 30 bits of the row are unused. The first four fields form a link, the same 13-bit format as a waiter link in the table.
+The predecessor of a read-write is a version of the same address and therefore of the same bank, so only its row is kept. The remaining 32 bits of the macro row are unused and are neither stored nor read. The first four fields form a link, the same 13-bit format as a waiter link in the table.
 
-Operations from both ports enter a FIFO of 8 and are carried out in order, at most one per cycle. A row buffer of 8 rows (valid, dirty, row index, row) is looked up first. A miss reads the macro and the data arrive in the next cycle. Dirty rows are written back when the macro is idle or when the buffer needs room. A new version's row is written into the buffer at rename, so it reaches the macro only if it is still live when the buffer needs its place.
+Operations from both ports enter a FIFO of 8 and are carried out in order, at most one per cycle. There are three kinds: a fresh row (the new version's row from a write's rename), a push and a row read. A row buffer of 16 rows is looked up first. Each row has these bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - ``valid``
+     - the row holds a version's row
+   * - ``dirty``
+     - the row differs from the macro
+   * - ``fresh``
+     - the version is not ready and has no waiter
+   * - index, 8 bits
+     - the row number in the macro
+   * - row, 32 bits
+     - the fields above
+
+The operation at the head of the FIFO is carried out as follows:
+
+- A fresh row needs no read. It overwrites its row on a hit and otherwise takes a victim, and the row becomes valid, dirty and fresh. It waits while there is no victim.
+- A push that hits updates its row in the buffer. A push that misses reads the macro into a victim and is carried out in the next cycle from the macro data, so it spends two cycles at the head. The row is dirty and no longer fresh.
+- A row read that hits is carried out from the buffer. A row read that misses bypasses the buffer: it reads the macro, leaves the FIFO in that cycle and is carried out in the next cycle from the macro data by the read stage, without taking a victim or writing the buffer.
+
+A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. The macro is read for the head operation whenever it may need its row, hit or not, so the macro's inputs do not wait for the lookup. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when all 16 rows are valid. Fresh rows therefore go to the macro last, and most of them never do, because their versions retire before the buffer needs their place.
+
+The read stage holds one row read. It is carried out in the cycle after its macro read when the wake event register and the predecessor queue can take what it sends. Otherwise the read stage reads the macro again in that cycle, which it does whenever its wake or predecessor output is full at the start of the cycle, and tries again in the next. While the read stage holds a read, a row read at the head waits unless it misses and the read stage finishes in that cycle, an operation at the head on the read stage's row waits, and the head's macro read waits whenever the read stage reads again. A row read that misses finds the latest row in the macro, because a victim is always clean and every operation ahead of it that changes a row has been carried out in the buffer.
 
 - **Push** of waiter w on V sends the old head of V's chain out as w's link, to the rename window. The new head is w with ``head_next`` set if the old head was valid.
 - **Row read** of V with the walk flag sends the chain head to ``tsu_wake`` as a wake event (slot, operand, has successor), when the head is valid. With the retire flag it sends a clear of V at ``loc`` to the map's clear queue. With the read-write flag it sends ``REL_PRED(pred)`` to the predecessor queue when ``pred_valid`` is set.
@@ -500,13 +535,13 @@ Release
 
 A completion register sits behind ``cpl_ready``, which comes from a register and is low during reset and the map clear and while the completion pipeline is full. The release unit checks the slot's state in ``tsu_wake``. An idle or completed slot gives a duplicate and a pending slot an early completion. For a dispatched slot the table row is read, and the completion is stale when ``task_id[11:9]`` in the row differs from ``cpl_tag[11:9]``. Dropped completions are counted by reason and logged.
 
-A valid completion marks the slot completed and counts in ``TASKS_DONE``. Its used operands then go to the release queues of their banks, two per cycle:
+A valid completion marks the slot completed and counts in ``TASKS_DONE``. Its used operands then go to the release queues of their banks, one operand per lane slot and two per cycle:
 
 - a read sends ``REL_R(V)`` when its entry holds a version,
-- a write sends ``REL_W(N, 0)``, and ``REL_NWD(P)`` when it has a predecessor,
+- a write sends ``REL_W(N, 0)``, paired with ``REL_NWD(P)`` when it has a predecessor,
 - a read-write sends ``REL_W(N, 1)``.
 
-These operations are decoded from the table row on its way into the drain queue, so the lane pick starts at flops. When the last one has gone, the slot is idle again.
+A pair takes one lane slot and one release queue entry, and P is in N's bank, because both are versions of one address. These operations are decoded from the table row on its way into the drain queue, so the lane pick starts at flops. When the last one has gone, the slot is idle again.
 
 Wake
 ~~~~
@@ -558,8 +593,8 @@ The signal groups between units are listed below. Their widths follow ``tsu_pkg`
      - one operation per cycle
    * - ``tsu_vst``
      - ``tsu_map``
-     - per bank ``clr_valid``, ``clr_version``, ``clr_loc``, ``clr_ready`` back, and ``evictable[VPB-1:0]``
-     - retirement clears
+     - per bank ``clr_valid``, ``clr_version``, ``clr_loc``, ``clr_ready`` back, ``evictable[VPB-1:0]``, ``current[VPB-1:0]``, ``full[VPB-1:0]`` and ``crowded``
+     - retirement clears, eviction, clear decision and capacity check
    * - ``tsu_alloc``
      - ``tsu_map``
      - per bank ``alloc_grant_valid``, ``alloc_grant_version``, and ``alloc_take`` back
@@ -582,8 +617,8 @@ The signal groups between units are listed below. Their widths follow ``tsu_pkg`
      - a miss means the table holds the row
    * - ``tsu_release``
      - ``tsu_vst``
-     - per lane ``rel_valid``, ``rel_bank``, ``rel_kind``, ``rel_version``, ``rel_rw``, and ``rel_ready`` back
-     - two operations per cycle
+     - per lane ``rel_valid``, ``rel_bank``, ``rel_kind``, ``rel_version``, ``rel_rw``, ``rel_pred_valid``, ``rel_pred``, and ``rel_ready`` back
+     - two lane slots per cycle, a pair in one slot
    * - ``tsu_vst``
      - ``tsu_wake``
      - per bank wake event (slot, operand, has successor) with ``wk_ready`` back
@@ -763,17 +798,17 @@ Every map bank, VST bank and table macro is single-ported. At one task every two
      - 2
      - 4
    * - release lanes
-     - one per read and write, plus one per predecessor
+     - one per read and write, a predecessor paired with its write
      - 4
-     - 6
+     - 4
      - 4
 
 Notes on the table:
 
 - The map banks are over budget on paper. The two retirement clears read both ways in M0 like a lookup and then write one way, and a posted write cannot share a cycle with an M0 read. At 10 bank cycles per task the map alone limits the rate to 0.4 tasks per cycle (340 million per second). The cycle model must show whether the queues hide this, and if they do not, the map pipeline has to change before its RTL is frozen. One change that fits the structure is a clear that reads only the way named by its location, so that a posted write to the other way can go in the same cycle. If it is made, it is recorded in the design review.
-- The VST macros stay inside the budget only because the row buffer holds most rows for their whole life. In the reference workloads a version lives from its writer's rename to its retirement, about 25 to 110 cycles, and each bank creates a new row once in four cycles. The cycle model counts the row buffer misses.
+- The VST macros stay inside the budget only because fresh rows are written back last and row reads take no victim. In the reference workloads a version lives from its writer's rename to its retirement, about 25 to 110 cycles, and each bank creates a new row once in four cycles, so the 16 rows hold a fresh row for about 64 cycles. A row read that misses costs one macro cycle and no cycle at the head of the FIFO. The cycle model counts the row buffer misses.
 - The table's operand group is full in the bound. The has-successor bit in heads and links saves the link read of the last waiter on each chain, so a chain of one waiter, the usual case in the reference workloads, costs no link read.
-- The release lanes need a third cycle for a task with two reads and two writes that both have predecessors. The reference workloads have none, because each version is retired before the next write of its address.
+- The release lanes are full at the rate, so a plain write and its predecessor's ``REL_NWD`` share one lane slot. With separate slots a task with two reads and two writes that both have predecessors needs a third cycle, and the recurring pattern at long lags falls to 0.333 tasks per cycle in the cycle model.
 
 Latency
 ~~~~~~~
@@ -1026,7 +1061,7 @@ What the models found, and what it means for the RTL:
 
 - Revision B must gate the next-writer-done event so that it neither tests nor updates the predecessor. Without the gate the predecessor can already be free and granted again.
 - A read-write's new version must not be freed while its row read is still queued, because that read carries the predecessor's release. The model's fix marks the version retiring until the row read has been carried out. The RTL has not been checked against this case, and the bench does not reach it (the macro FIFO must be backed up). It is listed as open.
-- Retire credits that hold the release port deadlock with a read held at 15 consumers. The RTL skips a retirement that has no credit and retries it with a sweep, which the models do not contain.
+- Retire credits that hold the release port deadlock with a read held at 15 consumers in the VST rename port. The RTL therefore checks the consumer capacity in map M1, where a read at 15 consumers is replayed and clears pass it, and its release port holds for a credit. The pipeline model was written with the capacity check in the VST.
 - A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data.
 - The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.
 - A probe of the RTL, not a model, found a second suspect. With the lane pick gated on room for two in every map bank at once (a change of traffic order only, tried while the lane handshake was registered), the bench's stream run ended with ``POOL_FREE`` at 766 against 768. The committed RTL keeps the per-bank room flags and passes, so the lost versions point to a race in the map clear and VST free path that the present traffic does not reach. It is listed as open, and the change that exposed it is kept out.
@@ -1058,7 +1093,9 @@ The cycle model measures the bank, port and queue occupancy of the contract at 1
      - 0.40 to 0.50
      - 0.39 to 0.42
 
-The six changes are: both release operations of a plain write in one lane slot, two posted writes a cycle (one per way) with installs alternating between empty ways, retire credits with the consumer capacity check moved into map M1, a 16-row VST row buffer that writes new rows back last, and row reads that bypass the row buffer. The RTL has the balanced ways, the two posted writes and a clear without a macro read, but still has the 8-row buffer, split release operations and the capacity check in the VST. With the reference mix it reaches 0.42 to 0.44 tasks per cycle (359 to 376 M tasks/s in the bench), and its VST row pipeline is the binding resource: row buffer hits are about 8%, and each miss costs a cycle at the head of the macro op FIFO.
+The six changes are: both release operations of a plain write in one lane slot, two posted writes a cycle (one per way) with installs alternating between empty ways, retire credits with the consumer capacity check moved into map M1, a 16-row VST row buffer that writes new rows back last, and row reads that bypass the row buffer. The RTL has all six, with the balanced ways, the two posted writes and a clear without a macro read from before, and the other four as described in this specification (*Throughput change*, in ``runs/``, gives the cycle model runs and the bench figures). Without them the RTL reached 0.42 to 0.44 tasks per cycle (359 to 376 M tasks/s in the bench), and its VST row pipeline was the binding resource, because row buffer hits were about 8% and each miss cost a cycle at the head of the macro op FIFO.
+
+The RTL's macro pipeline differs from the cycle model's in two ways that the model does not measure. A push that misses spends two cycles at the head of the FIFO, where the model overlaps it with the next operation, and the fresh row of a new version is an operation of the FIFO, where the model writes it into the row buffer at rename.
 
 Verification plan
 -----------------
