@@ -130,6 +130,8 @@ module tsu
   logic [3:0][9:0]             clr_loc;
   logic [3:0][VPB-1:0]         evictable;
   logic [3:0][VPB-1:0]         current;
+  logic [3:0][VPB-1:0]         full;
+  logic [3:0]                  crowded;
 
   // VST TO RENAME WINDOW
   logic [3:0]                  res_valid;
@@ -191,6 +193,8 @@ module tsu
   logic [1:0][1:0]             rel_kind;
   logic [1:0][VER_W-1:0]       rel_version;
   logic [1:0]                  rel_rw;
+  logic [1:0]                  rel_pred_valid;
+  logic [1:0][VER_W-1:0]       rel_pred;
 
   // TABLE PORTS
   logic                        tbl_wr_valid;
@@ -320,6 +324,8 @@ module tsu
     .alloc_take           (alloc_take),
     .evictable            (evictable),
     .current              (current),
+    .full                 (full),
+    .crowded              (crowded),
     .mop_valid            (mop_valid),
     .mop_ready            (mop_ready),
     .mop_kind             (mop_kind),
@@ -367,6 +373,8 @@ module tsu
     .rel_kind      (rel_kind),
     .rel_version   (rel_version),
     .rel_rw        (rel_rw),
+    .rel_pred_valid (rel_pred_valid),
+    .rel_pred      (rel_pred),
     .res_valid     (res_valid),
     .res_win       (res_win),
     .res_op        (res_op),
@@ -389,7 +397,9 @@ module tsu
     .free_version  (free_version),
     .free_ready    (free_ready),
     .evictable     (evictable),
-    .current       (current)
+    .current       (current),
+    .full          (full),
+    .crowded       (crowded)
   );
 
   // ALLOCATOR
@@ -437,6 +447,8 @@ module tsu
     .rel_kind             (rel_kind),
     .rel_version          (rel_version),
     .rel_rw               (rel_rw),
+    .rel_pred_valid       (rel_pred_valid),
+    .rel_pred             (rel_pred),
     .tasks_done           (tasks_done),
     .drop_valid           (drop_valid),
     .drop_reason          (drop_reason),

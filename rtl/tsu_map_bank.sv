@@ -36,6 +36,8 @@ module tsu_map_bank
   output logic                       alloc_take,
   input  logic [VPB-1:0]             evictable,
   input  logic [VPB-1:0]             current,
+  input  logic [VPB-1:0]             full,
+  input  logic                       crowded,
 
   // way macros
   output logic [1:0]                 way_ce,
@@ -372,6 +374,10 @@ module tsu_map_bank
   logic [255:0]               evictable_row;
   logic [1:0]                 known_evictable;
   logic                       known_valid;
+  logic [7:0]                 known_row;
+  logic                       known_full;
+  logic [255:0]               full_row;
+  logic [OUT_DEPTH-1:0]       out_reads_known;
 
   assign evictable_row = 256'(evictable);
 
@@ -457,6 +463,7 @@ module tsu_map_bank
   logic             evict;
   logic             cleared;
   logic             prefer_way1;
+  logic             over_capacity;
 
   always_comb begin
     hit = loc_hit != 4'd0;
@@ -500,7 +507,8 @@ module tsu_map_bank
     target_sel = hit ? hit_sel : miss_sel;
     write_mode = m1_mode[1];
     need_lookup = !hit & loc_valid[0] & loc_valid[1] & !known_valid;
-    rename_stall = m1_rename & write_mode & (!grant_valid | need_lookup | !(hit | miss_found));
+    over_capacity = m1_mode[0] & hit & crowded & (!known_valid | known_full);
+    rename_stall = m1_rename & (write_mode & (!grant_valid | need_lookup | !(hit | miss_found)) | over_capacity);
     rename_done = m1_rename & !rename_stall;
     install = rename_done & write_mode;
     evict = install & !hit & miss_evicts;
@@ -518,6 +526,25 @@ module tsu_map_bank
   end
 
   assign alloc_take = install;
+
+  // CAPACITY LOOKUP
+
+  // While the VST bank is crowded, a read that hits is replayed once, and
+  // its replay goes on only if the version had fewer than fifteen consumers
+  // and no read of it waited in the output queue. The lookup starts from the
+  // registered hit row, off the macro read path, and is made again in every
+  // cycle until the replay reaches M1.
+  assign full_row = 256'(full);
+
+  always_ff @(posedge clk) begin
+    if (m1_rename) begin
+      known_row <= hit_version[9:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    known_full <= full_row[known_row] | (out_reads_known != '0);
+  end
 
   // LOCATION WRITE
 
@@ -794,6 +821,8 @@ module tsu_map_bank
 
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out_replaces
     assign out_replaces[i] = !out_kind[i] & (out_mode[i][1] & out_v_valid[i] | out_e_valid[i]);
+    assign out_reads_known[i] = out_valid[i] & !out_kind[i] & out_mode[i][0] & out_v_valid[i]
+                              & (out_version[i][9:2] == known_row);
   end
 
   always_comb begin

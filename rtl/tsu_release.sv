@@ -41,6 +41,8 @@ module tsu_release
   output logic [1:0][1:0]               rel_kind,
   output logic [1:0][VER_W-1:0]         rel_version,
   output logic [1:0]                    rel_rw,
+  output logic [1:0]                    rel_pred_valid,
+  output logic [1:0][VER_W-1:0]         rel_pred,
 
   // counter pulses
   output logic                          tasks_done,
@@ -58,7 +60,6 @@ module tsu_release
 
   localparam logic [1:0] REL_R = 2'd0;
   localparam logic [1:0] REL_W = 2'd1;
-  localparam logic [1:0] REL_NWD = 2'd2;
 
   // WAITING COMPLETIONS
   // Entry 0 is the oldest. A fresh entry was taken at the last edge and
@@ -80,11 +81,13 @@ module tsu_release
 
   logic [1:0]                   drain_count;
   logic [1:0][SLOT_W-1:0]       drain_slot;
-  logic [1:0][7:0]              drain_op_valid;
-  logic [1:0][7:0][1:0]         drain_op_kind;
-  logic [1:0][7:0][VER_W-1:0]   drain_op_version;
-  logic [1:0][7:0]              drain_op_rw;
-  logic [1:0][7:0]              drain_sent;
+  logic [1:0][3:0]              drain_op_valid;
+  logic [1:0][3:0][1:0]         drain_op_kind;
+  logic [1:0][3:0][VER_W-1:0]   drain_op_version;
+  logic [1:0][3:0]              drain_op_rw;
+  logic [1:0][3:0]              drain_op_pred_valid;
+  logic [1:0][3:0][VER_W-1:0]   drain_op_pred;
+  logic [1:0][3:0]              drain_sent;
 
   // EDGE EVENTS
 
@@ -230,15 +233,17 @@ module tsu_release
   end
 
   // RELEASE OPS
-  // Operand k gives op 2k (its read or write) and op 2k+1 (the
-  // predecessor's next-writer-done of a plain write). The ops are decoded
-  // from the table row on its way into the drain queue, so the lane pick
-  // starts from flops.
+  // Operand k gives op k, its read or write. A plain write carries its
+  // predecessor's next-writer-done in the same op, because the lanes are
+  // full at the rate. The ops are decoded from the table row on its way
+  // into the drain queue, so the lane pick starts from flops.
 
-  logic [7:0]            row_op_valid;
-  logic [7:0][1:0]       row_op_kind;
-  logic [7:0][VER_W-1:0] row_op_version;
-  logic [7:0]            row_op_rw;
+  logic [3:0]            row_op_valid;
+  logic [3:0][1:0]       row_op_kind;
+  logic [3:0][VER_W-1:0] row_op_version;
+  logic [3:0]            row_op_rw;
+  logic [3:0]            row_op_pred_valid;
+  logic [3:0][VER_W-1:0] row_op_pred;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -248,15 +253,12 @@ module tsu_release
       mode = tbl_cpl_rdata[39 + 2*k +: 2];
       entry = tbl_cpl_rdata[64 + ENTRY_W*k + 3 +: ENTRY_W-3];
 
-      row_op_valid[2*k] = ((mode == 2'd1) & entry[23]) | mode[1];
-      row_op_kind[2*k] = (mode == 2'd1) ? REL_R : REL_W;
-      row_op_version[2*k] = (mode == 2'd1) ? entry[22:13] : entry[23:14];
-      row_op_rw[2*k] = mode == 2'd3;
-
-      row_op_valid[2*k+1] = (mode == 2'd2) & entry[13];
-      row_op_kind[2*k+1] = REL_NWD;
-      row_op_version[2*k+1] = entry[12:3];
-      row_op_rw[2*k+1] = 1'b0;
+      row_op_valid[k] = ((mode == 2'd1) & entry[23]) | mode[1];
+      row_op_kind[k] = (mode == 2'd1) ? REL_R : REL_W;
+      row_op_version[k] = (mode == 2'd1) ? entry[22:13] : entry[23:14];
+      row_op_rw[k] = mode == 2'd3;
+      row_op_pred_valid[k] = (mode == 2'd2) & entry[13];
+      row_op_pred[k] = entry[12:3];
     end
   end
 
@@ -268,11 +270,13 @@ module tsu_release
   logic                  from_drain;
   logic                  source_valid;
   logic [SLOT_W-1:0]     source_slot;
-  logic [7:0]            source_sent;
-  logic [7:0]            op_valid;
-  logic [7:0][1:0]       op_kind;
-  logic [7:0][VER_W-1:0] op_version;
-  logic [7:0]            op_rw;
+  logic [3:0]            source_sent;
+  logic [3:0]            op_valid;
+  logic [3:0][1:0]       op_kind;
+  logic [3:0][VER_W-1:0] op_version;
+  logic [3:0]            op_rw;
+  logic [3:0]            op_pred_valid;
+  logic [3:0][VER_W-1:0] op_pred;
 
   assign from_drain = drain_count != 2'd0;
   assign source_valid = from_drain;
@@ -282,46 +286,50 @@ module tsu_release
   assign op_kind = drain_op_kind[0];
   assign op_version = drain_op_version[0];
   assign op_rw = drain_op_rw[0];
+  assign op_pred_valid = drain_op_pred_valid[0];
+  assign op_pred = drain_op_pred[0];
 
   // LANE PICK
 
-  logic [7:0]      remaining;
+  logic [3:0]      remaining;
   logic [1:0]      lane_found;
-  logic [1:0][2:0] lane_op;
-  logic [7:0]      lane_sent;
+  logic [1:0][1:0] lane_op;
+  logic [3:0]      lane_sent;
   logic            finish;
 
   assign remaining = op_valid & ~source_sent;
 
   always_comb begin
     lane_found = 2'b00;
-    lane_op[0] = 3'd0;
-    lane_op[1] = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
+    lane_op[0] = 2'd0;
+    lane_op[1] = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
       if (remaining[i]) begin
         lane_found[1] = lane_found[0];
         lane_op[1] = lane_op[0];
         lane_found[0] = 1'b1;
-        lane_op[0] = 3'(i);
+        lane_op[0] = 2'(i);
       end
     end
   end
 
   always_comb begin
-    lane_sent = 8'd0;
+    lane_sent = 4'd0;
     for (int l = 0; l < 2; l++) begin
       rel_valid[l] = source_valid & lane_found[l];
       rel_kind[l] = op_kind[lane_op[l]];
       rel_version[l] = op_version[lane_op[l]];
       rel_bank[l] = op_version[lane_op[l]][1:0];
       rel_rw[l] = op_rw[lane_op[l]];
+      rel_pred_valid[l] = op_pred_valid[lane_op[l]];
+      rel_pred[l] = op_pred[lane_op[l]];
       if (rel_valid[l] & rel_ready[l]) begin
         lane_sent[lane_op[l]] = 1'b1;
       end
     end
   end
 
-  assign finish = source_valid & ((remaining & ~lane_sent) == 8'd0);
+  assign finish = source_valid & ((remaining & ~lane_sent) == 4'd0);
 
   // The free is registered, so every op of the task is in a release queue
   // before its slot can take a new task. Until the free reaches the slot
@@ -363,6 +371,8 @@ module tsu_release
       drain_op_kind[0] <= drain_op_kind[1];
       drain_op_version[0] <= drain_op_version[1];
       drain_op_rw[0] <= drain_op_rw[1];
+      drain_op_pred_valid[0] <= drain_op_pred_valid[1];
+      drain_op_pred[0] <= drain_op_pred[1];
       drain_sent[0] <= drain_sent[1];
     end else if (from_drain) begin
       drain_sent[0] <= source_sent | lane_sent;
@@ -374,7 +384,9 @@ module tsu_release
       drain_op_kind[push_index] <= row_op_kind;
       drain_op_version[push_index] <= row_op_version;
       drain_op_rw[push_index] <= row_op_rw;
-      drain_sent[push_index] <= 8'd0;
+      drain_op_pred_valid[push_index] <= row_op_pred_valid;
+      drain_op_pred[push_index] <= row_op_pred;
+      drain_sent[push_index] <= 4'd0;
     end
   end
 

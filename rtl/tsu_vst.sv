@@ -33,6 +33,8 @@ module tsu_vst
   input  logic [1:0][1:0]              rel_kind,
   input  logic [1:0][VER_W-1:0]        rel_version,
   input  logic [1:0]                   rel_rw,
+  input  logic [1:0]                   rel_pred_valid,
+  input  logic [1:0][VER_W-1:0]        rel_pred,
 
   // results and links to the rename window
   output logic [3:0]                   res_valid,
@@ -64,7 +66,9 @@ module tsu_vst
   input  logic [3:0]                   free_ready,
 
   output logic [3:0][VERSIONS/4-1:0]   evictable,
-  output logic [3:0][VERSIONS/4-1:0]   current
+  output logic [3:0][VERSIONS/4-1:0]   current,
+  output logic [3:0][VERSIONS/4-1:0]   full,
+  output logic [3:0]                   crowded
 );
 
   localparam int VPB = VERSIONS / 4;
@@ -83,6 +87,7 @@ module tsu_vst
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [1:0]       rel_push;
     logic [1:0][7:0]  rel_row;
+    logic [1:0][7:0]  rel_pred_row;
     logic             sram_ce;
     logic             sram_we;
     logic [7:0]       sram_addr;
@@ -95,6 +100,7 @@ module tsu_vst
       for (int l = 0; l < 2; l++) begin
         rel_push[l] = rel_valid[l] & rel_ready[l] & (rel_bank[l] == 2'(b));
         rel_row[l] = rel_version[l][9:2];
+        rel_pred_row[l] = rel_pred[l][9:2];
       end
     end
 
@@ -124,6 +130,8 @@ module tsu_vst
       .rel_kind     (rel_kind),
       .rel_row      (rel_row),
       .rel_rw       (rel_rw),
+      .rel_pred_valid (rel_pred_valid),
+      .rel_pred_row (rel_pred_row),
       .rel_room     (rel_room[b]),
       .res_valid    (res_valid[b]),
       .res_win      (res_win[b]),
@@ -148,6 +156,8 @@ module tsu_vst
       .free_ready   (free_ready[b]),
       .evictable    (evictable[b]),
       .current      (current[b]),
+      .full         (full[b]),
+      .crowded      (crowded[b]),
       .sram_ce      (sram_ce),
       .sram_we      (sram_we),
       .sram_addr    (sram_addr),

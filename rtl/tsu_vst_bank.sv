@@ -32,6 +32,8 @@ module tsu_vst_bank
   input  logic [1:0][1:0]          rel_kind,
   input  logic [1:0][7:0]          rel_row,
   input  logic [1:0]               rel_rw,
+  input  logic [1:0]               rel_pred_valid,
+  input  logic [1:0][7:0]          rel_pred_row,
   output logic                     rel_room,
 
   // rename window
@@ -65,6 +67,8 @@ module tsu_vst_bank
 
   output logic [VPB-1:0]           evictable,
   output logic [VPB-1:0]           current,
+  output logic [VPB-1:0]           full,
+  output logic                     crowded,
 
   // row macro
   output logic                     sram_ce,
@@ -76,7 +80,8 @@ module tsu_vst_bank
 
   localparam int GROUPS = VPB / 32;
   localparam int FIFO_DEPTH = 8;
-  localparam int ROWS = 8;
+  localparam int ROWS = 16;
+  localparam int QUEUE_BITS = 20;   // kind, row, rw, pred valid, pred row
   localparam int CREDITS = 4;
   localparam logic [1:0] BANK_BITS = 2'(BANK);
 
@@ -105,10 +110,10 @@ module tsu_vst_bank
     decode = 16'd1 << value;
   endfunction
 
-  function automatic logic [7:0] lowest(input logic [7:0] value);
+  function automatic logic [ROWS-1:0] lowest(input logic [ROWS-1:0] value);
     logic below;
     below = 1'b0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       lowest[i] = value[i] & !below;
       below = below | value[i];
     end
@@ -211,6 +216,29 @@ module tsu_vst_bank
     end
   end
 
+  // CAPACITY FLAGS
+
+  // Map M1 checks the consumer count. While no version has ten consumers,
+  // the at most six reads still on their way to one count cannot take it
+  // past fifteen, so M1 looks up the full flags only then.
+  logic crowded_next;
+
+  always_comb begin
+    crowded_next = 1'b0;
+    for (int v = 0; v < VPB; v++) begin
+      full[v] = write_rename[v] ? (pending_rename_status[3:0] == 4'hf) : (status[v][3:0] == 4'hf);
+      crowded_next = crowded_next | status[v][3] & (status[v][2] | status[v][1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crowded <= 1'b0;
+    end else begin
+      crowded <= crowded_next;
+    end
+  end
+
   // STATUS READS
 
   logic [7:0]  rename_row;
@@ -265,26 +293,43 @@ module tsu_vst_bank
 
   logic                        from_pred;
   logic                        from_queue;
-  logic                        from_sweep;
-  logic [FIFO_DEPTH-1:0][1:0]  queue_kind;
-  logic [FIFO_DEPTH-1:0][7:0]  queue_row;
-  logic [FIFO_DEPTH-1:0]       queue_rw;
+  logic [1:0]                  queue_kind;         // entry 0
+  logic [1:0][7:0]             queue_row;          // entries 0 and 1
+  logic                        queue_rw;
+  logic                        queue_pred_valid;
+  logic [7:0]                  queue_pred_row;
+  logic                        queue_pair;
+  logic                        queue_split;
+  logic [1:0][QUEUE_BITS-1:0]  rel_entry;
+  logic [FIFO_DEPTH-1:0][QUEUE_BITS-1:0] queue_entry;
   logic [3:0]                  queue_count;
   logic [3:0]                  queue_count_next;
   logic [3:0]                  queue_count_plus;
   logic                        queue_busy;
   logic                        queue_pop;
   logic [FIFO_DEPTH:0]         queue_at_count;
-  logic [FIFO_DEPTH-1:0][10:0] queue_entry_next;
+  logic [FIFO_DEPTH-1:0][QUEUE_BITS-1:0] queue_entry_next;
 
   assign rel_room = queue_count <= 4'(FIFO_DEPTH - 2);
   assign queue_count_plus = queue_count + {3'b0, rel_push[0]} + {3'b0, rel_push[1]};
   assign queue_count_next = queue_count_plus - {3'b0, queue_pop};
 
+  // A plain write and its predecessor's next-writer-done share one entry.
+  // The port carries out the write first and then turns the entry into the
+  // next-writer-done, which leaves at its own turn.
+  assign queue_pair = (queue_kind == REL_W) & queue_pred_valid;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      rel_entry[l] = {rel_kind[l], rel_row[l], rel_rw[l], rel_pred_valid[l], rel_pred_row[l]};
+    end
+  end
+
   // Each entry's next value is prepared for both outcomes of this cycle's
   // release op, from the registered count, and the late pop picks one.
-  logic [FIFO_DEPTH-1:0][10:0] queue_stay_next;
-  logic [FIFO_DEPTH-1:0][10:0] queue_pop_next;
+  logic [FIFO_DEPTH-1:0][QUEUE_BITS-1:0] queue_stay_next;
+  logic [FIFO_DEPTH-1:0][QUEUE_BITS-1:0] queue_pop_next;
+  logic [QUEUE_BITS-1:0]                 queue_split_entry;
 
   always_comb begin
     for (int i = 0; i <= FIFO_DEPTH; i++) begin
@@ -303,20 +348,27 @@ module tsu_vst_bank
         second_stay = rel_push[1] & (rel_push[0] ? queue_at_count[i - 1] : queue_at_count[i]);
       end
       second_pop = rel_push[1] & (rel_push[0] ? queue_at_count[i] : queue_at_count[i + 1]);
-      queue_stay_next[i] = first_stay ? {rel_kind[0], rel_row[0], rel_rw[0]}
-                         : second_stay ? {rel_kind[1], rel_row[1], rel_rw[1]}
-                         : {queue_kind[i], queue_row[i], queue_rw[i]};
-      queue_pop_next[i] = first_pop ? {rel_kind[0], rel_row[0], rel_rw[0]}
-                        : second_pop ? {rel_kind[1], rel_row[1], rel_rw[1]}
-                        : {queue_kind[(i + 1) % FIFO_DEPTH], queue_row[(i + 1) % FIFO_DEPTH], queue_rw[(i + 1) % FIFO_DEPTH]};
-      queue_entry_next[i] = queue_pop ? queue_pop_next[i] : queue_stay_next[i];
+      queue_stay_next[i] = first_stay ? rel_entry[0]
+                         : second_stay ? rel_entry[1]
+                         : queue_entry[i];
+      queue_pop_next[i] = first_pop ? rel_entry[0]
+                        : second_pop ? rel_entry[1]
+                        : queue_entry[(i + 1) % FIFO_DEPTH];
+      if (queue_pop) begin
+        queue_entry_next[i] = queue_pop_next[i];
+      end else if ((i == 0) & queue_split) begin
+        queue_entry_next[i] = queue_split_entry;
+      end else begin
+        queue_entry_next[i] = queue_stay_next[i];
+      end
     end
   end
 
+  assign queue_split_entry = {REL_NWD, queue_pred_row, 1'b0, 1'b0, 8'b0};
+
   // The queue shifts toward entry 0, which feeds the release port. Its clock
   // runs on any push or possible pop, and the late pop only steers the data.
-  logic                        queue_clk;
-  logic [FIFO_DEPTH-1:0][10:0] queue_entry;
+  logic                                  queue_clk;
 
   tsu_clock_gate u_queue_gate (
     .clk         (clk),
@@ -329,11 +381,8 @@ module tsu_vst_bank
     queue_entry <= queue_entry_next;
   end
 
-  always_comb begin
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      {queue_kind[i], queue_row[i], queue_rw[i]} = queue_entry[i];
-    end
-  end
+  assign {queue_kind, queue_row[0], queue_rw, queue_pred_valid, queue_pred_row} = queue_entry[0];
+  assign queue_row[1] = queue_entry[1][17:10];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -498,8 +547,10 @@ module tsu_vst_bank
   // RETIRE CREDITS
 
   // A retirement starts only with a free entry in the bank's clear queue, so
-  // the row pipeline never waits on the map, which may itself be waiting on
-  // the rename port.
+  // the row pipeline never waits on the map. Without a credit the release
+  // port holds. The credits come back through map M0, which waits only for
+  // the rename port, and the rename port never waits for this port, because
+  // map M1 checks the consumer count.
   logic [2:0] retire_outstanding;
   logic       retire_credit;
   logic       retire_start;
@@ -513,42 +564,6 @@ module tsu_vst_bank
       retire_outstanding <= '0;
     end else begin
       retire_outstanding <= retire_outstanding + {2'b0, retire_start} - {2'b0, clear_taken};
-    end
-  end
-
-  // SWEEP
-
-  // A retirement skipped for want of a credit or a FIFO entry is not lost.
-  // The port never waits for a credit, because credits come back only through
-  // the map, and a full map can be waiting on the rename port, which can be
-  // waiting on this port for a release (a read with fifteen consumers). The
-  // sweep walks every version of the bank in the release port's idle cycles
-  // and applies the retire test again, until a whole pass skips nothing.
-  logic       sweep_pending;
-  logic       sweep_again;
-  logic [7:0] sweep_row;
-  logic       sweep_step;
-  logic       sweep_wrap;
-  logic       retire_skip;
-  logic [7:0] sweep_row_next;
-
-  assign sweep_wrap = sweep_row == 8'(VPB - 1);
-  assign sweep_row_next = sweep_step ? (sweep_wrap ? 8'd0 : sweep_row + 8'd1) : sweep_row;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sweep_pending <= 1'b0;
-      sweep_again <= 1'b0;
-      sweep_row <= '0;
-    end else begin
-      sweep_row <= sweep_row_next;
-      if (sweep_step & sweep_wrap) begin
-        sweep_pending <= sweep_again | retire_skip;
-        sweep_again <= retire_skip;
-      end else if (retire_skip) begin
-        sweep_pending <= 1'b1;
-        sweep_again <= 1'b1;
-      end
     end
   end
 
@@ -585,21 +600,23 @@ module tsu_vst_bank
 
   assign from_pred = pred_busy;
   assign from_queue = !pred_busy & queue_busy;
-  assign from_sweep = !pred_busy & !queue_busy & sweep_pending;
 
   // The next op's row and its decoded select lines are registered, so the
   // release port's read starts from flops. Both outcomes of this cycle's op
   // are prepared (candidate 1 if it is done), and the late decision picks one.
+  // A pair's write leaves its entry in place as the next-writer-done.
   for (genvar c = 0; c < 2; c++) begin : g_candidate
     logic       take_pred;
     logic       take_queue;
+    logic       split_queue;
     logic [1:0] pred_left;
     logic [3:0] queue_left;
     logic [7:0] pred_head;
     logic [7:0] queue_head;
 
     assign take_pred = (c == 1) & from_pred;
-    assign take_queue = (c == 1) & from_queue;
+    assign split_queue = (c == 1) & from_queue & queue_pair;
+    assign take_queue = (c == 1) & from_queue & !queue_pair;
     assign pred_left = pred_count - {1'b0, take_pred};
     assign queue_left = queue_count - {3'b0, take_queue};
 
@@ -609,15 +626,15 @@ module tsu_vst_bank
         queue_head = rel_row[0];
       end else if (rel_push[1] & (queue_left == 4'd0)) begin
         queue_head = rel_row[1];
+      end else if (split_queue) begin
+        queue_head = queue_pred_row;
       end else begin
         queue_head = take_queue ? queue_row[1] : queue_row[0];
       end
       if (pred_left != 2'd0) begin
         release_row_candidate[c] = pred_head;
-      end else if ((queue_left != 4'd0) | (rel_push != 2'b00)) begin
-        release_row_candidate[c] = queue_head;
       end else begin
-        release_row_candidate[c] = sweep_row_next;
+        release_row_candidate[c] = queue_head;
       end
     end
 
@@ -631,9 +648,9 @@ module tsu_vst_bank
     release_high <= release_high_candidate[release_done];
   end
 
-  assign release_kind = queue_kind[0];
-  assign release_rw = from_queue & queue_rw[0];
-  assign release_active = pred_busy | queue_busy | sweep_pending;
+  assign release_kind = queue_kind;
+  assign release_rw = from_queue & queue_rw;
+  assign release_active = pred_busy | queue_busy;
 
   assign release_is_read = from_queue & (release_kind == REL_R);
   assign release_is_write = from_queue & (release_kind == REL_W);
@@ -657,22 +674,23 @@ module tsu_vst_bank
   assign release_free = release_idle & (release_new_life == LIFE_NEXT_DONE);
   assign release_retire = release_idle & (release_new_life == LIFE_CURRENT);
 
-  assign release_needs_read = release_is_write & (release_walk | release_rw);
-  assign release_hold = release_free & !free_ready | release_needs_read & !fifo_room_one;
+  assign release_needs_read = release_is_write & (release_walk | release_rw) | release_retire;
+  assign release_hold = release_free & !free_ready
+                      | release_needs_read & !fifo_room_one
+                      | release_retire & !retire_credit;
   assign release_done = release_active & !release_hold;
-  assign retire_start = release_done & release_retire & retire_credit & fifo_room_one;
-  assign retire_skip = release_done & release_retire & !(retire_credit & fifo_room_one);
+  assign retire_start = release_done & release_retire;
 
   assign release_new = release_free ? STATUS_FREE
-                     : {release_new_life, release_new_ready, release_new_flag | retire_start, release_new_count};
+                     : {release_new_life, release_new_ready, release_new_flag | release_retire, release_new_count};
 
-  assign read_row_write = release_done & release_needs_read | retire_start;
+  assign read_row_write = release_done & release_needs_read;
   assign read_row_row = release_row;
-  assign read_row_data = {16'b0, release_walk, retire_start, release_rw};
+  assign read_row_data = {16'b0, release_walk, release_retire, release_rw};
 
-  assign queue_pop = from_queue & release_done;
+  assign queue_split = from_queue & queue_pair & release_done;
+  assign queue_pop = from_queue & !queue_pair & release_done;
   assign pred_pop = from_pred & release_done;
-  assign sweep_step = from_sweep;
 
   // RENAME PORT
 
@@ -685,7 +703,6 @@ module tsu_vst_bank
   logic       rename_flag;
   logic [3:0] rename_count;
   logic       rename_collide;
-  logic       rename_capacity;
   logic       rename_push;
   logic [1:0] rename_new_life;
   logic       rename_new_flag;
@@ -706,12 +723,13 @@ module tsu_vst_bank
   assign rename_flag = rename_old[4];
   assign rename_count = rename_old[3:0];
 
-  // The release port goes first. When both ports name one version, the
-  // rename port waits a cycle and then reads the release port's result.
-  assign rename_collide = rename_active & release_active & (rename_row == release_row);
+  // The release port goes first. When both ports name one version and the
+  // release port carries out its op, the rename port waits a cycle and then
+  // reads the release port's result. A release port that holds for a credit
+  // must not hold this port, or the credit would never come back.
+  assign rename_collide = rename_active & release_done & (rename_row == release_row);
 
   // update
-  assign rename_capacity = rename_reads & (rename_count == 4'hf);
   assign rename_push = rename_reads & !rename_ready;
   assign rename_new_count = rename_count + {3'b0, rename_reads};
   assign rename_new_flag = !rename_recheck & (rename_flag | rename_push);
@@ -732,7 +750,6 @@ module tsu_vst_bank
                      & (rename_new_life == LIFE_NEXT_DONE);
 
   assign rename_hold = rename_collide
-                     | rename_capacity
                      | rename_free & !free_ready
                      | (rename_push | rename_writes) & !fifo_room_two
                      | rename_push & rename_writes & !fifo_room_three;
@@ -815,6 +832,7 @@ module tsu_vst_bank
 
   logic [ROWS-1:0]        buffer_valid;
   logic [ROWS-1:0]        buffer_dirty;
+  logic [ROWS-1:0]        buffer_fresh;
   logic [ROWS-1:0][7:0]   buffer_index;
   logic [ROWS-1:0][31:0]  buffer_data;
   logic [ROWS-1:0]        buffer_pointer;
@@ -827,6 +845,7 @@ module tsu_vst_bank
   logic                   head_push;
   logic                   head_read;
   logic                   head_fresh;
+  logic                   head_blocked;
   logic [ROWS-1:0]        match;
   logic                   hit;
   logic [31:0]            hit_data;
@@ -840,21 +859,70 @@ module tsu_vst_bank
   logic                   allocate;
   logic                   read_issue;
   logic                   read_possible;
+  logic                   bypass_issue;
   logic [ROWS-1:0]        dirty_rows;
+  logic [ROWS-1:0]        settled_rows;
   logic [ROWS-1:0]        writeback;
   logic                   writeback_found;
   logic [7:0]             writeback_row;
   logic [31:0]            writeback_data;
+  logic [ROWS-1:0]        now_ready;
   logic [31:0]            pushed_row;
   logic [31:0]            fresh_row;
   logic                   wake_needed;
   logic                   pred_needed;
   logic                   clear_needed;
   logic                   wake_room;
+  logic                   pred_room;
   logic                   step_done;
+  logic                   head_finish;
   logic                   row_write;
   logic [31:0]            row_write_data;
-  logic                   row_write_dirty;
+
+  // READ STAGE
+
+  // A row read that misses leaves the FIFO with its macro read and finishes
+  // here in the next cycle, without a victim. When its wake or pred output
+  // is full at the start of the cycle it reads the macro again, because the
+  // macro data last only one cycle.
+  logic                   stage_valid;
+  logic [7:0]             stage_row;
+  logic                   stage_walk;
+  logic                   stage_retire;
+  logic                   stage_rw;
+  logic                   stage_reread;
+  logic                   stage_wake;
+  logic                   stage_pred;
+  logic                   stage_done;
+  logic [31:0]            event_data;
+  logic [7:0]             event_row;
+
+  assign wake_room = !wk_valid | wk_ready;
+  assign pred_room = pred_count != 2'd2;
+
+  assign stage_reread = stage_valid & (stage_walk & !wake_room | stage_rw & !pred_room);
+  assign stage_wake = stage_walk & event_data[12];
+  assign stage_pred = stage_rw & event_data[23];
+  assign stage_done = stage_valid & (!stage_wake | wake_room) & (!stage_pred | pred_room);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= bypass_issue | stage_valid & !stage_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass_issue) begin
+      stage_row <= head_row;
+      stage_walk <= head_data[2];
+      stage_retire <= head_data[1];
+      stage_rw <= head_data[0];
+    end
+  end
+
+  // HEAD OP
 
   // head op, taken from the new ops when the FIFO is empty
   always_comb begin
@@ -874,6 +942,7 @@ module tsu_vst_bank
   assign head_push = (!fifo_empty | at_least_one) & (head_kind == OP_PUSH);
   assign head_read = (!fifo_empty | at_least_one) & (head_kind == OP_READ);
   assign head_fresh = (!fifo_empty | at_least_one) & (head_kind == OP_FRESH);
+  assign head_blocked = stage_valid & (stage_row == head_row);
 
   // lookup
   always_comb begin
@@ -908,47 +977,57 @@ module tsu_vst_bank
   assign wake_needed = head_data[2] & row_data[12];
   assign clear_needed = head_data[1];
   assign pred_needed = head_data[0] & row_data[23];
-  assign wake_room = !wk_valid | wk_ready;
 
-  // A miss reads the macro into a clean row and the op finishes in the next
-  // cycle from the macro's data. A new row needs no read.
+  // The macro is read whenever the head op may need its row, hit or not, so
+  // the macro's inputs do not wait for the lookup. Only a push takes a
+  // victim, and a row read that misses goes to the read stage.
+  assign read_possible = !stage_reread & !fill & !head_blocked & (head_push & victim_found | head_read);
+
   always_comb begin
     step_done = 1'b0;
+    head_finish = 1'b0;
     read_issue = 1'b0;
+    bypass_issue = 1'b0;
     allocate = 1'b0;
     row_write = 1'b0;
     row_write_data = pushed_row;
-    row_write_dirty = 1'b1;
     target = fill ? fill_entry : match;
     if (head_fresh) begin
-      step_done = hit | victim_found;
-      allocate = !hit & victim_found;
+      step_done = !head_blocked & (hit | victim_found);
+      allocate = step_done & !hit;
       row_write = step_done;
       row_write_data = fresh_row;
       target = hit ? match : victim;
-    end else if ((head_push | head_read) & !have_row) begin
-      read_issue = victim_found;
-      allocate = victim_found;
+    end else if (head_push & !have_row) begin
+      read_issue = read_possible;
+      allocate = read_possible;
     end else if (head_push) begin
-      step_done = 1'b1;
-      row_write = 1'b1;
+      step_done = !head_blocked;
+      row_write = step_done;
+    end else if (head_read & hit) begin
+      head_finish = !stage_valid & (!wake_needed | wake_room) & (!pred_needed | pred_room);
+      step_done = head_finish;
     end else if (head_read) begin
-      step_done = (!wake_needed | wake_room) & (!pred_needed | pred_count != 2'd2);
-      row_write = fill;
-      row_write_data = row_data;
-      row_write_dirty = 1'b0;
+      bypass_issue = read_possible;
+      step_done = read_possible;
     end
   end
 
   assign fifo_pop = step_done;
 
-  // The macro is read whenever the head op may need its row, hit or not, so
-  // the macro's inputs do not wait for the lookup. Dirty rows go back in the
-  // other cycles.
-  assign read_possible = (head_push | head_read) & !fill & victim_found;
+  // A fresh row stays in the buffer until every other dirty row has gone
+  // back, and loses that rank once it has a waiter or its version is ready.
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      now_ready[i] = pending_release_valid & pending_release_status[5] & (buffer_index[i] == pending_release_row);
+    end
+  end
+
   assign dirty_rows = buffer_valid & buffer_dirty;
-  assign writeback = lowest(dirty_rows);
-  assign writeback_found = !read_possible & (dirty_rows != '0);
+  assign settled_rows = dirty_rows & ~buffer_fresh;
+  assign writeback = (settled_rows != '0) ? lowest(settled_rows)
+                   : (buffer_valid == '1) ? lowest(dirty_rows) : '0;
+  assign writeback_found = !stage_reread & !read_possible & (writeback != '0);
 
   for (genvar i = 0; i < ROWS; i++) begin : g_row_entry
     logic        entry_clk;
@@ -975,6 +1054,7 @@ module tsu_vst_bank
     if (rst) begin
       buffer_valid <= '0;
       buffer_dirty <= '0;
+      buffer_fresh <= '0;
       buffer_pointer <= ROWS'(1);
       fill <= 1'b0;
       fill_entry <= '0;
@@ -982,11 +1062,17 @@ module tsu_vst_bank
       for (int i = 0; i < ROWS; i++) begin
         if (row_write & target[i]) begin
           buffer_valid[i] <= 1'b1;
-          buffer_dirty[i] <= row_write_dirty;
-        end else if (read_issue & victim[i]) begin
-          buffer_valid[i] <= 1'b0;
-        end else if (writeback_found & writeback[i]) begin
-          buffer_dirty[i] <= 1'b0;
+          buffer_dirty[i] <= 1'b1;
+          buffer_fresh[i] <= head_fresh;
+        end else begin
+          if (read_issue & victim[i]) begin
+            buffer_valid[i] <= 1'b0;
+          end else if (writeback_found & writeback[i]) begin
+            buffer_dirty[i] <= 1'b0;
+          end
+          if (now_ready[i]) begin
+            buffer_fresh[i] <= 1'b0;
+          end
         end
       end
       if (allocate) begin
@@ -1008,23 +1094,26 @@ module tsu_vst_bank
     end
   end
 
-  assign sram_ce = read_possible | writeback_found;
-  assign sram_we = !read_possible;
-  assign sram_addr = read_possible ? head_row : writeback_row;
+  assign sram_ce = stage_reread | read_possible | writeback_found;
+  assign sram_we = !stage_reread & !read_possible;
+  assign sram_addr = stage_reread ? stage_row : (read_possible ? head_row : writeback_row);
   assign sram_wdata = writeback_data;
 
   // LINKS AND WAKE EVENTS
 
-  logic link_write;
-  logic wake_write;
-  logic clear_write;
-  logic wake_clk;
+  // The read stage and a row read at the head never finish in one cycle.
+  logic        link_write;
+  logic        wake_write;
+  logic        clear_write;
+  logic        wake_clk;
+  assign event_data = stage_valid ? sram_rdata : row_data;
+  assign event_row = stage_valid ? stage_row : head_row;
 
   assign link_write = step_done & head_push;
-  assign wake_write = step_done & head_read & wake_needed;
-  assign clear_write = step_done & head_read & clear_needed;
-  assign pred_push = step_done & head_read & pred_needed;
-  assign pred_push_row = row_data[31:24];
+  assign wake_write = head_finish & wake_needed | stage_done & stage_wake;
+  assign clear_write = head_finish & clear_needed | stage_done & stage_retire;
+  assign pred_push = head_finish & pred_needed | stage_done & stage_pred;
+  assign pred_push_row = event_data[31:24];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1054,9 +1143,9 @@ module tsu_vst_bank
   end
 
   always_ff @(posedge wake_clk) begin
-    wk_slot <= row_data[11:3];
-    wk_op <= row_data[2:1];
-    wk_next <= row_data[0];
+    wk_slot <= event_data[11:3];
+    wk_op <= event_data[2:1];
+    wk_next <= event_data[0];
   end
 
   // CLEAR QUEUE
@@ -1080,8 +1169,8 @@ module tsu_vst_bank
   end
 
   always_ff @(posedge clk) begin
-    clear_staged_row <= head_row;
-    clear_staged_loc <= row_data[22:13];
+    clear_staged_row <= event_row;
+    clear_staged_loc <= event_data[22:13];
   end
 
   assign clear_base = clear_count - {2'b0, clear_taken};
