@@ -543,6 +543,8 @@ A valid completion marks the slot completed and counts in ``TASKS_DONE``. Its us
 
 A pair takes one lane slot and one release queue entry, and P is in N's bank, because both are versions of one address. These operations are decoded from the table row on its way into the drain queue, so the lane pick starts at flops. When the last one has gone, the slot is idle again.
 
+The drain queue holds three tasks, and a completion's table read starts while the queue and the row on its way leave an entry free. The lanes send a task with four operands in two cycles, which is the whole lane budget at the rate, so the next task's row must already be in the queue when the current task's last lane slot goes. With two entries, a table write that took the next task's half in the first cycle of a release cost a lane cycle.
+
 Wake
 ~~~~
 

@@ -79,15 +79,17 @@ module tsu_release
   // DRAIN QUEUE
   // Completed tasks whose release ops have not all gone out.
 
-  logic [1:0]                   drain_count;
-  logic [1:0][SLOT_W-1:0]       drain_slot;
-  logic [1:0][3:0]              drain_op_valid;
-  logic [1:0][3:0][1:0]         drain_op_kind;
-  logic [1:0][3:0][VER_W-1:0]   drain_op_version;
-  logic [1:0][3:0]              drain_op_rw;
-  logic [1:0][3:0]              drain_op_pred_valid;
-  logic [1:0][3:0][VER_W-1:0]   drain_op_pred;
-  logic [1:0][3:0]              drain_sent;
+  localparam int DRAIN_DEPTH = 3;
+
+  logic [1:0]                             drain_count;
+  logic [DRAIN_DEPTH-1:0][SLOT_W-1:0]     drain_slot;
+  logic [DRAIN_DEPTH-1:0][3:0]            drain_op_valid;
+  logic [DRAIN_DEPTH-1:0][3:0][1:0]       drain_op_kind;
+  logic [DRAIN_DEPTH-1:0][3:0][VER_W-1:0] drain_op_version;
+  logic [DRAIN_DEPTH-1:0][3:0]            drain_op_rw;
+  logic [DRAIN_DEPTH-1:0][3:0]            drain_op_pred_valid;
+  logic [DRAIN_DEPTH-1:0][3:0][VER_W-1:0] drain_op_pred;
+  logic [DRAIN_DEPTH-1:0][3:0]            drain_sent;
 
   // EDGE EVENTS
 
@@ -129,7 +131,7 @@ module tsu_release
     end
 
     fresh_done = wake_free_valid & (wake_free_slot == fresh_slot);
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < DRAIN_DEPTH; i++) begin
       fresh_done = fresh_done | ((drain_count > 2'(i)) & (drain_slot[i] == fresh_slot));
     end
 
@@ -181,7 +183,7 @@ module tsu_release
   logic dequeue;
 
   assign take = cpl_valid & cpl_ready;
-  assign room = (2'(drain_count) + 2'(tbl_cpl_rdata_valid)) <= 2'd1;
+  assign room = (3'(drain_count) + 3'(tbl_cpl_rdata_valid)) <= 3'(DRAIN_DEPTH - 1);
 
   assign tbl_cpl_valid = room & (wait_count != 2'd0);
   assign tbl_cpl_slot = wait_tag[0][SLOT_W-1:0];
@@ -350,11 +352,11 @@ module tsu_release
 
   logic       drain_pop;
   logic       drain_push;
-  logic [0:0] push_index;
+  logic [1:0] push_index;
 
   assign drain_pop = from_drain & finish;
   assign drain_push = complete;
-  assign push_index = 1'(drain_count - 2'(drain_pop));
+  assign push_index = drain_count - 2'(drain_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -366,14 +368,16 @@ module tsu_release
 
   always_ff @(posedge clk) begin
     if (drain_pop) begin
-      drain_slot[0] <= drain_slot[1];
-      drain_op_valid[0] <= drain_op_valid[1];
-      drain_op_kind[0] <= drain_op_kind[1];
-      drain_op_version[0] <= drain_op_version[1];
-      drain_op_rw[0] <= drain_op_rw[1];
-      drain_op_pred_valid[0] <= drain_op_pred_valid[1];
-      drain_op_pred[0] <= drain_op_pred[1];
-      drain_sent[0] <= drain_sent[1];
+      for (int i = 0; i < DRAIN_DEPTH - 1; i++) begin
+        drain_slot[i] <= drain_slot[i + 1];
+        drain_op_valid[i] <= drain_op_valid[i + 1];
+        drain_op_kind[i] <= drain_op_kind[i + 1];
+        drain_op_version[i] <= drain_op_version[i + 1];
+        drain_op_rw[i] <= drain_op_rw[i + 1];
+        drain_op_pred_valid[i] <= drain_op_pred_valid[i + 1];
+        drain_op_pred[i] <= drain_op_pred[i + 1];
+        drain_sent[i] <= drain_sent[i + 1];
+      end
     end else if (from_drain) begin
       drain_sent[0] <= source_sent | lane_sent;
     end
