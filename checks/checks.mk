@@ -18,7 +18,7 @@ CHECKS_FLOORPLAN_REPORT ?= $(CHECKS_REPORTS)/floorplan_outline.txt
 CHECKS = scan_shift xprop clock_tree slvt_share utilization
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: own-checks $(addprefix check-,$(CHECKS))
+.PHONY: own-checks $(addprefix check-,$(CHECKS)) check-xprop-synth
 
 # ALL OWN CHECKS
 # Every check runs even after another has failed, and the target fails if any of them did.
@@ -39,6 +39,15 @@ check-scan_shift:
 check-xprop:
 	$(CHECKS_DIR)/run.sh xprop $(CHECKS_OUT) 1500 \
 	  python3 $(CHECKS_DIR)/xprop.py --netlist $(CHECKS_NETLIST) --out $(CHECKS_OUT) --seconds 600
+
+# The synthesized netlist carries Yosys attributes, which the netlist reader does not take, so this check runs
+# on a copy without them.
+CHECKS_SYNTH_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+
+check-xprop-synth:
+	mkdir -p $(CHECKS_OUT)
+	sed -E 's/\(\*([^*]|\*[^)])*\*\)//g' $(CHECKS_SYNTH_NETLIST) > $(CHECKS_OUT)/1_2_yosys_plain.v
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-xprop CHECKS_NETLIST=$(CHECKS_OUT)/1_2_yosys_plain.v
 
 # ROUTED DATABASE
 check-clock_tree:
