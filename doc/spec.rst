@@ -363,7 +363,7 @@ The consumer capacity is checked in M1, so the VST rename port never waits for a
 - ``crowded``, a register that is 1 when some version of the bank had at least 10 consumers in the last cycle,
 - ``full[V]``, which is 1 when ``cnt[V]`` is 15, counting the status write that the rename port made in the last cycle.
 
-While ``crowded`` is 0 the operation goes on. At most six reads of one version can be on their way to its count at once (the operation in M1, three in the output queue and two in the VST rename port's registers), so the count stays at 15 or below. While ``crowded`` is 1, an operation that is not a replay is replayed once. M1 registers the hit version at every replay, and in the next cycle registers ``full[V]`` and whether a read or read-write of V is in the output queue. On the replay the operation goes on when both are 0 and is replayed again otherwise. A replay that no longer hits needs no check. Only clears pass a replayed operation, and a clear can only invalidate the entry, so the registered lookup still names the hit version.
+While ``crowded`` is 0 the operation goes on. At most six reads of one version can be on their way to its count beyond what ``crowded`` saw (the operation in M1, three in the output queue, and the two that the VST rename port took in the last two cycles), so the count stays at 15 or below. While ``crowded`` is 1, an operation that is not a replay is replayed once. M1 registers the hit version at every replay, and in the next cycle registers ``full[V]`` and whether a read or read-write of V is in the output queue. On the replay the operation goes on when both are 0 and is replayed again otherwise. A replay that no longer hits needs no check. Only clears pass a replayed operation, and a clear can only invalidate the entry, so the registered lookup still names the hit version.
 
 VST status stage
 ~~~~~~~~~~~~~~~~
