@@ -1019,7 +1019,8 @@ module tsu_vst_bank
   // back, and loses that rank once it has a waiter or its version is ready.
   always_comb begin
     for (int i = 0; i < ROWS; i++) begin
-      now_ready[i] = pending_release_valid & pending_release_status[5] & (buffer_index[i] == pending_release_row);
+      now_ready[i] = pending_release_valid & pending_release_status[5] & buffer_valid[i]
+                   & (buffer_index[i] == pending_release_row);
     end
   end
 
