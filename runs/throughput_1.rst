@@ -94,3 +94,76 @@ Differences between the RTL and the model
 - The model returns a retire credit when map M0 takes the clear, and counts a clear that waits in the map's queue against both the queue's room and the credits. The RTL has 4 credits that cover its own outgoing clear queue and returns each when the map's clear queue takes the clear. The RTL can therefore have more retirements in flight than the model, never fewer.
 - The model keeps the capacity check in the VST rename port. The RTL moves it into map M1 as the specification states (the model's workloads never reach 15 consumers).
 - A push that misses spends two cycles at the head of the RTL's macro op FIFO and one in the model, and the RTL sends a new version's fresh row through the FIFO, where the model writes it into the row buffer at rename.
+- The model's completions wait in an unbounded queue in front of the release lanes. The RTL's drain queue had two entries, and that cost the rate (see below).
+
+What was built
+--------------
+
+The four changes follow the specification (VST status stage, VST macro pipeline and row buffer, Release, Map):
+
+- ``tsu_vst_bank``: 16 rows of 32 bits (head 13, location 10, predecessor valid and row 9) with valid, dirty and fresh bits. A write-back takes the lowest dirty row that is not fresh, and a fresh row only when all 16 are valid. A row read that misses leaves the FIFO with its macro read and finishes in a one-entry read stage, which reads the macro again when its wake or predecessor output is full.
+- ``tsu_release`` and ``tsu_vst_bank``: a plain write and its predecessor's ``REL_NWD`` travel in one lane slot (``rel_pred_valid``, ``rel_pred``) and one release queue entry of 20 bits, which the release port carries out in two turns.
+- ``tsu_vst_bank``: the release port holds an operation whose retire test passes while no retire credit is left. The sweep that retried skipped retirements is gone. The rename port waits for the release port on a shared row only when the release port carries out its operation.
+- ``tsu_vst_bank`` and ``tsu_map_bank``: the VST exports ``full`` per version and a registered ``crowded`` bit, and map M1 replays a read that hits while the bank is crowded, until a registered lookup of the hit version shows fewer than 15 consumers and no read of it in the output queue.
+
+The bench then reached 405.99 M tasks/s. A probe of the workload run (a monitor outside the repository, bound to the bench) showed completions refused at ``cpl_ready`` in 50% of the cycles and flits leaving at 0.456 per cycle, so the versions of every address piled up as superseded until bank 1's pool was empty (at cycle 6,000), and writes in map banks 1 and 3 waited 879 cycles each for a grant. The release lanes send a four-operand task in two cycles, which is the whole lane budget at the rate. With two drain entries, the next task's table read had to be granted in the first cycle of the current task's release, and a table write in that half at that cycle cost a lane cycle. With a third entry the read can start a task earlier, and completions were refused in 28% of the cycles with no loss of rate.
+
+Bench figures
+-------------
+
+Every figure is from ``make bench JOBS=4`` (``signoff run signoff/tsu.toml --only lock,design,bench -j 4``), as printed on its ``figures:`` line. All 16 bench runs passed at every commit below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - RTL
+     - M tasks/s
+     - Intake latency
+     - Wake latency
+   * - fa1d0d8
+     - frozen RTL
+     - 359.18
+     - 10
+     - 9
+   * - 01a8d35
+     - the four changes
+     - 405.99
+     - 10
+     - 9
+   * - af08df0
+     - and a drain queue of three
+     - 425.17
+     - 10
+     - 9
+   * - 1cbaac0
+     - with the reset of the drain entries' valid and sent bits merged and the fresh-bit match qualified by the row's valid bit
+     - 425.17
+     - 10
+     - 9
+
+The limit is 425.0 M tasks/s, one task every two cycles, and the intake cannot go faster, so 425.17 means that no intake cycle was lost between tasks 256 and 4,352. There is no margin left on this workload. The ``lock`` item of the same runs failed on ``signoff/tsu.limits.toml``, which differs from the locked copy in two rows (the planned cell count and the die area goal) that this branch does not carry. That is not a bench item, and no change of this record touches the file.
+
+Mutants
+-------
+
+``make mutants JOBS=4`` at 1cbaac0 passed: 26 of 30 caught over all modules (the bar is 26) and 20 of 20 in control logic (the bar is 14), with one mutant set aside by rule. The four survivors are listed here, with the test each needs. No design change was made for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Test that would catch it
+   * - ``tsu_vst_bank.sv`` line 916, ``stage_walk`` stuck at 1 (bank 1)
+     - a retire read that misses the row buffer also sends a wake event for the old chain head
+     - a retire read of an evicted row whose chain head names a slot that holds a new pending task, which the spurious decrement would dispatch early
+   * - ``tsu_vst_bank.sv`` line 229, bit 0 of the pending count inverted in ``full``
+     - a status write that brings a count to 15 is not seen as full in the cycle after it
+     - the 16th read of a version looked up in map M1 in the cycle after the 15th read's status write
+   * - ``tsu_wake.sv`` line 410, early count entry select stuck at 1
+     - every early-count entry takes an early start
+     - unchanged by this work
+   * - ``tsu_sram_256x64.sv`` line 11, ``sram_wdata[1]`` stuck at 0 (VST bank 1)
+     - the head operand's low bit is lost when a row goes back to the macro
+     - a wake of a waiter on operand 1 or 3 from a row that was written back and read again
