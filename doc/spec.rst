@@ -146,6 +146,26 @@ The two clock domains are reset separately, and a reset of one leaves the other 
 
 Every reset is asserted asynchronously and released through a two-stage synchronizer. Every other flop that is reset has a synchronous reset. No port accepts a transfer while the logic behind it is in reset or while the map is being cleared.
 
+Control registers are reset, and most data registers are not. After a reset no control output may depend on a register without reset, even through logic that would cancel its value, because the four-state check of the netlist cannot resolve such logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reset
+   * - valid bits, counts, pointers and state of every queue, pipeline stage and handshake
+     - yes
+   * - version status flops, allocator words and summaries, slot busy and ready bits
+     - yes, to free and idle
+   * - credit count, CSR registers and counters
+     - yes
+   * - op valid and sent bits of the release drain entries
+     - yes, because the lane pick reads them while the drain queue is empty
+   * - data fields of queue entries, row buffers, posted writes and pipeline data registers
+     - no, read only under a valid bit that is reset
+   * - macro read data
+     - not a register, used only under a read-valid flop that is reset
+
 Reference workloads
 -------------------
 
