@@ -130,7 +130,8 @@ module tsu
   logic [3:0][9:0]             clr_loc;
   logic [3:0][VPB-1:0]         evictable;
   logic [3:0][VPB-1:0]         current;
-  logic [3:0][VPB-1:0]         full;
+  logic [3:0][7:0]             full_row;
+  logic [3:0]                  full;
   logic [3:0]                  crowded;
 
   // VST TO RENAME WINDOW
@@ -324,6 +325,7 @@ module tsu
     .alloc_take           (alloc_take),
     .evictable            (evictable),
     .current              (current),
+    .full_row             (full_row),
     .full                 (full),
     .crowded              (crowded),
     .mop_valid            (mop_valid),
@@ -398,6 +400,7 @@ module tsu
     .free_ready    (free_ready),
     .evictable     (evictable),
     .current       (current),
+    .full_row      (full_row),
     .full          (full),
     .crowded       (crowded)
   );

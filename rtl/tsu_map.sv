@@ -32,7 +32,8 @@ module tsu_map
   output logic [3:0]                 alloc_take,
   input  logic [3:0][VERSIONS/4-1:0] evictable,
   input  logic [3:0][VERSIONS/4-1:0] current,
-  input  logic [3:0][VERSIONS/4-1:0] full,
+  output logic [3:0][7:0]            full_row,
+  input  logic [3:0]                 full,
   input  logic [3:0]                 crowded,
 
   // ops to the VST rename ports
@@ -135,6 +136,7 @@ module tsu_map
       .alloc_take    (alloc_take[b]),
       .evictable     (evictable[b]),
       .current       (current[b]),
+      .full_row      (full_row[b]),
       .full          (full[b]),
       .crowded       (crowded[b]),
       .way_ce        (way_ce),

@@ -36,7 +36,8 @@ module tsu_map_bank
   output logic                       alloc_take,
   input  logic [VPB-1:0]             evictable,
   input  logic [VPB-1:0]             current,
-  input  logic [VPB-1:0]             full,
+  output logic [7:0]                 full_row,
+  input  logic                       full,
   input  logic                       crowded,
 
   // way macros
@@ -376,8 +377,9 @@ module tsu_map_bank
   logic                       known_valid;
   logic [7:0]                 known_row;
   logic                       known_full;
-  logic [255:0]               full_row;
   logic [OUT_DEPTH-1:0]       out_reads_known;
+  logic                       popped_read;
+  logic [7:0]                 popped_row;
 
   assign evictable_row = 256'(evictable);
 
@@ -531,10 +533,11 @@ module tsu_map_bank
 
   // While the VST bank is crowded, a read that hits is replayed once, and
   // its replay goes on only if the version had fewer than fifteen consumers
-  // and no read of it waited in the output queue. The lookup starts from the
-  // registered hit row, off the macro read path, and is made again in every
-  // cycle until the replay reaches M1.
-  assign full_row = 256'(full);
+  // and no read of it was on its way to the VST. The VST looks up the
+  // registered hit row, off the macro read path, in every cycle until the
+  // replay reaches M1. Its status flops miss the op it took in the last
+  // cycle, which is counted here instead.
+  assign full_row = known_row;
 
   always_ff @(posedge clk) begin
     if (m1_rename) begin
@@ -543,7 +546,7 @@ module tsu_map_bank
   end
 
   always_ff @(posedge clk) begin
-    known_full <= full_row[known_row] | (out_reads_known != '0);
+    known_full <= full | (out_reads_known != '0) | popped_read & (popped_row == known_row);
   end
 
   // LOCATION WRITE
@@ -823,6 +826,19 @@ module tsu_map_bank
     assign out_replaces[i] = !out_kind[i] & (out_mode[i][1] & out_v_valid[i] | out_e_valid[i]);
     assign out_reads_known[i] = out_valid[i] & !out_kind[i] & out_mode[i][0] & out_v_valid[i]
                               & (out_version[i][9:2] == known_row);
+  end
+
+  // the read that the VST took in the last cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped_read <= 1'b0;
+    end else begin
+      popped_read <= out_pop & !mop_kind & mop_mode[0] & mop_v_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_row <= mop_v[9:2];
   end
 
   always_comb begin

@@ -67,7 +67,8 @@ module tsu_vst
 
   output logic [3:0][VERSIONS/4-1:0]   evictable,
   output logic [3:0][VERSIONS/4-1:0]   current,
-  output logic [3:0][VERSIONS/4-1:0]   full,
+  input  logic [3:0][7:0]              full_row,
+  output logic [3:0]                   full,
   output logic [3:0]                   crowded
 );
 
@@ -156,6 +157,7 @@ module tsu_vst
       .free_ready   (free_ready[b]),
       .evictable    (evictable[b]),
       .current      (current[b]),
+      .full_row     (full_row[b]),
       .full         (full[b]),
       .crowded      (crowded[b]),
       .sram_ce      (sram_ce),

@@ -67,7 +67,8 @@ module tsu_vst_bank
 
   output logic [VPB-1:0]           evictable,
   output logic [VPB-1:0]           current,
-  output logic [VPB-1:0]           full,
+  input  logic [7:0]               full_row,
+  output logic                     full,
   output logic                     crowded,
 
   // row macro
@@ -216,26 +217,21 @@ module tsu_vst_bank
     end
   end
 
-  // CAPACITY FLAGS
+  // CAPACITY LOOKUP
 
-  // Map M1 checks the consumer count. While no version has ten consumers,
-  // the at most six reads still on their way to one count cannot take it
-  // past fifteen, so M1 looks up the full flags only then.
-  logic crowded_next;
+  // Map M1 checks the consumer count. It asks only while the bank is
+  // crowded, and then for the row that it names here. The lookup reads the
+  // status flops, so a status write still pending is the map's to count.
+  logic [15:0] full_low;
+  logic [15:0] full_high;
+
+  assign full_low = decode(full_row[3:0]);
+  assign full_high = decode(full_row[7:4]);
 
   always_comb begin
-    crowded_next = 1'b0;
+    full = 1'b0;
     for (int v = 0; v < VPB; v++) begin
-      full[v] = write_rename[v] ? (pending_rename_status[3:0] == 4'hf) : (status[v][3:0] == 4'hf);
-      crowded_next = crowded_next | status[v][3] & (status[v][2] | status[v][1]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      crowded <= 1'b0;
-    end else begin
-      crowded <= crowded_next;
+      full = full | full_low[v % 16] & full_high[v / 16] & (status[v][3:0] == 4'hf);
     end
   end
 
@@ -781,6 +777,28 @@ module tsu_vst_bank
     pending_new_row <= mop_n_row;
     pending_release_row <= release_row;
     pending_release_status <= release_new;
+  end
+
+  // CROWDED VERSIONS
+
+  // The bank counts its versions with ten or more consumers. While there are
+  // none, the at most four reads that this count has not yet seen (one in
+  // this port, the rest in the map's output queue and M1) cannot take a
+  // count past fifteen, so map M1 needs no lookup.
+  logic [7:0] crowded_count;
+  logic       crowded_up;
+  logic       crowded_down;
+
+  assign crowded_up = rename_done & rename_reads & (rename_count == 4'd9);
+  assign crowded_down = release_done & (release_is_read | from_pred) & (release_count == 4'd10);
+  assign crowded = crowded_count != 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crowded_count <= '0;
+    end else begin
+      crowded_count <= crowded_count + {7'b0, crowded_up} - {7'b0, crowded_down};
+    end
   end
 
   // RESULTS
