@@ -867,6 +867,7 @@ module tsu_vst_bank
   logic [ROWS-1:0]        match;
   logic                   hit;
   logic [31:0]            hit_data;
+  logic [ROWS-1:0]        data_select;
   logic [31:0]            row_data;
   logic                   have_row;
   logic [ROWS-1:0]        spare;
@@ -883,7 +884,6 @@ module tsu_vst_bank
   logic [ROWS-1:0]        writeback;
   logic                   writeback_found;
   logic [7:0]             writeback_row;
-  logic [31:0]            writeback_data;
   logic [ROWS-1:0]        now_ready;
   logic [31:0]            pushed_row;
   logic [31:0]            fresh_row;
@@ -963,11 +963,20 @@ module tsu_vst_bank
   assign head_blocked = stage_valid & (stage_row == head_row);
 
   // lookup
+  // A write-back and a head op that uses its buffered row never share a
+  // cycle, so both read the rows through one select.
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      match[i] = buffer_valid[i] & (buffer_index[i] == head_row);
+    end
+  end
+
+  assign data_select = writeback_found ? writeback : match;
+
   always_comb begin
     hit_data = '0;
     for (int i = 0; i < ROWS; i++) begin
-      match[i] = buffer_valid[i] & (buffer_index[i] == head_row);
-      hit_data = hit_data | ({32{match[i]}} & buffer_data[i]);
+      hit_data = hit_data | ({32{data_select[i]}} & buffer_data[i]);
     end
   end
 
@@ -1020,7 +1029,7 @@ module tsu_vst_bank
       read_issue = read_possible;
       allocate = read_possible;
     end else if (head_push) begin
-      step_done = !head_blocked;
+      step_done = !head_blocked & (fill | !writeback_found);
       row_write = step_done;
     end else if (head_read & hit) begin
       head_finish = !stage_valid & (!wake_needed | wake_room) & (!pred_needed | pred_room);
@@ -1106,17 +1115,15 @@ module tsu_vst_bank
 
   always_comb begin
     writeback_row = '0;
-    writeback_data = '0;
     for (int i = 0; i < ROWS; i++) begin
       writeback_row = writeback_row | {8{writeback[i]}} & buffer_index[i];
-      writeback_data = writeback_data | {32{writeback[i]}} & buffer_data[i];
     end
   end
 
   assign sram_ce = stage_reread | read_possible | writeback_found;
   assign sram_we = !stage_reread & !read_possible;
   assign sram_addr = stage_reread ? stage_row : (read_possible ? head_row : writeback_row);
-  assign sram_wdata = writeback_data;
+  assign sram_wdata = hit_data;
 
   // LINKS AND WAKE EVENTS
 
