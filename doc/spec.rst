@@ -380,10 +380,10 @@ Every install goes to the posted-write buffer or the overflow in M1, so the next
 
 The consumer capacity is checked in M1, so the VST rename port never waits for a release. A read or read-write that hits version V is checked with two signals from the VST bank of the same number:
 
-- ``crowded``, a register that is 1 when some version of the bank had at least 10 consumers in the last cycle,
-- ``full[V]``, which is 1 when ``cnt[V]`` is 15, counting the status write that the rename port made in the last cycle.
+- ``crowded``, which is 1 while the bank has a version with at least 10 consumers. The bank keeps a count of such versions, which the rename port raises when a read takes a count from 9 to 10 and the release port lowers when it takes one from 10 to 9.
+- ``full``, the answer to a lookup of the row that M1 names (``full_row``): 1 when that version's ``cnt`` in the status flops is 15.
 
-While ``crowded`` is 0 the operation goes on. At most six reads of one version can be on their way to its count beyond what ``crowded`` saw (the operation in M1, three in the output queue, and the two that the VST rename port took in the last two cycles), so the count stays at 15 or below. While ``crowded`` is 1, an operation that is not a replay is replayed once. M1 registers the hit version at every replay, and in the next cycle registers ``full[V]`` and whether a read or read-write of V is in the output queue. On the replay the operation goes on when both are 0 and is replayed again otherwise. A replay that no longer hits needs no check. Only clears pass a replayed operation, and a clear can only invalidate the entry, so the registered lookup still names the hit version.
+While ``crowded`` is 0 the operation goes on. At most four reads of one version can be on their way to its count beyond what ``crowded`` saw (the operation in M1 and three in the output queue, of which the head may be in the VST rename port), so the count stays at 13 or below. While ``crowded`` is 1, an operation that is not a replay is replayed once. M1 registers the hit version at every operation, names its row to the VST, and in every following cycle registers the answer ORed with whether a read or read-write of V is in the output queue or was taken by the VST rename port in the last cycle (whose status write the flops do not hold yet). On the replay the operation goes on when that register is 0 and is replayed again otherwise. A replay that no longer hits needs no check. Only clears pass a replayed operation, and a clear can only invalidate the entry, so the registered lookup still names the hit version.
 
 VST status stage
 ~~~~~~~~~~~~~~~~
@@ -439,7 +439,7 @@ The two tests, for revision A:
 
 A retirement needs a retire credit. Each bank has 4, one for each entry of its clear queue. A credit is taken when the retire test sets ``ret`` and returned when the map's clear queue takes the clear from the bank's own clear queue (4 entries), so that queue always has room. When the retire test passes and no credit is left, the release port holds the operation and changes nothing until a credit comes back. The hold cannot deadlock, because the credits come back through map M0, which needs only room in the output queue, and the rename port that drains that queue never waits for the release port (the consumer capacity is checked in map M1).
 
-Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready``, ``full`` and ``crowded`` for its versions to the map.
+Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
 
 VST macro pipeline and row buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,7 +489,7 @@ Operations from both ports enter a FIFO of 8 and are carried out in order, at mo
 The operation at the head of the FIFO is carried out as follows:
 
 - A fresh row needs no read. It overwrites its row on a hit and otherwise takes a victim, and the row becomes valid, dirty and fresh. It waits while there is no victim.
-- A push that hits updates its row in the buffer. A push that misses reads the macro into a victim and is carried out in the next cycle from the macro data, so it spends two cycles at the head. The row is dirty and no longer fresh.
+- A push that hits updates its row in the buffer. It waits in a cycle in which a row is written back, because the write-back and the head share one row select. A push that misses reads the macro into a victim and is carried out in the next cycle from the macro data, so it spends two cycles at the head. The row is dirty and no longer fresh.
 - A row read that hits is carried out from the buffer. A row read that misses bypasses the buffer: it reads the macro, leaves the FIFO in that cycle and is carried out in the next cycle from the macro data by the read stage, without taking a victim or writing the buffer.
 
 A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. The macro is read for the head operation whenever it may need its row, hit or not, so the macro's inputs do not wait for the lookup. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when all 16 rows are valid. Fresh rows therefore go to the macro last, and most of them never do, because their versions retire before the buffer needs their place.
@@ -615,7 +615,7 @@ The signal groups between units are listed below. Their widths follow ``tsu_pkg`
      - one operation per cycle
    * - ``tsu_vst``
      - ``tsu_map``
-     - per bank ``clr_valid``, ``clr_version``, ``clr_loc``, ``clr_ready`` back, ``evictable[VPB-1:0]``, ``current[VPB-1:0]``, ``full[VPB-1:0]`` and ``crowded``
+     - per bank ``clr_valid``, ``clr_version``, ``clr_loc``, ``clr_ready`` back, ``evictable[VPB-1:0]``, ``current[VPB-1:0]``, ``crowded`` and ``full``, with ``full_row`` from the map
      - retirement clears, eviction, clear decision and capacity check
    * - ``tsu_alloc``
      - ``tsu_map``

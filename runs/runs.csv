@@ -27,3 +27,5 @@ eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.
 signoff-2,01e346c (flow of 3305fb4),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 signoff-3,01e346c (flow of 3305fb4; pending of c452347),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 synth-7,2bf0029,synthesis,,,,,,17782.3,136842,xprop_2.rst
+synth-8,1cbaac0,synthesis,,,,,,19564.9,150839,throughput_1.rst
+synth-9,1996ef4,synthesis,,,,,,18956.3,144120,throughput_1.rst

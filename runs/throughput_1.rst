@@ -104,7 +104,7 @@ The four changes follow the specification (VST status stage, VST macro pipeline 
 - ``tsu_vst_bank``: 16 rows of 32 bits (head 13, location 10, predecessor valid and row 9) with valid, dirty and fresh bits. A write-back takes the lowest dirty row that is not fresh, and a fresh row only when all 16 are valid. A row read that misses leaves the FIFO with its macro read and finishes in a one-entry read stage, which reads the macro again when its wake or predecessor output is full.
 - ``tsu_release`` and ``tsu_vst_bank``: a plain write and its predecessor's ``REL_NWD`` travel in one lane slot (``rel_pred_valid``, ``rel_pred``) and one release queue entry of 20 bits, which the release port carries out in two turns.
 - ``tsu_vst_bank``: the release port holds an operation whose retire test passes while no retire credit is left. The sweep that retried skipped retirements is gone. The rename port waits for the release port on a shared row only when the release port carries out its operation.
-- ``tsu_vst_bank`` and ``tsu_map_bank``: the VST exports ``full`` per version and a registered ``crowded`` bit, and map M1 replays a read that hits while the bank is crowded, until a registered lookup of the hit version shows fewer than 15 consumers and no read of it in the output queue.
+- ``tsu_vst_bank`` and ``tsu_map_bank``: the VST counts its versions with ten or more consumers (``crowded``), and map M1 replays a read that hits while the bank is crowded, until a registered lookup of the hit version shows fewer than 15 consumers and no read of it on its way to the VST. The VST answers the lookup for the one row that M1 names (``full_row``, ``full``).
 
 The bench then reached 405.99 M tasks/s. A probe of the workload run (a monitor outside the repository, bound to the bench) showed completions refused at ``cpl_ready`` in 50% of the cycles and flits leaving at 0.456 per cycle, so the versions of every address piled up as superseded until bank 1's pool was empty (at cycle 6,000), and writes in map banks 1 and 3 waited 879 cycles each for a grant. The release lanes send a four-operand task in two cycles, which is the whole lane budget at the rate. With two drain entries, the next task's table read had to be granted in the first cycle of the current task's release, and a table write in that half at that cycle cost a lane cycle. With a third entry the read can start a task earlier, and completions were refused in 28% of the cycles with no loss of rate.
 
@@ -167,3 +167,50 @@ Mutants
    * - ``tsu_sram_256x64.sv`` line 11, ``sram_wdata[1]`` stuck at 0 (VST bank 1)
      - the head operand's low bit is lost when a row goes back to the macro
      - a wake of a waiter on operand 1 or 3 from a row that was written back and read again
+
+Area
+----
+
+We synthesized the whole design with ``make synth TSU_CORES=4`` twice. synth-8 (RTL of 1cbaac0) gave 150,839 cells, 23,655 flops and 19,564.9 um2 of cells, 1,782.6 um2 more than synth-7 (2bf0029, the frozen RTL with the drain entries' reset, 17,782.3 um2). That is over the 1,400 um2 that the outline's die area goal leaves. Counting cells by unit path in both netlists gave 1,583 um2 more in ``u_vst``, 178 in ``u_map`` and 16 in ``u_release``. Stand-alone syntheses of one VST bank (Yosys and ABC on the kit's RVT typical libraries, outside the flow) split the VST's share: 209 um2 a bank for the eight more rows, 75 um2 a bank for the per-version full flags and the crowded OR, and the rest for the fresh bits, the read stage and the wider release queue.
+
+Two changes followed, with the bench unchanged at 425.17 M tasks/s:
+
+- b43ea97: the crowded bit comes from a count of the bank's versions with ten or more consumers, kept by the two ports, and the VST answers a lookup of the one row that M1 names instead of exporting 192 full flags to a 192-way select in the map (46 um2 less per VST bank stand-alone).
+- 1996ef4: the write-back and the head op read the rows through one select, because they never use a buffered row in the same cycle (22 um2 less per bank).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - Added to synth-7 (um2)
+   * - synth-7
+     - 2bf0029
+     - 136,842
+     - 21,778
+     - 17,782.3
+     - 0
+   * - synth-8
+     - 1cbaac0
+     - 150,839
+     - 23,655
+     - 19,564.9
+     - 1,782.6
+   * - synth-9
+     - 1996ef4
+     - 144,120
+     - 23,719
+     - 18,956.3
+     - 1,174.0
+
+synth-9 adds 1,174.0 um2, of which the flops are about 560 um2 (1,941 more, at the kit's 0.29 um2 for a plain flop before the scan swap). The cell count is 7,226 above synth-7.
+
+What was not run
+----------------
+
+- No placement or timing run was made of this RTL, so the change's effect on the worst paths (the map banks' output queue through the VST rename port) is not measured. The rename port's ready lost the capacity compare and gained the release port's done signal, which starts from registered selects, and the new VST macro inputs (the read stage's second read and the head-blocked compare) start from flops.
+- The Murphi pipeline model does not yet contain the capacity check in M1 or the paired release entry, and was not run.
+- Coverage and the gate-level bench were not run.
