@@ -377,13 +377,12 @@ module tsu_release
       drain_sent[push_index] <= 8'd0;
     end
 
-    // The op valid and sent bits of an empty entry are cleared at reset.
-    // The lane pick reads them while the queue is empty, and after synthesis
-    // their unknown value reaches drain_count through terms that cancel,
-    // which a four-state simulation cannot resolve.
+    // The op valid bits of an empty entry are cleared at reset. The lane
+    // pick reads them while the queue is empty, and after synthesis their
+    // unknown value reaches drain_count through terms that cancel, which a
+    // four-state simulation cannot resolve.
     if (rst) begin
       drain_op_valid <= '0;
-      drain_sent <= '0;
     end
   end
 
