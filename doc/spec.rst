@@ -159,7 +159,7 @@ Control registers are reset, and most data registers are not. After a reset no c
      - yes, to free and idle
    * - credit count, CSR registers and counters
      - yes
-   * - op valid and sent bits of the release drain entries
+   * - op valid bits of the release drain entries
      - yes, because the lane pick reads them while the drain queue is empty
    * - data fields of queue entries, row buffers, posted writes and pipeline data registers
      - no, read only under a valid bit that is reset

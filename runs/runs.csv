@@ -27,3 +27,6 @@ eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.
 signoff-2,01e346c (flow of 3305fb4),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 signoff-3,01e346c (flow of 3305fb4; pending of c452347),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 synth-7,2bf0029,synthesis,,,,,,17782.3,136842,xprop_2.rst
+place-7,2bf0029,detailed placement,-0.057,-6.5,-0.008,0 (global route),,19565.1,133555,xprop_2.rst
+synth-8,41e1c8e,synthesis,,,,,,17842.9,137950,xprop_2.rst
+place-8,41e1c8e,detailed placement,-0.083,-34.5,-0.008,0 (global route),,19629.4,134539,xprop_2.rst

@@ -28,7 +28,7 @@ The picture is the routed design of run route-2 after its ECO (eco-4), the flow'
 | line and branch coverage | 90% | passed | signoff-2 |
 | bench, gate-level bench and mutants | every run passes, mutant bars | 16 of 16 runs on the RTL, every run on both netlists, mutants passed | signoff-2 |
 | scan | sixteen chains, 15 on clk and 1 on hclk, none ending on a synchronizer's first stage | 15 chains of 1,439 to 1,465 flops and one of 55, 21,786 flops, every chain flushed in simulation of the final netlist | cts-4, own check on signoff-2's netlist |
-| four-state check of the final netlist | no unknown control output after reset | `in_ready` and `dsp_valid` unknown (`runs/xprop_1.rst`); no unknown on the synthesized netlist with the drain reset of 2bf0029 (`runs/xprop_2.rst`), final netlist not rebuilt | own check on signoff-2's netlist and on synth-7's |
+| four-state check of the final netlist | no unknown control output after reset | `in_ready` and `dsp_valid` unknown (`runs/xprop_1.rst`); no unknown on the synthesized and placed netlists with the drain reset of 41e1c8e (`runs/xprop_2.rst`), final netlist not rebuilt | own check on signoff-2's netlist and on synth-8's and place-8's |
 | static IR drop | 3% per rail | 1.44% on VDD and 1.82% on VSS, fed at the M9 block pins, on the workload's activity with 3 mW and 2 mW per macro | signoff-2 |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks passed; slack, clocks, electrical, sdc and goals open | signoff-3 |
 
@@ -55,7 +55,7 @@ Open (each is in `signoff/pending` with its figure):
 - sdc: the constraints give the scan ports no budget in functional mode, and sign-off wants a positive one. The fix is in the constraints, which synthesis reads, so it waits for the next rebuild from synthesis;
 - the sustained rate: 359 M tasks/s against 425. The VST row pipeline binds: about 8% of row reads hit the row buffer and each miss costs a cycle at the head of the macro op FIFO;
 - the cell count: 136,894 against about 50,000. Half of it is the version status flops and their two read ports;
-- the four-state X check of the final netlist fails on `in_ready` and `dsp_valid` (`runs/xprop_1.rst`). The unknowns start at the unreset op valid and sent bits of the release drain entries, whose X meets again on paths that cancel. With those bits reset (2bf0029) the check passes on the synthesized netlist (`runs/xprop_2.rst`), and the final netlist waits for the next rebuild;
+- the four-state X check of the final netlist fails on `in_ready` and `dsp_valid` (`runs/xprop_1.rst`). The unknowns start at the unreset op valid bits of the release drain entries, whose X meets again on paths that cancel. With those bits reset (41e1c8e) the check passes on the synthesized and placed netlists (`runs/xprop_2.rst`), and the final netlist waits for the next rebuild;
 - a weakness found by the Murphi model and not checked in the RTL: a read-write's new version freed while its row read is still queued (doc/design_review.rst, M1);
 - a weakness found by a probe: with the lane pick gated on room in all four map banks at once, the stream run lost two versions (doc/spec.rst, Model results);
 - revision B (the functional ECO) is not built.
