@@ -153,7 +153,7 @@ Control registers are reset, and most data registers are not. After a reset no c
 
    * - Registers
      - Reset
-   * - valid bits, counts, pointers and state of every queue, pipeline stage and handshake
+   * - each queue's count, pointers and entry valid bits, and the valid bit and state of every pipeline stage and handshake
      - yes
    * - version status flops, allocator words and summaries, slot busy and ready bits
      - yes, to free and idle
