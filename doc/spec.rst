@@ -153,13 +153,13 @@ Control registers are reset, and most data registers are not. After a reset no c
 
    * - Registers
      - Reset
-   * - valid bits, counts, pointers and state of every queue, pipeline stage and handshake
+   * - each queue's count, pointers and entry valid bits, and the valid bit and state of every pipeline stage and handshake
      - yes
    * - version status flops, allocator words and summaries, slot busy and ready bits
      - yes, to free and idle
    * - credit count, CSR registers and counters
      - yes
-   * - op valid and sent bits of the release drain entries
+   * - op valid bits of the release drain entries
      - yes, because the lane pick reads them while the drain queue is empty
    * - data fields of queue entries, row buffers, posted writes and pipeline data registers
      - no, read only under a valid bit that is reset

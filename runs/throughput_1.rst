@@ -171,7 +171,7 @@ Mutants
 Area
 ----
 
-We synthesized the whole design with ``make synth TSU_CORES=4`` twice. synth-8 (RTL of 1cbaac0) gave 150,839 cells, 23,655 flops and 19,564.9 um2 of cells, 1,782.6 um2 more than synth-7 (2bf0029, the frozen RTL with the drain entries' reset, 17,782.3 um2). That is over the 1,400 um2 that the outline's die area goal leaves. Counting cells by unit path in both netlists gave 1,583 um2 more in ``u_vst``, 178 in ``u_map`` and 16 in ``u_release``. Stand-alone syntheses of one VST bank (Yosys and ABC on the kit's RVT typical libraries, outside the flow) split the VST's share: 209 um2 a bank for the eight more rows, 75 um2 a bank for the per-version full flags and the crowded OR, and the rest for the fresh bits, the read stage and the wider release queue.
+We synthesized the whole design with ``make synth TSU_CORES=4`` twice. synth-9 (RTL of 1cbaac0) gave 150,839 cells, 23,655 flops and 19,564.9 um2 of cells, 1,782.6 um2 more than synth-7 (2bf0029, the frozen RTL with the drain entries' reset, 17,782.3 um2). That is over the 1,400 um2 that the outline's die area goal leaves. Counting cells by unit path in both netlists gave 1,583 um2 more in ``u_vst``, 178 in ``u_map`` and 16 in ``u_release``. Stand-alone syntheses of one VST bank (Yosys and ABC on the kit's RVT typical libraries, outside the flow) split the VST's share: 209 um2 a bank for the eight more rows, 75 um2 a bank for the per-version full flags and the crowded OR, and the rest for the fresh bits, the read stage and the wider release queue.
 
 Two changes followed, with the bench unchanged at 425.17 M tasks/s:
 
@@ -193,20 +193,20 @@ Two changes followed, with the bench unchanged at 425.17 M tasks/s:
      - 21,778
      - 17,782.3
      - 0
-   * - synth-8
+   * - synth-9
      - 1cbaac0
      - 150,839
      - 23,655
      - 19,564.9
      - 1,782.6
-   * - synth-9
+   * - synth-10
      - 1996ef4
      - 144,120
      - 23,719
      - 18,956.3
      - 1,174.0
 
-synth-9 adds 1,174.0 um2, of which the flops are about 560 um2 (1,941 more, at the kit's 0.29 um2 for a plain flop before the scan swap). The cell count is 7,226 above synth-7.
+synth-10 adds 1,174.0 um2, of which the flops are about 560 um2 (1,941 more, at the kit's 0.29 um2 for a plain flop before the scan swap). The cell count is 7,226 above synth-7.
 
 What was not run
 ----------------
