@@ -141,13 +141,23 @@ Every figure is from ``make bench JOBS=4`` (``signoff run signoff/tsu.toml --onl
      - 425.17
      - 10
      - 9
+   * - 1996ef4
+     - the cheaper capacity check and the shared row select (see Area)
+     - 425.17
+     - 10
+     - 9
+   * - 529b2ab
+     - with the reset of the drain entries' op valid bits only merged
+     - 425.17
+     - 10
+     - 9
 
-The limit is 425.0 M tasks/s, one task every two cycles, and the intake cannot go faster, so 425.17 means that no intake cycle was lost between tasks 256 and 4,352. There is no margin left on this workload. The ``lock`` item of the same runs failed on ``signoff/tsu.limits.toml``, which differs from the locked copy in two rows (the planned cell count and the die area goal) that this branch does not carry. That is not a bench item, and no change of this record touches the file.
+The limit is 425.0 M tasks/s, one task every two cycles, and the intake cannot go faster, so 425.17 means that the intake took a task every two cycles over the whole measured window, from task 256 to task 4,352. There is no margin left on this workload. The ``lock`` item of the same runs failed on ``signoff/tsu.limits.toml``, which differs from the locked copy in two rows (the planned cell count and the die area goal) that this branch does not carry. That is not a bench item, and no change of this record touches the file.
 
 Mutants
 -------
 
-``make mutants JOBS=4`` at 1cbaac0 passed: 26 of 30 caught over all modules (the bar is 26) and 20 of 20 in control logic (the bar is 14), with one mutant set aside by rule. The four survivors are listed here, with the test each needs. No design change was made for them.
+``make mutants JOBS=4`` passed at 1cbaac0 (26 of 30 caught over all modules against a bar of 26, 20 of 20 in control logic against 14) and again at de14d02, the RTL of the last syntheses: 27 of 30 over all modules and 16 of 20 in control logic, with one mutant set aside by rule each time. No design change was made for a survivor. The survivors of de14d02 and the test each needs:
 
 .. list-table::
    :header-rows: 1
@@ -155,18 +165,20 @@ Mutants
    * - Survivor
      - What it changes
      - Test that would catch it
-   * - ``tsu_vst_bank.sv`` line 916, ``stage_walk`` stuck at 1 (bank 1)
+   * - ``tsu_vst_bank.sv`` line 934, ``stage_walk`` stuck at 1 (bank 1), also at 1cbaac0
      - a retire read that misses the row buffer also sends a wake event for the old chain head
      - a retire read of an evicted row whose chain head names a slot that holds a new pending task, which the spurious decrement would dispatch early
-   * - ``tsu_vst_bank.sv`` line 229, bit 0 of the pending count inverted in ``full``
-     - a status write that brings a count to 15 is not seen as full in the cycle after it
-     - the 16th read of a version looked up in map M1 in the cycle after the 15th read's status write
-   * - ``tsu_wake.sv`` line 410, early count entry select stuck at 1
-     - every early-count entry takes an early start
-     - unchanged by this work
-   * - ``tsu_sram_256x64.sv`` line 11, ``sram_wdata[1]`` stuck at 0 (VST bank 1)
+   * - ``tsu_vst_bank.sv`` line 234, the full lookup's compare inverted or stuck (banks 1 and 3, three mutants), and ``tsu_map_bank.sv`` line 836, ``out_pop`` inverted in ``popped_read`` (bank 2)
+     - the capacity check of a crowded bank replays too often or not at all
+     - the capacity run's fifteen consumers of one version, repeated with a version in each of the four banks (the bench uses bank 0 only), with the sixteenth read renamed in the cycle after the fifteenth
+   * - ``tsu_sram_256x64.sv`` line 11, bit 1 of the VST bank 1 macro's write data stuck at 0, also at 1cbaac0
      - the head operand's low bit is lost when a row goes back to the macro
      - a wake of a waiter on operand 1 or 3 from a row that was written back and read again
+   * - ``tsu_wake.sv`` line 410, early count entry select stuck at 1, also at 1cbaac0
+     - every early-count entry takes an early start
+     - outside this change
+
+``make coverage JOBS=4`` (``signoff run signoff/tsu.toml --only coverage -j 4``) passed at de14d02.
 
 Area
 ----
@@ -213,4 +225,4 @@ What was not run
 
 - No placement or timing run was made of this RTL, so the change's effect on the worst paths (the map banks' output queue through the VST rename port) is not measured. The rename port's ready lost the capacity compare and gained the release port's done signal, which starts from registered selects, and the new VST macro inputs (the read stage's second read and the head-blocked compare) start from flops.
 - The Murphi pipeline model does not yet contain the capacity check in M1 or the paired release entry, and was not run.
-- Coverage and the gate-level bench were not run.
+- The gate-level bench was not run, and neither was the four-state check.
