@@ -30,3 +30,9 @@ sdc-1,01e346c,sdc check on eco-4,,,,,,,,constraints_1.rst
 sdc-2,01e346c,sdc check on eco-4,,,,,,,,constraints_1.rst
 pins-1,01e346c (pins of 998a155 on place-6's synthesis),floorplan with pins from the pin order file,,,,,,,,views_1.rst
 views-1,01e346c (views of 2fa2364 on eco-4's database),hand-off views (SDC sessions at SS and FF),-0.019,,-0.002,,,,,views_1.rst
+synth-7,2bf0029,synthesis,,,,,,17782.3,136842,xprop_2.rst
+place-7,2bf0029,detailed placement,-0.057,-6.5,-0.008,0 (global route),,19565.1,133555,xprop_2.rst
+synth-8,41e1c8e,synthesis,,,,,,17842.9,137950,xprop_2.rst
+place-8,41e1c8e,detailed placement,-0.083,-34.5,-0.008,0 (global route),,19629.4,134539,xprop_2.rst
+synth-9,1cbaac0,synthesis,,,,,,19564.9,150839,throughput_1.rst
+synth-10,1996ef4,synthesis,,,,,,18956.3,144120,throughput_1.rst
