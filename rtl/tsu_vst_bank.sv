@@ -1121,4 +1121,44 @@ module tsu_vst_bank
   assign clr_version = {clear_row[0], BANK_BITS};
   assign clr_loc = clear_loc[0];
 
+  // CHECKS
+
+  // A read-write's new version can be freed in the cycle that its row read is queued, when its
+  // next writer completed first. The read still finds the row, because a free leaves the row
+  // buffer alone, every later op on the row queues behind the read, and a dirty row is never
+  // dropped before its write-back. A walk or retire read holds its version from being freed.
+  function automatic logic held_read_queued(input logic [7:0] row);
+    logic [FIFO_DEPTH-1:0] occupied;
+    logic                  queued;
+    occupied = '0;
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      occupied = occupied | ({FIFO_DEPTH{4'(k) < fifo_count}} & rotate(fifo_head, k));
+    end
+    queued = read_row_write & (read_row_row == row) & (read_row_data[2:1] != 2'b00)
+           | new_read_valid & (new_read_op[26:19] == row) & (new_read_op[2:1] != 2'b00);
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      queued = queued | occupied[i] & (fifo_kind[i] == OP_READ) & (fifo_row[i] == row)
+             & (fifo_data[i][2:1] != 2'b00);
+    end
+    return queued;
+  endfunction
+
+  logic [ROWS-1:0]      check_dirty;   // rows dirty in the last cycle
+  logic [ROWS-1:0][7:0] check_index;
+
+  always_ff @(posedge clk) begin
+    check_dirty <= buffer_valid & buffer_dirty;
+    check_index <= buffer_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(release_done & release_free & held_read_queued(release_row)));
+      assert (!(rename_done & rename_free & held_read_queued(rename_row)));
+      for (int i = 0; i < ROWS; i++) begin
+        assert (!check_dirty[i] | buffer_valid[i] & (buffer_index[i] == check_index[i]));
+      end
+    end
+  end
+
 endmodule
