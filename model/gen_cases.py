@@ -19,7 +19,7 @@ OP = dict(END=0, OFFER=1, WAIT_TAKEN=2, WAIT_DSP=3, WAIT_HELD=4, CYCLES=5, QUIET
           CHECK_COUNTS=15, NOT_DSP=16, RATE=17, INTAKE_MODE=18, CPL_MODE=19, PAIR=20,
           LATENCY=21, RESET_CORE=22, RESET_FABRIC=23, POLL=24, AHB_SUITE=25, NO_TAKE=26,
           NO_DSP=27, CREDIT_PULSE=28, SWEEP_CHECK=29, FILL=30, PACE=31,
-          CREDIT_CPL=32, PUSH_CPL=33, TAKE_CPL=34)
+          CREDIT_CPL=32, PUSH_CPL=33, TAKE_CPL=34, IDLE_POOL=35)
 
 # READ flags
 POOL_RELATIVE = 1
@@ -286,6 +286,11 @@ class Case:
         assert not self.queue and self.model.idle(), f"{self.name}: model not idle at drain"
         assert self.model.pool_free() == self.versions, f"{self.name}: model pool leaked"
         self.emit("DRAIN")
+
+    def idle_pool(self, cycles=64):
+        self.settle()
+        assert not self.queue and self.model.idle(), f"{self.name}: model not idle at the pool check"
+        self.emit("IDLE_POOL", cycles)
 
     def pair(self, producer, dependent, offset):
         assert self.offered == dependent
@@ -1248,6 +1253,46 @@ def review(case):
     case.offer()
     case.quiet(100)
     case.read(ref.REG_POOL_FREE)
+
+    # M1: a read-write whose row read queues behind walk reads in its bank, with the next writer
+    # done first, so its new version is freed in the cycle that the row read is queued. A held
+    # reader keeps the old version mapped, and the row read carries its other consumer's release.
+    upper = 0x1D2_C3B4
+    address = line_at(1, 200, upper)
+    case.task([(ref.WRITE, address)], exec_cycles=4)
+    holder = case.task([(ref.READ, address)], group=3)
+    case.offer()
+    case.wait_held(holder)
+    case.quiet(60)
+    lines = [[line_at(1, 16 + 4 * k + n, upper) for n in range(4)] for k in range(6)]
+    producers = [case.task([(ref.WRITE, x) for x in group], group=1, exec_cycles=4) for group in lines]
+    for group in lines:
+        case.task([(ref.READ, x) for x in group], exec_cycles=4)
+    read_write = case.task([(ref.READ_WRITE, address)], group=2, exec_cycles=4)
+    next_writer = case.task([(ref.WRITE, address)], exec_cycles=4)
+    case.offer()
+    case.wait_held(read_write)
+    case.wait_held(producers[-1])
+    case.wait_dispatched(next_writer)
+    case.quiet(60)
+    case.open(1)
+    case.open(2)
+    case.quiet(60)
+    case.open(3)
+    case.drain()
+    case.close(2)
+    case.close(3)
+
+    # S1: a burst of retirements in one bank at the end of traffic, more than its retire credits
+    # cover, so the sweep must finish them before the drain reads POOL_FREE
+    burst = [case.task([(ref.WRITE, line_at(0, 8 * k + n, upper + 1)) for n in range(4)], group=3,
+                       exec_cycles=4)
+             for k in range(8)]
+    case.offer()
+    case.wait_held(burst[-1])
+    case.open(3)
+    case.idle_pool()
+    case.drain()
 
     # case 4, O4 and O5: the sustained rate over both table halves
     case.emit("INTAKE_MODE", 0)

@@ -82,6 +82,7 @@ module tsu_tb;
   localparam int OP_CREDIT_CPL = 32;
   localparam int OP_PUSH_CPL = 33;
   localparam int OP_TAKE_CPL = 34;
+  localparam int OP_IDLE_POOL = 35;
 
   // READ flags
   localparam int POOL_RELATIVE = 1;
@@ -1361,6 +1362,22 @@ module tsu_tb;
           inject_after_reset = 0;
           inject_request = 1;
           while (inject_request) step_clk();
+        end
+        OP_IDLE_POOL: begin
+          // The interface promises a full pool once STATUS.IDLE has been 1 for 64 cycles. The count
+          // starts at the read that first shows IDLE, which can only be later than the rise.
+          int waited = 0;
+          longint seen_idle;
+          do begin
+            ahb_read(REG_STATUS, value);
+            if (++waited > 2000) fail($sformatf("step %0d: STATUS %h never shows IDLE", pc, value));
+          end while (value[1] != 1'b1);
+          seen_idle = cycle;
+          while (cycle < seen_idle + a) step_clk();
+          ahb_read(REG_POOL_FREE, value);
+          if (value != versions)
+            fail($sformatf("step %0d: POOL_FREE reads %0d %0d cycles after STATUS.IDLE was seen, expected %0d",
+                           pc, value, a, versions));
         end
         default: fail($sformatf("unknown script step %0d at %0d", op, pc));
       endcase
