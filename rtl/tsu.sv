@@ -71,6 +71,8 @@ module tsu
   logic                        dispatch_en;
   logic                        clearing;
   logic                        idle;
+  logic                        status_idle;
+  logic [3:0]                  releasing;
   logic [SLOT_W:0]             in_flight;
   logic [3:0]                  credits;
   logic [10:0]                 pool_free;
@@ -389,8 +391,13 @@ module tsu
     .free_version  (free_version),
     .free_ready    (free_ready),
     .evictable     (evictable),
-    .current       (current)
+    .current       (current),
+    .releasing     (releasing)
   );
+
+  // STATUS.IDLE also waits for the release work left in the VST banks, so that the pool is full
+  // within 64 cycles of it.
+  assign status_idle = idle & (releasing == 4'b0);
 
   // ALLOCATOR
   tsu_alloc #(
@@ -573,7 +580,7 @@ module tsu
     .intake_en        (intake_en),
     .dispatch_en      (dispatch_en),
     .clearing         (clearing),
-    .idle             (idle),
+    .idle             (status_idle),
     .in_flight        (in_flight),
     .credits          (credits),
     .pool_free        (pool_free),

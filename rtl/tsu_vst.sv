@@ -64,7 +64,8 @@ module tsu_vst
   input  logic [3:0]                   free_ready,
 
   output logic [3:0][VERSIONS/4-1:0]   evictable,
-  output logic [3:0][VERSIONS/4-1:0]   current
+  output logic [3:0][VERSIONS/4-1:0]   current,
+  output logic [3:0]                   releasing
 );
 
   localparam int VPB = VERSIONS / 4;
@@ -148,6 +149,7 @@ module tsu_vst
       .free_ready   (free_ready[b]),
       .evictable    (evictable[b]),
       .current      (current[b]),
+      .releasing    (releasing[b]),
       .sram_ce      (sram_ce),
       .sram_we      (sram_we),
       .sram_addr    (sram_addr),

@@ -65,6 +65,7 @@ module tsu_vst_bank
 
   output logic [VPB-1:0]           evictable,
   output logic [VPB-1:0]           current,
+  output logic                     releasing,        // release work left in the bank
 
   // row macro
   output logic                     sram_ce,
@@ -669,6 +670,10 @@ module tsu_vst_bank
   assign read_row_write = release_done & release_needs_read | retire_start;
   assign read_row_row = release_row;
   assign read_row_data = {16'b0, release_walk, retire_start, release_rw};
+
+  // A retirement skipped for want of a credit is retried only by the sweep, up to two passes
+  // later, so STATUS.IDLE waits for the sweep and the credits as well as the queues.
+  assign releasing = pred_busy | queue_busy | sweep_pending | (retire_outstanding != 3'd0);
 
   assign queue_pop = from_queue & release_done;
   assign pred_pop = from_pred & release_done;
