@@ -202,9 +202,9 @@ The Murphi models found these cases in the contract as first written. Results of
      - Result
    * - M1
      - T1 has a read-write of A and T2 writes A, so T2's predecessor is T1's new version N1. With the VST op FIFO backed up, T1's release queues the row read that carries its predecessor's release, and T2's next-writer-done frees N1 before that read is carried out. The predecessor's consumer is never removed and the pool stays one short.
-     - serious
-     - Mark N1 retiring until its row read has been carried out, and run the free and retire tests then.
-     - open: not checked in the RTL, and the bench does not back up the FIFO this way
+     - serious in the model, none in the RTL
+     - Model: mark N1 retiring until its row read has been carried out, and run the free and retire tests then. RTL: no hold is needed. It frees N1 in the cycle the row read is queued, but a free leaves the row in place and every later op on the row queues behind the read. Two checks in the VST bank assert this.
+     - closed: readwrite reaches the case with seven row ops ahead of the read, review case M1 with seven walk reads ahead and a held reader of the predecessor, and both pass with the pool full; the checks were seen failing on three temporary mutations (run record *Late retirements and freed read-write versions*); ``make bench`` at 0d84877
    * - M2
      - Retire credits that hold the release port deadlock with a read held at 15 consumers, whose releases sit behind the held retirement.
      - serious, deadlock
@@ -215,3 +215,27 @@ The Murphi models found these cases in the contract as first written. Results of
      - serious
      - The RTL replays a held op from M0 with a fresh read.
      - chains and banks pass
+
+
+Bench findings
+--------------
+
+These cases were found by the bench or by a probe of the RTL after the models had run. Results are from ``make bench`` at the commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - S1
+     - A burst of retirements in one bank outruns its four retire credits, for example eight tasks that each write four new addresses of bank 0 and complete together. The skipped retirements wait for the sweep, up to two passes of ``VPB`` versions, so ``POOL_FREE`` is still short well after ``STATUS.IDLE`` rises (up to 384 cycles in the capacity run) against the 64 cycles of *Salmon-TSU interface*. No version is lost and no schedule changes.
+     - moderate
+     - ``STATUS.IDLE`` also waits until every VST bank has an empty release and predecessor queue, no retire credit out and no sweep pending.
+     - review (case S1, ``POOL_FREE`` read 64 cycles after ``STATUS.IDLE`` is seen), every run's drain
+     - fails at 6161cf7 (767), passes at 0d84877
+

@@ -407,10 +407,12 @@ The release port takes operations from the bank's release queue (8 entries, writ
 
 The two tests, for revision A:
 
-- **Free test on X** passes when ``alloc & ready & nwd & !cur & !ret & cnt == 0``. X is then freed, sent to the bank's free FIFO, and its row is dropped from the row buffer. Revision B leaves ``nwd`` out of the test.
+- **Free test on X** passes when ``alloc & ready & nwd & !cur & !ret & cnt == 0``. X is then freed and sent to the bank's free FIFO. Its row stays where it is, in the row buffer or the macro, until a later op on the row replaces it. Revision B leaves ``nwd`` out of the test.
 - **Retire test on X** passes when ``alloc & ready & cur & !ret & cnt == 0``. It sets ``ret[X]`` and sends a row read with the retire flag to the macro pipeline.
 
 Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready`` for all its versions to the map.
+
+A retirement also needs one of the bank's four retire credits, which come back when the map takes the clear. A retire test that passes without a credit or without room in the macro FIFO does not hold the port, because that could deadlock with a read held at 15 consumers (model finding M2). The retirement is skipped instead, and a sweep retries it. The sweep applies the retire test to one version in each cycle in which the release port has no other op, and runs until a whole pass of ``VPB`` versions skips nothing. A skipped retirement can therefore wait up to two passes. The bank reports release work while its release or predecessor queue holds an op, a retire credit is out or the sweep is pending, and ``STATUS.IDLE`` stays 0 until no bank reports any.
 
 VST macro pipeline and row buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,6 +447,8 @@ Operations from both ports enter a FIFO of 8 and are carried out in order, at mo
 - **Row read** of V with the walk flag sends the chain head to ``tsu_wake`` as a wake event (slot, operand, has successor), when the head is valid. With the retire flag it sends a clear of V at ``loc`` to the map's clear queue. With the read-write flag it sends ``REL_PRED(pred)`` to the predecessor queue when ``pred_valid`` is set.
 
 A push that is sent before a walk's row read is on the chain when it is walked. A read renamed after the release port set ``ready`` does not push. So no waiter is missed, whichever order the read and the completion take.
+
+A read-write's new version N can be freed in the same cycle in which its row read is queued, when the next writer of the address completed first. The read still carries the predecessor's ``REL_PRED``, because the free leaves N's row in place, and every later op on that row (the new row of the next grant of N, and pushes on it) joins the FIFO behind the read. A walk read needs waiters, which hold consumers, and a retire read holds ``ret``, so neither version can be freed while its read is queued. The bank asserts both facts in simulation: no version is freed while a walk or retire read of it is queued, and no dirty row leaves the row buffer before its write-back.
 
 Allocator
 ~~~~~~~~~
@@ -610,7 +614,7 @@ The signal groups between units are listed below. Their widths follow ``tsu_pkg`
      - high for the 256 cycles of the map clear
    * - units
      - ``tsu_csr``
-     - ``intake_taken``, ``merged_count``, ``lane_stall``, evictions per bank, ``tasks_done``, drop pulses with reason and tag, flits, ``pool_free[10:0]``, slots in flight, idle
+     - ``intake_taken``, ``merged_count``, ``lane_stall``, evictions per bank, ``tasks_done``, drop pulses with reason and tag, flits, ``pool_free[10:0]``, slots in flight, idle, and ``releasing`` per VST bank
      - counters and status
 
 Revision A and revision B differ only in the VST status stage.
@@ -1025,11 +1029,11 @@ The protocol is model-checked in Murphi (rumur, C at -O2) in two models. The mes
 What the models found, and what it means for the RTL:
 
 - Revision B must gate the next-writer-done event so that it neither tests nor updates the predecessor. Without the gate the predecessor can already be free and granted again.
-- A read-write's new version must not be freed while its row read is still queued, because that read carries the predecessor's release. The model's fix marks the version retiring until the row read has been carried out. The RTL has not been checked against this case, and the bench does not reach it (the macro FIFO must be backed up). It is listed as open.
+- A read-write's new version must not be freed while its row read is still queued, because in the model the free drops the row and that read carries the predecessor's release. The model's fix marks the version retiring until the row read has been carried out. The RTL frees the version in that cycle but keeps its row (see the macro pipeline above), so it needs no such hold. The readwrite run reaches the case with seven row ops queued ahead of the read, and the review run's case M1 reaches it with seven row reads ahead and a held reader of the predecessor.
 - Retire credits that hold the release port deadlock with a read held at 15 consumers. The RTL skips a retirement that has no credit and retries it with a sweep, which the models do not contain.
 - A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data.
 - The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.
-- A probe of the RTL, not a model, found a second suspect. With the lane pick gated on room for two in every map bank at once (a change of traffic order only, tried while the lane handshake was registered), the bench's stream run ended with ``POOL_FREE`` at 766 against 768. The committed RTL keeps the per-bank room flags and passes, so the lost versions point to a race in the map clear and VST free path that the present traffic does not reach. It is listed as open, and the change that exposed it is kept out.
+- A probe of the RTL, not a model, found a second case. With the lane pick gated on room for two in every map bank at once (a change of traffic order only), the bench's stream run read ``POOL_FREE`` at 766 against 768 at its drain. No version was lost. Two retirements had been skipped for want of a retire credit, and the sweep retired them 20 cycles after that read. The per-bank room flags reach the same case with other traffic, because ``STATUS.IDLE`` only counted slots in flight. With the RTL of commit 6161cf7 the bench's own runs filled the pool up to 384 cycles (capacity run) after ``STATUS.IDLE`` rose, against the 64 cycles that *Salmon-TSU interface* allows, and the review run's case S1 read 767 at that point. ``STATUS.IDLE`` now also waits for the banks' release work. At commit 0d84877 the pool is full within 4 cycles of it in every run and S1 passes. The cycle counts come from a monitor on a copy of the RTL that is not committed.
 - The four review cases on a half-renamed task, a read during retirement, revision B's next-writer-done event and two frees on one port hold in both models, and each of their covers is reached.
 
 The cycle model measures the bank, port and queue occupancy of the contract at 1024 versions over 20,000 cycles after 2,000 cycles of warm-up. A lost cycle is one in which the rename lanes moved fewer than two operands. At a lag of 32 cycles no read waits; at 100 every read waits with one reader per version. The figures are from ``python3 model/cycle_model.py --suite`` at commit e566f69.
@@ -1102,7 +1106,7 @@ The testbench runs and what each checks are given in the table below.
      - every register, reset values, ``CTRL`` enables, non-word and unaligned transfers, IDLE transfers, unused offsets
      - values, ERROR response, ``hrdata`` 0 outside a read's last cycle
    * - review
-     - one case for each serious review finding and for R1 to R5
+     - one case for each serious review finding, for R1 to R5, for M1 (a read-write released behind queued row reads after its next writer) and for S1 (a burst of retirements in one bank past its retire credits, then ``POOL_FREE`` 64 cycles after ``STATUS.IDLE``)
      - as chains and capacity, pool count
    * - banks
      - every set bit of every bank with waiting readers, intake pace, one-bank bursts, pools filled to the last version, retirement bursts, full sets, completions at the flit edge
