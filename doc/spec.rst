@@ -1033,7 +1033,7 @@ What the models found, and what it means for the RTL:
 - Retire credits that hold the release port deadlock with a read held at 15 consumers. The RTL skips a retirement that has no credit and retries it with a sweep, which the models do not contain.
 - A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data.
 - The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.
-- A probe of the RTL, not a model, found a second case. With the lane pick gated on room for two in every map bank at once (a change of traffic order only), the bench's stream run read ``POOL_FREE`` at 766 against 768 at its drain. No version was lost. Two retirements had been skipped for want of a retire credit, and the sweep retired them 20 cycles after that read. The per-bank room flags reach the same case with other traffic, because ``STATUS.IDLE`` only counted slots in flight. With the RTL of commit 6161cf7 the bench's own runs filled the pool up to 384 cycles (capacity run) after ``STATUS.IDLE`` rose, against the 64 cycles that *Salmon-TSU interface* allows, and the review run's case S1 read 767 at that point. ``STATUS.IDLE`` now also waits for the banks' release work. At commit 0d84877 the pool is full within 4 cycles of it in every run and S1 passes. The cycle counts come from a monitor on a copy of the RTL that is not committed.
+- A probe of the RTL, not a model, found a second case. With the lane pick gated on room for two in every map bank at once (a change of traffic order only), the bench's stream run read ``POOL_FREE`` at 766 against 768 at its drain. No version was lost. Two retirements had been skipped for want of a retire credit, and the sweep retired them about 20 cycles after that read. The per-bank room flags reach the same case with other traffic, because ``STATUS.IDLE`` only counted slots in flight. With the RTL of commit 6161cf7 the bench's own runs filled the pool up to 384 cycles (capacity run) after ``STATUS.IDLE`` rose, against the 64 cycles that *Salmon-TSU interface* allows, and the review run's case S1 read 767 at that point. ``STATUS.IDLE`` now also waits for the banks' release work. At commit 0d84877 the pool is full within 4 cycles of it in every run and S1 passes. The cycle counts come from a monitor on a copy of the RTL that is not committed.
 - The four review cases on a half-renamed task, a read during retirement, revision B's next-writer-done event and two frees on one port hold in both models, and each of their covers is reached.
 
 The cycle model measures the bank, port and queue occupancy of the contract at 1024 versions over 20,000 cycles after 2,000 cycles of warm-up. A lost cycle is one in which the rename lanes moved fewer than two operands. At a lag of 32 cycles no read waits; at 100 every read waits with one reader per version. The figures are from ``python3 model/cycle_model.py --suite`` at commit e566f69.

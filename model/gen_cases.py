@@ -1284,7 +1284,7 @@ def review(case):
     case.close(3)
 
     # S1: a burst of retirements in one bank at the end of traffic, more than its retire credits
-    # cover, so the sweep must finish them before the drain reads POOL_FREE
+    # cover, so some wait for the sweep, and POOL_FREE is read 64 cycles after STATUS.IDLE
     burst = [case.task([(ref.WRITE, line_at(0, 8 * k + n, upper + 1)) for n in range(4)], group=3,
                        exec_cycles=4)
              for k in range(8)]
