@@ -52,7 +52,7 @@ Directed case S1 in the review run offers eight tasks that each write four new a
    11936 .. 11951  the sweep retires the other 9 skipped rows
    BENCH FAIL review: step 309: POOL_FREE reads 767 64 cycles after STATUS.IDLE was seen, expected 768 (time 14129.600 ns, clk cycle 12015)
 
-Fix (0d84877): each VST bank reports release work (``releasing``) while its release or predecessor queue holds an op, a retire credit is out or the sweep is pending, and ``STATUS.IDLE`` is the slot count's idle AND no bank releasing. The change is one output of ``tsu_vst_bank``, its wiring in ``tsu_vst`` and one AND in ``tsu``. *Salmon-TSU interface* now defines ``IDLE`` this way. The sweep and the credits are unchanged, so skipped retirements still wait for the sweep under load.
+Fix (0d84877): each VST bank reports release work (``releasing``) while its release or predecessor queue holds an op, a retire credit is out or the sweep is pending, and ``STATUS.IDLE`` is 1 only when no slot is in flight and no bank reports release work. The change is one output of ``tsu_vst_bank``, its wiring in ``tsu_vst`` and one AND in ``tsu``. *Salmon-TSU interface* now defines ``IDLE`` this way. The sweep and the credits are unchanged, so skipped retirements still wait for the sweep under load.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +109,31 @@ The checks in ``tsu_vst_bank`` (a0d754e) are immediate assertions in a clocked b
 
 A fourth mutation, the free dropping the version's row from the buffer as the specification had said, fired nothing and every run except S1 passed, because every row freed this way in the bench was clean at its free. The dirty-row check would only see such a drop of a dirty row.
 
+``make synth TSU_CORES=3`` read and synthesized the RTL with its checks. The check registers are removed, since the flop count stays at 21,778 as at the freeze (synth-5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - RTL of 6161cf7 (checks, no IDLE change)
+     - 136,660
+     - 21,778
+     - 17,804.4
+   * - RTL of f7700a4 (with the IDLE change)
+     - 137,476
+     - 21,778
+     - 17,838.5
+
+The IDLE change itself is about 20 gates. The counts of single cell types moved by up to 419 in both directions between the two runs, so we read most of the 816 cells as a different mapping of the whole design rather than as the cost of the change. Neither netlist has been placed.
+
+At f7700a4, ``make mutants`` caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and ``make coverage`` reached 1,613 of 1,613 lines and 510 of 510 branches.
+
 Not checked
 -----------
 
-- ``make synth`` was not run. ``read_slang`` with the flow's options, and also without ``--ignore-assertions``, parsed the RTL at 0d84877 with stub kit cells and no error, and ``make bench``'s design check passed.
+- Only synthesis was run on the changed RTL, not placement or any later stage, so its timing is unknown. ``read_slang`` also parsed the RTL without ``--ignore-assertions``.
 - Revision B is not built, so neither case ran on it.
 - No bound on the sweep's passes under load is derived. ``STATUS.IDLE`` now covers it at rest only.
