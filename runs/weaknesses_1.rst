@@ -79,7 +79,7 @@ Fix (0d84877): each VST bank reports release work (``releasing``) while its rele
 Read-write version freed with its row read queued
 -------------------------------------------------
 
-A read-write's completion sends ``REL_W(N, 1)``. When the next writer has already completed, N is next-writer-done and the release port frees it in the same cycle that it queues N's row read, which carries the predecessor's ``REL_PRED``. A print of that condition on 6161cf7 fired three times in readwrite, four times in chains and once in review case M1:
+A read-write's completion sends ``REL_W(N, 1)``. When the next writer has already completed, N is next-writer-done and the release port frees it in the same cycle that it queues N's row read, which carries the predecessor's ``REL_PRED``. A print of that condition on copies of 37e3965 and 6161cf7, whose VST logic is the same, fired three times in readwrite, four times in chains and once in review case M1:
 
 ::
 
