@@ -441,6 +441,8 @@ A retirement needs a retire credit. Each bank has 4, one for each entry of its c
 
 Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
 
+The bank reports release work while its release or predecessor queue holds an op or a retire credit is out, and ``STATUS.IDLE`` stays 0 until no bank reports any.
+
 VST macro pipeline and row buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -500,6 +502,8 @@ The read stage holds one row read. It is carried out in the cycle after its macr
 - **Row read** of V with the walk flag sends the chain head to ``tsu_wake`` as a wake event (slot, operand, has successor), when the head is valid. With the retire flag it sends a clear of V at ``loc`` to the map's clear queue. With the read-write flag it sends ``REL_PRED(pred)`` to the predecessor queue when ``pred_valid`` is set.
 
 A push that is sent before a walk's row read is on the chain when it is walked. A read renamed after the release port set ``ready`` does not push. So no waiter is missed, whichever order the read and the completion take.
+
+A read-write's new version N can be freed in the same cycle in which its row read is queued, when the next writer of the address completed first. The read still carries the predecessor's ``REL_PRED``, because the free leaves N's row in place, and every later op on that row (the new row of the next grant of N, and pushes on it) joins the FIFO behind the read. A walk read needs waiters, which hold consumers, and a retire read holds ``ret``, so neither version can be freed while its read is queued. The bank asserts both facts in simulation: no version is freed while a walk or retire read of it is queued, and no dirty row leaves the row buffer before its write-back.
 
 Allocator
 ~~~~~~~~~
@@ -667,7 +671,7 @@ The signal groups between units are listed below. Their widths follow ``tsu_pkg`
      - high for the 256 cycles of the map clear
    * - units
      - ``tsu_csr``
-     - ``intake_taken``, ``merged_count``, ``lane_stall``, evictions per bank, ``tasks_done``, drop pulses with reason and tag, flits, ``pool_free[10:0]``, slots in flight, idle
+     - ``intake_taken``, ``merged_count``, ``lane_stall``, evictions per bank, ``tasks_done``, drop pulses with reason and tag, flits, ``pool_free[10:0]``, slots in flight, idle, and ``releasing`` per VST bank
      - counters and status
 
 Revision A and revision B differ only in the VST status stage.
@@ -1129,11 +1133,11 @@ The models leave out the fresh row as an operation of the macro FIFO (see above)
 What the models found, and what it means for the RTL:
 
 - Revision B must gate the next-writer-done event so that it neither tests nor updates the predecessor. Without the gate the predecessor can already be free and granted again.
-- A read-write's new version can be freed while its row read is still queued (review case M1), and that read carries the predecessor's release. The RTL frees the version and keeps its row, and both models pass with the row kept and the version's next row held behind the read. When the next row may overtake the read, the message model fails. So the RTL depends on a new row joining the macro FIFO behind every queued row read of its version, and on the read stage holding back any operation on its row. The pipeline model does not reach the case at its size, and the bench has not been run against it (the macro FIFO must be backed up).
+- A read-write's new version can be freed while its row read is still queued (review case M1), and that read carries the predecessor's release. The RTL frees the version and keeps its row, and both models pass with the row kept and the version's next row held behind the read. When the next row may overtake the read, the message model fails. So the RTL depends on a new row joining the macro FIFO behind every queued row read of its version, and on the read stage holding back any operation on its row. The pipeline model does not reach the case at its size. In the bench the readwrite run reaches it, and the review run's case M1 reaches it with seven row reads queued ahead; an assertion in the VST bank fails if a version is freed while a walk or retire row read of it is queued.
 - Retire credits that hold the release port deadlock with a read held at 15 consumers in the VST rename port. The RTL therefore checks the consumer capacity in map M1, where a read at 15 consumers is replayed and clears pass it, and its release port holds for a credit. The pipeline model was written with the capacity check in the VST.
 - A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data. With the rename port's wait behind a release, the contract variant now fails first as a read of the version that the clear's recheck frees.
 - The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.
-- A probe of the RTL, not a model, found a second suspect. With the lane pick gated on room for two in every map bank at once (a change of traffic order only, tried while the lane handshake was registered), the bench's stream run ended with ``POOL_FREE`` at 766 against 768. The committed RTL keeps the per-bank room flags and passes, so the lost versions point to a race in the map clear and VST free path that the present traffic does not reach. It is listed as open, and the change that exposed it is kept out.
+- A probe of the RTL of 01e346c, not a model, found a second case. With the lane pick gated on room for two in every map bank at once (a change of traffic order only), the bench's stream run read ``POOL_FREE`` at 766 against 768 at its drain. No version was lost. Two retirements had been skipped for want of a retire credit, and the sweep retired them about 20 cycles after that read. The per-bank room flags reach the same case with other traffic, because ``STATUS.IDLE`` only counted slots in flight. With the RTL of commit 6161cf7 the bench's own runs filled the pool up to 384 cycles (capacity run) after ``STATUS.IDLE`` rose, against the 64 cycles that *Salmon-TSU interface* allows, and the review run's case S1 read 767 at that point. ``STATUS.IDLE`` now also waits for the banks' release work. At commit 0d84877 the pool is full within 4 cycles of it in every run and S1 passes. The cycle counts come from a monitor on a copy of the RTL that is not committed. Since the throughput change a retirement without a credit holds the release port instead of being skipped, and there is no sweep, but ``STATUS.IDLE`` still waits for the queues and the credits out.
 - A row read may bypass the buffer only because a row that is dirty in the buffer always hits. When a row read that misses goes to the macro past a dirty row, the pipeline model fails after twelve rule firings: a read-write's fresh row is still in the buffer when its writer completes, the retire test passes, and the retirement's row read finds no row in the macro.
 - The paired release entry (with a ``REL_PRED`` between its halves), a row read in the read stage while the buffer is full and a fresh row written back from a full buffer are reached in both revisions, and no check fails.
 - The four review cases on a half-renamed task, a read during retirement, revision B's next-writer-done event and two frees on one port hold in both models, and each of their covers is reached.
@@ -1210,7 +1214,7 @@ The testbench runs and what each checks are given in the table below.
      - every register, reset values, ``CTRL`` enables, non-word and unaligned transfers, IDLE transfers, unused offsets
      - values, ERROR response, ``hrdata`` 0 outside a read's last cycle
    * - review
-     - one case for each serious review finding and for R1 to R5
+     - one case for each serious review finding, for R1 to R5, for M1 (a read-write released behind queued row reads after its next writer) and for S1 (a burst of retirements in one bank past its retire credits, then ``POOL_FREE`` 64 cycles after ``STATUS.IDLE``)
      - as chains and capacity, pool count
    * - banks
      - every set bit of every bank with waiting readers, intake pace, one-bank bursts, pools filled to the last version, retirement bursts, full sets, completions at the flit edge

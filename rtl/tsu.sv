@@ -71,6 +71,8 @@ module tsu
   logic                        dispatch_en;
   logic                        clearing;
   logic                        idle;
+  logic                        status_idle;
+  logic [3:0]                  releasing;
   logic [SLOT_W:0]             in_flight;
   logic [3:0]                  credits;
   logic [10:0]                 pool_free;
@@ -402,8 +404,13 @@ module tsu
     .current       (current),
     .full_row      (full_row),
     .full          (full),
-    .crowded       (crowded)
+    .crowded       (crowded),
+    .releasing     (releasing)
   );
+
+  // STATUS.IDLE also waits for the release work left in the VST banks, so that the pool is full
+  // within 64 cycles of it.
+  assign status_idle = idle & (releasing == 4'b0);
 
   // ALLOCATOR
   tsu_alloc #(
@@ -588,7 +595,7 @@ module tsu
     .intake_en        (intake_en),
     .dispatch_en      (dispatch_en),
     .clearing         (clearing),
-    .idle             (idle),
+    .idle             (status_idle),
     .in_flight        (in_flight),
     .credits          (credits),
     .pool_free        (pool_free),

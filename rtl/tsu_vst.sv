@@ -69,7 +69,8 @@ module tsu_vst
   output logic [3:0][VERSIONS/4-1:0]   current,
   input  logic [3:0][7:0]              full_row,
   output logic [3:0]                   full,
-  output logic [3:0]                   crowded
+  output logic [3:0]                   crowded,
+  output logic [3:0]                   releasing
 );
 
   localparam int VPB = VERSIONS / 4;
@@ -160,6 +161,7 @@ module tsu_vst
       .full_row     (full_row[b]),
       .full         (full[b]),
       .crowded      (crowded[b]),
+      .releasing    (releasing[b]),
       .sram_ce      (sram_ce),
       .sram_we      (sram_we),
       .sram_addr    (sram_addr),
