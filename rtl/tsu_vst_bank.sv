@@ -585,6 +585,8 @@ module tsu_vst_bank
   logic       release_retire;
   logic       release_needs_read;
   logic       release_hold;
+  logic       release_yield;
+  logic       credit_wait;
   logic       release_done;
   logic [7:0] release_new;
 
@@ -673,7 +675,8 @@ module tsu_vst_bank
   assign release_needs_read = release_is_write & (release_walk | release_rw) | release_retire;
   assign release_hold = release_free & !free_ready
                       | release_needs_read & !fifo_room_one
-                      | release_retire & !retire_credit;
+                      | release_retire & !retire_credit
+                      | release_yield;
   assign release_done = release_active & !release_hold;
   assign retire_start = release_done & release_retire;
 
@@ -719,11 +722,21 @@ module tsu_vst_bank
   assign rename_flag = rename_old[4];
   assign rename_count = rename_old[3:0];
 
-  // The release port goes first. When both ports name one version and the
-  // release port carries out its op, the rename port waits a cycle and then
-  // reads the release port's result. A release port that holds for a credit
-  // must not hold this port, or the credit would never come back.
-  assign rename_collide = rename_active & release_done & (rename_row == release_row);
+  // The release port goes first. When both ports name one version, the
+  // rename port waits a cycle and then reads the release port's result. A
+  // release port that held for a credit in the last cycle lets the rename
+  // port go first instead, or the credit would never come back. The flag is
+  // registered to keep the release port's decision off the map's ready.
+  assign rename_collide = rename_active & release_active & !credit_wait & (rename_row == release_row);
+  assign release_yield = credit_wait & mop_valid & rename_active & (rename_row == release_row);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_wait <= 1'b0;
+    end else begin
+      credit_wait <= release_active & release_retire & !retire_credit;
+    end
+  end
 
   // update
   assign rename_push = rename_reads & !rename_ready;
