@@ -388,7 +388,7 @@ While ``crowded`` is 0 the operation goes on. At most four reads of one version 
 VST status stage
 ~~~~~~~~~~~~~~~~
 
-Each VST bank keeps the status bits of its ``VPB`` versions in flops. After a reset all bits are zero, which means all versions are free. Two ports act on the bits in each cycle. The release port goes first. When both name one version and the release port carries out its operation in that cycle, the rename port waits a cycle and then sees the release port's result. A release port that holds does not hold the rename port, which then goes first.
+Each VST bank keeps the status bits of its ``VPB`` versions in flops. After a reset all bits are zero, which means all versions are free. Two ports act on the bits in each cycle. The release port goes first. When both name one version, the rename port waits a cycle and then sees the release port's result. The exception is the cycle after one in which the release port held for want of a retire credit (a registered flag): then the rename port goes first and the release port waits, so a release port that waits for a credit cannot hold the rename port.
 
 The rename port takes the operations of its map bank:
 
@@ -437,7 +437,7 @@ The two tests, for revision A:
 - **Free test on X** passes when ``alloc & ready & nwd & !cur & !ret & cnt == 0``. X is then freed and sent to the bank's free FIFO. Its row stays in the row buffer until it is taken as a victim. Revision B leaves ``nwd`` out of the test.
 - **Retire test on X** passes when ``alloc & ready & cur & !ret & cnt == 0``. It sets ``ret[X]`` and sends a row read with the retire flag to the macro pipeline.
 
-A retirement needs a retire credit. Each bank has 4, one for each entry of its clear queue. A credit is taken when the retire test sets ``ret`` and returned when the map's clear queue takes the clear from the bank's own clear queue (4 entries), so that queue always has room. When the retire test passes and no credit is left, the release port holds the operation and changes nothing until a credit comes back. The hold cannot deadlock, because the credits come back through map M0, which needs only room in the output queue, and the rename port that drains that queue never waits for the release port (the consumer capacity is checked in map M1).
+A retirement needs a retire credit. Each bank has 4, one for each entry of its clear queue. A credit is taken when the retire test sets ``ret`` and returned when the map's clear queue takes the clear from the bank's own clear queue (4 entries), so that queue always has room. When the retire test passes and no credit is left, the release port holds the operation and changes nothing until a credit comes back. The hold cannot deadlock, because the credits come back through map M0, which needs only room in the output queue, and the rename port that drains that queue waits for a holding release port for one cycle at most (the consumer capacity is checked in map M1).
 
 Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
 
