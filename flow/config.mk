@@ -64,12 +64,19 @@ export POST_DETAIL_PLACE_TCL = $(TSU_ROOT)/flow/supply_connect.tcl
 export SKIP_REPORT_METRICS = 1
 
 # CTS
-# Scan chains are stitched on the placed design, the macros' clock pins join the register tree's leaves,
-# and the SDC is read again with the tree in place before repair.
+# The clk tree is built by flow/clock_tree.tcl from the PRE_CTS_TCL hook: a trunk from the pin to the
+# root, branches split evenly, and leaf drivers (clock gate copies, leaf buffers, one buffer a macro). The
+# tree builder builds only the hclk tree. Scan chains are stitched on the built tree and the SDC is read
+# again before repair.
 export PRE_CTS_TCL = $(TSU_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(TSU_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+export TSU_CLOCK_TRUNK ?= 2
+export TSU_CLOCK_BRANCHES ?= 2 2 4
+export TSU_CLOCK_CLUSTER ?= 12
+export TSU_CLOCK_LEAF ?= 24
+export TSU_CLOCK_GATE ?= ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets hclk \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 # In ps, the library's unit.
 export HOLD_SLACK_MARGIN = 10

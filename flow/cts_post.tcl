@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# LEAVES OF THE CORE TREE
-# Leaf nets are walked from the clk port through the tree's buffers, so gated branches are left out. A leaf
-# drives flops: the net of a balancing buffer that feeds only clock gates sits near the root.
+# LEVELS OF THE CORE TREE
+# Nets are walked from the clk port through the tree's buffers. A leaf net drives registers or a macro, and
+# the clock gates' own nets are never reached, so both stay off the trunk rule.
 proc tree_nets {root} {
   set levels [list [list $root]]
   set leaves {}
@@ -18,12 +18,12 @@ proc tree_nets {root} {
       foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         set master [[$term getInst] getMaster]
-        if {[string match BUF* [$master getName]] && [$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "A"} {
+        if {[regexp {^(BUF|INV|CKINV)} [$master getName]] && [$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "A"} {
           set output [[$term getInst] findITerm Y]
           if {[$output getNet] ne "NULL"} {
             lappend next [$output getNet]
           }
-        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]] || [$master isBlock]} {
           set leaf 1
         }
       }
@@ -37,40 +37,6 @@ proc tree_nets {root} {
     set frontier $next
   }
   return [list $levels $leaves]
-}
-
-lassign [tree_nets [$block findNet clk]] levels leaves
-set drivers {}
-foreach net $leaves {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-      lappend drivers [list [$term getInst] $net]
-    }
-  }
-}
-if {[llength $drivers] == 0} {
-  utl::error FLW 952 "No leaf buffers found on the clk tree."
-}
-
-# MACROS ON THE REGISTER TREE
-# Each macro clock pin joins the nearest leaf buffer's net.
-foreach inst $::tsu_macro_clocks {
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set px [$box xMin]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_distance 0
-  foreach item $drivers {
-    lassign [[lindex $item 0] getLocation] bx by
-    set distance [expr {abs($bx - $px) + abs($by - $py)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $item
-      set best_distance $distance
-    }
-  }
-  $pin connect [lindex $best 1]
-  puts [format "Macro %s clock from %s, %.1f um" [$inst getName] [[lindex $best 0] getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # CONSTRAINTS WITH THE TREE

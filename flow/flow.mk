@@ -44,7 +44,7 @@ $(TSU_STAMPS)/place: $(TSU_RESULTS)/2_floorplan.odb tsu-stage-inputs
 
 $(TSU_STAMPS)/cts: $(TSU_RESULTS)/3_place.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS CTS" "$(TSU_DONT_USE)" $(TSU_RESULTS)/3_place.odb $(TSU_RESULTS)/3_place.sdc \
-		constraints/tsu_func.sdc constraints/tsu_common.sdc flow/cts_pre.tcl flow/scan_stitch.tcl flow/cts_post.tcl
+		constraints/tsu_func.sdc constraints/tsu_common.sdc flow/cts_pre.tcl flow/clock_tree.tcl flow/scan_stitch.tcl flow/cts_post.tcl
 
 $(TSU_STAMPS)/grt: $(TSU_RESULTS)/4_cts.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS CTS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/4_cts.odb $(TSU_RESULTS)/4_cts.sdc
