@@ -758,10 +758,12 @@ module tsu_vst_bank
   assign rename_free = rename_active & !rename_reads & rename_ready & !rename_new_flag & (rename_count == 4'd0)
                      & (rename_new_life == LIFE_NEXT_DONE);
 
+  // The holds are judged from the op's kind alone, as if every read pushed
+  // and every op freed, so the map's ready never waits for the status read.
   assign rename_hold = rename_collide
-                     | rename_free & !free_ready
-                     | (rename_push | rename_writes) & !fifo_room_two
-                     | rename_push & rename_writes & !fifo_room_three;
+                     | !free_ready
+                     | (rename_reads | rename_writes) & !fifo_room_two
+                     | rename_reads & rename_writes & !fifo_room_three;
   assign rename_done = mop_valid & !rename_hold;
   assign mop_ready = !rename_hold;
 

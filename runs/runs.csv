@@ -32,3 +32,4 @@ synth-8,41e1c8e,synthesis,,,,,,17842.9,137950,xprop_2.rst
 place-8,41e1c8e,detailed placement,-0.083,-34.5,-0.008,0 (global route),,19629.4,134539,xprop_2.rst
 synth-9,1cbaac0,synthesis,,,,,,19564.9,150839,throughput_1.rst
 synth-10,1996ef4,synthesis,,,,,,18956.3,144120,throughput_1.rst
+synth-11,c8b2c99,synthesis,,,,,,18982.4,143997,throughput_1.rst
