@@ -439,7 +439,7 @@ The two tests, for revision A:
 
 A retirement needs a retire credit. Each bank has 4, one for each entry of its clear queue. A credit is taken when the retire test sets ``ret`` and returned when the map's clear queue takes the clear from the bank's own clear queue (4 entries), so that queue always has room. When the retire test passes and no credit is left, the release port holds the operation and changes nothing until a credit comes back. The hold cannot deadlock, because the credits come back through map M0, which needs only room in the output queue, and the rename port that drains that queue waits for a holding release port for one cycle at most (the consumer capacity is checked in map M1).
 
-Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
+Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The rename port judges this from the operation's kind alone, so that the map's ready does not wait for the status read: it holds any operation while the free FIFO has no room for two, a read or write while the macro FIFO has no room for two, and a read-write while it has no room for three. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
 
 VST macro pipeline and row buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
