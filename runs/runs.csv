@@ -33,3 +33,4 @@ place-8,41e1c8e,detailed placement,-0.083,-34.5,-0.008,0 (global route),,19629.4
 synth-9,1cbaac0,synthesis,,,,,,19564.9,150839,throughput_1.rst
 synth-10,1996ef4,synthesis,,,,,,18956.3,144120,throughput_1.rst
 synth-11,c8b2c99,synthesis,,,,,,18982.4,143997,throughput_1.rst
+synth-12,fc5bff8,synthesis,,,,,,19047.6,144687,throughput_1.rst

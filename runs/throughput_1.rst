@@ -103,7 +103,7 @@ The four changes follow the specification (VST status stage, VST macro pipeline 
 
 - ``tsu_vst_bank``: 16 rows of 32 bits (head 13, location 10, predecessor valid and row 9) with valid, dirty and fresh bits. A write-back takes the lowest dirty row that is not fresh, and a fresh row only when all 16 are valid. A row read that misses leaves the FIFO with its macro read and finishes in a one-entry read stage, which reads the macro again when its wake or predecessor output is full.
 - ``tsu_release`` and ``tsu_vst_bank``: a plain write and its predecessor's ``REL_NWD`` travel in one lane slot (``rel_pred_valid``, ``rel_pred``) and one release queue entry of 20 bits, which the release port carries out in two turns.
-- ``tsu_vst_bank``: the release port holds an operation whose retire test passes while no retire credit is left. The sweep that retried skipped retirements is gone. The rename port waits for the release port on a shared row only when the release port carries out its operation.
+- ``tsu_vst_bank``: the release port holds an operation whose retire test passes while no retire credit is left. The sweep that retried skipped retirements is gone. On a shared row the rename port goes first in the cycle after the release port held for a credit (a registered flag), and the release port then waits. The rename port's holds are judged from the operation's kind alone.
 - ``tsu_vst_bank`` and ``tsu_map_bank``: the VST counts its versions with ten or more consumers (``crowded``), and map M1 replays a read that hits while the bank is crowded, until a registered lookup of the hit version shows fewer than 15 consumers and no read of it on its way to the VST. The VST answers the lookup for the one row that M1 names (``full_row``, ``full``).
 
 The bench then reached 405.99 M tasks/s. A probe of the workload run (a monitor outside the repository, bound to the bench) showed completions refused at ``cpl_ready`` in 50% of the cycles and flits leaving at 0.456 per cycle, so the versions of every address piled up as superseded until bank 1's pool was empty (at cycle 6,000), and writes in map banks 1 and 3 waited 879 cycles each for a grant. The release lanes send a four-operand task in two cycles, which is the whole lane budget at the rate. With two drain entries, the next task's table read had to be granted in the first cycle of the current task's release, and a table write in that half at that cycle cost a lane cycle. With a third entry the read can start a task earlier, and completions were refused in 28% of the cycles with no loss of rate.
@@ -151,6 +151,16 @@ Every figure is from ``make bench JOBS=4`` (``signoff run signoff/tsu.toml --onl
      - 425.17
      - 10
      - 9
+   * - c8b2c99
+     - registered credit-wait flag for the ports' shared-row rule (see Timing)
+     - 425.17
+     - 10
+     - 9
+   * - fc5bff8
+     - rename port holds judged from the operation's kind (see Timing)
+     - 425.17
+     - 10
+     - 9
 
 The limit is 425.0 M tasks/s, one task every two cycles, and the intake cannot go faster, so 425.17 means that the intake took a task every two cycles over the whole measured window, from task 256 to task 4,352. There is no margin left on this workload. The ``lock`` item of the same runs failed on ``signoff/tsu.limits.toml``, which differs from the locked copy in two rows (the planned cell count and the die area goal) that this branch does not carry. That is not a bench item, and no change of this record touches the file.
 
@@ -183,7 +193,7 @@ Mutants
 Area
 ----
 
-We synthesized the whole design with ``make synth TSU_CORES=4`` twice. synth-9 (RTL of 1cbaac0) gave 150,839 cells, 23,655 flops and 19,564.9 um2 of cells, 1,782.6 um2 more than synth-7 (2bf0029, the frozen RTL with the drain entries' reset, 17,782.3 um2). That is over the 1,400 um2 that the outline's die area goal leaves. Counting cells by unit path in both netlists gave 1,583 um2 more in ``u_vst``, 178 in ``u_map`` and 16 in ``u_release``. Stand-alone syntheses of one VST bank (Yosys and ABC on the kit's RVT typical libraries, outside the flow) split the VST's share: 209 um2 a bank for the eight more rows, 75 um2 a bank for the per-version full flags and the crowded OR, and the rest for the fresh bits, the read stage and the wider release queue.
+We synthesized the whole design with ``make synth TSU_CORES=4`` four times. synth-9 (RTL of 1cbaac0) gave 150,839 cells, 23,655 flops and 19,564.9 um2 of cells, 1,782.6 um2 more than synth-7 (2bf0029, the frozen RTL with the drain entries' reset, 17,782.3 um2). That is over the 1,400 um2 that the outline's die area goal leaves. Counting cells by unit path in both netlists gave 1,583 um2 more in ``u_vst``, 178 in ``u_map`` and 16 in ``u_release``. Stand-alone syntheses of one VST bank (Yosys and ABC on the kit's RVT typical libraries, outside the flow) split the VST's share: 209 um2 a bank for the eight more rows, 75 um2 a bank for the per-version full flags and the crowded OR, and the rest for the fresh bits, the read stage and the wider release queue.
 
 Two changes followed, with the bench unchanged at 425.17 M tasks/s:
 
@@ -217,12 +227,46 @@ Two changes followed, with the bench unchanged at 425.17 M tasks/s:
      - 23,719
      - 18,956.3
      - 1,174.0
+   * - synth-11
+     - c8b2c99
+     - 143,997
+     - 23,723
+     - 18,982.4
+     - 1,200.1
+   * - synth-12
+     - fc5bff8
+     - 144,687
+     - 23,723
+     - 19,047.6
+     - 1,265.3
 
-synth-10 adds 1,174.0 um2, of which the flops are about 560 um2 (1,941 more, at the kit's 0.29 um2 for a plain flop before the scan swap). The cell count is 7,226 above synth-7.
+synth-12, the RTL of this branch's last commit of RTL, adds 1,265.3 um2, of which the flops are about 565 um2 (1,945 more, at the kit's 0.29 um2 for a plain flop before the scan swap). The cell count is 7,845 above synth-7. synth-11 and synth-12 changed little logic (a flag and simpler holds), so their differences to synth-10 are mostly the synthesis scatter that xprop_2 records for unchanged units.
+
+Timing
+------
+
+No placement was run. To see whether the change lengthens the worst paths, we timed the synthesized netlists in OpenSTA without wires, at the kit's SS libraries with ``constraints/tsu_func.sdc`` (a script outside the repository), against the netlist of h-xprop's synth-8 (41e1c8e, the frozen RTL with the drain reset). In that netlist the worst map endpoints are the output queue's count flops, with 191.3 to 224.9 ps of slack, on the path from the queue's head pointer through the VST rename port's status read and hold to ``mop_ready`` and back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Slack at ``out_count[0]`` of map banks 0 to 3 (ps)
+   * - synth-8 of h-xprop (41e1c8e)
+     - 224.9, 212.0, 195.1, 191.3
+   * - synth-10 (1996ef4)
+     - 120.6 in bank 2, the worst endpoint of the netlist
+   * - synth-11 (c8b2c99)
+     - 107.4 in bank 0, the worst endpoint of the netlist
+   * - synth-12 (fc5bff8)
+     - 382.8, 403.0, 364.7, 377.1
+
+In synth-10 the path ran through a chain of wide ANDs after the rename port's row select that the older netlist did not have. Taking the release port's done signal out of the rename port's collision test (c8b2c99, a registered credit-wait flag instead) did not help. What did help (fc5bff8) was to judge the rename port's holds from the operation's kind alone: it holds any operation while the free FIFO is full and counts every read as a push for the macro FIFO's room, so ``mop_ready`` no longer depends on the status read at all. The bench rate did not change. In synth-12 the worst ``clk`` endpoints are the intake's clock gate enables (162.4 ps), as in the older netlist (164.1 ps), and no map or VST endpoint is among the first twenty. These figures have no wires and no clock tree, so they rank paths and do not replace a placement run.
+
 
 What was not run
 ----------------
 
-- No placement or timing run was made of this RTL, so the change's effect on the worst paths (the map banks' output queue through the VST rename port) is not measured. The rename port's ready lost the capacity compare and gained the release port's done signal, which starts from registered selects, and the new VST macro inputs (the read stage's second read and the head-blocked compare) start from flops.
+- No placement, clock tree or routed timing run was made of this RTL (see Timing for the check without wires).
 - The Murphi pipeline model does not yet contain the capacity check in M1 or the paired release entry, and was not run.
 - The gate-level bench was not run, and neither was the four-state check.
