@@ -79,4 +79,4 @@ Open
 - The final netlist has not been rebuilt from 41e1c8e, so the check on it and the ``xprop`` row in ``signoff/pending`` stay open.
 - In synth-7's netlist 30 flops without reset still turn X after the clear ends (``pending_rename_status`` and ``res_entry`` in VST banks 0 and 1). Their leaves are the unwritten fields of the map banks' output queue (``out_kind``, ``out_mode``, ``out_v_valid``, ``out_e_valid``, ``out_cleared``, ``out_version``). These are data registers and reach no control output, but another synthesis could combine them differently. Resetting the narrow fields of the output queue would close that. The same holds for the sent bits of the drain entries, which are now read only beside op valid bits that are zero.
 - A four-state run of the RTL in Icarus still does not compile. Icarus 13 rejects a variable index into an array with more than one packed dimension ("Array index expressions must be constant here") on 24 lines, among them ``tsu_vst_bank.sv`` line 208 and ``tsu_vst.sv`` line 97, and also in ``tsu_alloc.sv``, ``tsu_alloc_half.sv``, ``tsu_release.sv`` (lines 168 and 316) and ``tsu_wake.sv``, then stops on an internal assertion (``netmisc.cc:382``). We left those lines as they are. Such a run would not show this fault anyway, because in the RTL a known zero ANDed with X gives zero.
-- ``make coverage JOBS=4`` passed on 41e1c8e (3 of 3 items). Mutants were not run on the change.
+- ``make coverage JOBS=4`` (3 of 3 items) and ``make mutants JOBS=4`` (2 of 2 items, 10 mutants set aside by rule and redrawn) passed on 41e1c8e. No drawn mutant lies on the new reset.
