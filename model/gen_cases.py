@@ -748,6 +748,57 @@ def capacity(case):
     case.quiet(100)
     case.read_all()
 
+    # the same in every bank, back to back, with the version not ready and then ready, and with
+    # the sixteenth read one and two descriptors behind the fifteenth
+    for bank in range(4):
+        for spacing in range(3):
+            key = line_at(bank, 40 + 16 * spacing, 0x3_4000 + bank)
+            writer = case.task([(ref.WRITE, key)], group=13, exec_cycles=4)
+            readers = []
+            for k in range(16):
+                if k == 15:
+                    for _ in range(spacing):
+                        case.task([], exec_cycles=4)
+                readers.append(case.task([(ref.READ, key)], group=14, exec_cycles=4))
+            case.offer()
+            case.wait_held(writer)
+            case.quiet(60)
+            case.not_dispatched(readers[15])
+            case.push(writer)
+            case.wait_held(readers[14])
+            case.quiet(60)
+            case.not_dispatched(readers[15])
+            case.push(readers[3])
+            case.wait_dispatched(readers[15], within=2000)
+            case.open(14)
+            case.quiet(60)
+            case.close(14)
+
+            key = line_at(bank, 48 + 16 * spacing, 0x3_4000 + bank)
+            writer = case.task([(ref.WRITE, key)], group=13, exec_cycles=4)
+            holder = case.task([(ref.READ, key)], group=14, exec_cycles=4)
+            case.offer()
+            case.wait_held(writer)
+            case.push(writer)
+            case.wait_held(holder)
+            case.quiet(40)
+            readers = []
+            for k in range(15):
+                if k == 14:
+                    for _ in range(spacing):
+                        case.task([], exec_cycles=4)
+                readers.append(case.task([(ref.READ, key)], group=14, exec_cycles=4))
+            case.offer()
+            case.wait_held(readers[13])
+            case.quiet(60)
+            case.not_dispatched(readers[14])
+            case.push(holder)
+            case.wait_dispatched(readers[14], within=2000)
+            case.open(14)
+            case.quiet(60)
+            case.close(14)
+    case.read_all()
+
     # credits spent; credits above DSP_CREDITS are ignored
     case.emit("CREDIT_PULSE", 3)
     case.credit_return(False)
@@ -830,6 +881,39 @@ def capacity(case):
     case.quiet(100)
     case.open(5)
     case.quiet(100)
+
+    # every version of each bank read while the bank is crowded, the last versions of its pool too
+    for bank in range(4):
+        assert case.model.live_versions() == 0, f"{case.name}: versions live before the crowded bank"
+        upper = 0x3_5000 + bank
+        crowd_key = line_at(bank, 255, upper)
+        writer = case.task([(ref.WRITE, crowd_key)], group=13, exec_cycles=4)
+        crowd = [case.task([(ref.READ, crowd_key)], group=14, exec_cycles=4) for _ in range(10)]
+        case.offer()
+        case.wait_held(writer)
+        case.quiet(40)
+        case.push(writer)
+        case.wait_held(crowd[-1])
+        case.quiet(40)
+        first = len(case.records)
+        for k in range(127):
+            addresses = [line_at(bank, 2 * k + n, upper) for n in range(2)]
+            case.task([(ref.WRITE, x) for x in addresses], group=13, exec_cycles=4)
+            case.task([(ref.READ, x) for x in addresses], group=14, exec_cycles=4)
+        case.fill(first, 254, 4, 8)
+        last = line_at(bank, 254, upper)
+        case.task([(ref.WRITE, last)], group=13, exec_cycles=4)
+        case.task([(ref.READ, last)], group=14, exec_cycles=4)
+        probe = case.task([(ref.READ, crowd_key)], group=14, exec_cycles=4)
+        case.offer()
+        case.wait_dispatched(probe, within=3000)
+        case.open(13)
+        case.quiet(60)
+        case.open(14)
+        case.quiet(100)
+        case.close(13)
+        case.close(14)
+        case.read(ref.REG_POOL_FREE)
     case.drain()
     return f"model evictions {case.model.counters['evictions']}"
 
@@ -1185,6 +1269,43 @@ def review(case):
     case.open(15)
     case.quiet(60)
 
+    # the same, with the woken task in each entry of the early count table and later tasks entering
+    # the rename window after the wake and before the woken task is loaded
+    case.close(15)
+    for entry in range(7):
+        tags = one_set(0x8_3000_E240 + 0x100 * entry, 5)
+        key = z + 0xE000 + 0x100 * entry
+        stalled_bank = ref.map_location(tags[4])[0]
+        behind = [line_at(stalled_bank, 100 + n, 0x3C_0000 + entry) for n in range(entry + 1)]
+        producer = case.task([(ref.WRITE, key)], group=15, exec_cycles=4)
+        fillers = [case.task([(ref.WRITE, tags[n])], group=15, exec_cycles=4) for n in range(4)]
+        case.offer()
+        case.wait_held(fillers[-1])
+        if entry == 0:
+            woken = case.task([(ref.READ, key), (ref.UNUSED, 0), (ref.WRITE, tags[4])], exec_cycles=4)
+        else:
+            case.task([(ref.WRITE, tags[4])], exec_cycles=4)
+            for n in range(entry - 1):
+                case.task([(ref.READ, behind[n])], exec_cycles=4)
+            woken = case.task([(ref.READ, key), (ref.READ, behind[entry])], exec_cycles=4)
+        case.offer()
+        case.quiet(60)
+        case.push(producer)
+        case.quiet(20)
+        later = [case.task([(ref.READ, line_at(bank, 90, 0x3C_0100 + entry))], exec_cycles=4)
+                 for bank in range(4) if bank != stalled_bank]
+        case.offer()
+        case.quiet(60)
+        case.not_dispatched(woken)
+        case.push(fillers[3])
+        case.wait_dispatched(woken, within=2000)
+        for index in later:
+            case.wait_dispatched(index)
+        case.open(15)
+        case.quiet(60)
+        case.close(15)
+    case.open(15)
+
     # case 1 again on random addresses
     producers = [case.task([(ref.WRITE, z + 0x4000 + 64 * k)], group=9) for k in range(16)]
     case.offer()
@@ -1486,6 +1607,59 @@ def banks(case):
         case.close(6)
         case.close(9)
         case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+    case.emit("CHECK_COUNTS")
+
+    # chains whose head waiter is operand 1 or 3 of its task, walked after their rows went back to
+    # the macro, and retire reads of such rows after the old head's slot took a new waiting task
+    for bank in range(4):
+        upper = 0x38_0000 + bank
+        heads = []
+        for position in (1, 3):
+            address = line_at(bank, 64 + position, upper)
+            producer = case.task([(ref.WRITE, address)], group=10, exec_cycles=4)
+            first = case.task([(ref.READ, address)], exec_cycles=4)
+            operands = [(ref.READ, line_at((bank + 1) % 4, 64 + n, upper)) for n in range(4)]
+            operands[position] = (ref.READ, address)
+            heads.append((producer, first, case.task(operands, exec_cycles=4)))
+        address = line_at(bank, 80, upper)
+        producer = case.task([(ref.WRITE, address)], group=10, exec_cycles=4)
+        holder = case.task([(ref.READ, address)], group=11, exec_cycles=4)
+        head = case.task([(ref.UNUSED, 0), (ref.READ, address)], exec_cycles=4)
+        case.offer()
+        case.wait_held(producer)
+        case.quiet(60)
+        case.push(producer)
+        case.wait_held(holder)
+        case.wait_dispatched(head)
+
+        # every row of the buffer taken by new versions of the bank
+        for k in range(24):
+            case.task([(ref.WRITE, line_at(bank, 96 + 4 * k + n, upper)) for n in range(4)],
+                      exec_cycles=4)
+        case.offer()
+        case.quiet(100)
+
+        for producer, first, last in heads:
+            case.not_dispatched(first)
+            case.not_dispatched(last)
+            case.push(producer)
+            case.wait_dispatched(first, within=2000)
+            case.wait_dispatched(last, within=2000)
+
+        blocker = case.task([(ref.WRITE, line_at(bank, 81, upper))], group=10, exec_cycles=4)
+        waiter = case.task([(ref.UNUSED, 0), (ref.READ, line_at(bank, 81, upper))], exec_cycles=4,
+                           task_id=case.records[head]["task_id"] ^ (1 << 40))
+        case.offer()
+        case.wait_held(blocker)
+        case.quiet(60)
+        case.not_dispatched(waiter)
+        case.push(holder)
+        case.quiet(60)
+        case.not_dispatched(waiter)
+        case.push(blocker)
+        case.wait_dispatched(waiter, within=2000)
+        case.quiet(60)
         case.read(ref.REG_POOL_FREE)
     case.emit("CHECK_COUNTS")
 
