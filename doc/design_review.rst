@@ -239,3 +239,43 @@ These cases were found by the bench or by a probe of the RTL after the models ha
      - review (case S1, ``POOL_FREE`` read 64 cycles after ``STATUS.IDLE`` is seen), every run's drain
      - fails at 6161cf7 (767), passes at 0d84877
 
+
+Mutant survivors
+----------------
+
+These cases came from mutants of the throughput change that no run caught (run record *Better tests for the surviving mutants*). Each is a fault that the bench could not see, so the fix is a bench case, and the RTL is unchanged. Results are from the runs named in that record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - T1
+     - A retire read misses the row buffer and also sends the old chain head as a wake event. The head's slot has since taken a new task that waits on one operand, and the spurious decrement dispatches it before its producer completes.
+     - test gap
+     - In every bank a chain head's row is pushed out of the buffer by 96 fresh rows, the head's slot takes a task that waits on a held producer, and the last reader's release retires the version.
+     - banks
+     - fails on the mutant, passes on the RTL
+   * - T2
+     - The consumer capacity check of a crowded bank misses the fifteenth read that the VST took in the last cycle, or answers full for a version with fewer than 15 consumers. Only bank 0 was tested, and only one version.
+     - test gap
+     - Sixteen readers back to back in each bank, with the version ready and not ready and the last read zero to two descriptors behind. Every version of each bank is also read while another version of the bank has ten consumers.
+     - capacity
+     - fails on the mutants, passes on the RTL
+   * - T3
+     - A row that went back to the macro loses bit 1, the low bit of the chain head's operand. The walk then reads the link of the wrong operand and stops, so the rest of the chain is never woken.
+     - test gap
+     - In every bank two chains of two waiters, whose head waits on operand 1 and 3, are walked after their rows were written back and pushed out of the buffer.
+     - banks
+     - fails on the mutant, passes on the RTL
+   * - T4
+     - A task woken in the rename window keeps its early count in one entry of the table. A later start clears that entry before the task is loaded, and the task waits for good (extends R1 and C4).
+     - test gap
+     - The woken task is placed in each of the entries 0 to 6 by tasks stuck behind a full map set, and three later tasks start after the wake and before the load.
+     - review
+     - fails on the mutant, passes on the RTL
