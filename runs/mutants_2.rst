@@ -136,4 +136,6 @@ Results
      - survived
      - caught (capacity)
 
-Not run: coverage, the gate-level bench and the flow. The new cases touch only the case files, so the netlists were not simulated with them.
+``make coverage JOBS=3`` at 881b7fd passed with 100% of lines (1,666) and of branches (532).
+
+Not run: the gate-level bench and the flow. The new cases touch only the case files, so the netlists were not simulated with them.
