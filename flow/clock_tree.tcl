@@ -130,9 +130,7 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATES AT THEIR REGISTERS
 # Each gate is copied until no copy drives more than a leaf's registers, and every copy stands at its
-# registers' centroid, so that a gate is a leaf driver like any leaf buffer. Without copies a gate with
-# more registers stands at their centroid and drives leaf buffers, and it hangs one level above the leaf
-# drivers.
+# registers' centroid, so that a gate is a leaf driver like any leaf buffer.
 set gates {}
 foreach term [input_terms $clock_net] {
   if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
@@ -140,22 +138,10 @@ foreach term [input_terms $clock_net] {
   }
 }
 set copies 0
-set ::clock_upper_gates {}
 foreach gate $gates {
   $gate swapMaster $gate_master
   set output [[$gate findITerm GCLK] getNet]
   set groups [bisect [input_terms $output] $leaf_size $leaf_span]
-  if {!$::env(TSU_CLOCK_GATE_COPIES) && [llength $groups] > 1} {
-    place_cell $gate {*}[centroid [input_terms $output]]
-    set index 0
-    foreach group $groups {
-      add_driver $leaf_master [$output getName]_leaf$index $output $group {*}[centroid $group]
-      incr index
-    }
-    [$gate findITerm CLK] disconnect
-    lappend ::clock_upper_gates $gate
-    continue
-  }
   place_cell $gate {*}[centroid [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -175,7 +161,7 @@ foreach gate $gates {
     incr copies
   }
 }
-puts "Clock gates: [llength $gates], copies added: $copies, gates above the leaf drivers: [llength $::clock_upper_gates]"
+puts "Clock gates: [llength $gates], copies added: $copies"
 
 # LEAF BUFFERS FOR UNGATED REGISTERS
 set registers {}
@@ -207,10 +193,8 @@ puts "Macro clock pins on leaf buffers of their own: $macros"
 # BRANCHES
 # The leaf drivers are split into equal groups top down, a buffer at each group's centroid, down to
 # clusters of a few leaf drivers. Every leaf driver then sits at the same depth below the root.
-set ::clock_cluster_parents {}
 proc build_branch {terms fanouts input name} {
   if {[llength $fanouts] == 0} {
-    lappend ::clock_cluster_parents $input
     set groups [bisect $terms $::clock_cluster_size 1000000000]
   } else {
     set groups [split_even $terms [lindex $fanouts 0]]
@@ -241,21 +225,6 @@ $root_net setSigType CLOCK
 build_branch $leaf_inputs $branch_fanouts $root_net clk_branch
 puts [format "Clock root at (%.1f, %.1f) um over %d leaf drivers" [expr {double($centre_x) / $dbu}] \
         [expr {double($centre_y) / $dbu}] [llength $leaf_inputs]]
-
-# Gates that drive leaf buffers take the place of a cluster buffer on the nearest net above the clusters.
-foreach gate $::clock_upper_gates {
-  lassign [$gate getLocation] gate_x gate_y
-  set best ""
-  foreach net $::clock_cluster_parents {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  [$gate findITerm CLK] connect $best
-}
 
 # TRUNK
 # From the pin at the north-east corner west along the north edge, then south down the centre band to the

@@ -75,8 +75,7 @@ export TSU_CLOCK_TRUNK ?= 2
 export TSU_CLOCK_BRANCHES ?= 2 2 4
 export TSU_CLOCK_CLUSTER ?= 12
 export TSU_CLOCK_LEAF ?= 24
-export TSU_CLOCK_GATE ?= ICGx8DC_ASAP7_75t_SL
-export TSU_CLOCK_GATE_COPIES ?= 0
+export TSU_CLOCK_GATE ?= ICGx4_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets hclk \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 # In ps, the library's unit.
