@@ -107,11 +107,12 @@ proc centroid {terms} {
   return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
 }
 
-# A driver of the given master takes the terms off their net and drives them on a net of its own.
+# A driver of the given master takes the terms off their net and drives them on a net of its own. The net
+# must not share the cell's name, because a Verilog netlist cannot hold both.
 proc add_driver {master name input terms x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -220,7 +221,7 @@ lassign [centroid $leaf_inputs] centre_x centre_y
 foreach term $leaf_inputs {
   $term disconnect
 }
-set root_net [odb::dbNet_create $block clk_root]
+set root_net [odb::dbNet_create $block clk_root_net]
 $root_net setSigType CLOCK
 build_branch $leaf_inputs $branch_fanouts $root_net clk_branch
 puts [format "Clock root at (%.1f, %.1f) um over %d leaf drivers" [expr {double($centre_x) / $dbu}] \
