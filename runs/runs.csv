@@ -26,3 +26,9 @@ eco-3,01e346c (ECO stage of 4a43bb5 on route-1),ECO on the routed database of ro
 eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.15,-0.004,,0 (router markers),,145246,routing_2.rst
 signoff-2,01e346c (flow of 3305fb4),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 signoff-3,01e346c (flow of 3305fb4; pending of c452347),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
+cts-5,01e346c (flow of 336a07c),clock tree and repair,0.000,0.0,0.010,,,,136739,clock_tree_3.rst
+grt-4,01e346c (flow of 336a07c),global route and repair,0.000,0.0,0.010,0 (33.5% of resources),,,137284,clock_tree_3.rst
+cts-6,01e346c (flow of d7469dd),clock tree and repair,-0.002,-0.007,0.010,,,,137061,clock_tree_3.rst
+grt-5,01e346c (flow of d7469dd),global route and repair,0.000,0.0,0.010,0 (33.6% of resources),,,137640,clock_tree_3.rst
+cts-7,01e346c (flow of e2f765a),clock tree and repair,0.000,0.0,-0.096 (stopped in hold repair),,,,,clock_tree_3.rst
+cts-8,01e346c (flow of dad714c),clock tree and repair,0.000,0.0,0.010,,,,136739,clock_tree_3.rst
