@@ -38,3 +38,9 @@ synth-9,1cbaac0,synthesis,,,,,,19564.9,150839,throughput_1.rst
 synth-10,1996ef4,synthesis,,,,,,18956.3,144120,throughput_1.rst
 synth-11,c8b2c99,synthesis,,,,,,18982.4,143997,throughput_1.rst
 synth-12,fc5bff8,synthesis,,,,,,19047.6,144687,throughput_1.rst
+cts-5,01e346c (flow of 336a07c),clock tree and repair,0.000,0.0,0.010,,,,136739,clock_tree_3.rst
+grt-4,01e346c (flow of 336a07c),global route and repair,0.000,0.0,0.010,0 (33.5% of resources),,,137284,clock_tree_3.rst
+cts-6,01e346c (flow of d7469dd),clock tree and repair,-0.002,-0.007,0.010,,,,137061,clock_tree_3.rst
+grt-5,01e346c (flow of d7469dd),global route and repair,0.000,0.0,0.010,0 (33.6% of resources),,,137640,clock_tree_3.rst
+cts-7,01e346c (flow of e2f765a),clock tree and repair,0.000,0.0,-0.096 (stopped in hold repair),,,,,clock_tree_3.rst
+cts-8,01e346c (flow of dad714c),clock tree and repair,0.000,0.0,0.010,,,,136739,clock_tree_3.rst
