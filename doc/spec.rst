@@ -380,10 +380,10 @@ Every install goes to the posted-write buffer or the overflow in M1, so the next
 
 The consumer capacity is checked in M1, so the VST rename port never waits for a release. A read or read-write that hits version V is checked with two signals from the VST bank of the same number:
 
-- ``crowded``, which is 1 while the bank has a version with at least 10 consumers. The bank keeps a count of such versions, which the rename port raises when a read takes a count from 9 to 10 and the release port lowers when it takes one from 10 to 9.
+- ``crowded``, which is 1 while the bank has a version with at least 10 consumers. The bank keeps a count of such versions, which the rename port raises when a read takes a count from 9 to 10 and the release port lowers when it takes one from 10 to 9, each one cycle later.
 - ``full``, the answer to a lookup of the row that M1 names (``full_row``): 1 when that version's ``cnt`` in the status flops is 15.
 
-While ``crowded`` is 0 the operation goes on. At most four reads of one version can be on their way to its count beyond what ``crowded`` saw (the operation in M1 and three in the output queue, of which the head may be in the VST rename port), so the count stays at 13 or below. While ``crowded`` is 1, an operation that is not a replay is replayed once. M1 registers the hit version at every operation, names its row to the VST, and in every following cycle registers the answer ORed with whether a read or read-write of V is in the output queue or was taken by the VST rename port in the last cycle (whose status write the flops do not hold yet). On the replay the operation goes on when that register is 0 and is replayed again otherwise. A replay that no longer hits needs no check. Only clears pass a replayed operation, and a clear can only invalidate the entry, so the registered lookup still names the hit version.
+While ``crowded`` is 0 the operation goes on. The bank registers each step of its count before adding it, to keep the status read off the counter. At most five reads of one version can be on their way to its count beyond what ``crowded`` saw (the operation in M1, three in the output queue, of which the head may be in the VST rename port, and one in the step register), so the count stays at 14 or below. While ``crowded`` is 1, an operation that is not a replay is replayed once. M1 registers the hit version at every operation, names its row to the VST, and in every following cycle registers the answer ORed with whether a read or read-write of V is in the output queue or was taken by the VST rename port in the last cycle (whose status write the flops do not hold yet). On the replay the operation goes on when that register is 0 and is replayed again otherwise. A replay that no longer hits needs no check. Only clears pass a replayed operation, and a clear can only invalidate the entry, so the registered lookup still names the hit version.
 
 VST status stage
 ~~~~~~~~~~~~~~~~

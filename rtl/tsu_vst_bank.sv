@@ -801,13 +801,17 @@ module tsu_vst_bank
 
   // CROWDED VERSIONS
 
-  // The bank counts its versions with ten or more consumers. While there are
-  // none, the at most four reads that this count has not yet seen (one in
-  // this port, the rest in the map's output queue and M1) cannot take a
-  // count past fifteen, so map M1 needs no lookup.
+  // The bank counts its versions with ten or more consumers. The steps are
+  // registered before the count takes them, to keep the status read off the
+  // counter's adder. While the count is zero, the at most five reads that it
+  // has not yet seen (one in the step register, one in this port, the rest in
+  // the map's output queue and M1) cannot take a count past fifteen, so map
+  // M1 needs no lookup.
   logic [7:0] crowded_count;
   logic       crowded_up;
   logic       crowded_down;
+  logic       crowded_up_step;
+  logic       crowded_down_step;
 
   assign crowded_up = rename_done & rename_reads & (rename_count == 4'd9);
   assign crowded_down = release_done & (release_is_read | from_pred) & (release_count == 4'd10);
@@ -815,9 +819,13 @@ module tsu_vst_bank
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      crowded_up_step <= 1'b0;
+      crowded_down_step <= 1'b0;
       crowded_count <= '0;
     end else begin
-      crowded_count <= crowded_count + {7'b0, crowded_up} - {7'b0, crowded_down};
+      crowded_up_step <= crowded_up;
+      crowded_down_step <= crowded_down;
+      crowded_count <= crowded_count + {7'b0, crowded_up_step} - {7'b0, crowded_down_step};
     end
   end
 
