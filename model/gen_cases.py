@@ -1322,6 +1322,125 @@ def review(case):
     case.emit("POLL", 0)
     case.drain()
 
+    throughput_review(case)
+
+
+def throughput_review(case):
+    """Cases of the second review, on the VST ordering of the throughput change."""
+    rng = case.rng
+    case.emit("INTAKE_MODE", 0)
+    for group in (1, 2, 3, 4):
+        case.close(group)
+
+    # T1: the capacity check in every bank. Version A's twelve held readers keep the bank crowded,
+    # so every read of B goes through the full lookup. B's fifteen readers must all be renamed,
+    # the sixteenth waits for a release, and the seventeenth for a second one.
+    for bank in range(4):
+        upper = 0x2A5_1000 + bank
+        crowd = line_at(bank, 40, upper)
+        key = line_at(bank, 41, upper)
+        case.task([(ref.WRITE, crowd)], exec_cycles=4)
+        crowd_readers = [case.task([(ref.READ, crowd)], group=1) for _ in range(12)]
+        writer = case.task([(ref.WRITE, key)], group=2)
+        readers = [case.task([(ref.READ, key)], group=3) for _ in range(17)]
+        case.offer()
+        case.wait_held(crowd_readers[-1])
+        case.wait_held(writer)
+        case.quiet(60)
+        case.push(writer)
+        case.wait_held(readers[14])
+        case.quiet(60)
+        case.not_dispatched(readers[15])
+        case.open(1)
+        case.quiet(60)
+        case.not_dispatched(readers[15])
+        case.push(readers[0])
+        case.wait_dispatched(readers[15])
+        case.quiet(40)
+        case.not_dispatched(readers[16])
+        case.push(readers[1])
+        case.wait_dispatched(readers[16])
+        case.open(3)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+        case.close(1)
+        case.close(3)
+
+    # T2: retirements past the retire credits in one bank while reads of the same versions are
+    # renamed, so the release port waits for a credit on a row that the rename port names. The
+    # reads come at every offset from 0 to 11 cycles after the writers complete.
+    for offset in range(12):
+        upper = 0x2A6_2000 + offset
+        lines = [line_at(2, (32 * offset + n) % 256, upper) for n in range(32)]
+        writers = [case.task([(ref.WRITE, lines[4 * k + n]) for n in range(4)], group=4,
+                             exec_cycles=4) for k in range(8)]
+        case.offer()
+        case.wait_held(writers[-1])
+        case.quiet(40)
+        readers = [case.task([(ref.READ, lines[4 * k + n]) for n in range(4)], exec_cycles=4)
+                   for k in range(8)]
+        case.open(4)
+        if offset:
+            case.cycles(offset)
+        case.offer()
+        case.quiet(100)
+        case.close(4)
+    case.read(ref.REG_POOL_FREE)
+
+    # T3: a read-write and a plain write with a predecessor in one task, both in bank 3, in bursts
+    # of eight completions. The read-write's row read sends a REL_PRED that can reach the release
+    # port between the two halves of the plain write's paired entry, and the new versions retire
+    # past the credits.
+    for round_ in range(6):
+        upper = 0x2A7_3000 + round_
+        first = [line_at(3, 64 + 2 * k, upper) for k in range(8)]
+        second = [line_at(3, 65 + 2 * k, upper) for k in range(8)]
+        for k in range(8):
+            case.task([(ref.WRITE, first[k]), (ref.WRITE, second[k])], exec_cycles=4)
+        case.offer()
+        case.quiet(60)
+        burst = []
+        for k in range(8):
+            if round_ % 2:
+                burst.append(case.task([(ref.READ_WRITE, first[k])], group=4, exec_cycles=4))
+                burst.append(case.task([(ref.WRITE, second[k])], group=4, exec_cycles=4))
+            else:
+                operands = [(ref.READ_WRITE, first[k]), (ref.WRITE, second[k])]
+                if k % 2:
+                    operands.reverse()
+                burst.append(case.task(operands, group=4, exec_cycles=rng.choice((4, 6))))
+        case.offer()
+        case.wait_held(burst[-1])
+        case.quiet(40)
+        case.open(4)
+        case.quiet(100)
+        case.close(4)
+    case.read(ref.REG_POOL_FREE)
+
+    # T4: the case M1 shape in every bank, a read-write released after its next writer and after
+    # the old version's other reader, with no other release work left, so the read-write's row
+    # read and its REL_PRED are the last release work. POOL_FREE 64 cycles after STATUS.IDLE.
+    for bank in range(4):
+        upper = 0x2A8_4000 + bank
+        address = line_at(bank, 90, upper)
+        case.task([(ref.WRITE, address)], exec_cycles=4)
+        holder = case.task([(ref.READ, address)], group=3)
+        case.offer()
+        case.wait_held(holder)
+        case.quiet(60)
+        read_write = case.task([(ref.READ_WRITE, address)], group=4, exec_cycles=4)
+        next_writer = case.task([(ref.WRITE, address)], exec_cycles=4)
+        case.offer()
+        case.wait_held(read_write)
+        case.wait_dispatched(next_writer)
+        case.quiet(100)
+        case.open(3)
+        case.quiet(60)
+        case.close(3)
+        case.push(read_write)
+        case.idle_pool()
+    case.drain()
+
 
 def banks(case):
     rng = case.rng
