@@ -1439,6 +1439,66 @@ def throughput_review(case):
         case.close(3)
         case.push(read_write)
         case.idle_pool()
+
+    # T5: a chain of three waiters whose head is on operand 3 and whose next link is on
+    # operand 1, with the row written back and pushed out of the row buffer by the fresh rows
+    # of 24 held writers, so the walk reads the head from the macro. The writers are held
+    # because versions that retire at once are granted again and hit their old rows. A lost
+    # operand bit stops the walk early.
+    for bank in range(4):
+        upper = 0x2AA_6000 + bank
+        address = line_at(bank, 100, upper)
+        producer = case.task([(ref.WRITE, address)], group=2)
+        waiters = [case.task([(ref.READ, address)], exec_cycles=4),
+                   case.task([(ref.UNUSED, 0), (ref.READ, address)], exec_cycles=4),
+                   case.task([(ref.UNUSED, 0), (ref.UNUSED, 0), (ref.UNUSED, 0), (ref.READ, address)],
+                             exec_cycles=4)]
+        case.offer()
+        case.wait_held(producer)
+        case.quiet(40)
+        for k in range(24):
+            case.task([(ref.WRITE, line_at(bank, 110 + k, upper))], group=4, exec_cycles=4)
+        case.offer()
+        case.quiet(100)
+        case.push(producer)
+        for index in waiters:
+            case.wait_dispatched(index)
+        case.open(4)
+        case.quiet(60)
+        case.close(4)
+
+    # T6: every version of a bank read while the bank is crowded. Version A keeps ten held
+    # readers, then 188 held writers take nearly the whole pool of the bank (192 versions at
+    # VERSIONS 768), each followed by a reader, so the full lookup answers for each version.
+    # A probe task behind them must be dispatched while the writers are still held, because a
+    # read replayed for good would hold the map bank until its version retires.
+    for bank in range(4):
+        upper = 0x2AB_7000 + bank
+        crowd = line_at(bank, 200, upper)
+        case.task([(ref.WRITE, crowd)], exec_cycles=4)
+        crowd_readers = [case.task([(ref.READ, crowd)], group=1) for _ in range(10)]
+        case.offer()
+        case.wait_held(crowd_readers[-1])
+        readers = []
+        for k in range(188):
+            case.task([(ref.WRITE, line_at(bank, k, upper))], group=2, exec_cycles=4)
+            readers.append(case.task([(ref.READ, line_at(bank, k, upper))], group=3,
+                                     exec_cycles=4))
+        case.offer()
+        case.quiet(100)
+        probe = case.task([(ref.WRITE, line_at(bank, 199, upper))], exec_cycles=4)
+        case.offer()
+        case.wait_dispatched(probe)
+        case.open(2)
+        for index in readers:
+            case.wait_dispatched(index)
+        case.open(3)
+        case.open(1)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+        case.close(1)
+        case.close(2)
+        case.close(3)
     case.drain()
 
 
