@@ -239,3 +239,76 @@ These cases were found by the bench or by a probe of the RTL after the models ha
      - review (case S1, ``POOL_FREE`` read 64 cycles after ``STATUS.IDLE`` is seen), every run's drain
      - fails at 6161cf7 (767), passes at 0d84877
 
+
+
+Review of the throughput change
+-------------------------------
+
+The throughput change (16-row VST row buffer with fresh rows written back last, row reads that bypass it through a read stage, the paired ``REL_W`` and ``REL_NWD`` entry, retire credits with the capacity check in map M1, the drain queue of three tasks, the shared row select, the port priority on a shared row and ``STATUS.IDLE`` waiting for the banks) was reviewed by reading the RTL against the specification, cycle by cycle, for ordering and ownership faults. Each suspect became a case of the review run (cases T1 to T6 in the generator) or was traced with an event monitor built beside the bench, which is not part of the repository because the bench may not reach inside the design. Bench results are from ``make bench JOBS=3`` at d15a167 and monitor figures from the same RTL. The run record is *Review of the throughput change* in ``runs/``.
+
+No case failed on the RTL. Four rows stay open without a functional fault: V5 and V6 leave a statement of the interface or the specification untrue, V7 is an ordering rule that nothing tests, and V8 is a wording of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - V1
+     - In a crowded bank a sixteenth read of version B is renamed in the cycle after the fifteenth, while a second version A has twelve held readers. If the lookup or the count of reads on their way is wrong, B's count passes 15 and wraps to 0, and B is freed with consumers. If the lookup never clears, the read replays for good.
+     - serious if it failed
+     - None needed. M1's registered lookup counts the flops, the output queue and the read that the VST took in the last cycle, and no read passes on a lookup that misses one of them.
+     - review (case T1, every bank, and case T6, which reads every version of each bank while it is crowded), monitor (no read takes a count from 15 in any of the 12 runs)
+     - holds: the sixteenth read waits for the first release and the seventeenth for the second in every bank
+   * - V2
+     - Eight tasks of bank 2 complete together and start 32 retirements against 4 credits. Reads of the same versions are renamed 0 to 11 cycles later, so the rename port names the row on which the release port waits for a credit. If the rename port waited behind that port, the credit could never come back through map M0.
+     - serious, deadlock, if it failed
+     - None needed. The registered credit-wait flag lets the rename port go first after one cycle, and the release port yields.
+     - review (case T2 at 12 offsets), monitor (the yield is reached in the review, workload and banks runs)
+     - holds: no hang, pool full at every read
+   * - V3
+     - A ``REL_PRED`` reaches the release port between the two halves of a paired entry. If it named the pair's own P or N, ``REL_NWD(P)`` could meet a freed or reused version.
+     - serious if reachable
+     - None needed. A ``REL_PRED`` of P would need a second next writer of P, and one of N needs a read-write that read N, which waits for ``REL_W(N)`` and whose own release joins the queue behind ``REL_NWD(P)``. Between the halves only ops on other versions can come.
+     - chains and readwrite (monitor: a ``REL_PRED`` taken between halves 2 and 3 times), review (case T3, which does not reach it)
+     - holds by reading and in chains and readwrite
+   * - V4
+     - Case M1 in every bank: a read-write is released after its next writer and after its predecessor's other reader, so its new version is freed as its row read is queued, and the read's ``REL_PRED`` is the last release work. ``POOL_FREE`` is read 64 cycles after ``STATUS.IDLE``.
+     - serious if it failed
+     - None needed.
+     - review (case T4, every bank)
+     - holds: ``POOL_FREE`` reads 768
+   * - V5
+     - In case T4, bank 0, the read-write's ``REL_W(N, 1)`` is carried out at cycle 23,671 and the release queue empties. ``STATUS.IDLE`` (``status_idle``) rises at 23,672 while the row read is at the FIFO head, stays 1 at 23,673 while its ``REL_PRED`` sits in the predecessor queue (``pred_count`` 1), because ``releasing`` uses ``pred_busy``, which rises a cycle after the push. The specification says that the bank reports release work while its predecessor queue holds an op. IDLE falls to 0 at 23,674 when the port takes it, and rises again at 23,675. ``POOL_FREE`` is 767 and full at 23,676. Retirements show the same: the credit comes back when the map takes the clear, and ``STATUS.IDLE`` is 1 for a few cycles while the clear and its recheck are still in the map (135 such cycles in the review run and 3 in the workload run, with ``POOL_FREE`` up to 8 short in them). *Salmon-TSU interface* defines IDLE as no release work left in the banks.
+     - low
+     - Count ``pred_count`` instead of ``pred_busy``, the read-write row reads in flight and the map's clear queue and rechecks in ``releasing``, or define IDLE by the 64-cycle promise alone. The 64-cycle promise holds, and it holds even without the ``releasing`` term: mutant 19 of ``make mutants`` (that term stuck at 1) survives every run, T4 included.
+     - monitor on case T4 and on the review, banks, capacity, stream and workload runs. No bench case is possible, because the dip lasts one ``clk`` cycle behind the AHB crossing and the bench may not reach inside the design.
+     - open
+   * - V6
+     - In the workload run bank 0 created 2,240 fresh rows and wrote back 1,948 rows that were still fresh (banks 1 and 3: 2,130 of 2,240). After warm-up the 16 rows stay valid, because a write-back leaves a clean valid row, so the condition "all 16 rows valid" that allows a fresh row to go back holds in every cycle. Fresh rows are therefore written back in every cycle without a macro read, and the VST macros are busy in 95% of the cycles with a slot in flight (8,858 of 9,315 in bank 0). The specification says that most fresh rows never reach the macro. The rate is not affected (425.17 M tasks/s), because write-backs only take cycles without a read.
+     - moderate
+     - Write a fresh row back only when no row is clean or empty (no victim), or correct the specification and the macro activity of the power estimate.
+     - monitor on the workload and stream runs
+     - open
+   * - V7
+     - The read stage reads the macro again while its wake or predecessor output is full, and an op at the FIFO head on the stage's row must then wait (``head_blocked``). Only case M1 can put such an op there: the stage holds a read-write's row read, its new version has been freed, granted again, and its new fresh row reaches the head, which could be written back before the stage reads the row again. Over the 12 runs the stage read again once (readwrite, bank 0) and ``head_blocked`` was never 1 with an op at the head. The pipeline model does not reach case M1, so neither the models nor the bench check this rule.
+     - low
+     - None in the RTL. A directed case needs the predecessor queue full for longer than a free, a reclaim, a grant and a rename take. That may not be reachable, because the usual reason for a full predecessor queue is a full free FIFO, which also holds back the reclaim of the freed version. Not written.
+     - none
+     - open, not covered
+   * - V8
+     - The specification says that the rename port waits a cycle when both ports name one version. The RTL holds it while the release port is active on that row, which is longer when the release port holds for the free FIFO or for room in the macro FIFO.
+     - low
+     - Correct the specification. Both holds end without the rename port, because the free FIFO drains to the allocator and the macro FIFO drains through the wake and predecessor outputs, of which the release port serves the predecessor queue first.
+     - by reading
+     - open (text)
+   * - V9
+     - The mutants of the throughput change's record left alive the full lookup's compare and bit 1 of a VST macro's write data. Each such mutant changes one version or one bit, and no run read every version of a crowded bank, or walked a chain with a successor whose head on operand 1 or 3 came back from the macro. First forms of both cases passed with the mutants on. A read replayed for good stops replaying once its version retires, so T6 probes the map bank while the writers are still held. Writers that retire at once are granted their old versions again and hit their old rows, so the 24 writers of T5 are held to push the chain's row out of the buffer.
+     - moderate (test gap)
+     - Cases T5 and T6.
+     - review (cases T5 and T6)
+     - closed: both pass on the RTL and fail with survivors 13, 95 and 103 of ``make mutants`` at 9e02213 switched on
