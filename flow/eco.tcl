@@ -56,8 +56,8 @@ if {$repair_markers && [dict size $marked] > 0} {
 
 # GUIDES
 # The global router's database callbacks come with the guides. On a master swap they crash without a
-# router in the session, and with one they destroy the wires of every net on the swapped cell. The timing
-# repair therefore runs in a session of its own on a copy without guides.
+# router in the session, and with one they destroy the wires of every net on the swapped cell. The swaps
+# therefore run in a session of their own on a copy without guides.
 foreach net [$block getNets] {
   $net clearGuides
 }

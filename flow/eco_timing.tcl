@@ -56,13 +56,14 @@ report_slack before
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   puts "eco nothing to repair"
   check_wires $block
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
   exit
 }
 
 # REPAIR BY THRESHOLD SWAP
 # The cell flavors share footprint and pins and differ only in their implant layers, so a swap leaves
-# every wire in place and needs no routing. Sizing and buffering would move cells under routed wires.
+# every wire in place and needs no routing. Sizing and buffering follow in the next session, which routes
+# the nets that they change.
 set unrouted [unrouted_nets $block]
 # Both loops pick cells before any is swapped, since path objects go stale once timing is updated by a
 # swap or by a query of the other check, and keep each path as its output pins and the delays to them.
@@ -159,4 +160,4 @@ set setup_left [llength [find_timing_paths -path_delay max -slack_max 0 -group_p
 set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 puts "eco endpoints left: setup $setup_left, hold $hold_left"
 check_wires $block
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb

@@ -53,8 +53,9 @@ $(TSU_STAMPS)/route: $(TSU_RESULTS)/5_1_grt.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/5_1_grt.odb
 
 $(TSU_STAMPS)/eco: $(TSU_RESULTS)/5_3_fillcell.odb tsu-stage-inputs
-	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/5_3_fillcell.odb \
-		$(TSU_RESULTS)/5_1_grt.sdc $(TSU_REPORTS)/5_route_drc.rpt flow/eco.tcl flow/eco_timing.tcl
+	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE) TSU_ECO_ROUTE=$(TSU_ECO_ROUTE)" $(TSU_RESULTS)/5_3_fillcell.odb \
+		$(TSU_RESULTS)/5_1_grt.sdc $(TSU_REPORTS)/5_route_drc.rpt flow/eco.tcl flow/eco_timing.tcl \
+		flow/eco_common.tcl flow/eco_route.tcl flow/eco_window.tcl flow/eco_splice.tcl flow/eco_report.tcl
 
 $(TSU_STAMPS)/final: $(TSU_RESULTS)/5_route.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/5_route.odb flow/layer_rc.tcl
@@ -80,10 +81,17 @@ $(TSU_RESULTS)/5_3_fillcell.odb: $(TSU_STAMPS)/route
 	$(TSU_ORFS) do-5_2_route do-5_3_fillcell
 
 # The router's last markers and the last setup and hold misses are repaired on the routed database, the
-# latter with extracted parasitics. With nothing to repair the stage passes the database through.
+# latter with extracted parasitics. With nothing to repair the stage passes the database through. Sizing,
+# buffering and the detailed route of the nets that they change run only with TSU_ECO_ROUTE = 1.
+TSU_ECO_ROUTE ?= 0
 $(TSU_RESULTS)/5_route.odb: $(TSU_STAMPS)/eco
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing
+	TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route
+	TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_window.tcl) RUN_LOG_NAME_STEM=5_4_eco_window
+	TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_splice.tcl) RUN_LOG_NAME_STEM=5_4_eco_splice
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_fast CORNERS=fast
 	$(TSU_ORFS) do-5_route.sdc
 
 $(TSU_RESULTS)/6_final.gds: $(TSU_STAMPS)/final

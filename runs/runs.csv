@@ -26,3 +26,9 @@ eco-3,01e346c (ECO stage of 4a43bb5 on route-1),ECO on the routed database of ro
 eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.15,-0.004,,0 (router markers),,145246,routing_2.rst
 signoff-2,01e346c (flow of 3305fb4),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 signoff-3,01e346c (flow of 3305fb4; pending of c452347),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
+eco-5,01e346c (ECO stage of eco_2.rst; swap sessions as eco-4),ECO on the routed database of route-2 with the routed repair off,-0.019,-0.15,-0.004,,0 (router markers),,145246,eco_2.rst
+eco-5a,01e346c (ECO stage of eco_2.rst),routed repair; whole-die detailed route stopped at 29 GB,,,,,,,145345,eco_2.rst
+eco-5b,01e346c (ECO stage of eco_2.rst),routed repair; whole-die detailed route stopped at 21 GB,,,,,,,145345,eco_2.rst
+eco-5c,01e346c (ECO stage of eco_2.rst),routed repair; 133 touched nets without guides after the incremental global route,,,,,,,145345,eco_2.rst
+eco-5d,01e346c (ECO stage of eco_2.rst),routed repair; window copy failed on a dont_touch spare (ODB-0370),,,,,,,145345,eco_2.rst
+eco-5e,01e346c (ECO stage of eco_2.rst),routed repair; window detailed route stopped at 19 GB with 1083 markers at 30%,,,,,,,145345,eco_2.rst

@@ -1,0 +1,192 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+if {![env_var_equals TSU_ECO_ROUTE 1] || ![file exists $::env(RESULTS_DIR)/5_4_eco_repaired.odb]} {
+  exit
+}
+load_design 5_4_eco_repaired.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+source $::env(TSU_ROOT)/flow/eco_common.tcl
+
+# WINDOWS
+# A detailed route of the whole die loads every wired net into its workers and cuts it at their edges
+# (eco-5a and eco-5b passed 29 and 21 GB in their first pass). The touched nets are therefore routed in
+# this copy, which keeps only what lies within 5 um of their guides, and the splice session takes their
+# wires back into the full database. Long nets keep half the design in the copy, and its first pass
+# still passed 19 GB at 30% (eco-5e).
+set halo 5000
+set bin 20000
+set touched [dict create]
+set windows {}
+set bins [dict create]
+set file [open $::env(RESULTS_DIR)/5_4_eco_touched.txt]
+while {[gets $file line] >= 0} {
+  set name [lindex $line 0]
+  set net [$block findNet $name]
+  dict set touched $name 1
+  set box {}
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    set box [list {*}$box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  if {[llength $box] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach {x0 y0 x1 y1} $box {
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set window [list [expr {[tcl::mathfunc::min {*}$xs] - $halo}] [expr {[tcl::mathfunc::min {*}$ys] - $halo}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $halo}] [expr {[tcl::mathfunc::max {*}$ys] + $halo}]]
+  set number [llength $windows]
+  lappend windows $window
+  lassign $window x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      dict lappend bins $i,$j $number
+    }
+  }
+}
+close $file
+puts "eco windows: [llength $windows]"
+
+proc in_window {x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
+    for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
+      if {![dict exists $::bins $i,$j]} {
+        continue
+      }
+      foreach number [dict get $::bins $i,$j] {
+        lassign [lindex $::windows $number] u0 v0 u1 v1
+        if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# KEPT NETS AND CELLS
+# A wired net that enters a window stays whole, with every cell on it, so that no wire ends at a missing
+# pin. Cells in a window stay for their pin shapes and obstructions. The spares lose their dont_touch in
+# this copy only, so that they can be removed.
+set decoder [odb::dbWireDecoder]
+set kept [dict create]
+set cells [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set wire [$net getWire]
+  if {![dict exists $touched $name]} {
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode == 4} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == 5} {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0 || ![in_window [expr {[tcl::mathfunc::min {*}$xs] - 1000}] [expr {[tcl::mathfunc::min {*}$ys] - 1000}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + 1000}] [expr {[tcl::mathfunc::max {*}$ys] + 1000}]]} {
+      continue
+    }
+  }
+  dict set kept $name 1
+  foreach iterm [$net getITerms] {
+    dict set cells [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    dict set cells [$inst getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+set removed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $kept [$net getName]]} {
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    incr removed_nets
+  }
+}
+set removed_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+puts "eco window copy: [dict size $kept] nets and [dict size $cells] cells kept, $removed_nets nets and $removed_cells cells removed"
+set signatures [wire_signatures $block]
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of an untouched net next to a new cell. That net then loses
+# its wire as well, joins the touched nets and the route is run again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set split [string last / $pin]
+  set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  puts "eco route attempt $attempt stopped at $pin, net [$net getName] unwired"
+  dict set touched [$net getName] 1
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts "eco routing markers left: $markers"
+
+# A neighbour that the router moved here would not match its wire in the full database, so none may move.
+set moved 0
+set after [wire_signatures $block]
+dict for {name signature} $signatures {
+  if {![dict exists $touched $name] && (![dict exists $after $name] || [dict get $after $name] ne $signature)} {
+    puts "eco neighbour moved: $name"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "ECO: the router moved $moved untouched nets in the window copy"
+}
+set file [open $::env(RESULTS_DIR)/5_4_eco_touched.txt w]
+foreach name [dict keys $touched] {
+  puts $file [list $name]
+}
+close $file
+write_def $::env(RESULTS_DIR)/5_4_eco_window.def
