@@ -83,6 +83,9 @@ Each attempt was stopped or failed before any wire of a touched net reached the 
    * - eco-5e
      - window copy, 75,058 nets and 98,602 cells kept
      - 2.9 GB at the start, 19.0 GB and 1,083 markers at 30%, stopped
+   * - eco-5f
+     - window copy without the far cells of kept nets (68,675 cells), a trial script outside the flow
+     - 2.5 GB at the start, 9.5 GB at 10%, 17.9 GB and 23,917 markers at 50%, 18.5 GB when stopped
 
 The router treats every net that is still wired as routed (RipUpMode INCR in its first three passes), but its workers still copy each wired net that crosses their box and cut its segments at the box edge, by our reading of the worker's initialization code. The memory rose by up to 10 GB for each tenth of the die in every run, whether 145,000 or 75,000 wired nets were loaded. We stopped each run at the session's share of 18 GB. The route stage itself took 28 GB at 13 threads.
 
@@ -146,6 +149,6 @@ What failed or went unchecked
 -----------------------------
 
 - No routed repair was completed, so setup, hold and slew stay open as in signoff-3. ``make final`` and ``signoff run --only slack,electrical`` were not run on an ECO result.
-- The window copy kept half the design, because every long or high-fanout net that enters a window keeps all its cells. Its first pass had 1,083 markers at 30%, which we did not examine. A copy that keeps only the wires near each window, or routing with more memory than the 18 GB share, are the next candidates.
+- The window copy kept half the design, because every long or high-fanout net that enters a window keeps all its cells. Its first pass had 1,083 markers at 30%, which we did not examine. Without those far cells (eco-5f) the wires that ended at removed pins gave 23,917 markers, and the memory still reached 18 GB. A copy that clips the kept wires at each window, or routing with more memory than the 18 GB share, are the next candidates.
 - The claim that the router cuts kept wires comes from reading its code. We did not see a cut wire in a database, and the wire check was not run after a router pass.
 - ``make eco`` was not run as a whole after these changes. The sessions were run one at a time with the recipe's commands.

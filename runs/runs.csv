@@ -32,3 +32,4 @@ eco-5b,01e346c (ECO stage of eco_2.rst),routed repair; whole-die detailed route 
 eco-5c,01e346c (ECO stage of eco_2.rst),routed repair; 133 touched nets without guides after the incremental global route,,,,,,,145345,eco_2.rst
 eco-5d,01e346c (ECO stage of eco_2.rst),routed repair; window copy failed on a dont_touch spare (ODB-0370),,,,,,,145345,eco_2.rst
 eco-5e,01e346c (ECO stage of eco_2.rst),routed repair; window detailed route stopped at 19 GB with 1083 markers at 30%,,,,,,,145345,eco_2.rst
+eco-5f,01e346c (ECO stage of eco_2.rst; trial window script),routed repair; window copy without far cells stopped at 18.5 GB with 23917 markers,,,,,,,145345,eco_2.rst
