@@ -44,3 +44,10 @@ cts-6,01e346c (flow of d7469dd),clock tree and repair,-0.002,-0.007,0.010,,,,137
 grt-5,01e346c (flow of d7469dd),global route and repair,0.000,0.0,0.010,0 (33.6% of resources),,,137640,clock_tree_3.rst
 cts-7,01e346c (flow of e2f765a),clock tree and repair,0.000,0.0,-0.096 (stopped in hold repair),,,,,clock_tree_3.rst
 cts-8,01e346c (flow of dad714c),clock tree and repair,0.000,0.0,0.010,,,,136739,clock_tree_3.rst
+eco-5,01e346c (ECO stage of eco_2.rst; swap sessions as eco-4),ECO on the routed database of route-2 with the routed repair off,-0.019,-0.15,-0.004,,0 (router markers),,145246,eco_2.rst
+eco-5a,01e346c (ECO stage of eco_2.rst),routed repair; whole-die detailed route stopped at 29 GB,,,,,,,145345,eco_2.rst
+eco-5b,01e346c (ECO stage of eco_2.rst),routed repair; whole-die detailed route stopped at 21 GB,,,,,,,145345,eco_2.rst
+eco-5c,01e346c (ECO stage of eco_2.rst),routed repair; 133 touched nets without guides after the incremental global route,,,,,,,145345,eco_2.rst
+eco-5d,01e346c (ECO stage of eco_2.rst),routed repair; window copy failed on a dont_touch spare (ODB-0370),,,,,,,145345,eco_2.rst
+eco-5e,01e346c (ECO stage of eco_2.rst),routed repair; window detailed route stopped at 19 GB with 1083 markers at 30%,,,,,,,145345,eco_2.rst
+eco-5f,01e346c (ECO stage of eco_2.rst; trial window script),routed repair; window copy without far cells stopped at 18.5 GB with 23917 markers,,,,,,,145345,eco_2.rst
