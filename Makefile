@@ -36,3 +36,4 @@ signoff: final
 include model/model.mk
 include checks/checks.mk
 include flow/flow.mk
+include flow/eco_b.mk

@@ -1277,6 +1277,41 @@ def review(case):
     case.emit("POLL", 0)
     case.drain()
 
+    # R3: a superseded version whose last read is released while its next writer still runs. Revision B
+    # frees it at once and revision A holds it, so the two revisions read different pool counts. The
+    # pool is then filled, which grants the freed version again in revision B before the next writer's
+    # completion arrives for it.
+    r = 0x8_7000_0000
+    case.segment()
+    first_writer = case.task([(ref.WRITE, r)], exec_cycles=4)
+    reader = case.task([(ref.READ, r)], group=16, exec_cycles=4)
+    next_writer = case.task([(ref.WRITE, r)], group=16, exec_cycles=4)
+    case.offer()
+    case.wait_dispatched(first_writer)
+    case.wait_held(reader)
+    case.wait_held(next_writer)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+    case.push(reader)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+    first = len(case.records)
+    for _ in range((1024 - 8) // 4):
+        case.task([(ref.WRITE, r + 0x1000 + 64 * n) for n in range(4)], group=17, exec_cycles=4)
+        r += 0x100
+    case.fill(first, (1024 - 8) // 4, 4, 8)
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+    case.push(next_writer)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+    case.open(17)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+    case.open(16)
+    case.drain()
+
 
 def banks(case):
     rng = case.rng

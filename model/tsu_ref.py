@@ -166,7 +166,7 @@ class Scheduler:
 
     # FREE AND RETIRE DECISIONS
     def settle(self, version):
-        if version.number not in self.table or version.consumers or not version.ready:
+        if self.table.get(version.number) is not version or version.consumers or not version.ready:
             return
         if version.superseded:
             if self.revision == "B" or version.next_done:
@@ -354,7 +354,8 @@ class Scheduler:
                 if waiter.pending == 0 and waiter.state == "waiting":
                     self.make_ready(waiter)
             new.waiters = []
-            if old is not None:
+            # Revision B may have freed the predecessor and granted its number again.
+            if old is not None and self.revision == "A":
                 old.next_done = True
                 self.settle(old)
             self.settle(new)

@@ -13,6 +13,13 @@ module tsu_tb;
   localparam int NONE = 'hFFFF;
   localparam real SKEW = 0.1;  // ns after each edge, so that no flop sees an input change at its own edge
 
+  // Revision B's case files carry the pool counts of its own release rule.
+`ifdef TSU_REVISION_B
+  localparam string CASES = "tests/cases/revb/";
+`else
+  localparam string CASES = "tests/cases/";
+`endif
+
   // task states
   localparam int OFFERED = 0;
   localparam int TAKEN = 1;
@@ -1476,7 +1483,7 @@ module tsu_tb;
       test_name = "none";
       fail("no +test=NAME given");
     end
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {CASES, test_name, ".hex"};
     for (int n = 0; n < 16384; n++) cases[n] = '0;
     $readmemh(path, cases);
     summary = cases[SUMMARY];

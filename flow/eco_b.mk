@@ -1,0 +1,76 @@
+REVB_WORK ?= build/revb
+REVB_RTL = $(REVB_WORK)/rtl
+REVB_DESIGN_JSON = $(REVB_WORK)/tsu_revb.json
+REVB_SYNTH_WORK = $(REVB_WORK)/synth
+REVB_SYNTH = $(REVB_SYNTH_WORK)/results/asap7/tsu/base/1_2_yosys.v
+REVB_RESULTS = $(TSU_WORK)/results/asap7/tsu/revb
+REVB_LOGS = $(TSU_WORK)/logs/asap7/tsu/revb
+REVB_REPORTS = $(TSU_WORK)/reports/asap7/tsu/revb
+
+# Revision A's signed-off database is the start: its wires are the ones that sign-off passed, and the
+# [frozen] check of revision B compares against it.
+REVB_START_ODB = $(TSU_RESULTS)/6_final.odb
+REVB_START_NETLIST = $(TSU_RESULTS)/6_final.v
+
+.PHONY: revb-rtl revb-synth eco-b revb-bench
+
+# PATCHED RTL
+# A fresh copy of rtl/ takes the patch, so rtl/ itself stays revision A.
+revb-rtl: $(REVB_DESIGN_JSON)
+
+$(REVB_WORK)/rtl.stamp: eco/revb.patch $(TSU_RTL)
+	rm -rf $(REVB_RTL)
+	mkdir -p $(REVB_WORK)
+	cp -r rtl $(REVB_RTL)
+	patch -p1 -d $(REVB_WORK) --no-backup-if-mismatch < eco/revb.patch
+	touch $@
+
+# Revision B's design is revision A's with the patched copy as its RTL, the bench built for the
+# revision and the case files made with revision B's release rule.
+$(REVB_DESIGN_JSON): $(REVB_WORK)/rtl.stamp design.json
+	jq --arg rtl $(REVB_RTL)/ '.files |= map(sub("^rtl/"; $$rtl)) | .bench.defines = ["TSU_REVISION_B"] | .bench.data |= map(sub("^tests/cases/"; "tests/cases/revb/"))' \
+		design.json > $@
+
+revb-bench: $(REVB_DESIGN_JSON)
+	signoff run signoff/tsu_revb.toml --only lock,design,bench -j $(JOBS) --out build/signoff/revb_bench
+
+# SYNTHESIS
+# The synthesis script and settings are revision A's, in a work folder of their own.
+revb-synth: $(REVB_SYNTH)
+
+$(REVB_SYNTH): $(REVB_DESIGN_JSON) constraints/tsu_func.sdc constraints/tsu_common.sdc flow/synth.tcl \
+		flow/synth_units.tcl flow/config.mk
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+		TSU_WORK=$(abspath $(REVB_SYNTH_WORK)) TSU_DESIGN_JSON=$(abspath $(REVB_DESIGN_JSON)) \
+		NUM_CORES=$(TSU_CORES) DONT_USE_CELLS='$(TSU_DONT_USE)' do-yosys-canonicalize do-yosys
+
+# PATCH
+# The changed registers are found by simulating both netlists on shared register and port values, and
+# the patch re-drives the database's nets where the two first differ.
+REVB_PATCH = $(REVB_WORK)/eco/patch.tcl
+REVB_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
+$(REVB_PATCH): $(REVB_SYNTH) $(REVB_START_NETLIST) flow/eco_patch.py
+	mkdir -p $(dir $@)
+	python3 flow/eco_patch.py --new $(REVB_SYNTH) --old $(REVB_START_NETLIST) --liberty $(REVB_LIBERTY) \
+		--out $@ --report $(REVB_WORK)/eco/patch_report.txt
+
+# ECO
+# The patch goes into a copy of the start database as the flow variant revb, whose finish stage then
+# writes the final database, netlist, parasitics and GDS.
+REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	TSU_WORK=$(abspath $(TSU_WORK)) TSU_DESIGN_JSON=$(abspath $(REVB_DESIGN_JSON)) FLOW_VARIANT=revb \
+	NUM_CORES=$(TSU_CORES) DONT_USE_CELLS='$(TSU_DONT_USE)'
+
+eco-b: $(REVB_RESULTS)/6_final.gds
+
+$(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl
+	mkdir -p $(REVB_RESULTS)
+	cp $(REVB_START_ODB) $(REVB_RESULTS)/5_route_start.odb
+	cp $(TSU_RESULTS)/6_final.sdc $(REVB_RESULTS)/5_route_start.sdc
+	$(REVB_ORFS) run RUN_SCRIPT=$(abspath flow/eco_b.tcl) RUN_LOG_NAME_STEM=5_4_eco_b REVB_PATCH=$(abspath $(REVB_PATCH))
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/5_route.odb
+	$(REVB_ORFS) do-finish
+	$(REVB_ORFS) do-gds
