@@ -1284,8 +1284,8 @@ def review(case):
     r = 0x8_7000_0000
     case.segment()
     first_writer = case.task([(ref.WRITE, r)], exec_cycles=4)
-    reader = case.task([(ref.READ, r)], group=16, exec_cycles=4)
-    next_writer = case.task([(ref.WRITE, r)], group=16, exec_cycles=4)
+    reader = case.task([(ref.READ, r)], group=2, exec_cycles=4)
+    next_writer = case.task([(ref.WRITE, r)], group=2, exec_cycles=4)
     case.offer()
     case.wait_dispatched(first_writer)
     case.wait_held(reader)
@@ -1297,19 +1297,20 @@ def review(case):
     case.read(ref.REG_POOL_FREE)
     first = len(case.records)
     for _ in range((1024 - 8) // 4):
-        case.task([(ref.WRITE, r + 0x1000 + 64 * n) for n in range(4)], group=17, exec_cycles=4)
+        case.task([(ref.WRITE, r + 0x1000 + 64 * n) for n in range(4)], group=3, exec_cycles=4)
         r += 0x100
     case.fill(first, (1024 - 8) // 4, 4, 8)
     case.offer()
     case.quiet(100)
-    case.read(ref.REG_POOL_FREE)
+    # The fill leaves the same number of free versions at any VERSIONS, so the free count is read.
+    case.read(ref.REG_POOL_FREE, case.model.pool_free(), case.model.pool_free())
     case.push(next_writer)
     case.quiet(60)
-    case.read(ref.REG_POOL_FREE)
-    case.open(17)
+    case.read(ref.REG_POOL_FREE, case.model.pool_free(), case.model.pool_free())
+    case.open(3)
     case.quiet(100)
     case.read(ref.REG_POOL_FREE)
-    case.open(16)
+    case.open(2)
     case.drain()
 
 
