@@ -170,8 +170,8 @@ Second reading
      - In revision B a write hit frees the superseded version V at rename and V is granted again. When the next writer completes, its next-writer-done event tests V once more and frees the reused version a second time.
      - serious
      - In revision B the next-writer-done event neither tests nor updates the predecessor. The ECO carries this change.
-     - review on revision B (write after write with the first writer completing first, and reuse of the freed version), message model with the revision B rule
-     - not built yet: both models fail without the gate and pass with it
+     - review on both revisions (a superseded version's last read released while its next writer runs, then the pool filled so that revision B grants the freed version again before the next writer completes), message model with the revision B rule
+     - fixed in the RTL patch of revision B: its review run passes, and both models fail without the gate and pass with it
    * - R4
      - At one task every two cycles each table half has four cycles per column group per task. The row write, the completion read and one link read per waiter fill the operand group, so a chain that needs one more read slows the rate.
      - serious
@@ -183,7 +183,7 @@ Second reading
      - serious
      - Each VST status port sends at most one free per cycle into the bank's free FIFO, which takes two writes per cycle and holds the ports when it is full.
      - capacity on revision B (frees from both ports of one bank in one cycle), every run ending with ``POOL_FREE`` equal to ``VERSIONS``
-     - revision A ports in place, review case passes; revision B not built yet
+     - revision B's free at supersede takes the rename port's free, which eviction frees use too; revision B's capacity and review runs pass and every run ends with ``POOL_FREE`` equal to ``VERSIONS``
 
 
 Model findings

@@ -10,22 +10,25 @@ set start_place [dict create]
 set placed_cells 0
 foreach inst [$block getInsts] {
   dict set start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && ![string match FILLER* [[$inst getMaster] getName]]} {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
     incr placed_cells
   }
 }
-puts "eco-b start: $placed_cells placed cells without fill"
+puts "eco-b start: $placed_cells placed cells without fill and taps"
 
-# The global router records from here on which nets the edits touch.
-source_env_var_if_exists FASTROUTE_TCL
-if {![env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-global_route -start_incremental
 
-proc net_named {name} {
+# The database keeps the brackets of a hierarchical name escaped, the netlist writer does not.
+proc find_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc net_named {name} {
+  set net [find_net $name]
   if {$net eq "NULL"} {
     error "ECO-B: no net $name in the database"
   }
@@ -101,7 +104,7 @@ foreach name [dict keys $new_nets] {
 proc target_of {cell} {
   set points {}
   foreach input [dict get $cell inputs] {
-    set net [[ord::get_db_block] findNet [lindex $input 1 0]]
+    set net [find_net [lindex $input 1 0]]
     if {$net ne "NULL" && ![string match eco_b_net_* [$net getName]] && ![string match %* [lindex $input 1 0]]} {
       set place [net_place $net]
       if {$place ne {}} {
@@ -238,12 +241,6 @@ foreach name [dict keys $cells] {
       set inst [lindex $nearest 1]
       dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $inst]
       $inst setDoNotTouch 0
-      foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-          dict set touched [[$term getNet] getName] 1
-          $term disconnect
-        }
-      }
       lappend used_spares [$inst getName]
     }
   }
@@ -259,12 +256,61 @@ foreach name [dict keys $cells] {
   dict set implemented $name $inst
 }
 
+# PLACEMENT
+# Every start cell is locked, so that the legalizer can move only the new ones. This comes before the
+# router's incremental mode, whose callbacks would take every instance whose status is set as touched.
+global_connect
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added [$inst getName]] >= 0} continue
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_place $name] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_place $name]} {
+    incr moved
+  }
+}
+puts "eco-b placement: $moved start cells moved, limit [expr {$placed_cells / 100}]"
+
 # CONNECTIONS
+# The global router records from here on which nets the edits touch. Fill is taken out before, since
+# the router's callbacks crash on the destruction of an instance.
+source_env_var_if_exists FASTROUTE_TCL
+if {![env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental
+
+foreach name $used_spares {
+  foreach term [[$block findInst $name] getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      dict set touched [[$term getNet] getName] 1
+      $term disconnect
+    }
+  }
+}
+
 proc nearest_net {candidates place} {
   set block [ord::get_db_block]
   set best {}
   foreach name $candidates {
-    set net [$block findNet $name]
+    set net [find_net $name]
     if {$net eq "NULL"} continue
     set where [net_place $net]
     set d [expr {$where eq {} || $place eq {} ? 0 : [distance $where $place]}]
@@ -374,7 +420,8 @@ set queue $swept_from
 while {[llength $queue] > 0} {
   set inst [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  if {[catch {$inst getName} name]} continue
+  set name [$inst getName]
+  if {$name in $removed} continue
   set master [$inst getMaster]
   if {[$master isBlock] || [string match spare_* $name] || [$inst isDoNotTouch]
       || [regexp {^(SDF|DFF|ICG|TAP|FILLER|DECAP)} [$master getName]]} continue
@@ -399,48 +446,19 @@ while {[llength $queue] > 0} {
       }
     }
   }
-  lappend removed $name
-  odb::dbInst_destroy $inst
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset touched $name
-    odb::dbNet_destroy $net
+  # The router's callbacks crash on an instance's destruction, so the dead cell only loses its nets
+  # here and is destroyed once routing is done.
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      $term disconnect
+    }
   }
+  lappend removed $name
 }
 puts "eco-b cells: [llength $added] added, [llength $used_spares] spares used, [llength $removed] removed, $fill_removed fill cells taken out"
 
-# PLACEMENT
-# Every start cell is locked, so that the legalizer can move only the new ones.
-global_connect
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added [$inst getName]] >= 0} continue
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst isPlaced]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name status} $statuses {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus $status
-  }
-}
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_place $name] || [string match FILLER* [[$inst getMaster] getName]]} continue
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_place $name]} {
-    incr moved
-  }
-}
-puts "eco-b placement: $moved start cells moved, limit [expr {$placed_cells / 100}]"
+# The logic and placement of revision B, before any wire is changed.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_b_placed.odb
 
 # ROUTING
 # Touched nets lose their wires and are routed again; every other wire stays.
@@ -453,7 +471,9 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco-b routing: [dict size $touched] nets touched"
-global_route -end_incremental
+# The touched nets cross regions that the kept wires already fill. A few overflow rounds are enough,
+# since the detailed router takes the guides only as a start.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -463,6 +483,18 @@ detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "ECO-B: nets left unrouted"
 }
+
+foreach name $removed {
+  odb::dbInst_destroy [$block findInst $name]
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
 
 # FIGURES
 set report [open $::env(REPORTS_DIR)/eco_b.txt w]

@@ -591,117 +591,80 @@ def main():
         log(f"register gone {name}")
 
     # RECTIFICATION
-    # Behind each disagreeing point the database has nets whose functions the new netlist lacks, and the
-    # new netlist has nets that the database lacks. The earliest of each, those whose inputs both have,
-    # are paired: a database net is re-driven with a new function when that makes more points agree
-    # than it breaks. Cells behind a re-driven net stay as they are. Points left over take a copy of
-    # their cone.
+    # From each disagreeing point the two netlists are walked back together, gate by gate. Where both
+    # gates have the same function and all inputs but one agree, the walk follows that input. Where
+    # they part, the database's net is re-driven with a copy of the new netlist's gate and of whatever
+    # the database lacks behind it. Repair buffers of the database are stepped through.
     def usable(net, model):
         if net.startswith("%") or net in model.clock:
             return False
         driver = model.driver.get(net)
         return driver is not None and model.kind[driver[0]] == "comb" and not driver[0].startswith("spare_")
 
-    new_values = set(v for n, v in new_sig.items() if weight_ok(v))
+    def step_buffers(net):
+        for _ in range(64):
+            driver = old.driver.get(net)
+            if driver is None or old.kind[driver[0]] != "comb":
+                return net
+            master = old.netlist.insts[driver[0]][0]
+            inputs = old.fanin(net)[1]
+            if base_function(master) != "BUF" or len(inputs) != 1:
+                return net
+            net = inputs[0][1]
+        return net
 
-    def earliest(start, model, signatures, other_values):
-        result = []
-        stack = [start]
-        seen = set()
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            value = signatures.get(net, 0)
-            if not usable(net, model) or (weight_ok(value) and value in other_values):
-                continue
-            _name, inputs = model.fanin(net)
-            missing = [n for _pin, n in inputs if not n.startswith("%")
-                       and not (weight_ok(signatures.get(n, 0)) and signatures.get(n) in other_values)]
-            if missing:
-                stack += missing
-            else:
-                result.append(net)
-        return result
-
-    def inputs_of(net, model, signatures):
-        return {signatures.get(n) for _pin, n in model.fanin(net)[1]}
-
-    def region(start, model, signatures, other_values):
-        """Nets behind start whose functions the other netlist lacks."""
-        result = []
-        stack = [start]
-        seen = set()
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            value = signatures.get(net, 0)
-            if not usable(net, model) or (weight_ok(value) and value in other_values):
-                continue
-            result.append(net)
-            stack += [n for _pin, n in model.fanin(net)[1] if not n.startswith("%")]
-        return result
-
-    def cost(net, old_values):
-        return len(region(net, new, new_sig, old_values))
-
-    point_of = defaultdict(list)
-    for key in new_points:
-        if key[0] not in added:
-            point_of[old_points[key]].append(key)
-    current = dict(old_sig)
     rectify = {}
-    wrong = set(changed)
-    for round_number in range(64):
-        if not wrong:
-            break
-        old_values = set(v for n, v in current.items() if weight_ok(v))
-        frontier_old = set()
-        frontier_new = set()
-        for key in wrong:
-            frontier_old.update(earliest(old_points[key], old, current, new_values))
-            frontier_new.update(region(new_points[key], new, new_sig, old_values))
-        best = None
-        for a in sorted(frontier_old):
-            if a in rectify:
-                continue
-            mine = inputs_of(a, old, current)
-            ranked = sorted(frontier_new, key=lambda b: -len(mine & inputs_of(b, new, new_sig)))
-            # A net that the database already has can take a's place too, found among a's own inputs
-            # and theirs.
-            nearby = []
-            for _pin, n in old.fanin(a)[1]:
-                nearby.append(n)
-                nearby += [m for _p, m in old.fanin(n)[1]]
-            nearby = [n for n in dict.fromkeys(nearby) if not n.startswith("%") and n not in old.clock]
-            for b in ranked[:6] + [("old", n) for n in nearby]:
-                value = current.get(b[1]) if isinstance(b, tuple) else new_sig[b]
-                if value is None:
-                    continue
-                delta = old.propagate(current, {a: value})
-                fixed = broken = 0
-                for net_old in delta.keys() & point_of.keys():
-                    for key in point_of[net_old]:
-                        now = delta[net_old] == new_sig.get(new_points[key])
-                        before = key not in wrong
-                        fixed += now and not before
-                        broken += before and not now
-                score = fixed - broken
-                size = 0 if isinstance(b, tuple) else cost(b, old_values)
-                if score > 0 and (best is None or (score, -size) > best[0]):
-                    best = ((score, -size), a, b, delta)
-        if best is None:
-            break
-        (score, _size), a, b, delta = best
+    visited = set()
+
+    def align(a, b):
+        a = step_buffers(a)
+        if a in visited:
+            return
+        visited.add(a)
+        if old_sig.get(a) == new_sig.get(b):
+            return
+        driver_a = old.driver.get(a)
+        driver_b = new.driver.get(b)
+        if driver_a is None or driver_b is None or old.kind[driver_a[0]] != "comb" \
+                or new.kind[driver_b[0]] != "comb" or not usable(a, old):
+            rectify[a] = b
+            return
+        inputs_a = old.fanin(a)[1]
+        inputs_b = new.fanin(b)[1]
+        same_function = base_function(old.netlist.insts[driver_a[0]][0]) \
+            == base_function(new.netlist.insts[driver_b[0]][0])
+        if not same_function or len(inputs_a) != len(inputs_b):
+            rectify[a] = b
+            return
+        left_a = list(inputs_a)
+        left_b = []
+        for pin_b, net_b in inputs_b:
+            match = next((item for item in left_a if old_sig.get(item[1]) == new_sig.get(net_b)), None)
+            if match is None:
+                left_b.append((pin_b, net_b))
+            else:
+                left_a.remove(match)
+        if not left_b:
+            rectify[a] = b
+            return
+        if len(left_b) == 1:
+            align(left_a[0][1], left_b[0][1])
+            return
+        by_pin = dict(left_a)
+        if all(pin in by_pin for pin, _net in left_b):
+            for pin, net_b in left_b:
+                align(by_pin[pin], net_b)
+            return
         rectify[a] = b
-        current.update(delta)
-        wrong = points_wrong(current)
-        log(f"round {round_number}: {a} takes the function of {b[1] + ' of the database' if isinstance(b, tuple) else b}, {score} points more agree, "
-            f"{len(wrong)} still differ")
-    copy_points = sorted(wrong)
+
+    for key in changed:
+        align(old_points[key], new_points[key])
+    overrides = {a: new_sig[b] for a, b in rectify.items()}
+    current = old.simulate(overrides)
+    copy_points = sorted(points_wrong(current))
+    for a, b in sorted(rectify.items()):
+        log(f"re-driven {a} with the function of {b}")
+    log(f"{len(rectify)} nets re-driven, {len(copy_points)} points still differ")
 
     # CELLS
     # Each re-driven net and each point left over gets a copy of its gate and of any cone behind it down
@@ -736,6 +699,17 @@ def main():
         value = new_sig.get(net)
         if value is not None and weight_ok(value) and value in available:
             return sorted(available[value], key=lambda n: (len(old.loads.get(n, [])), n))[:8]
+        # The database often has the complement, since synthesis picks either polarity.
+        if value is not None and weight_ok(value) and (~value & MASK) in available:
+            out_net = f"eco_b_net_{counter[0] + 1}"
+            made[net] = out_net
+            counter[0] += 1
+            cell_name = f"eco_b_{counter[0]}"
+            lines.append(["cell", cell_name, "INVx1_ASAP7_75t_R", "INV", "complement"])
+            lines.append(["connect", cell_name, "A"]
+                         + sorted(available[~value & MASK], key=lambda n: (len(old.loads.get(n, [])), n))[:8])
+            lines.append(["drive", cell_name, "Y", out_net])
+            return [out_net]
         name, _inputs = new.fanin(net)
         if name is None or new.kind[name] != "comb":
             raise SystemExit(f"eco_patch: net {net} has no driver in the new netlist that the flow can copy")

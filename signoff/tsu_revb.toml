@@ -1,11 +1,17 @@
 include = "signoff/tsu.limits.toml"
 design = "build/revb/tsu_revb.json"
+
 # Flat, with about 140,000 cells: every tool gets three times its usual time.
 patience = 3
 
+# The ECO stage writes its patched and placed database (5_4_eco_b_placed) before it routes, which
+# serves the logic checks with -D stage=5_4_eco_b_placed.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/revb/synth/results/asap7/tsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tsu/revb/6_final.odb"
+odb = "build/flow/results/asap7/tsu/revb/$stage.odb"
 gds = "build/flow/results/asap7/tsu/revb/6_final.gds"
 
 # Revision B is made from revision A's signed-off database by the ECO stage (make eco-b).
