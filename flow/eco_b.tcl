@@ -459,6 +459,9 @@ puts "eco-b cells: [llength $added] added, [llength $used_spares] spares used, [
 
 # The logic and placement of revision B, before any wire is changed.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_b_placed.odb
+if {[env_var_equals REVB_PLACE_ONLY 1]} {
+  exit
+}
 
 # ROUTING
 # Touched nets lose their wires and are routed again; every other wire stays.
@@ -471,9 +474,10 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco-b routing: [dict size $touched] nets touched"
-# The touched nets cross regions that the kept wires already fill. A few overflow rounds are enough,
-# since the detailed router takes the guides only as a start.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
+# The touched nets cross regions that the kept wires already fill, and the router's maze rounds on
+# them ran for over 8 minutes (eco-b-1). The guides are found with unlimited capacity here, since the
+# detailed router takes them only as a start.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -infinite_cap
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1

@@ -670,10 +670,22 @@ def main():
     # Each re-driven net and each point left over gets a copy of its gate and of any cone behind it down
     # to nets that the database has. Candidates for an input are listed so that the flow can take the
     # nearest.
+    # Nets behind a re-driven net are left out, or a copy could feed on its own output.
+    downstream = set()
+    stack = list(rectify)
+    while stack:
+        net = stack.pop()
+        if net in downstream:
+            continue
+        downstream.add(net)
+        for name, _pin in old.loads.get(net, []):
+            if name and old.kind[name] == "comb":
+                stack += [old.netlist.insts[name][1][pin] for pin in old.outputs[name]]
     available = defaultdict(list)
     for net, value in current.items():
         driver = old.driver.get(net)
-        if net.startswith("%") or net in old.clock or (driver is not None and driver[0].startswith("spare_")):
+        if net.startswith("%") or net in old.clock or net in downstream \
+                or (driver is not None and driver[0].startswith("spare_")):
             continue
         if driver is not None or net in dict((n, 1) for _p, _b, n in old.input_bits):
             available[value].append(net)

@@ -3,7 +3,7 @@ Revision B, first ECO pass (eco-b-1)
 
 Revision B frees a version once it is superseded, ready and without consumers, and its next writer's completion neither tests nor updates the predecessor. The RTL change is ``eco/revb.patch`` on ``tsu_vst_bank.sv`` (the release port ignores ``REL_NWD``, and both free tests take a superseded version as well as one whose next writer is done). ``make eco-b`` copies ``rtl/`` to ``build/revb/rtl``, patches the copy, synthesizes it with revision A's script and settings, finds the patch and applies it to revision A's signed-off database ``6_final.odb``. We start from ``6_final.odb`` rather than ``5_route.odb`` because it is the database that signoff-3 judged and that the ``[frozen]`` check of ``signoff/tsu_revb.toml`` compares with. The two hold the same cells and wires in this flow.
 
-All runs below were made on the RTL of commit 37e3965 with 3 threads, in the worktree's own copy of revision A's build.
+All runs below were made on the RTL of commit 37e3965 with 3 threads, on a copy of revision A's build of that commit.
 
 Bench
 -----
@@ -62,6 +62,53 @@ Two faults of the first sessions were fixed on the way: net names in the databas
 Sign-off
 --------
 
-``signoff run signoff/tsu_revb.toml --only lock,design,bench,equiv -D stage=5_4_eco_b_placed -j 3 --out build/signoff/revb_check``: see the result at the end of this record.
+``signoff run signoff/tsu_revb.toml --only lock,design,bench,equiv -D stage=5_4_eco_b_placed -j 3 --out build/signoff/revb_check`` ran twice on the placed database. lock, design and bench passed both times, and equiv failed both times.
 
-Not run or not reached: detailed routing of the touched nets, finish, GDS, the ``[frozen]`` check and the ``cells_added`` and ``cells_moved`` goals, timing, and ``make model`` (its revision B variants ``vp_b`` and ``up_b`` are in ``model/model.mk`` and were not rerun).
+The first patch (736 cells) had made combinational loops, because a copied cone could take as its input a net behind the very net that it re-drives, whose function matched in the patched simulation::
+
+   FAIL  equiv        5 of 7 items passed, 210 s
+         fail registers: 599 of 21785 registers' next states differ from the synthesised netlist
+         fail loops: only in the final netlist: the loop through u_vst.g_bank[0].u_bank.mop_ready, ...
+
+Nets behind a re-driven net are now left out of the candidates. The patch then grew to 1,227 cells (1,215 added, 12 spares, 63 removed, 1,299 fill cells out, no start cell moved), and the loops went::
+
+   FAIL  equiv        5 of 6 items passed, 392 s
+         fail registers: 550 of 21785 registers' next states differ from the synthesised netlist
+
+Of the 550, 352 are ``queue_entry`` bits and most of the rest are ``release_low``, ``release_high``, ``read_row_row`` and ``queue_count``. All of them load on the release port's ``release_done``, which changes only when the new free test and a full free FIFO (``free_ready`` low) meet. The simulation never reached that pair, so these points were not among the changed ones and no re-drive was placed on the path through ``release_hold``. Some found points (``free_valid[0]`` of bank 0, ``out_first`` of the map banks) still differ too, so at least one re-drive took a net that agreed only on the simulated patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - eco-b-1, first patch
+     - eco-b-1, loops removed
+   * - changed points found by simulation
+     -
+     - 55
+     - 55
+   * - registers that differ (equiv)
+     - 0
+     - 599
+     - 550
+   * - patch cells
+     - under 100 gates
+     - 736
+     - 1,227
+   * - cells added
+     - 150
+     - 727
+     - 1,215
+   * - start cells moved
+     - 1,452
+     - 0
+     - 0
+   * - runtime to the placed database
+     -
+     - synthesis 6.5 min, patch 5 min, database edit 4 min
+     - the same
+
+What the patch finder needs next: distinguishing patterns taken from the equivalence check's counterexamples (``abc.cases``, once their inputs can be named), so that every differing register is a changed point, and a cut that can stop at the status read multiplexers' outputs instead of copying their trees.
+
+Not run or not reached: detailed routing of the touched nets, finish, GDS, the ``[frozen]`` check and the ``cells_added`` and ``cells_moved`` goals (the figures above are the stage's own counts), timing, and ``make model`` (its revision B variants ``vp_b`` and ``up_b`` are in ``model/model.mk`` and were not rerun).

@@ -26,3 +26,4 @@ eco-3,01e346c (ECO stage of 4a43bb5 on route-1),ECO on the routed database of ro
 eco-4,01e346c (flow of 3305fb4),ECO on the routed database of route-2,-0.019,-0.15,-0.004,,0 (router markers),,145246,routing_2.rst
 signoff-2,01e346c (flow of 3305fb4),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
 signoff-3,01e346c (flow of 3305fb4; pending of c452347),whole sign-off of eco-4's GDS,-0.019,-0.15,-0.002,,0 judged markers,21037.4,145246,routing_2.rst
+eco-b-1,37e3965 with eco/revb.patch,ECO placement (routing not finished),,,,,,,146398,revb_1.rst

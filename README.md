@@ -58,7 +58,7 @@ Open (each is in `signoff/pending` with its figure):
 - the four-state X check of the final netlist fails on `in_ready` and `dsp_valid`. The unknowns come from unreset data registers whose X meets again on paths that cancel (`runs/xprop_1.rst`), and random power-up runs of the netlist and the RTL agree on every output;
 - a weakness found by the Murphi model and not checked in the RTL: a read-write's new version freed while its row read is still queued (doc/design_review.rst, M1);
 - a weakness found by a probe: with the lane pick gated on room in all four map banks at once, the stream run lost two versions (doc/spec.rst, Model results);
-- revision B (the functional ECO) is not built.
+- revision B (the functional ECO): the RTL patch, its bench and the ECO stage are in place, and its bench passes on the patched RTL; the patch found for the database has 736 cells against 150, and its routing has not finished (`runs/revb_1.rst`).
 
 The design is flat, so there is no flat timing across levels to judge.
 
@@ -71,6 +71,7 @@ The design is flat, so there is no flat timing across levels to judge.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
 
 The project needs these installed tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, `jq`, Python 3, and for `make model` `rumur` from Debian. `build/` is a link to a folder outside the checkout; CI starts with an empty one.
