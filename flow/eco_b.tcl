@@ -147,7 +147,6 @@ set touched [dict create]
 set added {}
 set used_spares {}
 set swept_from {}
-set rows [$block getRows]
 
 # New cells are placed over fill, in the nearest run of fill cells as wide as the cell.
 set fill_rows [dict create]
@@ -377,26 +376,12 @@ dict for {name cell} $cells {
 
 foreach line $lines {
   switch [lindex $line 0] {
-    merge {
-      lassign $line - from to
-      set from_net [net_named $from]
-      set to_net [net_named $to]
-      foreach term [$from_net getITerms] {
-        if {[$term isOutputSignal]} {
-          lappend swept_from [$term getInst]
-        } else {
-          set inst [$term getInst]
-          set pin [[$term getMTerm] getName]
-          $term disconnect
-          [$inst findITerm $pin] connect $to_net
-        }
-      }
-      dict set touched $from 1
-      dict set touched $to 1
-    }
     move {
       lassign $line - inst_name pin
       set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
       set term [$inst findITerm $pin]
       set old_net [$term getNet]
       set net [nearest_net [lrange $line 3 end] [centre $inst]]

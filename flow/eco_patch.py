@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
-import heapq
 import random
 import re
 import sys
@@ -271,7 +270,8 @@ class Netlist:
 # SIMULATION
 
 # Focused patterns copy the inputs of one pattern that told the netlists apart and flip a few of them,
-# so that the difference reaches every register behind it.
+# so that the difference reaches every register behind it. In some of them one unit's registers take
+# fresh values, which meets the difference with rare states of the units around it (a full free FIFO).
 FOCUS = []
 FLIPS = (3, 4, 5)
 
@@ -288,7 +288,16 @@ def source(key):
         value |= word << (block * BLOCK)
     base = value
     ones = (1 << BLOCK) - 1
-    for index, position in enumerate(FOCUS):
+    unit = key.split(":", 1)[1].split(".", 1)[0]
+    for index, (position, fresh) in enumerate(FOCUS):
+        if unit == fresh:
+            count, kind = rng.choice(BIASES)
+            word = rng.getrandbits(BLOCK)
+            for _ in range(count):
+                other = rng.getrandbits(BLOCK)
+                word = word & other if kind == "and" else word | other
+            value |= word << ((BLOCKS + index) * BLOCK)
+            continue
         word = ones if (base >> position) & 1 else 0
         flip = rng.getrandbits(BLOCK)
         for _ in range(FLIPS[index % len(FLIPS)] - 1):
@@ -453,39 +462,6 @@ class Model:
                     points[("", bit)] = self.netlist.resolve(bit)
         return points
 
-    def propagate(self, base, overrides):
-        """Nets whose signature changes when the overridden nets take their new values."""
-        if not hasattr(self, "position"):
-            self.position = {name: index for index, name in enumerate(self.order)}
-        changed = dict(overrides)
-        queue = []
-        for net in overrides:
-            for name, _pin in self.loads.get(net, []):
-                if name in self.position:
-                    heapq.heappush(queue, self.position[name])
-        done = set()
-        while queue:
-            index = heapq.heappop(queue)
-            if index in done:
-                continue
-            done.add(index)
-            name = self.order[index]
-            master, pins = self.netlist.insts[name]
-            compiled = self.cells[master]["compiled"]
-            for pin in self.outputs[name]:
-                net = pins[pin]
-                if net in overrides:
-                    continue
-                function, names = compiled[re.sub(r"\[.*", "", pin)]
-                value = function([changed.get(pins.get(p, "%0"), base.get(pins.get(p, "%0"), 0))
-                                  for p in names]) & MASK
-                if value != base.get(net):
-                    changed[net] = value
-                    for other, _pin in self.loads.get(net, []):
-                        if other in self.position:
-                            heapq.heappush(queue, self.position[other])
-        return changed
-
     def fanin(self, net):
         if net not in self.driver:
             return None, []
@@ -568,7 +544,10 @@ def main():
         positions = [bit for bit in range(WIDTH) if (differ >> bit) & 1 and bit < BLOCK * BLOCKS]
         if not positions:
             break
-        focus_on(sorted(set(FOCUS) | set(rng.sample(positions, min(16, len(positions))))))
+        units = sorted({name.split(".", 1)[0] for name in old.netlist.insts if name.startswith("u_")})
+        picked = [(position, "") for position in rng.sample(positions, min(16, len(positions)))]
+        picked += [(rng.choice(positions), unit) for unit in units for _ in range(2)]
+        focus_on(FOCUS + picked)
         new_sig = new.simulate()
         old_sig = old.simulate()
         log(f"focused on {len(FOCUS)} patterns, {WIDTH} in all")
@@ -732,9 +711,6 @@ def main():
         return [out_net]
 
     for a, b in rectify.items():
-        if isinstance(b, tuple):
-            lines.append(["merge", a, b[1]])
-            continue
         name, _inputs = new.fanin(b)
         cell_name, out_pin = new_cell(name)
         lines.append(["redrive", cell_name, out_pin, a])

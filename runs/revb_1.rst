@@ -31,6 +31,13 @@ The review run gained an R3 case on both revisions. A read holds the first write
      - 10 and 9
      - 10 and 9
 
+The next-writer-done gate is what R3 asks for, and the bench was run once without it: a copy of the patched RTL in which ``REL_NWD`` still sets ``nwd`` and runs the free and retire tests (``signoff run --only design,bench`` on a configuration of that copy, outside the repository). 4 of the 16 items failed, among them::
+
+   fail run/test=workload: BENCH FAIL workload: task 4352 not taken within 20000 cycles
+   fail run/test=errors: BENCH FAIL errors: step 147: register 00000014 reads 222, the model expects 223 to 223
+   fail run/test=reset_fabric: BENCH FAIL reset_fabric: tasks still in flight 40000 cycles into the drain
+   fail run/test=review: BENCH FAIL review: task 3328 not taken within 20000 cycles
+
 Synthesis and patch
 -------------------
 
