@@ -257,7 +257,7 @@ foreach name [dict keys $cells] {
 
 # PLACEMENT
 # Every start cell is locked, so that the legalizer can move only the new ones. This comes before the
-# router's incremental mode, whose callbacks would take every instance whose status is set as touched.
+# router's incremental mode, so that the router takes no start cell's status change for an edit.
 global_connect
 set statuses [dict create]
 foreach inst [$block getInsts] {

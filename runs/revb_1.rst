@@ -62,7 +62,7 @@ ECO stage
    eco-b placement: 0 start cells moved, limit 1452
    eco-b routing: 2172 nets touched
 
-Routing did not finish. ``global_route -end_incremental`` stayed in FastRoute's maze routing (``mazeRouteMSMD`` under ``updateDirtyRoutes``, single-threaded, 3.4 GB) for 15 minutes in the first session and was stopped. The first session had set every instance's placement status around ``detailed_placement`` inside the router's incremental mode, so every net may have been taken as touched. The legalization was moved ahead of ``-start_incremental`` and the overflow rounds cut to 5, and the second session was still in the same routine after 8 minutes when it was stopped for want of time. Detailed routing, the finish stage and the GDS were therefore not reached. The stage writes ``5_4_eco_b_placed.odb`` before routing, and the logic checks ran on that database (``-D stage=5_4_eco_b_placed``).
+Routing did not finish. ``global_route -end_incremental`` stayed in FastRoute's maze routing (``mazeRouteMSMD`` under ``updateDirtyRoutes``, single-threaded, 3.4 GB) for 15 minutes in the first session and was stopped. The first session had set every instance's placement status around ``detailed_placement`` inside the router's incremental mode, so every net may have been taken as touched. The legalization was moved ahead of ``-start_incremental`` and the overflow rounds cut to 5, and the second session was still in the same routine after 8 minutes. A third session, on the second patch (3,492 touched nets) and with ``-infinite_cap``, was stopped after 12 minutes in the same routine. The cause is not known. Detailed routing, the finish stage and the GDS were therefore not reached, and the DRT-1231 handling that the closing notes describe was not needed or tried. The stage writes ``5_4_eco_b_placed.odb`` before routing, and the logic checks ran on that database (``-D stage=5_4_eco_b_placed``).
 
 Two faults of the first sessions were fixed on the way: net names in the database keep hierarchical brackets escaped, and ``odb::dbInst_destroy`` aborted with ``free(): invalid pointer`` while the router's incremental mode was on, so fill is taken out before it and dead gates are destroyed after routing.
 

@@ -17,8 +17,9 @@ gds = "build/flow/results/asap7/tsu/revb/6_final.gds"
 # Revision B is made from revision A's signed-off database by the ECO stage (make eco-b).
 [frozen]
 start = "build/flow/results/asap7/tsu/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "macros", "clock_tree"]
-reason = "the ECO adds and removes only logic cells off the clock tree, on spare cells or over fill"
+# Macros are start cells, so placement holds them where they are. No flop is added, so nothing is
+# excepted.
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[mode]]
 name = "func"
