@@ -116,6 +116,8 @@ Of the 550, 352 are ``queue_entry`` bits and most of the rest are ``release_low`
      - synthesis 6.5 min, patch 5 min, database edit 4 min
      - the same
 
+``signoff run signoff/tsu_revb.toml --only frozen -D stage=5_4_eco_b_placed`` on the same placed database passed 6 of 6 items (ports, pins, pin order, outline, clock tree, placement) in 252 s, with the figures ``cells_added`` 1,215, ``cells_removed`` 63, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 0 (nothing was routed). The dead gates are still in that database, unconnected, since the stage destroys them only after routing. The goal ``cells_added`` at most 150 is therefore missed by the command's own count, and ``cells_moved`` at most 1,452 is met.
+
 What the patch finder needs next: distinguishing patterns taken from the equivalence check's counterexamples (``abc.cases``, once their inputs can be named), so that every differing register is a changed point, and a cut that can stop at the status read multiplexers' outputs instead of copying their trees.
 
-Not run or not reached: detailed routing of the touched nets, finish, GDS, the ``[frozen]`` check and the ``cells_added`` and ``cells_moved`` goals (the figures above are the stage's own counts), timing, and ``make model`` (its revision B variants ``vp_b`` and ``up_b`` are in ``model/model.mk`` and were not rerun).
+Not run or not reached: detailed routing of the touched nets, finish, GDS, the goals check itself (its figures are the frozen check's), timing and every layout check, and ``make model`` (its revision B variants ``vp_b`` and ``up_b`` are in ``model/model.mk`` and were not rerun).
