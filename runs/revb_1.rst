@@ -62,9 +62,9 @@ ECO stage
    eco-b placement: 0 start cells moved, limit 1452
    eco-b routing: 2172 nets touched
 
-Routing did not finish. ``global_route -end_incremental`` stayed in FastRoute's maze routing (``mazeRouteMSMD`` under ``updateDirtyRoutes``, single-threaded, 3.4 GB) for 15 minutes in the first session and was stopped. The first session had set every instance's placement status around ``detailed_placement`` inside the router's incremental mode, so every net may have been taken as touched. The legalization was moved ahead of ``-start_incremental`` and the overflow rounds cut to 5, and the second session was still in the same routine after 8 minutes. A third session, on the second patch (3,492 touched nets) and with ``-infinite_cap``, was stopped after 12 minutes in the same routine. The cause is not known. Detailed routing, the finish stage and the GDS were therefore not reached, and the DRT-1231 handling that the closing notes describe was not needed or tried. The stage writes ``5_4_eco_b_placed.odb`` before routing, and the logic checks ran on that database (``-D stage=5_4_eco_b_placed``).
+Routing did not finish. ``global_route -end_incremental`` stayed in FastRoute's maze routing (``mazeRouteMSMD`` under ``updateDirtyRoutes``, single-threaded, 3.4 GB) for 15 minutes in the first run of the stage and was stopped. That run had set every instance's placement status around ``detailed_placement`` inside the router's incremental mode, so every net may have been taken as touched. The legalization was moved ahead of ``-start_incremental`` and the overflow rounds cut to 5, and the second run was still in the same routine after 8 minutes. A third run, on the second patch (3,492 touched nets) and with ``-infinite_cap``, was stopped after 12 minutes in the same routine. The cause is not known. Detailed routing, the finish stage and the GDS were therefore not reached, and the DRT-1231 handling of signoff's closing notes was not needed or tried. The stage writes ``5_4_eco_b_placed.odb`` before routing, and the logic checks ran on that database (``-D stage=5_4_eco_b_placed``).
 
-Two faults of the first sessions were fixed on the way: net names in the database keep hierarchical brackets escaped, and ``odb::dbInst_destroy`` aborted with ``free(): invalid pointer`` while the router's incremental mode was on, so fill is taken out before it and dead gates are destroyed after routing.
+Two faults of the first runs were fixed on the way: net names in the database keep hierarchical brackets escaped, and ``odb::dbInst_destroy`` aborted with ``free(): invalid pointer`` while the router's incremental mode was on, so fill is taken out before it and dead gates are destroyed after routing.
 
 Sign-off
 --------
@@ -117,6 +117,8 @@ Of the 550, 352 are ``queue_entry`` bits and most of the rest are ``release_low`
      - the same
 
 ``signoff run signoff/tsu_revb.toml --only frozen -D stage=5_4_eco_b_placed`` on the same placed database passed 6 of 6 items (ports, pins, pin order, outline, clock tree, placement) in 252 s, with the figures ``cells_added`` 1,215, ``cells_removed`` 63, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 0 (nothing was routed). The dead gates are still in that database, unconnected, since the stage destroys them only after routing. The goal ``cells_added`` at most 150 is therefore missed by the command's own count, and ``cells_moved`` at most 1,452 is met.
+
+The patch finder as committed also gives one unit's registers fresh values in some focused patterns. Its one run (38,400 patterns) found 62 changed points and a patch of 1,222 cells with 4 points left to copied cones, still without the ``release_done`` registers. That patch was not applied to the database.
 
 What the patch finder needs next: distinguishing patterns taken from the equivalence check's counterexamples (``abc.cases``, once their inputs can be named), so that every differing register is a changed point, and a cut that can stop at the status read multiplexers' outputs instead of copying their trees.
 
