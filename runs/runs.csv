@@ -51,3 +51,4 @@ eco-5c,01e346c (ECO stage of eco_2.rst),routed repair; 133 touched nets without 
 eco-5d,01e346c (ECO stage of eco_2.rst),routed repair; window copy failed on a dont_touch spare (ODB-0370),,,,,,,145345,eco_2.rst
 eco-5e,01e346c (ECO stage of eco_2.rst),routed repair; window detailed route stopped at 19 GB with 1083 markers at 30%,,,,,,,145345,eco_2.rst
 eco-5f,01e346c (ECO stage of eco_2.rst; trial window script),routed repair; window copy without far cells stopped at 18.5 GB with 23917 markers,,,,,,,145345,eco_2.rst
+eco-b-1,37e3965 with eco/revb.patch,ECO placement (routing not finished),,,,,,,146398,revb_1.rst

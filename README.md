@@ -58,6 +58,10 @@ Open (each is in `signoff/pending` with its figure):
 - the cell count: 136,894 against about 50,000. Half of it is the version status flops and their two read ports;
 - the four-state X check of the final netlist fails on `in_ready` and `dsp_valid` (`runs/xprop_1.rst`). The unknowns start at the unreset op valid bits of the release drain entries, whose X meets again on paths that cancel. With those bits reset (41e1c8e) the check passes on the synthesized and placed netlists (`runs/xprop_2.rst`), and the final netlist waits for the next rebuild;
 - revision B (the functional ECO) is not built.
+- the four-state X check of the final netlist fails on `in_ready` and `dsp_valid`. The unknowns come from unreset data registers whose X meets again on paths that cancel (`runs/xprop_1.rst`), and random power-up runs of the netlist and the RTL agree on every output;
+- a weakness found by the Murphi model and not checked in the RTL: a read-write's new version freed while its row read is still queued (doc/design_review.rst, M1);
+- a weakness found by a probe: with the lane pick gated on room in all four map banks at once, the stream run lost two versions (doc/spec.rst, Model results);
+- revision B (the functional ECO): the RTL patch, its bench and the ECO stage are in place, and its bench passes on the patched RTL; the patch found for the database has 736 cells against 150, and its routing has not finished (`runs/revb_1.rst`).
 
 `STATUS.IDLE` now also waits for the VST banks' release work, because retirements skipped for want of a credit left `POOL_FREE` short for up to 384 cycles after it (review case S1, `runs/weaknesses_1.rst`). This RTL change (0d84877) comes after the freeze and has not been through synthesis or the flow, so the netlists and the routed database above are still of 01e346c.
 
@@ -72,6 +76,7 @@ The design is flat, so there is no flat timing across levels to judge.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
 
 The project needs these installed tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, `jq`, Python 3, and for `make model` `rumur` from Debian. `build/` is a link to a folder outside the checkout; CI starts with an empty one.
