@@ -52,3 +52,9 @@ eco-5d,01e346c (ECO stage of eco_2.rst),routed repair; window copy failed on a d
 eco-5e,01e346c (ECO stage of eco_2.rst),routed repair; window detailed route stopped at 19 GB with 1083 markers at 30%,,,,,,,145345,eco_2.rst
 eco-5f,01e346c (ECO stage of eco_2.rst; trial window script),routed repair; window copy without far cells stopped at 18.5 GB with 23917 markers,,,,,,,145345,eco_2.rst
 eco-b-1,37e3965 with eco/revb.patch,ECO placement (routing not finished),,,,,,,146398,revb_1.rst
+synth-13,24a5af7,synthesis,,,,,,18976.8,144433,placement_6.rst
+place-9,24a5af7,detailed placement,-0.070,-0.42,0.001,0 (global route),,20974.9,141788,placement_6.rst
+synth-14,e157449,synthesis,,,,,,19054.7,145797,placement_6.rst
+place-10,e157449,detailed placement,-0.067,-0.61,0.001,0 (global route),,21109.0,143838,placement_6.rst
+synth-15,4245d6c,synthesis,,,,,,18941.2,142710,placement_6.rst
+place-11,4245d6c,detailed placement,0.011,0,0.001,0 (global route),,20965.2,140653,placement_6.rst
