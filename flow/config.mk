@@ -84,6 +84,5 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(TSU_ROOT)/flow/grt_pre.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(TSU_ROOT)/flow/layer_rc.tcl

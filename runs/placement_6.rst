@@ -49,4 +49,8 @@ The three syntheses differ by up to 3,087 cells, more than their RTL changes exp
 
 Die area: the outline of place-9 and place-11 is 192.7 x 308.9 um of core and 197.0 x 313.2 um of die (61,698 um2, own query of the floorplan database), against the limit of 62,000 um2.
 
-Not run on these databases: the gate-level bench, coverage and mutants on the netlists, and sign-off's ``--early`` check.
+On place-11, ``make flow-check`` passed: the tools' own checks in both modes, sign-off's ``--early`` run (lock, placement, exceptions, constrained, and sdc with 21 of 21 items, so the scan ports' functional budget holds) and the plan check (414 of 414 ports placed as the pin order file gives them, 23,739 scan flops and no plain flop).
+
+Not run on these databases: the gate-level bench and the four-state check of the placed netlist.
+
+``runs/place_11.png`` is place-11's placement picture (the flow's ``3_place.png``), scaled with ``convert -resize 400x -colors 64``.

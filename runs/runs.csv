@@ -58,3 +58,8 @@ synth-14,e157449,synthesis,,,,,,19054.7,145797,placement_6.rst
 place-10,e157449,detailed placement,-0.067,-0.61,0.001,0 (global route),,21109.0,143838,placement_6.rst
 synth-15,4245d6c,synthesis,,,,,,18941.2,142710,placement_6.rst
 place-11,4245d6c,detailed placement,0.011,0,0.001,0 (global route),,20965.2,140653,placement_6.rst
+cts-9,e157449 (flow of 8d0c396),clock tree stage,-0.369,-2.76,0.010,,,,,clock_tree_4.rst
+grt-6,e157449 (flow of 8d0c396; clock nets on M5 to M7),global route,0.042,0,0.010,0 (36.1%),,,,clock_tree_4.rst
+grt-8,e157449 (flow of ad63d80),global route,0.062,0,0.010,0 (35.2%),,,,clock_tree_4.rst
+cts-10,4245d6c,clock tree stage,-0.302,-2.67,0.010,,,,,clock_tree_4.rst
+grt-7,4245d6c (clock nets on M5 to M7),global route,0.102,0,0.010,0 (34.8%),,,,clock_tree_4.rst
