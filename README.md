@@ -1,69 +1,61 @@
 # Salmon-TSU
 
-Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core processor. It takes task descriptors in program order, renames every written operand to a fresh version so that tasks wait only on true dependences, holds each task until the versions it reads are written, and offers ready tasks to the cluster dispatcher over a credit link. It is built flat in ASAP7 for 850 MHz with 22 SRAM macros (eight map ways and four version state banks of 256x64, ten task table columns of 256x32) and a 32-bit AHB-Lite register port at 500 MHz. The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the review record in `doc/design_review.rst`.
+Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core processor. It takes task descriptors in program order, renames every written operand to a fresh version so that tasks wait only on true dependences, holds each task until the versions it reads are written, and offers ready tasks to the cluster dispatcher over a credit link. It is built flat in ASAP7 for 850 MHz with 22 SRAM macros (eight map ways and four version state banks of 256x64, ten task table columns of 256x32) and a 32-bit AHB-Lite register port at 500 MHz. The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review record in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
-![Routed TSU](runs/final.png)
+![Placed TSU](runs/place_11.png)
 
-The picture is the routed design of run route-2 after its ECO (eco-4), the flow's own final routing image scaled to 400 pixels with ImageMagick.
+The picture is place-11, the placed design of the second RTL freeze (the flow's own placement image scaled to 400 pixels with ImageMagick, `runs/placement_6.rst`).
 
-**Status: not signed off, SIGNOFF OPEN.** The RTL is frozen at commit 01e346c. Its second whole pass (runs cts-4 to signoff-3 in `runs/routing_2.rst`) was built from the placed database of place-6 with the flow of 3305fb4 in a clean clone, and signoff-2 and signoff-3 are whole `signoff run`s in both modes on its GDS, with our own checks beside them. signoff-3 ran at c452347, on the same database as signoff-2 with the pending list brought up to date, and ended in SIGNOFF OPEN: 23 checks passed, and slack, clocks, electrical, sdc and goals are open, each miss in `signoff/pending` with its figure. The figures below come from that pass unless a row names another run; `runs/runs.csv` names each run's commit.
+**Status: not signed off.** The RTL took the throughput change and is frozen again at commit 4245d6c. That RTL has been synthesized, placed, given its clock tree and globally routed in clean clones (synth-15, place-11, cts-10, grt-7), but it has not yet been detailed-routed, so it has no routed database, GDS or whole sign-off run. The last whole sign-off, signoff-3 (SIGNOFF OPEN, 23 checks passed), judged the routed design of the first freeze (RTL 01e346c) and is kept below where a target has no newer figure. Every row names its run, and `runs/runs.csv` names each run's commit. The figures below are those of commit 4245d6c's RTL and of the flow as committed here, unless a row says otherwise.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement WNS no worse than -0.059 ns | -0.045 ns after placement; -0.012 ns after the tree; +0.022 ns at global route; -0.019 ns routed, 22 endpoints (met at TT and FF) | place-6, cts-4, grt-3, signoff-2 |
-| hold, 8 ps uncertainty | no negative slack | -0.0017 ns at FF on 6 endpoints (scan links into VST status flops); met at SS and TT | signoff-2 |
-| sustained rate, reference mix | at least 425.0 M tasks/s | 359.18 M tasks/s | bench workload (01e346c) |
-| intake to dispatch, no contention | at most 10 cycles | 10 | bench latency (01e346c) |
-| completion to dependent's dispatch | at most 9 cycles | 9 | bench latency (01e346c) |
-| cells | about 50,000 (limit 100,000 planned, 150,000 synthesized) | 136,894 synthesized at `VERSIONS` 768; 145,246 routed | synth-6, eco-4 |
-| SLVT share | at most 35% of cells | 13.9% routed | own check on signoff-2's database |
-| outline | 1.6:1 at 52% starting utilization | 188.8 x 302.4 um core, 52.1% at the start, 57.8% routed | own check on signoff-2's database |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps, 350 ps | 172.1 ps and 612.3 ps at SS, 127.8 ps and 403.8 ps at FF (routed, extracted) | own check on signoff-2's database |
-| clock slew | at most 60 ps at TT | 134.65 ps on 198 of 21,790 clock pins | signoff-2 |
-| signal slew | at most 0.32 ns | 9 pins over at SS, worst 0.338 ns; met at FF | signoff-2 |
-| congestion and routing | routable, no router marker | global route without overflow at 33.5% of resources; detailed route ended with no marker; no open, short or rule violation in the routed database | grt-3, route-2, signoff-2 |
-| DRC and LVS | no marker, no open or short | no marker outside the rules that stock blocks break too (124 of 620 windows); every net traced with no open or short, every database wire in the GDS | signoff-2 |
-| line and branch coverage | 90% | passed | signoff-2 |
-| bench, gate-level bench and mutants | every run passes, mutant bars | 16 of 16 runs on the RTL, every run on both netlists, mutants passed | signoff-2 |
-| scan | sixteen chains, 15 on clk and 1 on hclk, none ending on a synchronizer's first stage | 15 chains of 1,439 to 1,465 flops and one of 55, 21,786 flops, every chain flushed in simulation of the final netlist | cts-4, own check on signoff-2's netlist |
-| four-state check of the final netlist | no unknown control output after reset | `in_ready` and `dsp_valid` unknown (`runs/xprop_1.rst`); no unknown on the synthesized and placed netlists with the drain reset of 41e1c8e (`runs/xprop_2.rst`), final netlist not rebuilt | own check on signoff-2's netlist and on synth-8's and place-8's |
-| static IR drop | 3% per rail | 1.44% on VDD and 1.82% on VSS, fed at the M9 block pins, on the workload's activity with 3 mW and 2 mW per macro | signoff-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks passed; slack, clocks, electrical, sdc and goals open | signoff-3 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.011 ns after placement (TNS 0); +0.102 ns after the repair at global route. Routed figure of the first freeze: -0.019 ns on 22 endpoints | place-11, grt-7; signoff-3 |
+| hold, 8 ps uncertainty | no negative slack | met with 10 ps of margin at global route (879 hold buffers there, 1,271 in the tree stage). Routed figure of the first freeze: -0.0017 ns at FF on 6 endpoints | grt-7; signoff-3 |
+| sustained rate, reference mix | at least 425.0 M tasks/s | 425.17 M tasks/s, no margin: it is the intake's maximum at one descriptor every two cycles | bench workload on 4245d6c's RTL |
+| intake to dispatch, no contention | at most 10 cycles | 10 | bench latency |
+| completion to dependent's dispatch | at most 9 cycles | 9 | bench latency |
+| cells | about 50,000 in the requirements, an estimate; planned 140,000 (the first synthesis at `VERSIONS` 768), at most 1.5 times that synthesized | 142,710 synthesized; synthesis of one RTL scatters by up to about 3,000 cells | synth-15 |
+| die area | at most 62,000 um2, outline at 52% and 1.6:1 | 197.0 x 313.2 um, 61,698 um2 (core 192.7 x 308.9 um) | place-11's floorplan |
+| SLVT share | at most 35% of cells | 14.6% after placement | place-11 |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | at global route: 78.9 / 436.7 ps at SS and 68.8 / 333.8 ps at FF with the clock tree of `flow/clock_tree.tcl` (on place-10's RTL); insertion at SS is open after four constructions | grt-8 (`runs/clock_tree_4.rst`) |
+| clock slew | at most 60 ps at TT | not measured on the new tree's routed design; 0 pins over at global route on place-6 with the same tree; 198 pins over on the first freeze's routed design with the stock tree | grt-4; signoff-3 |
+| signal slew | at most 0.32 ns | routed figure of the first freeze: 9 pins over at SS, worst 0.338 ns | signoff-3 |
+| congestion | routable, no overflow | no overflow at global route, 34.8% of resources | grt-7 |
+| DRC, LVS, antennas, routing | no marker, no open or short | first freeze only: no marker beyond the rules stock blocks break, no open or short | signoff-3 |
+| port budgets, constraints | every port budgeted in both modes | sign-off's `sdc` check 21 of 21 on place-11 (`--early`), with the scan ports at half a cycle in functional mode | place-11 (`runs/constraints_1.rst`) |
+| line and branch coverage, mutants | 90%, mutant bars | coverage passed; mutants 29 of 30 (20 of 20 in control logic), one survivor listed below | coverage and mutants at 534ca62 |
+| scan | sixteen chains, 15 on clk and 1 on hclk | 23,739 scan flops, no plain flop, chains stitched in the tree stage; shift simulation not run on the new RTL's netlists | place-11 plan check, cts-10 |
+| four-state check | no unknown control output after reset | passes on the synthesized netlists of synth-14 and synth-15; the final netlist of the new RTL does not exist yet (the first freeze's failed) | own check |
+| static IR drop, power | 3% per rail | first freeze only: 1.44% on VDD and 1.82% on VSS, 143 mW | signoff-3 |
+| sign-off | SIGNOFF PASS | not run on the new RTL; the first freeze's signoff-3 was SIGNOFF OPEN | signoff-3 |
 
 ## Closed and open
 
 Closed:
 
-- the full-size RTL of every unit at `VERSIONS` 768, frozen at 01e346c;
-- the bench (twelve runs, about 15 s) with coverage and mutants in CI, and the bench passing on the synthesized and final netlists;
-- the Murphi message and pipeline models and the cycle model, run by `make model`, with their results in the specification;
-- intake and wake latency;
-- setup after placement on the frozen RTL, and setup and hold met at global route;
-- the flow from synthesis to GDS with our own hooks: outline from synthesis, macro columns, pins by edge, power grid up to M9, scan flop swap, spare cells, scan chains stitched leaf by leaf after the tree, macros hung on the register tree, a trunk rule of double spacing, the SDC read again after the tree, repair at SS and FF with a hold margin, and an ECO stage on the routed database that keeps every wire and patch;
-- detailed routing with no marker, and routing, DRC, LVS, parasitics, gate-level simulation, rtl and structure on the routed design (signoff-3);
-- equivalence of the final netlist with the synthesized one and with the RTL, clock-domain crossings, the power grid, placement and macros, power and IR drop on the workload's activity, corners, structure;
-- scan shift through every chain of the final netlist, the SLVT share and the starting utilization;
-- model finding M1 in the RTL: a read-write's new version is freed with its row read queued, which is safe because its row stays in place, and the VST bank asserts the facts this rests on (`runs/weaknesses_1.rst`).
+- the throughput change: a 16-row VST row buffer that writes new rows back last, row reads that bypass it, both release operations of a plain write in one lane slot, and retire credits with the consumer capacity check in map M1 (`runs/throughput_1.rst`). The cycle model shows 0.5 tasks per cycle with no lost cycle for exactly this set, and the bench reaches 425.17 M tasks/s;
+- the four-state check's cause: the release drain entries' op valid bits are reset, and no control output is unknown on the synthesized netlists (`runs/xprop_2.rst`);
+- model finding M1 and the lane pick probe: the VST bank asserts that no version is freed while a walk or retire row read of it is queued, and `STATUS.IDLE` waits for the banks' release work (`runs/weaknesses_1.rst`);
+- the Murphi models with the bypass and the paired release (all 17 variants as expected, `runs/model_2.rst`), a second review of the change with no failing case (`runs/review_2.rst`), and bench cases for every mutant survivor but one (`runs/mutants_2.rst`);
+- the RTL's second freeze at 4245d6c, met setup after placement, and met setup and hold at global route with no overflow;
+- scan port budgets in functional mode (sign-off's `sdc` check);
+- a clock tree built by our own script, which meets skew at both corners and insertion at FF at global route;
+- hand-off views of one database by `make views`, the cluster pin order file that the pin placement reads, and the integration notes (`runs/views_1.rst`).
 
-Open (each is in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- setup at SS: 19 ps short on 22 endpoints of the map banks' output queue (signoff-2). The ECO's swaps were still finding cells in their last round;
-- hold at FF: 1.7 ps short on 6 shift paths into VST status flops (signoff-2). No cell on them can take a slower flavor with 25 ps of setup to spare, and the ECO stage inserts no delay cells;
-- signal slew: 9 pins over 0.32 ns at SS, against 52 in signoff-1;
-- the clock tree: 172 ps of skew and 612 ps of insertion at SS against 80 and 350, and 198 clock pins over the 60 ps slew at TT. Tree-only experiments (`runs/clock_tree_2.rst`) came no nearer than 131 ps and 625 ps on placement parasitics;
-- sdc: the constraints give the scan ports no budget in functional mode, and sign-off wants a positive one. The fix is in the constraints, which synthesis reads, so it waits for the next rebuild from synthesis;
-- the sustained rate: 359 M tasks/s against 425. The VST row pipeline binds: about 8% of row reads hit the row buffer and each miss costs a cycle at the head of the macro op FIFO;
-- the cell count: 136,894 against about 50,000. Half of it is the version status flops and their two read ports;
-- the four-state X check of the final netlist fails on `in_ready` and `dsp_valid` (`runs/xprop_1.rst`). The unknowns start at the unreset op valid bits of the release drain entries, whose X meets again on paths that cancel. With those bits reset (41e1c8e) the check passes on the synthesized and placed netlists (`runs/xprop_2.rst`), and the final netlist waits for the next rebuild;
-- revision B (the functional ECO) is not built.
-- the four-state X check of the final netlist fails on `in_ready` and `dsp_valid`. The unknowns come from unreset data registers whose X meets again on paths that cancel (`runs/xprop_1.rst`), and random power-up runs of the netlist and the RTL agree on every output;
-- a weakness found by the Murphi model and not checked in the RTL: a read-write's new version freed while its row read is still queued (doc/design_review.rst, M1);
-- a weakness found by a probe: with the lane pick gated on room in all four map banks at once, the stream run lost two versions (doc/spec.rst, Model results);
-- revision B (the functional ECO): the RTL patch, its bench and the ECO stage are in place, and its bench passes on the patched RTL; the patch found for the database has 736 cells against 150, and its routing has not finished (`runs/revb_1.rst`).
-
-`STATUS.IDLE` now also waits for the VST banks' release work, because retirements skipped for want of a credit left `POOL_FREE` short for up to 384 cycles after it (review case S1, `runs/weaknesses_1.rst`). This RTL change (0d84877) comes after the freeze and has not been through synthesis or the flow, so the netlists and the routed database above are still of 01e346c.
+- the new RTL is not detailed-routed, so slack, slew, clock slew, DRC, LVS, IR drop and the whole sign-off stand as the first freeze left them in signoff-3, and the four-state and scan shift checks of its final netlist have not run;
+- clock insertion at SS: 436.7 ps against 350 at global route after four constructions; it is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
+- the ECO stage's routed repair of hold, slew and setup (`TSU_ECO_ROUTE=1`) has not yet finished a detailed route within 18 GB; the default stays the threshold swaps (`runs/eco_2.rst`);
+- revision B: its patch, bench (16 of 16 on the patched throughput change) and sign-off configuration are in place, but its ECO stage does not yet produce an equivalent patch (550 registers differ, 1,215 cells added against 150) and its routing never finished (`runs/revb_1.rst`). Review case R3's bench case is left out, because its pool counts fail at `VERSIONS` 768;
+- mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
+- review rows V5 to V8: `STATUS.IDLE` can rise a cycle before a queued predecessor release and during a retirement's map clear, fresh rows still reach the macro in steady state, the read stage's hold is untested, and one sentence of the specification is loose;
+- the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
+- synthesis of one RTL scatters by up to about 3,000 cells between runs, with no cause found;
+- the cell count stays far above the requirements' estimate of about 50,000.
 
 The design is flat, so there is no flat timing across levels to judge.
 
@@ -73,10 +65,12 @@ The design is flat, so there is no flat timing across levels to judge.
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses, runs the bench, coverage, the mutants, then the flow through placement with its checks and `signoff run --early` |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; with `TSU_ECO_ROUTE=1` it also sizes and buffers and reroutes the touched nets, which has not yet finished |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
-| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench. The stage does not yet give a correct patch |
+| `make views` | the hand-off views of a final database: GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file |
+| `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
 
 The project needs these installed tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, `jq`, Python 3, and for `make model` `rumur` from Debian. `build/` is a link to a folder outside the checkout; CI starts with an empty one.
