@@ -3,7 +3,7 @@ Clock tree on the second RTL freeze
 
 Construction A of *Designed clock tree* (``flow/clock_tree.tcl``) was built on the placements of the throughput change, place-10 (RTL e157449) and place-11 (RTL 4245d6c, the second freeze), in clean clones with 6 threads. On place-6 it had reached 57.1 ps of skew and 411.2 ps of insertion at SS at global route, with clock nets left to the router, which put the trunk and upper branches on M4 and M5.
 
-As a fourth construction we kept every clock net on M5 to M7 at global route (``set_routing_layers -clock M5-M7`` in a PRE_GLOBAL_ROUTE_TCL hook), to move the trunk onto the layers of lowest resistance. grt-6 and grt-7 were routed with that rule. grt-8 routed cts-9's database again without it, as the control.
+As a fourth construction we kept every clock net on M5 to M7 at global route (``set_routing_layers -clock M5-M7`` in a PRE_GLOBAL_ROUTE_TCL hook), to move the trunk onto the layers of lowest resistance. grt-6 and grt-7 were routed with that rule. grt-8 and grt-9 routed the databases of cts-9 and cts-10 again without it, as controls.
 
 Figures
 -------
@@ -48,6 +48,13 @@ Clock figures are from our clock tree check (``checks/clock_tree.sh`` with ``CHE
      - +0.102 ns, met
      - 1,271, 879
      - 0 (34.8%)
+   * - cts-10, grt-9
+     - place-11, none
+     - 87.1 / 446.1
+     - 75.5 / 340.8
+     - +0.113 ns, met
+     - 1,271, 400
+     - 0 (33.6%)
 
 The check's own lines for grt-6 and grt-8 at SS::
 
@@ -60,7 +67,7 @@ Reading
 -------
 
 - The layer rule failed. The earliest arrival came 19 ps sooner, so the trunk did gain, but the latest came 20 ps later and skew rose by 39 ps at SS. The rule covers every clock net, the 1,860 leaf nets too, and each leaf then climbs to M5 and back down to its pins. The hold repair at global route grew from 177 to 796 buffers with it. We took the rule out again.
-- Without the rule, construction A meets skew at both corners (78.9 and 68.8 ps) and insertion at FF (333.8 ps) on the throughput change. Insertion at SS is 436.7 ps against 350, 25 ps more than on place-6. The new RTL has 1,945 more sinks, and the core is about 4 um wider and 6.5 um taller, which lengthens the trunk from the north-east pin.
+- Without the rule, construction A meets skew at both corners (78.9 and 68.8 ps) and insertion at FF (333.8 ps) on place-10. On place-11, the second freeze, it meets skew and insertion at FF (75.5 and 340.8 ps), and misses skew at SS by 7.1 ps (87.1 ps). Insertion at SS is 436.7 ps against 350, 25 ps more than on place-6. The new RTL has 1,945 more sinks, and the core is about 4 um wider and 6.5 um taller, which lengthens the trunk from the north-east pin.
 - Insertion at SS has now missed with four constructions (A, B and C of *Designed clock tree* and this rule). What limits it is the distance of about 490 um from the pin at the north-east corner to the farthest registers and eight SLVT stages of 27 to 41 ps each. A pin nearer the core centre, or a trunk that is routed on M6 and M7 alone (a rule on the trunk nets only, which the global router has no command for), would be the next steps. Both are outside the tree stage.
 
 A second finding: the tree stage's setup repair starts at -302 ps (cts-10) and -369 ps (cts-9), all of it on ``scan_out`` ports. The chains are stitched after placement's repair, so each chain's last flop drives its ``scan_out`` pin over an unbuffered wire of up to 200 um (slew 1.88 ns), and the 588 ps functional budget of the scan ports cannot be met on it. The global route stage's repair_design buffers these nets and setup is met there, but the tree stage spends its setup iterations on them. Running repair_design after the stitch is the fix, and it is not made yet.

@@ -63,3 +63,4 @@ grt-6,e157449 (flow of 8d0c396; clock nets on M5 to M7),global route,0.042,0,0.0
 grt-8,e157449 (flow of ad63d80),global route,0.062,0,0.010,0 (35.2%),,,,clock_tree_4.rst
 cts-10,4245d6c,clock tree stage,-0.302,-2.67,0.010,,,,,clock_tree_4.rst
 grt-7,4245d6c (clock nets on M5 to M7),global route,0.102,0,0.010,0 (34.8%),,,,clock_tree_4.rst
+grt-9,4245d6c (flow of 9e6a93a),global route,0.113,0,0.010,0 (33.6%),,,,clock_tree_4.rst
