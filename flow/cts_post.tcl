@@ -47,12 +47,6 @@ read_sdc $::env(TSU_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
-# CHAIN ENDS
-# The chains are stitched after placement's repair, so the nets from each chain's last flop to its scan_out
-# pin are long and unbuffered (up to 200 um, 1.9 ns of slew in cts-10). They are buffered here, so that the
-# setup repair below does not spend its passes on them.
-repair_design_helper
-
 # REPAIR
 repair_timing_helper
 detailed_placement

@@ -55,6 +55,13 @@ Clock figures are from our clock tree check (``checks/clock_tree.sh`` with ``CHE
      - +0.113 ns, met
      - 1,271, 400
      - 0 (33.6%)
+   * - cts-11, grt-10
+     - place-11, none, chain ends buffered in the tree stage
+     - 101.4 / 459.9
+     - 97.8 / 362.7
+     - +0.001 ns, met
+     - 1,266, 225
+     - 0 (33.6%)
 
 The check's own lines for grt-6 and grt-8 at SS::
 
@@ -70,6 +77,6 @@ Reading
 - Without the rule, construction A meets skew at both corners (78.9 and 68.8 ps) and insertion at FF (333.8 ps) on place-10. On place-11, the second freeze, it meets skew and insertion at FF (75.5 and 340.8 ps), and misses skew at SS by 7.1 ps (87.1 ps). Insertion at SS is 436.7 ps against 350, 25 ps more than on place-6. The new RTL has 1,945 more sinks, and the core is about 4 um wider and 6.5 um taller, which lengthens the trunk from the north-east pin.
 - Insertion at SS has now missed with four constructions (A, B and C of *Designed clock tree* and this rule). What limits it is the distance of about 490 um from the pin at the north-east corner to the farthest registers and eight SLVT stages of 27 to 41 ps each. A pin nearer the core centre, or a trunk that is routed on M6 and M7 alone (a rule on the trunk nets only, which the global router has no command for), would be the next steps. Both are outside the tree stage.
 
-A second finding: the tree stage's setup repair starts at -302 ps (cts-10) and -369 ps (cts-9), all of it on ``scan_out`` ports. The chains are stitched after placement's repair, so each chain's last flop drives its ``scan_out`` pin over an unbuffered wire of up to 200 um (slew 1.88 ns), and the 588 ps functional budget of the scan ports cannot be met on it. The global route stage's repair_design buffers these nets and setup is met there, but the tree stage spends its setup iterations on them. Running repair_design after the stitch is the fix, and it is not made yet.
+A second finding: the tree stage's setup repair starts at -302 ps (cts-10) and -369 ps (cts-9), all of it on ``scan_out`` ports. The chains are stitched after placement's repair, so each chain's last flop drives its ``scan_out`` pin over an unbuffered wire of up to 200 um (slew 1.88 ns), and the 588 ps functional budget of the scan ports cannot be met on it. The global route stage's repair_design buffers these nets and setup is met there, but the tree stage spends its setup iterations on them. We tried the fix in cts-11 (repair_design right after the stitch, 192 buffers on 68 nets): the tree stage then ended at +3.8 ps of setup and TNS 0, against -302 ps. At global route (grt-10), however, skew rose to 101.4 ps at SS and 97.8 ps at FF and setup fell to +0.001 ns, against 87.1 ps, 75.5 ps and +0.113 ns in grt-9 from the same placement. We have not separated how much of that is the legalization of the new buffers next to the tree's leaf drivers and how much is run-to-run spread, so the change was taken out again and the global route stage stays the one that buffers the chain ends.
 
 Not measured: clock slew at TT on these databases (signoff's ``clocks`` check needs the routed database), and routed and extracted figures.

@@ -64,3 +64,5 @@ grt-8,e157449 (flow of ad63d80),global route,0.062,0,0.010,0 (35.2%),,,,clock_tr
 cts-10,4245d6c,clock tree stage,-0.302,-2.67,0.010,,,,,clock_tree_4.rst
 grt-7,4245d6c (clock nets on M5 to M7),global route,0.102,0,0.010,0 (34.8%),,,,clock_tree_4.rst
 grt-9,4245d6c (flow of 9e6a93a),global route,0.113,0,0.010,0 (33.6%),,,,clock_tree_4.rst
+cts-11,4245d6c (flow of 495ed56),clock tree stage,0.004,0,0.010,,,,,clock_tree_4.rst
+grt-10,4245d6c (flow of 495ed56),global route,0.001,0,0.010,0 (33.6%),,,,clock_tree_4.rst
