@@ -3,7 +3,7 @@ Salmon-TSU integration notes
 
 The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
-The figures below come from revision A, the routed database of run eco-4 (RTL 01e346c, flow 3305fb4), judged by sign-off runs signoff-2 and signoff-3 and by our own checks on the same database. The views themselves were built from it by run views-1 (``runs/views_1.rst``). The RTL has since taken the throughput change and is frozen again at 4245d6c. That RTL is placed and globally routed (place-11, grt-7) but not yet detailed-routed, so the routed figures here are still those of the first freeze. The outline of the second freeze is 197.0 x 313.2 um (61,698 um2), against 59,229 um2 for the first, and its clock tree is built by our own script, with 436.7 ps of insertion at SS and 333.8 ps at FF at global route (grt-8, ``runs/clock_tree_4.rst``).
+The figures below come from revision A, the routed database of run eco-4 (RTL 01e346c, flow 3305fb4), judged by sign-off runs signoff-2 and signoff-3 and by our own checks on the same database. The views themselves were built from it by run views-1 (``runs/views_1.rst``). The RTL has since taken the throughput change and is frozen again at 4245d6c. That RTL is placed and globally routed (place-11, grt-9) but not yet detailed-routed, so the routed figures here are still those of the first freeze. The outline of the second freeze is 197.0 x 313.2 um (61,698 um2), against 59,229 um2 for the first, and its clock tree is built by our own script, with 446.1 ps of insertion at SS and 340.8 ps at FF at global route (grt-9, ``runs/clock_tree_4.rst``).
 
 Hand-off views
 --------------

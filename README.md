@@ -6,24 +6,24 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is place-11, the placed design of the second RTL freeze (the flow's own placement image scaled to 400 pixels with ImageMagick, `runs/placement_6.rst`).
 
-**Status: not signed off.** The RTL took the throughput change and is frozen again at commit 4245d6c. That RTL has been synthesized, placed, given its clock tree and globally routed in clean clones (synth-15, place-11, cts-10, grt-7), but it has not yet been detailed-routed, so it has no routed database, GDS or whole sign-off run. The last whole sign-off, signoff-3 (SIGNOFF OPEN, 23 checks passed), judged the routed design of the first freeze (RTL 01e346c) and is kept below where a target has no newer figure. Every row names its run, and `runs/runs.csv` names each run's commit. The figures below are those of commit 4245d6c's RTL and of the flow as committed here, unless a row says otherwise.
+**Status: not signed off.** The RTL took the throughput change and is frozen again at commit 4245d6c. That RTL has been synthesized, placed, given its clock tree and globally routed in clean clones (synth-15, place-11, cts-10, grt-9), but it has not yet been detailed-routed, so it has no routed database, GDS or whole sign-off run. The last whole sign-off, signoff-3 (SIGNOFF OPEN, 23 checks passed), judged the routed design of the first freeze (RTL 01e346c) and is kept below where a target has no newer figure. Every row names its run, and `runs/runs.csv` names each run's commit. The figures below are those of commit 4245d6c's RTL and of the flow as committed here, unless a row says otherwise.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.011 ns after placement (TNS 0); +0.102 ns after the repair at global route. Routed figure of the first freeze: -0.019 ns on 22 endpoints | place-11, grt-7; signoff-3 |
-| hold, 8 ps uncertainty | no negative slack | met with 10 ps of margin at global route (879 hold buffers there, 1,271 in the tree stage). Routed figure of the first freeze: -0.0017 ns at FF on 6 endpoints | grt-7; signoff-3 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.011 ns after placement (TNS 0); +0.113 ns after the repair at global route. Routed figure of the first freeze: -0.019 ns on 22 endpoints | place-11, grt-9; signoff-3 |
+| hold, 8 ps uncertainty | no negative slack | met with 10 ps of margin at global route (400 hold buffers there, 1,271 in the tree stage). Routed figure of the first freeze: -0.0017 ns at FF on 6 endpoints | grt-9; signoff-3 |
 | sustained rate, reference mix | at least 425.0 M tasks/s | 425.17 M tasks/s, no margin: it is the intake's maximum at one descriptor every two cycles | bench workload on 4245d6c's RTL |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench latency |
 | completion to dependent's dispatch | at most 9 cycles | 9 | bench latency |
 | cells | about 50,000 in the requirements, an estimate; planned 140,000 (the first synthesis at `VERSIONS` 768), at most 1.5 times that synthesized | 142,710 synthesized; synthesis of one RTL scatters by up to about 3,000 cells | synth-15 |
 | die area | at most 62,000 um2, outline at 52% and 1.6:1 | 197.0 x 313.2 um, 61,698 um2 (core 192.7 x 308.9 um) | place-11's floorplan |
 | SLVT share | at most 35% of cells | 14.6% after placement | place-11 |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | at global route: 78.9 / 436.7 ps at SS and 68.8 / 333.8 ps at FF with the clock tree of `flow/clock_tree.tcl` (on place-10's RTL); insertion at SS is open after four constructions | grt-8 (`runs/clock_tree_4.rst`) |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | at global route: 87.1 / 446.1 ps at SS and 75.5 / 340.8 ps at FF with the clock tree of `flow/clock_tree.tcl`, so FF meets both and SS misses both; insertion at SS is open after four constructions | grt-9 (`runs/clock_tree_4.rst`) |
 | clock slew | at most 60 ps at TT | not measured on the new tree's routed design; 0 pins over at global route on place-6 with the same tree; 198 pins over on the first freeze's routed design with the stock tree | grt-4; signoff-3 |
 | signal slew | at most 0.32 ns | routed figure of the first freeze: 9 pins over at SS, worst 0.338 ns | signoff-3 |
-| congestion | routable, no overflow | no overflow at global route, 34.8% of resources | grt-7 |
+| congestion | routable, no overflow | no overflow at global route, 33.6% of resources | grt-9 |
 | DRC, LVS, antennas, routing | no marker, no open or short | first freeze only: no marker beyond the rules stock blocks break, no open or short | signoff-3 |
 | port budgets, constraints | every port budgeted in both modes | sign-off's `sdc` check 21 of 21 on place-11 (`--early`), with the scan ports at half a cycle in functional mode | place-11 (`runs/constraints_1.rst`) |
 | line and branch coverage, mutants | 90%, mutant bars | coverage passed; mutants 29 of 30 (20 of 20 in control logic), one survivor listed below | coverage and mutants at 534ca62 |
@@ -42,13 +42,13 @@ Closed:
 - the Murphi models with the bypass and the paired release (all 17 variants as expected, `runs/model_2.rst`), a second review of the change with no failing case (`runs/review_2.rst`), and bench cases for every mutant survivor but one (`runs/mutants_2.rst`);
 - the RTL's second freeze at 4245d6c, met setup after placement, and met setup and hold at global route with no overflow;
 - scan port budgets in functional mode (sign-off's `sdc` check);
-- a clock tree built by our own script, which meets skew at both corners and insertion at FF at global route;
+- a clock tree built by our own script, which meets skew and insertion at FF at global route (skew at SS 87.1 ps against 80);
 - hand-off views of one database by `make views`, the cluster pin order file that the pin placement reads, and the integration notes (`runs/views_1.rst`).
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
 - the new RTL is not detailed-routed, so slack, slew, clock slew, DRC, LVS, IR drop and the whole sign-off stand as the first freeze left them in signoff-3, and the four-state and scan shift checks of its final netlist have not run;
-- clock insertion at SS: 436.7 ps against 350 at global route after four constructions; it is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
+- the clock tree at SS: 446.1 ps of insertion against 350 and 87.1 ps of skew against 80 at global route (grt-9), after four constructions; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
 - the ECO stage's routed repair of hold, slew and setup (`TSU_ECO_ROUTE=1`) has not yet finished a detailed route within 18 GB; the default stays the threshold swaps (`runs/eco_2.rst`);
 - revision B: its patch, bench (16 of 16 on the patched throughput change) and sign-off configuration are in place, but its ECO stage does not yet produce an equivalent patch (550 registers differ, 1,215 cells added against 150) and its routing never finished (`runs/revb_1.rst`). Review case R3's bench case is left out, because its pool counts fail at `VERSIONS` 768;
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
