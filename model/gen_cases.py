@@ -1212,12 +1212,12 @@ def review(case):
     case.offer()
     case.wait_held(producers[-1])
     first = len(case.records)
-    for _ in range((1024 - 8) // 4):
+    for _ in range((case.versions - 8) // 4):
         case.task([(ref.WRITE, z + 0x1000 + 64 * n) for n in range(4)], group=8)
     stalled = [case.task([(ref.READ, z + 64 * k), (ref.READ, z + 64 * ((k + 1) % 8)),
                           (ref.WRITE, z + 0x2000 + 128 * k), (ref.WRITE, z + 0x2040 + 128 * k)])
                for k in range(8)]
-    case.fill(first, (1024 - 8) // 4, 4, 8)
+    case.fill(first, (case.versions - 8) // 4, 4, 8)
     case.offer()
     case.quiet(100)
     case.read(ref.REG_POOL_FREE)
@@ -1441,6 +1441,65 @@ def review(case):
     case.emit("WAIT_TAKEN", after + 60)
     case.emit("RESET_FABRIC", 8, 0)
     case.emit("POLL", 0)
+    case.drain()
+
+    # R3: a superseded version whose last read is released while its next writer still runs.
+    # Revision B frees it there and revision A holds it until the next writer completes. The pool
+    # is then filled, and revision B grants the freed version again to a held writer before the
+    # next writer's completion arrives. Group 3 is still open from case S1.
+    case.close(3)
+    case.segment()
+    upper = 0x2AC_8000
+    bank = 1
+    address = line_at(bank, 255, upper)
+    first_writer = case.task([(ref.WRITE, address)], exec_cycles=4)
+    reader = case.task([(ref.READ, address)], group=2, exec_cycles=4)
+    next_writer = case.task([(ref.WRITE, address)], group=2, exec_cycles=4)
+    case.offer()
+    case.wait_dispatched(first_writer)
+    case.wait_held(reader)
+    case.wait_held(next_writer)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+    case.push(reader)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE)
+
+    # Each fill task writes one line in every bank, and the bench offers as many as leave each
+    # bank two versions short of its pool at any VERSIONS. The free count is then the same at
+    # every VERSIONS, so it is read as a number, and one more write in the bank takes the last
+    # free version in revision B and waits for a grant in revision A.
+    reserve = 2 * ref.BANKS
+    count = (case.versions - reserve) // ref.BANKS
+    first = len(case.records)
+    for row in range(count):
+        case.task([(ref.WRITE, line_at(n, row, upper)) for n in range(ref.BANKS)], group=3,
+                  exec_cycles=4)
+    case.fill(first, count, ref.BANKS, reserve)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE, case.model.pool_free(), case.model.pool_free())
+    last_line = line_at(bank, 254, upper)
+    case.task([(ref.WRITE, last_line)], group=3, exec_cycles=4)
+    case.offer()
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE, case.model.pool_free(), case.model.pool_free())
+    case.push(next_writer)
+    case.quiet(60)
+    case.read(ref.REG_POOL_FREE, case.model.pool_free(), case.model.pool_free())
+    case.open(3)
+    case.quiet(100)
+    case.read(ref.REG_POOL_FREE)
+
+    # Every line of the bank is read again. All of them retired, so no read waits. A next-writer
+    # done that reached the reused version would have freed it without its map clear, and a read
+    # of its line would then wait on a free version.
+    case.segment()
+    lines = [line_at(bank, row, upper) for row in range(count)] + [last_line]
+    for k in range(0, len(lines), 4):
+        case.task([(ref.READ, x) for x in lines[k:k + 4]], exec_cycles=4)
+    case.offer()
+    case.quiet(100)
+    case.open(2)
     case.drain()
 
     throughput_review(case)
