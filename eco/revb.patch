@@ -1,6 +1,6 @@
 --- a/rtl/tsu_vst_bank.sv
 +++ b/rtl/tsu_vst_bank.sv
-@@ -560,6 +560,7 @@
+@@ -572,6 +572,7 @@
    logic       release_is_read;
    logic       release_is_write;
    logic       release_is_next_done;
@@ -8,7 +8,7 @@
    logic [1:0] release_life;
    logic       release_ready;
    logic       release_flag;
-@@ -637,7 +638,8 @@
+@@ -653,7 +654,8 @@
  
    assign release_is_read = from_queue & (release_kind == REL_R);
    assign release_is_write = from_queue & (release_kind == REL_W);
@@ -18,7 +18,7 @@
  
    assign release_life = release_old[7:6];
    assign release_ready = release_old[5];
-@@ -652,9 +654,11 @@
+@@ -668,9 +670,11 @@
    assign release_walk = release_is_write & release_flag;
  
    // free and retire tests
@@ -31,13 +31,13 @@
 +  assign release_free = release_idle & ((release_new_life == LIFE_SUPERSEDED) | (release_new_life == LIFE_NEXT_DONE));
    assign release_retire = release_idle & (release_new_life == LIFE_CURRENT);
  
-   assign release_needs_read = release_is_write & (release_walk | release_rw);
-@@ -729,7 +733,7 @@
+   assign release_needs_read = release_is_write & (release_walk | release_rw) | release_retire;
+@@ -761,7 +765,7 @@
    // A write that hits V reads and rewrites V's status here as well, so a free
    // on supersede (revision B) changes only this test.
    assign rename_free = rename_active & !rename_reads & rename_ready & !rename_new_flag & (rename_count == 4'd0)
 -                     & (rename_new_life == LIFE_NEXT_DONE);
 +                     & ((rename_new_life == LIFE_SUPERSEDED) | (rename_new_life == LIFE_NEXT_DONE));
  
-   assign rename_hold = rename_collide
-                      | rename_capacity
+   // The holds are judged from the op's kind alone, as if every read pushed
+   // and every op freed, so the map's ready never waits for the status read.
