@@ -4,6 +4,7 @@ MODEL_BUILD ?= build/model
 MODEL_PYTHON ?= python3
 MODEL_CC ?= cc -O2 -mcx16
 MODEL_TIMEOUT ?= 300
+MODEL_THREADS ?= 4
 
 # Variants that must pass, and contract variants that must fail with the error named.
 MODEL_VARIANTS := \
@@ -77,7 +78,7 @@ $(MODEL_BUILD)/up_%.result: model/update_pipeline.m | $(MODEL_BUILD) model-rumur
 # A run that ends by time-out, or with an error other than the one expected, fails the target.
 define run_murphi
 	sed $($(1)_EDIT) $< > $(MODEL_BUILD)/$(1).m
-	rumur --quiet --threads 4 --pack-state off --deadlock-detection $(2) $($(1)_BOUND) \
+	rumur --quiet --threads $(MODEL_THREADS) --pack-state off --deadlock-detection $(2) $($(1)_BOUND) \
 	  $(MODEL_BUILD)/$(1).m -o $(MODEL_BUILD)/$(1).c
 	$(MODEL_CC) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	/usr/bin/time -f '%e' -o $(MODEL_BUILD)/$(1).time timeout $(MODEL_TIMEOUT) \
@@ -92,5 +93,5 @@ define run_murphi
 endef
 
 model-cycle: | $(MODEL_BUILD)
-	$(MODEL_PYTHON) model/cycle_model.py --suite --threads 4 > $(MODEL_BUILD)/cycle_results.txt
+	$(MODEL_PYTHON) model/cycle_model.py --suite --threads $(MODEL_THREADS) > $(MODEL_BUILD)/cycle_results.txt
 	head -40 $(MODEL_BUILD)/cycle_results.txt
