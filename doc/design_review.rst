@@ -170,8 +170,8 @@ Second reading
      - In revision B a write hit frees the superseded version V at rename and V is granted again. When the next writer completes, its next-writer-done event tests V once more and frees the reused version a second time.
      - serious
      - In revision B the next-writer-done event neither tests nor updates the predecessor. The ECO carries this change.
-     - review on both revisions (a superseded version's last read released while its next writer runs, then the pool filled so that revision B grants the freed version again before the next writer completes), message model with the revision B rule
-     - fixed in the RTL patch of revision B: its review run passes, and both models fail without the gate and pass with it
+     - review case R3 on both revisions (a superseded version's last read released while its next writer runs, then the pool filled so that revision B grants the freed version again before the next writer completes, and every line of the bank read again), message model and pipeline model with the revision B rule
+     - fixed in the RTL patch of revision B: R3 passes on both revisions and fails on the patch without the gate, and both models fail without the gate and pass with it (row RB1)
    * - R4
      - At one task every two cycles each table half has four cycles per column group per task. The row write, the completion read and one link read per waiter fill the operand group, so a chain that needs one more read slows the rate.
      - serious
@@ -352,3 +352,82 @@ No case failed on the RTL. Four rows stay open without a functional fault: V5 an
      - Cases T5 and T6.
      - review (cases T5 and T6)
      - closed: both pass on the RTL and fail with survivors 13, 95 and 103 of ``make mutants`` at 9e02213 switched on
+
+
+Review of revision B's patch
+----------------------------
+
+``eco/revb.patch`` was read against the revision B rule of the specification, cycle by cycle through ``tsu_vst_bank.sv``: both ports' status reads through the pending registers, the row compare and the yield after a credit wait, the three pending writes into one group of status flops, the free FIFO ports, the macro FIFO and read stage behind a freed read-write version, and the map's evictable and current vectors. Each suspect became a bench case or was counted by an event monitor bound into the VST banks of the patched RTL, which is not part of the repository because the bench may not reach inside the design. Bench and model results are from the runs of *Revision B tests and patch review* in ``runs/``. Monitor figures are sums over the four banks and the 12 bench runs on revision B.
+
+No case failed on the patched RTL. The patch was recut against the frozen RTL (RB2) without changing the patched file. RB3 and RB10 leave text of the specification untrue, RB8 costs a release port turn without a loss at the rate, and RB6 inherits the open row V7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Result
+   * - RB1
+     - The last read of a superseded version V is released while V's next writer W still runs, so revision B frees V and revision A holds it. Held writers then take every version of V's bank, and V is granted again to a current version that is not ready. If W's completion still set next-writer-done and ran the free test, the reused version would lose its current state and be freed at its own completion without its map clear, and a later read of its line would wait on a free version for good.
+     - serious
+     - The release port carries out ``REL_NWD`` without a test or an update (``release_ignored``).
+     - review case R3 on both revisions, ``vp_b_ungated`` and ``up_b_ungated``
+     - holds: R3 passes on both revisions. With the other revision's R3 file, the read after the last read's release gives ``POOL_FREE`` 766 on revision A and 767 on revision B. On the patch without the gate, R3 alone fails because its first read of the bank's lines is never dispatched. ``REL_NWD`` met a version that was current again 5,175 times (monitor).
+   * - RB2
+     - The patch was cut from the RTL before the throughput change. On the frozen RTL two of its four hunks applied only with fuzz and failed with ``patch --fuzz=0``. The patched file was right, but a fuzzy apply can land a hunk in the wrong place after any later RTL edit, and the ECO is derived from the patched copy.
+     - moderate
+     - The patch was cut again from the frozen RTL. It applies without fuzz and gives a byte-identical ``tsu_vst_bank.sv``.
+     - ``patch --fuzz=0`` on a copy of ``rtl/``, ``cmp`` with the file of the old patch
+     - fixed
+   * - RB3
+     - The specification frees a superseded, ready version without consumers at the rename of the write that supersedes it. In the RTL such a version always has its retirement in flight when the write hit reaches the VST, because the release port event that left it current, ready and without consumers (``REL_W`` with no consumers, or the last ``REL_R``) ran the retire test, or held unchanged for a credit. The rename port only marks it superseded, and the recheck frees it a few cycles later. The same holds for an evicted version.
+     - low
+     - Correct the specification: revision B frees such a version at the recheck of its retirement. The patch's change to the rename port's free test is still needed for that recheck, where the version stays superseded.
+     - monitor: 0 frees on write hits and 0 on evictions, 519 recheck frees of versions superseded during their retirement; chains (writes at every offset from -4 to 12 cycles after a completion)
+     - open (text)
+   * - RB4
+     - An ignored ``REL_NWD(P)`` still reads P's status and writes it back a cycle later, when P may be free or granted again. A stale write-back would undo a newer status write to P.
+     - serious if it failed
+     - None needed. A rename port operation on P's row in the same cycle is held by the row compare, or the release port yields after a credit wait. A free row takes no other write than a new grant's ``STATUS_NEW``, which meets the written-back word (zero for a free row) in one flop update that ORs them. This relies on ``STATUS_FREE`` being zero.
+     - monitor, R3
+     - holds: the write-back and a new grant met in one cycle 47 times (workload 30, capacity 6, review 11), always with a zero word
+   * - RB5
+     - ``REL_PRED(V)`` from a read-write's row read still removes a consumer, sets next-writer-done and tests V in revision B. If V could be freed and granted again before it, the test would reach the reused version.
+     - serious if reachable
+     - None needed. The read-write holds a consumer on V from its rename until this ``REL_PRED``, and its install superseded V, so V is never current again and next-writer-done changes nothing in revision B's free test.
+     - readwrite and review (M1, T3, T4) on revision B, ``vp_b``, ``up_b``
+     - holds: 220 frees at ``REL_PRED``, every run passes
+   * - RB6
+     - A read-write's new version N is freed at ``REL_W(N, 1)`` with the row read that carries ``REL_PRED`` still queued whenever a plain write superseded N before the read-write completed and N has no readers. Revision A needs the next writer to complete first (M1). A new grant of N must queue its fresh row behind the read, and the read stage must hold it while it reads again (V7).
+     - serious if it failed
+     - None needed, the mechanism of M1.
+     - readwrite, review (M1, T4) on revision B, ``up_b`` (cover "row read of a read-write version after its free")
+     - holds: 17 such frees. The read stage never read again and no operation waited behind it, so V7 stays uncovered in revision B.
+   * - RB7
+     - A retirement is in flight when a write supersedes the version. Revision A frees it at the next writer's ``REL_NWD``, which revision B ignores, so revision B must free it at the recheck, whose entry is no longer cleared.
+     - serious if it failed
+     - None needed. The recheck runs the rename port's free test, which takes a superseded version in revision B, and every run ends with ``POOL_FREE`` equal to ``VERSIONS``.
+     - chains, review and workload on revision B, monitor
+     - holds: 519 such recheck frees
+   * - RB8
+     - ``REL_NWD`` changes nothing in revision B but still takes a release port turn after its pair's ``REL_W``, and holds a rename operation on the same row for a cycle.
+     - low
+     - None in the ECO. Dropping it in the release lanes would change ``tsu_release``, outside the three places that the ECO may touch.
+     - workload on both revisions
+     - open: 425.17 M tasks/s on both, the intake's maximum
+   * - RB9
+     - Map M1 uses evictable bits that can be a cycle or two old (the way lookup of a replayed write, the overflow entries' shared lookup), which is safe only while a mapped version never stops being evictable. Revision B frees versions earlier.
+     - serious if it failed
+     - None needed. Revision B frees only versions that are no longer current, and a version leaves the map (an install over it in M1, or its retirement's clear) before the VST can free it.
+     - capacity, banks and review on revision B
+     - holds by reading; the runs pass
+   * - RB10
+     - The VST bank's comment on the checks and the specification's macro pipeline section say that a read-write's new version is freed with its row read queued when its next writer completed first. In revision B a supersede is enough (RB6). The specification also says that revision B ignores ``REL_NWD``, where the RTL spends a port turn on it (RB8).
+     - low
+     - Correct the text.
+     - by reading
+     - open (text)

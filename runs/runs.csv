@@ -66,3 +66,7 @@ grt-7,4245d6c (clock nets on M5 to M7),global route,0.102,0,0.010,0 (34.8%),,,,c
 grt-9,4245d6c (flow of 9e6a93a),global route,0.113,0,0.010,0 (33.6%),,,,clock_tree_4.rst
 cts-11,4245d6c (flow of 495ed56),clock tree stage,0.004,0,0.010,,,,,clock_tree_4.rst
 grt-10,4245d6c (flow of 495ed56),global route,0.001,0,0.010,0 (33.6%),,,,clock_tree_4.rst
+bench-r3-a,4245d6c (cases of 47ae640),bench of revision A with case R3: 16 of 16 at 425.17 M tasks/s,,,,,,,,revb_tests_1.rst
+bench-r3-b,4245d6c with eco/revb.patch (cases of 47ae640),bench of revision B with case R3: 16 of 16 at 425.17 M tasks/s,,,,,,,,revb_tests_1.rst
+bench-r3-ungated,4245d6c with eco/revb.patch less the next-writer-done gate (scratch copy),bench of the bad input: 13 of 16; R3 alone fails,,,,,,,,revb_tests_1.rst
+model-3,models of 118afec,make model on 2 threads: 17 of 17 variants as expected in 26 min 24 s,,,,,,,,revb_tests_1.rst
