@@ -61,6 +61,8 @@ Bench
      - 425.17
      - 10 and 9
 
+Both benches were run again at 086528a, after the patch was cut again (see Patch below), with the same result and figures in 69 s and 58 s.
+
 To see the pool counts of the RTL itself at R3, a review file with R3 alone was made from a scratch copy of the generator and each revision's bench binary was run on the other revision's file. Each fails at the read after the last read's release, which gives the count::
 
    RTL A, file B: BENCH FAIL review: step 10: register 00000030 reads 766, the model expects 1 to 1 live versions
