@@ -359,7 +359,7 @@ Review of revision B's patch
 
 ``eco/revb.patch`` was read against the revision B rule of the specification, cycle by cycle through ``tsu_vst_bank.sv``: both ports' status reads through the pending registers, the row compare and the yield after a credit wait, the three pending writes into one group of status flops, the free FIFO ports, the macro FIFO and read stage behind a freed read-write version, and the map's evictable and current vectors. Each suspect became a bench case or was counted by an event monitor bound into the VST banks of the patched RTL, which is not part of the repository because the bench may not reach inside the design. Bench and model results are from the runs of *Revision B tests and patch review* in ``runs/``. Monitor figures are sums over the four banks and the 12 bench runs on revision B.
 
-No case failed on the patched RTL. The patch was recut against the frozen RTL (RB2) without changing the patched file. RB3 and RB10 leave text of the specification untrue, RB8 costs a release port turn without a loss at the rate, and RB6 inherits the open row V7.
+No case failed on the patched RTL. The patch was recut against the frozen RTL (RB2) without changing the patched file. RB3 and RB10 left text of the specification untrue, which has been corrected (the frozen VST bank keeps its comment), RB8 costs a release port turn without a loss at the rate, and RB6 inherits the open row V7.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +388,7 @@ No case failed on the patched RTL. The patch was recut against the frozen RTL (R
      - low
      - Correct the specification: revision B frees such a version at the recheck of its retirement. The patch's change to the rename port's free test is still needed for that recheck, where the version stays superseded.
      - monitor: 0 frees on write hits and 0 on evictions, 519 recheck frees of versions superseded during their retirement; chains (writes at every offset from -4 to 12 cycles after a completion)
-     - open (text)
+     - fixed (text, specification only)
    * - RB4
      - An ignored ``REL_NWD(P)`` still reads P's status and writes it back a cycle later, when P may be free or granted again. A stale write-back would undo a newer status write to P.
      - serious if it failed
@@ -430,4 +430,4 @@ No case failed on the patched RTL. The patch was recut against the frozen RTL (R
      - low
      - Correct the text.
      - by reading
-     - open (text)
+     - fixed in the specification; the comment in the frozen VST bank RTL is unchanged

@@ -74,7 +74,7 @@ This is the rule of the control processor's resource allocator, which releases a
 Revision B
 ~~~~~~~~~~
 
-Revision B frees a version when it is allocated, ready, not current, has no consumers and no retirement is in flight. The next writer's completion no longer matters. The rename of a write that supersedes a ready version without consumers therefore frees it at once.
+Revision B frees a version when it is allocated, ready, not current, has no consumers and no retirement is in flight. The next writer's completion no longer matters. A ready version without consumers that is still current always has its retirement in flight, because the release that left it so also ran the retire test. The write that supersedes it therefore only marks it, and the recheck at the end of that retirement frees it, a few cycles after the supersede and long before the next writer completes.
 
 In revision B the next writer's completion neither tests nor updates its predecessor. By then the predecessor may already be free and granted again, and a test would free the reused version a second time.
 
@@ -414,7 +414,7 @@ The rename port takes the operations of its map bank:
      - ``ret[V]`` cleared. If the entry was cleared, ``cur[V]`` cleared and ``nwd[V]`` set. Free test on V.
      - none
 
-In revision A a write hit makes no free test on its predecessor. In revision B it does.
+In revision A a write hit makes no free test on its predecessor. In revision B it does, and the test also holds at the recheck, where the version stays superseded.
 
 The release port takes operations from the bank's release queue (8 entries, written two at a time by ``tsu_release``) and from a two-entry predecessor queue fed by the macro pipeline. The predecessor queue goes first in every cycle. A plain write with a predecessor is one queue entry, ``REL_W(N, 0)`` paired with ``REL_NWD(P)``. The port carries out ``REL_W(N, 0)`` first and turns the entry into ``REL_NWD(P)``, which it carries out at its next turn on the release queue before the entry leaves. A ``REL_PRED`` from the predecessor queue can come between the two.
 
@@ -428,7 +428,7 @@ The release port takes operations from the bank's release queue (8 entries, writ
    * - ``REL_W(N, rw)``
      - ``ready[N]`` set. If N has waiters, if ``rw`` is set or if the retire test passes, a row read goes to the macro pipeline with the walk, retire and read-write flags as they apply. Free test on N.
    * - ``REL_NWD(P)``
-     - ``nwd[P]`` set, free test on P. Revision B ignores this operation.
+     - ``nwd[P]`` set, free test on P. In revision B the operation still takes its turn on the port and writes P's status back unchanged, but neither tests nor sets anything.
    * - ``REL_PRED(V)``
      - ``cnt[V]`` minus one, ``nwd[V]`` set, free test on V
 
@@ -503,7 +503,7 @@ The read stage holds one row read. It is carried out in the cycle after its macr
 
 A push that is sent before a walk's row read is on the chain when it is walked. A read renamed after the release port set ``ready`` does not push. So no waiter is missed, whichever order the read and the completion take.
 
-A read-write's new version N can be freed in the same cycle in which its row read is queued, when the next writer of the address completed first. The read still carries the predecessor's ``REL_PRED``, because the free leaves N's row in place, and every later op on that row (the new row of the next grant of N, and pushes on it) joins the FIFO behind the read. A walk read needs waiters, which hold consumers, and a retire read holds ``ret``, so neither version can be freed while its read is queued. The bank asserts both facts in simulation: no version is freed while a walk or retire read of it is queued, and no dirty row leaves the row buffer before its write-back.
+A read-write's new version N can be freed in the same cycle in which its row read is queued, when the next writer of the address completed first (in revision B, when that writer has only superseded it). The read still carries the predecessor's ``REL_PRED``, because the free leaves N's row in place, and every later op on that row (the new row of the next grant of N, and pushes on it) joins the FIFO behind the read. A walk read needs waiters, which hold consumers, and a retire read holds ``ret``, so neither version can be freed while its read is queued. The bank asserts both facts in simulation: no version is freed while a walk or retire read of it is queued, and no dirty row leaves the row buffer before its write-back.
 
 Allocator
 ~~~~~~~~~
