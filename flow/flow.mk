@@ -17,7 +17,7 @@ PLACED_ODB = $(TSU_RESULTS)/3_place.odb
 TSU_RTL = $(shell jq -r '.files[]' $(TSU_DESIGN_JSON))
 TSU_SOURCES = $(shell jq -c '{top, files, inc, defines}' $(TSU_DESIGN_JSON))
 
-.PHONY: synth floorplan place cts grt route eco final flow-check tsu-stage-inputs
+.PHONY: synth floorplan place cts grt route eco final final-image flow-check tsu-stage-inputs
 synth: $(TSU_RESULTS)/1_synth.odb
 floorplan: $(TSU_RESULTS)/2_floorplan.odb
 place: $(TSU_RESULTS)/3_place.odb
@@ -170,3 +170,10 @@ $(TSU_VIEWS_DIR)/tsu_func_%.sdc: $(TSU_VIEWS_DIR)/tsu_%.spef flow/views.tcl cons
 
 $(TSU_VIEWS_DIR)/tsu_shift_%.sdc: $(TSU_VIEWS_DIR)/tsu_%.spef flow/views.tcl constraints/tsu_shift.sdc constraints/tsu_common.sdc
 	$(TSU_VIEWS_RUN) TSU_VIEW=sdc TSU_VIEW_MODE=shift TSU_VIEW_CORNER=$(TSU_VIEWS_CORNER_$*) RUN_LOG_NAME_STEM=sdc_shift_$*
+
+# PICTURE OF THE FINAL DATABASE
+# The README's picture is this image scaled to 400 pixels wide (convert -resize 400x).
+final-image: $(TSU_REPORTS)/6_final.png
+
+$(TSU_REPORTS)/6_final.png: $(TSU_RESULTS)/6_final.odb flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen TSU_IMAGE_ODB=$(abspath $<) TSU_IMAGE_PNG=$(abspath $@) openroad -exit -no_init -no_splash -threads $(TSU_CORES) flow/final_image.tcl
