@@ -286,7 +286,7 @@ Review of the throughput change
 
 The throughput change (16-row VST row buffer with fresh rows written back last, row reads that bypass it through a read stage, the paired ``REL_W`` and ``REL_NWD`` entry, retire credits with the capacity check in map M1, the drain queue of three tasks, the shared row select, the port priority on a shared row and ``STATUS.IDLE`` waiting for the banks) was reviewed by reading the RTL against the specification, cycle by cycle, for ordering and ownership faults. Each suspect became a case of the review run (review cases T1 to T6 in the generator, not the rows of the same names above) or was traced with an event monitor built beside the bench, which is not part of the repository because the bench may not reach inside the design. Bench results are from ``make bench JOBS=3`` at d15a167 and monitor figures from the same RTL. The run record is *Review of the throughput change* in ``runs/``.
 
-No case failed on the RTL. Four rows stay open without a functional fault: V5 and V6 leave a statement of the interface or the specification untrue, V7 is an ordering rule that nothing tests, and V8 is a wording of the specification.
+No case failed on the RTL. Four rows were left without a functional fault: V5 and V6 left a statement of the interface or the specification untrue and V8 a wording of the specification, and those texts have since been corrected, while V7 is an ordering rule that nothing tests and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +327,13 @@ No case failed on the RTL. Four rows stay open without a functional fault: V5 an
      - low
      - Count ``pred_count`` instead of ``pred_busy``, the read-write row reads in flight and the map's clear queue and rechecks in ``releasing``, or define IDLE by the 64-cycle promise alone. The 64-cycle promise holds, and it holds even without the ``releasing`` term: mutant 19 of ``make mutants`` (that term stuck at 1) survives every run, T4 included.
      - monitor on case T4 and on the review, banks, capacity, stream and workload runs. No bench case is possible, because the dip lasts one ``clk`` cycle behind the AHB crossing and the bench may not reach inside the design.
-     - open
+     - fixed (text): *Salmon-TSU interface* now defines ``IDLE`` by the banks' release queues and says that a predecessor release or a map clear can trail it for a few cycles; the 64-cycle rule for ``POOL_FREE`` stands, and mutant 19 still survives
    * - V6
      - In the workload run bank 0 created 2,240 fresh rows and wrote back 1,948 rows that were still fresh (banks 1 and 3: 2,130 of 2,240). After warm-up the 16 rows stay valid, because a write-back leaves a clean valid row, so the condition "all 16 rows valid" that allows a fresh row to go back holds in every cycle. Fresh rows are therefore written back in every cycle without a macro read, and the VST macros are busy in 95% of the cycles with a slot in flight (8,858 of 9,315 in bank 0). The specification says that most fresh rows never reach the macro. The rate is not affected (425.17 M tasks/s), because write-backs only take cycles without a read.
      - moderate
      - Write a fresh row back only when no row is clean or empty (no victim), or correct the specification and the macro activity of the power estimate.
      - monitor on the workload and stream runs
-     - open
+     - fixed (text): the specification now says that fresh rows reach the macro in cycles without a read once the buffer is full; the power estimate takes a fixed power for each macro, which does not change
    * - V7
      - The read stage reads the macro again while its wake or predecessor output is full, and an op at the FIFO head on the stage's row must then wait (``head_blocked``). Only case M1 can put such an op there: the stage holds a read-write's row read, its new version has been freed, granted again, and its new fresh row reaches the head, which could be written back before the stage reads the row again. Over the 12 runs the stage read again once (readwrite, bank 0) and ``head_blocked`` was never 1 with an op at the head. The pipeline model does not reach case M1, so neither the models nor the bench check this rule.
      - low
@@ -345,7 +345,7 @@ No case failed on the RTL. Four rows stay open without a functional fault: V5 an
      - low
      - Correct the specification. Both holds end without the rename port, because the free FIFO drains to the allocator and the macro FIFO drains through the wake and predecessor outputs, of which the release port serves the predecessor queue first.
      - by reading
-     - open (text)
+     - fixed (text): the specification gives the RTL's hold, and the pipeline model section says that the models leave the longer hold out
    * - V9
      - The mutants of the throughput change's record left alive the full lookup's compare and bit 1 of a VST macro's write data. Each such mutant changes one version or one bit, and no run read every version of a crowded bank, or walked a chain with a successor whose head on operand 1 or 3 came back from the macro. First forms of both cases passed with the mutants on. A read replayed for good stops replaying once its version retires, so T6 probes the map bank while the writers are still held. Writers that retire at once are granted their old versions again and hit their old rows, so the 24 writers of T5 are held to push the chain's row out of the buffer.
      - moderate (test gap)

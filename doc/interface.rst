@@ -245,7 +245,7 @@ Counters are 32 bits wide, wrap, and are cleared only by the core reset. A read 
      - ``STATUS``
      - RO
      -
-     - bit 0 ``CLEARING`` (map clear after reset), bit 1 ``IDLE`` (no slot in flight and no release work left in the version state banks)
+     - bit 0 ``CLEARING`` (map clear after reset), bit 1 ``IDLE`` (no slot in flight and the version state banks' release queues empty; a predecessor release or a retirement's map clear can still be on its way for a few cycles after ``IDLE`` rises)
    * - 0x00C
      - ``CREDITS``
      - RO

@@ -388,7 +388,7 @@ While ``crowded`` is 0 the operation goes on. The bank registers each step of it
 VST status stage
 ~~~~~~~~~~~~~~~~
 
-Each VST bank keeps the status bits of its ``VPB`` versions in flops. After a reset all bits are zero, which means all versions are free. Two ports act on the bits in each cycle. The release port goes first. When both name one version, the rename port waits a cycle and then sees the release port's result. The exception is the cycle after one in which the release port held for want of a retire credit (a registered flag): then the rename port goes first and the release port waits, so a release port that waits for a credit cannot hold the rename port.
+Each VST bank keeps the status bits of its ``VPB`` versions in flops. After a reset all bits are zero, which means all versions are free. Two ports act on the bits in each cycle. The release port goes first. When both name one version, the rename port is held for as long as the release port is active on that row, which is one cycle unless the release port itself holds for room in the free FIFO or the macro FIFO, and then sees the release port's result. Both of those holds drain without the rename port. The exception is the cycle after one in which the release port held for want of a retire credit (a registered flag): then the rename port goes first and the release port waits, so a release port that waits for a credit cannot hold the rename port.
 
 The rename port takes the operations of its map bank:
 
@@ -441,7 +441,7 @@ A retirement needs a retire credit. Each bank has 4, one for each entry of its c
 
 Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The rename port judges this from the operation's kind alone, so that the map's ready does not wait for the status read: it holds any operation while the free FIFO has no room for two, a read or write while the macro FIFO has no room for two, and a read-write while it has no room for three. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
 
-The bank reports release work while its release or predecessor queue holds an op or a retire credit is out, and ``STATUS.IDLE`` stays 0 until no bank reports any.
+The bank reports release work while its release queue holds an op, its predecessor queue's busy flag is set or a retire credit is out, and ``STATUS.IDLE`` stays 0 until no bank reports any. The busy flag rises a cycle after a push, and a retire credit comes back when the map takes the clear, so ``STATUS.IDLE`` can be 1 for a few cycles while a predecessor release or a map clear and its recheck are still on their way (row V5 of the design review). ``POOL_FREE`` is still full within 64 cycles of ``STATUS.IDLE``.
 
 VST macro pipeline and row buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +494,7 @@ The operation at the head of the FIFO is carried out as follows:
 - A push that hits updates its row in the buffer. It waits in a cycle in which a row is written back, because the write-back and the head share one row select. A push that misses reads the macro into a victim and is carried out in the next cycle from the macro data, so it spends two cycles at the head. The row is dirty and no longer fresh.
 - A row read that hits is carried out from the buffer. A row read that misses bypasses the buffer: it reads the macro, leaves the FIFO in that cycle and is carried out in the next cycle from the macro data by the read stage, without taking a victim or writing the buffer.
 
-A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. The macro is read for the head operation whenever it may need its row, hit or not, so the macro's inputs do not wait for the lookup. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when all 16 rows are valid. Fresh rows therefore go to the macro last, and most of them never do, because their versions retire before the buffer needs their place.
+A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. The macro is read for the head operation whenever it may need its row, hit or not, so the macro's inputs do not wait for the lookup. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when all 16 rows are valid. Fresh rows therefore go to the macro last. Once the 16 rows are valid, which is the case in steady state because a write-back leaves a clean valid row, a fresh row can be written back in any cycle without a macro read, so in the workload run most fresh rows do reach the macro, in cycles that no read needs (bank 0 wrote back 1,948 of its 2,240 fresh rows while they were still fresh, row V6 of the design review). The rate does not depend on it.
 
 The read stage holds one row read. It is carried out in the cycle after its macro read when the wake event register and the predecessor queue can take what it sends. Otherwise the read stage reads the macro again in that cycle, which it does whenever its wake or predecessor output is full at the start of the cycle, and tries again in the next. While the read stage holds a read, a row read at the head waits unless it misses and the read stage finishes in that cycle, an operation at the head on the read stage's row waits, and the head's macro read waits whenever the read stage reads again. A row read that misses finds the latest row in the macro, because a victim is always clean and every operation ahead of it that changes a row has been carried out in the buffer.
 
@@ -1057,7 +1057,7 @@ Both models are set up as the RTL is built after the throughput change. A plain 
 - A push that misses reads the macro into a place in the buffer and is carried out in the next cycle. A row read that misses leaves the FIFO for the read stage, which carries it out from the macro data in the next cycle or reads the macro again. While the read stage holds a read that does not finish, a row read at the head and any operation on the stage's row wait. A row read that hits also waits for a read stage that finishes.
 - In a cycle without a macro read, one dirty row is written back. A fresh row goes only when every dirty row is fresh and the buffer is full. When two rows qualify, the model tries both.
 - The release port carries out a pair's ``REL_W`` first and leaves the entry in place as its ``REL_NWD``. A ``REL_PRED`` may come between the two.
-- When the release port carries out an operation on the version that the rename port's operation names, the rename port waits a cycle.
+- When the release port carries out an operation on the version that the rename port's operation names, the rename port waits a cycle. The models leave out the longer hold of the RTL while the release port holds on that row.
 - A read-write's new version is freed when its free test passes, even with its row read still queued, and its row is kept for that read. The RTL keeps the row until the version's next fresh row, which joins the macro FIFO behind the old read. The models write the fresh row at rename, so their rename port waits for the old read instead.
 
 The models leave out the fresh row as an operation of the macro FIFO (see above), clean rows and the victim pointer, the row of a freed version once no read of it is queued, the registered ``crowded`` and ``full`` signals of the capacity check (the models replay in M1 on the count itself), and the read stage's extra macro reads for an output that it does not need. The figures are from the run of ``make model`` at commit c79fa95, recorded in *Model check of the throughput change*. The state counts of failing variants change from run to run, because the four threads find the error in a different order.
