@@ -70,3 +70,11 @@ bench-r3-a,4245d6c (cases of 47ae640),bench of revision A with case R3: 16 of 16
 bench-r3-b,4245d6c with eco/revb.patch (cases of 47ae640),bench of revision B with case R3: 16 of 16 at 425.17 M tasks/s,,,,,,,,revb_tests_1.rst
 bench-r3-ungated,4245d6c with eco/revb.patch less the next-writer-done gate (scratch copy),bench of the bad input: 13 of 16; R3 alone fails,,,,,,,,revb_tests_1.rst
 model-3,models of 118afec,make model on 2 threads: 17 of 17 variants as expected in 26 min 24 s,,,,,,,,revb_tests_1.rst
+synth-16,4245d6c (clean checkout of 5624689),synthesis,,,,,,18941.2,142710,signoff_4.rst
+place-12,4245d6c (clean checkout of 5624689),detailed placement,0.011,0,,,,,140653,signoff_4.rst
+cts-12,4245d6c (clean checkout of 5624689),clock tree,,,,,,,,signoff_4.rst
+grt-11,4245d6c (clean checkout of 5624689),global route,0.113,0,0.010,0 (33.61%),,,,signoff_4.rst
+route-3,4245d6c (clean checkout of 5624689),detailed route,-0.073,-6.365,0.005,,0 router markers,,,signoff_4.rst
+eco-6,4245d6c (clean checkout of 5624689),ECO threshold swaps on the routed database,0.000,0,0.005,,,,,signoff_4.rst
+final-1,4245d6c (clean checkout of 5624689),fill and GDS,,,,,,21694.2,144439,signoff_4.rst
+signoff-4,4245d6c (clean checkout of 5624689),make signoff: SIGNOFF FAIL (rtl config and stale slack row; clocks and electrical open); own clock tree check fails at SS,0.0002,,0.0047,,0,21694.2,144439,signoff_4.rst
