@@ -97,5 +97,5 @@ reason = "held high by the tester in shift mode for the scan flow; the chains an
 
 # SYNTHESIS MERGES
 [[retimed]]
-registers = ["u_release.drain_op_kind[3]", "u_release.drain_op_kind[7]", "u_release.drain_op_kind[11]", "u_release.drain_op_kind[15]", "u_release.drain_op_kind[19]", "u_release.drain_op_kind[23]", "u_release.drain_op_kind[27]", "u_release.drain_op_kind[31]"]
-reason = "the odd lanes of the release drain queue only ever load the constant kind REL_NWD, so synthesis merged the second entry's upper kind bits into the first's; they differ only from a start state that no push has written"
+registers = ["u_release.drain_op_kind[1]", "u_release.drain_op_kind[3]", "u_release.drain_op_kind[5]", "u_release.drain_op_kind[7]", "u_release.drain_op_kind[9]", "u_release.drain_op_kind[11]", "u_release.drain_op_kind[13]", "u_release.drain_op_kind[15]", "u_release.drain_op_kind[17]", "u_release.drain_op_kind[19]", "u_release.drain_op_kind[21]", "u_release.drain_op_kind[23]"]
+reason = "the drain queue only takes the kinds REL_R and REL_W, so the upper kind bit of every entry is only ever loaded with 0 and synthesis removed it; these registers differ from 0 only in a start state that no push has written"
