@@ -3,7 +3,7 @@ Salmon-TSU integration notes
 
 The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
-The figures below come from revision A, the routed database of run eco-4 (RTL 01e346c, flow 3305fb4), judged by sign-off runs signoff-2 and signoff-3 and by our own checks on the same database. The views themselves were built from it by run views-1 (``runs/views_1.rst``). The RTL has since taken the throughput change and is frozen again at 4245d6c. That RTL is placed and globally routed (place-11, grt-9) but not yet detailed-routed, so the routed figures here are still those of the first freeze. The outline of the second freeze is 197.0 x 313.2 um (61,698 um2), against 59,229 um2 for the first, and its clock tree is built by our own script, with 446.1 ps of insertion at SS and 340.8 ps at FF at global route (grt-9, ``runs/clock_tree_4.rst``).
+The figures below come from revision A, the routed database that one ``make signoff`` built from a clean checkout of commit 5624689 (RTL 4245d6c), judged in that command by sign-off run signoff-4 and by our own checks (``runs/signoff_4.rst``). The views were built from the same database by run views-2.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ Each Liberty view, each extraction and each mode's constraints are written in an
 Outline and placement
 ---------------------
 
-The block is a rectangle of 193.104 by 306.720 um (59,229 um2), and its core of 188.784 by 302.400 um is inset by 2.16 um on every side (floorplan of place-6). Eight instances take 473,832 um2 of die area before any channel between them.
+The block is a rectangle of 196.992 by 313.200 um (61,698 um2), and its core of 192.672 by 308.880 um is inset by 2.16 um on every side (floorplan of signoff-4). Eight instances take 493,583 um2 of die area before any channel between them.
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so no die wire or cell may lie over the block. Every signal is reached at the block's edge from outside the outline. The block's own keep-outs (macro halos of 1.08 um and the soft blockages along the macro pin edges) lie inside it and need nothing from the die.
 
@@ -64,27 +64,27 @@ Every signal pin is a 24 nm wide rectangle on a routing track, reaching 0.384 um
    * - west
      - ``cpl_tag[0]`` to ``cpl_tag[11]``, ``cpl_valid``, ``cpl_ready``, ``in_desc[0]`` to ``in_desc[223]``, ``in_valid``, ``in_ready``
      - M4
-     - y 2.796 to 303.948
-     - 1.260
+     - y 2.796 to 310.380
+     - 1.287
    * - east
      - ``dsp_credit``, ``dsp_valid``, ``dsp_data[0]`` to ``dsp_data[47]``
      - M4
-     - y 79.260 to 227.436
-     - 3.024
+     - y 80.940 to 232.284
+     - 3.089
    * - south
      - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``, ``haddr``, ``hwdata``, ``hrdata`` (each bus from bit 0), ``hreadyout``, ``hresp``
      - M5
-     - x 2.700 to 96.012
-     - 1.073
+     - x 2.700 to 97.932
+     - 1.095
    * - north
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
      - M5
-     - x 83.580 to 136.620
-     - 1.560
+     - x 84.924 to 140.028
+     - 1.621
    * - north-east corner
      - ``clk``
      - M5
-     - x 190.092
+     - x 193.980
      -
 
 The AHB-Lite pins stay west of the block's vertical centre line, and the north pins lie over the centre band, between the map and VST macro columns.
@@ -92,7 +92,7 @@ The AHB-Lite pins stay west of the block's vertical centre line, and the north p
 Clock
 -----
 
-``clk`` enters on M5 at the north-east corner, 3.012 um from the east edge, where the cluster's clock spine ends. The specification asks for 350 ps of insertion delay to match the neighbours. The routed block does not meet it, so the spine and the neighbours must be balanced to the block's own figures below and not to 350 ps.
+``clk`` enters on M5 at the north-east corner, 3.012 um from the east edge, where the cluster's clock spine ends. The specification asks for 350 ps of insertion delay to match the neighbours. The routed block meets it at FF but not at SS, so the spine and the neighbours must be balanced to the block's own figures below.
 
 .. list-table::
    :header-rows: 1
@@ -101,37 +101,33 @@ Clock
      - SS
      - FF
      - Source
-   * - earliest arrival at a register or macro clock pin
-     - 440.2
-     - 276.0
-     - own clock tree check on signoff-2's database
-   * - latest arrival (insertion delay)
-     - 612.3
-     - 403.8
-     - own clock tree check on signoff-2's database
+   * - latest arrival at a register or macro clock pin (insertion delay)
+     - 392.1
+     - 298.7
+     - own clock tree check in signoff-4
    * - skew
-     - 172.1
-     - 127.8
-     - own clock tree check on signoff-2's database
+     - 83.5
+     - 71.8
+     - own clock tree check in signoff-4
    * - mean arrival, from which the port budgets count
-     - 484.5
-     - 304.9
-     - views-1, functional mode
+     - 328.6
+     - 241.9
+     - views-2, functional mode
    * - clock tree path in the Liberty view, minimum and maximum (rise)
-     - 397.6, 590.6
-     - 256.7, 395.9
-     - views-1
+     - 287.3, 382.2
+     - 214.2, 294.2
+     - views-2
 
-The clock tree check counts 21,755 sinks from the ``clk`` pin, with the SDC's BUFx4 driver on the pin and without the OCV derates. The mean arrival is taken with the derates, and the Liberty's clock tree paths without the pin's driver, so the three sets of figures differ. In the Liberty views an input of the cluster links must therefore be held well after the clock edge at the pin (``in_valid`` needs 299.2 ps at SS and 193.3 ps at FF), and an output changes well after it (``dsp_valid`` after 657.9 ps at SS and 386.9 ps at FF into 11.52 fF, views-1). A neighbour whose launching registers see the spine's edge much earlier than that will miss hold into the TSU.
+The clock tree check counts 23,708 sinks from the ``clk`` pin, with the SDC's BUFx4 driver on the pin and without the OCV derates. The mean arrival is taken with the derates, and the Liberty's clock tree paths without the pin's driver, so the three sets of figures differ. In the Liberty views ``in_valid`` needs 13.8 ps of hold at SS and none at FF (-11.2 ps), and the 66 outputs clocked by ``clk`` change 482.5 to 662.7 ps after the edge at the pin at SS and 322.2 to 462.1 ps at FF at the smallest load (views-2). A neighbour whose launching registers see the spine's edge much earlier than the block's mean arrival will miss hold into the TSU.
 
-``hclk`` enters at the south edge, as the first pin of the AHB-Lite span. Its tree is short (clock tree path 61.9 to 68.2 ps at SS in views-1), and it is asynchronous to ``clk``.
+``hclk`` enters at the south edge, as the first pin of the AHB-Lite span. Its tree is short (clock tree path 61.5 to 72.5 ps at SS in views-2), and it is asynchronous to ``clk``.
 
 Power
 -----
 
-The block's supply pins are on M9 only. ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 304.569 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. A grid of Pad straps with a macro grid that only connects M9 to Pad joined the abstract's pins in a scratch top (views-1). The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
+The block's supply pins are on M9 only. ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 311.049 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. A grid of Pad straps with a macro grid that only connects M9 to Pad joined the abstract's pins in a scratch top (views-1). The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
 
-Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-2 measured a static drop of 10.1 mV on ``VDD`` (1.44%) and 12.7 mV on ``VSS`` (1.82%) of 0.70 V, and 143.0 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 10.9 mV on ``VDD`` and 8.3 mV on ``VSS`` up to the block's pins. Eight instances draw 1.144 W at TT on that workload.
+Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-4 measured a static drop of 10.6 mV on ``VDD`` (1.515%) and 11.3 mV on ``VSS`` (1.608%) of 0.70 V, and 147.4 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 10.4 mV on ``VDD`` and 9.7 mV on ``VSS`` up to the block's pins. Eight instances draw 1.179 W at TT on that workload.
 
 Resets
 ------
@@ -144,20 +140,20 @@ A reset of one domain alone leaves the other running. Both resets may come from 
 Scan
 ----
 
-Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``, so the tester must drive both clocks. The stitch of run cts-4 gives chains 0 to 14 lengths from 1,439 to 1,465 flops and chain 15 a length of 55, 21,786 flops in all. The ASAP7 scan flop has only an inverted output, and each flop passes it to the next flop's scan input, so the value inverts at every stage of a chain. The shift-mode constraints give every scan port 3,000 ps of budget at each end.
+Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``, so the tester must drive both clocks. The stitch of signoff-4's build gives chains 0 to 14 lengths from 1,560 to 1,597 flops and chain 15 a length of 55, 23,739 flops in all, and our scan shift check flushed every chain in simulation of the final netlist. The ASAP7 scan flop has only an inverted output, and each flop passes it to the next flop's scan input, so the value inverts at every stage of a chain. The shift-mode constraints give every scan port 3,000 ps of budget at each end.
 
 In functional use ``scan_en`` and ``test_mode`` must be held at 0. No logic reads ``test_mode``, which is kept as a port for the tester.
 
 Timing models
 -------------
 
-The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-1 the clock-to-output arcs of the FF view were 0.57 to 0.67 times those of the SS view at the smallest load on all 66 outputs clocked by ``clk``.
+The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-2 the clock-to-output arcs of the FF view were 0.63 to 0.73 times those of the SS view at the smallest load on all 66 outputs clocked by ``clk``.
 
 The models leave out the following:
 
 - The outside driver. The models were written from a copy of the functional constraints without ``set_driving_cell``, because the model generator counts the clock port's driver into every arc. The die's own drivers and wires come on top.
 - The TT corner and the shift mode. Shift timing is given by the shift SDC files for the block alone.
-- Timing inside the block. Its internal misses at sign-off (setup 19 ps short at SS on 22 endpoints, hold 1.7 ps short at FF on 6 endpoints, signoff-2) do not show at the die.
+- Timing inside the block. It meets setup and hold at every corner in signoff-4 with little margin (0.2 ps of setup at SS, 4.7 ps of hold at FF), and the slew misses inside it (below) do not show at the die.
 - Separate SS and FF parasitics. The ASAP7 platform's extraction rules hold one model, so the two SPEF files differ only in their date.
 - True macro timing. The SRAM macros have only a typical view at 0.7 V and 25 C, which serves both corners with a 10% derate, so every path through a macro is an estimate.
 - Power, noise and crossings. The asynchronous resets and the AHB crossing are bounded inside the block and appear at the pins only as plain checks.
@@ -179,13 +175,11 @@ Revision B is not built yet, so none of its views exists. They are made with ``m
 What is not signed off
 ----------------------
 
-Revision A is not signed off. Its last whole sign-off run, signoff-3, ended in SIGNOFF OPEN with 23 checks passed and slack, clocks, electrical, sdc and goals open. The misses below stand in ``signoff/pending`` with their figures, and those marked for the die change what the die can assume:
+Revision A is not signed off. The one ``make signoff`` from a clean checkout (signoff-4) ended in SIGNOFF FAIL on two faults of the sign-off configuration, and ``signoff run`` alone on the same database with those corrected (signoff-5) ended in SIGNOFF OPEN with clocks and electrical open. The misses below stand in ``signoff/pending`` with their figures, and those marked for the die change what the die can assume:
 
-- setup 19 ps short at SS and hold 1.7 ps short at FF inside the block (signoff-2),
-- 9 signal pins over the 0.32 ns slew limit at SS (signoff-2),
-- for the die, the clock tree: 172.1 ps of skew and 612.3 ps of insertion at SS against 80 and 350, and 198 clock pins over the 60 ps slew limit at TT,
-- for the die, the scan ports' functional budgets: the functional constraints hold them to the clock edge (a budget of 0), which sign-off does not accept,
-- for the die, the sustained rate: 359.18 M tasks/s against 425 on the reference workload,
-- the cell count, 136,894 synthesized against about 50,000,
-- the four-state check of the final netlist, in which ``in_ready`` is unknown in 425 cycles and ``dsp_valid`` in 689 cycles after reset (signoff-2's netlist),
-- revision B, which has not been built.
+- for the die, the clock tree at SS: 83.5 ps of skew and 392.1 ps of insertion against 80 and 350 (FF meets both),
+- clock slew at TT over 60 ps on 4 of 23,743 clock pins, worst 135.55 ps,
+- signal slew over 0.32 ns on 34 pins at SS, 15 at TT and 38 at FF inside the block,
+- the RTL comparison, in which 56 of 73,137 compare points rest on random runs and not on a proof,
+- the cell count, 142,710 synthesized against the requirements' estimate of about 50,000,
+- revision B, whose ECO stage has not yet given a proven, routed patch, so that none of its views exists.

@@ -78,3 +78,5 @@ route-3,4245d6c (clean checkout of 5624689),detailed route,-0.073,-6.365,0.005,,
 eco-6,4245d6c (clean checkout of 5624689),ECO threshold swaps on the routed database,0.000,0,0.005,,,,,signoff_4.rst
 final-1,4245d6c (clean checkout of 5624689),fill and GDS,,,,,,21694.2,144439,signoff_4.rst
 signoff-4,4245d6c (clean checkout of 5624689),make signoff: SIGNOFF FAIL (rtl config and stale slack row; clocks and electrical open); own clock tree check fails at SS,0.0002,,0.0047,,0,21694.2,144439,signoff_4.rst
+signoff-5,4245d6c (signoff-4's build; configuration of 7268b62),signoff run alone: SIGNOFF OPEN (clocks and electrical open; rtl passes with 56 points on random runs),0.0002,,0.0047,,0,21694.2,144439,signoff_4.rst
+views-2,4245d6c (signoff-4's build; views of 7268b62),make views of revision A: three checks pass,0.000,,0.005,,,,,views_2.rst

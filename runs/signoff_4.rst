@@ -194,3 +194,17 @@ What was not run
 ----------------
 
 ``rtl`` did not run in this command, for the configuration fault above. The DRC deck ran on a sample of windows, as sign-off runs it. Revision B is not part of ``make signoff`` yet.
+
+Sign-off again with the configuration fixed (signoff-5)
+-------------------------------------------------------
+
+The merged-register list was brought to the RTL (7268b62), and the pending list lost the rows ``tsu:slack`` and ``xprop``, which now pass, and took the new figures of the other rows (ff91859). ``signoff run signoff/tsu.toml --record -j 8`` then ran alone in a clone at 7268b62 whose ``build/flow`` pointed at signoff-4's build, so it judged the same database, netlists and GDS. The flow's inputs are the same at both commits, since only the sign-off configuration and documents changed. It took 36 min::
+
+   PASS  rtl          7 of 7 items passed, 2127 s
+           note: not a full proof: 56 of 73137 compare points rest on 20000 random cycles (u_map.g_bank[0].u_bank.cq_version[0], ...)
+   PASS  slack        42 of 42 items passed, 748 s
+   OPEN  clocks       14 of 16 items passed, 1859 s
+   OPEN  electrical   7 of 13 items passed, 734 s
+   SIGNOFF OPEN tsu (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` are the same as signoff-4's. The comparison with the RTL is not a full proof: 56 compare points in the map banks' clear queue versions rest on the random runs. The verdict of the one clean-checkout command remains signoff-4's SIGNOFF FAIL, and signoff-5 shows that the only misses left on that database are clock slew on 4 pins, signal slew, and, in our own check, the clock tree at SS.
