@@ -4,7 +4,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 ![Routed TSU](runs/final.png)
 
-The picture is the routed design of signoff-4 without its supply grid and fill (`make final-image`, scaled to 400 pixels with ImageMagick).
+The picture is the routed design of signoff-4 without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
 **Status: revision A is not signed off, and release 1.0 has not been cut.** The figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL, for two faults of our sign-off configuration that the same database does not have: a stale list of merged registers stopped the RTL comparison, and a pending row for slack remained although slack passed. Once both were corrected (commits ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5), and our own clock tree check misses skew and insertion at SS. Revision B is not part of `make signoff` yet. Every row names its run, and `runs/runs.csv` names each run's commit.
 
