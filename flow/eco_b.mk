@@ -8,53 +8,37 @@ REVB_LOGS = $(TSU_WORK)/logs/asap7/tsu/revb
 REVB_REPORTS = $(TSU_WORK)/reports/asap7/tsu/revb
 
 # Revision A's signed-off database is the start: its wires are the ones that sign-off passed, and the
-# [frozen] check of revision B compares against it.
-REVB_START_ODB = $(TSU_RESULTS)/6_final.odb
-REVB_START_NETLIST = $(TSU_RESULTS)/6_final.v
+# [frozen] check of revision B compares against it. Another database of the same netlist (the globally
+# routed one, say) can stand in with REVB_START_ODB and REVB_START_SDC.
+REVB_START_ODB ?= $(TSU_RESULTS)/6_final.odb
+REVB_START_SDC ?= $(TSU_RESULTS)/6_final.sdc
+REVB_START_NETLIST = $(REVB_WORK)/eco/start.v
 
 .PHONY: revb-rtl revb-synth eco-b revb-bench
 
-# PATCHED RTL
-# A fresh copy of rtl/ takes the patch, so rtl/ itself stays revision A.
-revb-rtl: $(REVB_DESIGN_JSON)
-
-$(REVB_WORK)/rtl.stamp: eco/revb.patch $(TSU_RTL)
-	rm -rf $(REVB_RTL)
-	mkdir -p $(REVB_WORK)
-	cp -r rtl $(REVB_RTL)
-	patch -p1 -d $(REVB_WORK) --no-backup-if-mismatch < eco/revb.patch
-	touch $@
-
-# Revision B's design is revision A's with the patched copy as its RTL, the bench built for the
-# revision and the case files made with revision B's release rule.
-$(REVB_DESIGN_JSON): $(REVB_WORK)/rtl.stamp design.json
-	jq --arg rtl $(REVB_RTL)/ '.files |= map(sub("^rtl/"; $$rtl)) | .bench.defines = ["TSU_REVISION_B"] | .bench.data |= map(sub("^tests/cases/"; "tests/cases/revb/"))' \
-		design.json > $@
-
-revb-bench: $(REVB_DESIGN_JSON)
-	signoff run signoff/tsu_revb.toml --only lock,design,bench -j $(JOBS) --out build/signoff/revb_bench
-
-# SYNTHESIS
-# The synthesis script and settings are revision A's, in a work folder of their own.
-revb-synth: $(REVB_SYNTH)
-
-$(REVB_SYNTH): $(REVB_DESIGN_JSON) constraints/tsu_func.sdc constraints/tsu_common.sdc flow/synth.tcl \
-		flow/synth_units.tcl flow/config.mk
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-		TSU_WORK=$(abspath $(REVB_SYNTH_WORK)) TSU_DESIGN_JSON=$(abspath $(REVB_DESIGN_JSON)) \
-		NUM_CORES=$(TSU_CORES) DONT_USE_CELLS='$(TSU_DONT_USE)' do-yosys-canonicalize do-yosys
-
 # PATCH
-# The changed registers are found by simulating both netlists on shared register and port values, and
-# the patch re-drives the database's nets where the two first differ.
+# The changed terms of the VST banks are found in the start database by simulating it beside revision A's
+# RTL in plain gates, the patch is built on those nets, and every point that it reaches is proved equal to
+# the resynthesized netlist of the patched RTL.
 REVB_PATCH = $(REVB_WORK)/eco/patch.tcl
+REVB_REFERENCE = $(REVB_WORK)/eco/reference.v
 REVB_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
-$(REVB_PATCH): $(REVB_SYNTH) $(REVB_START_NETLIST) flow/eco_patch.py
+$(REVB_START_NETLIST): $(REVB_START_ODB) flow/write_netlist.tcl
 	mkdir -p $(dir $@)
-	python3 flow/eco_patch.py --new $(REVB_SYNTH) --old $(REVB_START_NETLIST) --liberty $(REVB_LIBERTY) \
-		--out $@ --report $(REVB_WORK)/eco/patch_report.txt
+	TSU_ODB=$(REVB_START_ODB) TSU_NETLIST=$@ openroad -no_init -exit -threads $(TSU_CORES) flow/write_netlist.tcl
+
+$(REVB_REFERENCE): $(TSU_RTL) flow/eco_b_reference.tcl
+	mkdir -p $(dir $@)
+	REVB_REFERENCE=$@ REVB_REFERENCE_RTL="$(TSU_RTL)" \
+		REVB_REFERENCE_LIBS="$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" \
+		REVB_REFERENCE_KEEP="release_* rename_* from_* free_ready queue_kind" \
+		TMPDIR=/tmp yosys -q -l $(REVB_WORK)/eco/reference.log -c flow/eco_b_reference.tcl
+
+$(REVB_PATCH): $(REVB_SYNTH) $(REVB_START_NETLIST) $(REVB_REFERENCE) flow/eco_patch.py flow/eco_netlist.py
+	python3 flow/eco_patch.py --reference $(REVB_REFERENCE) --start $(REVB_START_NETLIST) --new $(REVB_SYNTH) \
+		--liberty $(REVB_LIBERTY) --out $@ --report $(REVB_WORK)/eco/patch_report.txt
 
 # ECO
 # The patch goes into a copy of the start database as the flow variant revb, whose finish stage then
@@ -68,7 +52,7 @@ eco-b: $(REVB_RESULTS)/6_final.gds
 $(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl
 	mkdir -p $(REVB_RESULTS)
 	cp $(REVB_START_ODB) $(REVB_RESULTS)/5_route_start.odb
-	cp $(TSU_RESULTS)/6_final.sdc $(REVB_RESULTS)/5_route_start.sdc
+	cp $(REVB_START_SDC) $(REVB_RESULTS)/5_route_start.sdc
 	$(REVB_ORFS) run RUN_SCRIPT=$(abspath flow/eco_b.tcl) RUN_LOG_NAME_STEM=5_4_eco_b REVB_PATCH=$(abspath $(REVB_PATCH))
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/5_route.odb

@@ -1,738 +1,612 @@
 #!/usr/bin/env python3
 import argparse
-import gzip
-import random
+import copy
+import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
-BLOCK = 256
-BLOCKS = 24
-# In each block of patterns every input takes its own probability of a one, so that wide terms that
-# mix ones and zeros (a count at zero with a kind and a state) are reached too. A bias is the number
-# of random words combined and how.
-BIASES = [(0, "or"), (1, "and"), (1, "or"), (3, "and"), (3, "or")]
-WIDTH = BLOCK * BLOCKS
-MASK = (1 << WIDTH) - 1
-# A signature with fewer ones or zeros than this is not trusted for matching.
-MIN_WEIGHT = 16
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import Model, Netlist, Patterns, add_generic, read_liberty, verilog_code  # noqa: E402
+
+BANKS = 4
+HELD = {"scan_en": 0, "test_mode": 0}
+
+# Cells the patch may use, by role.
+INV = "INVx1_ASAP7_75t_R"
+AND2 = "AND2x2_ASAP7_75t_R"
+AND4 = "AND4x1_ASAP7_75t_R"
+AND3 = "AND3x1_ASAP7_75t_R"
+NAND3 = "NAND3x1_ASAP7_75t_R"
+NAND2 = "NAND2x1_ASAP7_75t_R"
+NOR2 = "NOR2x1_ASAP7_75t_R"
+NOR3 = "NOR3x1_ASAP7_75t_R"
+OR5 = "OR5x1_ASAP7_75t_R"
+OR4 = "OR4x1_ASAP7_75t_R"
+AO21 = "AO21x1_ASAP7_75t_R"
+OA21 = "OA21x2_ASAP7_75t_R"
+OR2 = "OR2x2_ASAP7_75t_R"
+AO22 = "AO22x1_ASAP7_75t_R"
 
 
-# LIBERTY
+# LOCATING NETS
 
-def tokenize_function(text):
-    return re.findall(r"[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&+|^()]", text)
+class Locator:
+    """Finds the start database's net for a signal of the reference by its simulated values."""
 
+    def __init__(self, start, start_values, reference, reference_values, mask):
+        self.start = start
+        self.values = start_values
+        self.reference = reference
+        self.reference_values = reference_values
+        self.mask = mask
 
-def compile_function(text, pins):
-    tokens = tokenize_function(text)
-    position = 0
+    def signal(self, name):
+        return self.reference_values[self.reference.netlist.resolve(name)]
 
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def factor():
-        token = take()
-        if token == "!":
-            result = f"(~{factor()})"
-        elif token == "(":
-            result = expression()
-            take()
-        elif token in ("0", "1"):
-            result = "0" if token == "0" else "-1"
-        else:
-            if token not in pins:
-                pins.append(token)
-            result = f"v[{pins.index(token)}]"
-        while peek() == "'":
-            take()
-            result = f"(~{result})"
-        return result
-
-    def term():
-        result = factor()
-        while peek() is not None and (peek() in ("*", "&") or peek() not in ("+", "|", "^", ")")):
-            if peek() in ("*", "&"):
-                take()
-            result = f"({result} & {factor()})"
-        return result
-
-    def xor_term():
-        result = term()
-        while peek() == "^":
-            take()
-            result = f"({result} ^ {term()})"
-        return result
-
-    def expression():
-        result = xor_term()
-        while peek() in ("+", "|"):
-            take()
-            result = f"({result} | {xor_term()})"
-        return result
-
-    code = expression()
-    return eval(f"lambda v: {code}")
-
-
-def read_liberty(paths):
-    cells = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            stack = []
-            cell = None
-            pin = None
-            for line in handle:
-                if "{" not in line and "}" not in line and ":" not in line:
-                    continue
-                header = re.match(r"\s*(\w+)\s*\((.*)\)\s*\{", line)
-                if header:
-                    kind, name = header.groups()
-                    name = name.strip().strip('"')
-                    stack.append((kind, name))
-                    if kind == "cell":
-                        cell = cells.setdefault(name, dict(directions={}, functions={}, kind="comb",
-                                                           clocks=set()))
-                    elif kind in ("pin", "bus") and cell is not None and len(stack) == 3:
-                        pin = re.sub(r"\[.*", "", name)
-                    elif kind in ("ff", "latch", "statetable") and cell is not None and cell["kind"] != "gate":
-                        cell["kind"] = "flop"
-                    if "}" in line[header.end():]:
-                        stack.pop()
-                    continue
-                attribute = re.match(r"\s*(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;", line)
-                if attribute and cell is not None:
-                    key, value = attribute.groups()
-                    if key == "clock_gating_integrated_cell":
-                        cell["kind"] = "gate"
-                    elif stack and stack[-1][0] in ("pin", "bus") and len(stack) == 3:
-                        if key == "direction":
-                            cell["directions"][pin] = value.strip()
-                        elif key == "function":
-                            cell["functions"][pin] = value.strip()
-                        elif key == "clock" and value.strip() == "true":
-                            cell["clocks"].add(pin)
-                for _ in range(line.count("}")):
-                    if stack:
-                        kind, _name = stack.pop()
-                        if kind == "cell":
-                            cell = None
-    for cell in cells.values():
-        cell["compiled"] = {}
-        for pin, text in cell["functions"].items():
-            inputs = []
-            cell["compiled"][pin] = (compile_function(text, inputs), inputs)
-    return cells
-
-
-# NETLIST
-
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdBHD][0-9a-fA-FxXzZ_]+|\d+|[\[\]:(){},;.=]")
-
-
-class Netlist:
-    def __init__(self, path):
-        text = open(path).read()
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        self.tokens = TOKEN.findall(text)
-        self.position = 0
-        self.widths = {}
-        self.ports = {}
-        self.insts = {}
-        self.alias = {}
-        self.parse()
-
-    def peek(self):
-        return self.tokens[self.position]
-
-    def take(self, expected=None):
-        token = self.tokens[self.position]
-        self.position += 1
-        if expected is not None and token != expected:
-            raise SystemExit(f"netlist: expected {expected}, found {token} at token {self.position}")
-        return token
-
-    @staticmethod
-    def name(token):
-        return token[1:] if token.startswith("\\") else token
-
-    def parse(self):
-        while self.take() != "module":
-            pass
-        self.take()
-        if self.peek() == "(":
-            while self.take() != ")":
-                pass
-        self.take(";")
-        while True:
-            token = self.take()
-            if token == "endmodule":
-                return
-            if token in ("input", "output", "inout", "wire"):
-                self.declaration(token)
-            elif token == "assign":
-                left = self.expression()
-                self.take("=")
-                right = self.expression()
-                self.take(";")
-                for a, b in zip(left, right):
-                    self.alias[a] = b
-            else:
-                self.instance(token)
-
-    def declaration(self, kind):
-        msb = lsb = None
-        if self.peek() == "[":
-            self.take("[")
-            msb = int(self.take())
-            self.take(":")
-            lsb = int(self.take())
-            self.take("]")
-        while True:
-            name = self.name(self.take())
-            if msb is not None:
-                self.widths[name] = (msb, lsb)
-            if kind != "wire":
-                self.ports[name] = (kind, msb, lsb)
-            if self.take() == ";":
-                return
-
-    def bits(self, name):
-        if name in self.widths:
-            msb, lsb = self.widths[name]
-            step = -1 if msb >= lsb else 1
-            return [f"{name}[{i}]" for i in range(msb, lsb + step, step)]
-        return [name]
-
-    def expression(self):
-        token = self.take()
-        if token == "{":
-            result = []
-            while True:
-                result += self.expression()
-                if self.take() == "}":
-                    return result
-        if token[0].isdigit():
-            size, value = token.split("'")
-            base = {"b": 2, "h": 16, "d": 10}[value[0].lower()]
-            number = int(value[1:].replace("_", ""), base)
-            return [f"%{(number >> i) & 1}" for i in reversed(range(int(size)))]
-        name = self.name(token)
-        if self.position < len(self.tokens) and self.peek() == "[":
-            self.take("[")
-            high = int(self.take())
-            low = high
-            if self.peek() == ":":
-                self.take(":")
-                low = int(self.take())
-            self.take("]")
-            step = -1 if high >= low else 1
-            return [f"{name}[{i}]" for i in range(high, low + step, step)]
-        return self.bits(name)
-
-    def instance(self, master):
-        name = self.name(self.take())
-        self.take("(")
-        pins = {}
-        while self.peek() != ")":
-            self.take(".")
-            pin = self.take()
-            self.take("(")
-            bits = [] if self.peek() == ")" else self.expression()
-            self.take(")")
-            if len(bits) == 1:
-                pins[pin] = bits[0]
-            else:
-                for index, bit in enumerate(bits):
-                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
-            if self.peek() == ",":
-                self.take(",")
-        self.take(")")
-        self.take(";")
-        self.insts[name] = (master, pins)
-
-    def resolve(self, net):
-        seen = 0
-        while net in self.alias and seen < 64:
-            net = self.alias[net]
-            seen += 1
+    def root(self, net):
+        """The net behind any buffers that the back end put on it."""
+        for _ in range(64):
+            driver = self.start.driver.get(net)
+            if driver is None or self.start.kind[driver[0]] != "comb":
+                return net
+            master, pins = self.start.netlist.insts[driver[0]]
+            if not re.match(r"BUFx", master) or self.start.inputs[driver[0]] != ["A"]:
+                return net
+            net = pins["A"]
         return net
 
-
-# SIMULATION
-
-# Focused patterns copy the inputs of one pattern that told the netlists apart and flip a few of them,
-# so that the difference reaches every register behind it. In some of them one unit's registers take
-# fresh values, which meets the difference with rare states of the units around it (a full free FIFO).
-FOCUS = []
-FLIPS = (3, 4, 5)
-
-
-def source(key):
-    rng = random.Random(key)
-    value = 0
-    for block in range(BLOCKS):
-        count, kind = BIASES[0] if block < 2 else rng.choice(BIASES)
-        word = rng.getrandbits(BLOCK)
-        for _ in range(count):
-            other = rng.getrandbits(BLOCK)
-            word = word & other if kind == "and" else word | other
-        value |= word << (block * BLOCK)
-    base = value
-    ones = (1 << BLOCK) - 1
-    unit = key.split(":", 1)[1].split(".", 1)[0]
-    for index, (position, fresh) in enumerate(FOCUS):
-        if unit == fresh:
-            count, kind = rng.choice(BIASES)
-            word = rng.getrandbits(BLOCK)
-            for _ in range(count):
-                other = rng.getrandbits(BLOCK)
-                word = word & other if kind == "and" else word | other
-            value |= word << ((BLOCKS + index) * BLOCK)
-            continue
-        word = ones if (base >> position) & 1 else 0
-        flip = rng.getrandbits(BLOCK)
-        for _ in range(FLIPS[index % len(FLIPS)] - 1):
-            flip &= rng.getrandbits(BLOCK)
-        value |= (word ^ flip) << ((BLOCKS + index) * BLOCK)
-    return value
-
-
-def focus_on(positions):
-    global WIDTH, MASK
-    FOCUS[:] = positions
-    WIDTH = BLOCK * (BLOCKS + len(FOCUS))
-    MASK = (1 << WIDTH) - 1
-
-
-class Model:
-    """One netlist as cells over nets, with one signature per net."""
-
-    def __init__(self, netlist, cells, held, inserted=()):
-        self.netlist = netlist
-        self.inserted = set(inserted)
-        self.alias = {}
-        self.cells = cells
-        self.held = held
-        self.driver = {}
-        self.loads = defaultdict(list)
-        self.kind = {}
-        self.inputs = {}
-        self.outputs = {}
-        for name, (master, pins) in netlist.insts.items():
-            cell = cells.get(master)
-            for pin, net in pins.items():
-                pins[pin] = netlist.resolve(net)
-            outputs = [pin for pin in pins if self.direction(master, pin) == "output"]
-            if cell is None:
-                kind = "macro"
-            elif cell["kind"] in ("flop", "gate"):
-                kind = cell["kind"]
-            elif outputs and all(re.sub(r"\[.*", "", pin) in cell["functions"] for pin in outputs):
-                kind = "comb"
-            elif outputs:
-                kind = "macro"
-            else:
-                kind = "none"
-            self.kind[name] = kind
-            self.outputs[name] = outputs
-            self.inputs[name] = [pin for pin in pins if pin not in outputs]
-            for pin in outputs:
-                self.driver[pins[pin]] = (name, pin)
-            for pin in self.inputs[name]:
-                self.loads[pins[pin]].append((name, pin))
-        self.input_bits = []
-        for port, (kind, _msb, _lsb) in netlist.ports.items():
-            for bit in netlist.bits(port):
-                net = netlist.resolve(bit)
-                if kind == "output":
-                    self.loads[net].append(("", bit))
-                else:
-                    self.input_bits.append((port, bit, net))
-
-        # clock nets: from the clock ports and the clock gates' outputs through buffers
-        self.clock = set()
-        frontier = [net for port, _bit, net in self.input_bits if port in ("clk", "hclk")]
-        frontier += [pins[pin] for name, (master, pins) in netlist.insts.items()
-                     if self.kind[name] == "gate" for pin in self.outputs[name]]
-        while frontier:
-            net = frontier.pop()
-            if net in self.clock:
+    def find(self, value, candidates, label):
+        """Best net among the candidates for this value, in either polarity, with its distance."""
+        best = None
+        weight = min(bin(value).count("1"), bin(~value & self.mask).count("1"))
+        for net in candidates:
+            have = self.values.get(net)
+            if have is None:
                 continue
-            self.clock.add(net)
-            for name, _pin in self.loads.get(net, []):
-                if name and self.kind[name] == "comb":
-                    frontier += [netlist.insts[name][1][pin] for pin in self.outputs[name]]
-
-        # evaluation order
-        self.order = []
-        known = {"%0", "%1"} | {net for _port, _bit, net in self.input_bits}
-        for name in netlist.insts:
-            if self.kind[name] in ("flop", "gate", "macro"):
-                known |= {netlist.insts[name][1][pin] for pin in self.outputs[name]}
-        count = {}
-        waiting = defaultdict(list)
-        ready = []
-        for name in netlist.insts:
-            if self.kind[name] != "comb":
-                continue
-            nets = {netlist.insts[name][1][pin] for pin in self.inputs[name]} - known
-            count[name] = len(nets)
-            for net in nets:
-                waiting[net].append(name)
-            if not nets:
-                ready.append(name)
-        while ready:
-            name = ready.pop()
-            self.order.append(name)
-            for pin in self.outputs[name]:
-                for other in waiting.pop(netlist.insts[name][1][pin], []):
-                    count[other] -= 1
-                    if count[other] == 0:
-                        ready.append(other)
-        stuck = [name for name, left in count.items() if left > 0]
-        if stuck:
-            print(f"eco_patch: {len(stuck)} cells not reached from any source, first {stuck[0]}")
-        self.sig = {}
-
-    def direction(self, master, pin):
-        cell = self.cells.get(master)
-        base = re.sub(r"\[.*", "", pin)
-        if cell is not None and base in cell["directions"]:
-            return cell["directions"][base]
-        return "input"
-
-    def simulate(self, overrides=None):
-        overrides = overrides or {}
-        sig = {"%0": 0, "%1": MASK}
-        for port, bit, net in self.input_bits:
-            if port in self.held:
-                sig[net] = MASK if self.held[port] else 0
-            else:
-                sig[net] = source("port:" + bit)
-        for name, (master, pins) in self.netlist.insts.items():
-            kind = self.kind[name]
-            for pin in self.outputs[name] if kind in ("flop", "gate", "macro") else []:
-                net = pins[pin]
-                if kind == "flop":
-                    state = source("reg:" + self.alias.get(name, name))
-                    text = self.cells[master]["functions"].get(re.sub(r"\[.*", "", pin), "IQ")
-                    sig[net] = (~state & MASK) if "IQN" in text else state
-                elif kind == "gate":
-                    sig[net] = 0
-                else:
-                    sig[net] = source(f"macro:{name}/{pin}")
-        sig.update({net: value for net, value in overrides.items() if net in sig})
-        for name in self.order:
-            master, pins = self.netlist.insts[name]
-            compiled = self.cells[master]["compiled"]
-            for pin in self.outputs[name]:
-                net = pins[pin]
-                if net in overrides:
-                    sig[net] = overrides[net]
-                    continue
-                function, names = compiled[re.sub(r"\[.*", "", pin)]
-                sig[net] = function([sig.get(pins.get(p, "%0"), 0) for p in names]) & MASK
-        self.sig = sig
-        return sig
-
-    def compare_points(self):
-        points = {}
-        for name, (master, pins) in self.netlist.insts.items():
-            if self.kind[name] not in ("flop", "macro", "gate"):
-                continue
-            cell = self.cells.get(master)
-            clocks = cell["clocks"] if cell else set()
-            for pin in self.inputs[name]:
-                base = re.sub(r"\[.*", "", pin)
-                if base in clocks or base in ("clk", "CLK", "SI", "SE"):
-                    continue
-                points[(name, pin)] = pins[pin]
-        for port, (kind, _msb, _lsb) in self.netlist.ports.items():
-            if kind == "output" and port not in self.inserted:
-                for bit in self.netlist.bits(port):
-                    points[("", bit)] = self.netlist.resolve(bit)
-        return points
-
-    def fanin(self, net):
-        if net not in self.driver:
-            return None, []
-        name, _pin = self.driver[net]
-        pins = self.netlist.insts[name][1]
-        return name, [(pin, pins[pin]) for pin in self.inputs[name]]
+            for polarity, target in ((1, value), (0, ~value & self.mask)):
+                distance = bin(have ^ target).count("1")
+                if best is None or distance < best[0]:
+                    best = (distance, net, polarity)
+        if best is None or weight < 8 or best[0] > max(2, weight // 50):
+            raise SystemExit(f"eco_patch: no net for {label} (weight {weight}, best {best})")
+        distance, net, polarity = best
+        return self.root(net), polarity, distance
 
 
-def weight_ok(value):
-    ones = bin(value).count("1")
-    return MIN_WEIGHT <= ones <= WIDTH - MIN_WEIGHT
-
-
-def base_function(master):
-    return re.sub(r"x\d+(p\d+)?f?_ASAP7_75t_(L|R|SL)$", "", master)
+def flop(model, name):
+    """The instance of a named register, whatever suffix synthesis gave it."""
+    for inst in model.registers.get(name, []):
+        return inst
+    raise SystemExit(f"eco_patch: no register {name} in the start database")
 
 
 # PATCH
 
+class Patch:
+    def __init__(self, start):
+        self.start = start
+        self.lines = []
+        self.count = 0
+        self.cells = []
+
+    def cell(self, master, label, output=None, **pins):
+        """A new cell; its output drives the given net, or a new one."""
+        self.count += 1
+        name = f"eco_b_{label}_{self.count}"
+        self.lines.append(("cell", name, master))
+        if output is None:
+            output = f"eco_b_{label}_{self.count}_y"
+            self.lines.append(("net", output))
+        for pin, other in pins.items():
+            self.lines.append(("connect", name, pin, other))
+        self.lines.append(("connect", name, "Y", output))
+        self.cells.append(name)
+        return output
+
+    def detach(self, net):
+        """The net's driver moves to a fresh net, which is returned, so that a new cell can drive the net."""
+        self.count += 1
+        fresh = f"eco_b_old_{self.count}"
+        self.lines.append(("net", fresh))
+        self.lines.append(("splice", net, fresh))
+        return fresh
+
+    def move(self, inst, pin, net):
+        self.lines.append(("move", inst, pin, net))
+
+    def apply(self, netlist):
+        """The patch on a copy of a parsed netlist, for simulation and proof."""
+        netlist = copy.copy(netlist)
+        netlist.insts = {name: (master, dict(pins)) for name, (master, pins) in netlist.insts.items()}
+        drivers = {}
+        for name, (master, pins) in netlist.insts.items():
+            for pin in self.start.outputs.get(name, []):
+                drivers[pins[pin]] = (name, pin)
+        for line in self.lines:
+            kind = line[0]
+            if kind == "cell":
+                netlist.insts[line[1]] = (line[2], {})
+            elif kind == "connect":
+                netlist.insts[line[1]][1][line[2]] = line[3]
+            elif kind == "splice":
+                name, pin = drivers[line[1]]
+                netlist.insts[name][1][pin] = line[2]
+            elif kind == "move":
+                netlist.insts[line[1]][1][line[2]] = line[3]
+        return netlist
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            for line in self.lines:
+                handle.write(" ".join("{" + word + "}" for word in line) + "\n")
+
+
+def bank_patch(patch, locate, start, bank):
+    prefix = f"u_vst.g_bank[{bank}].u_bank."
+    signal = lambda name: locate.signal(prefix + name)
+    mask = locate.mask
+    report = []
+
+    def find(label, value, candidates):
+        net, polarity, distance = locate.find(value, candidates, f"bank {bank} {label}")
+        report.append(f"bank {bank}: {label} is {'' if polarity else 'the complement of '}{net}"
+                      + (f" ({distance} patterns differ)" if distance else ""))
+        return net, polarity
+
+    def data(register):
+        return locate.root(start.netlist.insts[flop(start, prefix + register)][1]["D"])
+
+    def output(register):
+        inst = flop(start, prefix + register)
+        pins = start.netlist.insts[inst][1]
+        pin = "QN" if "QN" in pins else "Q"
+        return pins[pin], pin == "Q"
+
+    # The decision logic of the bank lies behind these registers' data pins.
+    release_status = [data(f"pending_release_status[{bit}]") for bit in range(8)]
+    rename_status = [data(f"pending_rename_status[{bit}]") for bit in range(8)]
+    anchors = release_status + rename_status + [data("free_valid[0]"), data("free_valid[1]"),
+                                                data("pending_release_valid"), data("pending_rename_valid"),
+                                                data("new_read_op[1]")]
+    region = set()
+    for name in start.cone(anchors):
+        pins = start.netlist.insts[name][1]
+        region |= {pins[pin] for pin in start.outputs[name] + start.inputs[name]}
+
+    # RELEASE PORT
+    # Revision B keeps the version's life on a next writer's completion (REL_NWD from the queue) and
+    # frees a superseded version as well as one whose next writer is done. With release_is_next_done
+    # taken from from_pred alone, the database's own logic gives revision B's new life; the queued
+    # next-writer-done then still frees or retires an idle version, and a superseded idle version is not
+    # freed, and these two cases are corrected at the decision's outputs.
+    next_done, polarity = find("release_is_next_done", signal("release_is_next_done"), region)
+    pred, pred_positive = output("from_pred")
+    if polarity == pred_positive:
+        for name, pin in list(start.loads[next_done]):
+            patch.move(name, pin, pred)
+    else:
+        inverted = patch.cell(INV, f"b{bank}_pred", A=pred)
+        for name, pin in list(start.loads[next_done]):
+            patch.move(name, pin, inverted)
+
+    # queued next-writer-done, from the head entry's kind (bits 19:18)
+    free, free_polarity = find("release_free", signal("release_free"), region)
+    retire = data("new_read_op[1]")
+    from_queue, queue_positive = find("from_queue", signal("from_queue"), region - start.fanout([free, retire]))
+    kind_high, high_positive = output("queue_entry[19]")
+    kind_low, low_positive = output("queue_entry[18]")
+    high = kind_high if high_positive else patch.cell(INV, f"b{bank}_kind", A=kind_high)
+    low_inverted = kind_low if not low_positive else patch.cell(INV, f"b{bank}_kind", A=kind_low)
+    if queue_positive:
+        not_ignored = patch.cell(NAND3, f"b{bank}_nwd", A=from_queue, B=high, C=low_inverted)
+    else:
+        ignored = patch.cell(NOR3, f"b{bank}_nwd", A=from_queue, B=patch.cell(INV, f"b{bank}_kind", A=high),
+                             C=patch.cell(INV, f"b{bank}_kind", A=low_inverted))
+        not_ignored = patch.cell(INV, f"b{bank}_nwd", A=ignored)
+
+    # free and retire lose the queued next-writer-done
+    old_free = patch.detach(free)
+    if free_polarity:
+        patch.cell(AND2, f"b{bank}_free", output=free, A=old_free, B=not_ignored)
+    else:
+        patch.cell(OR2, f"b{bank}_free", output=free, A=old_free, B=patch.cell(INV, f"b{bank}_free", A=not_ignored))
+    old_retire = patch.detach(retire)
+    patch.cell(AND2, f"b{bank}_retire", output=retire, A=old_retire, B=not_ignored)
+
+    # A superseded idle version is written with status 0xA0 (superseded, ready, no waiters, no
+    # consumers), and no other release writes that value, so the status data tells the new free.
+    spare_bits = patch.cell(OR5, f"b{bank}_super", A=release_status[6], B=release_status[4],
+                            C=release_status[3], D=release_status[2], E=release_status[1])
+    clear_bits = patch.cell(NOR2, f"b{bank}_super", A=spare_bits, B=release_status[0])
+    superseded_free = patch.cell(AND4, f"b{bank}_super", A=release_status[7], B=release_status[5],
+                                 C=clear_bits, D=not_ignored)
+    keep_status = patch.cell(INV, f"b{bank}_super", A=superseded_free)
+    for bit in (7, 5):
+        inst = flop(start, prefix + f"pending_release_status[{bit}]")
+        patch.move(inst, "D", patch.cell(AND2, f"b{bank}_status", A=release_status[bit], B=keep_status))
+
+    # The port holds in revision B for the new free while the allocator is full, and for nothing but a
+    # yield on a queued next-writer-done. The hold is set here from those terms, since the free and retire
+    # decisions reach it through more nets than the ones spliced above.
+    hold, polarity = find("release_hold", signal("release_hold"), region)
+    behind = start.fanout([hold])
+    ready, ready_positive = find("free_ready", signal("free_ready"), (region | set(start.driver)) - behind)
+    yielding, yield_positive = find("release_yield", signal("release_yield"), region - behind)
+    ignored = patch.cell(INV, f"b{bank}_hold", A=not_ignored)
+    old = patch.detach(hold)
+    if polarity:
+        not_ready = ready if not ready_positive else patch.cell(INV, f"b{bank}_hold", A=ready)
+        yielding = yielding if yield_positive else patch.cell(INV, f"b{bank}_hold", A=yielding)
+        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=yielding, B1=not_ignored,
+                   B2=patch.cell(AO21, f"b{bank}_hold", A1=superseded_free, A2=not_ready, B=old))
+    else:
+        ready = ready if ready_positive else patch.cell(INV, f"b{bank}_hold", A=ready)
+        not_yielding = yielding if not yield_positive else patch.cell(INV, f"b{bank}_hold", A=yielding)
+        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=not_yielding, B1=not_ignored,
+                   B2=patch.cell(OA21, f"b{bank}_hold", A1=keep_status, A2=ready, B=old))
+
+    # Some banks compute the status's retiring bit from the hold, so it is cleared here where the queued
+    # next-writer-done meets an idle version, which has no waiters.
+    if free_polarity:
+        idle_seen = patch.cell(OR2, f"b{bank}_flag", A=old_free, B=old_retire)
+    else:
+        idle_seen = patch.cell(OR2, f"b{bank}_flag", A=patch.cell(INV, f"b{bank}_flag", A=old_free), B=old_retire)
+    inst = flop(start, prefix + "pending_release_status[4]")
+    patch.move(inst, "D", patch.cell(AND2, f"b{bank}_flag", A=release_status[4],
+                                     B=patch.cell(NAND2, f"b{bank}_flag", A=ignored, B=idle_seen)))
+
+    # free request: the release was done (pending_release_valid's data) and freed the version
+    release_valid = data("pending_release_valid")
+    inst = flop(start, prefix + "free_valid[0]")
+    patch.move(inst, "D", patch.cell(AO21, f"b{bank}_request", A1=superseded_free, A2=release_valid,
+                                     B=data("free_valid[0]")))
+
+    # RENAME PORT
+    # A rename that supersedes an idle version (status 0xA0 with no read added) frees it in revision B.
+    active, active_positive = find("rename_active", signal("rename_active"), region)
+    reads, reads_positive = find("rename_reads", signal("rename_reads"), region)
+    if not active_positive:
+        active = patch.cell(INV, f"b{bank}_rename", A=active)
+    if not reads_positive:
+        reads = patch.cell(INV, f"b{bank}_rename", A=reads)
+    spare_bits = patch.cell(OR5, f"b{bank}_rename", A=rename_status[6], B=rename_status[4],
+                            C=rename_status[3], D=rename_status[2], E=rename_status[1])
+    clear_bits = patch.cell(NOR3, f"b{bank}_rename", A=spare_bits, B=rename_status[0], C=reads)
+    rename_free = patch.cell(AND4, f"b{bank}_rename", A=rename_status[7], B=rename_status[5],
+                             C=clear_bits, D=active)
+    keep_status = patch.cell(INV, f"b{bank}_rename", A=rename_free)
+    for bit in (7, 5):
+        inst = flop(start, prefix + f"pending_rename_status[{bit}]")
+        patch.move(inst, "D", patch.cell(AND2, f"b{bank}_rename", A=rename_status[bit], B=keep_status))
+    rename_valid = data("pending_rename_valid")
+    inst = flop(start, prefix + "free_valid[1]")
+    patch.move(inst, "D", patch.cell(AO21, f"b{bank}_rename", A1=rename_free, A2=rename_valid,
+                                     B=data("free_valid[1]")))
+    return report
+
+
+# PROOF
+
+def verilog_name(text):
+    return "\\" + re.sub(r"\s", "_", text) + " "
+
+
+def cone_text(model, nets, prefix, inputs):
+    """Assignments for the cells behind the nets, with registers, macros and ports as named inputs."""
+    lines = []
+    wire = lambda net: verilog_name(prefix + net)
+    for name in model.cone(nets):
+        master, pins = model.netlist.insts[name]
+        cell = model.cells[master]
+        for pin in model.outputs[name]:
+            base = re.sub(r"\[.*", "", pin)
+            names = {p: wire(pins.get(p, "%0")) for p in cell["compiled"][base][1]}
+            lines.append(f"  assign {wire(pins[pin])} = {verilog_code(cell['trees'][base], names)};")
+    defined = set()
+    for name in model.cone(nets):
+        defined |= {model.netlist.insts[name][1][pin] for pin in model.outputs[name]}
+    for net in set(nets) | {model.netlist.insts[name][1][pin] for name in model.cone(nets)
+                            for pin in model.inputs[name]}:
+        if net in defined:
+            continue
+        lines.append(f"  assign {wire(net)} = {source_text(model, net, inputs)};")
+    return lines
+
+
+def source_text(model, net, inputs):
+    if net in ("%0", "%1"):
+        return "1'b" + net[1]
+    driver = model.driver.get(net)
+    if driver is None:
+        port = next((bit for _port, bit, other in model.input_bits if other == net), None)
+        if port is None:
+            return "1'b0"
+        if port.split("[")[0] in HELD:
+            return "1'b0"
+        key = "port:" + port
+        inputs.add(key)
+        return verilog_name(key)
+    name, pin = driver
+    kind = model.kind[name]
+    if kind == "flop":
+        key = model.key[name]
+        inputs.add(key)
+        text = model.cells[model.netlist.insts[name][0]]["functions"].get(re.sub(r"\[.*", "", pin), "IQ")
+        return f"(~{verilog_name(key)})" if "IQN" in text else verilog_name(key)
+    if kind == "macro":
+        key = f"{model.key[name]}/{pin}"
+        inputs.add(key)
+        return verilog_name(key)
+    return "1'b0"
+
+
+def prove(points, patched, new, work, log):
+    """Each compare point of the patched database against the resynthesized netlist, cut at registers,
+    macros and ports, by SAT in Yosys."""
+    os.makedirs(work, exist_ok=True)
+    inputs = set()
+    body = cone_text(patched, [a for _key, a, _b in points], "a:", inputs)
+    body += cone_text(new, [b for _key, _a, b in points], "b:", inputs)
+    checks = [f"({verilog_name('a:' + a)} == {verilog_name('b:' + b)})" for _key, a, b in points]
+    path = os.path.join(work, "miter.v")
+    with open(path, "w") as handle:
+        handle.write("module miter(" + ", ".join(verilog_name(key) for key in sorted(inputs)) + ", same);\n")
+        for key in sorted(inputs):
+            handle.write(f"  input {verilog_name(key)};\n")
+        handle.write("  output same;\n")
+        wires = sorted({match.group(0) for line in body for match in re.finditer(r"\\[ab]:\S+ ", line)})
+        for name in wires:
+            handle.write(f"  wire {name};\n")
+        handle.write("\n".join(body) + "\n")
+        handle.write("  assign same = " + " & ".join(checks) + ";\nendmodule\n")
+    script = os.path.join(work, "prove.ys")
+    with open(script, "w") as handle:
+        handle.write(f"read_verilog {path}\nhierarchy -top miter\nproc\nopt_clean\n"
+                     "sat -prove same 1 -verify -show-inputs\n")
+    result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "prove.log"), script],
+                            capture_output=True, text=True)
+    proved = result.returncode == 0 and "SAT proof finished - no model found: SUCCESS" in \
+        open(os.path.join(work, "prove.log")).read()
+    log(f"proof of {len(points)} compare points, {len(inputs)} inputs: {'proved' if proved else 'FAILED'}")
+    if not proved:
+        replay(os.path.join(work, "prove.log"), points, patched, new, log)
+    return proved
+
+
+class Counterexample:
+    """One pattern: the values that the SAT solver gave the cut points, 0 for the rest."""
+
+    def __init__(self, values):
+        self.values = values
+        self.width = 1
+        self.mask = 1
+
+    def word(self, key):
+        return self.values.get(key, 0)
+
+
+def replay(path, points, patched, new, log):
+    """The points that the solver's counterexample tells apart, by simulation of that one pattern."""
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s+\\(\S+)\s+(\d+)\s+\S+\s+\S+\s*$", line)
+        if match:
+            values[match.group(1)] = int(match.group(2)) & 1
+    pattern = Counterexample(values)
+    patched_values = patched.simulate(pattern)
+    new_values = new.simulate(pattern)
+    for key, a, b in points:
+        if patched_values.get(a) != new_values.get(b):
+            log(f"counterexample: {key[0]} {key[1]} is {patched_values.get(a)} in the patched database and "
+                f"{new_values.get(b)} in the new netlist")
+
+
+# MAIN
+
+def explain(after, patched_points, patched_values, new_points, new_values, locate, log):
+    """Which reference signals the remaining differences of one bank go with."""
+    prefix = "u_vst.g_bank[%s].u_bank." % os.environ["REVB_PATCH_EXPLAIN"]
+    mask = locate.mask
+    signal = lambda name: locate.signal(prefix + name)
+    terms = {name: signal(name) for name in ("from_pred", "from_queue", "free_ready", "release_free", "release_retire",
+                                             "release_idle", "release_done", "release_active", "release_yield",
+                                             "release_is_write", "release_is_read")}
+    terms["nwd"] = signal("from_queue") & signal("queue_kind[1]") & ~signal("queue_kind[0]") & mask
+    terms["super"] = ~signal("from_pred") & signal("release_life[1]") & ~signal("release_life[0]") & mask
+    for key in [key for key in after if prefix in key[0]][:12]:
+        diff = patched_values[patched_points[key]] ^ new_values[new_points[key]]
+        log(f"  {key}: {bin(diff).count('1')} patterns; " + ", ".join(
+            f"{name} {bin(diff & value).count('1')}/{bin(diff & ~value & mask).count('1')}"
+            for name, value in terms.items()))
+
+
+def align_registers(model, target_names, names_of):
+    """Keys of a model's registers, taken from whichever of a register's names the other netlist has."""
+    for name, (master, pins) in model.netlist.insts.items():
+        if model.kind[name] != "flop":
+            continue
+        for candidate in sorted(names_of(name)):
+            if candidate in target_names:
+                model.key[name] = "reg:" + candidate
+                break
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
-    parser.add_argument("--old", required=True, help="netlist written from the start database")
+    parser.add_argument("--reference", required=True, help="revision A's RTL in plain gates with kept decisions")
+    parser.add_argument("--start", required=True, help="netlist written from the start database")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"],
-                        help="input ports held at 0 in functional mode")
-    parser.add_argument("--inserted", nargs="*", default=["scan_out"],
-                        help="output ports that the back end rewires")
+    parser.add_argument("--blocks", type=int, default=48, help="blocks of 256 random patterns")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    cells = read_liberty(args.liberty)
-    held = {port: 0 for port in args.hold}
-    new = Model(Netlist(args.new), cells, held, args.inserted)
-    old = Model(Netlist(args.old), cells, held, args.inserted)
-    new_sig = new.simulate()
-    old_sig = old.simulate()
     report = open(args.report, "w")
 
     def log(text):
-        print(text)
+        print(text, flush=True)
         report.write(text + "\n")
 
-    # REGISTERS
-    # Synthesis keeps one of several registers that load the same data, and may keep another one's name
-    # after a change. A new register whose data equals that of a register gone from the database is
-    # that register under its other name.
-    new_points = new.compare_points()
-    old_points = old.compare_points()
-    added = sorted({name for name, _pin in new_points if name and name not in old.netlist.insts})
-    removed = sorted(name for name in old.netlist.insts
-                     if old.kind[name] == "flop" and name not in new.netlist.insts
-                     and not name.startswith("spare_"))
+    cells = read_liberty(args.liberty)
+    add_generic(cells)
+    start = Model(Netlist(args.start), cells, HELD)
+    new = Model(Netlist(args.new), cells, HELD)
+    reference = Model(Netlist(args.reference), cells, HELD)
+    start_names = set(start.registers)
+
+    # The reference's registers go by the names of their output nets.
+    aliases = defaultdict(set)
+    for alias in reference.netlist.alias:
+        aliases[reference.netlist.resolve(alias)].add(alias)
+    align_registers(reference, start_names,
+                    lambda name: {reference.netlist.insts[name][1]["Q"]} | aliases[reference.netlist.insts[name][1]["Q"]])
+
+    patterns = Patterns(args.blocks, 1, [start.key[name] for name in start.key if start.kind[name] == "flop"])
+    start_values = start.simulate(patterns)
+    new_values = new.simulate(patterns)
+    reference_values = reference.simulate(patterns)
+
+    # A register that synthesis of the patched RTL named otherwise is the start's register with the same
+    # data.
+    start_points = start.register_inputs()
+    unmatched = [name for name in new.registers if name not in start_names]
     for _ in range(2):
-        data_old = {}
-        for name in removed:
-            pins = old.netlist.insts[name][1]
-            if "D" in pins:
-                data_old.setdefault(old_sig.get(pins["D"]), name)
-        for name in added:
-            pins = new.netlist.insts[name][1]
-            if name not in new.alias and "D" in pins and new_sig.get(pins["D"]) in data_old:
-                new.alias[name] = data_old.pop(new_sig[pins["D"]])
-        new_sig = new.simulate()
-    for name, other in sorted(new.alias.items()):
-        log(f"register {name} is {other} of the database")
-    added = [name for name in added if name not in new.alias]
-    removed = [name for name in removed if name not in new.alias.values()]
-    new_points = {(new.alias.get(name, name), pin): net for (name, pin), net in new_points.items()}
-
-    # FOCUS
-    # Two more rounds of simulation, each on patterns near those that showed a difference.
-    rng = random.Random(1)
-    for _ in range(3):
-        differ = 0
-        for key, net in new_points.items():
-            if key in old_points:
-                differ |= new_sig.get(net, 0) ^ old_sig.get(old_points[key], 0)
-        positions = [bit for bit in range(WIDTH) if (differ >> bit) & 1 and bit < BLOCK * BLOCKS]
-        if not positions:
-            break
-        units = sorted({name.split(".", 1)[0] for name in old.netlist.insts if name.startswith("u_")})
-        picked = [(position, "") for position in rng.sample(positions, min(16, len(positions)))]
-        picked += [(rng.choice(positions), unit) for unit in units for _ in range(2)]
-        focus_on(FOCUS + picked)
-        new_sig = new.simulate()
-        old_sig = old.simulate()
-        log(f"focused on {len(FOCUS)} patterns, {WIDTH} in all")
-
-    def points_wrong(signatures):
-        return {key for key, net in new_points.items() if key[0] not in added
-                and key in old_points and new_sig.get(net) != signatures.get(old_points[key])}
-
-    for key in new_points:
-        if key[0] not in added and key not in old_points:
-            raise SystemExit(f"eco_patch: {key[0]}/{key[1]} of the new netlist has no pin in the database")
-    changed = sorted(points_wrong(old_sig))
-    log(f"compare points: {len(new_points)}, changed {len(changed)}, new registers {len(added)}, "
-        f"registers gone {len(removed)}")
-    for name, pin in changed:
-        log(f"changed {name or 'port'}/{pin}")
-    for name in added:
-        log(f"new register {name} ({new.netlist.insts[name][0]})")
-    for name in removed:
-        log(f"register gone {name}")
-
-    # RECTIFICATION
-    # From each disagreeing point the two netlists are walked back together, gate by gate. Where both
-    # gates have the same function and all inputs but one agree, the walk follows that input. Where
-    # they part, the database's net is re-driven with a copy of the new netlist's gate and of whatever
-    # the database lacks behind it. Repair buffers of the database are stepped through.
-    def usable(net, model):
-        if net.startswith("%") or net in model.clock:
-            return False
-        driver = model.driver.get(net)
-        return driver is not None and model.kind[driver[0]] == "comb" and not driver[0].startswith("spare_")
-
-    def step_buffers(net):
-        for _ in range(64):
-            driver = old.driver.get(net)
-            if driver is None or old.kind[driver[0]] != "comb":
-                return net
-            master = old.netlist.insts[driver[0]][0]
-            inputs = old.fanin(net)[1]
-            if base_function(master) != "BUF" or len(inputs) != 1:
-                return net
-            net = inputs[0][1]
-        return net
-
-    rectify = {}
-    visited = set()
-
-    def align(a, b):
-        a = step_buffers(a)
-        if a in visited:
-            return
-        visited.add(a)
-        if old_sig.get(a) == new_sig.get(b):
-            return
-        driver_a = old.driver.get(a)
-        driver_b = new.driver.get(b)
-        if driver_a is None or driver_b is None or old.kind[driver_a[0]] != "comb" \
-                or new.kind[driver_b[0]] != "comb" or not usable(a, old):
-            rectify[a] = b
-            return
-        inputs_a = old.fanin(a)[1]
-        inputs_b = new.fanin(b)[1]
-        same_function = base_function(old.netlist.insts[driver_a[0]][0]) \
-            == base_function(new.netlist.insts[driver_b[0]][0])
-        if not same_function or len(inputs_a) != len(inputs_b):
-            rectify[a] = b
-            return
-        left_a = list(inputs_a)
-        left_b = []
-        for pin_b, net_b in inputs_b:
-            match = next((item for item in left_a if old_sig.get(item[1]) == new_sig.get(net_b)), None)
-            if match is None:
-                left_b.append((pin_b, net_b))
+        by_data = {}
+        for name in start.registers:
+            if name in new.registers:
+                continue
+            for inst in start.registers[name]:
+                by_data.setdefault(start_values[start.netlist.insts[inst][1]["D"]], name)
+        left = []
+        for name in unmatched:
+            inst = new.registers[name][0]
+            other = by_data.get(new_values[new.netlist.insts[inst][1]["D"]])
+            if other is None:
+                left.append(name)
             else:
-                left_a.remove(match)
-        if not left_b:
-            rectify[a] = b
-            return
-        if len(left_b) == 1:
-            align(left_a[0][1], left_b[0][1])
-            return
-        by_pin = dict(left_a)
-        if all(pin in by_pin for pin, _net in left_b):
-            for pin, net_b in left_b:
-                align(by_pin[pin], net_b)
-            return
-        rectify[a] = b
+                for inst in new.registers[name]:
+                    new.key[inst] = "reg:" + other
+                log(f"register {name} of the new netlist is {other} of the database")
+        unmatched = left
+        new_values = new.simulate(patterns)
+    # Registers that synthesis left without a public name are paired in the order of their numbers
+    # within each unit, and the pairing stands only where the data then agree.
+    spare = defaultdict(list)
+    for name in start.registers:
+        if name not in new.registers and re.match(r"[^.]+\._\d+_$", name):
+            spare[name.split(".")[0]].append(name)
+    private = defaultdict(list)
+    for name in unmatched:
+        if re.match(r"[^.]+\._\d+_$", name):
+            private[name.split(".")[0]].append(name)
+    number = lambda name: int(re.search(r"_(\d+)_$", name).group(1))
+    paired = {}
+    for unit, names in private.items():
+        if len(names) == len(spare[unit]):
+            for name, other in zip(sorted(names, key=number), sorted(spare[unit], key=number)):
+                paired[name] = other
+                for inst in new.registers[name]:
+                    new.key[inst] = "reg:" + other
+    new_values = new.simulate(patterns)
+    for name, other in paired.items():
+        start_data = start_values[start.netlist.insts[start.registers[other][0]][1]["D"]]
+        if new_values[new.netlist.insts[new.registers[name][0]][1]["D"]] != start_data:
+            log(f"register {name} of the new netlist is not {other} of the database")
+            for inst in new.registers[name]:
+                new.key[inst] = "reg:" + name
+        else:
+            unmatched.remove(name)
+    log(f"{len(paired)} registers without a public name paired by number")
+    new_values = new.simulate(patterns)
+    for name in unmatched:
+        log(f"register {name} of the new netlist has no match in the database")
+    new_points = {key: net for key, net in new.register_inputs().items()
+                  if not (key[0] == "port" and key[1].startswith("scan_out"))}
 
-    for key in changed:
-        align(old_points[key], new_points[key])
-    overrides = {a: new_sig[b] for a, b in rectify.items()}
-    current = old.simulate(overrides)
-    copy_points = sorted(points_wrong(current))
-    for a, b in sorted(rectify.items()):
-        log(f"re-driven {a} with the function of {b}")
-    log(f"{len(rectify)} nets re-driven, {len(copy_points)} points still differ")
-
-    # CELLS
-    # Each re-driven net and each point left over gets a copy of its gate and of any cone behind it down
-    # to nets that the database has. Candidates for an input are listed so that the flow can take the
-    # nearest.
-    # Nets behind a re-driven net are left out, or a copy could feed on its own output.
-    downstream = set()
-    stack = list(rectify)
+    # Points behind a register of the new netlist that has no partner in the database are left to the
+    # sign-off equivalence check, which pairs registers by their function.
+    tainted = set()
+    stack = [pins[pin] for name in unmatched for inst in new.registers[name]
+             for pins in [new.netlist.insts[inst][1]] for pin in new.outputs[inst]]
     while stack:
         net = stack.pop()
-        if net in downstream:
+        if net in tainted:
             continue
-        downstream.add(net)
-        for name, _pin in old.loads.get(net, []):
-            if name and old.kind[name] == "comb":
-                stack += [old.netlist.insts[name][1][pin] for pin in old.outputs[name]]
-    available = defaultdict(list)
-    for net, value in current.items():
-        driver = old.driver.get(net)
-        if net.startswith("%") or net in old.clock or net in downstream \
-                or (driver is not None and driver[0].startswith("spare_")):
+        tainted.add(net)
+        for name, _pin in new.loads.get(net, []):
+            if name and new.kind[name] == "comb":
+                stack += [new.netlist.insts[name][1][pin] for pin in new.outputs[name]]
+    log(f"{sum(1 for net in new_points.values() if net in tainted)} compare points lie behind "
+        f"{len(unmatched)} unpaired registers and are not compared here")
+    new_points = {key: net for key, net in new_points.items() if net not in tainted}
+
+    def differing(model_points, values):
+        return sorted(key for key, net in new_points.items()
+                      if key in model_points and values.get(model_points[key]) != new_values.get(net))
+
+    before = differing(start_points, start_values)
+    log(f"compare points: {len(new_points)}, {len(before)} differ before the patch (simulation, "
+        f"{patterns.width} patterns)")
+
+    # PATCH
+    locate = Locator(start, start_values, reference, reference_values, patterns.mask)
+    patch = Patch(start)
+    for bank in range(BANKS):
+        for line in bank_patch(patch, locate, start, bank):
+            log(line)
+    log(f"patch: {len(patch.cells)} cells, {sum(1 for line in patch.lines if line[0] == 'move')} pins moved, "
+        f"{sum(1 for line in patch.lines if line[0] == 'splice')} nets spliced")
+
+    patch.write(args.out)
+    patched = Model(patch.apply(start.netlist), cells, HELD)
+    patched.key.update({name: key for name, key in start.key.items() if name in patched.key})
+    patched_values = patched.simulate(patterns)
+    patched_points = patched.register_inputs()
+    after = differing(patched_points, patched_values)
+    log(f"{len(after)} compare points differ after the patch (simulation)")
+    groups = defaultdict(int)
+    for key in after:
+        groups[re.sub(r"\[\d+\]$", "", key[0])] += 1
+    for group, count in sorted(groups.items()):
+        log(f"still differs: {group} ({count})")
+    if os.environ.get("REVB_PATCH_EXPLAIN"):
+        explain(after, patched_points, patched_values, new_points, new_values, locate, log)
+
+    # Every point that the patch reaches or that differed before is proved.
+    touched = set()
+    seeds = [line[3] for line in patch.lines if line[0] == "move"] + [line[1] for line in patch.lines if line[0] == "splice"]
+    stack = list(seeds)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
             continue
-        if driver is not None or net in dict((n, 1) for _p, _b, n in old.input_bits):
-            available[value].append(net)
-    lines = []
-    made = {}
-    counter = [0]
+        seen.add(net)
+        for name, _pin in patched.loads.get(net, []):
+            if name and patched.kind[name] == "comb":
+                stack += [patched.netlist.insts[name][1][pin] for pin in patched.outputs[name]]
+    points = [(key, patched_points[key], new_points[key]) for key in sorted(new_points)
+              if key in patched_points and (patched_points[key] in seen or key in before)]
+    log(f"{len(points)} compare points in the patch's fan-out or changed by revision B")
+    if after:
+        patch.write(args.out)
+        sys.exit(1)
+    groups = defaultdict(list)
+    for point in points:
+        match = re.match(r"reg:(u_vst\.g_bank\[\d\]|[^.]+)", point[0][0])
+        groups[match.group(1) if match else point[0][0]].append(point)
+    proved = True
+    for group, members in sorted(groups.items()):
+        log(f"proving {group}")
+        proved &= prove(members, patched, new, os.path.join(os.path.dirname(args.out), "proof", group), log)
 
-    def new_cell(name):
-        master, pins = new.netlist.insts[name]
-        counter[0] += 1
-        cell_name = f"eco_b_{counter[0]}"
-        connections = [(pin, resolve(n)) for pin, n in new.fanin(pins[new.outputs[name][0]])[1]]
-        lines.append(["cell", cell_name, master, base_function(master), name])
-        for pin, candidates in connections:
-            lines.append(["connect", cell_name, pin] + candidates)
-        return cell_name, new.outputs[name][0]
-
-    def resolve(net):
-        if net in ("%0", "%1"):
-            return [net]
-        if net in made:
-            return [made[net]]
-        value = new_sig.get(net)
-        if value is not None and weight_ok(value) and value in available:
-            return sorted(available[value], key=lambda n: (len(old.loads.get(n, [])), n))[:8]
-        # The database often has the complement, since synthesis picks either polarity.
-        if value is not None and weight_ok(value) and (~value & MASK) in available:
-            out_net = f"eco_b_net_{counter[0] + 1}"
-            made[net] = out_net
-            counter[0] += 1
-            cell_name = f"eco_b_{counter[0]}"
-            lines.append(["cell", cell_name, "INVx1_ASAP7_75t_R", "INV", "complement"])
-            lines.append(["connect", cell_name, "A"]
-                         + sorted(available[~value & MASK], key=lambda n: (len(old.loads.get(n, [])), n))[:8])
-            lines.append(["drive", cell_name, "Y", out_net])
-            return [out_net]
-        name, _inputs = new.fanin(net)
-        if name is None or new.kind[name] != "comb":
-            raise SystemExit(f"eco_patch: net {net} has no driver in the new netlist that the flow can copy")
-        out_net = f"eco_b_net_{counter[0] + 1}"
-        made[net] = out_net
-        cell_name, out_pin = new_cell(name)
-        lines.append(["drive", cell_name, out_pin, out_net])
-        return [out_net]
-
-    for a, b in rectify.items():
-        name, _inputs = new.fanin(b)
-        cell_name, out_pin = new_cell(name)
-        lines.append(["redrive", cell_name, out_pin, a])
-
-    for key in copy_points:
-        name, pin = key
-        lines.append(["move", name or "", pin] + resolve(new_points[key]))
-
-    with open(args.out, "w") as handle:
-        for line in lines:
-            handle.write(" ".join("{" + word + "}" for word in line) + "\n")
-
-    # CHECK
-    # Every compare point of the database, with the re-driven nets and the moved points, is held to the
-    # new netlist.
-    cells_made = sum(1 for line in lines if line[0] == "cell")
-    log(f"patch: {cells_made} cells, {len(rectify)} nets re-driven, {len(copy_points)} points moved to copied cones")
-    for key in copy_points:
-        log(f"moved {key[0] or 'port'}/{key[1]}")
-    if added or removed:
-        log("registers added or gone: the flow places and stitches them")
+    patch.write(args.out)
     report.close()
+    if after or not proved:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

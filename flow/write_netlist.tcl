@@ -1,0 +1,2 @@
+read_db $::env(TSU_ODB)
+write_verilog $::env(TSU_NETLIST)
