@@ -16,6 +16,36 @@ REVB_START_NETLIST = $(REVB_WORK)/eco/start.v
 
 .PHONY: revb-rtl revb-synth eco-b revb-bench
 
+# PATCHED RTL
+# A fresh copy of rtl/ takes the patch, so rtl/ itself stays revision A.
+revb-rtl: $(REVB_DESIGN_JSON)
+
+$(REVB_WORK)/rtl.stamp: eco/revb.patch $(TSU_RTL)
+	rm -rf $(REVB_RTL)
+	mkdir -p $(REVB_WORK)
+	cp -r rtl $(REVB_RTL)
+	patch -p1 -d $(REVB_WORK) --no-backup-if-mismatch < eco/revb.patch
+	touch $@
+
+# Revision B's design is revision A's with the patched copy as its RTL, the bench built for the
+# revision and the case files made with revision B's release rule.
+$(REVB_DESIGN_JSON): $(REVB_WORK)/rtl.stamp design.json
+	jq --arg rtl $(REVB_RTL)/ '.files |= map(sub("^rtl/"; $$rtl)) | .bench.defines = ["TSU_REVISION_B"] | .bench.data |= map(sub("^tests/cases/"; "tests/cases/revb/"))' \
+		design.json > $@
+
+revb-bench: $(REVB_DESIGN_JSON)
+	signoff run signoff/tsu_revb.toml --only lock,design,bench -j $(JOBS) --out build/signoff/revb_bench
+
+# SYNTHESIS
+# The synthesis script and settings are revision A's, in a work folder of their own.
+revb-synth: $(REVB_SYNTH)
+
+$(REVB_SYNTH): $(REVB_DESIGN_JSON) constraints/tsu_func.sdc constraints/tsu_common.sdc flow/synth.tcl \
+		flow/synth_units.tcl flow/config.mk
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+		TSU_WORK=$(abspath $(REVB_SYNTH_WORK)) TSU_DESIGN_JSON=$(abspath $(REVB_DESIGN_JSON)) \
+		NUM_CORES=$(TSU_CORES) DONT_USE_CELLS='$(TSU_DONT_USE)' do-yosys-canonicalize do-yosys
+
 # PATCH
 # The changed terms of the VST banks are found in the start database by simulating it beside revision A's
 # RTL in plain gates, the patch is built on those nets, and every point that it reaches is proved equal to
