@@ -63,7 +63,7 @@ $(REVB_REFERENCE): $(TSU_RTL) flow/eco_b_reference.tcl
 	mkdir -p $(dir $@)
 	REVB_REFERENCE=$@ REVB_REFERENCE_RTL="$(TSU_RTL)" \
 		REVB_REFERENCE_LIBS="$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" \
-		REVB_REFERENCE_KEEP="release_* rename_* from_* free_ready queue_kind" \
+		REVB_REFERENCE_KEEP="release_* rename_* from_* free_ready queue_kind retire_start read_row_write" \
 		TMPDIR=/tmp yosys -q -l $(REVB_WORK)/eco/reference.log -c flow/eco_b_reference.tcl
 
 $(REVB_PATCH): $(REVB_SYNTH) $(REVB_START_NETLIST) $(REVB_REFERENCE) flow/eco_patch.py flow/eco_netlist.py

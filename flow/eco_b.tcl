@@ -15,6 +15,21 @@ foreach inst [$block getInsts] {
 }
 puts "eco-b start: $placed_cells placed cells without fill and taps"
 
+# Fill goes first so that new cells find room. The incremental router must be started before the
+# first edit to see it.
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    incr fill_removed
+  }
+}
+remove_fillers
+source_env_var_if_exists FASTROUTE_TCL
+if {![env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -start_incremental
+
 # The database keeps the brackets of a hierarchical name escaped, the netlist writer does not.
 proc find_net {name} {
   set block [ord::get_db_block]
@@ -144,77 +159,9 @@ foreach inst [$block getInsts] {
 }
 set spare_reach [expr {40 * $dbu}]
 
-# New cells are placed over fill, in the nearest run of fill cells as wide as the cell.
-set fill_rows [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-
-proc place_on_fill {inst target} {
-  global fill_rows
-  set width [[$inst getMaster] getWidth]
-  lassign $target tx ty
-  for {set reach 5000} {$reach <= 80000} {set reach [expr {$reach * 2}]} {
-    set best {}
-    dict for {y items} $fill_rows {
-      if {abs($y - $ty) > $reach} continue
-      set items [lsort -integer -index 0 [lmap item $items {
-        expr {abs([lindex $item 0] - $tx) <= $reach ? $item : [continue]}
-      }]]
-      set start {}
-      set end {}
-      set group {}
-      foreach item [concat $items [list {-1 -1 {}}]] {
-        lassign $item x0 x1 fill
-        if {$start ne {} && $x0 == $end} {
-          set end $x1
-          lappend group $fill
-        } else {
-          # the cheapest window of abutting fill cells that covers the width
-          for {set i 0} {$i < [llength $group]} {incr i} {
-            set first [[[lindex $group $i] getBBox] xMin]
-            set covered {}
-            for {set j $i} {$j < [llength $group]} {incr j} {
-              lappend covered [lindex $group $j]
-              set last [[[lindex $group $j] getBBox] xMax]
-              if {$last - $first >= $width} break
-            }
-            if {$last - $first < $width} break
-            set cost [expr {abs($first + $width / 2 - $tx) + abs($y - $ty)}]
-            if {$best eq {} || $cost < [lindex $best 0]} {
-              set best [list $cost $first $y $covered]
-            }
-          }
-          set start $x0
-          set end $x1
-          set group [list $fill]
-        }
-      }
-    }
-    if {$best ne {}} {
-      lassign $best cost x y covered
-      set orient [[lindex $covered 0] getOrient]
-      dict set fill_rows $y [lmap item [dict get $fill_rows $y] {
-        expr {[lindex $item 2] in $covered ? [continue] : $item}
-      }]
-      foreach fill $covered {
-        odb::dbInst_destroy $fill
-      }
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      return [llength $covered]
-    }
-  }
-  error "ECO-B: no fill run wide enough near $target for [$inst getName]"
-}
-
 # CELLS
 set added {}
 set used_spares {}
-set fill_removed 0
 foreach name [dict keys $cells] {
   set cell [dict get $cells $name]
   set target [target_of $cell]
@@ -246,7 +193,8 @@ foreach name [dict keys $cells] {
   }
   if {$inst eq {}} {
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    incr fill_removed [place_on_fill $inst $target]
+    $inst setLocation {*}$target
+    $inst setPlacementStatus PLACED
     lappend added [$inst getName]
   }
   dict for {pin net_name} [dict get $cell pins] {
@@ -270,7 +218,7 @@ foreach line $lines {
 puts "eco-b cells: [llength $added] added, [llength $used_spares] spares used, $fill_removed fill cells taken out"
 
 # PLACEMENT
-# Every start cell is locked, so that the legalizer can move only the new ones.
+# Start cells are locked, so the legalizer moves only the new ones.
 global_connect
 set statuses [dict create]
 foreach inst [$block getInsts] {
@@ -282,23 +230,26 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 dict for {name status} $statuses {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus $status
-  }
+  [$block findInst $name] setPlacementStatus $status
 }
-filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_place $name] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  if {![dict exists $start_place $name]} continue
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_place $name]} {
     incr moved
   }
 }
 puts "eco-b placement: $moved start cells moved, limit [expr {$placed_cells / 100}]"
+foreach name $added {
+  foreach term [[$block findInst $name] getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      dict set touched [[$term getNet] getName] 1
+    }
+  }
+}
 
 # FIGURES
 set report [open $::env(REPORTS_DIR)/eco_b.txt w]
@@ -325,13 +276,7 @@ if {[env_var_equals REVB_PLACE_ONLY 1]} {
   exit
 }
 
-# ROUTING
-# Touched nets lose their wires and are routed again; every other wire stays.
-source_env_var_if_exists FASTROUTE_TCL
-if {![env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-global_route -start_incremental
+# GLOBAL ROUTE
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
@@ -342,14 +287,43 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -allow_congestion
 
+set unguided 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+puts "eco-b global route: [dict size $touched] touched nets, $unguided without a guide"
+if {$unguided > 0} {
+  error "ECO-B: $unguided touched nets have no guide"
+}
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of an untouched net beside a new cell. That net then loses
+# its wire as well and the route is run again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set split [string last / $pin]
+  set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  puts "eco-b route attempt $attempt stopped at $pin, net [$net getName] unwired"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {![design_is_routed]} {
   error "ECO-B: nets left unrouted"
 }
 
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

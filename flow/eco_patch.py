@@ -41,6 +41,7 @@ class Locator:
         self.reference = reference
         self.reference_values = reference_values
         self.mask = mask
+        self.by_value = None
 
     def signal(self, name):
         return self.reference_values[self.reference.netlist.resolve(name)]
@@ -57,8 +58,24 @@ class Locator:
             net = pins["A"]
         return net
 
+    def copies(self, value):
+        """Every net driven by logic with exactly this value, in either polarity, behind its buffers."""
+        if self.by_value is None:
+            self.by_value = defaultdict(list)
+            for net, have in self.values.items():
+                driver = self.start.driver.get(net)
+                if driver is not None and self.start.kind[driver[0]] == "comb":
+                    self.by_value[have].append(net)
+        found = {}
+        for polarity, target in ((1, value), (0, ~value & self.mask)):
+            for net in self.by_value.get(target, []):
+                found.setdefault(self.root(net), polarity)
+        return sorted(found.items(), key=lambda item: -len(self.start.loads[item[0]]))
+
     def find(self, value, candidates, label):
-        """Best net among the candidates for this value, in either polarity, with its distance."""
+        """Best net among the candidates for this value, in either polarity, with its distance. Among
+        equal nets the one with the smallest cone wins, since a wider function can agree with a narrow
+        one on every pattern by chance."""
         best = None
         weight = min(bin(value).count("1"), bin(~value & self.mask).count("1"))
         for net in candidates:
@@ -68,10 +85,13 @@ class Locator:
             for polarity, target in ((1, value), (0, ~value & self.mask)):
                 distance = bin(have ^ target).count("1")
                 if best is None or distance < best[0]:
-                    best = (distance, net, polarity)
+                    best = (distance, [(net, polarity)])
+                elif distance == best[0]:
+                    best[1].append((net, polarity))
         if best is None or weight < 8 or best[0] > max(2, weight // 50):
-            raise SystemExit(f"eco_patch: no net for {label} (weight {weight}, best {best})")
-        distance, net, polarity = best
+            raise SystemExit(f"eco_patch: no net for {label} (weight {weight}, best {best and (best[0], best[1][:3])})")
+        distance, tied = best
+        net, polarity = min(tied, key=lambda item: (len(self.start.cone([item[0]])), item[0]))
         return self.root(net), polarity, distance
 
 
@@ -80,6 +100,22 @@ def flop(model, name):
     for inst in model.registers.get(name, []):
         return inst
     raise SystemExit(f"eco_patch: no register {name} in the start database")
+
+
+class Held:
+    """The patterns with some registers held at one level."""
+
+    def __init__(self, patterns, keys, level):
+        self.patterns = patterns
+        self.keys = keys
+        self.level = level
+        self.mask = patterns.mask
+        self.width = patterns.width
+
+    def word(self, key):
+        if key in self.keys:
+            return self.mask if self.level else 0
+        return self.patterns.word(key)
 
 
 # PATCH
@@ -146,14 +182,44 @@ class Patch:
 def bank_patch(patch, locate, start, bank):
     prefix = f"u_vst.g_bank[{bank}].u_bank."
     signal = lambda name: locate.signal(prefix + name)
-    mask = locate.mask
     report = []
+    inverted = {}
 
     def find(label, value, candidates):
         net, polarity, distance = locate.find(value, candidates, f"bank {bank} {label}")
         report.append(f"bank {bank}: {label} is {'' if polarity else 'the complement of '}{net}"
                       + (f" ({distance} patterns differ)" if distance else ""))
         return net, polarity
+
+    def copies(label, value=None, optional=False, net=None):
+        """The database's net for a reference signal and every other net with exactly its values. The
+        reference and the database can differ where the RTL leaves a value open, so the copies are
+        taken from the database's own values."""
+        try:
+            if net is not None:
+                polarity = True
+                report.append(f"bank {bank}: {label} is {net}")
+            else:
+                net, polarity = find(label, signal(label) if value is None else value, region)
+        except (SystemExit, KeyError):
+            if not optional:
+                raise
+            report.append(f"bank {bank}: {label} has no net of its own")
+            return []
+        have = locate.values[net] if polarity else ~locate.values[net] & locate.mask
+        found = [(net, polarity)] + [item for item in locate.copies(have) if item[0] != net]
+        if len(found) > 1:
+            report.append(f"bank {bank}: {label} copies " + ", ".join(
+                ("" if positive else "the complement of ") + other for other, positive in found[1:]))
+        return found
+
+    def polar(net, positive, wanted):
+        """The net in the wanted polarity, through one shared inverter."""
+        if positive == wanted:
+            return net
+        if net not in inverted:
+            inverted[net] = patch.cell(INV, f"b{bank}_inv", A=net)
+        return inverted[net]
 
     def data(register):
         return locate.root(start.netlist.insts[flop(start, prefix + register)][1]["D"])
@@ -164,12 +230,20 @@ def bank_patch(patch, locate, start, bank):
         pin = "QN" if "QN" in pins else "Q"
         return pins[pin], pin == "Q"
 
+    # Loads of a copy move to the patched net once every new cell exists, except loads that the new
+    # cells themselves read through, which would close a loop.
+    later = []
+
+    def take_over(found, net, positive):
+        for copy, polarity in found:
+            if copy != net:
+                later.append((copy, polar(net, positive, polarity)))
+
     # The decision logic of the bank lies behind these registers' data pins.
     release_status = [data(f"pending_release_status[{bit}]") for bit in range(8)]
     rename_status = [data(f"pending_rename_status[{bit}]") for bit in range(8)]
-    anchors = release_status + rename_status + [data("free_valid[0]"), data("free_valid[1]"),
-                                                data("pending_release_valid"), data("pending_rename_valid"),
-                                                data("new_read_op[1]")]
+    anchors = release_status + rename_status + [data("free_valid[0]"), data("free_valid[1]"), data("new_read_op[1]"),
+                                                data("pending_release_valid"), data("pending_rename_valid")]
     region = set()
     for name in start.cone(anchors):
         pins = start.netlist.insts[name][1]
@@ -181,39 +255,46 @@ def bank_patch(patch, locate, start, bank):
     # taken from from_pred alone, the database's own logic gives revision B's new life; the queued
     # next-writer-done then still frees or retires an idle version, and a superseded idle version is not
     # freed, and these two cases are corrected at the decision's outputs.
-    next_done, polarity = find("release_is_next_done", signal("release_is_next_done"), region)
     pred, pred_positive = output("from_pred")
-    if polarity == pred_positive:
-        for name, pin in list(start.loads[next_done]):
-            patch.move(name, pin, pred)
-    else:
-        inverted = patch.cell(INV, f"b{bank}_pred", A=pred)
-        for name, pin in list(start.loads[next_done]):
-            patch.move(name, pin, inverted)
+    for net, polarity in copies("release_is_next_done"):
+        target = polar(pred, pred_positive, polarity)
+        for name, pin in list(start.loads[net]):
+            if name:
+                patch.move(name, pin, target)
 
     # queued next-writer-done, from the head entry's kind (bits 19:18)
-    free, free_polarity = find("release_free", signal("release_free"), region)
-    retire = data("new_read_op[1]")
-    from_queue, queue_positive = find("from_queue", signal("from_queue"), region - start.fanout([free, retire]))
+    free_copies = copies("release_free")
+    free, free_polarity = free_copies[0]
+    from_queue, queue_positive = find("from_queue", signal("from_queue"), region - start.fanout([free]))
     kind_high, high_positive = output("queue_entry[19]")
     kind_low, low_positive = output("queue_entry[18]")
-    high = kind_high if high_positive else patch.cell(INV, f"b{bank}_kind", A=kind_high)
-    low_inverted = kind_low if not low_positive else patch.cell(INV, f"b{bank}_kind", A=kind_low)
-    if queue_positive:
-        not_ignored = patch.cell(NAND3, f"b{bank}_nwd", A=from_queue, B=high, C=low_inverted)
-    else:
-        ignored = patch.cell(NOR3, f"b{bank}_nwd", A=from_queue, B=patch.cell(INV, f"b{bank}_kind", A=high),
-                             C=patch.cell(INV, f"b{bank}_kind", A=low_inverted))
-        not_ignored = patch.cell(INV, f"b{bank}_nwd", A=ignored)
+    high = polar(kind_high, high_positive, True)
+    low_inverted = polar(kind_low, low_positive, False)
+    not_ignored = patch.cell(NAND3, f"b{bank}_nwd", A=polar(from_queue, queue_positive, True), B=high, C=low_inverted)
+    ignored = patch.cell(INV, f"b{bank}_nwd", A=not_ignored)
 
-    # free and retire lose the queued next-writer-done
-    old_free = patch.detach(free)
-    if free_polarity:
-        patch.cell(AND2, f"b{bank}_free", output=free, A=old_free, B=not_ignored)
-    else:
-        patch.cell(OR2, f"b{bank}_free", output=free, A=old_free, B=patch.cell(INV, f"b{bank}_free", A=not_ignored))
-    old_retire = patch.detach(retire)
-    patch.cell(AND2, f"b{bank}_retire", output=retire, A=old_retire, B=not_ignored)
+    # The free, retire and read decisions lose the queued next-writer-done, at whichever of their nets
+    # synthesis kept.
+    olds = {}
+    for label in ("release_free", "release_retire", "release_needs_read", "retire_start", "read_row_write"):
+        if label == "release_free":
+            found = free_copies
+        elif label == "release_retire":
+            # The read op takes the retire decision unregistered, so its data pin is that net.
+            found = copies(label, net=data("new_read_op[1]"))
+        else:
+            found = copies(label, optional=True)
+        if not found:
+            continue
+        net, positive = found[0]
+        olds[label] = (patch.detach(net), positive)
+        if positive:
+            patch.cell(AND2, f"b{bank}_gate", output=net, A=olds[label][0], B=not_ignored)
+        else:
+            patch.cell(OR2, f"b{bank}_gate", output=net, A=olds[label][0], B=ignored)
+        take_over(found, net, positive)
+    old_free = polar(*olds["release_free"], True)
+    old_retire = polar(*olds["release_retire"], True) if "release_retire" in olds else None
 
     # A superseded idle version is written with status 0xA0 (superseded, ready, no waiters, no
     # consumers), and no other release writes that value, so the status data tells the new free.
@@ -228,54 +309,56 @@ def bank_patch(patch, locate, start, bank):
         patch.move(inst, "D", patch.cell(AND2, f"b{bank}_status", A=release_status[bit], B=keep_status))
 
     # The port holds in revision B for the new free while the allocator is full, and for nothing but a
-    # yield on a queued next-writer-done. The hold is set here from those terms, since the free and retire
-    # decisions reach it through more nets than the ones spliced above.
-    hold, polarity = find("release_hold", signal("release_hold"), region)
+    # yield on a queued next-writer-done. Every copy of the hold and of the done that synthesis made
+    # takes the patched one.
+    hold_copies = copies("release_hold")
+    hold, polarity = hold_copies[0]
     behind = start.fanout([hold])
     ready, ready_positive = find("free_ready", signal("free_ready"), (region | set(start.driver)) - behind)
     yielding, yield_positive = find("release_yield", signal("release_yield"), region - behind)
-    ignored = patch.cell(INV, f"b{bank}_hold", A=not_ignored)
+    active, active_positive = find("release_active", signal("release_active"), region - behind)
+    active_values = locate.values[active] if active_positive else ~locate.values[active] & locate.mask
+    hold_values = locate.values[hold] if polarity else ~locate.values[hold] & locate.mask
+    done_copies = copies("release_done", active_values & ~hold_values & locate.mask, optional=True)
     old = patch.detach(hold)
     if polarity:
-        not_ready = ready if not ready_positive else patch.cell(INV, f"b{bank}_hold", A=ready)
-        yielding = yielding if yield_positive else patch.cell(INV, f"b{bank}_hold", A=yielding)
-        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=yielding, B1=not_ignored,
-                   B2=patch.cell(AO21, f"b{bank}_hold", A1=superseded_free, A2=not_ready, B=old))
+        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=polar(yielding, yield_positive, True),
+                   B1=not_ignored, B2=patch.cell(AO21, f"b{bank}_hold", A1=superseded_free,
+                                                 A2=polar(ready, ready_positive, False), B=old))
     else:
-        ready = ready if ready_positive else patch.cell(INV, f"b{bank}_hold", A=ready)
-        not_yielding = yielding if not yield_positive else patch.cell(INV, f"b{bank}_hold", A=yielding)
-        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=not_yielding, B1=not_ignored,
-                   B2=patch.cell(OA21, f"b{bank}_hold", A1=keep_status, A2=ready, B=old))
+        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=polar(yielding, yield_positive, False),
+                   B1=not_ignored, B2=patch.cell(OA21, f"b{bank}_hold", A1=keep_status,
+                                                 A2=polar(ready, ready_positive, True), B=old))
+    take_over(hold_copies, hold, polarity)
+    if done_copies:
+        not_done = patch.cell(NAND2, f"b{bank}_done", A=polar(active, active_positive, True),
+                              B=polar(hold, polarity, False))
+        for net, positive in done_copies:
+            later.append((net, polar(not_done, False, positive)))
 
     # Some banks compute the status's retiring bit from the hold, so it is cleared here where the queued
     # next-writer-done meets an idle version, which has no waiters.
-    if free_polarity:
-        idle_seen = patch.cell(OR2, f"b{bank}_flag", A=old_free, B=old_retire)
-    else:
-        idle_seen = patch.cell(OR2, f"b{bank}_flag", A=patch.cell(INV, f"b{bank}_flag", A=old_free), B=old_retire)
+    idle_seen = old_free if old_retire is None else patch.cell(OR2, f"b{bank}_flag", A=old_free, B=old_retire)
     inst = flop(start, prefix + "pending_release_status[4]")
     patch.move(inst, "D", patch.cell(AND2, f"b{bank}_flag", A=release_status[4],
                                      B=patch.cell(NAND2, f"b{bank}_flag", A=ignored, B=idle_seen)))
 
-    # free request: the release was done (pending_release_valid's data) and freed the version
-    release_valid = data("pending_release_valid")
+    # free request: the release was done and freed the version. The done is taken from the data pin of
+    # pending_release_valid, which carries the synchronous reset as well.
     inst = flop(start, prefix + "free_valid[0]")
-    patch.move(inst, "D", patch.cell(AO21, f"b{bank}_request", A1=superseded_free, A2=release_valid,
+    patch.move(inst, "D", patch.cell(AO21, f"b{bank}_request", A1=superseded_free, A2=data("pending_release_valid"),
                                      B=data("free_valid[0]")))
 
     # RENAME PORT
     # A rename that supersedes an idle version (status 0xA0 with no read added) frees it in revision B.
-    active, active_positive = find("rename_active", signal("rename_active"), region)
+    rename_active, active_positive = find("rename_active", signal("rename_active"), region)
     reads, reads_positive = find("rename_reads", signal("rename_reads"), region)
-    if not active_positive:
-        active = patch.cell(INV, f"b{bank}_rename", A=active)
-    if not reads_positive:
-        reads = patch.cell(INV, f"b{bank}_rename", A=reads)
     spare_bits = patch.cell(OR5, f"b{bank}_rename", A=rename_status[6], B=rename_status[4],
                             C=rename_status[3], D=rename_status[2], E=rename_status[1])
-    clear_bits = patch.cell(NOR3, f"b{bank}_rename", A=spare_bits, B=rename_status[0], C=reads)
+    clear_bits = patch.cell(NOR3, f"b{bank}_rename", A=spare_bits, B=rename_status[0],
+                            C=polar(reads, reads_positive, True))
     rename_free = patch.cell(AND4, f"b{bank}_rename", A=rename_status[7], B=rename_status[5],
-                             C=clear_bits, D=active)
+                             C=clear_bits, D=polar(rename_active, active_positive, True))
     keep_status = patch.cell(INV, f"b{bank}_rename", A=rename_free)
     for bit in (7, 5):
         inst = flop(start, prefix + f"pending_rename_status[{bit}]")
@@ -284,7 +367,7 @@ def bank_patch(patch, locate, start, bank):
     inst = flop(start, prefix + "free_valid[1]")
     patch.move(inst, "D", patch.cell(AO21, f"b{bank}_rename", A1=rename_free, A2=rename_valid,
                                      B=data("free_valid[1]")))
-    return report
+    return report, later
 
 
 # PROOF
@@ -469,6 +552,32 @@ def main():
     new_values = new.simulate(patterns)
     reference_values = reference.simulate(patterns)
 
+    # Registers whose names the back end dropped (the VST banks' pred_row and release_high bits among
+    # them) are paired with the reference's by their data, with every unpaired register of both netlists
+    # held at 0 and then at 1, since most of these registers feed their own data. A register left
+    # unpaired would take values of its own and hide the database's copies of the decisions behind it.
+    start_keys = {start.key[name] for name in start.key if start.kind[name] == "flop"}
+    reference_keys = {reference.key[name] for name in reference.key if reference.kind[name] == "flop"}
+    start_only = start_keys - reference_keys
+    reference_only = reference_keys - start_keys
+    signatures = defaultdict(list)
+    start_runs = [start.simulate(Held(patterns, start_only, level)) for level in (0, 1)]
+    for name, (_master, pins) in start.netlist.insts.items():
+        if start.kind[name] == "flop" and start.key[name] in start_only:
+            signatures[tuple(run[pins["D"]] for run in start_runs)].append(start.key[name])
+    reference_runs = [reference.simulate(Held(patterns, reference_only, level)) for level in (0, 1)]
+    paired = 0
+    for name, (_master, pins) in reference.netlist.insts.items():
+        if reference.kind[name] != "flop" or reference.key[name] not in reference_only:
+            continue
+        signature = tuple(run[pins["D"]] for run in reference_runs)
+        if signature in ((0, 0), (patterns.mask, patterns.mask)) or len(set(signatures.get(signature, []))) != 1:
+            continue
+        reference.key[name] = signatures[signature][0]
+        paired += 1
+    reference_values = reference.simulate(patterns)
+    log(f"{paired} of {len(reference_only)} reference registers paired with the database's by their data")
+
     # A register that synthesis of the patched RTL named otherwise is the start's register with the same
     # data.
     start_points = start.register_inputs()
@@ -554,9 +663,28 @@ def main():
     # PATCH
     locate = Locator(start, start_values, reference, reference_values, patterns.mask)
     patch = Patch(start)
+    later = []
     for bank in range(BANKS):
-        for line in bank_patch(patch, locate, start, bank):
+        lines, moves = bank_patch(patch, locate, start, bank)
+        later += moves
+        for line in lines:
             log(line)
+
+    # Copies hand their loads to the patched nets, except the start cells that the new cells read
+    # through.
+    read_nets = {line[3] for line in patch.lines if line[0] == "connect" and line[2] != "Y"}
+    read_nets |= {line[1] for line in patch.lines if line[0] == "splice"}
+    behind = set(start.cone([net for net in read_nets if net in start.driver]))
+    kept = 0
+    for copy, target in later:
+        for name, pin in list(start.loads[copy]):
+            if not name:
+                continue
+            if name in behind:
+                kept += 1
+                continue
+            patch.move(name, pin, target)
+    log(f"copies: {len(later)} nets handed over, {kept} loads kept because the patch reads through them")
     log(f"patch: {len(patch.cells)} cells, {sum(1 for line in patch.lines if line[0] == 'move')} pins moved, "
         f"{sum(1 for line in patch.lines if line[0] == 'splice')} nets spliced")
 
