@@ -48,10 +48,13 @@ $(REVB_SYNTH): $(REVB_DESIGN_JSON) constraints/tsu_func.sdc constraints/tsu_comm
 
 # PATCH
 # The changed terms of the VST banks are found in the start database by simulating it beside revision A's
-# RTL in plain gates, the patch is built on those nets, and every point that it reaches is proved equal to
-# the resynthesized netlist of the patched RTL.
+# RTL in plain gates, and the patch is built on those nets. It is written only if simulation then finds no
+# register that differs from the resynthesized netlist of the patched RTL; signoff's equiv is the proof.
 REVB_PATCH = $(REVB_WORK)/eco/patch.tcl
 REVB_REFERENCE = $(REVB_WORK)/eco/reference.v
+# The two syntheses number their unnamed registers apart. The finder writes the resynthesized netlist
+# again with the database's names for those registers, and signoff takes that copy as files.synth.
+REVB_SYNTH_RENAMED = $(REVB_WORK)/eco/synth.v
 REVB_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
@@ -68,7 +71,7 @@ $(REVB_REFERENCE): $(TSU_RTL) flow/eco_b_reference.tcl
 
 $(REVB_PATCH): $(REVB_SYNTH) $(REVB_START_NETLIST) $(REVB_REFERENCE) flow/eco_patch.py flow/eco_netlist.py
 	python3 flow/eco_patch.py --reference $(REVB_REFERENCE) --start $(REVB_START_NETLIST) --new $(REVB_SYNTH) \
-		--liberty $(REVB_LIBERTY) --out $@ --report $(REVB_WORK)/eco/patch_report.txt
+		--liberty $(REVB_LIBERTY) --out $@ --report $(REVB_WORK)/eco/patch_report.txt --renamed $(REVB_SYNTH_RENAMED)
 
 # ECO
 # The patch goes into a copy of the start database as the flow variant revb, whose finish stage then

@@ -86,28 +86,15 @@ def python_code(tree, pins):
     return f"({python_code(tree[1], pins)} {operator} {python_code(tree[2], pins)})"
 
 
-def verilog_code(tree, names):
-    kind = tree[0]
-    if kind == "var":
-        return names[tree[1]]
-    if kind == "const":
-        return "1'b1" if tree[1] else "1'b0"
-    if kind == "not":
-        return f"(~{verilog_code(tree[1], names)})"
-    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
-    return f"({verilog_code(tree[1], names)} {operator} {verilog_code(tree[2], names)})"
-
-
 def add_function(cell, pin, text):
     tree = parse_function(text)
     pins = function_pins(tree)
     cell["functions"][pin] = text
-    cell["trees"][pin] = tree
     cell["compiled"][pin] = (eval(f"lambda v: {python_code(tree, pins)}"), pins)
 
 
 def new_cell(kind="comb"):
-    return dict(directions={}, functions={}, trees={}, compiled={}, kind=kind, clocks=set())
+    return dict(directions={}, functions={}, compiled={}, kind=kind, clocks=set())
 
 
 def read_liberty(paths):
@@ -436,10 +423,6 @@ class Model:
             print("eco: cycle " + " <- ".join(path[:40]))
             raise SystemExit(f"eco: {len(stuck)} cells in a loop or behind an undriven net, first {stuck[0]}")
         return order
-
-    def is_source(self, net):
-        driver = self.driver.get(net)
-        return driver is None or self.kind[driver[0]] != "comb"
 
     def simulate(self, patterns, overrides=None):
         overrides = overrides or {}

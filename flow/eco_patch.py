@@ -3,12 +3,11 @@ import argparse
 import copy
 import os
 import re
-import subprocess
 import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import Model, Netlist, Patterns, add_generic, read_liberty, verilog_code  # noqa: E402
+from eco_netlist import Model, Netlist, Patterns, add_generic, read_liberty  # noqa: E402
 
 BANKS = 4
 HELD = {"scan_en": 0, "test_mode": 0}
@@ -17,13 +16,11 @@ HELD = {"scan_en": 0, "test_mode": 0}
 INV = "INVx1_ASAP7_75t_R"
 AND2 = "AND2x2_ASAP7_75t_R"
 AND4 = "AND4x1_ASAP7_75t_R"
-AND3 = "AND3x1_ASAP7_75t_R"
 NAND3 = "NAND3x1_ASAP7_75t_R"
 NAND2 = "NAND2x1_ASAP7_75t_R"
 NOR2 = "NOR2x1_ASAP7_75t_R"
 NOR3 = "NOR3x1_ASAP7_75t_R"
 OR5 = "OR5x1_ASAP7_75t_R"
-OR4 = "OR4x1_ASAP7_75t_R"
 AO21 = "AO21x1_ASAP7_75t_R"
 OA21 = "OA21x2_ASAP7_75t_R"
 OR2 = "OR2x2_ASAP7_75t_R"
@@ -304,9 +301,16 @@ def bank_patch(patch, locate, start, bank):
     superseded_free = patch.cell(AND4, f"b{bank}_super", A=release_status[7], B=release_status[5],
                                  C=clear_bits, D=not_ignored)
     keep_status = patch.cell(INV, f"b{bank}_super", A=superseded_free)
+
+    # A queued next-writer-done that meets an idle version whose next writer is done leaves it as it is
+    # (0xE0) in revision B, where some banks' status logic still writes it free. Bits 7, 6 and 5 are set
+    # again in that case, and bits 7 and 5 are cleared for the new free.
+    restore = patch.cell(AND2, f"b{bank}_status", A=ignored, B=old_free)
     for bit in (7, 5):
         inst = flop(start, prefix + f"pending_release_status[{bit}]")
-        patch.move(inst, "D", patch.cell(AND2, f"b{bank}_status", A=release_status[bit], B=keep_status))
+        patch.move(inst, "D", patch.cell(AO21, f"b{bank}_status", A1=release_status[bit], A2=keep_status, B=restore))
+    inst = flop(start, prefix + "pending_release_status[6]")
+    patch.move(inst, "D", patch.cell(OR2, f"b{bank}_status", A=release_status[6], B=restore))
 
     # The port holds in revision B for the new free while the allocator is full, and for nothing but a
     # yield on a queued next-writer-done. Every copy of the hold and of the done that synthesis made
@@ -319,7 +323,9 @@ def bank_patch(patch, locate, start, bank):
     active, active_positive = find("release_active", signal("release_active"), region - behind)
     active_values = locate.values[active] if active_positive else ~locate.values[active] & locate.mask
     hold_values = locate.values[hold] if polarity else ~locate.values[hold] & locate.mask
-    done_copies = copies("release_done", active_values & ~hold_values & locate.mask, optional=True)
+    done_copies = locate.copies(active_values & ~hold_values & locate.mask)
+    report.append(f"bank {bank}: release_done is " + (", ".join(
+        ("" if positive else "the complement of ") + net for net, positive in done_copies) or "no net of its own"))
     old = patch.detach(hold)
     if polarity:
         patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=polar(yielding, yield_positive, True),
@@ -370,140 +376,7 @@ def bank_patch(patch, locate, start, bank):
     return report, later
 
 
-# PROOF
-
-def verilog_name(text):
-    return "\\" + re.sub(r"\s", "_", text) + " "
-
-
-def cone_text(model, nets, prefix, inputs):
-    """Assignments for the cells behind the nets, with registers, macros and ports as named inputs."""
-    lines = []
-    wire = lambda net: verilog_name(prefix + net)
-    for name in model.cone(nets):
-        master, pins = model.netlist.insts[name]
-        cell = model.cells[master]
-        for pin in model.outputs[name]:
-            base = re.sub(r"\[.*", "", pin)
-            names = {p: wire(pins.get(p, "%0")) for p in cell["compiled"][base][1]}
-            lines.append(f"  assign {wire(pins[pin])} = {verilog_code(cell['trees'][base], names)};")
-    defined = set()
-    for name in model.cone(nets):
-        defined |= {model.netlist.insts[name][1][pin] for pin in model.outputs[name]}
-    for net in set(nets) | {model.netlist.insts[name][1][pin] for name in model.cone(nets)
-                            for pin in model.inputs[name]}:
-        if net in defined:
-            continue
-        lines.append(f"  assign {wire(net)} = {source_text(model, net, inputs)};")
-    return lines
-
-
-def source_text(model, net, inputs):
-    if net in ("%0", "%1"):
-        return "1'b" + net[1]
-    driver = model.driver.get(net)
-    if driver is None:
-        port = next((bit for _port, bit, other in model.input_bits if other == net), None)
-        if port is None:
-            return "1'b0"
-        if port.split("[")[0] in HELD:
-            return "1'b0"
-        key = "port:" + port
-        inputs.add(key)
-        return verilog_name(key)
-    name, pin = driver
-    kind = model.kind[name]
-    if kind == "flop":
-        key = model.key[name]
-        inputs.add(key)
-        text = model.cells[model.netlist.insts[name][0]]["functions"].get(re.sub(r"\[.*", "", pin), "IQ")
-        return f"(~{verilog_name(key)})" if "IQN" in text else verilog_name(key)
-    if kind == "macro":
-        key = f"{model.key[name]}/{pin}"
-        inputs.add(key)
-        return verilog_name(key)
-    return "1'b0"
-
-
-def prove(points, patched, new, work, log):
-    """Each compare point of the patched database against the resynthesized netlist, cut at registers,
-    macros and ports, by SAT in Yosys."""
-    os.makedirs(work, exist_ok=True)
-    inputs = set()
-    body = cone_text(patched, [a for _key, a, _b in points], "a:", inputs)
-    body += cone_text(new, [b for _key, _a, b in points], "b:", inputs)
-    checks = [f"({verilog_name('a:' + a)} == {verilog_name('b:' + b)})" for _key, a, b in points]
-    path = os.path.join(work, "miter.v")
-    with open(path, "w") as handle:
-        handle.write("module miter(" + ", ".join(verilog_name(key) for key in sorted(inputs)) + ", same);\n")
-        for key in sorted(inputs):
-            handle.write(f"  input {verilog_name(key)};\n")
-        handle.write("  output same;\n")
-        wires = sorted({match.group(0) for line in body for match in re.finditer(r"\\[ab]:\S+ ", line)})
-        for name in wires:
-            handle.write(f"  wire {name};\n")
-        handle.write("\n".join(body) + "\n")
-        handle.write("  assign same = " + " & ".join(checks) + ";\nendmodule\n")
-    script = os.path.join(work, "prove.ys")
-    with open(script, "w") as handle:
-        handle.write(f"read_verilog {path}\nhierarchy -top miter\nproc\nopt_clean\n"
-                     "sat -prove same 1 -verify -show-inputs\n")
-    result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "prove.log"), script],
-                            capture_output=True, text=True)
-    proved = result.returncode == 0 and "SAT proof finished - no model found: SUCCESS" in \
-        open(os.path.join(work, "prove.log")).read()
-    log(f"proof of {len(points)} compare points, {len(inputs)} inputs: {'proved' if proved else 'FAILED'}")
-    if not proved:
-        replay(os.path.join(work, "prove.log"), points, patched, new, log)
-    return proved
-
-
-class Counterexample:
-    """One pattern: the values that the SAT solver gave the cut points, 0 for the rest."""
-
-    def __init__(self, values):
-        self.values = values
-        self.width = 1
-        self.mask = 1
-
-    def word(self, key):
-        return self.values.get(key, 0)
-
-
-def replay(path, points, patched, new, log):
-    """The points that the solver's counterexample tells apart, by simulation of that one pattern."""
-    values = {}
-    for line in open(path):
-        match = re.match(r"\s+\\(\S+)\s+(\d+)\s+\S+\s+\S+\s*$", line)
-        if match:
-            values[match.group(1)] = int(match.group(2)) & 1
-    pattern = Counterexample(values)
-    patched_values = patched.simulate(pattern)
-    new_values = new.simulate(pattern)
-    for key, a, b in points:
-        if patched_values.get(a) != new_values.get(b):
-            log(f"counterexample: {key[0]} {key[1]} is {patched_values.get(a)} in the patched database and "
-                f"{new_values.get(b)} in the new netlist")
-
-
 # MAIN
-
-def explain(after, patched_points, patched_values, new_points, new_values, locate, log):
-    """Which reference signals the remaining differences of one bank go with."""
-    prefix = "u_vst.g_bank[%s].u_bank." % os.environ["REVB_PATCH_EXPLAIN"]
-    mask = locate.mask
-    signal = lambda name: locate.signal(prefix + name)
-    terms = {name: signal(name) for name in ("from_pred", "from_queue", "free_ready", "release_free", "release_retire",
-                                             "release_idle", "release_done", "release_active", "release_yield",
-                                             "release_is_write", "release_is_read")}
-    terms["nwd"] = signal("from_queue") & signal("queue_kind[1]") & ~signal("queue_kind[0]") & mask
-    terms["super"] = ~signal("from_pred") & signal("release_life[1]") & ~signal("release_life[0]") & mask
-    for key in [key for key in after if prefix in key[0]][:12]:
-        diff = patched_values[patched_points[key]] ^ new_values[new_points[key]]
-        log(f"  {key}: {bin(diff).count('1')} patterns; " + ", ".join(
-            f"{name} {bin(diff & value).count('1')}/{bin(diff & ~value & mask).count('1')}"
-            for name, value in terms.items()))
-
 
 def align_registers(model, target_names, names_of):
     """Keys of a model's registers, taken from whichever of a register's names the other netlist has."""
@@ -525,6 +398,7 @@ def main():
     parser.add_argument("--blocks", type=int, default=48, help="blocks of 256 random patterns")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--renamed", required=True, help="the resynthesized netlist with the database's register names")
     args = parser.parse_args()
 
     report = open(args.report, "w")
@@ -601,34 +475,33 @@ def main():
                 log(f"register {name} of the new netlist is {other} of the database")
         unmatched = left
         new_values = new.simulate(patterns)
-    # Registers that synthesis left without a public name are paired in the order of their numbers
-    # within each unit, and the pairing stands only where the data then agree.
-    spare = defaultdict(list)
-    for name in start.registers:
-        if name not in new.registers and re.match(r"[^.]+\._\d+_$", name):
-            spare[name.split(".")[0]].append(name)
-    private = defaultdict(list)
+    # The rest are paired by their data with every unpaired register of both netlists held at 0 and then
+    # at 1, since most of them feed their own data.
+    new_keys = {new.key[inst] for inst in new.key if new.kind[inst] == "flop"}
+    start_free = {start.key[inst] for inst in start.key if start.kind[inst] == "flop"} - new_keys
+    new_free = {new.key[new.registers[name][0]] for name in unmatched}
+    signatures = defaultdict(set)
+    runs = [start.simulate(Held(patterns, start_free, level)) for level in (0, 1)]
+    for name, insts in start.registers.items():
+        if "reg:" + name in start_free:
+            signatures[tuple(run[start.netlist.insts[insts[0]][1]["D"]] for run in runs)].add(name)
+    runs = [new.simulate(Held(patterns, new_free, level)) for level in (0, 1)]
+    renamed = {}
+    left = []
     for name in unmatched:
-        if re.match(r"[^.]+\._\d+_$", name):
-            private[name.split(".")[0]].append(name)
-    number = lambda name: int(re.search(r"_(\d+)_$", name).group(1))
-    paired = {}
-    for unit, names in private.items():
-        if len(names) == len(spare[unit]):
-            for name, other in zip(sorted(names, key=number), sorted(spare[unit], key=number)):
-                paired[name] = other
-                for inst in new.registers[name]:
-                    new.key[inst] = "reg:" + other
-    new_values = new.simulate(patterns)
-    for name, other in paired.items():
-        start_data = start_values[start.netlist.insts[start.registers[other][0]][1]["D"]]
-        if new_values[new.netlist.insts[new.registers[name][0]][1]["D"]] != start_data:
-            log(f"register {name} of the new netlist is not {other} of the database")
-            for inst in new.registers[name]:
-                new.key[inst] = "reg:" + name
-        else:
-            unmatched.remove(name)
-    log(f"{len(paired)} registers without a public name paired by number")
+        signature = tuple(run[new.netlist.insts[new.registers[name][0]][1]["D"]] for run in runs)
+        found = signatures.get(signature, set())
+        if len(found) != 1 or signature in ((0, 0), (patterns.mask, patterns.mask)):
+            left.append(name)
+            continue
+        other = next(iter(found))
+        for inst in new.registers[name]:
+            new.key[inst] = "reg:" + other
+        if re.search(r"\._\d+_$", name) and re.search(r"\._\d+_$", other):
+            renamed[name] = other
+    log(f"{len(unmatched) - len(left)} registers paired by their data with the unpaired ones held, "
+        f"{len(renamed)} of them without a public name in either netlist")
+    unmatched = left
     new_values = new.simulate(patterns)
     for name in unmatched:
         log(f"register {name} of the new netlist has no match in the database")
@@ -688,7 +561,6 @@ def main():
     log(f"patch: {len(patch.cells)} cells, {sum(1 for line in patch.lines if line[0] == 'move')} pins moved, "
         f"{sum(1 for line in patch.lines if line[0] == 'splice')} nets spliced")
 
-    patch.write(args.out)
     patched = Model(patch.apply(start.netlist), cells, HELD)
     patched.key.update({name: key for name, key in start.key.items() if name in patched.key})
     patched_values = patched.simulate(patterns)
@@ -700,41 +572,26 @@ def main():
         groups[re.sub(r"\[\d+\]$", "", key[0])] += 1
     for group, count in sorted(groups.items()):
         log(f"still differs: {group} ({count})")
-    if os.environ.get("REVB_PATCH_EXPLAIN"):
-        explain(after, patched_points, patched_values, new_points, new_values, locate, log)
 
-    # Every point that the patch reaches or that differed before is proved.
-    touched = set()
-    seeds = [line[3] for line in patch.lines if line[0] == "move"] + [line[1] for line in patch.lines if line[0] == "splice"]
-    stack = list(seeds)
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for name, _pin in patched.loads.get(net, []):
-            if name and patched.kind[name] == "comb":
-                stack += [patched.netlist.insts[name][1][pin] for pin in patched.outputs[name]]
-    points = [(key, patched_points[key], new_points[key]) for key in sorted(new_points)
-              if key in patched_points and (patched_points[key] in seen or key in before)]
-    log(f"{len(points)} compare points in the patch's fan-out or changed by revision B")
+    # The patch is written only when simulation finds no differing point. Whether it is complete is for
+    # the sign-off equivalence check to show.
     if after:
-        patch.write(args.out)
         sys.exit(1)
-    groups = defaultdict(list)
-    for point in points:
-        match = re.match(r"reg:(u_vst\.g_bank\[\d\]|[^.]+)", point[0][0])
-        groups[match.group(1) if match else point[0][0]].append(point)
-    proved = True
-    for group, members in sorted(groups.items()):
-        log(f"proving {group}")
-        proved &= prove(members, patched, new, os.path.join(os.path.dirname(args.out), "proof", group), log)
-
     patch.write(args.out)
+
+    # The resynthesized netlist again, its registers without a public name under their partners' names
+    # in the database, so that the equivalence check pairs them. Any other object that already has such a
+    # name takes a suffix.
+    mapping = dict(renamed)
+    text = open(args.new).read()
+    taken = set(re.findall(r"\\(\S+) ", text))
+    for other in renamed.values():
+        if other in taken and other not in mapping:
+            mapping[other] = other + "b"
+    with open(args.renamed, "w") as handle:
+        handle.write(re.sub(r"\\(\S+) ", lambda match: "\\" + mapping.get(match.group(1), match.group(1)) + " ", text))
+    log(f"resynthesized netlist written with {len(renamed)} registers renamed")
     report.close()
-    if after or not proved:
-        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -10,7 +10,9 @@ patience = 3
 stage = "6_final"
 
 [files]
-synth = "build/revb/synth/results/asap7/tsu/base/1_2_yosys.v"
+# The resynthesized netlist of the patched RTL, with its unnamed registers under the start database's
+# names (flow/eco_b.mk).
+synth = "build/revb/eco/synth.v"
 odb = "build/flow/results/asap7/tsu/revb/$stage.odb"
 gds = "build/flow/results/asap7/tsu/revb/6_final.gds"
 
