@@ -301,23 +301,21 @@ if {$unguided > 0} {
 }
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of an untouched net beside a new cell. That net then loses
-# its wire as well and the route is run again.
+# Every other net keeps its wire and loses its guides, so that only the touched nets have guides. With
+# the guides of all nets the router assigned tracks to every net of the die. Pin access must run again,
+# since the new cells have no access points (the router aborts in GuideProcessor::coverPins with
+# -no_pin_access). Either way the session passed 12 GB within minutes of its first pass on this design.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error $message
-  }
-  set split [string last / $pin]
-  set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  puts "eco-b route attempt $attempt stopped at $pin, net [$net getName] unwired"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "ECO-B: nets left unrouted"
 }
