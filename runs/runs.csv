@@ -70,3 +70,8 @@ bench-r3-a,4245d6c (cases of 47ae640),bench of revision A with case R3: 16 of 16
 bench-r3-b,4245d6c with eco/revb.patch (cases of 47ae640),bench of revision B with case R3: 16 of 16 at 425.17 M tasks/s,,,,,,,,revb_tests_1.rst
 bench-r3-ungated,4245d6c with eco/revb.patch less the next-writer-done gate (scratch copy),bench of the bad input: 13 of 16; R3 alone fails,,,,,,,,revb_tests_1.rst
 model-3,models of 118afec,make model on 2 threads: 17 of 17 variants as expected in 26 min 24 s,,,,,,,,revb_tests_1.rst
+eco-b-2a,5624689 with eco/revb.patch (start 5_1_grt),ECO placement: patch 117 cells (107 added); equiv 1803 registers differ (1761 in u_wake behind 18 unpaired registers),,,,,,,,eco_b_2.rst
+eco-b-2b,5624689 with eco/revb.patch (start 5_1_grt),ECO placement: patch 124 cells (112 added); equiv passes,,,,,,,,eco_b_2.rst
+eco-b-2c,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with the guides of every net: stopped at 12.4 GB in the first pass,,,,,,,,eco_b_2.rst
+eco-b-2d,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with -no_pin_access: router aborted in GuideProcessor::coverPins,,,,,,,,eco_b_2.rst
+eco-b-2,5624689 with eco/revb.patch (start 6_final),ECO placement (112 added; 0 moved; frozen and equiv pass); detailed route stopped at 12.2 GB,,,,,,,,eco_b_2.rst

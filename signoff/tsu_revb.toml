@@ -103,7 +103,7 @@ reason = "held high by the tester in shift mode for the scan flow; the chains an
 
 # SYNTHESIS MERGES
 [[retimed]]
-registers = ["u_release.drain_op_kind[3]", "u_release.drain_op_kind[7]", "u_release.drain_op_kind[11]", "u_release.drain_op_kind[15]", "u_release.drain_op_kind[19]", "u_release.drain_op_kind[23]", "u_release.drain_op_kind[27]", "u_release.drain_op_kind[31]"]
+registers = ["u_release.drain_op_kind[3]", "u_release.drain_op_kind[7]", "u_release.drain_op_kind[11]", "u_release.drain_op_kind[15]", "u_release.drain_op_kind[19]", "u_release.drain_op_kind[23]"]
 reason = "the odd lanes of the release drain queue only ever load the constant kind REL_NWD, so synthesis merged the second entry's upper kind bits into the first's; they differ only from a start state that no push has written"
 
 # ECO BOUNDS

@@ -50,7 +50,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - the new RTL is not detailed-routed, so slack, slew, clock slew, DRC, LVS, IR drop and the whole sign-off stand as the first freeze left them in signoff-3, and the four-state and scan shift checks of its final netlist have not run;
 - the clock tree at SS: 446.1 ps of insertion against 350 and 87.1 ps of skew against 80 at global route (grt-9), after four constructions; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
 - the ECO stage's routed repair of hold, slew and setup (`TSU_ECO_ROUTE=1`) has not yet finished a detailed route within 18 GB; the default stays the threshold swaps (`runs/eco_2.rst`);
-- revision B: its patch, bench (16 of 16 on the patched throughput change) and sign-off configuration are in place, but its ECO stage does not yet produce an equivalent patch (550 registers differ, 1,215 cells added against 150) and its routing never finished (`runs/revb_1.rst`). Review case R3 is back in both revisions' review runs, and the review of the patch found no failing case but leaves two text rows and one cost row open (RB3, RB10 and RB8 in the design review, `runs/revb_tests_1.rst`);
+- revision B: its ECO stage patches revision A's `6_final.odb` with 124 cells (112 added against 150, none moved), and signoff's equiv, frozen and goals pass on the placed database (eco-b-2), but the detailed route of the touched nets passed the 12 GB share and was stopped, so revision B has no routed database or GDS (`runs/eco_b_2.rst`). Review case R3 is back in both revisions' review runs, and the review of the patch found no failing case but leaves two text rows and one cost row open (RB3, RB10 and RB8 in the design review, `runs/revb_tests_1.rst`);
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
 - review rows V5 to V8: `STATUS.IDLE` can rise a cycle before a queued predecessor release and during a retirement's map clear, fresh rows still reach the macro in steady state, the read stage's hold is untested, and one sentence of the specification is loose;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
@@ -68,7 +68,7 @@ The design is flat, so there is no flat timing across levels to judge.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; with `TSU_ECO_ROUTE=1` it also sizes and buffers and reroutes the touched nets, which has not yet finished |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
-| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench. The stage does not yet give a correct patch |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench. The stage stops in its detailed route (`runs/eco_b_2.rst`) |
 | `make views` | the hand-off views of a final database: GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file |
 | `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
