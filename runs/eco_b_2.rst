@@ -8,7 +8,7 @@ The ECO stage now edits revision A's database at the changed terms of the four V
 - a superseded idle version is recognized by its status data (0xA0) at both ports, which then write it free and raise the free request,
 - every copy of the release port's hold and done that synthesis made takes the patched one.
 
-The RTL is 5624689 (revision A) with ``eco/revb.patch`` applied by ``make revb-rtl``. The start databases are copies of a clean build of revision A at 5624689, taken as they appeared: ``5_1_grt.odb`` for the patch and the equivalence, and the routed and filled ``5_3_fillcell.odb`` to try the routing. All runs used 3 threads.
+The RTL is 5624689 (revision A) with ``eco/revb.patch`` applied by ``make revb-rtl``. The start databases are copies of a clean build of revision A at 5624689, taken as they appeared. We developed the patch and the equivalence on ``5_1_grt.odb``, tried the routing on the routed and filled ``5_3_fillcell.odb``, and ran the stage on ``6_final.odb`` once it was written. All runs used 3 threads.
 
 Cause and fix
 -------------
@@ -26,7 +26,7 @@ The first run on the globally routed database (eco-b-2a) added 107 cells, and si
 
 Two faults were fixed before that run. The register pairing with the reference had failed for the banks' ``pred_row`` and ``release_high`` bits, so the finder took nets that agreed with the reference on all but one or two patterns. The free request's new term had taken the done without the synchronous reset, which the data pin of ``pending_release_valid`` carries.
 
-The finder's own SAT proof of the reached points was taken out. It paired the two netlists' registers by name only, so a register that one synthesis merged with another (``pending_new_row`` with ``new_fresh_op``) gave it counterexamples that no state reaches. The finder still refuses to write a patch while simulation finds a differing register, and signoff's equiv is the proof.
+The finder's own SAT proof of the reached points was taken out. It paired the two netlists' registers by name and number only, and its counterexamples for the status bits gave values that revision B's RTL in plain gates did not give either, so they were not states of the design. signoff's equiv, which pairs merged and renamed registers, is the proof. The finder still refuses to write a patch while simulation finds a differing register.
 
 With these fixes, eco-b-2b on the same database passed::
 
@@ -38,7 +38,7 @@ The one failing item is the pending row itself, which the run asks to remove.
 Patch on revision A's final database
 ------------------------------------
 
-``make eco-b TSU_CORES=3`` ran on a copy of the clean build's ``6_final.odb`` and ``6_final.sdc`` in ``build/flow/results/asap7/tsu/base/``. The finder gave the same 124-cell patch as on ``5_1_grt.odb``, since the final database differs from it only in sizes, threshold swaps and buffers::
+``make eco-b TSU_CORES=3`` ran on a copy of the clean build's ``6_final.odb`` and ``6_final.sdc`` in ``build/flow/results/asap7/tsu/base/``. The finder gave the same 124-cell patch as on ``5_1_grt.odb``, since the final database differs from it only in sizes, threshold swaps, buffers and wires::
 
    176 registers paired by their data with the unpaired ones held, 176 of them without a public name in either netlist
    patch: 124 cells, 111 pins moved, 13 nets spliced
@@ -47,7 +47,7 @@ Patch on revision A's final database
    eco-b placement: 0 start cells moved, limit 1444
    eco-b global route: 267 touched nets, 0 without a guide
 
-The 12 spares (two AND2, four INV, four NAND2 and two OR2) lay within 40 um of their cells' nets. The other 112 cells were placed at the mean place of their nets and legalized with every start cell locked. The patch adds no register, so no flop needed a clock leaf or a chain position. Fill was taken out first and is put back only after the detailed route, which was not reached (see below).
+The 12 spares (two AND2, four INV, four NAND2 and two OR2) lay within 40 um of the place that their nets asked for. The other 112 cells were placed at the mean place of their nets and legalized with every start cell locked. The patch adds no register, so no flop needed a clock leaf or a chain position. Fill was taken out first and is put back only after the detailed route, which was not reached (see below).
 
 ``signoff run signoff/tsu_revb.toml --only lock,equiv,frozen,goals -D stage=5_4_eco_b_placed -j 3 --out build/signoff/revb_equiv`` on the placed database::
 
@@ -72,7 +72,7 @@ The two goals that this set measures passed (``cells_added`` 112 against 150, ``
    * - structure, crossings, placement
      - pass
    * - goals
-     - all six met: 425.17 M tasks/s, latencies 10 and 9 cycles, die 61,698 um2, cells added 112, cells moved 0
+     - all six met (425.17 M tasks/s, latencies of 10 and 9 cycles, die 61,698 um2, 112 cells added, none moved)
    * - rtl
      - error: the ``[[retimed]]`` entry named ``drain_op_kind[27]`` and ``[31]``, which the three-entry drain queue does not have
 
