@@ -78,6 +78,13 @@ The two goals that this set measures passed (``cells_added`` 112 against 150, ``
 
 equiv and goals are listed as failed only because the pending rows ``tsu_revb:equiv`` and ``tsu_revb:goals:cells_added`` no longer cover a failure. The ``[[retimed]]`` list of ``signoff/tsu_revb.toml`` now names the six bits that exist. ``signoff/tsu.toml`` carries the same list for revision A and was not changed here.
 
+With the list corrected, ``--only rtl,gatesim`` on the same database (``build/signoff/revb_rtl``) and ``--only coverage`` (``build/signoff/revb_coverage``) passed::
+
+   PASS  gatesim      24 of 24 items passed, 684 s
+   PASS  rtl          7 of 7 items passed, 1363 s
+         note: not a full proof: 56 of 73145 compare points rest on 20000 random cycles (u_map.g_bank[0].u_bank.cq_version[0], ...
+   PASS  coverage     3 of 3 items passed, 83 s
+
 Routing
 -------
 
@@ -171,4 +178,3 @@ What failed or went unchecked
 - DRC, antennas and timing of the 112 new cells and their nets are unknown. The new cells sit on the mean place of their nets, and a spare could be taken up to 40 um from that place.
 - The patch finder's simulation is no proof. Only signoff's equiv showed the patch complete, on both start databases.
 - ``files.synth`` is now the renamed copy of the resynthesized netlist. Its cells and connections are those of ``build/revb/synth``, and only the names of 176 registers without a public name differ.
-- Coverage and mutants of revision B were not run.

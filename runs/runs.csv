@@ -74,4 +74,4 @@ eco-b-2a,5624689 with eco/revb.patch (start 5_1_grt),ECO placement: patch 117 ce
 eco-b-2b,5624689 with eco/revb.patch (start 5_1_grt),ECO placement: patch 124 cells (112 added); equiv passes,,,,,,,,eco_b_2.rst
 eco-b-2c,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with the guides of every net: stopped at 12.4 GB in the first pass,,,,,,,,eco_b_2.rst
 eco-b-2d,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with -no_pin_access: router aborted in GuideProcessor::coverPins,,,,,,,,eco_b_2.rst
-eco-b-2,5624689 with eco/revb.patch (start 6_final),ECO placement (112 added; 0 moved; frozen and equiv pass); detailed route stopped at 12.2 GB,,,,,,,,eco_b_2.rst
+eco-b-2,5624689 with eco/revb.patch (start 6_final),ECO placement (112 added; 0 moved; frozen equiv rtl gatesim and goals pass on it); detailed route stopped at 12.2 GB,,,,,,,,eco_b_2.rst

@@ -50,7 +50,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - the new RTL is not detailed-routed, so slack, slew, clock slew, DRC, LVS, IR drop and the whole sign-off stand as the first freeze left them in signoff-3, and the four-state and scan shift checks of its final netlist have not run;
 - the clock tree at SS: 446.1 ps of insertion against 350 and 87.1 ps of skew against 80 at global route (grt-9), after four constructions; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
 - the ECO stage's routed repair of hold, slew and setup (`TSU_ECO_ROUTE=1`) has not yet finished a detailed route within 18 GB; the default stays the threshold swaps (`runs/eco_2.rst`);
-- revision B: its ECO stage patches revision A's `6_final.odb` with 124 cells (112 added against 150, none moved), and signoff's equiv, frozen and goals pass on the placed database (eco-b-2), but the detailed route of the touched nets passed the 12 GB share and was stopped, so revision B has no routed database or GDS (`runs/eco_b_2.rst`). Review case R3 is back in both revisions' review runs, and the review of the patch found no failing case but leaves two text rows and one cost row open (RB3, RB10 and RB8 in the design review, `runs/revb_tests_1.rst`);
+- revision B: its ECO stage patches revision A's `6_final.odb` with 124 cells (112 added against 150, none moved), and signoff's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2), but the detailed route of the touched nets passed the 12 GB share and was stopped, so revision B has no routed database or GDS (`runs/eco_b_2.rst`). Review case R3 is back in both revisions' review runs, and the review of the patch found no failing case but leaves two text rows and one cost row open (RB3, RB10 and RB8 in the design review, `runs/revb_tests_1.rst`);
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
 - review rows V5 to V8: `STATUS.IDLE` can rise a cycle before a queued predecessor release and during a retirement's map clear, fresh rows still reach the macro in steady state, the read stage's hold is untested, and one sentence of the specification is loose;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
