@@ -84,6 +84,10 @@ With the list corrected, ``--only rtl,gatesim`` on the same database (``build/si
    PASS  rtl          7 of 7 items passed, 1363 s
          note: not a full proof: 56 of 73145 compare points rest on 20000 random cycles (u_map.g_bank[0].u_bank.cq_version[0], ...
    PASS  coverage     3 of 3 items passed, 83 s
+   PASS  mutants      2 of 2 items passed, 540 s
+         note: survivor 19 (all): build/revb/rtl/tsu.sv:413: 'releasing == 4'b0' stuck at 1 in 'idle & (releasing == 4'b0)', in the logic of u_csr.idle
+
+Mutant 19 survives in revision B as it does in revision A. The mutants ran with ``--only mutants`` (``build/signoff/revb_mutants``).
 
 Routing
 -------
