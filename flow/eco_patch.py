@@ -1,737 +1,596 @@
 #!/usr/bin/env python3
 import argparse
-import gzip
-import random
+import copy
+import os
 import re
 import sys
 from collections import defaultdict
 
-BLOCK = 256
-BLOCKS = 24
-# In each block of patterns every input takes its own probability of a one, so that wide terms that
-# mix ones and zeros (a count at zero with a kind and a state) are reached too. A bias is the number
-# of random words combined and how.
-BIASES = [(0, "or"), (1, "and"), (1, "or"), (3, "and"), (3, "or")]
-WIDTH = BLOCK * BLOCKS
-MASK = (1 << WIDTH) - 1
-# A signature with fewer ones or zeros than this is not trusted for matching.
-MIN_WEIGHT = 16
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import Model, Netlist, Patterns, add_generic, read_liberty  # noqa: E402
+
+BANKS = 4
+HELD = {"scan_en": 0, "test_mode": 0}
+
+# Cells the patch may use, by role.
+INV = "INVx1_ASAP7_75t_R"
+AND2 = "AND2x2_ASAP7_75t_R"
+AND4 = "AND4x1_ASAP7_75t_R"
+NAND3 = "NAND3x1_ASAP7_75t_R"
+NAND2 = "NAND2x1_ASAP7_75t_R"
+NOR2 = "NOR2x1_ASAP7_75t_R"
+NOR3 = "NOR3x1_ASAP7_75t_R"
+OR5 = "OR5x1_ASAP7_75t_R"
+AO21 = "AO21x1_ASAP7_75t_R"
+OA21 = "OA21x2_ASAP7_75t_R"
+OR2 = "OR2x2_ASAP7_75t_R"
+AO22 = "AO22x1_ASAP7_75t_R"
 
 
-# LIBERTY
+# LOCATING NETS
 
-def tokenize_function(text):
-    return re.findall(r"[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&+|^()]", text)
+class Locator:
+    """Finds the start database's net for a signal of the reference by its simulated values."""
 
+    def __init__(self, start, start_values, reference, reference_values, mask):
+        self.start = start
+        self.values = start_values
+        self.reference = reference
+        self.reference_values = reference_values
+        self.mask = mask
+        self.by_value = None
 
-def compile_function(text, pins):
-    tokens = tokenize_function(text)
-    position = 0
+    def signal(self, name):
+        return self.reference_values[self.reference.netlist.resolve(name)]
 
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def factor():
-        token = take()
-        if token == "!":
-            result = f"(~{factor()})"
-        elif token == "(":
-            result = expression()
-            take()
-        elif token in ("0", "1"):
-            result = "0" if token == "0" else "-1"
-        else:
-            if token not in pins:
-                pins.append(token)
-            result = f"v[{pins.index(token)}]"
-        while peek() == "'":
-            take()
-            result = f"(~{result})"
-        return result
-
-    def term():
-        result = factor()
-        while peek() is not None and (peek() in ("*", "&") or peek() not in ("+", "|", "^", ")")):
-            if peek() in ("*", "&"):
-                take()
-            result = f"({result} & {factor()})"
-        return result
-
-    def xor_term():
-        result = term()
-        while peek() == "^":
-            take()
-            result = f"({result} ^ {term()})"
-        return result
-
-    def expression():
-        result = xor_term()
-        while peek() in ("+", "|"):
-            take()
-            result = f"({result} | {xor_term()})"
-        return result
-
-    code = expression()
-    return eval(f"lambda v: {code}")
-
-
-def read_liberty(paths):
-    cells = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            stack = []
-            cell = None
-            pin = None
-            for line in handle:
-                if "{" not in line and "}" not in line and ":" not in line:
-                    continue
-                header = re.match(r"\s*(\w+)\s*\((.*)\)\s*\{", line)
-                if header:
-                    kind, name = header.groups()
-                    name = name.strip().strip('"')
-                    stack.append((kind, name))
-                    if kind == "cell":
-                        cell = cells.setdefault(name, dict(directions={}, functions={}, kind="comb",
-                                                           clocks=set()))
-                    elif kind in ("pin", "bus") and cell is not None and len(stack) == 3:
-                        pin = re.sub(r"\[.*", "", name)
-                    elif kind in ("ff", "latch", "statetable") and cell is not None and cell["kind"] != "gate":
-                        cell["kind"] = "flop"
-                    if "}" in line[header.end():]:
-                        stack.pop()
-                    continue
-                attribute = re.match(r"\s*(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;", line)
-                if attribute and cell is not None:
-                    key, value = attribute.groups()
-                    if key == "clock_gating_integrated_cell":
-                        cell["kind"] = "gate"
-                    elif stack and stack[-1][0] in ("pin", "bus") and len(stack) == 3:
-                        if key == "direction":
-                            cell["directions"][pin] = value.strip()
-                        elif key == "function":
-                            cell["functions"][pin] = value.strip()
-                        elif key == "clock" and value.strip() == "true":
-                            cell["clocks"].add(pin)
-                for _ in range(line.count("}")):
-                    if stack:
-                        kind, _name = stack.pop()
-                        if kind == "cell":
-                            cell = None
-    for cell in cells.values():
-        cell["compiled"] = {}
-        for pin, text in cell["functions"].items():
-            inputs = []
-            cell["compiled"][pin] = (compile_function(text, inputs), inputs)
-    return cells
-
-
-# NETLIST
-
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdBHD][0-9a-fA-FxXzZ_]+|\d+|[\[\]:(){},;.=]")
-
-
-class Netlist:
-    def __init__(self, path):
-        text = open(path).read()
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        self.tokens = TOKEN.findall(text)
-        self.position = 0
-        self.widths = {}
-        self.ports = {}
-        self.insts = {}
-        self.alias = {}
-        self.parse()
-
-    def peek(self):
-        return self.tokens[self.position]
-
-    def take(self, expected=None):
-        token = self.tokens[self.position]
-        self.position += 1
-        if expected is not None and token != expected:
-            raise SystemExit(f"netlist: expected {expected}, found {token} at token {self.position}")
-        return token
-
-    @staticmethod
-    def name(token):
-        return token[1:] if token.startswith("\\") else token
-
-    def parse(self):
-        while self.take() != "module":
-            pass
-        self.take()
-        if self.peek() == "(":
-            while self.take() != ")":
-                pass
-        self.take(";")
-        while True:
-            token = self.take()
-            if token == "endmodule":
-                return
-            if token in ("input", "output", "inout", "wire"):
-                self.declaration(token)
-            elif token == "assign":
-                left = self.expression()
-                self.take("=")
-                right = self.expression()
-                self.take(";")
-                for a, b in zip(left, right):
-                    self.alias[a] = b
-            else:
-                self.instance(token)
-
-    def declaration(self, kind):
-        msb = lsb = None
-        if self.peek() == "[":
-            self.take("[")
-            msb = int(self.take())
-            self.take(":")
-            lsb = int(self.take())
-            self.take("]")
-        while True:
-            name = self.name(self.take())
-            if msb is not None:
-                self.widths[name] = (msb, lsb)
-            if kind != "wire":
-                self.ports[name] = (kind, msb, lsb)
-            if self.take() == ";":
-                return
-
-    def bits(self, name):
-        if name in self.widths:
-            msb, lsb = self.widths[name]
-            step = -1 if msb >= lsb else 1
-            return [f"{name}[{i}]" for i in range(msb, lsb + step, step)]
-        return [name]
-
-    def expression(self):
-        token = self.take()
-        if token == "{":
-            result = []
-            while True:
-                result += self.expression()
-                if self.take() == "}":
-                    return result
-        if token[0].isdigit():
-            size, value = token.split("'")
-            base = {"b": 2, "h": 16, "d": 10}[value[0].lower()]
-            number = int(value[1:].replace("_", ""), base)
-            return [f"%{(number >> i) & 1}" for i in reversed(range(int(size)))]
-        name = self.name(token)
-        if self.position < len(self.tokens) and self.peek() == "[":
-            self.take("[")
-            high = int(self.take())
-            low = high
-            if self.peek() == ":":
-                self.take(":")
-                low = int(self.take())
-            self.take("]")
-            step = -1 if high >= low else 1
-            return [f"{name}[{i}]" for i in range(high, low + step, step)]
-        return self.bits(name)
-
-    def instance(self, master):
-        name = self.name(self.take())
-        self.take("(")
-        pins = {}
-        while self.peek() != ")":
-            self.take(".")
-            pin = self.take()
-            self.take("(")
-            bits = [] if self.peek() == ")" else self.expression()
-            self.take(")")
-            if len(bits) == 1:
-                pins[pin] = bits[0]
-            else:
-                for index, bit in enumerate(bits):
-                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
-            if self.peek() == ",":
-                self.take(",")
-        self.take(")")
-        self.take(";")
-        self.insts[name] = (master, pins)
-
-    def resolve(self, net):
-        seen = 0
-        while net in self.alias and seen < 64:
-            net = self.alias[net]
-            seen += 1
+    def root(self, net):
+        """The net behind any buffers that the back end put on it."""
+        for _ in range(64):
+            driver = self.start.driver.get(net)
+            if driver is None or self.start.kind[driver[0]] != "comb":
+                return net
+            master, pins = self.start.netlist.insts[driver[0]]
+            if not re.match(r"BUFx", master) or self.start.inputs[driver[0]] != ["A"]:
+                return net
+            net = pins["A"]
         return net
 
+    def copies(self, value):
+        """Every net driven by logic with exactly this value, in either polarity, behind its buffers."""
+        if self.by_value is None:
+            self.by_value = defaultdict(list)
+            for net, have in self.values.items():
+                driver = self.start.driver.get(net)
+                if driver is not None and self.start.kind[driver[0]] == "comb":
+                    self.by_value[have].append(net)
+        found = {}
+        for polarity, target in ((1, value), (0, ~value & self.mask)):
+            for net in self.by_value.get(target, []):
+                found.setdefault(self.root(net), polarity)
+        return sorted(found.items(), key=lambda item: -len(self.start.loads[item[0]]))
 
-# SIMULATION
-
-# Focused patterns copy the inputs of one pattern that told the netlists apart and flip a few of them,
-# so that the difference reaches every register behind it. In some of them one unit's registers take
-# fresh values, which meets the difference with rare states of the units around it (a full free FIFO).
-FOCUS = []
-FLIPS = (3, 4, 5)
-
-
-def source(key):
-    rng = random.Random(key)
-    value = 0
-    for block in range(BLOCKS):
-        count, kind = BIASES[0] if block < 2 else rng.choice(BIASES)
-        word = rng.getrandbits(BLOCK)
-        for _ in range(count):
-            other = rng.getrandbits(BLOCK)
-            word = word & other if kind == "and" else word | other
-        value |= word << (block * BLOCK)
-    base = value
-    ones = (1 << BLOCK) - 1
-    unit = key.split(":", 1)[1].split(".", 1)[0]
-    for index, (position, fresh) in enumerate(FOCUS):
-        if unit == fresh:
-            count, kind = rng.choice(BIASES)
-            word = rng.getrandbits(BLOCK)
-            for _ in range(count):
-                other = rng.getrandbits(BLOCK)
-                word = word & other if kind == "and" else word | other
-            value |= word << ((BLOCKS + index) * BLOCK)
-            continue
-        word = ones if (base >> position) & 1 else 0
-        flip = rng.getrandbits(BLOCK)
-        for _ in range(FLIPS[index % len(FLIPS)] - 1):
-            flip &= rng.getrandbits(BLOCK)
-        value |= (word ^ flip) << ((BLOCKS + index) * BLOCK)
-    return value
-
-
-def focus_on(positions):
-    global WIDTH, MASK
-    FOCUS[:] = positions
-    WIDTH = BLOCK * (BLOCKS + len(FOCUS))
-    MASK = (1 << WIDTH) - 1
-
-
-class Model:
-    """One netlist as cells over nets, with one signature per net."""
-
-    def __init__(self, netlist, cells, held, inserted=()):
-        self.netlist = netlist
-        self.inserted = set(inserted)
-        self.alias = {}
-        self.cells = cells
-        self.held = held
-        self.driver = {}
-        self.loads = defaultdict(list)
-        self.kind = {}
-        self.inputs = {}
-        self.outputs = {}
-        for name, (master, pins) in netlist.insts.items():
-            cell = cells.get(master)
-            for pin, net in pins.items():
-                pins[pin] = netlist.resolve(net)
-            outputs = [pin for pin in pins if self.direction(master, pin) == "output"]
-            if cell is None:
-                kind = "macro"
-            elif cell["kind"] in ("flop", "gate"):
-                kind = cell["kind"]
-            elif outputs and all(re.sub(r"\[.*", "", pin) in cell["functions"] for pin in outputs):
-                kind = "comb"
-            elif outputs:
-                kind = "macro"
-            else:
-                kind = "none"
-            self.kind[name] = kind
-            self.outputs[name] = outputs
-            self.inputs[name] = [pin for pin in pins if pin not in outputs]
-            for pin in outputs:
-                self.driver[pins[pin]] = (name, pin)
-            for pin in self.inputs[name]:
-                self.loads[pins[pin]].append((name, pin))
-        self.input_bits = []
-        for port, (kind, _msb, _lsb) in netlist.ports.items():
-            for bit in netlist.bits(port):
-                net = netlist.resolve(bit)
-                if kind == "output":
-                    self.loads[net].append(("", bit))
-                else:
-                    self.input_bits.append((port, bit, net))
-
-        # clock nets: from the clock ports and the clock gates' outputs through buffers
-        self.clock = set()
-        frontier = [net for port, _bit, net in self.input_bits if port in ("clk", "hclk")]
-        frontier += [pins[pin] for name, (master, pins) in netlist.insts.items()
-                     if self.kind[name] == "gate" for pin in self.outputs[name]]
-        while frontier:
-            net = frontier.pop()
-            if net in self.clock:
+    def find(self, value, candidates, label):
+        """Best net among the candidates for this value, in either polarity, with its distance. Among
+        equal nets the one with the smallest cone wins, since a wider function can agree with a narrow
+        one on every pattern by chance."""
+        best = None
+        weight = min(bin(value).count("1"), bin(~value & self.mask).count("1"))
+        for net in candidates:
+            have = self.values.get(net)
+            if have is None:
                 continue
-            self.clock.add(net)
-            for name, _pin in self.loads.get(net, []):
-                if name and self.kind[name] == "comb":
-                    frontier += [netlist.insts[name][1][pin] for pin in self.outputs[name]]
-
-        # evaluation order
-        self.order = []
-        known = {"%0", "%1"} | {net for _port, _bit, net in self.input_bits}
-        for name in netlist.insts:
-            if self.kind[name] in ("flop", "gate", "macro"):
-                known |= {netlist.insts[name][1][pin] for pin in self.outputs[name]}
-        count = {}
-        waiting = defaultdict(list)
-        ready = []
-        for name in netlist.insts:
-            if self.kind[name] != "comb":
-                continue
-            nets = {netlist.insts[name][1][pin] for pin in self.inputs[name]} - known
-            count[name] = len(nets)
-            for net in nets:
-                waiting[net].append(name)
-            if not nets:
-                ready.append(name)
-        while ready:
-            name = ready.pop()
-            self.order.append(name)
-            for pin in self.outputs[name]:
-                for other in waiting.pop(netlist.insts[name][1][pin], []):
-                    count[other] -= 1
-                    if count[other] == 0:
-                        ready.append(other)
-        stuck = [name for name, left in count.items() if left > 0]
-        if stuck:
-            print(f"eco_patch: {len(stuck)} cells not reached from any source, first {stuck[0]}")
-        self.sig = {}
-
-    def direction(self, master, pin):
-        cell = self.cells.get(master)
-        base = re.sub(r"\[.*", "", pin)
-        if cell is not None and base in cell["directions"]:
-            return cell["directions"][base]
-        return "input"
-
-    def simulate(self, overrides=None):
-        overrides = overrides or {}
-        sig = {"%0": 0, "%1": MASK}
-        for port, bit, net in self.input_bits:
-            if port in self.held:
-                sig[net] = MASK if self.held[port] else 0
-            else:
-                sig[net] = source("port:" + bit)
-        for name, (master, pins) in self.netlist.insts.items():
-            kind = self.kind[name]
-            for pin in self.outputs[name] if kind in ("flop", "gate", "macro") else []:
-                net = pins[pin]
-                if kind == "flop":
-                    state = source("reg:" + self.alias.get(name, name))
-                    text = self.cells[master]["functions"].get(re.sub(r"\[.*", "", pin), "IQ")
-                    sig[net] = (~state & MASK) if "IQN" in text else state
-                elif kind == "gate":
-                    sig[net] = 0
-                else:
-                    sig[net] = source(f"macro:{name}/{pin}")
-        sig.update({net: value for net, value in overrides.items() if net in sig})
-        for name in self.order:
-            master, pins = self.netlist.insts[name]
-            compiled = self.cells[master]["compiled"]
-            for pin in self.outputs[name]:
-                net = pins[pin]
-                if net in overrides:
-                    sig[net] = overrides[net]
-                    continue
-                function, names = compiled[re.sub(r"\[.*", "", pin)]
-                sig[net] = function([sig.get(pins.get(p, "%0"), 0) for p in names]) & MASK
-        self.sig = sig
-        return sig
-
-    def compare_points(self):
-        points = {}
-        for name, (master, pins) in self.netlist.insts.items():
-            if self.kind[name] not in ("flop", "macro", "gate"):
-                continue
-            cell = self.cells.get(master)
-            clocks = cell["clocks"] if cell else set()
-            for pin in self.inputs[name]:
-                base = re.sub(r"\[.*", "", pin)
-                if base in clocks or base in ("clk", "CLK", "SI", "SE"):
-                    continue
-                points[(name, pin)] = pins[pin]
-        for port, (kind, _msb, _lsb) in self.netlist.ports.items():
-            if kind == "output" and port not in self.inserted:
-                for bit in self.netlist.bits(port):
-                    points[("", bit)] = self.netlist.resolve(bit)
-        return points
-
-    def fanin(self, net):
-        if net not in self.driver:
-            return None, []
-        name, _pin = self.driver[net]
-        pins = self.netlist.insts[name][1]
-        return name, [(pin, pins[pin]) for pin in self.inputs[name]]
+            for polarity, target in ((1, value), (0, ~value & self.mask)):
+                distance = bin(have ^ target).count("1")
+                if best is None or distance < best[0]:
+                    best = (distance, [(net, polarity)])
+                elif distance == best[0]:
+                    best[1].append((net, polarity))
+        if best is None or weight < 8 or best[0] > max(2, weight // 50):
+            raise SystemExit(f"eco_patch: no net for {label} (weight {weight}, best {best and (best[0], best[1][:3])})")
+        distance, tied = best
+        net, polarity = min(tied, key=lambda item: (len(self.start.cone([item[0]])), item[0]))
+        return self.root(net), polarity, distance
 
 
-def weight_ok(value):
-    ones = bin(value).count("1")
-    return MIN_WEIGHT <= ones <= WIDTH - MIN_WEIGHT
+def flop(model, name):
+    """The instance of a named register, whatever suffix synthesis gave it."""
+    for inst in model.registers.get(name, []):
+        return inst
+    raise SystemExit(f"eco_patch: no register {name} in the start database")
 
 
-def base_function(master):
-    return re.sub(r"x\d+(p\d+)?f?_ASAP7_75t_(L|R|SL)$", "", master)
+class Held:
+    """The patterns with some registers held at one level."""
+
+    def __init__(self, patterns, keys, level):
+        self.patterns = patterns
+        self.keys = keys
+        self.level = level
+        self.mask = patterns.mask
+        self.width = patterns.width
+
+    def word(self, key):
+        if key in self.keys:
+            return self.mask if self.level else 0
+        return self.patterns.word(key)
 
 
 # PATCH
 
+class Patch:
+    def __init__(self, start):
+        self.start = start
+        self.lines = []
+        self.count = 0
+        self.cells = []
+
+    def cell(self, master, label, output=None, **pins):
+        """A new cell; its output drives the given net, or a new one."""
+        self.count += 1
+        name = f"eco_b_{label}_{self.count}"
+        self.lines.append(("cell", name, master))
+        if output is None:
+            output = f"eco_b_{label}_{self.count}_y"
+            self.lines.append(("net", output))
+        for pin, other in pins.items():
+            self.lines.append(("connect", name, pin, other))
+        self.lines.append(("connect", name, "Y", output))
+        self.cells.append(name)
+        return output
+
+    def detach(self, net):
+        """The net's driver moves to a fresh net, which is returned, so that a new cell can drive the net."""
+        self.count += 1
+        fresh = f"eco_b_old_{self.count}"
+        self.lines.append(("net", fresh))
+        self.lines.append(("splice", net, fresh))
+        return fresh
+
+    def move(self, inst, pin, net):
+        self.lines.append(("move", inst, pin, net))
+
+    def apply(self, netlist):
+        """The patch on a copy of a parsed netlist, for simulation and proof."""
+        netlist = copy.copy(netlist)
+        netlist.insts = {name: (master, dict(pins)) for name, (master, pins) in netlist.insts.items()}
+        drivers = {}
+        for name, (master, pins) in netlist.insts.items():
+            for pin in self.start.outputs.get(name, []):
+                drivers[pins[pin]] = (name, pin)
+        for line in self.lines:
+            kind = line[0]
+            if kind == "cell":
+                netlist.insts[line[1]] = (line[2], {})
+            elif kind == "connect":
+                netlist.insts[line[1]][1][line[2]] = line[3]
+            elif kind == "splice":
+                name, pin = drivers[line[1]]
+                netlist.insts[name][1][pin] = line[2]
+            elif kind == "move":
+                netlist.insts[line[1]][1][line[2]] = line[3]
+        return netlist
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            for line in self.lines:
+                handle.write(" ".join("{" + word + "}" for word in line) + "\n")
+
+
+def bank_patch(patch, locate, start, bank):
+    prefix = f"u_vst.g_bank[{bank}].u_bank."
+    signal = lambda name: locate.signal(prefix + name)
+    report = []
+    inverted = {}
+
+    def find(label, value, candidates):
+        net, polarity, distance = locate.find(value, candidates, f"bank {bank} {label}")
+        report.append(f"bank {bank}: {label} is {'' if polarity else 'the complement of '}{net}"
+                      + (f" ({distance} patterns differ)" if distance else ""))
+        return net, polarity
+
+    def copies(label, value=None, optional=False, net=None):
+        """The database's net for a reference signal and every other net with exactly its values. The
+        reference and the database can differ where the RTL leaves a value open, so the copies are
+        taken from the database's own values."""
+        try:
+            if net is not None:
+                polarity = True
+                report.append(f"bank {bank}: {label} is {net}")
+            else:
+                net, polarity = find(label, signal(label) if value is None else value, region)
+        except (SystemExit, KeyError):
+            if not optional:
+                raise
+            report.append(f"bank {bank}: {label} has no net of its own")
+            return []
+        have = locate.values[net] if polarity else ~locate.values[net] & locate.mask
+        found = [(net, polarity)] + [item for item in locate.copies(have) if item[0] != net]
+        if len(found) > 1:
+            report.append(f"bank {bank}: {label} copies " + ", ".join(
+                ("" if positive else "the complement of ") + other for other, positive in found[1:]))
+        return found
+
+    def polar(net, positive, wanted):
+        """The net in the wanted polarity, through one shared inverter."""
+        if positive == wanted:
+            return net
+        if net not in inverted:
+            inverted[net] = patch.cell(INV, f"b{bank}_inv", A=net)
+        return inverted[net]
+
+    def data(register):
+        return locate.root(start.netlist.insts[flop(start, prefix + register)][1]["D"])
+
+    def output(register):
+        inst = flop(start, prefix + register)
+        pins = start.netlist.insts[inst][1]
+        pin = "QN" if "QN" in pins else "Q"
+        return pins[pin], pin == "Q"
+
+    # Loads of a copy move to the patched net once every new cell exists, except loads that the new
+    # cells themselves read through, which would close a loop.
+    later = []
+
+    def take_over(found, net, positive):
+        for copy, polarity in found:
+            if copy != net:
+                later.append((copy, polar(net, positive, polarity)))
+
+    # The decision logic of the bank lies behind these registers' data pins.
+    release_status = [data(f"pending_release_status[{bit}]") for bit in range(8)]
+    rename_status = [data(f"pending_rename_status[{bit}]") for bit in range(8)]
+    anchors = release_status + rename_status + [data("free_valid[0]"), data("free_valid[1]"), data("new_read_op[1]"),
+                                                data("pending_release_valid"), data("pending_rename_valid")]
+    region = set()
+    for name in start.cone(anchors):
+        pins = start.netlist.insts[name][1]
+        region |= {pins[pin] for pin in start.outputs[name] + start.inputs[name]}
+
+    # RELEASE PORT
+    # Revision B keeps the version's life on a next writer's completion (REL_NWD from the queue) and
+    # frees a superseded version as well as one whose next writer is done. With release_is_next_done
+    # taken from from_pred alone, the database's own logic gives revision B's new life; the queued
+    # next-writer-done then still frees or retires an idle version, and a superseded idle version is not
+    # freed, and these two cases are corrected at the decision's outputs.
+    pred, pred_positive = output("from_pred")
+    for net, polarity in copies("release_is_next_done"):
+        target = polar(pred, pred_positive, polarity)
+        for name, pin in list(start.loads[net]):
+            if name:
+                patch.move(name, pin, target)
+
+    # queued next-writer-done, from the head entry's kind (bits 19:18)
+    free_copies = copies("release_free")
+    free, free_polarity = free_copies[0]
+    from_queue, queue_positive = find("from_queue", signal("from_queue"), region - start.fanout([free]))
+    kind_high, high_positive = output("queue_entry[19]")
+    kind_low, low_positive = output("queue_entry[18]")
+    high = polar(kind_high, high_positive, True)
+    low_inverted = polar(kind_low, low_positive, False)
+    not_ignored = patch.cell(NAND3, f"b{bank}_nwd", A=polar(from_queue, queue_positive, True), B=high, C=low_inverted)
+    ignored = patch.cell(INV, f"b{bank}_nwd", A=not_ignored)
+
+    # The free, retire and read decisions lose the queued next-writer-done, at whichever of their nets
+    # synthesis kept.
+    olds = {}
+    for label in ("release_free", "release_retire", "release_needs_read", "retire_start", "read_row_write"):
+        if label == "release_free":
+            found = free_copies
+        elif label == "release_retire":
+            # The read op takes the retire decision unregistered, so its data pin is that net.
+            found = copies(label, net=data("new_read_op[1]"))
+        else:
+            found = copies(label, optional=True)
+        if not found:
+            continue
+        net, positive = found[0]
+        olds[label] = (patch.detach(net), positive)
+        if positive:
+            patch.cell(AND2, f"b{bank}_gate", output=net, A=olds[label][0], B=not_ignored)
+        else:
+            patch.cell(OR2, f"b{bank}_gate", output=net, A=olds[label][0], B=ignored)
+        take_over(found, net, positive)
+    old_free = polar(*olds["release_free"], True)
+    old_retire = polar(*olds["release_retire"], True) if "release_retire" in olds else None
+
+    # A superseded idle version is written with status 0xA0 (superseded, ready, no waiters, no
+    # consumers), and no other release writes that value, so the status data tells the new free.
+    spare_bits = patch.cell(OR5, f"b{bank}_super", A=release_status[6], B=release_status[4],
+                            C=release_status[3], D=release_status[2], E=release_status[1])
+    clear_bits = patch.cell(NOR2, f"b{bank}_super", A=spare_bits, B=release_status[0])
+    superseded_free = patch.cell(AND4, f"b{bank}_super", A=release_status[7], B=release_status[5],
+                                 C=clear_bits, D=not_ignored)
+    keep_status = patch.cell(INV, f"b{bank}_super", A=superseded_free)
+
+    # A queued next-writer-done that meets an idle version whose next writer is done leaves it as it is
+    # (0xE0) in revision B, where some banks' status logic still writes it free. Bits 7, 6 and 5 are set
+    # again in that case, and bits 7 and 5 are cleared for the new free.
+    restore = patch.cell(AND2, f"b{bank}_status", A=ignored, B=old_free)
+    for bit in (7, 5):
+        inst = flop(start, prefix + f"pending_release_status[{bit}]")
+        patch.move(inst, "D", patch.cell(AO21, f"b{bank}_status", A1=release_status[bit], A2=keep_status, B=restore))
+    inst = flop(start, prefix + "pending_release_status[6]")
+    patch.move(inst, "D", patch.cell(OR2, f"b{bank}_status", A=release_status[6], B=restore))
+
+    # The port holds in revision B for the new free while the allocator is full, and for nothing but a
+    # yield on a queued next-writer-done. Every copy of the hold and of the done that synthesis made
+    # takes the patched one.
+    hold_copies = copies("release_hold")
+    hold, polarity = hold_copies[0]
+    behind = start.fanout([hold])
+    ready, ready_positive = find("free_ready", signal("free_ready"), (region | set(start.driver)) - behind)
+    yielding, yield_positive = find("release_yield", signal("release_yield"), region - behind)
+    active, active_positive = find("release_active", signal("release_active"), region - behind)
+    active_values = locate.values[active] if active_positive else ~locate.values[active] & locate.mask
+    hold_values = locate.values[hold] if polarity else ~locate.values[hold] & locate.mask
+    done_copies = locate.copies(active_values & ~hold_values & locate.mask)
+    report.append(f"bank {bank}: release_done is " + (", ".join(
+        ("" if positive else "the complement of ") + net for net, positive in done_copies) or "no net of its own"))
+    old = patch.detach(hold)
+    if polarity:
+        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=polar(yielding, yield_positive, True),
+                   B1=not_ignored, B2=patch.cell(AO21, f"b{bank}_hold", A1=superseded_free,
+                                                 A2=polar(ready, ready_positive, False), B=old))
+    else:
+        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=polar(yielding, yield_positive, False),
+                   B1=not_ignored, B2=patch.cell(OA21, f"b{bank}_hold", A1=keep_status,
+                                                 A2=polar(ready, ready_positive, True), B=old))
+    take_over(hold_copies, hold, polarity)
+    if done_copies:
+        not_done = patch.cell(NAND2, f"b{bank}_done", A=polar(active, active_positive, True),
+                              B=polar(hold, polarity, False))
+        for net, positive in done_copies:
+            later.append((net, polar(not_done, False, positive)))
+
+    # Some banks compute the status's retiring bit from the hold, so it is cleared here where the queued
+    # next-writer-done meets an idle version, which has no waiters.
+    idle_seen = old_free if old_retire is None else patch.cell(OR2, f"b{bank}_flag", A=old_free, B=old_retire)
+    inst = flop(start, prefix + "pending_release_status[4]")
+    patch.move(inst, "D", patch.cell(AND2, f"b{bank}_flag", A=release_status[4],
+                                     B=patch.cell(NAND2, f"b{bank}_flag", A=ignored, B=idle_seen)))
+
+    # free request: the release was done and freed the version. The done is taken from the data pin of
+    # pending_release_valid, which carries the synchronous reset as well.
+    inst = flop(start, prefix + "free_valid[0]")
+    patch.move(inst, "D", patch.cell(AO21, f"b{bank}_request", A1=superseded_free, A2=data("pending_release_valid"),
+                                     B=data("free_valid[0]")))
+
+    # RENAME PORT
+    # A rename that supersedes an idle version (status 0xA0 with no read added) frees it in revision B.
+    rename_active, active_positive = find("rename_active", signal("rename_active"), region)
+    reads, reads_positive = find("rename_reads", signal("rename_reads"), region)
+    spare_bits = patch.cell(OR5, f"b{bank}_rename", A=rename_status[6], B=rename_status[4],
+                            C=rename_status[3], D=rename_status[2], E=rename_status[1])
+    clear_bits = patch.cell(NOR3, f"b{bank}_rename", A=spare_bits, B=rename_status[0],
+                            C=polar(reads, reads_positive, True))
+    rename_free = patch.cell(AND4, f"b{bank}_rename", A=rename_status[7], B=rename_status[5],
+                             C=clear_bits, D=polar(rename_active, active_positive, True))
+    keep_status = patch.cell(INV, f"b{bank}_rename", A=rename_free)
+    for bit in (7, 5):
+        inst = flop(start, prefix + f"pending_rename_status[{bit}]")
+        patch.move(inst, "D", patch.cell(AND2, f"b{bank}_rename", A=rename_status[bit], B=keep_status))
+    rename_valid = data("pending_rename_valid")
+    inst = flop(start, prefix + "free_valid[1]")
+    patch.move(inst, "D", patch.cell(AO21, f"b{bank}_rename", A1=rename_free, A2=rename_valid,
+                                     B=data("free_valid[1]")))
+    return report, later
+
+
+# MAIN
+
+def align_registers(model, target_names, names_of):
+    """Keys of a model's registers, taken from whichever of a register's names the other netlist has."""
+    for name, (master, pins) in model.netlist.insts.items():
+        if model.kind[name] != "flop":
+            continue
+        for candidate in sorted(names_of(name)):
+            if candidate in target_names:
+                model.key[name] = "reg:" + candidate
+                break
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
-    parser.add_argument("--old", required=True, help="netlist written from the start database")
+    parser.add_argument("--reference", required=True, help="revision A's RTL in plain gates with kept decisions")
+    parser.add_argument("--start", required=True, help="netlist written from the start database")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"],
-                        help="input ports held at 0 in functional mode")
-    parser.add_argument("--inserted", nargs="*", default=["scan_out"],
-                        help="output ports that the back end rewires")
+    parser.add_argument("--blocks", type=int, default=48, help="blocks of 256 random patterns")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--renamed", required=True, help="the resynthesized netlist with the database's register names")
     args = parser.parse_args()
 
-    cells = read_liberty(args.liberty)
-    held = {port: 0 for port in args.hold}
-    new = Model(Netlist(args.new), cells, held, args.inserted)
-    old = Model(Netlist(args.old), cells, held, args.inserted)
-    new_sig = new.simulate()
-    old_sig = old.simulate()
     report = open(args.report, "w")
 
     def log(text):
-        print(text)
+        print(text, flush=True)
         report.write(text + "\n")
 
-    # REGISTERS
-    # Synthesis keeps one of several registers that load the same data, and may keep another one's name
-    # after a change. A new register whose data equals that of a register gone from the database is
-    # that register under its other name.
-    new_points = new.compare_points()
-    old_points = old.compare_points()
-    added = sorted({name for name, _pin in new_points if name and name not in old.netlist.insts})
-    removed = sorted(name for name in old.netlist.insts
-                     if old.kind[name] == "flop" and name not in new.netlist.insts
-                     and not name.startswith("spare_"))
+    cells = read_liberty(args.liberty)
+    add_generic(cells)
+    start = Model(Netlist(args.start), cells, HELD)
+    new = Model(Netlist(args.new), cells, HELD)
+    reference = Model(Netlist(args.reference), cells, HELD)
+    start_names = set(start.registers)
+
+    # The reference's registers go by the names of their output nets.
+    aliases = defaultdict(set)
+    for alias in reference.netlist.alias:
+        aliases[reference.netlist.resolve(alias)].add(alias)
+    align_registers(reference, start_names,
+                    lambda name: {reference.netlist.insts[name][1]["Q"]} | aliases[reference.netlist.insts[name][1]["Q"]])
+
+    patterns = Patterns(args.blocks, 1, [start.key[name] for name in start.key if start.kind[name] == "flop"])
+    start_values = start.simulate(patterns)
+    new_values = new.simulate(patterns)
+    reference_values = reference.simulate(patterns)
+
+    # Registers whose names the back end dropped (the VST banks' pred_row and release_high bits among
+    # them) are paired with the reference's by their data, with every unpaired register of both netlists
+    # held at 0 and then at 1, since most of these registers feed their own data. A register left
+    # unpaired would take values of its own and hide the database's copies of the decisions behind it.
+    start_keys = {start.key[name] for name in start.key if start.kind[name] == "flop"}
+    reference_keys = {reference.key[name] for name in reference.key if reference.kind[name] == "flop"}
+    start_only = start_keys - reference_keys
+    reference_only = reference_keys - start_keys
+    signatures = defaultdict(list)
+    start_runs = [start.simulate(Held(patterns, start_only, level)) for level in (0, 1)]
+    for name, (_master, pins) in start.netlist.insts.items():
+        if start.kind[name] == "flop" and start.key[name] in start_only:
+            signatures[tuple(run[pins["D"]] for run in start_runs)].append(start.key[name])
+    reference_runs = [reference.simulate(Held(patterns, reference_only, level)) for level in (0, 1)]
+    paired = 0
+    for name, (_master, pins) in reference.netlist.insts.items():
+        if reference.kind[name] != "flop" or reference.key[name] not in reference_only:
+            continue
+        signature = tuple(run[pins["D"]] for run in reference_runs)
+        if signature in ((0, 0), (patterns.mask, patterns.mask)) or len(set(signatures.get(signature, []))) != 1:
+            continue
+        reference.key[name] = signatures[signature][0]
+        paired += 1
+    reference_values = reference.simulate(patterns)
+    log(f"{paired} of {len(reference_only)} reference registers paired with the database's by their data")
+
+    # A register that synthesis of the patched RTL named otherwise is the start's register with the same
+    # data.
+    start_points = start.register_inputs()
+    unmatched = [name for name in new.registers if name not in start_names]
     for _ in range(2):
-        data_old = {}
-        for name in removed:
-            pins = old.netlist.insts[name][1]
-            if "D" in pins:
-                data_old.setdefault(old_sig.get(pins["D"]), name)
-        for name in added:
-            pins = new.netlist.insts[name][1]
-            if name not in new.alias and "D" in pins and new_sig.get(pins["D"]) in data_old:
-                new.alias[name] = data_old.pop(new_sig[pins["D"]])
-        new_sig = new.simulate()
-    for name, other in sorted(new.alias.items()):
-        log(f"register {name} is {other} of the database")
-    added = [name for name in added if name not in new.alias]
-    removed = [name for name in removed if name not in new.alias.values()]
-    new_points = {(new.alias.get(name, name), pin): net for (name, pin), net in new_points.items()}
-
-    # FOCUS
-    # Two more rounds of simulation, each on patterns near those that showed a difference.
-    rng = random.Random(1)
-    for _ in range(3):
-        differ = 0
-        for key, net in new_points.items():
-            if key in old_points:
-                differ |= new_sig.get(net, 0) ^ old_sig.get(old_points[key], 0)
-        positions = [bit for bit in range(WIDTH) if (differ >> bit) & 1 and bit < BLOCK * BLOCKS]
-        if not positions:
-            break
-        units = sorted({name.split(".", 1)[0] for name in old.netlist.insts if name.startswith("u_")})
-        picked = [(position, "") for position in rng.sample(positions, min(16, len(positions)))]
-        picked += [(rng.choice(positions), unit) for unit in units for _ in range(2)]
-        focus_on(FOCUS + picked)
-        new_sig = new.simulate()
-        old_sig = old.simulate()
-        log(f"focused on {len(FOCUS)} patterns, {WIDTH} in all")
-
-    def points_wrong(signatures):
-        return {key for key, net in new_points.items() if key[0] not in added
-                and key in old_points and new_sig.get(net) != signatures.get(old_points[key])}
-
-    for key in new_points:
-        if key[0] not in added and key not in old_points:
-            raise SystemExit(f"eco_patch: {key[0]}/{key[1]} of the new netlist has no pin in the database")
-    changed = sorted(points_wrong(old_sig))
-    log(f"compare points: {len(new_points)}, changed {len(changed)}, new registers {len(added)}, "
-        f"registers gone {len(removed)}")
-    for name, pin in changed:
-        log(f"changed {name or 'port'}/{pin}")
-    for name in added:
-        log(f"new register {name} ({new.netlist.insts[name][0]})")
-    for name in removed:
-        log(f"register gone {name}")
-
-    # RECTIFICATION
-    # From each disagreeing point the two netlists are walked back together, gate by gate. Where both
-    # gates have the same function and all inputs but one agree, the walk follows that input. Where
-    # they part, the database's net is re-driven with a copy of the new netlist's gate and of whatever
-    # the database lacks behind it. Repair buffers of the database are stepped through.
-    def usable(net, model):
-        if net.startswith("%") or net in model.clock:
-            return False
-        driver = model.driver.get(net)
-        return driver is not None and model.kind[driver[0]] == "comb" and not driver[0].startswith("spare_")
-
-    def step_buffers(net):
-        for _ in range(64):
-            driver = old.driver.get(net)
-            if driver is None or old.kind[driver[0]] != "comb":
-                return net
-            master = old.netlist.insts[driver[0]][0]
-            inputs = old.fanin(net)[1]
-            if base_function(master) != "BUF" or len(inputs) != 1:
-                return net
-            net = inputs[0][1]
-        return net
-
-    rectify = {}
-    visited = set()
-
-    def align(a, b):
-        a = step_buffers(a)
-        if a in visited:
-            return
-        visited.add(a)
-        if old_sig.get(a) == new_sig.get(b):
-            return
-        driver_a = old.driver.get(a)
-        driver_b = new.driver.get(b)
-        if driver_a is None or driver_b is None or old.kind[driver_a[0]] != "comb" \
-                or new.kind[driver_b[0]] != "comb" or not usable(a, old):
-            rectify[a] = b
-            return
-        inputs_a = old.fanin(a)[1]
-        inputs_b = new.fanin(b)[1]
-        same_function = base_function(old.netlist.insts[driver_a[0]][0]) \
-            == base_function(new.netlist.insts[driver_b[0]][0])
-        if not same_function or len(inputs_a) != len(inputs_b):
-            rectify[a] = b
-            return
-        left_a = list(inputs_a)
-        left_b = []
-        for pin_b, net_b in inputs_b:
-            match = next((item for item in left_a if old_sig.get(item[1]) == new_sig.get(net_b)), None)
-            if match is None:
-                left_b.append((pin_b, net_b))
+        by_data = {}
+        for name in start.registers:
+            if name in new.registers:
+                continue
+            for inst in start.registers[name]:
+                by_data.setdefault(start_values[start.netlist.insts[inst][1]["D"]], name)
+        left = []
+        for name in unmatched:
+            inst = new.registers[name][0]
+            other = by_data.get(new_values[new.netlist.insts[inst][1]["D"]])
+            if other is None:
+                left.append(name)
             else:
-                left_a.remove(match)
-        if not left_b:
-            rectify[a] = b
-            return
-        if len(left_b) == 1:
-            align(left_a[0][1], left_b[0][1])
-            return
-        by_pin = dict(left_a)
-        if all(pin in by_pin for pin, _net in left_b):
-            for pin, net_b in left_b:
-                align(by_pin[pin], net_b)
-            return
-        rectify[a] = b
+                for inst in new.registers[name]:
+                    new.key[inst] = "reg:" + other
+                log(f"register {name} of the new netlist is {other} of the database")
+        unmatched = left
+        new_values = new.simulate(patterns)
+    # The rest are paired by their data with every unpaired register of both netlists held at 0 and then
+    # at 1, since most of them feed their own data.
+    new_keys = {new.key[inst] for inst in new.key if new.kind[inst] == "flop"}
+    start_free = {start.key[inst] for inst in start.key if start.kind[inst] == "flop"} - new_keys
+    new_free = {new.key[new.registers[name][0]] for name in unmatched}
+    signatures = defaultdict(set)
+    runs = [start.simulate(Held(patterns, start_free, level)) for level in (0, 1)]
+    for name, insts in start.registers.items():
+        if "reg:" + name in start_free:
+            signatures[tuple(run[start.netlist.insts[insts[0]][1]["D"]] for run in runs)].add(name)
+    runs = [new.simulate(Held(patterns, new_free, level)) for level in (0, 1)]
+    renamed = {}
+    left = []
+    for name in unmatched:
+        signature = tuple(run[new.netlist.insts[new.registers[name][0]][1]["D"]] for run in runs)
+        found = signatures.get(signature, set())
+        if len(found) != 1 or signature in ((0, 0), (patterns.mask, patterns.mask)):
+            left.append(name)
+            continue
+        other = next(iter(found))
+        for inst in new.registers[name]:
+            new.key[inst] = "reg:" + other
+        if re.search(r"\._\d+_$", name) and re.search(r"\._\d+_$", other):
+            renamed[name] = other
+    log(f"{len(unmatched) - len(left)} registers paired by their data with the unpaired ones held, "
+        f"{len(renamed)} of them without a public name in either netlist")
+    unmatched = left
+    new_values = new.simulate(patterns)
+    for name in unmatched:
+        log(f"register {name} of the new netlist has no match in the database")
+    new_points = {key: net for key, net in new.register_inputs().items()
+                  if not (key[0] == "port" and key[1].startswith("scan_out"))}
 
-    for key in changed:
-        align(old_points[key], new_points[key])
-    overrides = {a: new_sig[b] for a, b in rectify.items()}
-    current = old.simulate(overrides)
-    copy_points = sorted(points_wrong(current))
-    for a, b in sorted(rectify.items()):
-        log(f"re-driven {a} with the function of {b}")
-    log(f"{len(rectify)} nets re-driven, {len(copy_points)} points still differ")
-
-    # CELLS
-    # Each re-driven net and each point left over gets a copy of its gate and of any cone behind it down
-    # to nets that the database has. Candidates for an input are listed so that the flow can take the
-    # nearest.
-    # Nets behind a re-driven net are left out, or a copy could feed on its own output.
-    downstream = set()
-    stack = list(rectify)
+    # Points behind a register of the new netlist that has no partner in the database are left to the
+    # sign-off equivalence check, which pairs registers by their function.
+    tainted = set()
+    stack = [pins[pin] for name in unmatched for inst in new.registers[name]
+             for pins in [new.netlist.insts[inst][1]] for pin in new.outputs[inst]]
     while stack:
         net = stack.pop()
-        if net in downstream:
+        if net in tainted:
             continue
-        downstream.add(net)
-        for name, _pin in old.loads.get(net, []):
-            if name and old.kind[name] == "comb":
-                stack += [old.netlist.insts[name][1][pin] for pin in old.outputs[name]]
-    available = defaultdict(list)
-    for net, value in current.items():
-        driver = old.driver.get(net)
-        if net.startswith("%") or net in old.clock or net in downstream \
-                or (driver is not None and driver[0].startswith("spare_")):
-            continue
-        if driver is not None or net in dict((n, 1) for _p, _b, n in old.input_bits):
-            available[value].append(net)
-    lines = []
-    made = {}
-    counter = [0]
+        tainted.add(net)
+        for name, _pin in new.loads.get(net, []):
+            if name and new.kind[name] == "comb":
+                stack += [new.netlist.insts[name][1][pin] for pin in new.outputs[name]]
+    log(f"{sum(1 for net in new_points.values() if net in tainted)} compare points lie behind "
+        f"{len(unmatched)} unpaired registers and are not compared here")
+    new_points = {key: net for key, net in new_points.items() if net not in tainted}
 
-    def new_cell(name):
-        master, pins = new.netlist.insts[name]
-        counter[0] += 1
-        cell_name = f"eco_b_{counter[0]}"
-        connections = [(pin, resolve(n)) for pin, n in new.fanin(pins[new.outputs[name][0]])[1]]
-        lines.append(["cell", cell_name, master, base_function(master), name])
-        for pin, candidates in connections:
-            lines.append(["connect", cell_name, pin] + candidates)
-        return cell_name, new.outputs[name][0]
+    def differing(model_points, values):
+        return sorted(key for key, net in new_points.items()
+                      if key in model_points and values.get(model_points[key]) != new_values.get(net))
 
-    def resolve(net):
-        if net in ("%0", "%1"):
-            return [net]
-        if net in made:
-            return [made[net]]
-        value = new_sig.get(net)
-        if value is not None and weight_ok(value) and value in available:
-            return sorted(available[value], key=lambda n: (len(old.loads.get(n, [])), n))[:8]
-        # The database often has the complement, since synthesis picks either polarity.
-        if value is not None and weight_ok(value) and (~value & MASK) in available:
-            out_net = f"eco_b_net_{counter[0] + 1}"
-            made[net] = out_net
-            counter[0] += 1
-            cell_name = f"eco_b_{counter[0]}"
-            lines.append(["cell", cell_name, "INVx1_ASAP7_75t_R", "INV", "complement"])
-            lines.append(["connect", cell_name, "A"]
-                         + sorted(available[~value & MASK], key=lambda n: (len(old.loads.get(n, [])), n))[:8])
-            lines.append(["drive", cell_name, "Y", out_net])
-            return [out_net]
-        name, _inputs = new.fanin(net)
-        if name is None or new.kind[name] != "comb":
-            raise SystemExit(f"eco_patch: net {net} has no driver in the new netlist that the flow can copy")
-        out_net = f"eco_b_net_{counter[0] + 1}"
-        made[net] = out_net
-        cell_name, out_pin = new_cell(name)
-        lines.append(["drive", cell_name, out_pin, out_net])
-        return [out_net]
+    before = differing(start_points, start_values)
+    log(f"compare points: {len(new_points)}, {len(before)} differ before the patch (simulation, "
+        f"{patterns.width} patterns)")
 
-    for a, b in rectify.items():
-        name, _inputs = new.fanin(b)
-        cell_name, out_pin = new_cell(name)
-        lines.append(["redrive", cell_name, out_pin, a])
-
-    for key in copy_points:
-        name, pin = key
-        lines.append(["move", name or "", pin] + resolve(new_points[key]))
-
-    with open(args.out, "w") as handle:
+    # PATCH
+    locate = Locator(start, start_values, reference, reference_values, patterns.mask)
+    patch = Patch(start)
+    later = []
+    for bank in range(BANKS):
+        lines, moves = bank_patch(patch, locate, start, bank)
+        later += moves
         for line in lines:
-            handle.write(" ".join("{" + word + "}" for word in line) + "\n")
+            log(line)
 
-    # CHECK
-    # Every compare point of the database, with the re-driven nets and the moved points, is held to the
-    # new netlist.
-    cells_made = sum(1 for line in lines if line[0] == "cell")
-    log(f"patch: {cells_made} cells, {len(rectify)} nets re-driven, {len(copy_points)} points moved to copied cones")
-    for key in copy_points:
-        log(f"moved {key[0] or 'port'}/{key[1]}")
-    if added or removed:
-        log("registers added or gone: the flow places and stitches them")
+    # Copies hand their loads to the patched nets, except the start cells that the new cells read
+    # through.
+    read_nets = {line[3] for line in patch.lines if line[0] == "connect" and line[2] != "Y"}
+    read_nets |= {line[1] for line in patch.lines if line[0] == "splice"}
+    behind = set(start.cone([net for net in read_nets if net in start.driver]))
+    kept = 0
+    for copy, target in later:
+        for name, pin in list(start.loads[copy]):
+            if not name:
+                continue
+            if name in behind:
+                kept += 1
+                continue
+            patch.move(name, pin, target)
+    log(f"copies: {len(later)} nets handed over, {kept} loads kept because the patch reads through them")
+    log(f"patch: {len(patch.cells)} cells, {sum(1 for line in patch.lines if line[0] == 'move')} pins moved, "
+        f"{sum(1 for line in patch.lines if line[0] == 'splice')} nets spliced")
+
+    patched = Model(patch.apply(start.netlist), cells, HELD)
+    patched.key.update({name: key for name, key in start.key.items() if name in patched.key})
+    patched_values = patched.simulate(patterns)
+    patched_points = patched.register_inputs()
+    after = differing(patched_points, patched_values)
+    log(f"{len(after)} compare points differ after the patch (simulation)")
+    groups = defaultdict(int)
+    for key in after:
+        groups[re.sub(r"\[\d+\]$", "", key[0])] += 1
+    for group, count in sorted(groups.items()):
+        log(f"still differs: {group} ({count})")
+
+    # The patch is written only when simulation finds no differing point. Whether it is complete is for
+    # the sign-off equivalence check to show.
+    if after:
+        sys.exit(1)
+    patch.write(args.out)
+
+    # The resynthesized netlist again, its registers without a public name under their partners' names
+    # in the database, so that the equivalence check pairs them. Any other object that already has such a
+    # name takes a suffix.
+    mapping = dict(renamed)
+    text = open(args.new).read()
+    taken = set(re.findall(r"\\(\S+) ", text))
+    for other in renamed.values():
+        if other in taken and other not in mapping:
+            mapping[other] = other + "b"
+    with open(args.renamed, "w") as handle:
+        handle.write(re.sub(r"\\(\S+) ", lambda match: "\\" + mapping.get(match.group(1), match.group(1)) + " ", text))
+    log(f"resynthesized netlist written with {len(renamed)} registers renamed")
     report.close()
 
 

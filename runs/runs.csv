@@ -80,3 +80,8 @@ final-1,4245d6c (clean checkout of 5624689),fill and GDS,,,,,,21694.2,144439,sig
 signoff-4,4245d6c (clean checkout of 5624689),make signoff: SIGNOFF FAIL (rtl config and stale slack row; clocks and electrical open); own clock tree check fails at SS,0.0002,,0.0047,,0,21694.2,144439,signoff_4.rst
 signoff-5,4245d6c (signoff-4's build; configuration of 7268b62),signoff run alone: SIGNOFF OPEN (clocks and electrical open; rtl passes with 56 points on random runs),0.0002,,0.0047,,0,21694.2,144439,signoff_4.rst
 views-2,4245d6c (signoff-4's build; views of 7268b62),make views of revision A: three checks pass,0.000,,0.005,,,,,views_2.rst
+eco-b-2a,5624689 with eco/revb.patch (start 5_1_grt),ECO placement: patch 117 cells (107 added); equiv 1803 registers differ (1761 in u_wake behind 18 unpaired registers),,,,,,,,eco_b_2.rst
+eco-b-2b,5624689 with eco/revb.patch (start 5_1_grt),ECO placement: patch 124 cells (112 added); equiv passes,,,,,,,,eco_b_2.rst
+eco-b-2c,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with the guides of every net: stopped at 12.4 GB in the first pass,,,,,,,,eco_b_2.rst
+eco-b-2d,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with -no_pin_access: router aborted in GuideProcessor::coverPins,,,,,,,,eco_b_2.rst
+eco-b-2,5624689 with eco/revb.patch (start 6_final),ECO placement (112 added; 0 moved; frozen equiv rtl gatesim and goals pass on it); detailed route stopped at 12.2 GB,,,,,,,,eco_b_2.rst

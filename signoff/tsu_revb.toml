@@ -10,7 +10,9 @@ patience = 3
 stage = "6_final"
 
 [files]
-synth = "build/revb/synth/results/asap7/tsu/base/1_2_yosys.v"
+# The resynthesized netlist of the patched RTL, with its unnamed registers under the start database's
+# names (flow/eco_b.mk).
+synth = "build/revb/eco/synth.v"
 odb = "build/flow/results/asap7/tsu/revb/$stage.odb"
 gds = "build/flow/results/asap7/tsu/revb/6_final.gds"
 
@@ -101,8 +103,8 @@ reason = "held high by the tester in shift mode for the scan flow; the chains an
 
 # SYNTHESIS MERGES
 [[retimed]]
-registers = ["u_release.drain_op_kind[3]", "u_release.drain_op_kind[7]", "u_release.drain_op_kind[11]", "u_release.drain_op_kind[15]", "u_release.drain_op_kind[19]", "u_release.drain_op_kind[23]", "u_release.drain_op_kind[27]", "u_release.drain_op_kind[31]"]
-reason = "the odd lanes of the release drain queue only ever load the constant kind REL_NWD, so synthesis merged the second entry's upper kind bits into the first's; they differ only from a start state that no push has written"
+registers = ["u_release.drain_op_kind[3]", "u_release.drain_op_kind[7]", "u_release.drain_op_kind[11]", "u_release.drain_op_kind[15]", "u_release.drain_op_kind[19]", "u_release.drain_op_kind[23]"]
+reason = "the drain queue only takes the kinds REL_R and REL_W, so the upper kind bit of every entry is only ever loaded with 0 and synthesis removed it; these registers differ from 0 only in a start state that no push has written (the odd lanes' bits are the ones that this netlist's comparison needs listed)"
 
 # ECO BOUNDS
 # At most 150 cells added and 1% of revision A's placed cells moved.

@@ -52,7 +52,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - the clock tree at SS: 83.5 ps of skew against 80 and 392.1 ps of insertion against 350 on the routed database (signoff-4), after four constructions; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
 - clock slew at TT on 4 pins, worst 135.55 ps at a map bank's M1 tag flop 27 um from its leaf buffer (signoff-4);
 - signal slew on 34 pins at SS after routing, on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets; the routed repair of the ECO stage (`TSU_ECO_ROUTE=1`) that would fix them has not yet finished a route (`runs/eco_2.rst`);
-- revision B: its patch, bench (16 of 16 at 425.17 M tasks/s on the patched RTL), review and sign-off configuration are in place, but its ECO stage has not yet produced a proven patch within 150 cells and routed it, and `make signoff` does not build it (`runs/revb_1.rst`); release 1.0 waits for it;
+- revision B: its ECO stage patches revision A's `6_final.odb` of signoff-4's build with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2), but the detailed route of the touched nets passed the 12 GB allowed to it within 1.5 min and was stopped, so revision B has no routed database, GDS, timing or views, and `make signoff` does not build it (`runs/eco_b_2.rst`). Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
 - review row V7: the read stage's hold on an op at the FIFO head is untested, and the rule is inherited by revision B (RB6);
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
@@ -69,7 +69,7 @@ Synthesis of the frozen RTL gave 142,710 cells in synth-15 and again in the clea
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; with `TSU_ECO_ROUTE=1` it also sizes and buffers and reroutes the touched nets, which has not yet finished |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
-| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench. The stage does not yet give a correct patch |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench. The stage stops in its detailed route (`runs/eco_b_2.rst`) |
 | `make views` | the hand-off views of a final database: GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file |
 | `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
