@@ -208,3 +208,5 @@ The merged-register list was brought to the RTL (7268b62), and the pending list 
    SIGNOFF OPEN tsu (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Its figures in ``runs/signoff.csv`` are the same as signoff-4's. The comparison with the RTL is not a full proof: 56 compare points in the map banks' clear queue versions rest on the random runs. The verdict of the one clean-checkout command remains signoff-4's SIGNOFF FAIL, and signoff-5 shows that the only misses left on that database are clock slew on 4 pins, signal slew, and, in our own check, the clock tree at SS.
+
+``make flow-check TSU_CORES=4``, which CI runs after placement, was run on signoff-4's placed database in the same clone at c579fe6 (flow inputs unchanged) and passed: ``FLOW CHECK PASS`` on all eight items, ``signoff run --early`` with lock, placement, exceptions, constrained and sdc passing (SIGNOFF PARTIAL, as an early run ends), and ``PLAN CHECK PASS`` (core 192.672 x 308.880 um, aspect 1.603, starting utilization 0.519, 414 ports placed in the pin order file's order, 23,739 scan flops and no plain flop).
