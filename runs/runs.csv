@@ -85,3 +85,4 @@ eco-b-2b,5624689 with eco/revb.patch (start 5_1_grt),ECO placement: patch 124 ce
 eco-b-2c,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with the guides of every net: stopped at 12.4 GB in the first pass,,,,,,,,eco_b_2.rst
 eco-b-2d,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with -no_pin_access: router aborted in GuideProcessor::coverPins,,,,,,,,eco_b_2.rst
 eco-b-2,5624689 with eco/revb.patch (start 6_final),ECO placement (112 added; 0 moved; frozen equiv rtl gatesim and goals pass on it); detailed route stopped at 12.2 GB,,,,,,,,eco_b_2.rst
+eco-7,4245d6c (signoff-4's build; flow of eef9416 with TSU_ECO_ROUTE=1),ECO routed repair: 48 slew misses to 4 on estimates with 29 buffers; window detailed route stopped on DRT-1231 at 90% of its first pass (17.4 GB),0.0051,0,0.0053,,,,,signoff_4.rst

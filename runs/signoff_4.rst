@@ -210,3 +210,24 @@ The merged-register list was brought to the RTL (7268b62), and the pending list 
 Its figures in ``runs/signoff.csv`` are the same as signoff-4's. The comparison with the RTL is not a full proof: 56 compare points in the map banks' clear queue versions rest on the random runs. The verdict of the one clean-checkout command remains signoff-4's SIGNOFF FAIL, and signoff-5 shows that the only misses left on that database are clock slew on 4 pins, signal slew, and, in our own check, the clock tree at SS.
 
 ``make flow-check TSU_CORES=4``, which CI runs after placement, was run on signoff-4's placed database in the same clone at c579fe6 (flow inputs unchanged) and passed: ``FLOW CHECK PASS`` on all eight items, ``signoff run --early`` with lock, placement, exceptions, constrained and sdc passing (SIGNOFF PARTIAL, as an early run ends), and ``PLAN CHECK PASS`` (core 192.672 x 308.880 um, aspect 1.603, starting utilization 0.519, 414 ports placed in the pin order file's order, 23,739 scan flops and no plain flop).
+
+Routed repair of the slew class (eco-7)
+---------------------------------------
+
+With memory to spare after signoff-4, the ECO stage ran again on a copy of signoff-4's build with its routed repair switched on (``make eco TSU_ECO_ROUTE=1 TSU_CORES=8`` in a clone at eef9416, flow inputs as 5624689 apart from that switch). The threshold swaps gave eco-6's result again, and the repair on the extraction then worked on the 48 slew misses that the stage counts at SS::
+
+   eco before slew_violations 48
+   [INFO RSZ-0034] Found 33 slew violations.
+   [INFO RSZ-0038] Inserted 29 buffers in 33 nets.
+   [INFO RSZ-0051] Resized 15 instances: 3 up, 0 up match, 0 down, 12 VT
+   eco repaired slow setup_wns_ns 0.0051 setup_endpoints 0 hold_wns_ns 0.0264 hold_endpoints 0
+   eco repaired slew_violations 4
+   eco touched nets: 72, of which 0 lost their wires in the repair
+
+The four left are the scan enable pins of the clock gate copies on ``net27634`` (0.341 to 0.349 ns), which the repair did not buffer. The scan flop's net and the buffer nets were repaired on estimates. The detailed route of the 72 touched nets in the window copy (52,822 nets and 75,343 cells kept) then went further than any eco-5 run. Memory levelled off at 17.4 GB, but the route stopped at 90% of its first pass::
+
+   Completing 80% with 1258 violations.
+   [ERROR DRT-1231] Pin u_vst.g_bank\[0\].u_bank.g_group\[4\].group_status\[116\]$_DFF_P_/SE does not have access point
+   Error: eco_window.tcl, 159 DRT-1231
+
+The stage took 43 min and stopped with an error, so no routed figure exists. The pin that has no access point is a scan enable pin of a flop in another bank. We have not yet established whether its net was one of the 72, or an untouched net whose pin access the window copy lost. Unwiring such nets too and routing again is the next step. The four wire-limited pins also need a buffer of their own in the stage. Neither step was run.

@@ -51,7 +51,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 
 - the clock tree at SS: 83.5 ps of skew against 80 and 392.1 ps of insertion against 350 on the routed database (signoff-4), after four constructions; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
 - clock slew at TT on 4 pins, worst 135.55 ps at a map bank's M1 tag flop 27 um from its leaf buffer (signoff-4);
-- signal slew on 34 pins at SS after routing, on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets; the routed repair of the ECO stage (`TSU_ECO_ROUTE=1`) that would fix them has not yet finished a route (`runs/eco_2.rst`);
+- signal slew on 34 pins at SS after routing, on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets; the routed repair of the ECO stage (`TSU_ECO_ROUTE=1`) took the stage's 48 misses to 4 on estimates with 29 buffers, but its detailed route of the 72 touched nets stopped on a pin without an access point at 90% of its first pass (eco-7, `runs/signoff_4.rst`);
 - revision B: its ECO stage patches revision A's `6_final.odb` of signoff-4's build with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2), but the detailed route of the touched nets passed the 12 GB allowed to it within 1.5 min and was stopped (revision A's own route took 28.7 GB), so revision B has no routed database, GDS, timing or views, and `make signoff` does not build it (`runs/eco_b_2.rst`). Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
 - review row V7: the read stage's hold on an op at the FIFO head is untested, and the rule is inherited by revision B (RB6);
