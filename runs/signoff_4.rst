@@ -230,4 +230,4 @@ The four left are the scan enable pins of the clock gate copies on ``net27634`` 
    [ERROR DRT-1231] Pin u_vst.g_bank\[0\].u_bank.g_group\[4\].group_status\[116\]$_DFF_P_/SE does not have access point
    Error: eco_window.tcl, 159 DRT-1231
 
-The stage took 43 min and stopped with an error, so no routed figure exists. The pin that has no access point is a scan enable pin of a flop in another bank. We have not yet established whether its net was one of the 72, or an untouched net whose pin access the window copy lost. Unwiring such nets too and routing again is the next step. The four wire-limited pins also need a buffer of their own in the stage. Neither step was run.
+The stage took 43 min and stopped with an error, so no routed figure exists. The pin that has no access point is a scan enable pin of a flop in another bank (at 103.5, 21.3 um). Its net, ``net26193`` (a scan enable net with 19 loads), is not among the 72 touched nets in ``5_4_eco_touched.txt``. The router therefore stopped on a wired net that the repair never touched. Unwiring such nets too and routing again is the next step. The four wire-limited pins also need a buffer of their own in the stage. Neither step was run.
