@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/tsu.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage function early flow-check ci signoff clean-signoff
+.PHONY: all bench mutants coverage function early flow-check ci signoff signoff-b clean-signoff
 
 all: place
 
@@ -25,12 +25,35 @@ ci:
 	bash .ci/run
 
 # FULL SIGN-OFF
-# From the RTL to GDS, then signoff's own run in both modes and our own scripts.
-# The run writes its figures to runs/signoff.csv. Both verdicts are kept
-# even when the first fails.
+# From the RTL to GDS, then signoff's own run in both modes and our own scripts, for revision A and then for
+# revision B, which its ECO stage builds from revision A's final database (flow/eco_b.mk). Revision B's ECO
+# stage reads only revision A's final database, so it runs beside revision A's sign-off, with its log in
+# build/eco_b.log (its last lines are printed when it fails). Each run writes its figures to runs/signoff.csv.
+# Every verdict is kept even when an earlier one fails; revision B is signed off only if its ECO stage built it.
+REVB_CHECKS = CHECKS_RESULTS=$(REVB_RESULTS) CHECKS_OUT=build/checks/revb \
+	CHECKS_FLOORPLAN_ODB=$(TSU_RESULTS)/2_floorplan.odb CHECKS_FLOORPLAN_REPORT=$(TSU_REPORTS)/floorplan_outline.txt \
+	CHECKS_SYNTH_NETLIST=$(REVB_SYNTH)
+
 signoff: final
+	rm -f build/eco_b.status; \
+	( $(MAKE) --no-print-directory eco-b > build/eco_b.log 2>&1; echo $$? > build/eco_b.status ) & eco_b=$$!; \
 	signoff run $(CONFIG) --record -j $(JOBS) --out build/signoff/tsu; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$eco_b; \
+	if [ "$$(cat build/eco_b.status 2>/dev/null)" = 0 ]; then \
+	  echo "revision B: ECO stage built (log build/eco_b.log)"; \
+	  signoff run signoff/tsu_revb.toml --record -j $(JOBS) --out build/signoff/revb || status=1; \
+	  $(MAKE) --no-print-directory own-checks $(REVB_CHECKS) || status=1; \
+	else \
+	  tail -n 40 build/eco_b.log; \
+	  echo "revision B: its ECO stage failed (log build/eco_b.log), so it is not signed off"; status=1; \
+	fi; \
+	exit $$status
+
+# Revision B alone, on the revision A database that the build folder holds.
+signoff-b: eco-b
+	signoff run signoff/tsu_revb.toml --record -j $(JOBS) --out build/signoff/revb; status=$$?; \
+	$(MAKE) --no-print-directory own-checks $(REVB_CHECKS) || status=1; \
 	exit $$status
 
 include model/model.mk

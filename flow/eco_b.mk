@@ -82,11 +82,24 @@ REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 eco-b: $(REVB_RESULTS)/6_final.gds
 
-$(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl
+# The touched nets are routed in a window copy as in revision A's ECO stage (flow/flow.mk), and spliced back.
+REVB_ECO_ROUTE = $(REVB_ORFS) TSU_ECO_ROUTE=1 TSU_ECO_SDC=5_route_start.sdc
+
+$(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl flow/eco_common.tcl \
+		flow/eco_window.tcl flow/eco_unwire.tcl flow/eco_splice.tcl
 	mkdir -p $(REVB_RESULTS)
+	rm -f $@
 	cp $(REVB_START_ODB) $(REVB_RESULTS)/5_route_start.odb
 	cp $(REVB_START_SDC) $(REVB_RESULTS)/5_route_start.sdc
 	$(REVB_ORFS) run RUN_SCRIPT=$(abspath flow/eco_b.tcl) RUN_LOG_NAME_STEM=5_4_eco_b REVB_PATCH=$(abspath $(REVB_PATCH))
+	for attempt in 1 2 3 4 5 6; do \
+		$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_window.tcl) RUN_LOG_NAME_STEM=5_4_eco_window_$$attempt || exit 1; \
+		test -f $(REVB_RESULTS)/5_4_eco_retry.txt || exit 0; \
+		test $$attempt -lt 6 || { echo "ECO-B: the window route still stops after $$attempt attempts"; exit 1; }; \
+		$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_unwire.tcl) RUN_LOG_NAME_STEM=5_4_eco_unwire_$$attempt || exit 1; \
+	done
+	$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_splice.tcl) RUN_LOG_NAME_STEM=5_4_eco_splice
+	test -f $@
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/5_route.odb
 	$(REVB_ORFS) do-finish

@@ -3,6 +3,9 @@ load_design 5_route_start.odb 5_route_start.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(TSU_ROOT)/flow/eco_common.tcl
+# The vias and patches of every wire as loaded; the splice session holds each untouched net to them.
+set signatures [wire_signatures $block]
 
 # START
 set start_place [dict create]
@@ -300,28 +303,29 @@ if {$unguided > 0} {
   error "ECO-B: $unguided touched nets have no guide"
 }
 
-# DETAILED ROUTE
-# Every other net keeps its wire and loses its guides, so that only the touched nets have guides. With
-# the guides of all nets the router assigned tracks to every net of the die. Pin access must run again,
-# since the new cells have no access points (the router aborts in GuideProcessor::coverPins with
-# -no_pin_access). Either way the session passed 12 GB within minutes of its first pass on this design.
+# HANDOVER
+# Every other net keeps its wire and loses its guides, so that only the touched nets have guides. A
+# detailed route of the whole die passed 12 GB within minutes of its first pass on this design, with or
+# without the other nets' guides. The touched nets are therefore routed as revision A's ECO stage routes its
+# repair: in a copy that keeps only their surroundings (eco_window.tcl, with eco_unwire.tcl for nets whose
+# pins the router cannot reach), and spliced back into this database (eco_splice.tcl, which also fills).
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
     $net clearGuides
   }
 }
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "ECO-B: nets left unrouted"
-}
-
-# FINISH
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+file delete -force $::env(RESULTS_DIR)/5_4_eco_window.def $::env(RESULTS_DIR)/5_4_eco_retry.txt
+set file [open $::env(RESULTS_DIR)/5_4_eco_touched.txt w]
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
+    puts $file [list $name]
+  }
+}
+close $file
+set file [open $::env(RESULTS_DIR)/5_4_eco_signatures.txt w]
+dict for {name signature} $signatures {
+  puts $file [list $name {*}$signature]
+}
+close $file

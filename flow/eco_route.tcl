@@ -72,6 +72,57 @@ foreach inst [$block getInsts] {
 # keep 5 ps.
 remove_fillers
 repair_design -slew_margin 10 -verbose
+
+# WIRE-LIMITED LOADS
+# repair_design leaves loads whose slew the wire itself sets: in eco-7, four clock-gate SE pins at the far
+# end of a BUFx16f scan enable net that spans 43 by 58 um. Each net with such loads gets one buffer at the
+# centre of them, which then drives them over short wires; the driver's wire ends at one input.
+proc slew_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 100000 -digits 3}
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc find_load_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "ECO: no single pin for the slew violator $name"
+  }
+  return $pin
+}
+set far [dict create]
+foreach name [lsort -unique [slew_violators]] {
+  set pin [find_load_pin $name]
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $far {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / double([$block getDbUnitsPerMicron])}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / double([$block getDbUnitsPerMicron])}]
+  incr index
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_far_$index -net_name eco_far_net_$index
+  puts "eco far-load buffer eco_far_$index at $x $y for [llength $pins] loads of $net"
+}
+puts "eco far-load buffers: $index"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -max_buffer_percent 0.2 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin 5 -max_buffer_percent 0.2 -verbose
 

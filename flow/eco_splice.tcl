@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if {![env_var_equals TSU_ECO_ROUTE 1] || ![file exists $::env(RESULTS_DIR)/5_4_eco_repaired.odb]} {
   exit
 }
-load_design 5_4_eco_repaired.odb 5_1_grt.sdc
+load_design 5_4_eco_repaired.odb [expr {[env_var_exists_and_non_empty TSU_ECO_SDC] ? $::env(TSU_ECO_SDC) : "5_1_grt.sdc"}]
 set block [ord::get_db_block]
 source $::env(TSU_ROOT)/flow/eco_common.tcl
 

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if {![env_var_equals TSU_ECO_ROUTE 1] || ![file exists $::env(RESULTS_DIR)/5_4_eco_repaired.odb]} {
   exit
 }
-load_design 5_4_eco_repaired.odb 5_1_grt.sdc
+load_design 5_4_eco_repaired.odb [expr {[env_var_exists_and_non_empty TSU_ECO_SDC] ? $::env(TSU_ECO_SDC) : "5_1_grt.sdc"}]
 set block [ord::get_db_block]
 source $::env(TSU_ROOT)/flow/eco_common.tcl
 
@@ -136,8 +136,11 @@ puts "eco window copy: [dict size $kept] nets and [dict size $cells] cells kept,
 set signatures [wire_signatures $block]
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of an untouched net next to a new cell. That net then loses
-# its wire as well, joins the touched nets and the route is run again.
+# The router can stop with DRT-1231 on a pin of an untouched net that is still wired: a worker that takes
+# the net up finds none of the pin's access points inside its box (eco-7 stopped so at 90% of the first
+# pass, on a scan enable net). Such a net has no guide and may run past the windows, so it cannot be routed
+# in this copy. Its name goes to 5_4_eco_retry.txt and the session ends without a DEF; the stage then
+# unwires it in the full database, routes it globally and builds the copy again (flow.mk).
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -145,17 +148,32 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+file delete -force $::env(RESULTS_DIR)/5_4_eco_retry.txt
+if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set retry [dict create]
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell for the pin $pin that the router reports"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
+      error "ECO: the router stopped on $pin, which is not on an untouched net: $message"
+    }
+    dict set retry [$net getName] 1
+    puts "eco route stopped at $pin, net [$net getName] goes back to the router"
+  }
+  if {[dict size $retry] == 0} {
     error $message
   }
-  set split [string last / $pin]
-  set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  puts "eco route attempt $attempt stopped at $pin, net [$net getName] unwired"
-  dict set touched [$net getName] 1
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set file [open $::env(RESULTS_DIR)/5_4_eco_retry.txt w]
+  foreach name [dict keys $retry] {
+    puts $file [list $name]
   }
+  close $file
+  exit
 }
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"

@@ -55,7 +55,7 @@ $(TSU_STAMPS)/route: $(TSU_RESULTS)/5_1_grt.odb tsu-stage-inputs
 $(TSU_STAMPS)/eco: $(TSU_RESULTS)/5_3_fillcell.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE) TSU_ECO_ROUTE=$(TSU_ECO_ROUTE)" $(TSU_RESULTS)/5_3_fillcell.odb \
 		$(TSU_RESULTS)/5_1_grt.sdc $(TSU_REPORTS)/5_route_drc.rpt flow/eco.tcl flow/eco_timing.tcl \
-		flow/eco_common.tcl flow/eco_route.tcl flow/eco_window.tcl flow/eco_splice.tcl flow/eco_report.tcl
+		flow/eco_common.tcl flow/eco_route.tcl flow/eco_window.tcl flow/eco_unwire.tcl flow/eco_splice.tcl flow/eco_report.tcl
 
 $(TSU_STAMPS)/final: $(TSU_RESULTS)/5_route.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/5_route.odb flow/layer_rc.tcl
@@ -82,13 +82,20 @@ $(TSU_RESULTS)/5_3_fillcell.odb: $(TSU_STAMPS)/route
 
 # The router's last markers and the last setup and hold misses are repaired on the routed database, the
 # latter with extracted parasitics. With nothing to repair the stage passes the database through. Sizing,
-# buffering and the detailed route of the nets that they change run only with TSU_ECO_ROUTE = 1.
+# buffering and the detailed route of the nets that they change run only with TSU_ECO_ROUTE = 1. The window
+# route is built again, up to six times, while its router stops on pins of untouched nets (eco_unwire.tcl).
 TSU_ECO_ROUTE ?= 0
 $(TSU_RESULTS)/5_route.odb: $(TSU_STAMPS)/eco
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing
 	TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route
-	TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_window.tcl) RUN_LOG_NAME_STEM=5_4_eco_window
+	for attempt in 1 2 3 4 5 6; do \
+		TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_window.tcl) \
+			RUN_LOG_NAME_STEM=5_4_eco_window_$$attempt || exit 1; \
+		test -f $(TSU_RESULTS)/5_4_eco_retry.txt || exit 0; \
+		test $$attempt -lt 6 || { echo "ECO: the window route still stops after $$attempt attempts"; exit 1; }; \
+		$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_unwire.tcl) RUN_LOG_NAME_STEM=5_4_eco_unwire_$$attempt || exit 1; \
+	done
 	TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_splice.tcl) RUN_LOG_NAME_STEM=5_4_eco_splice
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_fast CORNERS=fast
