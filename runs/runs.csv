@@ -86,3 +86,9 @@ eco-b-2c,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route wit
 eco-b-2d,5624689 with eco/revb.patch (start 5_3_fillcell),ECO detailed route with -no_pin_access: router aborted in GuideProcessor::coverPins,,,,,,,,eco_b_2.rst
 eco-b-2,5624689 with eco/revb.patch (start 6_final),ECO placement (112 added; 0 moved; frozen equiv rtl gatesim and goals pass on it); detailed route stopped at 12.2 GB,,,,,,,,eco_b_2.rst
 eco-7,4245d6c (signoff-4's build; flow of eef9416 with TSU_ECO_ROUTE=1),ECO routed repair: 48 slew misses to 4 on estimates with 29 buffers; window detailed route stopped on DRT-1231 at 90% of its first pass (17.4 GB),0.0051,0,0.0053,,,,,signoff_4.rst
+signoff-6,4245d6c (clean checkout of 50e8873),make signoff of revision A: lost in global route when the machine was replaced,,,,,,,,signoff_7.rst
+eco-8,4245d6c (signoff-4's build in eco-7's state; window retry of 00e8092),ECO window route: attempt 1 stopped on DRT-1231 at net26193 (untouched); retry reached attempt 2's later passes with 6 to 9 violations; lost with the machine,,,,,,,,signoff_7.rst
+eco-b-3,4245d6c with eco/revb.patch (start 6_final of signoff-4's build; flow of 00e8092),ECO-B window route: 112 added; 0 moved; attempt 1 stopped on DRT-1231 at net26193 (untouched); attempt 2 lost with the machine,,,,,,,,signoff_7.rst
+synth-17,4245d6c (clean checkout of 00e8092),synthesis,,,,,,18941.2,142710,signoff_7.rst
+place-13,4245d6c (clean checkout of 00e8092),detailed placement,0.011,0,,,,20965.2,140653,signoff_7.rst
+grt-12,4245d6c (clean checkout of 00e8092),global route,,,,0 (33.61%),,,,signoff_7.rst

@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is the routed design of signoff-4 without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is not signed off, and release 1.0 has not been cut.** The figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL, for two faults of our sign-off configuration that the same database does not have: a stale list of merged registers stopped the RTL comparison, and a pending row for slack remained although slack passed. Once both were corrected (commits ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5), and our own clock tree check misses skew and insertion at SS. Revision B is not part of `make signoff` yet. Every row names its run, and `runs/runs.csv` names each run's commit.
+**Status: revision A is not signed off, and release 1.0 has not been cut.** The figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL, for two faults of our sign-off configuration that the same database does not have: a stale list of merged registers stopped the RTL comparison, and a pending row for slack remained although slack passed. Once both were corrected (commits ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5), and our own clock tree check misses skew and insertion at SS. Since commit 00e8092 `make signoff` builds and signs off revision B as well, after revision A's final database; no run of that command has finished yet. Its first run (signoff-6) and the window route retries (eco-8, eco-b-3) were lost when the machine was replaced, and the second (signoff-7, a clean checkout of 00e8092) ran about twice as slowly as signoff-4 on the replacement machine and had reached detailed routing, with signoff-4's figures repeated up to global route, when this README was written (`runs/signoff_7.rst`). Every row names its run, and `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
@@ -52,7 +52,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - the clock tree at SS: 83.5 ps of skew against 80 and 392.1 ps of insertion against 350 on the routed database (signoff-4), after four constructions; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
 - clock slew at TT on 4 pins, worst 135.55 ps at a map bank's M1 tag flop 27 um from its leaf buffer (signoff-4);
 - signal slew on 34 pins at SS after routing, on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets; the routed repair of the ECO stage (`TSU_ECO_ROUTE=1`) took the stage's 48 misses to 4 on estimates with 29 buffers, but its detailed route of the 72 touched nets stopped on a pin without an access point at 90% of its first pass (eco-7, `runs/signoff_4.rst`);
-- revision B: its ECO stage patches revision A's `6_final.odb` of signoff-4's build with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2), but the detailed route of the touched nets passed the 12 GB allowed to it within 1.5 min and was stopped (revision A's own route took 28.7 GB), so revision B has no routed database, GDS, timing or views, and `make signoff` does not build it (`runs/eco_b_2.rst`). Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
+- revision B: its ECO stage patches revision A's `6_final.odb` with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). A detailed route of the whole database passed every memory limit tried, so the touched nets are now routed in a window copy, as in revision A's routed repair. In eco-b-3 that route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net (`net26193`), the same pin that stopped revision A's routed repair (eco-7, eco-8); the stage now unwires such a net, routes it globally and routes the window again, and eco-8 got past that stop, but both runs were lost with the machine before they ended (`runs/signoff_7.rst`). So revision B has no routed database, GDS, timing or views yet. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
 - review row V7: the read stage's hold on an op at the FIFO head is untested, and the rule is inherited by revision B (RB6);
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
@@ -68,8 +68,9 @@ Synthesis of the frozen RTL gave 142,710 cells in synth-15 and again in the clea
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; with `TSU_ECO_ROUTE=1` it also sizes and buffers and reroutes the touched nets, which has not yet finished |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization) |
-| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`; `make revb-bench` runs its bench. The stage stops in its detailed route (`runs/eco_b_2.rst`) |
+| `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization); beside that sign-off, `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. About 3 h 25 min for revision A in signoff-4; no run of both revisions has finished |
+| `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`, routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, then fills and writes GDS; `make revb-bench` runs its bench. No run of the stage has yet finished its route (`runs/signoff_7.rst`) |
 | `make views` | the hand-off views of a final database: GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file |
 | `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
