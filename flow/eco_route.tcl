@@ -75,8 +75,12 @@ repair_design -slew_margin 10 -verbose
 
 # WIRE-LIMITED LOADS
 # repair_design leaves loads whose slew the wire itself sets: in eco-7, four clock-gate SE pins at the far
-# end of a BUFx16f scan enable net that spans 43 by 58 um. Each net with such loads gets one buffer at the
-# centre of them, which then drives them over short wires; the driver's wire ends at one input.
+# end of a BUFx16f scan enable net that spans 43 by 58 um. Each net with such loads gets one buffer halfway
+# between its driver and the centre of those loads, which splits the wire's RC in two; the loads then hang on
+# the buffer. Ports and cells marked dont_touch (the spares) are left as they are. This block has been run
+# only as a test of its mechanics, on signoff-7's globally routed database with the slew limit set to 0.2 ps so
+# that 574,992 pins violate: it ran without error and placed 145,302 buffers. An earlier version stopped
+# there on ports and on the spares' dont_touch loads. What it gains on a routed database has not been seen.
 proc slew_violators {} {
   tee -quiet -variable text {report_check_types -max_slew -violators -max_count 100000 -digits 3}
   set names {}
@@ -99,28 +103,47 @@ proc find_load_pin {name} {
 }
 set far [dict create]
 foreach name [lsort -unique [slew_violators]] {
+  # A port's slew is the die's to drive or to load; it has no load pin to buffer here.
+  if {[llength [get_ports -quiet $name]] == 1} {
+    puts "eco far-load: port $name left as it is"
+    continue
+  }
   set pin [find_load_pin $name]
   if {[get_property $pin direction] ne "input"} {
     continue
   }
-  dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+  set iterm [sta::sta_to_db_pin $pin]
+  set dbnet [$iterm getNet]
+  if {$dbnet eq "NULL" || [$dbnet isDoNotTouch] || [[$iterm getInst] isDoNotTouch]} {
+    puts "eco far-load: dont_touch load $name left as it is"
+    continue
+  }
+  dict lappend far [$dbnet getName] $pin
 }
 set index 0
+set units [expr {double([$block getDbUnitsPerMicron])}]
 dict for {net pins} $far {
   set xs {}
   set ys {}
   foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / double([$block getDbUnitsPerMicron])}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / double([$block getDbUnitsPerMicron])}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] dx dy
+      set x [expr {($x + $dx) / 2.0}]
+      set y [expr {($y + $dy) / 2.0}]
+      break
+    }
+  }
   incr index
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [list [expr {$x / $units}] [expr {$y / $units}]] \
     -buffer_name eco_far_$index -net_name eco_far_net_$index
-  puts "eco far-load buffer eco_far_$index at $x $y for [llength $pins] loads of $net"
+  puts "eco far-load buffer eco_far_$index at [expr {$x / $units}] [expr {$y / $units}] for [llength $pins] loads of $net"
 }
 puts "eco far-load buffers: $index"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -max_buffer_percent 0.2 -verbose
