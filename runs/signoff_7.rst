@@ -33,7 +33,9 @@ Commit 00e8092:
 - ``flow/eco_unwire.tcl`` takes the wires off those nets in the full repaired database, routes globally (only nets without wires are routed) and adds them to the touched nets, so that the next window copy routes them with windows of their own. ``flow/flow.mk`` and ``flow/eco_b.mk`` run the window route up to six times, with this step between attempts, and fail the stage after the sixth.
 - Revision B's ECO stage routes its touched nets through the same window copy and splice as revision A's routed repair, instead of a detailed route of the whole database, which passed every memory limit tried (eco-b-2).
 - ``make signoff`` now builds revision B after revision A's final database, beside revision A's sign-off, and signs it off with ``signoff/tsu_revb.toml`` and our own checks; ``make signoff-b`` does the revision B part alone.
-- The routed repair (``TSU_ECO_ROUTE=1``) puts one buffer at the centre of the loads whose slew the wire sets (in eco-7, four clock gate copies' scan enable pins at the far end of a 43 by 58 um net). This part has not been run.
+- The routed repair (``TSU_ECO_ROUTE=1``) puts one buffer at the centre of the loads whose slew the wire sets (in eco-7, four clock gate copies' scan enable pins at the far end of a 43 by 58 um net). This part has not been run on a routed database.
+
+Commit 686a23e: the far-load block was run alone as a test of its mechanics, on a copy of signoff-7's ``5_1_grt.odb`` with placement estimates and the design's slew limit set to 0.2 ps, so that nearly every pin violates (574,992). The first version stopped on the first violator, the ``clk`` port (``ECO: no single pin for the slew violator clk``); with ports skipped it stopped after 11,965 buffers on a spare cell's dont_touch input (``RSZ-3006 Failed to insert buffer before loads for net spare_alloc_tie_lo``). With both skipped it ran to its end and placed 145,302 buffers. The buffer now sits halfway between the net's driver and the centre of the failing loads, which splits the wire's RC, since a buffer at the loads would still see the whole wire at its input. That test says nothing about what the block gains at the real limit, which needs a routed database.
 
 signoff-7: both revisions from a clean checkout of 00e8092
 -----------------------------------------------------------
