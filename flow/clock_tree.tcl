@@ -29,8 +29,11 @@ proc term_location {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Groups of terms by recursive bisection across the longer side of their box. With a size the groups hold
-# at most that many terms and span at most the limit, with a count they are that many of about equal size.
+# Groups of terms by recursive bisection across the longer side of their box. The groups hold at most the
+# given number of terms and span at most the limit (half the perimeter of their box), however few they hold:
+# a group of three whose third register lay 27 um from the other two was let through by an earlier
+# exception for groups of four or fewer, and its far register had a clock slew of 135.55 ps at TT after
+# routing, against 60 ps (signoff-4). A register far from every other one now gets a leaf of its own.
 proc bisect {terms size span} {
   set xs {}
   set ys {}
@@ -44,7 +47,7 @@ proc bisect {terms size span} {
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
   set count [llength $terms]
-  if {$count <= $size && ($width + $height <= $span || $count <= 4)} {
+  if {$count <= $size && $width + $height <= $span} {
     return [list $terms]
   }
   set groups [expr {max(2, int(ceil(double($count) / $size)))}]

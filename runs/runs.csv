@@ -92,3 +92,5 @@ eco-b-3,4245d6c with eco/revb.patch (start 6_final of signoff-4's build; flow of
 synth-17,4245d6c (clean checkout of 00e8092),synthesis,,,,,,18941.2,142710,signoff_7.rst
 place-13,4245d6c (clean checkout of 00e8092),detailed placement,0.011,0,,,,20965.2,140653,signoff_7.rst
 grt-12,4245d6c (clean checkout of 00e8092),global route,,,,0 (33.61%),,,,signoff_7.rst
+route-4,4245d6c (clean checkout of 00e8092),detailed route: 0 violations after the last pass; 2 h 13 min 36 s at 12 threads; 28.1 GB; lost with the machine during eco-9,,,,,0,,,signoff_7.rst
+eco-9,4245d6c (clean checkout of 00e8092),ECO threshold swaps: setup -0.073 ns at SS before; 337 to 3 failing endpoints in 9 rounds; lost with the machine,-0.073,-6.365,0.005,,,,,signoff_7.rst

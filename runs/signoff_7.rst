@@ -72,8 +72,13 @@ signoff-7: both revisions from a clean checkout of 00e8092
      - 33.61% of resources, no overflow, as grt-11
    * - detailed route
      - route-4
-     - 
-     - (69 min)
-     - first pass 33 min 20 s at 12 threads (cpu 6 h 20 min), 66,972 violations, 25.9 GB peak
+     - 18:33
+     - 2 h 13 min 36 s (69 min)
+     - first pass 33 min 20 s at 12 threads (cpu 6 h 20 min), 66,972 violations; 14 before the last pass and 0 after it; cpu 24 h 24 min, 28.1 GB peak; 1,523,363 um of wire, 2,056,566 vias
+   * - ECO on the routed database
+     - eco-9
+     - (lost)
+     - (37 min)
+     - started 18:36; before: setup -0.073 ns at SS (TNS -6.365 ns), hold +0.026 ns at SS and +0.005 ns at FF; threshold swap rounds 1 to 9 took the failing endpoints from 337 to 3 (19, 13, 9, 7, 5, 4, 1, 1 and 1 cells swapped), the same path as eco-6 in signoff-4; last read at 19:10, still in its rounds
 
-At this pace revision A's sign-off ends after the session's time, so signoff-7 gives no verdict in this record.
+signoff-7 ended there: the machine was replaced while eco-9 ran, and its build folder was lost with it. It gives no verdict. Its stages up to the routed database repeated signoff-4's figures at the same thread count, at about twice the wall time.
