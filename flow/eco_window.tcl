@@ -135,6 +135,41 @@ foreach inst [$block getInsts] {
 puts "eco window copy: [dict size $kept] nets and [dict size $cells] cells kept, $removed_nets nets and $removed_cells cells removed"
 set signatures [wire_signatures $block]
 
+# The points of every kept wire before the route, so that the points that the router adds to a neighbour can
+# be told from those that it keeps.
+proc wire_points {wire} {
+  set decoder [odb::dbWireDecoder]
+  set points {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 4} {
+      lappend points [join [lrange [$decoder getPoint] 0 1] ,]
+    } elseif {$opcode == 5} {
+      lappend points [join [lrange [$decoder getPoint_ext] 0 1] ,]
+    }
+  }
+  return [lsort -unique $points]
+}
+set points_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    dict set points_before [$net getName] [wire_points [$net getWire]]
+  }
+}
+proc in_some_window {x y} {
+  set key [expr {$x / $::bin}],[expr {$y / $::bin}]
+  if {![dict exists $::bins $key]} {
+    return 0
+  }
+  foreach number [dict get $::bins $key] {
+    lassign [lindex $::windows $number] u0 v0 u1 v1
+    if {$u0 <= $x && $x <= $u1 && $v0 <= $y && $y <= $v1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin of an untouched net that is still wired: a worker that takes
 # the net up finds none of the pin's access points inside its box (eco-7 stopped so at 90% of the first
@@ -190,17 +225,45 @@ if {[file exists $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt]} {
 }
 puts "eco routing markers left: $markers"
 
-# A neighbour that the router moved here would not match its wire in the full database, so none may move.
-set moved 0
+# NEIGHBOURS
+# The router reworks the neighbours of its markers too, whatever their wire type. A neighbour is whole in
+# this copy, with every cell on it, so its new wire goes back to the full database with the touched nets,
+# as long as every point that the router added to it lies inside a window: outside them this copy lacks the
+# cells and nets that were removed, and a wire there could short to them. A neighbour that left the windows
+# stops the stage.
+set moved {}
+set outside 0
 set after [wire_signatures $block]
 dict for {name signature} $signatures {
-  if {![dict exists $touched $name] && (![dict exists $after $name] || [dict get $after $name] ne $signature)} {
-    puts "eco neighbour moved: $name"
-    incr moved
+  if {[dict exists $touched $name] || ([dict exists $after $name] && [dict get $after $name] eq $signature)} {
+    continue
   }
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    error "ECO: the router took the wire off the untouched net $name"
+  }
+  set old [dict get $points_before $name]
+  foreach point [wire_points $wire] {
+    if {[lsearch -sorted -exact $old $point] < 0} {
+      lassign [split $point ,] x y
+      if {![in_some_window $x $y]} {
+        puts "eco neighbour $name has a new point at ($x, $y) outside the windows"
+        incr outside
+        break
+      }
+    }
+  }
+  lappend moved $name
 }
-if {$moved > 0} {
-  error "ECO: the router moved $moved untouched nets in the window copy"
+puts "eco neighbours that the router reworked: [llength $moved]"
+foreach name [lrange $moved 0 19] {
+  puts "eco reworked neighbour: $name"
+}
+if {$outside > 0} {
+  error "ECO: the router reworked $outside untouched nets outside the windows"
+}
+foreach name $moved {
+  dict set touched $name 1
 }
 set file [open $::env(RESULTS_DIR)/5_4_eco_touched.txt w]
 foreach name [dict keys $touched] {
