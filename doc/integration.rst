@@ -8,7 +8,7 @@ The figures below come from revision A, the routed database that one ``make sign
 Hand-off views
 --------------
 
-``make views`` builds the views of one routed database into ``build/views/REVISION``. It takes the results folder and the revision name as ``TSU_VIEWS_RESULTS`` and ``TSU_VIEWS_REVISION`` (``A`` by default, from the flow's own results), and it never starts the flow, so the database must be final first. None of the views is committed.
+``make views`` builds the views of revision A and then of revision B into ``build/views/A`` and ``build/views/B``, and fails where a revision's final database is missing. ``make views-one`` builds one revision's views; it takes the results folder and the revision name as ``TSU_VIEWS_RESULTS`` and ``TSU_VIEWS_REVISION`` (``A`` by default, from the flow's own results). Neither starts the flow, so each database must be final first. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ The ECO adds at most 150 cells, moves at most 1% of the placed cells, and keeps 
 - the scan chains may grow by the new flops, and the tester must take the chain lengths from revision B's own stitch report,
 - software sees versions freed earlier, so ``POOL_FREE`` recovers sooner.
 
-Revision B's ECO stage patches revision A's final database with 112 added cells and moves none (eco-b-2), and sign-off proves the patched netlist equal to the resynthesized netlist of revision B's RTL on every register. The stage does not yet finish its detailed route: a route of the whole database passed every memory limit tried, and the route of the touched nets in a window copy, which the stage now uses, stopped once on a pin of an untouched net before its retry was lost with the machine (eco-b-3). So revision B has no routed database and none of its views exists. They will be made with ``make views TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``. The patch adds no register, so the scan chains keep revision A's lengths.
+Revision B's ECO stage patches revision A's final database with 112 added cells and moves none (eco-b-2), and sign-off proves the patched netlist equal to the resynthesized netlist of revision B's RTL on every register. The stage does not yet finish its detailed route: a route of the whole database passed every memory limit tried, and the route of the touched nets in a window copy, which the stage now uses, stopped once on a pin of an untouched net before its retry was lost with the machine (eco-b-3). So revision B has no routed database and none of its views exists. They will be made by ``make views`` (or ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``). The patch adds no register, so the scan chains keep revision A's lengths.
 
 What is not signed off
 ----------------------

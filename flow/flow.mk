@@ -126,8 +126,10 @@ flow-check: $(PLACED_ODB)
 tsu-stage-inputs: ;
 
 # HAND-OFF VIEWS
-# Built from a results folder as it stands, with no rule back into the flow, so the revision's database must
-# be final first. Revision B: make views TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B
+# Built from a results folder as it stands, with no rule back into the flow, so each revision's database
+# must be final first. make views builds revision A's views and then revision B's (from the results of its
+# ECO stage, flow/eco_b.mk), and fails where a revision's final database is missing. make views-one builds
+# one revision: make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B
 TSU_VIEWS_REVISION ?= A
 TSU_VIEWS_RESULTS ?= $(TSU_RESULTS)
 TSU_VIEWS_FROM = $(abspath $(TSU_VIEWS_RESULTS))
@@ -139,8 +141,12 @@ TSU_VIEWS_RUN = $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) LOG_DIR=$(T
 TSU_VIEWS_CORNER_ss = slow
 TSU_VIEWS_CORNER_ff = fast
 
-.PHONY: views
-views: $(addprefix $(TSU_VIEWS_DIR)/,$(TSU_VIEWS_FILES))
+.PHONY: views views-one
+views:
+	$(MAKE) --no-print-directory views-one TSU_VIEWS_REVISION=A
+	$(MAKE) --no-print-directory views-one TSU_VIEWS_REVISION=B TSU_VIEWS_RESULTS=$(REVB_RESULTS)
+
+views-one: $(addprefix $(TSU_VIEWS_DIR)/,$(TSU_VIEWS_FILES))
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/views_check.tcl) LOG_DIR=$(TSU_VIEWS_DIR)/logs \
 		RUN_LOG_NAME_STEM=views_check_abstract TSU_VIEWS_OUT=$(TSU_VIEWS_DIR) TSU_VIEWS_CHECK=abstract
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/views_check.tcl) LOG_DIR=$(TSU_VIEWS_DIR)/logs \

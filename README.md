@@ -71,7 +71,7 @@ Synthesis of the frozen RTL gave 142,710 cells in synth-15 and again in the clea
 | `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization); beside that sign-off, `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. About 3 h 25 min for revision A in signoff-4; no run of both revisions has finished |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`, routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, then fills and writes GDS; `make revb-bench` runs its bench. No run of the stage has yet finished its route (`runs/signoff_7.rst`) |
-| `make views` | the hand-off views of a final database: GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file |
+| `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
 | `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
 
