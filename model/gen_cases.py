@@ -1681,6 +1681,73 @@ def throughput_review(case):
         case.close(3)
     case.drain()
 
+    # V7: case M1 with the bank's pool empty and a writer waiting for a grant, in every bank. The
+    # read-write's row read queues behind walk reads that wait for the wake queue, its new version
+    # N is freed and granted to the writer at once, and N's new fresh row joins the FIFO right
+    # behind the read. Two read-writes released just before it fill the predecessor queue, so the
+    # read stage reads N's old row again while the fresh row waits at the head. The predecessor's
+    # release must come from the old row, and the writer's reader must be woken from the new one.
+    # Group 15 is still open from the early count cases.
+    case.close(15)
+    for bank in range(4):
+        upper = 0x2AD_1000 + bank
+        address = line_at(bank, 90, upper)
+        others = [line_at(bank, 91 + k, upper) for k in range(2)]
+        for line in [address] + others:
+            case.task([(ref.WRITE, line)], exec_cycles=4)
+            case.task([(ref.READ, line)], group=3)
+        case.offer()
+        case.quiet(60)
+        lines = [[line_at(bank, 16 + 4 * k + n, upper) for n in range(4)] for k in range(6)]
+        producers = [case.task([(ref.WRITE, x) for x in group], group=1, exec_cycles=4) for group in lines]
+        for _ in range(2):
+            for group in lines:
+                case.task([(ref.READ, x) for x in group], group=4, exec_cycles=4)
+        read_write = case.task([(ref.READ_WRITE, address)], group=2, exec_cycles=4)
+        for line in others:
+            case.task([(ref.READ_WRITE, line)], group=2, exec_cycles=4)
+        next_writer = case.task([(ref.WRITE, address)], exec_cycles=4)
+        case.offer()
+        case.wait_held(read_write)
+        case.wait_held(producers[-1])
+        case.wait_dispatched(next_writer)
+        case.quiet(60)
+
+        # Held writers take every version of the bank that is still free.
+        live = case.versions // ref.BANKS - len(case.model.free[bank])
+        reserve = ref.BANKS * live
+        count = (case.versions - reserve) // ref.BANKS
+        first = len(case.records)
+        for row in range(count):
+            case.task([(ref.WRITE, line_at(bank, row, upper + 0x10))], group=4, exec_cycles=4)
+        case.fill(first, count, ref.BANKS, reserve)
+        case.quiet(100)
+        late_line = line_at(bank, 250, upper + 0x20)
+        writer = case.task([(ref.WRITE, late_line)], group=15, exec_cycles=4)
+        reader = case.task([(ref.READ, late_line)], exec_cycles=4)
+        case.offer()
+        case.quiet(60)
+        case.not_dispatched(writer)
+
+        # Producers first, so that their walk reads are ahead of the read-writes' row reads.
+        case.open(1)
+        case.cycles(1)
+        case.open(2)
+        case.wait_held(writer)
+        case.quiet(60)
+        case.not_dispatched(reader)
+        case.open(15)
+        case.wait_dispatched(reader)
+        case.open(4)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+        case.open(3)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+        for group in (1, 2, 3, 4, 15):
+            case.close(group)
+        case.drain()
+
 
 def banks(case):
     rng = case.rng
