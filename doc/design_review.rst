@@ -286,7 +286,7 @@ Review of the throughput change
 
 The throughput change (16-row VST row buffer with fresh rows written back last, row reads that bypass it through a read stage, the paired ``REL_W`` and ``REL_NWD`` entry, retire credits with the capacity check in map M1, the drain queue of three tasks, the shared row select, the port priority on a shared row and ``STATUS.IDLE`` waiting for the banks) was reviewed by reading the RTL against the specification, cycle by cycle, for ordering and ownership faults. Each suspect became a case of the review run (review cases T1 to T6 in the generator, not the rows of the same names above) or was traced with an event monitor built beside the bench, which is not part of the repository because the bench may not reach inside the design. Bench results are from ``make bench JOBS=3`` at d15a167 and monitor figures from the same RTL. The run record is *Review of the throughput change* in ``runs/``.
 
-No case failed on the RTL. Four rows were left without a functional fault: V5 and V6 left a statement of the interface or the specification untrue and V8 a wording of the specification, and those texts have since been corrected, while V7 is an ordering rule that nothing tests and stays open.
+No case failed on the RTL. Four rows were left without a functional fault: V5 and V6 left a statement of the interface or the specification untrue and V8 a wording of the specification, and those texts have since been corrected. V7 was an ordering rule that no run reached. Review case V7 now reaches it, and the hold that it names turned out not to be needed.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +337,9 @@ No case failed on the RTL. Four rows were left without a functional fault: V5 an
    * - V7
      - The read stage reads the macro again while its wake or predecessor output is full, and an op at the FIFO head on the stage's row must then wait (``head_blocked``). Only case M1 can put such an op there: the stage holds a read-write's row read, its new version has been freed, granted again, and its new fresh row reaches the head, which could be written back before the stage reads the row again. Over the 12 runs the stage read again once (readwrite, bank 0) and ``head_blocked`` was never 1 with an op at the head. The pipeline model does not reach case M1, so neither the models nor the bench check this rule.
      - low
-     - None in the RTL. A directed case needs the predecessor queue full for longer than a free, a reclaim, a grant and a rename take. That may not be reachable, because the usual reason for a full predecessor queue is a full free FIFO, which also holds back the reclaim of the freed version. Not written.
-     - none
-     - open, not covered
+     - None in the RTL. The case does not need a long hold of the predecessor queue. The row read can wait in the FIFO behind walk reads while N is freed, granted to a writer that waits for the bank's last version and renamed, and the fresh row then joins the FIFO right behind the read. The hold is not what keeps the read right, though. A write-back takes the macro only in a cycle in which the stage does not read again, and the stage finishes in every such cycle, so no row can reach the macro between the stage's first read and its last.
+     - review (case V7, every bank, both revisions), monitor
+     - closed: in every bank of both revisions the new grant's fresh row waits at the head for two cycles, the first while the stage reads again with the predecessor queue full. The review run fails on a copy of the VST bank whose stage does not read again for a read-write (``POOL_FREE`` 767) and passes on one with ``head_blocked`` tied to 0, as do the other 11 runs (run record *Read stage hold*)
    * - V8
      - The specification says that the rename port waits a cycle when both ports name one version. The RTL holds it while the release port is active on that row, which is longer when the release port holds for the free FIFO or for room in the macro FIFO.
      - low
@@ -359,7 +359,7 @@ Review of revision B's patch
 
 ``eco/revb.patch`` was read against the revision B rule of the specification, cycle by cycle through ``tsu_vst_bank.sv``: both ports' status reads through the pending registers, the row compare and the yield after a credit wait, the three pending writes into one group of status flops, the free FIFO ports, the macro FIFO and read stage behind a freed read-write version, and the map's evictable and current vectors. Each suspect became a bench case or was counted by an event monitor bound into the VST banks of the patched RTL, which is not part of the repository because the bench may not reach inside the design. Bench and model results are from the runs of *Revision B tests and patch review* in ``runs/``. Monitor figures are sums over the four banks and the 12 bench runs on revision B.
 
-No case failed on the patched RTL. The patch was recut against the frozen RTL (RB2) without changing the patched file. RB3 and RB10 left text of the specification untrue, which has been corrected (the frozen VST bank keeps its comment), RB8 costs a release port turn without a loss at the rate, and RB6 inherits the open row V7.
+No case failed on the patched RTL. The patch was recut against the frozen RTL (RB2) without changing the patched file. RB3 and RB10 left text of the specification untrue, which has been corrected (the frozen VST bank keeps its comment), RB8 costs a release port turn without a loss at the rate, and RB6 shares row V7, which review case V7 covers in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +405,8 @@ No case failed on the patched RTL. The patch was recut against the frozen RTL (R
      - A read-write's new version N is freed at ``REL_W(N, 1)`` with the row read that carries ``REL_PRED`` still queued whenever a plain write superseded N before the read-write completed and N has no readers. Revision A needs the next writer to complete first (M1). A new grant of N must queue its fresh row behind the read, and the read stage must hold it while it reads again (V7).
      - serious if it failed
      - None needed, the mechanism of M1.
-     - readwrite, review (M1, T4) on revision B, ``up_b`` (cover "row read of a read-write version after its free")
-     - holds: 17 such frees. The read stage never read again and no operation waited behind it, so V7 stays uncovered in revision B.
+     - readwrite, review (M1, T4, V7) on revision B, ``up_b`` (cover "row read of a read-write version after its free")
+     - holds: 17 such frees. The read stage never read again and no operation waited behind it in those runs. Review case V7, added later, brings both about in every bank (V7).
    * - RB7
      - A retirement is in flight when a write supersedes the version. Revision A frees it at the next writer's ``REL_NWD``, which revision B ignores, so revision B must free it at the recheck, whose entry is no longer cleared.
      - serious if it failed

@@ -44,6 +44,7 @@ Closed:
 - the four-state check on the final netlist, scan shift through every chain, the SLVT share and the utilization (signoff-4);
 - congestion, routing, DRC, LVS, IR drop, port budgets and constraints (signoff-4);
 - model finding M1 and the lane pick probe (`runs/weaknesses_1.rst`), the Murphi models with the bypass and the paired release (`runs/model_2.rst`), and the review of the change (`runs/review_2.rst`), whose text rows V5, V6 and V8 are now corrected in the specification and the interface;
+- review row V7: review case V7 holds a fresh row at the FIFO head behind the read stage in every bank of both revisions, and the hold turned out not to be needed, because no write-back takes the macro while the stage has to read again (run record *Read stage hold*);
 - a clock tree built by our own script, which meets skew and insertion at FF and leaves 4 clock pins over the slew limit, against 198 on the first freeze's stock tree;
 - hand-off views of revision A's routed database by `make views`, with their three checks passing (views-2, `runs/views_2.rst`), the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`).
 
@@ -54,7 +55,6 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - signal slew on 34 pins at SS after routing, on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets; the routed repair of the ECO stage (`TSU_ECO_ROUTE=1`) took the stage's 48 misses to 4 on estimates with 29 buffers, but its detailed route of the 72 touched nets stopped on a pin without an access point at 90% of its first pass (eco-7, `runs/signoff_4.rst`);
 - revision B: its ECO stage patches revision A's `6_final.odb` with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). A detailed route of the whole database passed every memory limit tried, so the touched nets are now routed in a window copy, as in revision A's routed repair. In eco-b-3 that route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net (`net26193`), the same pin that stopped revision A's routed repair (eco-7, eco-8); the stage now unwires such a net, routes it globally and routes the window again, and eco-8 got past that stop, but both runs were lost with the machine before they ended (`runs/signoff_7.rst`). So revision B has no routed database, GDS, timing or views yet. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
-- review row V7: the read stage's hold on an op at the FIFO head is untested, and the rule is inherited by revision B (RB6);
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
 
