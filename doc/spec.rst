@@ -1141,7 +1141,7 @@ The models leave out the fresh row as an operation of the macro FIFO (see above)
 What the models found, and what it means for the RTL:
 
 - Revision B must gate the next-writer-done event so that it neither tests nor updates the predecessor. Without the gate the predecessor can already be free and granted again.
-- A read-write's new version can be freed while its row read is still queued (review case M1), and that read carries the predecessor's release. The RTL frees the version and keeps its row, and both models pass with the row kept and the version's next row held behind the read. When the next row may overtake the read, the message model fails. So the RTL depends on a new row joining the macro FIFO behind every queued row read of its version. The read stage also holds back any operation on its row, but the RTL does not depend on that hold, because no write-back takes the macro while the stage still has to read again. The pipeline model does not reach the case at its size. In the bench the readwrite run reaches it, the review run's case M1 reaches it with seven row reads queued ahead, and case V7 with the fresh row of the version's next grant waiting at the head while the stage reads the old row again; an assertion in the VST bank fails if a version is freed while a walk or retire row read of it is queued.
+- A read-write's new version can be freed while its row read is still queued (review case M1), and that read carries the predecessor's release. The RTL frees the version and keeps its row, and both models pass with the row kept and the version's next row held behind the read. When the next row may overtake the read, the message model fails. So the RTL depends on a new row joining the macro FIFO behind every queued row read of its version. The read stage also holds back any operation on its row, but the RTL does not depend on that hold, because no write-back takes the macro while the stage still has to read again. The pipeline model does not reach the case at its size. In the bench the readwrite run reaches it three times with five operations in the FIFO ahead of the read, the review run's case M1 with one (its read then hits the buffer), and case V7 with seven, after which the fresh row of the version's next grant waits at the head while the stage reads the old row again; an assertion in the VST bank fails if a version is freed while a walk or retire row read of it is queued.
 - Retire credits that hold the release port deadlock with a read held at 15 consumers in the VST rename port. The RTL therefore checks the consumer capacity in map M1, where a read at 15 consumers is replayed and clears pass it, and its release port holds for a credit. The pipeline model was written with the capacity check in the VST.
 - A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data. With the rename port's wait behind a release, the contract variant now fails first as a read of the version that the clear's recheck frees.
 - The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.

@@ -55,6 +55,8 @@ Kind 2 is a fresh row. Each bank also shows the second cycle, in which the stage
 
 In each bank 70 of the 71 second reads come from walk reads that wait for the wake queue, and one from T1's read.
 
+The same monitor showed that case M1 no longer has the seven row reads ahead of its read that the specification gave. Its free is the only one of its kind in the review run before the case's drain (bank 1, cycle 12,785), with one operation in the FIFO, and the read then hits the buffer 3 cycles later. The readwrite run makes three such frees in bank 0, each with five operations in the FIFO. The specification now gives these figures.
+
 The hold is not needed
 ----------------------
 
@@ -158,4 +160,3 @@ Not checked
 - The hold's redundancy rests on the reading above and on the simulations in the table. No formal proof was run.
 - The case does not catch the loss of the hold even on the copy whose stage lets write-backs go first, because there the stage reads again for one cycle only after the fresh row lands. A case that keeps the predecessor queue full for two or more cycles behind the fresh row, with a full free FIFO, was not written.
 - Revision B was run only through its bench, with the case files that ``model/gen_cases.py --revision B`` gives. Gate-level simulation of either revision was not run.
-- The specification says that the review run's case M1 has seven row reads queued ahead of its read. The monitor saw the review run's first such free in bank 1, where case M1 runs, before case T4, with one operation in the FIFO. We did not trace whether that free is case M1's.
