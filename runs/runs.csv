@@ -94,3 +94,9 @@ place-13,4245d6c (clean checkout of 00e8092),detailed placement,0.011,0,,,,20965
 grt-12,4245d6c (clean checkout of 00e8092),global route,,,,0 (33.61%),,,,signoff_7.rst
 route-4,4245d6c (clean checkout of 00e8092),detailed route: 0 violations after the last pass; 2 h 13 min 36 s at 12 threads; 28.1 GB; lost with the machine during eco-9,,,,,0,,,signoff_7.rst
 eco-9,4245d6c (clean checkout of 00e8092),ECO threshold swaps: setup -0.073 ns at SS before; 337 to 3 failing endpoints in 9 rounds; lost with the machine,-0.073,-6.365,0.005,,,,,signoff_7.rst
+synth-18,4245d6c (clean checkout of 669f91d),synthesis (as synth-16),,,,,,18941.2,142710,signoff_8.rst
+place-14,4245d6c (clean checkout of ea4fb10),detailed placement (as place-12),0.011,0,0.001,,,20965.2,140653,signoff_8.rst
+cts-14,4245d6c (clean checkout of ea4fb10),clock tree: leaf groups bounded in span; 263 gates with 1124 copies; 446 leaf buffers for 7270 ungated registers; 22 macro leaves,,,,,,,,signoff_8.rst
+grt-13,4245d6c (clean checkout of ea4fb10),global route: 357 slew buffers; 267 hold buffers; clock skew 62.2 ps and insertion 421.7 ps at SS and 52.9 and 318.5 ps at FF on global route estimates (grt-9: 87.1/446.1 and 75.5/340.8),,,,0 (33.49%),,,,signoff_8.rst
+v7-1,4245d6c (bench of 835b7e3),review case V7 added: bench 16 of 16 on both revisions; coverage lines and branches 100%; mutants 29 of 30 (19 survives),,,,,,,,v7_1.rst
+route-5,4245d6c (clean checkout of ea4fb10),detailed route: 0 violations after the last pass; 1 h 53 min at 12 threads; 28.4 GB; own clock tree check on it with the ECO stage's extraction: skew 59.2 ps and insertion 370.5 ps at SS and 51.7 and 278.2 ps at FF,,,,,0,,,signoff_8.rst
