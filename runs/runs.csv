@@ -100,3 +100,4 @@ cts-14,4245d6c (clean checkout of ea4fb10),clock tree: leaf groups bounded in sp
 grt-13,4245d6c (clean checkout of ea4fb10),global route: 357 slew buffers; 267 hold buffers; clock skew 62.2 ps and insertion 421.7 ps at SS and 52.9 and 318.5 ps at FF on global route estimates (grt-9: 87.1/446.1 and 75.5/340.8),,,,0 (33.49%),,,,signoff_8.rst
 v7-1,4245d6c (bench of 835b7e3),review case V7 added: bench 16 of 16 on both revisions; coverage lines and branches 100%; mutants 29 of 30 (19 survives),,,,,,,,v7_1.rst
 route-5,4245d6c (clean checkout of ea4fb10),detailed route: 0 violations after the last pass; 1 h 53 min at 12 threads; 28.4 GB; own clock tree check on it with the ECO stage's extraction: skew 59.2 ps and insertion 370.5 ps at SS and 51.7 and 278.2 ps at FF,,,,,0,,,signoff_8.rst
+eco-10,4245d6c (clean checkout of ea4fb10),ECO threshold swaps: setup -0.066 ns at SS before (408 endpoints); 2 endpoints left after 14 rounds; killed by the out-of-memory killer at 32.0 GB beside eco-b-4,-0.066,-10.161,0.002,,,,,signoff_8.rst

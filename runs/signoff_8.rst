@@ -100,3 +100,38 @@ Stages
      - before: setup -0.066 ns at SS (TNS -10.161 ns, 408 endpoints), hold +0.025 ns at SS and +0.002 ns at FF; threshold swap rounds 1 to 14 took the failing endpoints from 408 to 2 (17, 16, 12, 6, 6, 4, 3, 3, 3, 3, 2, 2, 2 and 2 cells swapped); then killed by the kernel's out-of-memory killer
 
 signoff-8 therefore ended without a final database or a verdict (``make`` exit status 2 at 00:01:21 UTC). The ECO stage's swap session had grown to 32.0 GB (``anon-rss:32014724kB`` in the kernel's log), more than the detailed route's 28.4 GB, while revision B's window route (below) held about 20 GB beside it in a memory group of its own. The kernel killed the largest process, which was the swap session outside any group. The experiments had been sized for the 19.5 GB that the swap session showed 27 minutes into its run, and its peak was not known. That was our fault, not the flow's: a whole sign-off needs the machine to itself from detailed routing to the end of the ECO stage.
+
+Routed repair on route-5's database (eco-11)
+--------------------------------------------
+
+While signoff-8 ran its ECO stage, a copy of route-5's routed database went through the ECO stage's routed repair (``TSU_ECO_ROUTE=1``) in a work folder of its own, at 4 threads. To reach the route sooner the threshold swaps were left out: the first session's database went on as the swapped one, so the repair also had to fix setup. The session's own lines:
+
+::
+
+   eco before slow setup_wns_ns -0.0661 setup_endpoints 408 hold_wns_ns 0.0247 hold_endpoints 0
+   eco before fast setup_wns_ns 0.2730 setup_endpoints 0 hold_wns_ns 0.0021 hold_endpoints 0
+   eco before slew_violations 22
+   eco far-load buffer eco_far_1 at 42.6735 250.695 for 6 loads of net27749
+   eco repaired slow setup_wns_ns 0.0052 setup_endpoints 0 hold_wns_ns 0.0247 hold_endpoints 0
+   eco repaired fast setup_wns_ns 0.2730 setup_endpoints 0 hold_wns_ns 0.0054 hold_endpoints 0
+   eco repaired slew_violations 0
+   eco touched nets: 111, of which 0 lost their wires in the repair
+
+The routed database had 22 slew misses at SS with the first session's extraction (34 in signoff-4). repair_design inserted 31 buffers and resized one cell, the far-load block put one buffer on a net of six loads, and the setup repair inserted 14 buffers and resized 51 cells, 44 of them to another threshold. After the repair there is no slew miss and no setup or hold miss, but on placement estimates for the 111 nets it touched. The window copy kept 75,024 nets and 101,418 cells in 111 windows.
+
+Revision B's ECO stage on route-5's database (eco-b-4)
+------------------------------------------------------
+
+``make eco-b TSU_CORES=6`` ran in a clone at 7be500a, whose window route takes back the neighbours that the router reworks (51e8b45), with route-5's ``5_3_fillcell.odb`` and ``5_1_grt.sdc`` as ``REVB_START_ODB`` and ``REVB_START_SDC``, since signoff-8 never wrote a final database. Revision B's synthesis and the gate-level reference of revision A had been built beforehand in the same clone. The patch is the one of eco-b-2 and eco-b-3:
+
+::
+
+   eco-b start: 144505 placed cells without fill and taps
+   eco-b patch: 124 cells, 789 lines
+   eco-b cells: 112 added, 12 spares used, 193120 fill cells taken out
+   eco-b placement: 0 start cells moved, limit 1445
+   eco-b global route: 267 touched nets, 0 without a guide
+   eco windows: 255
+   eco window copy: 84361 nets and 102171 cells kept, 61606 nets and 53503 cells removed
+
+The window route's first attempt stopped after 6 min of routing, at 40% of its first pass, with DRT-1231 on ``u_wake.loaded[197]$_SDFFE_PP1P_/SE``, a scan enable pin of the untouched net ``net25948``. The stage unwired that net, routed it globally and built the copy again (256 windows). The second attempt finished its first pass with 2,104 violations and went on into the router's later passes, which no window route had reached before.
