@@ -101,3 +101,5 @@ grt-13,4245d6c (clean checkout of ea4fb10),global route: 357 slew buffers; 267 h
 v7-1,4245d6c (bench of 835b7e3),review case V7 added: bench 16 of 16 on both revisions; coverage lines and branches 100%; mutants 29 of 30 (19 survives),,,,,,,,v7_1.rst
 route-5,4245d6c (clean checkout of ea4fb10),detailed route: 0 violations after the last pass; 1 h 53 min at 12 threads; 28.4 GB; own clock tree check on it with the ECO stage's extraction: skew 59.2 ps and insertion 370.5 ps at SS and 51.7 and 278.2 ps at FF,,,,,0,,,signoff_8.rst
 eco-10,4245d6c (clean checkout of ea4fb10),ECO threshold swaps: setup -0.066 ns at SS before (408 endpoints); 2 endpoints left after 14 rounds; killed by the out-of-memory killer at 32.0 GB beside eco-b-4,-0.066,-10.161,0.002,,,,,signoff_8.rst
+eco-11,4245d6c (route-5's database; flow of 7be500a with TSU_ECO_ROUTE=1; swaps left out),ECO routed repair: 22 slew misses at SS to 0 on estimates (32 buffers; 1 resize; 14 setup buffers; 51 resized); 111 touched nets; window attempt 1 stopped on DRT-1231 at net25948; attempt 2 in its first pass when the session ended,-0.066,-10.161,0.002,,,,,signoff_8.rst
+eco-b-4,4245d6c with eco/revb.patch (route-5's 5_3_fillcell; flow of 7be500a),ECO-B: 112 added; 0 moved; 267 touched nets; window attempt 1 stopped on DRT-1231 at net25948; attempt 2: 2104 violations after the first pass; 4 after 32 passes; not ended,,,,,4,,,signoff_8.rst

@@ -134,4 +134,13 @@ Revision B's ECO stage on route-5's database (eco-b-4)
    eco windows: 255
    eco window copy: 84361 nets and 102171 cells kept, 61606 nets and 53503 cells removed
 
-The window route's first attempt stopped after 6 min of routing, at 40% of its first pass, with DRT-1231 on ``u_wake.loaded[197]$_SDFFE_PP1P_/SE``, a scan enable pin of the untouched net ``net25948``. The stage unwired that net, routed it globally and built the copy again (256 windows). The second attempt finished its first pass with 2,104 violations and went on into the router's later passes, which no window route had reached before.
+The window route's first attempt stopped after 6 min of routing, at 40% of its first pass, with DRT-1231 on ``u_wake.loaded[197]$_SDFFE_PP1P_/SE``, a scan enable pin of the untouched net ``net25948``. The stage unwired that net, routed it globally and built the copy again (256 windows). The second attempt finished its first pass with 2,104 violations and went on into the router's later passes, which no window route had reached before. The violations after each pass were 2,104, 92, 60, 27, 26, 26, 10, and then 9 from the 7th to the 13th pass at about 2.5 min a pass, later at under a minute a pass, and 4 after the 32nd pass at 01:10 UTC, the last reading before this record was written. The router's default limit is 64 passes, so the window route had not ended, and the neighbour check, the splice, the fill and the GDS had not run. Since da509ee the window route stops after 20 passes and leaves what markers remain to sign-off's drc.
+
+eco-11's window route stopped in its first attempt on the same pin, ``u_wake.loaded[197]$_SDFFE_PP1P_/SE`` of ``net25948``, so that net trips the window copies of both revisions on this database, as ``net26193`` did on signoff-4's. Its second attempt was at 60% of its first pass with 1,058 violations at 01:10. Neither experiment has a routed result, and both ended with the session.
+
+What was not run
+----------------
+
+- The ECO stage's swaps to their end, the fill and GDS of revision A, and ``signoff run`` on either revision: signoff-8 was killed first.
+- The window routes of eco-11 and eco-b-4 to their end, the splice, and the neighbour check of 51e8b45, which has therefore never run. The 20-pass limit of da509ee has not run either.
+- Sign-off's own clock slew and skew figures for the leaf groups of ea4fb10. The figures above are our check and a scratch TT read on the routed database before the ECO stage.

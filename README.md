@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is the routed design of signoff-4 without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is not signed off, and release 1.0 has not been cut.** The figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL, for two faults of our sign-off configuration that the same database does not have: a stale list of merged registers stopped the RTL comparison, and a pending row for slack remained although slack passed. Once both were corrected (commits ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5), and our own clock tree check misses skew and insertion at SS. Since commit 00e8092 `make signoff` builds and signs off revision B as well, after revision A's final database; no run of that command has finished yet. Three were lost with replaced machines (signoff-6, signoff-7, `runs/signoff_7.rst`). The last, signoff-8 (a clean checkout, moved from 669f91d to ea4fb10 after synthesis, `runs/signoff_8.rst`), ran at half of signoff-4's speed and reached a routed database without a router marker, and was then killed in its ECO stage by the kernel's out-of-memory killer, because we ran revision B's window route beside it. Commit ea4fb10 bounds every clock leaf group in span. On route-5's routed database our clock tree check reads 59.2 ps of skew and 370.5 ps of insertion at SS (83.5 and 392.1 in signoff-4), and no register clock pin is over 60 ps at TT. These figures are from our own check before the ECO stage, not from sign-off, and the rows below say where. Every row names its run, and `runs/runs.csv` names each run's commit.
+**Status: revision A is not signed off, and release 1.0 has not been cut.** The figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL, for two faults of our sign-off configuration that the same database does not have: a stale list of merged registers stopped the RTL comparison, and a pending row for slack remained although slack passed. Once both were corrected (commits ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5), and our own clock tree check misses skew and insertion at SS. Since commit 00e8092 `make signoff` builds and signs off revision B as well, after revision A's final database; no run of that command has finished yet. Two were lost with replaced machines (signoff-6 and signoff-7, `runs/signoff_7.rst`). The last, signoff-8 (a clean checkout, moved from 669f91d to ea4fb10 after synthesis, `runs/signoff_8.rst`), ran at half of signoff-4's speed and reached a routed database without a router marker, and was then killed in its ECO stage by the kernel's out-of-memory killer, because we ran revision B's window route beside it. Commit ea4fb10 bounds every clock leaf group in span. On route-5's routed database our clock tree check reads 59.2 ps of skew and 370.5 ps of insertion at SS (83.5 and 392.1 in signoff-4), and no register clock pin is over 60 ps at TT. These figures are from our own check before the ECO stage, not from sign-off, and the rows below say where. Every row names its run, and `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
