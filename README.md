@@ -53,7 +53,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - the clock tree at SS: 83.5 ps of skew against 80 and 392.1 ps of insertion against 350 on the routed database (signoff-4), after four constructions; with the leaf groups of ea4fb10, skew meets (59.2 ps) and insertion is 370.5 ps on route-5, not yet on a final database; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
 - clock slew at TT on 4 pins, worst 135.55 ps at a map bank's M1 tag flop 27 um from its leaf buffer (signoff-4); the leaf groups of ea4fb10 bring every register under 60 ps on route-5, but 19 branch and leaf buffer inputs and clock gate clock pins are over it there, worst 100.94 ps, because the lowest branch level drives up to twelve buffers across its group (`runs/signoff_8.rst`);
 - signal slew on 34 pins at SS after routing (signoff-4), on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets. On route-5's routed database the ECO stage's routed repair (`TSU_ECO_ROUTE=1`, eco-11) found 22 misses with the extraction and none after 32 buffers and one resize, on estimates for the 111 nets it touched. Its window route stopped once on a pin without an access point of an untouched scan enable net and was routing again after the retry when this README was written, so the repair is not yet in a routed database (`runs/signoff_8.rst`);
-- revision B: its ECO stage patches revision A's database with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). The touched nets are routed in a window copy and spliced back. On route-5's routed database (eco-b-4, `runs/signoff_8.rst`) the window route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net, and the retry, which unwires that net, got past it: its first pass ended with 2,104 violations and its later passes brought them to 9 by the 7th pass, where they stayed to at least the 13th. The stage now stops the router after 20 passes and leaves the markers to sign-off's drc. So revision B still has no routed database, GDS, timing or views. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
+- revision B: its ECO stage patches revision A's database with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). The touched nets are routed in a window copy and spliced back. On route-5's routed database (eco-b-4, `runs/signoff_8.rst`) the window route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net, and the retry, which unwires that net, got past it: its first pass ended with 2,104 violations and its later passes brought them to 9 by the 7th pass and to 4 by the 32nd, when the session ended with the route still running. The stage now stops the router after 20 passes and leaves the markers to sign-off's drc. So revision B still has no routed database, GDS, timing or views. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
 - mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
