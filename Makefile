@@ -28,14 +28,19 @@ ci:
 # From the RTL to GDS, then signoff's own run in both modes and our own scripts, for revision A and then for
 # revision B, which its ECO stage builds from revision A's final database (flow/eco_b.mk). Revision B's ECO
 # stage reads only revision A's final database, so it runs beside revision A's sign-off, with its log in
-# build/eco_b.log (its last lines are printed when it fails). Each run writes its figures to runs/signoff.csv.
+# build/eco_b.log (its last lines are printed when it fails). Revision B's synthesis reads nothing of revision
+# A's flow, so it runs beside revision A's flow from the start (log build/revb_synth.log); the ECO stage finds it
+# built. Each run writes its figures to runs/signoff.csv.
 # Every verdict is kept even when an earlier one fails; revision B is signed off only if its ECO stage built it.
 REVB_CHECKS = CHECKS_RESULTS=$(REVB_RESULTS) CHECKS_OUT=build/checks/revb \
 	CHECKS_FLOORPLAN_ODB=$(TSU_RESULTS)/2_floorplan.odb CHECKS_FLOORPLAN_REPORT=$(TSU_REPORTS)/floorplan_outline.txt \
 	CHECKS_SYNTH_NETLIST=$(REVB_SYNTH)
 
-signoff: final
-	rm -f build/eco_b.status; \
+signoff:
+	mkdir -p build; rm -f build/eco_b.status build/revb_synth.status; \
+	( $(MAKE) --no-print-directory revb-synth > build/revb_synth.log 2>&1; echo $$? > build/revb_synth.status ) & synth_b=$$!; \
+	$(MAKE) --no-print-directory final; status=$$?; wait $$synth_b; \
+	if [ $$status != 0 ]; then echo "revision A: the flow failed, so neither revision is signed off"; exit $$status; fi; \
 	( $(MAKE) --no-print-directory eco-b > build/eco_b.log 2>&1; echo $$? > build/eco_b.status ) & eco_b=$$!; \
 	signoff run $(CONFIG) --record -j $(JOBS) --out build/signoff/tsu; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
