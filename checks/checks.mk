@@ -15,7 +15,7 @@ CHECKS_ESTIMATE ?= global_routing
 CHECKS_FLOORPLAN_ODB ?= $(CHECKS_RESULTS)/2_floorplan.odb
 CHECKS_FLOORPLAN_REPORT ?= $(CHECKS_REPORTS)/floorplan_outline.txt
 
-CHECKS = scan_shift xprop clock_tree slvt_share utilization
+CHECKS = scan_shift xprop clock_tree clock_slew slvt_share utilization
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
 .PHONY: own-checks $(addprefix check-,$(CHECKS)) check-xprop-synth
@@ -54,6 +54,11 @@ check-clock_tree:
 	CHECKS_ODB=$(CHECKS_ODB) CHECKS_SDC=$(CHECKS_SDC) CHECKS_SPEF=$(CHECKS_SPEF) CHECKS_ESTIMATE=$(CHECKS_ESTIMATE) \
 	CHECKS_OUT=$(CHECKS_OUT) CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_DIR=$(CHECKS_DIR) \
 	  $(CHECKS_DIR)/run.sh clock_tree $(CHECKS_OUT) 2000 $(CHECKS_DIR)/clock_tree.sh
+
+check-clock_slew:
+	CHECKS_ODB=$(CHECKS_ODB) CHECKS_SDC=$(CHECKS_SDC) CHECKS_SPEF=$(CHECKS_SPEF) CHECKS_ESTIMATE=$(CHECKS_ESTIMATE) \
+	CHECKS_OUT=$(CHECKS_OUT) \
+	  $(CHECKS_DIR)/run.sh clock_slew $(CHECKS_OUT) 1200 $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_slew.tcl
 
 check-slvt_share:
 	CHECKS_ODB=$(CHECKS_ODB) CHECKS_OUT=$(CHECKS_OUT) \
