@@ -68,7 +68,7 @@ Synthesis of the frozen RTL gave 142,710 cells in synth-15 and again in the clea
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; with `TSU_ECO_ROUTE=1` it also sizes and buffers and reroutes the touched nets, which has not yet finished |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, SLVT share, utilization); beside that sign-off, `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. About 3 h 25 min for revision A in signoff-4, and about twice that on the slower machines of signoff-7 and signoff-8; no run of both revisions has finished. It needs the machine's memory to itself: detailed routing peaks at 28.4 GB and the ECO stage's swap session at 32.0 GB |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); beside that sign-off, `make eco-b` at six threads (`REVB_CORES`, log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. About 3 h 25 min for revision A in signoff-4, and about twice that on the slower machines of signoff-7 and signoff-8; no run of both revisions has finished. It needs the machine's memory to itself: detailed routing peaks at 28.4 GB and the ECO stage's swap session at 32.0 GB |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`, routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, then fills and writes GDS; `make revb-bench` runs its bench. No run of the stage has yet finished its route; the window route stops after 20 router passes (`runs/signoff_8.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
