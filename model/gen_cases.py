@@ -914,8 +914,43 @@ def capacity(case):
         case.close(13)
         case.close(14)
         case.read(ref.REG_POOL_FREE)
+
+    release_burst(case)
     case.drain()
     return f"model evictions {case.model.counters['evictions']}"
+
+
+def release_burst(case, shifts=(0, 3, 6, 9)):
+    """STATUS.IDLE against the banks' release queues. Plain writes with predecessors in banks 0 and
+    1 complete together, and allocator half 0 takes one free a cycle, so the two release queues can
+    still hold up to 32 frees when the last slot goes idle. In revision A each queue entry frees two
+    versions, the write's own (its next writer is done) and its predecessor. No retirement or
+    read-write is left at the end, so POOL_FREE must be full at the first read after STATUS.IDLE."""
+    for number, shift in enumerate(shifts):
+        case.close(12)
+        case.close(13)
+        upper = 0x3_6000 + number
+        lines = [line_at(k % 2, k // 2, upper) for k in range(64)]
+        operands = [lines[4 * k:4 * k + 4] for k in range(16)]
+
+        # the first writers are held so that their versions are superseded before they are ready
+        for group in operands:
+            case.task([(ref.WRITE, x) for x in group], group=12, exec_cycles=4)
+        burst = [case.task([(ref.WRITE, x) for x in group], group=13, exec_cycles=4) for group in operands]
+        for group in operands:
+            case.task([(ref.WRITE, x) for x in group], group=12, exec_cycles=4)
+        case.offer()
+        case.quiet(100)
+
+        # first and third writers complete, and the third writers' versions retire
+        case.open(12)
+        case.wait_held(burst[-1])
+        case.quiet(100)
+
+        # the burst, with the first status read at another phase each time
+        case.open(13)
+        case.cycles(shift)
+        case.idle_pool(0)
 
 
 def errors(case):

@@ -1372,7 +1372,9 @@ module tsu_tb;
         end
         OP_IDLE_POOL: begin
           // The interface promises a full pool once STATUS.IDLE has been 1 for 64 cycles. The count
-          // starts at the read that first shows IDLE, which can only be later than the rise.
+          // starts at the read that first shows IDLE, which can only be later than the rise. A case
+          // whose last release work is only frees in the banks' release queues asks for 0 cycles,
+          // because IDLE waits for those queues and POOL_FREE counts a free as its bank sends it.
           int waited = 0;
           longint seen_idle;
           do begin
