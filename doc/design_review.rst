@@ -243,7 +243,7 @@ These cases were found by the bench or by a probe of the RTL after the models ha
 Mutant survivors
 ----------------
 
-These cases came from mutants of the throughput change that no run caught (run record *Better tests for the surviving mutants*). Each is a fault that the bench could not see, so the fix is a bench case, and the RTL is unchanged. Results are from the runs named in that record.
+These cases came from mutants of the throughput change that no run caught (run records *Better tests for the surviving mutants* and, for T5, *A test of STATUS.IDLE for survivor 19*). Each is a fault that the bench could not see, so the fix is a bench case, and the RTL is unchanged. Results are from the runs named in those records.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +278,12 @@ These cases came from mutants of the throughput change that no run caught (run r
      - test gap
      - The woken task is placed in each of the entries 0 to 6 by tasks stuck behind a full map set, and three later tasks start after the wake and before the load.
      - review
+     - fails on the mutant, passes on the RTL
+   * - T5
+     - ``STATUS.IDLE`` rises as soon as no slot is in flight, while the release queues of the VST banks still hold frees. The bench only read ``POOL_FREE`` 64 cycles after ``IDLE``, and the pool is full by then.
+     - test gap
+     - Plain writes with predecessors in banks 0 and 1 complete in bursts, so allocator half 0 falls behind and the queues still hold frees when the last slot goes idle. ``POOL_FREE`` is read right after the ``STATUS`` read that shows ``IDLE`` and must be full.
+     - capacity
      - fails on the mutant, passes on the RTL
 
 
@@ -325,9 +331,9 @@ No case failed on the RTL. Four rows were left without a functional fault: V5 an
    * - V5
      - In case T4, bank 0, the read-write's ``REL_W(N, 1)`` is carried out at cycle 23,671 and the release queue empties. ``STATUS.IDLE`` (``status_idle``) rises at 23,672 while the row read is at the FIFO head, stays 1 at 23,673 while its ``REL_PRED`` sits in the predecessor queue (``pred_count`` 1), because ``releasing`` uses ``pred_busy``, which rises a cycle after the push. The specification says that the bank reports release work while its predecessor queue holds an op. IDLE falls to 0 at 23,674 when the port takes it, and rises again at 23,675. ``POOL_FREE`` is 767 and full at 23,676. Retirements show the same: the credit comes back when the map takes the clear, and ``STATUS.IDLE`` is 1 for a few cycles while the clear and its recheck are still in the map (135 such cycles in the review run and 3 in the workload run, with ``POOL_FREE`` up to 8 short in them). *Salmon-TSU interface* defines IDLE as no release work left in the banks.
      - low
-     - Count ``pred_count`` instead of ``pred_busy``, the read-write row reads in flight and the map's clear queue and rechecks in ``releasing``, or define IDLE by the 64-cycle promise alone. The 64-cycle promise holds, and it holds even without the ``releasing`` term: mutant 19 of ``make mutants`` (that term stuck at 1) survives every run, T4 included.
+     - Count ``pred_count`` instead of ``pred_busy``, the read-write row reads in flight and the map's clear queue and rechecks in ``releasing``, or define IDLE by the 64-cycle promise alone. The 64-cycle promise holds, and it holds even without the ``releasing`` term: mutant 19 of ``make mutants`` (that term stuck at 1) survived every run, T4 included, until row T5 of the mutant survivors.
      - monitor on case T4 and on the review, banks, capacity, stream and workload runs. No bench case is possible, because the dip lasts one ``clk`` cycle behind the AHB crossing and the bench may not reach inside the design.
-     - fixed (text): *Salmon-TSU interface* now defines ``IDLE`` by the banks' release queues and says that a predecessor release or a map clear can trail it for a few cycles; the 64-cycle rule for ``POOL_FREE`` stands, and mutant 19 still survives
+     - fixed (text): *Salmon-TSU interface* now defines ``IDLE`` by the banks' release queues and says that a predecessor release or a map clear can trail it for a few cycles; the 64-cycle rule for ``POOL_FREE`` stands, and mutant 19 is caught by the capacity run (row T5)
    * - V6
      - In the workload run bank 0 created 2,240 fresh rows and wrote back 1,948 rows that were still fresh (banks 1 and 3: 2,130 of 2,240). After warm-up the 16 rows stay valid, because a write-back leaves a clean valid row, so the condition "all 16 rows valid" that allows a fresh row to go back holds in every cycle. Fresh rows are therefore written back in every cycle without a macro read, and the VST macros are busy in 95% of the cycles with a slot in flight (8,858 of 9,315 in bank 0). The specification says that most fresh rows never reach the macro. The rate is not affected (425.17 M tasks/s), because write-backs only take cycles without a read.
      - moderate

@@ -1207,8 +1207,8 @@ The testbench runs and what each checks are given in the table below.
      - read-write operands, every pairing of modes on one address in a descriptor
      - merging, ``OPS_MERGED``, order
    * - capacity
-     - pool empty, a set full of unready versions, all 512 slots busy, credits spent, a descriptor whose slot is in flight
-     - no overfill, no loss, intake held and released as the interface states
+     - pool empty, a set full of unready versions, all 512 slots busy, credits spent, a descriptor whose slot is in flight, bursts of plain write releases that fill the release queues of banks 0 and 1
+     - no overfill, no loss, intake held and released as the interface states, ``POOL_FREE`` full at the first read after ``STATUS.IDLE`` shows at the end of each burst
    * - errors
      - stale, duplicate and early completions, duplicate addresses
      - ``CPL_STALE``, ``CPL_EARLY``, ``CPL_DUP``, ``ERR_LOG`` and its clearing

@@ -28,7 +28,7 @@ The picture is the routed design of signoff-4 without its supply grid and fill (
 | DRC, LVS, routing | no marker, no open or short | no marker in a judged rule (128 of 640 windows, 75,427 markers in 17 rules that stock blocks break too), no open or short, GDS traced to the cells' pins | signoff-4 |
 | port budgets, constraints | every port budgeted in both modes | sign-off's `sdc` check 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | signoff-4 |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv passes; the RTL comparison could not run in signoff-4 on a stale list of merged registers in our configuration (signoff-4); in signoff-5 the RTL comparison passes, with 56 of 73,137 compare points resting on random runs | signoff-4, signoff-5 |
-| line and branch coverage, mutants | 90%, mutant bars | lines 100%, branches 99.8%; mutants 29 of 30 (20 of 20 in control logic), one survivor listed below | signoff-4 |
+| line and branch coverage, mutants | 90%, mutant bars | lines 100%, branches 99.8%; mutants 29 of 30 (20 of 20 in control logic). With the capacity run's release bursts, lines and branches 100% and mutants 30 of 30 (20 of 20) | signoff-4; mutants-3 |
 | scan | sixteen chains, 15 on clk and 1 on hclk | 23,739 scan flops, every chain flushed in simulation of the final netlist (lengths 1,560 to 1,597 and 55) | signoff-4 (own check) |
 | four-state check | no unknown control output after reset | passes on the final netlist | signoff-4 (own check) |
 | static IR drop | 3% per rail | 1.515% on VDD, 1.608% on VSS | signoff-4 |
@@ -46,6 +46,7 @@ Closed:
 - model finding M1 and the lane pick probe (`runs/weaknesses_1.rst`), the Murphi models with the bypass and the paired release (`runs/model_2.rst`), and the review of the change (`runs/review_2.rst`), whose text rows V5, V6 and V8 are now corrected in the specification and the interface;
 - review row V7: review case V7 holds a fresh row at the FIFO head behind the read stage in every bank of both revisions, and the hold turned out not to be needed, because no write-back takes the macro while the stage has to read again (run record *Read stage hold*);
 - a clock tree built by our own script, which meets skew and insertion at FF and leaves 4 clock pins over the slew limit, against 198 on the first freeze's stock tree;
+- mutant 19 (`STATUS.IDLE` without the banks' release work), caught by the capacity run in mutants-3. Bursts of plain write releases in banks 0 and 1 leave frees in the release queues after the last slot is idle, and `POOL_FREE` is read right after `STATUS.IDLE` shows (run record *A test of STATUS.IDLE for survivor 19*);
 - hand-off views of revision A's routed database by `make views`, with their three checks passing (views-2, `runs/views_2.rst`), the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`).
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
@@ -54,7 +55,6 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - clock slew at TT on 4 pins, worst 135.55 ps at a map bank's M1 tag flop 27 um from its leaf buffer (signoff-4); the leaf groups of ea4fb10 bring every register under 60 ps on route-5, but 19 branch and leaf buffer inputs and clock gate clock pins are over it there, worst 100.94 ps, because the lowest branch level drives up to twelve buffers across its group (`runs/signoff_8.rst`);
 - signal slew on 34 pins at SS after routing (signoff-4), on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets. On route-5's routed database the ECO stage's routed repair (`TSU_ECO_ROUTE=1`, eco-11) found 22 misses with the extraction and none after 32 buffers and one resize, on estimates for the 111 nets it touched. Its window route stopped once on a pin without an access point of an untouched scan enable net and was routing again after the retry when this README was written, so the repair is not yet in a routed database (`runs/signoff_8.rst`);
 - revision B: its ECO stage patches revision A's database with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). The touched nets are routed in a window copy and spliced back. On route-5's routed database (eco-b-4, `runs/signoff_8.rst`) the window route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net, and the retry, which unwires that net, got past it: its first pass ended with 2,104 violations and its later passes brought them to 9 by the 7th pass and to 4 by the 32nd, when the session ended with the route still running. The stage now stops the router after 20 passes and leaves the markers to sign-off's drc. So revision B still has no routed database, GDS, timing or views. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
-- mutant 19 (`STATUS.IDLE` without the banks' release work) survives, because the pool is full within 36 cycles of the mutant's `STATUS.IDLE`, inside the 64 cycles that the interface allows;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
 
