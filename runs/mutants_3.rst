@@ -86,7 +86,7 @@ The figures before the case are from ``make bench JOBS=3`` at 5970bfa and, for c
 
    * - Figure
      - Before
-     - With the case (3ad38b4)
+     - With the case (02c0872)
    * - bench, revision A
      - 16 of 16, 425.17 M tasks/s, intake 10 and wake 9 cycles
      - 16 of 16, 425.17 M tasks/s, intake 10 and wake 9 cycles

@@ -103,8 +103,8 @@ route-5,4245d6c (clean checkout of ea4fb10),detailed route: 0 violations after t
 eco-10,4245d6c (clean checkout of ea4fb10),ECO threshold swaps: setup -0.066 ns at SS before (408 endpoints); 2 endpoints left after 14 rounds; killed by the out-of-memory killer at 32.0 GB beside eco-b-4,-0.066,-10.161,0.002,,,,,signoff_8.rst
 eco-11,4245d6c (route-5's database; flow of 7be500a with TSU_ECO_ROUTE=1; swaps left out),ECO routed repair: 22 slew misses at SS to 0 on estimates (32 buffers; 1 resize; 14 setup buffers; 51 resized); 111 touched nets; window attempt 1 stopped on DRT-1231 at net25948; attempt 2 in its first pass when the session ended,-0.066,-10.161,0.002,,,,,signoff_8.rst
 eco-b-4,4245d6c with eco/revb.patch (route-5's 5_3_fillcell; flow of 7be500a),ECO-B: 112 added; 0 moved; 267 touched nets; window attempt 1 stopped on DRT-1231 at net25948; attempt 2: 2104 violations after the first pass; 4 after 32 passes; not ended,,,,,4,,,signoff_8.rst
-bench-mutants-3-a,4245d6c (cases of 3ad38b4),bench of revision A with the capacity run's release bursts: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles,,,,,,,,mutants_3.rst
-bench-mutants-3-b,4245d6c with eco/revb.patch (cases of 3ad38b4),bench of revision B with the release bursts: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles,,,,,,,,mutants_3.rst
-coverage-mutants-3,4245d6c (cases of 3ad38b4),coverage: lines 100% (1670) and branches 100% (532),,,,,,,,mutants_3.rst
-mutants-3,4245d6c (cases of 3ad38b4),mutants: 30 of 30 over all modules and 20 of 20 in control logic; 19 caught by the capacity run,,,,,,,,mutants_3.rst
-mutant-19-scratch,4245d6c with tsu.sv:413 stuck at 1 (scratch copy; cases of 3ad38b4),bench of the bad input: capacity fails (POOL_FREE 755 of 768 at the first read after STATUS.IDLE),,,,,,,,mutants_3.rst
+bench-mutants-3-a,4245d6c (cases of 02c0872),bench of revision A with the capacity run's release bursts: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles,,,,,,,,mutants_3.rst
+bench-mutants-3-b,4245d6c with eco/revb.patch (cases of 02c0872),bench of revision B with the release bursts: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles,,,,,,,,mutants_3.rst
+coverage-mutants-3,4245d6c (cases of 02c0872),coverage: lines 100% (1670) and branches 100% (532),,,,,,,,mutants_3.rst
+mutants-3,4245d6c (cases of 02c0872),mutants: 30 of 30 over all modules and 20 of 20 in control logic; 19 caught by the capacity run,,,,,,,,mutants_3.rst
+mutant-19-scratch,4245d6c with tsu.sv:413 stuck at 1 (scratch copy; cases of 02c0872),bench of the bad input: capacity fails (POOL_FREE 755 of 768 at the first read after STATUS.IDLE),,,,,,,,mutants_3.rst
