@@ -182,14 +182,11 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# The router's last few markers in a window copy can stay for many passes (eco-b-4: 9 markers from the 7th
-# pass to at least the 13th, at about 2.5 min a pass), so the copy gets 20 passes unless the flow sets
-# another limit. Markers left are counted below, and sign-off's drc judges them in the GDS.
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-} else {
-  lappend route_args -droute_end_iter 20
-}
+# The router's last few markers in a window copy stay for many passes (eco-b-5: 2,104, 92, 60, 27, 26, 26,
+# 10, then 9 from the 8th pass to at least the 22nd), so the copy gets 12 passes. The flow's own
+# DETAILED_ROUTE_END_ITERATION (64 by default) is not used here, because it is always set. Markers left are
+# counted below, and sign-off's drc judges them in the GDS.
+lappend route_args -droute_end_iter [expr {[env_var_exists_and_non_empty TSU_ECO_ROUTE_PASSES] ? $::env(TSU_ECO_ROUTE_PASSES) : 12}]
 file delete -force $::env(RESULTS_DIR)/5_4_eco_retry.txt
 if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
   set retry [dict create]
