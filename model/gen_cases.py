@@ -1783,6 +1783,92 @@ def throughput_review(case):
             case.close(group)
         case.drain()
 
+    # V7 with a held predecessor queue, in every bank. The two read-writes ahead of T1 now free their
+    # predecessors at REL_PRED, and read releases in both banks of the allocator half keep the bank's
+    # free FIFO full, so those REL_PREDs wait for room. The predecessor queue then stays full for two
+    # or more cycles while N's fresh row waits at the head. A fresh row that went to the macro in that
+    # time would be read back by the stage, and T1's predecessor would never be released.
+    for group in range(5, 13):
+        case.close(group)
+    for bank in range(4):
+        upper = 0x2AE_1000 + bank
+        address = line_at(bank, 90, upper)
+        others = [line_at(bank, 91 + k, upper) for k in range(2)]
+        case.task([(ref.WRITE, address)], exec_cycles=4)
+        case.task([(ref.READ, address)], group=7)
+        for line in others:
+            case.task([(ref.WRITE, line)], exec_cycles=4)
+            case.task([(ref.READ, line)], group=12)
+        case.offer()
+        case.quiet(60)
+
+        # Read releases that free superseded versions, 24 in the bank and 32 in the other bank of its
+        # allocator half. The first writers are held until every reader is renamed, or their versions
+        # would retire first.
+        burst_lines = [[line_at(bank, 120 + 4 * k + n, upper + 0x100) for n in range(4)] for k in range(6)]
+        burst_lines += [[line_at(bank ^ 1, 120 + 4 * k + n, upper + 0x100) for n in range(4)] for k in range(8)]
+        for group in burst_lines:
+            case.task([(ref.WRITE, x) for x in group], group=8, exec_cycles=4)
+        burst = [case.task([(ref.READ, x) for x in group], group=9, exec_cycles=4) for group in burst_lines]
+        for group in burst_lines:
+            case.task([(ref.WRITE, x) for x in group], exec_cycles=4)
+
+        # V7's walk reads, read-writes and next writer
+        lines = [[line_at(bank, 16 + 4 * k + n, upper) for n in range(4)] for k in range(6)]
+        producers = [case.task([(ref.WRITE, x) for x in group], group=5, exec_cycles=4) for group in lines]
+        for _ in range(2):
+            for group in lines:
+                case.task([(ref.READ, x) for x in group], group=10, exec_cycles=4)
+        read_write = case.task([(ref.READ_WRITE, address)], group=6, exec_cycles=4)
+        for line in others:
+            case.task([(ref.READ_WRITE, line)], group=6, exec_cycles=4)
+        next_writer = case.task([(ref.WRITE, address)], exec_cycles=4)
+        case.offer()
+        case.wait_held(read_write)
+        case.wait_held(producers[-1])
+        case.wait_dispatched(next_writer)
+        case.quiet(60)
+        case.open(8)
+        case.wait_held(burst[-1])
+        case.open(12)
+        case.quiet(60)
+
+        # Held writers take every version of the bank that is still free.
+        live = case.versions // ref.BANKS - len(case.model.free[bank])
+        reserve = ref.BANKS * live
+        count = (case.versions - reserve) // ref.BANKS
+        first = len(case.records)
+        for row in range(count):
+            case.task([(ref.WRITE, line_at(bank, row, upper + 0x10))], group=10, exec_cycles=4)
+        case.fill(first, count, ref.BANKS, reserve)
+        case.quiet(100)
+        late_line = line_at(bank, 250, upper + 0x20)
+        writer = case.task([(ref.WRITE, late_line)], group=11, exec_cycles=4)
+        reader = case.task([(ref.READ, late_line)], exec_cycles=4)
+        case.offer()
+        case.quiet(60)
+        case.not_dispatched(writer)
+
+        # Producers first, then the read-writes and the read releases behind them.
+        case.open(5)
+        case.cycles(1)
+        case.open(6)
+        case.open(9)
+        case.wait_held(writer)
+        case.quiet(60)
+        case.not_dispatched(reader)
+        case.open(11)
+        case.wait_dispatched(reader)
+        case.open(10)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+        case.open(7)
+        case.quiet(100)
+        case.read(ref.REG_POOL_FREE)
+        for group in range(5, 13):
+            case.close(group)
+        case.drain()
+
 
 def banks(case):
     rng = case.rng
