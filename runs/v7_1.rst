@@ -158,5 +158,5 @@ Not checked
 -----------
 
 - The hold's redundancy rests on the reading above and on the simulations in the table. No formal proof was run.
-- The case does not catch the loss of the hold even on the copy whose stage lets write-backs go first, because there the stage reads again for one cycle only after the fresh row lands. A case that keeps the predecessor queue full for two or more cycles behind the fresh row, with a full free FIFO, was not written.
+- The case does not catch the loss of the hold even on the copy whose stage lets write-backs go first, because there the stage reads again for one cycle only after the fresh row lands. The case that keeps the predecessor queue full for two cycles behind the fresh row, with a full free FIFO, is in run record *Review case V7 with a held predecessor queue*.
 - Revision B was run only through its bench, with the case files that ``model/gen_cases.py --revision B`` gives. Gate-level simulation of either revision was not run.
