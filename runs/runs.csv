@@ -108,8 +108,8 @@ bench-mutants-3-b,4245d6c with eco/revb.patch (cases of 02c0872),bench of revisi
 coverage-mutants-3,4245d6c (cases of 02c0872),coverage: lines 100% (1670) and branches 100% (532),,,,,,,,mutants_3.rst
 mutants-3,4245d6c (cases of 02c0872),mutants: 30 of 30 over all modules and 20 of 20 in control logic; 19 caught by the capacity run,,,,,,,,mutants_3.rst
 mutant-19-scratch,4245d6c with tsu.sv:413 stuck at 1 (scratch copy; cases of 02c0872),bench of the bad input: capacity fails (POOL_FREE 755 of 768 at the first read after STATUS.IDLE),,,,,,,,mutants_3.rst
-bench-v7-2-a,4245d6c (cases of 86cfb1a),bench of revision A with review case V7 and a held predecessor queue: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles; review run 8070 tasks and 60 us,,,,,,,,v7_2.rst
-bench-v7-2-b,4245d6c with eco/revb.patch (cases of 86cfb1a),bench of revision B with the same case: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles,,,,,,,,v7_2.rst
-coverage-v7-2,4245d6c (cases of 86cfb1a),coverage: lines 100% (1670) and branches 100% (532),,,,,,,,v7_2.rst
-mutants-v7-2,4245d6c (cases of 86cfb1a),mutants: 30 of 30 over all modules and 20 of 20 in control logic,,,,,,,,v7_2.rst
-hold-scratch-v7-2,4245d6c with head_blocked tied to 0 and write-backs ahead of a waiting read stage (scratch copy; cases of 86cfb1a),bench of the bad input on both revisions: review fails (POOL_FREE 767 after the predecessor's reader completes); the other 11 runs pass,,,,,,,,v7_2.rst
+bench-v7-2-a,4245d6c (cases of 22a6d15),bench of revision A with review case V7 and a held predecessor queue: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles; review run 8070 tasks and 60 us,,,,,,,,v7_2.rst
+bench-v7-2-b,4245d6c with eco/revb.patch (cases of 22a6d15),bench of revision B with the same case: 16 of 16 at 425.17 M tasks/s; intake 10 and wake 9 cycles,,,,,,,,v7_2.rst
+coverage-v7-2,4245d6c (cases of 22a6d15),coverage: lines 100% (1670) and branches 100% (532),,,,,,,,v7_2.rst
+mutants-v7-2,4245d6c (cases of 22a6d15),mutants: 30 of 30 over all modules and 20 of 20 in control logic,,,,,,,,v7_2.rst
+hold-scratch-v7-2,4245d6c with head_blocked tied to 0 and write-backs ahead of a waiting read stage (scratch copy; cases of 22a6d15),bench of the bad input on both revisions: review fails (POOL_FREE 767 after the predecessor's reader completes); the other 11 runs pass,,,,,,,,v7_2.rst

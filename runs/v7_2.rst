@@ -128,7 +128,7 @@ The figures before the case are from ``make bench JOBS=3`` at 3cd8c52 on this ma
 
    * - Figure
      - Before
-     - With the case (86cfb1a)
+     - With the case (22a6d15)
    * - bench, revision A
      - 16 of 16, 425.17 M tasks/s, intake 10 and wake 9 cycles
      - 16 of 16, 425.17 M tasks/s, intake 10 and wake 9 cycles

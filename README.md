@@ -44,7 +44,7 @@ Closed:
 - the four-state check on the final netlist, scan shift through every chain, the SLVT share and the utilization (signoff-4);
 - congestion, routing, DRC, LVS, IR drop, port budgets and constraints (signoff-4);
 - model finding M1 and the lane pick probe (`runs/weaknesses_1.rst`), the Murphi models with the bypass and the paired release (`runs/model_2.rst`), and the review of the change (`runs/review_2.rst`), whose text rows V5, V6 and V8 are now corrected in the specification and the interface;
-- review row V7: review case V7 holds a fresh row at the FIFO head behind the read stage in every bank of both revisions, and the hold turned out not to be needed, because no write-back takes the macro while the stage has to read again (run record *Read stage hold*);
+- review row V7: review case V7 holds a fresh row at the FIFO head behind the read stage in every bank of both revisions, and the hold turned out not to be needed, because no write-back takes the macro while the stage has to read again (run record *Read stage hold*). A second form of the case keeps the predecessor queue full for two cycles behind the fresh row, and fails the review run on a scratch copy of the bank without the hold whose stage lets write-backs go first (v7-2, `runs/v7_2.rst`);
 - a clock tree built by our own script, which meets skew and insertion at FF and leaves 4 clock pins over the slew limit, against 198 on the first freeze's stock tree;
 - mutant 19 (`STATUS.IDLE` without the banks' release work), caught by the capacity run in mutants-3. Bursts of plain write releases in banks 0 and 1 leave frees in the release queues after the last slot is idle, and `POOL_FREE` is read right after `STATUS.IDLE` shows (run record *A test of STATUS.IDLE for survivor 19*);
 - hand-off views of revision A's routed database by `make views`, with their three checks passing (views-2, `runs/views_2.rst`), the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`).
