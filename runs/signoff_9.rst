@@ -1,13 +1,14 @@
 A clean build of both revisions (signoff-9)
 ===========================================
 
-signoff-9 is ``make signoff TSU_CORES=12 JOBS=8`` in a fresh clone with no ``build`` folder, on the machine of signoff-8 (15 cores, 47 GB, about half the speed of signoff-4's). It was started at 02:25:54 UTC on 5970bfa, the first commit that runs revision B's synthesis beside revision A's flow. Nothing else ran beside it during detailed routing and the ECO stage but jobs of under 12 GB in a memory cgroup that a watchdog emptied when the machine had less than 6 GB free.
+signoff-9 is ``make signoff TSU_CORES=12 JOBS=8`` in a fresh clone with no ``build`` folder, on the machine of signoff-8 (15 cores, 47 GB, about half the speed of signoff-4's). It was started at 02:25:54 UTC on 5970bfa, the first commit that runs revision B's synthesis beside revision A's flow. Beside it ran revision B's ECO stage on signoff-8's routed database (below) until detailed routing passed 20 GB, a global route of another clock tree at three threads (``runs/clock_tree_5.rst``) and bench, coverage and mutant runs at three jobs, all under a watchdog that emptied their memory cgroup when the machine had less than 6 GB free. They took cores from the detailed route, which ran 2 h 28 min against route-5's 1 h 53 min with the same result.
 
-The clone was moved forward three times while the flow ran, and each move touched no input of a stage that had started:
+The clone was moved forward four times while the flow ran, and each move touched no input of a stage that had started:
 
 - 56a460a at 02:57, during placement: the own check ``clock_slew`` and the pending list (``runs/clock_tree_5.rst``),
 - 1821105 at 03:02: revision B's ECO stage at six threads (``REVB_CORES``),
-- 2f42bee at 04:42, during detailed routing: the bench cases of mutants-3 (``runs/mutants_3.rst``) and 12 router passes for the ECO window route, whose old limit of 20 never applied because the flow always sets ``DETAILED_ROUTE_END_ITERATION`` to 64.
+- 2f42bee at 04:42, during detailed routing: the bench cases of mutants-3 (``runs/mutants_3.rst``) and 12 router passes for the ECO window route, whose old limit of 20 never applied because the flow always sets ``DETAILED_ROUTE_END_ITERATION`` to 64,
+- a23ee8d at 05:58, during detailed routing: the bench cases of v7-2 (``runs/v7_2.rst``).
 
 The databases of placement, the clock tree and global route are byte for byte those of signoff-8 (``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` have the same SHA-1), so the flow repeats exactly at 12 threads on this machine.
 
@@ -44,14 +45,14 @@ Stages
      - no overflow, 357 slew buffers in 155 nets, 267 hold buffers, as grt-13
    * - detailed route
      - route-6
-     - 
-     - 
-     - 
+     - 06:46
+     - 2 h 28 min
+     - violations after each pass 84,341, 19,668, 17,409, 577, 26, 2, 2 and 0, 2,055,371 vias, 28.3 GB; ``5_3_fillcell.odb`` has the SHA-1 of route-5's
 
 Revision B's ECO stage on route-5 (eco-b-5)
 -------------------------------------------
 
-Before signoff-9 reached its detailed route, revision B's ECO stage ran once more on route-5's routed database (``5_3_fillcell.odb`` and ``5_1_grt.sdc`` of signoff-8, the same database that route-6 will give), with the flow of 5970bfa at six threads, in a cgroup of 21 GB that was raised to 26 GB during its first attempt. It repeated eco-b-4 up to its last figure:
+Before signoff-9 reached its detailed route, revision B's ECO stage ran once more on route-5's routed database (``5_3_fillcell.odb`` and ``5_1_grt.sdc`` of signoff-8, the same database that route-6 gave), with the flow of 5970bfa at six threads, in a cgroup of 21 GB that was raised to 26 GB during its first attempt. It repeated eco-b-4 up to its last figure:
 
 ::
 
