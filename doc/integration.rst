@@ -170,7 +170,7 @@ The ECO adds at most 150 cells, moves at most 1% of the placed cells, and keeps 
 - the scan chains may grow by the new flops, and the tester must take the chain lengths from revision B's own stitch report,
 - software sees versions freed earlier, so ``POOL_FREE`` recovers sooner.
 
-Revision B's ECO stage patches revision A's final database with 112 added cells and moves none (eco-b-2), and sign-off proves the patched netlist equal to the resynthesized netlist of revision B's RTL on every register. The stage does not yet finish its detailed route: a route of the whole database passed every memory limit tried, and the route of the touched nets in a window copy, which the stage now uses, stops on pins of untouched scan enable nets and gets past them by retrying, but in its latest run it kept 9 router markers from its 7th pass on (eco-b-4). So revision B has no routed database and none of its views exists. They will be made by ``make views`` (or ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``). The patch adds no register, so the scan chains keep revision A's lengths.
+Revision B's ECO stage patches revision A's final database with 112 added cells and moves none (eco-b-2), and sign-off proves the patched netlist equal to the resynthesized netlist of revision B's RTL on every register. The stage does not yet finish its detailed route: a route of the whole database passed every memory limit tried, and the route of the touched nets in a window copy, which the stage now uses, stops on pins of untouched scan enable nets and gets past them by retrying, but in its latest run it kept 9 router markers from its 8th pass to its 22nd (eco-b-5), and it now stops after 12 passes. So revision B has no routed database and none of its views exists. They will be made by ``make views`` (or ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``). The patch adds no register, so the scan chains keep revision A's lengths.
 
 What is not signed off
 ----------------------

@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is the routed design of signoff-4 without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is not signed off, and release 1.0 has not been cut.** The figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL, for two faults of our sign-off configuration that the same database does not have: a stale list of merged registers stopped the RTL comparison, and a pending row for slack remained although slack passed. Once both were corrected (commits ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5), and our own clock tree check misses skew and insertion at SS. Since commit 00e8092 `make signoff` builds and signs off revision B as well, after revision A's final database; no run of that command has finished yet. Two were lost with replaced machines (signoff-6 and signoff-7, `runs/signoff_7.rst`). The last, signoff-8 (a clean checkout, moved from 669f91d to ea4fb10 after synthesis, `runs/signoff_8.rst`), ran at half of signoff-4's speed and reached a routed database without a router marker, and was then killed in its ECO stage by the kernel's out-of-memory killer, because we ran revision B's window route beside it. Commit ea4fb10 bounds every clock leaf group in span. On route-5's routed database our clock tree check reads 59.2 ps of skew and 370.5 ps of insertion at SS (83.5 and 392.1 in signoff-4), and no register clock pin is over 60 ps at TT. These figures are from our own check before the ECO stage, not from sign-off, and the rows below say where. Every row names its run, and `runs/runs.csv` names each run's commit.
+**Status: revision A is not signed off, and release 1.0 has not been cut.** The sign-off figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL on two faults of our sign-off configuration (a stale list of merged registers and a stale pending row for slack). Once both were corrected (ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5). Since then the clock leaf groups are bounded in span (ea4fb10), and our own checks read the routed database of that tree (route-5 of signoff-8, repeated byte for byte by route-6 of signoff-9): skew meets at both corners, insertion at SS is 370.5 ps against 350, no register or macro clock pin is over 60 ps at TT, and 19 pins inside the tree are. No `make signoff` of both revisions has finished yet. signoff-9, a clean checkout started at 5970bfa and moved forward to a23ee8d without touching the inputs of a started stage (`runs/signoff_9.rst`), runs at about half of signoff-4's speed on this kind of machine. It reached the routed database at 06:46 UTC after 4 h 20 min and was in its ECO stage when this README was written, so neither its verdict nor revision B's is in this README. Rows that name route-5, route-6 or an own check are not sign-off figures. Every row names its run, and `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
@@ -20,11 +20,11 @@ The picture is the routed design of signoff-4 without its supply grid and fill (
 | cells | about 50,000 in the requirements, an estimate; planned 140,000 (the first synthesis at `VERSIONS` 768), at most 1.5 times that synthesized | 142,710 synthesized, 144,439 placed in the final database | signoff-4 (synth-16, final-1) |
 | die area | at most 62,000 um2, outline at 52% and 1.6:1 | 196.992 x 313.2 um, 61,698 um2; 51.9% at the start, 56.5% final | signoff-4 |
 | SLVT share | at most 35% of cells | 15.6% | signoff-4 (own check) |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | **SS: 83.5 ps and 392.1 ps, missed**; FF: 71.8 ps and 298.7 ps. With the leaf groups of ea4fb10, on the routed database before the ECO stage: SS 59.2 ps and **370.5 ps, insertion missed**; FF 51.7 ps and 278.2 ps | signoff-4 (own check); route-5 (own check) |
-| clock slew | at most 60 ps at TT | **4 of 23,743 clock pins over, worst 135.55 ps**. With the leaf groups of ea4fb10 (a TT read of our own, not sign-off): no register or macro clock pin over, but **19 pins inside the tree over, worst 100.94 ps** | signoff-4; route-5 |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | **SS: 83.5 ps and 392.1 ps, missed**; FF: 71.8 ps and 298.7 ps. With the leaf groups of ea4fb10, on the routed database before the ECO stage: SS 59.2 ps and **370.5 ps, insertion missed**; FF 51.7 ps and 278.2 ps. A fifth construction (split 2 4 4) read 100.5 and 465.8 ps at SS at global route and was not taken | signoff-4 (own check); route-5 (own check); grt-15 (`runs/clock_tree_5.rst`) |
+| clock slew | at most 60 ps at TT on every clock pin | sign-off: **4 of 23,743 register and macro clock pins over, worst 135.55 ps**. With the leaf groups of ea4fb10, our own check `clock_slew` on the routed database: no register or macro clock pin over (worst 52.61 ps), but **19 of 25,821 pins of the trees over, all inside them, worst 100.94 ps** | signoff-4; route-5 (own check) |
 | clock port skew | within the port budgets | 50.6 ps against 58.8 ps for `clk` at SS | signoff-4 |
 | signal slew | at most 0.32 ns | **34 pins over at SS (worst 0.420 ns), 15 at TT, 38 at FF** | signoff-4 |
-| congestion | routable, no overflow | no overflow at global route, 33.61% of resources; no router marker after detailed routing | signoff-4 (grt-11, route-3) |
+| congestion | routable, no overflow | no overflow at global route, 33.61% of resources; no router marker after detailed routing | signoff-4 (grt-11, route-3); the same in route-6 of signoff-9 (33.49%, no marker) |
 | DRC, LVS, routing | no marker, no open or short | no marker in a judged rule (128 of 640 windows, 75,427 markers in 17 rules that stock blocks break too), no open or short, GDS traced to the cells' pins | signoff-4 |
 | port budgets, constraints | every port budgeted in both modes | sign-off's `sdc` check 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | signoff-4 |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv passes; the RTL comparison could not run in signoff-4 on a stale list of merged registers in our configuration (signoff-4); in signoff-5 the RTL comparison passes, with 56 of 73,137 compare points resting on random runs | signoff-4, signoff-5 |
@@ -51,10 +51,10 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- the clock tree at SS: 83.5 ps of skew against 80 and 392.1 ps of insertion against 350 on the routed database (signoff-4), after four constructions; with the leaf groups of ea4fb10, skew meets (59.2 ps) and insertion is 370.5 ps on route-5, not yet on a final database; insertion is limited by the 490 um from the north-east clock pin to the farthest registers (`runs/clock_tree_4.rst`);
-- clock slew at TT on 4 pins, worst 135.55 ps at a map bank's M1 tag flop 27 um from its leaf buffer (signoff-4); the leaf groups of ea4fb10 bring every register under 60 ps on route-5, but 19 branch and leaf buffer inputs and clock gate clock pins are over it there, worst 100.94 ps, because the lowest branch level drives up to twelve buffers across its group (`runs/signoff_8.rst`);
+- the clock tree at SS: 83.5 ps of skew against 80 and 392.1 ps of insertion against 350 on the routed database (signoff-4); with the leaf groups of ea4fb10, skew meets (59.2 ps) and insertion is 370.5 ps on route-5's routed database, not yet on a final one. Five constructions have missed insertion at SS. The fifth (branch split 2 4 4, clusters within 50 um) moved the load onto the longest nets and read 465.8 ps at global route. Insertion is limited by the 490 um from the north-east clock pin to the farthest registers over eight stages (`runs/clock_tree_4.rst`, `runs/clock_tree_5.rst`);
+- clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 pins of the clock trees over 60 ps at TT on route-5, worst 100.94 ps at a cluster buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, so sign-off's clock slew item, which counts those pins, should pass on this tree (`runs/clock_tree_5.rst`);
 - signal slew on 34 pins at SS after routing (signoff-4), on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets. On route-5's routed database the ECO stage's routed repair (`TSU_ECO_ROUTE=1`, eco-11) found 22 misses with the extraction and none after 32 buffers and one resize, on estimates for the 111 nets it touched. Its window route stopped once on a pin without an access point of an untouched scan enable net and was routing again after the retry when this README was written, so the repair is not yet in a routed database (`runs/signoff_8.rst`);
-- revision B: its ECO stage patches revision A's database with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). The touched nets are routed in a window copy and spliced back. On route-5's routed database (eco-b-4, `runs/signoff_8.rst`) the window route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net, and the retry, which unwires that net, got past it: its first pass ended with 2,104 violations and its later passes brought them to 9 by the 7th pass and to 4 by the 32nd, when the session ended with the route still running. The stage now stops the router after 20 passes and leaves the markers to sign-off's drc. So revision B still has no routed database, GDS, timing or views. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
+- revision B: its ECO stage patches revision A's database with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). The touched nets are routed in a window copy and spliced back. On route-5's routed database (eco-b-5, `runs/signoff_9.rst`) the window route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net, and the retry got past it, with 2,104 violations after its first pass, 9 after its 8th and still 9 after its 22nd, when we stopped it to leave signoff-9's detailed route its memory. The limit of 20 passes meant to stop it never applied, because the flow always sets its own limit of 64. The stage now stops after 12 passes (2f42bee) and leaves the markers to sign-off's drc. So revision B still has no routed database, GDS, timing or views. signoff-9 builds it after revision A's final database. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
 
@@ -70,7 +70,7 @@ Synthesis of the frozen RTL gave 142,710 cells in synth-15 and again in the clea
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
 | `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); beside that sign-off, `make eco-b` at six threads (`REVB_CORES`, log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. About 3 h 25 min for revision A in signoff-4, and about twice that on the slower machines of signoff-7 and signoff-8; no run of both revisions has finished. It needs the machine's memory to itself: detailed routing peaks at 28.4 GB and the ECO stage's swap session at 32.0 GB |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
-| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`, routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, then fills and writes GDS; `make revb-bench` runs its bench. No run of the stage has yet finished its route; the window route stops after 20 router passes (`runs/signoff_8.rst`) |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`, routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, then fills and writes GDS; `make revb-bench` runs its bench. No run of the stage has yet finished its route; the window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
 | `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
