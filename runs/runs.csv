@@ -113,3 +113,13 @@ bench-v7-2-b,4245d6c with eco/revb.patch (cases of 22a6d15),bench of revision B 
 coverage-v7-2,4245d6c (cases of 22a6d15),coverage: lines 100% (1670) and branches 100% (532),,,,,,,,v7_2.rst
 mutants-v7-2,4245d6c (cases of 22a6d15),mutants: 30 of 30 over all modules and 20 of 20 in control logic,,,,,,,,v7_2.rst
 hold-scratch-v7-2,4245d6c with head_blocked tied to 0 and write-backs ahead of a waiting read stage (scratch copy; cases of 22a6d15),bench of the bad input on both revisions: review fails (POOL_FREE 767 after the predecessor's reader completes); the other 11 runs pass,,,,,,,,v7_2.rst
+synth-19,4245d6c (clean checkout of 5970bfa),synthesis (as synth-18); revision B's synthesis beside it,,,,,,18941.2,142710,signoff_9.rst
+place-15,4245d6c (clean checkout of 56a460a),detailed placement (3_place.odb byte for byte as place-14),0.011,0,0.001,,,20965.2,140653,signoff_9.rst
+cts-15,4245d6c (clean checkout of 1821105),clock tree (4_cts.odb byte for byte as cts-14),,,,,,,,signoff_9.rst
+grt-14,4245d6c (clean checkout of 1821105),global route (5_1_grt.odb byte for byte as grt-13): 357 slew buffers; 267 hold buffers,,,,0 (33.49%),,,,signoff_9.rst
+route-6,4245d6c (clean checkout of 2f42bee),detailed route (5_3_fillcell.odb byte for byte as route-5): 0 violations after the last pass; 2 h 28 min at 12 threads beside experiments; 28.3 GB,,,,,0,,,signoff_9.rst
+clock-slew-route-5,4245d6c (route-5's database; check of 56a460a),own check clock_slew on the routed database with 5_4_eco.spef: 19 of 25821 clock tree pins over 60 ps at TT; worst 100.94 ps; worst register 52.61 ps,,,,,,,,clock_tree_5.rst
+clock-slew-grt-13,4245d6c (grt-13's database; check of 56a460a),own check clock_slew with global route estimates: 57 of 25821 pins over 60 ps at TT; worst 123.58 ps; worst register 53.31 ps,,,,,,,,clock_tree_5.rst
+eco-b-5,4245d6c with eco/revb.patch (route-5's 5_3_fillcell; flow of 5970bfa),ECO-B: 112 added; 0 moved; 267 touched nets; window attempt 1 stopped on DRT-1231 at net25948; attempt 2: 2104 violations after the first pass; 9 from the 8th pass to the 22nd; stopped beside route-6,,,,,9,,,signoff_9.rst
+cts-16,4245d6c (place-14's database; flow of 1821105 with TSU_CLOCK_BRANCHES 2 4 4 and clusters within 50 um),clock tree construction E: 1855 leaf drivers; 222 nets above the leaf level,,,,,,,,clock_tree_5.rst
+grt-15,4245d6c (cts-16; flow of 1821105 with construction E),global route: 363 slew buffers; 563 hold buffers; clock skew 100.5 ps and insertion 465.8 ps at SS and 87.1 and 359.8 ps at FF; 20 of 25857 clock tree pins over 60 ps at TT (worst 132.70 ps) on global route estimates,,,,,,,,clock_tree_5.rst
