@@ -3,12 +3,13 @@ A clean build of both revisions (signoff-9)
 
 signoff-9 is ``make signoff TSU_CORES=12 JOBS=8`` in a fresh clone with no ``build`` folder, on the machine of signoff-8 (15 cores, 47 GB, about half the speed of signoff-4's). It was started at 02:25:54 UTC on 5970bfa, the first commit that runs revision B's synthesis beside revision A's flow. Beside it ran revision B's ECO stage on signoff-8's routed database (below) until detailed routing passed 20 GB, a global route of another clock tree at three threads (``runs/clock_tree_5.rst``) and bench, coverage and mutant runs at three jobs, all under a watchdog that emptied their memory cgroup when the machine had less than 6 GB free. They took cores from the detailed route, which ran 2 h 28 min against route-5's 1 h 53 min with the same result.
 
-The clone was moved forward four times while the flow ran, and each move touched no input of a stage that had started:
+The clone was moved forward five times while the flow ran, and each move touched no input of a stage that had started:
 
 - 56a460a at 02:57, during placement: the own check ``clock_slew`` and the pending list (``runs/clock_tree_5.rst``),
 - 1821105 at 03:02: revision B's ECO stage at six threads (``REVB_CORES``),
 - 2f42bee at 04:42, during detailed routing: the bench cases of mutants-3 (``runs/mutants_3.rst``) and 12 router passes for the ECO window route, whose old limit of 20 never applied because the flow always sets ``DETAILED_ROUTE_END_ITERATION`` to 64,
-- a23ee8d at 05:58, during detailed routing: the bench cases of v7-2 (``runs/v7_2.rst``).
+- a23ee8d at 05:58, during detailed routing: the bench cases of v7-2 (``runs/v7_2.rst``),
+- 10717ec at 07:45, after the ECO stage's swaps: the pending row ``tsu:slack`` for the setup miss that the swaps left (below).
 
 The databases of placement, the clock tree and global route are byte for byte those of signoff-8 (``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` have the same SHA-1), so the flow repeats exactly at 12 threads on this machine.
 
@@ -48,6 +49,11 @@ Stages
      - 06:46
      - 2 h 28 min
      - violations after each pass 84,341, 19,668, 17,409, 577, 26, 2, 2 and 0, 2,055,371 vias, 28.3 GB; ``5_3_fillcell.odb`` has the SHA-1 of route-5's
+   * - ECO threshold swaps
+     - eco-12
+     - 07:44
+     - 55 min
+     - setup at SS -0.066 ns on 408 endpoints (TNS -10.161 ns) before, -0.003 ns on 1 endpoint after 16 rounds; hold +0.025 ns at SS and +0.002 ns at FF, no hold swap
 
 Revision B's ECO stage on route-5 (eco-b-5)
 -------------------------------------------
@@ -89,3 +95,26 @@ The first attempt stopped after about 10 min of its first router pass at 19.6 GB
      - 9
 
 The pass limit of 20 that da509ee meant to set did not apply, because the flow exports ``DETAILED_ROUTE_END_ITERATION`` as 64 in every stage, so the router went on past its 20th pass. We stopped the run at 04:44 in its 22nd pass, because signoff-9's detailed route had passed 20 GB and the two together would have run the machine out of memory. The window route now stops after 12 passes (2f42bee, ``TSU_ECO_ROUTE_PASSES``), four after the plateau. The splice, the fill and the GDS were not reached, so whether the nine markers are real in the full database is still open.
+
+The ECO stage
+-------------
+
+The ECO stage read the routed database with its own extraction and found no router marker to repair. Its threshold swaps then took setup at SS from -0.066 ns to -0.003 ns, and its limit of 16 rounds ran out with one endpoint left:
+
+::
+
+   eco before slow setup_wns_ns -0.066 hold_wns_ns 0.025
+   eco before fast setup_wns_ns 0.273 hold_wns_ns 0.002
+   eco before setup_tns_ns -10.161
+   eco setup round 1: 408 endpoints, 17 cells swapped
+   ...
+   eco setup round 13: 4 endpoints, 2 cells swapped
+   eco setup round 14: 2 endpoints, 2 cells swapped
+   eco setup round 15: 1 endpoints, 1 cells swapped
+   eco setup round 16: 1 endpoints, 1 cells swapped
+   eco hold round 1: 0 endpoints, 0 cells swapped
+   eco after slow setup_wns_ns -0.003 hold_wns_ns 0.025
+   eco after setup_tns_ns -0.003
+   eco endpoints left: setup 1, hold 0
+
+On signoff-4's tree the same stage closed setup in 12 rounds from -0.073 ns on 337 endpoints (eco-6). The tree with bounded leaf groups starts from more endpoints, and the rounds from the 9th on swap only one to three cells each, the slowest swappable cell of each failing path that keeps 15 ps of hold at FF. The miss stands in ``signoff/pending`` as ``tsu:slack`` with its figure, and signoff-9's sign-off judges it with its own extraction. A 17th round, or a swap of more than one cell a path in the last rounds, is the next step.
