@@ -12,7 +12,7 @@ The picture is the routed design of route-6 (signoff-9, `5_3_fillcell.odb`, befo
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.0002 ns routed (+0.011 ns after placement, -0.073 ns after detailed routing before the ECO stage's threshold swaps) | signoff-4 (place-12, route-3, eco-6) |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.0002 ns routed (+0.011 ns after placement, -0.073 ns after detailed routing before the ECO stage's threshold swaps). With the leaf groups of ea4fb10: -0.066 ns after detailed routing and **-0.003 ns on one endpoint after the 16 rounds of swaps**, by the ECO stage's extraction | signoff-4 (place-12, route-3, eco-6); signoff-9 (route-6, eco-12) |
 | hold, 8 ps uncertainty | no negative slack | +0.0047 ns at FF, +0.0262 ns at SS | signoff-4 |
 | sustained rate, reference mix | at least 425.0 M tasks/s | 425.17 M tasks/s, no margin: it is the intake's maximum at one descriptor every two cycles | signoff-4 (bench) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | signoff-4 (bench) |
@@ -55,6 +55,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 pins of the clock trees over 60 ps at TT on route-5, worst 100.94 ps at a cluster buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, so sign-off's clock slew item, which counts those pins, should pass on this tree (`runs/clock_tree_5.rst`);
 - signal slew on 34 pins at SS after routing (signoff-4), on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets. On route-5's routed database the ECO stage's routed repair (`TSU_ECO_ROUTE=1`, eco-11) found 22 misses with the extraction and none after 32 buffers and one resize, on estimates for the 111 nets it touched. Its window route stopped once on a pin without an access point of an untouched scan enable net and was routing again after the retry when this README was written, so the repair is not yet in a routed database (`runs/signoff_8.rst`);
 - revision B: its ECO stage patches revision A's database with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). The touched nets are routed in a window copy and spliced back. On route-5's routed database (eco-b-5, `runs/signoff_9.rst`) the window route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net, and the retry got past it, with 2,104 violations after its first pass, 9 after its 8th and still 9 after its 22nd, when we stopped it to leave signoff-9's detailed route its memory. The limit of 20 passes meant to stop it never applied, because the flow always sets its own limit of 64. The stage now stops after 12 passes (2f42bee) and leaves the markers to sign-off's drc. So revision B still has no routed database, GDS, timing or views. signoff-9 builds it after revision A's final database. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
+- setup at SS on signoff-9's database: the ECO stage's threshold swaps took it from -0.066 ns on 408 endpoints to -0.003 ns on one, and their limit of 16 rounds ran out (eco-12, `runs/signoff_9.rst`). The tree of ea4fb10 starts the stage with more failing endpoints than signoff-4's, which closed in 12 rounds;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
 
