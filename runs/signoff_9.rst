@@ -117,4 +117,11 @@ The ECO stage read the routed database with its own extraction and found no rout
    eco after setup_tns_ns -0.003
    eco endpoints left: setup 1, hold 0
 
+The endpoint is a clock gating check, from a free-version register of VST bank 2 to the enable of a map bank 2 clock gate. The gate is a leaf driver, so its clock comes a leaf stage before the launching register's (``5_4_eco_report.log``)::
+
+   Startpoint: u_vst.g_bank[2].u_bank.free_version[19]$_DFF_P_
+   Endpoint: u_map.g_bank[2].u_bank.g_posted_entry[1].u_gate.u_icg
+   347.3097  347.3097   clock network delay (propagated)
+             -3.3197   slack (VIOLATED)
+
 On signoff-4's tree the same stage closed setup in 12 rounds from -0.073 ns on 337 endpoints (eco-6). The tree with bounded leaf groups starts from more endpoints, and the rounds from the 9th on swap only one to three cells each, the slowest swappable cell of each failing path that keeps 15 ps of hold at FF. The miss stands in ``signoff/pending`` as ``tsu:slack`` with its figure, and signoff-9's sign-off judges it with its own extraction. A 17th round, or a swap of more than one cell a path in the last rounds, is the next step.
