@@ -9,7 +9,7 @@ The clone was moved forward five times while the flow ran, and each move touched
 - 1821105 at 03:02: revision B's ECO stage at six threads (``REVB_CORES``),
 - 2f42bee at 04:42, during detailed routing: the bench cases of mutants-3 (``runs/mutants_3.rst``) and 12 router passes for the ECO window route, whose old limit of 20 never applied because the flow always sets ``DETAILED_ROUTE_END_ITERATION`` to 64,
 - a23ee8d at 05:58, during detailed routing: the bench cases of v7-2 (``runs/v7_2.rst``),
-- 10717ec at 07:45, after the ECO stage's swaps: the pending row ``tsu:slack`` for the setup miss that the swaps left (below).
+- 10717ec at 07:45 and a0689a9 at 07:58, after the ECO stage's swaps: the pending row ``tsu:slack`` for the setup miss that the swaps left, and its endpoint (below).
 
 The databases of placement, the clock tree and global route are byte for byte those of signoff-8 (``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` have the same SHA-1), so the flow repeats exactly at 12 threads on this machine.
 
