@@ -54,6 +54,16 @@ Stages
      - 07:44
      - 55 min
      - setup at SS -0.066 ns on 408 endpoints (TNS -10.161 ns) before, -0.003 ns on 1 endpoint after 16 rounds; hold +0.025 ns at SS and +0.002 ns at FF, no hold swap
+   * - fill, reports, GDS
+     - final-2
+     - 08:13
+     - 15 min
+     - ``6_final.odb``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``
+   * - ``signoff run signoff/tsu.toml --record -j 8``, beside revision B's ECO stage
+     - signoff-9
+     - 
+     - 
+     - stopped at 08:47 after 34 min, below
 
 Revision B's ECO stage on route-5 (eco-b-5)
 -------------------------------------------
@@ -125,3 +135,21 @@ The endpoint is a clock gating check, from a free-version register of VST bank 2
              -3.3197   slack (VIOLATED)
 
 On signoff-4's tree the same stage closed setup in 12 rounds from -0.073 ns on 337 endpoints (eco-6). The tree with bounded leaf groups starts from more endpoints, and the rounds from the 9th on swap only one to three cells each, the slowest swappable cell of each failing path that keeps 15 ps of hold at FF. The miss stands in ``signoff/pending`` as ``tsu:slack`` with its figure, and signoff-9's sign-off judges it with its own extraction. A 17th round, or a swap of more than one cell a path in the last rounds, is the next step.
+
+The stop at 08:47
+-----------------
+
+At 08:47 the shell from which we had started the command ended, and with it every process it had started: ``make signoff`` with its sign-off run and revision B's ECO stage beside it. So this ``make signoff`` has no verdict either. Revision A's final database, netlist, extraction and GDS were complete, and the sign-off run had been going for 34 min. What it had printed by then::
+
+   PASS  lock, placement, size, structure, design, grid, bench (16 of 16), coverage, crossings, equiv (6 of 6), lvs (7 of 7), macros, parasitics, power, corners
+   N/A   rebuilt, frozen, antenna
+   OPEN  electrical   7 of 13 items passed, 1793 s
+           fail slew/func/SS: 19 pins over; worst place18884/A 0.5187 ns (at most 0.32), u_map._35131_/B 0.431 ns (at most 0.32)
+           fail slew/func/TT: 9 pins over; worst place18884/A 0.4727 ns (at most 0.32), u_map._35131_/B 0.378 ns (at most 0.32)
+           fail slew/func/FF: 9 pins over; worst place18884/A 0.4506 ns (at most 0.32), u_map._35131_/B 0.3524 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 1829 s
+           fail setup/func/SS: -0.00332 ns (at least 0), u_vst.g_bank[2].u_bank.free_version[19]$_DFF_P_/QN to u_map.g_bank[2].u_bank.g_posted_entry[1].u_gate.u_icg/ENA; 1 of 49769 endpoints miss, by 0.00332 ns in all
+
+The shift mode gave the same slew lines as the functional mode. Sign-off's extraction finds the ECO stage's setup miss to the picosecond, and 19, 9 and 9 slew misses at SS, TT and FF against signoff-4's 34, 15 and 38. Revision B's ECO stage was in the first attempt of its window route.
+
+At 08:48 we started ``signoff run signoff/tsu.toml --record -j 8`` again on the same build, in a session of its own, with ``make own-checks`` beside it. No file of the build changed in between. As with signoff-5, this verdict is of a database that the clean command built, but it does not come from that command.
