@@ -153,3 +153,19 @@ At 08:47 the shell from which we had started the command ended, and with it ever
 The shift mode gave the same slew lines as the functional mode. Sign-off's extraction finds the ECO stage's setup miss to the picosecond, and 19, 9 and 9 slew misses at SS, TT and FF against signoff-4's 34, 15 and 38. Revision B's ECO stage was in the first attempt of its window route.
 
 At 08:48 we started ``signoff run signoff/tsu.toml --record -j 8`` again on the same build, in a session of its own, with ``make own-checks`` beside it. No file of the build changed in between. As with signoff-5, this verdict is of a database that the clean command built, but it does not come from that command.
+
+Own checks on the final database
+--------------------------------
+
+``make own-checks`` on revision A's final database of this build (``6_final.odb``, ``6_final.v`` and ``6_final.spef``), beside the second sign-off run:
+
+::
+
+   CHECK scan_shift PASS lengths 1580,1580,1584,1579,1581,1586,1566,1581,1598,1558,1583,1578,1576,1588,1566,55; 23739 flops, every chain flushed
+   CHECK xprop PASS 697 clk and 402 hclk cycles, 12 tasks, 8 AHB transfers; no control output unknown
+   CHECK clock_tree FAIL slow skew 59.2 ps (limit 80), insertion 370.5 ps (limit 350), 23708 sinks; fast skew 51.7 ps (limit 80), insertion 278.2 ps (limit 350), 23708 sinks
+   CHECK clock_slew FAIL typical 19 of 25821 clock pins over 60 ps, worst 100.94 ps at clk_branch_1_0_2_0/A
+   CHECK slvt_share PASS 15.7% SLVT (22686 of 144505 cells), limit 35%
+   CHECK utilization PASS start 51.9% (target 52% +/- 0.5 points), 42.1% of free rows; final 56.5%, 48.3% of free rows (6_final.odb)
+
+The clock figures are those of route-5 with the ECO stage's extraction to the tenth of a picosecond, since the swaps change no clock cell and the final extraction sees the same wires. Skew meets at both corners, insertion at SS is 20.5 ps over, and the 19 tree pins stay over 60 ps at TT.
