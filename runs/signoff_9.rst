@@ -152,7 +152,7 @@ At 08:47 the shell from which we had started the command ended, and with it ever
 
 The shift mode gave the same slew lines as the functional mode. Sign-off's extraction finds the ECO stage's setup miss to the picosecond, and 19, 9 and 9 slew misses at SS, TT and FF against signoff-4's 34, 15 and 38. Revision B's ECO stage was in the first attempt of its window route.
 
-At 08:48 we started ``signoff run signoff/tsu.toml --record -j 8`` again on the same build, in a session of its own, with ``make own-checks`` beside it. No file of the build changed in between. As with signoff-5, this verdict is of a database that the clean command built, but it does not come from that command.
+At 08:48 we started ``signoff run signoff/tsu.toml --record -j 8`` again on the same build (signoff-10), in a session of its own, with ``make own-checks`` beside it. No file of the build changed in between. As with signoff-5, this verdict is of a database that the clean command built, but it does not come from that command.
 
 Own checks on the final database
 --------------------------------

@@ -12,25 +12,25 @@ The picture is the routed design of route-6 (signoff-9, `5_3_fillcell.odb`, befo
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.0002 ns routed (+0.011 ns after placement, -0.073 ns after detailed routing before the ECO stage's threshold swaps). With the leaf groups of ea4fb10: -0.066 ns after detailed routing and **-0.003 ns on one endpoint after the 16 rounds of swaps**, by the ECO stage's extraction | signoff-4 (place-12, route-3, eco-6); signoff-9 (route-6, eco-12) |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.0002 ns routed (+0.011 ns after placement, -0.073 ns after detailed routing before the ECO stage's threshold swaps). With the leaf groups of ea4fb10: -0.066 ns after detailed routing and **-0.003 ns on one endpoint after the 16 rounds of swaps**, by the ECO stage's extraction, and -0.00332 ns by sign-off's own, on a clock gating check in map bank 2 | signoff-4 (place-12, route-3, eco-6); signoff-9 (route-6, eco-12) |
 | hold, 8 ps uncertainty | no negative slack | +0.0047 ns at FF, +0.0262 ns at SS | signoff-4 |
 | sustained rate, reference mix | at least 425.0 M tasks/s | 425.17 M tasks/s, no margin: it is the intake's maximum at one descriptor every two cycles | signoff-4 (bench) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | signoff-4 (bench) |
 | completion to dependent's dispatch | at most 9 cycles | 9 | signoff-4 (bench) |
 | cells | about 50,000 in the requirements, an estimate; planned 140,000 (the first synthesis at `VERSIONS` 768), at most 1.5 times that synthesized | 142,710 synthesized, 144,439 placed in the final database | signoff-4 (synth-16, final-1) |
 | die area | at most 62,000 um2, outline at 52% and 1.6:1 | 196.992 x 313.2 um, 61,698 um2; 51.9% at the start, 56.5% final | signoff-4 |
-| SLVT share | at most 35% of cells | 15.6% | signoff-4 (own check) |
+| SLVT share | at most 35% of cells | 15.6%; 15.7% on signoff-9's final database | signoff-4 (own check); signoff-9 (own check) |
 | clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | **SS: 83.5 ps and 392.1 ps, missed**; FF: 71.8 ps and 298.7 ps. With the leaf groups of ea4fb10, on the routed database before the ECO stage: SS 59.2 ps and **370.5 ps, insertion missed**; FF 51.7 ps and 278.2 ps. A fifth construction (split 2 4 4) read 100.5 and 465.8 ps at SS at global route and was not taken | signoff-4 (own check); route-5 (own check); grt-15 (`runs/clock_tree_5.rst`) |
 | clock slew | at most 60 ps at TT on every clock pin | sign-off: **4 of 23,743 register and macro clock pins over, worst 135.55 ps**. With the leaf groups of ea4fb10, our own check `clock_slew` on the routed database: no register or macro clock pin over (worst 52.61 ps), but **19 of 25,821 pins of the trees over, all inside them, worst 100.94 ps** | signoff-4; route-5 (own check) |
 | clock port skew | within the port budgets | 50.6 ps against 58.8 ps for `clk` at SS | signoff-4 |
-| signal slew | at most 0.32 ns | **34 pins over at SS (worst 0.420 ns), 15 at TT, 38 at FF** | signoff-4 |
+| signal slew | at most 0.32 ns | **34 pins over at SS (worst 0.420 ns), 15 at TT, 38 at FF**. On signoff-9's final database: **19 at SS (worst 0.5187 ns at place18884/A), 9 at TT, 9 at FF** | signoff-4; signoff-10 (sign-off alone on signoff-9's build) |
 | congestion | routable, no overflow | no overflow at global route, 33.61% of resources; no router marker after detailed routing | signoff-4 (grt-11, route-3); the same in route-6 of signoff-9 (33.49%, no marker) |
 | DRC, LVS, routing | no marker, no open or short | no marker in a judged rule (128 of 640 windows, 75,427 markers in 17 rules that stock blocks break too), no open or short, GDS traced to the cells' pins | signoff-4 |
 | port budgets, constraints | every port budgeted in both modes | sign-off's `sdc` check 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | signoff-4 |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv passes; the RTL comparison could not run in signoff-4 on a stale list of merged registers in our configuration (signoff-4); in signoff-5 the RTL comparison passes, with 56 of 73,137 compare points resting on random runs | signoff-4, signoff-5 |
 | line and branch coverage, mutants | 90%, mutant bars | lines 100%, branches 99.8%; mutants 29 of 30 (20 of 20 in control logic). With the capacity run's release bursts, lines and branches 100% and mutants 30 of 30 (20 of 20) | signoff-4; mutants-3 |
-| scan | sixteen chains, 15 on clk and 1 on hclk | 23,739 scan flops, every chain flushed in simulation of the final netlist (lengths 1,560 to 1,597 and 55) | signoff-4 (own check) |
-| four-state check | no unknown control output after reset | passes on the final netlist | signoff-4 (own check) |
+| scan | sixteen chains, 15 on clk and 1 on hclk | 23,739 scan flops, every chain flushed in simulation of the final netlist (lengths 1,558 to 1,598 and 55 on signoff-9's build) | signoff-4, signoff-9 (own check) |
+| four-state check | no unknown control output after reset | passes on the final netlist | signoff-4, signoff-9 (own check) |
 | static IR drop | 3% per rail | 1.515% on VDD, 1.608% on VSS | signoff-4 |
 | power | reported | 147.4 mW at TT on the workload run, 109.5 mW of it in the macros | signoff-4 |
 | sign-off | SIGNOFF PASS | **signoff-4 (the clean checkout): SIGNOFF FAIL** on the two configuration faults; signoff-5 on the same database: **SIGNOFF OPEN**, 26 passed, open: clocks, electrical | signoff-4, signoff-5 |
