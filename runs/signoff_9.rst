@@ -169,3 +169,19 @@ Own checks on the final database
    CHECK utilization PASS start 51.9% (target 52% +/- 0.5 points), 42.1% of free rows; final 56.5%, 48.3% of free rows (6_final.odb)
 
 The clock figures are those of route-5 with the ECO stage's extraction to the tenth of a picosecond, since the swaps change no clock cell and the final extraction sees the same wires. Skew meets at both corners, insertion at SS is 20.5 ps over, and the 19 tree pins stay over 60 ps at TT.
+
+The sign-off run of 08:48 (signoff-10)
+--------------------------------------
+
+Its lines as they came, before the session's end::
+
+   PASS  lock, size, placement, structure, design, grid, bench (16 of 16), crossings, coverage, equiv (6 of 6), lvs (7 of 7), parasitics, macros, corners, power, gatesim (24 of 24, 2324 s), ir (2708 s)
+   N/A   rebuilt, frozen, antenna
+   OPEN  electrical   7 of 13 items passed, 1462 s
+   OPEN  slack        41 of 42 items passed, 1484 s
+   PASS  exceptions   3 of 3 items passed, 3324 s
+   PASS  constrained  19 of 19 items passed, 3325 s
+   PASS  clocks       16 of 16 items passed, 3326 s
+   PASS  sdc          21 of 21 items passed, 3327 s
+
+So the clock tree with bounded leaf groups passes sign-off's clock check, which had failed on 4 register pins in signoff-4, and the pending row ``tsu:clocks`` that 56a460a dropped was right to go.

@@ -21,7 +21,7 @@ The picture is the routed design of route-6 (signoff-9, `5_3_fillcell.odb`, befo
 | die area | at most 62,000 um2, outline at 52% and 1.6:1 | 196.992 x 313.2 um, 61,698 um2; 51.9% at the start, 56.5% final | signoff-4 |
 | SLVT share | at most 35% of cells | 15.6%; 15.7% on signoff-9's final database | signoff-4 (own check); signoff-9 (own check) |
 | clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | **SS: 83.5 ps and 392.1 ps, missed**; FF: 71.8 ps and 298.7 ps. With the leaf groups of ea4fb10, on the routed database before the ECO stage: SS 59.2 ps and **370.5 ps, insertion missed**; FF 51.7 ps and 278.2 ps. A fifth construction (split 2 4 4) read 100.5 and 465.8 ps at SS at global route and was not taken | signoff-4 (own check); route-5 (own check); grt-15 (`runs/clock_tree_5.rst`) |
-| clock slew | at most 60 ps at TT on every clock pin | sign-off: **4 of 23,743 register and macro clock pins over, worst 135.55 ps**. With the leaf groups of ea4fb10, our own check `clock_slew` on the routed database: no register or macro clock pin over (worst 52.61 ps), but **19 of 25,821 pins of the trees over, all inside them, worst 100.94 ps** | signoff-4; route-5 (own check) |
+| clock slew | at most 60 ps at TT on every clock pin | sign-off: **4 of 23,743 register and macro clock pins over, worst 135.55 ps** (signoff-4); on signoff-9's final database sign-off's clocks check passes 16 of 16. Our own check `clock_slew` there: no register or macro clock pin over, but **19 of 25,821 pins of the trees over, all inside them, worst 100.94 ps** | signoff-4; signoff-10; signoff-9 (own check) |
 | clock port skew | within the port budgets | 50.6 ps against 58.8 ps for `clk` at SS | signoff-4 |
 | signal slew | at most 0.32 ns | **34 pins over at SS (worst 0.420 ns), 15 at TT, 38 at FF**. On signoff-9's final database: **19 at SS (worst 0.5187 ns at place18884/A), 9 at TT, 9 at FF** | signoff-4; signoff-10 (sign-off alone on signoff-9's build) |
 | congestion | routable, no overflow | no overflow at global route, 33.61% of resources; no router marker after detailed routing | signoff-4 (grt-11, route-3); the same in route-6 of signoff-9 (33.49%, no marker) |
