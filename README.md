@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is the routed design of route-6 (signoff-9, `5_3_fillcell.odb`, before the ECO stage's threshold swaps, which keep every wire) without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is not signed off, and release 1.0 has not been cut.** The sign-off figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL on two faults of our sign-off configuration (a stale list of merged registers and a stale pending row for slack). Once both were corrected (ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5). Since then the clock leaf groups are bounded in span (ea4fb10), and our own checks read the routed database of that tree (route-5 of signoff-8, repeated byte for byte by route-6 of signoff-9): skew meets at both corners, insertion at SS is 370.5 ps against 350, no register or macro clock pin is over 60 ps at TT, and 19 pins inside the tree are. No `make signoff` of both revisions has finished yet. signoff-9, a clean checkout started at 5970bfa and moved forward to a23ee8d without touching the inputs of a started stage (`runs/signoff_9.rst`), runs at about half of signoff-4's speed on this kind of machine. It reached the routed database at 06:46 UTC after 4 h 20 min, left setup at -0.003 ns on one endpoint after its ECO stage (eco-12), and was writing revision A's final database when this README was written, so neither its verdict nor revision B's is in this README. Rows that name route-5, route-6 or an own check are not sign-off figures. Every row names its run, and `runs/runs.csv` names each run's commit.
+**Status: revision A is not signed off, and release 1.0 has not been cut.** The sign-off figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL on two faults of our sign-off configuration (a stale list of merged registers and a stale pending row for slack). Once both were corrected (ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5). Since then the clock leaf groups are bounded in span (ea4fb10), and our own checks read the routed database of that tree (route-5 of signoff-8, repeated byte for byte by route-6 of signoff-9): skew meets at both corners, insertion at SS is 370.5 ps against 350, no register or macro clock pin is over 60 ps at TT, and 19 pins inside the tree are. No `make signoff` of both revisions has finished yet. signoff-9, a clean checkout started at 5970bfa and moved forward to a23ee8d without touching the inputs of a started stage (`runs/signoff_9.rst`), runs at about half of signoff-4's speed on this kind of machine. It reached the routed database at 06:46 UTC after 4 h 20 min, left setup at -0.003 ns on one endpoint after its ECO stage (eco-12), and wrote revision A's final database at 08:13. At 08:47 the shell that had started it ended and took the command with it, during its sign-off run and revision B's ECO stage, so that command has no verdict. `signoff run` alone on the same build (signoff-10, started 08:48) passes clocks, sdc, constrained, exceptions, gatesim, lvs and ir and leaves electrical (19 slew pins at SS) and slack (-3.3 ps on one clock gating check) open, each on its pending row; the rows below give its figures as far as it had come when this README was written. Revision B was not built. Rows that name route-5, route-6 or an own check are not sign-off figures. Every row names its run, and `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
@@ -52,7 +52,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
 - the clock tree at SS: 83.5 ps of skew against 80 and 392.1 ps of insertion against 350 on the routed database (signoff-4); with the leaf groups of ea4fb10, skew meets (59.2 ps) and insertion is 370.5 ps on route-5's routed database, not yet on a final one. Five constructions have missed insertion at SS. The fifth (branch split 2 4 4, clusters within 50 um) moved the load onto the longest nets and read 465.8 ps at global route. Insertion is limited by the 490 um from the north-east clock pin to the farthest registers over eight stages (`runs/clock_tree_4.rst`, `runs/clock_tree_5.rst`);
-- clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 pins of the clock trees over 60 ps at TT on route-5, worst 100.94 ps at a cluster buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, so sign-off's clock slew item, which counts those pins, should pass on this tree (`runs/clock_tree_5.rst`);
+- clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 pins of the clock trees over 60 ps at TT on route-5, worst 100.94 ps at a cluster buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, and sign-off's clocks check, which counts those pins, passes on signoff-9's final database (signoff-10, `runs/clock_tree_5.rst`, `runs/signoff_9.rst`);
 - signal slew on 34 pins at SS after routing (signoff-4), on a scan flop's output net, the scan enable net of 23 clock gate copies and two placement buffers' nets. On route-5's routed database the ECO stage's routed repair (`TSU_ECO_ROUTE=1`, eco-11) found 22 misses with the extraction and none after 32 buffers and one resize, on estimates for the 111 nets it touched. Its window route stopped once on a pin without an access point of an untouched scan enable net and was routing again after the retry when this README was written, so the repair is not yet in a routed database (`runs/signoff_8.rst`);
 - revision B: its ECO stage patches revision A's database with 124 cells (112 added against 150, none moved), and sign-off's equiv, rtl, gatesim, frozen and goals pass on the placed database (eco-b-2, `runs/eco_b_2.rst`). The touched nets are routed in a window copy and spliced back. On route-5's routed database (eco-b-5, `runs/signoff_9.rst`) the window route's first attempt stopped with DRT-1231 on a pin of an untouched scan enable net, and the retry got past it, with 2,104 violations after its first pass, 9 after its 8th and still 9 after its 22nd, when we stopped it to leave signoff-9's detailed route its memory. The limit of 20 passes meant to stop it never applied, because the flow always sets its own limit of 64. The stage now stops after 12 passes (2f42bee) and leaves the markers to sign-off's drc. So revision B still has no routed database, GDS, timing or views. signoff-9 builds it after revision A's final database. Its bench passes 16 of 16 at 425.17 M tasks/s. Release 1.0 waits for it;
 - setup at SS on signoff-9's database: the ECO stage's threshold swaps took it from -0.066 ns on 408 endpoints to -0.003 ns on one, and their limit of 16 rounds ran out (eco-12, `runs/signoff_9.rst`). The tree of ea4fb10 starts the stage with more failing endpoints than signoff-4's, which closed in 12 rounds;
