@@ -183,5 +183,10 @@ Its lines as they came, before the session's end::
    PASS  constrained  19 of 19 items passed, 3325 s
    PASS  clocks       16 of 16 items passed, 3326 s
    PASS  sdc          21 of 21 items passed, 3327 s
+   PASS  mutants      2 of 2 items passed, 3834 s
+   PASS  drc          3 of 3 items passed, 3868 s
+   PASS  routing      5 of 5 items passed, 4228 s
+
+The RTL comparison (rtl) and the record had not printed at 10:07, so this record has no verdict line. Every check that has printed either passes or is open on its pending row.
 
 So the clock tree with bounded leaf groups passes sign-off's clock check, which had failed on 4 register pins in signoff-4, and the pending row ``tsu:clocks`` that 56a460a dropped was right to go.

@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is the routed design of route-6 (signoff-9, `5_3_fillcell.odb`, before the ECO stage's threshold swaps, which keep every wire) without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is not signed off, and release 1.0 has not been cut.** The sign-off figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL on two faults of our sign-off configuration (a stale list of merged registers and a stale pending row for slack). Once both were corrected (ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5). Since then the clock leaf groups are bounded in span (ea4fb10), and our own checks read the routed database of that tree (route-5 of signoff-8, repeated byte for byte by route-6 of signoff-9): skew meets at both corners, insertion at SS is 370.5 ps against 350, no register or macro clock pin is over 60 ps at TT, and 19 pins inside the tree are. No `make signoff` of both revisions has finished yet. signoff-9, a clean checkout started at 5970bfa and moved forward to a23ee8d without touching the inputs of a started stage (`runs/signoff_9.rst`), runs at about half of signoff-4's speed on this kind of machine. It reached the routed database at 06:46 UTC after 4 h 20 min, left setup at -0.003 ns on one endpoint after its ECO stage (eco-12), and wrote revision A's final database at 08:13. At 08:47 the shell that had started it ended and took the command with it, during its sign-off run and revision B's ECO stage, so that command has no verdict. `signoff run` alone on the same build (signoff-10, started 08:48) passes clocks, sdc, constrained, exceptions, gatesim, lvs and ir and leaves electrical (19 slew pins at SS) and slack (-3.3 ps on one clock gating check) open, each on its pending row; the rows below give its figures as far as it had come when this README was written. Revision B was not built. Rows that name route-5, route-6 or an own check are not sign-off figures. Every row names its run, and `runs/runs.csv` names each run's commit.
+**Status: revision A is not signed off, and release 1.0 has not been cut.** The sign-off figures below come from one `make signoff` started in a clean checkout of commit 5624689 (RTL of the second freeze, 4245d6c), which built everything from an empty build folder in 3 h 25 min (signoff-4, `runs/signoff_4.rst`). That command ended in SIGNOFF FAIL on two faults of our sign-off configuration (a stale list of merged registers and a stale pending row for slack). Once both were corrected (ff91859 and 7268b62, no flow input changed), `signoff run` alone on the same build gave SIGNOFF OPEN, with clock slew and signal slew the only open checks (signoff-5). Since then the clock leaf groups are bounded in span (ea4fb10), and our own checks read the routed database of that tree (route-5 of signoff-8, repeated byte for byte by route-6 of signoff-9): skew meets at both corners, insertion at SS is 370.5 ps against 350, no register or macro clock pin is over 60 ps at TT, and 19 pins inside the tree are. No `make signoff` of both revisions has finished yet. signoff-9, a clean checkout started at 5970bfa and moved forward to a23ee8d without touching the inputs of a started stage (`runs/signoff_9.rst`), runs at about half of signoff-4's speed on this kind of machine. It reached the routed database at 06:46 UTC after 4 h 20 min, left setup at -0.003 ns on one endpoint after its ECO stage (eco-12), and wrote revision A's final database at 08:13. At 08:47 the shell that had started it ended and took the command with it, during its sign-off run and revision B's ECO stage, so that command has no verdict. `signoff run` alone on the same build (signoff-10, started 08:48) passes clocks, sdc, constrained, exceptions, gatesim, mutants, lvs, drc, routing and ir, and leaves electrical (19 slew pins at SS) and slack (-3.3 ps on one clock gating check) open, each on its pending row; the rows below give its figures as far as it had come when this README was written (10:07 UTC, only the RTL comparison and the record still running, so no verdict line). Revision B was not built. Rows that name route-5, route-6 or an own check are not sign-off figures. Every row names its run, and `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
