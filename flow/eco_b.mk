@@ -76,9 +76,9 @@ $(REVB_PATCH): $(REVB_SYNTH) $(REVB_START_NETLIST) $(REVB_REFERENCE) flow/eco_pa
 # ECO
 # The patch goes into a copy of the start database as the flow variant revb, whose finish stage then
 # writes the final database, netlist, parasitics and GDS.
-# make signoff runs this stage beside revision A's sign-off, so it takes six threads and leaves the rest of
-# the cores and memory to that run (the window route peaked under 21 GB at six threads in eco-b-4).
-REVB_CORES ?= 6
+# make signoff runs this stage alone, after revision A's sign-off, so it takes the flow's thread count (its
+# window route peaked at 22.4 GB at six threads in eco-b-10).
+REVB_CORES ?= $(TSU_CORES)
 REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	TSU_WORK=$(abspath $(TSU_WORK)) TSU_DESIGN_JSON=$(abspath $(REVB_DESIGN_JSON)) FLOW_VARIANT=revb \
 	NUM_CORES=$(REVB_CORES) DONT_USE_CELLS='$(TSU_DONT_USE)'
