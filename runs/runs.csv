@@ -134,5 +134,14 @@ eco-b-8,4245d6c with eco/revb.patch (signoff-9's final database; eco_b.tcl of th
 eco-b-9,4245d6c with eco/revb.patch (signoff-9's final database; eco_b.tcl of the working tree),ECO-B: 772 touched nets all guided; 760 windows (108109 nets kept); killed by the memory watchdog in the first window pass beside eco-14,,,,,,,,eco_13.rst
 eco-14,4245d6c (eco-13's swapped database; flow of 293f6c8 by hand; 8 threads),ECO routed repair with the 357 nets over the 35 changed cells routed again: 424 windows; retry 7831 to 0 violations in 10 passes; splice of 431 nets; after: setup -0.0101 ns on 20 endpoints at SS; hold +0.0054 ns at FF; no slew miss,-0.0101,-0.065,0.0054,,0,,,eco_13.rst
 eco-14b,4245d6c (eco-14's spliced database; eco_timing.tcl of 3ff3489 by hand),second round of swaps on the spliced database's extraction: 1 cell; setup +0.001 ns at SS; hold +0.005 ns at FF,0.001,0.000,0.005,,0,,,eco_13.rst
-signoff-12,4245d6c (eco-14b's final database; copy of signoff-9's build; pending rows of 355e822),signoff run --record: every check that printed by 17:45 passes (slack 42 of 42; electrical 13 of 13; clocks; sdc; gatesim; lvs; ir; drc; routing; mutants); rtl and the record not yet printed; own checks: clock_tree and clock_slew fail as on the pending rows,0.0009,,0.0054,,,,144537,eco_13.rst
-signoff-13,4245d6c (clean checkout of 355e822; moved to 327fccc before the ECO stage),make signoff TSU_CORES=12 JOBS=8: started 15:00; in detailed routing at the session's end,,,,,,,,eco_13.rst
+signoff-12,4245d6c (eco-14b's final database; copy of signoff-9's build; pending rows of 355e822),signoff run --record: every check that printed by 17:45 passes (slack 42 of 42; electrical 13 of 13; clocks; sdc; gatesim; lvs; ir; drc; routing; mutants); rtl and the record had not printed when the session ended; the machine was replaced before the next session; so no verdict line; own checks: clock_tree and clock_slew fail as on the pending rows,0.0009,,0.0054,,,,144537,eco_13.rst
+signoff-13,4245d6c (clean checkout of 355e822; moved to 327fccc before the ECO stage),make signoff TSU_CORES=12 JOBS=8: started 15:00; in detailed routing at the session's end; the machine was replaced before the next session and its build folder lost; no verdict,,,,,,,,eco_13.rst
+synth-20,4245d6c (clean checkout of 35d1f55; signoff-14),synthesis (as synth-19); revision B's synthesis beside it,,,,,,18941.2,142710,signoff_14.rst
+place-16,4245d6c (clean checkout of 35d1f55; signoff-14),detailed placement (as place-15),0.011,0,0.001,,,20965.2,140653,signoff_14.rst
+cts-17,4245d6c (clean checkout of 35d1f55; signoff-14),clock tree (as cts-15: 1855 leaf drivers; 22 macro leaves),,,,,,,,signoff_14.rst
+grt-16,4245d6c (clean checkout of 35d1f55; signoff-14),global route (as grt-14): 357 slew buffers in 155 nets,,,,0 (33.49%),,,,signoff_14.rst
+route-7,4245d6c (clean checkout of 35d1f55; signoff-14),detailed route: violations after each pass as route-6; 0 after the last; 1 h 4 min at 12 threads; 28.6 GB,,,,,0,,,signoff_14.rst
+eco-15,4245d6c (clean checkout of 35d1f55; signoff-14),ECO stage (as eco-14 and eco-14b): swaps -0.066 ns on 408 endpoints to +0.0001 in 10 rounds; routed repair 19 slew misses to 0; window attempt 1 stopped on DRT-1231 at net25948; retry 7831 to 0 violations; splice of 431 nets; second swap round 1 cell; setup +0.0009 ns at SS; hold +0.0054 ns at FF,0.0009,0.000,0.0054,,0,,144537,signoff_14.rst
+final-3,4245d6c (clean checkout of 35d1f55; signoff-14),fill; reports; GDS,,,,,,,,signoff_14.rst
+signoff-14,4245d6c (clean checkout of 35d1f55; signoff-14),make signoff TSU_CORES=12 JOBS=8 from 19:03:17 to 23:23:51 (4 h 21 min; exit 1 for revision B): revision A SIGNOFF PASS (28 passed); own checks: clock_tree and clock_slew fail as on their pending rows; the others pass; revision B's ECO stage stopped by the memory watchdog (eco-b-10),0.000879,,0.005378,0 (33.49%),0 judged markers,21719.8,144537,signoff_14.rst
+eco-b-10,4245d6c with eco/revb.patch (final-3's database; signoff-14),ECO-B beside revision A's sign-off: 124 patch cells (112 added; 12 spares); 773 touched nets all guided; 761 windows; killed by the memory watchdog at 23:01 in the first window pass (22.4 GB; 2 GB available),,,,,,,,signoff_14.rst

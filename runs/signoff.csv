@@ -2,16 +2,16 @@ name,figure,value
 tsu,bench_intake_latency_cycles,10
 tsu,bench_mtasks_per_s,425.17
 tsu,bench_wake_latency_cycles,9
-tsu,cell_area_um2,21694.2
+tsu,cell_area_um2,21719.8
 tsu,core_area_um2,59512.5
 tsu,die_area_um2,61697.9
 tsu,excepted_endpoints,356
 tsu,exceptions,10
-tsu,hold_slack_ns,0.004679
+tsu,hold_slack_ns,0.005378
 tsu,max_delays_ns,13.176
 tsu,period_ns,1.176
-tsu,power_mw,147.388
-tsu,setup_slack_ns,0.000187
+tsu,power_mw,147.621
+tsu,setup_slack_ns,0.000879
 tsu,synth_cells,142710
-tsu,timed_endpoints,99642
-tsu,wire_length_um,1.52336e+06
+tsu,timed_endpoints,99748
+tsu,wire_length_um,1.51913e+06
