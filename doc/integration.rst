@@ -3,7 +3,7 @@ Salmon-TSU integration notes
 
 The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
-The figures below come from revision A, the routed database that one ``make signoff`` built from a clean checkout of commit 5624689 (RTL 4245d6c), judged in that command by sign-off run signoff-4 and by our own checks (``runs/signoff_4.rst``). The views were built from the same database by run views-2.
+The figures below come from revision A, the routed database that one ``make signoff`` built from a clean checkout of commit 35d1f55 (RTL 4245d6c), judged in that command by sign-off run signoff-14, which gave SIGNOFF PASS, and by our own checks (``runs/signoff_14.rst``). The views were built from the same database by run views-3 (``make views-one TSU_CORES=2`` in the same build folder).
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ Each Liberty view, each extraction and each mode's constraints are written in an
 Outline and placement
 ---------------------
 
-The block is a rectangle of 196.992 by 313.200 um (61,698 um2), and its core of 192.672 by 308.880 um is inset by 2.16 um on every side (floorplan of signoff-4). Eight instances take 493,583 um2 of die area before any channel between them.
+The block is a rectangle of 196.992 by 313.200 um (61,698 um2), and its core of 192.672 by 308.880 um is inset by 2.16 um on every side (floorplan of signoff-14). Eight instances take 493,583 um2 of die area before any channel between them.
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so no die wire or cell may lie over the block. Every signal is reached at the block's edge from outside the outline. The block's own keep-outs (macro halos of 1.08 um and the soft blockages along the macro pin edges) lie inside it and need nothing from the die.
 
@@ -102,32 +102,32 @@ Clock
      - FF
      - Source
    * - latest arrival at a register or macro clock pin (insertion delay)
-     - 392.1
-     - 298.7
-     - own clock tree check in signoff-4
+     - 369.1
+     - 277.2
+     - own clock tree check in signoff-14
    * - skew
-     - 83.5
-     - 71.8
-     - own clock tree check in signoff-4
+     - 59.0
+     - 51.7
+     - own clock tree check in signoff-14
    * - mean arrival, from which the port budgets count
-     - 328.6
-     - 241.9
-     - views-2, functional mode
+     - 330.9
+     - 243.8
+     - views-3, functional mode
    * - clock tree path in the Liberty view, minimum and maximum (rise)
-     - 287.3, 382.2
-     - 214.2, 294.2
-     - views-2
+     - 288.9, 359.1
+     - 213.2, 272.7
+     - views-3
 
-The clock tree check counts 23,708 sinks from the ``clk`` pin, with the SDC's BUFx4 driver on the pin and without the OCV derates. The mean arrival is taken with the derates, and the Liberty's clock tree paths without the pin's driver, so the three sets of figures differ. In the Liberty views ``in_valid`` needs 13.8 ps of hold at SS and none at FF (-11.2 ps), and the 66 outputs clocked by ``clk`` change 482.5 to 662.7 ps after the edge at the pin at SS and 322.2 to 462.1 ps at FF at the smallest load (views-2). A neighbour whose launching registers see the spine's edge much earlier than the block's mean arrival will miss hold into the TSU.
+The clock tree check counts 23,708 sinks from the ``clk`` pin, with the SDC's BUFx4 driver on the pin and without the OCV derates. The mean arrival is taken with the derates, and the Liberty's clock tree paths without the pin's driver, so the three sets of figures differ. In the Liberty views of views-3 every input timed against ``clk`` needs hold at the pin: 131.8 ps (``cpl_valid``) to 231.5 ps (``cpl_tag[4]``) at SS and 114.1 to 192.4 ps at FF; ``in_valid`` needs 137.2 ps at SS and 114.9 ps at FF (views-2, on signoff-4's database, gave 13.8 ps and -11.2 ps for ``in_valid``; the two builds have different clock trees, and their input paths were not compared). The 66 outputs clocked by ``clk`` change 479.6 to 668.6 ps after the edge at the pin at SS and 317.6 to 492.7 ps at FF at the smallest load. A neighbour whose launching registers see the spine's edge much earlier than the block's mean arrival will miss hold into the TSU.
 
-``hclk`` enters at the south edge, as the first pin of the AHB-Lite span. Its tree is short (clock tree path 61.5 to 72.5 ps at SS in views-2), and it is asynchronous to ``clk``.
+``hclk`` enters at the south edge, as the first pin of the AHB-Lite span. Its tree is short (clock tree path 61.5 to 73.1 ps at SS in views-3), and it is asynchronous to ``clk``.
 
 Power
 -----
 
 The block's supply pins are on M9 only. ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 311.049 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. A grid of Pad straps with a macro grid that only connects M9 to Pad joined the abstract's pins in a scratch top (views-1). The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
 
-Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-4 measured a static drop of 10.6 mV on ``VDD`` (1.515%) and 11.3 mV on ``VSS`` (1.608%) of 0.70 V, and 147.4 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 10.4 mV on ``VDD`` and 9.7 mV on ``VSS`` up to the block's pins. Eight instances draw 1.179 W at TT on that workload.
+Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-14 measured a static drop of 10.6 mV on ``VDD`` (1.515%) and 11.3 mV on ``VSS`` (1.608%) of 0.70 V, and 147.6 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 10.4 mV on ``VDD`` and 9.7 mV on ``VSS`` up to the block's pins. Eight instances draw 1.181 W at TT on that workload.
 
 Resets
 ------
@@ -140,20 +140,20 @@ A reset of one domain alone leaves the other running. Both resets may come from 
 Scan
 ----
 
-Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``, so the tester must drive both clocks. The stitch of signoff-4's build gives chains 0 to 14 lengths from 1,560 to 1,597 flops and chain 15 a length of 55, 23,739 flops in all, and our scan shift check flushed every chain in simulation of the final netlist. The ASAP7 scan flop has only an inverted output, and each flop passes it to the next flop's scan input, so the value inverts at every stage of a chain. The shift-mode constraints give every scan port 3,000 ps of budget at each end.
+Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``, so the tester must drive both clocks. The stitch of signoff-14's build gives chains 0 to 14 lengths from 1,558 to 1,598 flops and chain 15 a length of 55, 23,739 flops in all, and our scan shift check flushed every chain in simulation of the final netlist. The ASAP7 scan flop has only an inverted output, and each flop passes it to the next flop's scan input, so the value inverts at every stage of a chain. The shift-mode constraints give every scan port 3,000 ps of budget at each end.
 
 In functional use ``scan_en`` and ``test_mode`` must be held at 0. No logic reads ``test_mode``, which is kept as a port for the tester.
 
 Timing models
 -------------
 
-The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-2 the clock-to-output arcs of the FF view were 0.63 to 0.73 times those of the SS view at the smallest load on all 66 outputs clocked by ``clk``.
+The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-3 the clock-to-output arcs of the FF view were 0.63 to 0.74 times those of the SS view at the smallest load on all 66 outputs clocked by ``clk``.
 
 The models leave out the following:
 
 - The outside driver. The models were written from a copy of the functional constraints without ``set_driving_cell``, because the model generator counts the clock port's driver into every arc. The die's own drivers and wires come on top.
 - The TT corner and the shift mode. Shift timing is given by the shift SDC files for the block alone.
-- Timing inside the block. It meets setup and hold at every corner in signoff-4 with little margin (0.2 ps of setup at SS, 4.7 ps of hold at FF), and the slew misses inside it (below) do not show at the die.
+- Timing inside the block. It meets setup and hold at every corner in signoff-14 with little margin (0.9 ps of setup at SS, 5.4 ps of hold at FF).
 - Separate SS and FF parasitics. The ASAP7 platform's extraction rules hold one model, so the two SPEF files differ only in their date.
 - True macro timing. The SRAM macros have only a typical view at 0.7 V and 25 C, which serves both corners with a 10% derate, so every path through a macro is an estimate.
 - Power, noise and crossings. The asynchronous resets and the AHB crossing are bounded inside the block and appear at the pins only as plain checks.
@@ -175,11 +175,13 @@ Revision B's ECO stage patches revision A's final database with 112 added cells 
 What is not signed off
 ----------------------
 
-Revision A is not signed off. The one ``make signoff`` from a clean checkout (signoff-4) ended in SIGNOFF FAIL on two faults of the sign-off configuration, and ``signoff run`` alone on the same database with those corrected (signoff-5) ended in SIGNOFF OPEN with clocks and electrical open. The misses below stand in ``signoff/pending`` with their figures, and those marked for the die change what the die can assume:
+Revision A is signed off: one ``make signoff`` from a clean checkout of 35d1f55 gave SIGNOFF PASS for it (signoff-14). Two of our own checks fail on it and stand in ``signoff/pending`` with their figures; the first changes what the die can assume:
 
-- for the die, the clock tree at SS: 83.5 ps of skew and 392.1 ps of insertion against 80 and 350 (FF meets both),
-- clock slew at TT over 60 ps on 4 of 23,743 clock pins, worst 135.55 ps,
-- signal slew over 0.32 ns on 34 pins at SS, 15 at TT and 38 at FF inside the block,
-- the RTL comparison, in which 56 of 73,137 compare points rest on random runs and not on a proof,
+- for the die, clock insertion at SS: 369.1 ps against 350 (skew 59.0 ps meets; FF meets both), so the spine must be balanced to the figures of the clock table above, not to 350 ps,
+- clock slew over 60 ps at TT on 19 pins inside the clock tree (branch buffer inputs, the root's input, two leaf buffer inputs and two clock gate clock pins), worst 100.46 ps; no register or macro clock pin is over.
+
+Also to note:
+
+- the RTL comparison, in which 56 of 73,137 compare points rest on 20,000 random cycles and not on a proof,
 - the cell count, 142,710 synthesized against the requirements' estimate of about 50,000,
-- revision B, whose ECO stage has not yet given a proven, routed patch, so that none of its views exists.
+- revision B, which no run has yet signed off: its ECO stage was stopped for memory in signoff-14 (eco-b-10) and runs again on signoff-14's database; until it is signed off none of its views exists.

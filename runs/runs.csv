@@ -145,3 +145,4 @@ eco-15,4245d6c (clean checkout of 35d1f55; signoff-14),ECO stage (as eco-14 and 
 final-3,4245d6c (clean checkout of 35d1f55; signoff-14),fill; reports; GDS,,,,,,,,signoff_14.rst
 signoff-14,4245d6c (clean checkout of 35d1f55; signoff-14),make signoff TSU_CORES=12 JOBS=8 from 19:03:17 to 23:23:51 (4 h 21 min; exit 1 for revision B): revision A SIGNOFF PASS (28 passed); own checks: clock_tree and clock_slew fail as on their pending rows; the others pass; revision B's ECO stage stopped by the memory watchdog (eco-b-10),0.000879,,0.005378,0 (33.49%),0 judged markers,21719.8,144537,signoff_14.rst
 eco-b-10,4245d6c with eco/revb.patch (final-3's database; signoff-14),ECO-B beside revision A's sign-off: 124 patch cells (112 added; 12 spares); 773 touched nets all guided; 761 windows; killed by the memory watchdog at 23:01 in the first window pass (22.4 GB; 2 GB available),,,,,,,,signoff_14.rst
+views-3,4245d6c (signoff-14's final database; make views-one at 77af978),hand-off views of revision A: three view checks pass; func at SS setup +0.001 ns and hold +0.025 ns from the netlist with its SPEF and SDC,,,,,,,,views_3.rst

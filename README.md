@@ -50,14 +50,14 @@ Closed:
 - model finding M1 and the lane pick probe (`runs/weaknesses_1.rst`), the Murphi models with the bypass and the paired release (`runs/model_2.rst`), and the review of the change (`runs/review_2.rst`), whose text rows V5, V6 and V8 are now corrected in the specification and the interface;
 - review row V7: review case V7 holds a fresh row at the FIFO head behind the read stage in every bank of both revisions, and the hold turned out not to be needed, because no write-back takes the macro while the stage has to read again (run record *Read stage hold*). A second form of the case keeps the predecessor queue full for two cycles behind the fresh row, and fails the review run on a scratch copy of the bank without the hold whose stage lets write-backs go first (v7-2, `runs/v7_2.rst`);
 - mutant 19 (`STATUS.IDLE` without the banks' release work), caught by the capacity run in mutants-3 (run record *A test of STATUS.IDLE for survivor 19*);
-- the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`). Hand-off views were built and checked on an earlier revision A database (views-2, `runs/views_2.rst`), not on signoff-14's.
+- hand-off views of revision A by `make views-one` on signoff-14's final database, with their three checks passing (views-3, `runs/views_3.rst`), the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`) with signoff-14's and views-3's figures;
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
 - clock insertion at SS: 369.1 ps against 350 (skew 59.0 ps meets; FF meets both). Five constructions have missed insertion at SS. The fifth (branch split 2 4 4, clusters within 50 um) moved the load onto the longest nets and read 465.8 ps at global route. Insertion is limited by the 490 um from the north-east clock pin to the farthest registers over eight stages (`runs/clock_tree_4.rst`, `runs/clock_tree_5.rst`);
 - clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 tree pins over 60 ps at TT, worst 100.46 ps at a branch buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, and sign-off's clocks check passes (`runs/clock_tree_5.rst`);
 - revision B: signed off by no run yet. Its ECO stage patches revision A's database with 124 cells (112 added, 12 spares, none moved); in signoff-14 it was stopped in its window route for memory (eco-b-10), and `make signoff-b` on signoff-14's build was started at 23:27. Its pending rows still describe the placed database of eco-b-2. Release 1.0 waits for it;
-- hand-off views of signoff-14's databases: not built;
+- hand-off views of revision B: not built, since revision B has no final database yet;
 - setup at SS has 0.9 ps to spare after the ECO stage, and the window route's first attempt always stops once with DRT-1231 on the scan enable net `net25948` (8 min on this machine) before the retry routes it;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
