@@ -170,7 +170,7 @@ The ECO adds at most 150 cells, moves at most 1% of the placed cells, and keeps 
 - the scan chains may grow by the new flops, and the tester must take the chain lengths from revision B's own stitch report,
 - software sees versions freed earlier, so ``POOL_FREE`` recovers sooner.
 
-Revision B's ECO stage patches revision A's final database with 112 added cells and moves none (eco-b-2), and sign-off proves the patched netlist equal to the resynthesized netlist of revision B's RTL on every register. The stage does not yet finish its detailed route: a route of the whole database passed every memory limit tried, and the route of the touched nets in a window copy, which the stage now uses, stops on pins of untouched scan enable nets and gets past them by retrying, but in its latest run it kept 9 router markers from its 8th pass to its 22nd (eco-b-5), and it now stops after 12 passes. So revision B has no routed database and none of its views exists. They will be made by ``make views`` (or ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``). The patch adds no register, so the scan chains keep revision A's lengths.
+Revision B's ECO stage patches revision A's final database with 112 added cells and 12 spares and moves none, and sign-off proved the patched netlist equal to the resynthesized netlist of revision B's RTL on every register on the placed database (eco-b-2). On signoff-14's database the stage now routes the touched nets in a window copy and splices them back with no router marker (eco-b-11), but the patched database misses setup at SS by 1.598 ns and has 136 slew misses on the patch's pins, so revision B has no signed-off database and none of its views exists. They will be made by ``make views`` (or ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``). The patch adds no register, so the scan chains keep revision A's lengths.
 
 What is not signed off
 ----------------------
@@ -184,4 +184,4 @@ Also to note:
 
 - the RTL comparison, in which 56 of 73,137 compare points rest on 20,000 random cycles and not on a proof,
 - the cell count, 142,710 synthesized against the requirements' estimate of about 50,000,
-- revision B, which no run has yet signed off: its ECO stage was stopped for memory in signoff-14 (eco-b-10) and runs again on signoff-14's database; until it is signed off none of its views exists.
+- revision B, which no run has yet signed off: its ECO stage was stopped for memory in signoff-14 (eco-b-10), and run alone on signoff-14's database (eco-b-11) it routes the patch cleanly but misses setup at SS by 1.598 ns, with 136 slew misses on the patch's pins, because new cells and spares stand at the die centre far from the VST banks; until it is signed off none of its views exists.

@@ -130,26 +130,82 @@ foreach line $lines {
   dict set touched $fresh 1
 }
 
-# A new cell goes to the mean place of the existing nets that it reads and drives.
-proc target_of {cell} {
-  set points {}
-  dict for {pin name} [dict get $cell pins] {
-    if {[string match eco_b_* $name]} continue
-    set place [net_place [find_net $name]]
-    if {$place ne {}} {
-      lappend points $place
-    }
-  }
-  if {[llength $points] == 0} {
-    return {}
-  }
+# A new cell goes to the centre of the nets that it reads and drives, each net counted once at the mean
+# place of all its pins, loads as well as drivers, and the patch's own nets with the places of the other
+# new cells on them. The places are found together, in rounds, so that a cell whose nets are all the
+# patch's own lands beside the cells it joins. eco-b-11 placed each cell at the driver places of its
+# existing nets only, and a cell with no existing net at the core's centre: new cells and the spares
+# they took stood 130 to 200 um from the VST banks that they serve, and setup at SS missed by 1.6 ns.
+proc net_sum {net} {
   set x 0
   set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
+  set n 0
+  foreach term [$net getITerms] {
+    lassign [centre [$term getInst]] px py
+    incr x $px
+    incr y $py
+    incr n
   }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+    incr n
+  }
+  return [list $x $y $n]
+}
+set net_cells [dict create]
+set net_sums [dict create]
+dict for {name cell} $cells {
+  dict for {pin net_name} [dict get $cell pins] {
+    dict lappend net_cells $net_name $name
+    if {![dict exists $net_sums $net_name]} {
+      # A net of more than 50 pins (a reset, an enable spread over a bank) says little about where the
+      # cell belongs, so only the new cells on it count.
+      set sum [net_sum [find_net $net_name]]
+      if {[lindex $sum 2] > 50} {
+        set sum {0 0 0}
+      }
+      dict set net_sums $net_name $sum
+    }
+  }
+}
+set ::targets [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  set next [dict create]
+  dict for {name cell} $cells {
+    set sx 0.0
+    set sy 0.0
+    set points 0
+    dict for {pin net_name} [dict get $cell pins] {
+      lassign [dict get $net_sums $net_name] x y n
+      foreach other [dict get $net_cells $net_name] {
+        if {$other ne $name && [dict exists $::targets $other]} {
+          lassign [dict get $::targets $other] ox oy
+          set x [expr {$x + $ox}]
+          set y [expr {$y + $oy}]
+          incr n
+        }
+      }
+      if {$n > 0} {
+        set sx [expr {$sx + double($x) / $n}]
+        set sy [expr {$sy + double($y) / $n}]
+        incr points
+      }
+    }
+    if {$points > 0} {
+      dict set next $name [list [expr {int($sx / $points)}] [expr {int($sy / $points)}]]
+    }
+  }
+  set ::targets $next
+}
+set unplaced [expr {[dict size $cells] - [dict size $::targets]}]
+puts "eco-b cell places: [dict size $::targets] found in 40 rounds, $unplaced without a net to place them by"
+proc target_of {name} {
+  if {[dict exists $::targets $name]} {
+    return [dict get $::targets $name]
+  }
+  return {}
 }
 
 # SPARES
@@ -167,7 +223,7 @@ set added {}
 set used_spares {}
 foreach name [dict keys $cells] {
   set cell [dict get $cells $name]
-  set target [target_of $cell]
+  set target [target_of $name]
   if {$target eq {}} {
     set core [$block getCoreArea]
     set target [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]

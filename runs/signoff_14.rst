@@ -187,3 +187,78 @@ signoff`` printed that revision B was not signed off.
 
 77af978 therefore runs revision B's ECO stage after revision A's sign-off and own checks, alone, at the flow's
 thread count.
+
+Revision B on signoff-14's build (eco-b-11)
+-------------------------------------------
+
+After ``make signoff`` had ended, the clone was moved forward to 77af978 (which changes only the ``signoff``
+recipe and revision B's thread count) and ``make signoff-b TSU_CORES=12 JOBS=8`` was started in the same build
+folder at 23:27, to run revision B's ECO stage alone at 12 threads and then its sign-off. The patch was the
+same (124 cells, no start cell moved, 773 touched nets). The window route's first attempt stopped in its third
+pass with DRT-1231 on ``u_vst.g_bank[0].u_bank.g_group[4].group_status[208]$_DFF_P_/SI`` (net ``u_vst._8805_``,
+a scan link); the second attempt (762 windows) ran 5,534, 203, 79, 3, 3 and 0 violations and ended with no
+marker. The splice took the wires of 765 of the 777 touched nets (the other 12 have one pin each) and found
+the 144,860 other wired nets unchanged.
+
+The stage's own extraction of the spliced database then read::
+
+   eco after slow setup_wns_ns -1.5976 setup_endpoints 939 hold_wns_ns 0.0247 hold_endpoints 0
+   eco after fast setup_wns_ns -0.2549 setup_endpoints 507 hold_wns_ns 0.0052 hold_endpoints 0
+   eco after setup_tns_ns -922.280
+   eco after slew_violations 136
+
+with the worst slews on the patch's own pins (``eco_b_b1_hold_53/A1`` 661 ps, ``eco_b_b0_status_16/A2``
+652 ps, against 320). A scratch query of ``5_4_eco_repaired.odb`` (not committed) shows the cause:
+
+=====================================  ========================  ===============================  ==========
+pin                                    its cell and place (um)   driver and place (um)            net HPWL
+=====================================  ========================  ===============================  ==========
+``eco_b_b1_hold_53/A1``                OA21x2 at (84.4, 15.1)    INVx1 ``eco_b_b1_super_46`` at   197.5 um
+                                                                 (99.2, 156.6)
+``eco_b_b0_status_16/A2``              AO21x1 at (143.3, 26.5)   INVx1 spare at (101.5, 158.2)    199.4 um
+``eco_b_b0_flag_25/B``                 AND2x2 at (143.2, 23.8)   NAND2x1 spare at (90.7, 158.2)   186.9 um
+``eco_b_b3_inv_126/A``                 INVx1 at (99.4, 156.6)    NAND2x1 ``eco_b_b3_done_125`` at 136.7 um,
+                                                                 (132.4, 260.3)                   22 pins
+=====================================  ========================  ===============================  ==========
+
+The VST banks' logic lies at the south (banks 0 and 1, y 15 to 30 um) and the north (bank 3, y about 255 um)
+of the die, while the spare gates stand in one group near the centre (y about 158 um). ``eco_b.tcl`` places a
+new cell at the mean of the driver places of the existing nets that it touches and skips nets of the patch
+itself, takes any free spare of the same master within 40 um of that place, and sizes nothing. Cells whose
+nets are mostly the patch's own, and the spares it takes, therefore land at the centre, 130 to 200 um from
+the bank they serve, with x1 drivers on nets of up to 200 um. Threshold swaps, the only timing repair of the
+stage, cannot recover 1.6 ns: the second swap round changed 87 and then 63 cells in its first two rounds with
+939 and 932 endpoints still failing.
+
+Revision B's sign-off of this database was still running when the session had to land, so it has no
+verdict in this record.
+
+The placement of new cells, changed (eco-b-12)
+----------------------------------------------
+
+The commit after this record places each new cell at the centre of its nets, each net counted once at the
+mean place of all its pins (loads as well as drivers), the patch's own nets with the places of the other new
+cells on them, found together in 40 rounds; nets of more than 50 pins do not count. A spare is still taken
+only within 40 um of that place. eco-b-12 ran only ``eco_b.tcl`` of that commit, at two threads, on a copy of
+signoff-14's final database (scratch flow variant, 1 min 42 s)::
+
+   eco-b cell places: 124 found in 40 rounds, 0 without a net to place them by
+   eco-b cells: 122 added, 2 spares used, 193105 fill cells taken out
+   eco-b placement: 0 start cells moved, limit 1445
+   eco-b global route: 745 touched nets, 0 without a guide
+
+The half perimeters of the nets on new and reused cells (nets of up to 60 pins; a scratch query of the two
+placed databases, not committed):
+
+==========================  =====  ==============  ============  ==================
+placed database             nets   largest (um)    mean (um)     nets over 50 um
+==========================  =====  ==============  ============  ==================
+eco-b-11 (old placement)    279    199.4           30.3          57
+eco-b-12 (new placement)    278    92.3            8.6           9
+==========================  =====  ==============  ============  ==================
+
+A timing estimate of the placed databases was tried (placement estimates on the changed nets and revision
+A's SPEF on the rest) and read the same -415 ps on both, with no slew miss on either, where eco-b-11's routed
+extraction read -1.598 ns and 136 slew misses: the mixed parasitics did not describe the patch, so that
+estimate is not used here. eco-b-12 was not routed, and nothing sizes or buffers the patch yet: the nine
+nets still over 50 um need that, within the 150 cells that the goal allows (122 are added now).
