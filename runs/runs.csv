@@ -146,5 +146,6 @@ final-3,4245d6c (clean checkout of 35d1f55; signoff-14),fill; reports; GDS,,,,,,
 signoff-14,4245d6c (clean checkout of 35d1f55; signoff-14),make signoff TSU_CORES=12 JOBS=8 from 19:03:17 to 23:23:51 (4 h 21 min; exit 1 for revision B): revision A SIGNOFF PASS (28 passed); own checks: clock_tree and clock_slew fail as on their pending rows; the others pass; revision B's ECO stage stopped by the memory watchdog (eco-b-10),0.000879,,0.005378,0 (33.49%),0 judged markers,21719.8,144537,signoff_14.rst
 eco-b-10,4245d6c with eco/revb.patch (final-3's database; signoff-14),ECO-B beside revision A's sign-off: 124 patch cells (112 added; 12 spares); 773 touched nets all guided; 761 windows; killed by the memory watchdog at 23:01 in the first window pass (22.4 GB; 2 GB available),,,,,,,,signoff_14.rst
 views-3,4245d6c (signoff-14's final database; make views-one at 77af978),hand-off views of revision A: three view checks pass; func at SS setup +0.001 ns and hold +0.025 ns from the netlist with its SPEF and SDC,,,,,,,,views_3.rst
-eco-b-11,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 77af978; 12 threads),ECO-B alone: 124 patch cells (112 added; 12 spares); window attempt 1 stopped on DRT-1231 at u_vst._8805_; retry 5534 to 0 violations; splice of 765 of 777 touched nets; extraction: setup -1.598 ns on 939 endpoints at SS (TNS -922.3 ns); hold +0.0052 ns at FF; 136 slew misses on the patch's pins: new cells and spares at the die centre 130 to 200 um from their banks,-1.598,-922.280,0.0052,,0,,144649,signoff_14.rst
+eco-b-11,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 77af978; 12 threads),ECO-B alone: 124 patch cells (112 added; 12 spares); window attempt 1 stopped on DRT-1231 at u_vst._8805_; retry 5534 to 0 violations; splice of 765 of 777 touched nets; extraction: setup -1.598 ns on 939 endpoints at SS (TNS -922.3 ns); hold +0.0052 ns at FF; 136 slew misses on the patch's pins: new cells and spares at the die centre 130 to 200 um from their banks; stopped in the second swap round before its sign-off,-1.598,-922.280,0.0052,,0,,144649,signoff_14.rst
 eco-b-12,4245d6c with eco/revb.patch (copy of final-3's database; eco_b.tcl of the next commit alone; 2 threads),ECO-B placement only: new cells at the centre of all pins of their nets: 122 added; 2 spares; 0 start cells moved; half perimeter of the patch nets: largest 92.3 um (eco-b-11: 199.4); mean 8.6 um (30.3); 9 over 50 um (57); not routed,,,,,,,,signoff_14.rst
+eco-b-13,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 221b4fe; 12 threads),ECO-B with the new placement and revision B's sign-off: started 00:25:25; running when the session landed,,,,,,,,signoff_14.rst

@@ -230,8 +230,8 @@ the bank they serve, with x1 drivers on nets of up to 200 um. Threshold swaps, t
 stage, cannot recover 1.6 ns: the second swap round changed 87 and then 63 cells in its first two rounds with
 939 and 932 endpoints still failing.
 
-Revision B's sign-off of this database was still running when the session had to land, so it has no
-verdict in this record.
+The stage's second swap round was still running, at its sixth round with 911 endpoints failing, when it was
+stopped at 00:25 to build the changed placement below (eco-b-13), so this database has no sign-off verdict.
 
 The placement of new cells, changed (eco-b-12)
 ----------------------------------------------
@@ -262,3 +262,6 @@ A's SPEF on the rest) and read the same -415 ps on both, with no slew miss on ei
 extraction read -1.598 ns and 136 slew misses: the mixed parasitics did not describe the patch, so that
 estimate is not used here. eco-b-12 was not routed, and nothing sizes or buffers the patch yet: the nine
 nets still over 50 um need that, within the 150 cells that the goal allows (122 are added now).
+
+eco-b-13 is ``make signoff-b TSU_CORES=12 JOBS=8`` at 221b4fe in the same build folder, started at 00:25:25
+with that placement; it was still running when this record was written.

@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-14 (`6_final.odb`) without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is signed off; revision B is not yet, and release 1.0 has not been cut.** signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on a new machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran. It built revision A from the RTL to GDS in 3 h 35 min, and `signoff run signoff/tsu.toml --record` on it ended in **SIGNOFF PASS** (28 passed, none open) after 38 min (`runs/signoff_14.rst`). Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at pins inside the tree (19 pins, none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions. In the same command revision B's ECO stage ran beside revision A's sign-off, and our memory watchdog stopped it when the machine fell to 2 GB free (eco-b-10); the command therefore ended with exit status 1 after 4 h 21 min and no verdict for revision B. 77af978 runs revision B's ECO stage after revision A's sign-off instead. Run alone on signoff-14's build (`make signoff-b`, eco-b-11), it routed and spliced revision B's patch with no router marker, but its own extraction reads **-1.598 ns of setup at SS on 939 endpoints and 136 slew misses** on the patch's pins: the stage places new cells and the spares it takes at the die centre, 130 to 200 um from the VST banks they serve, with x1 drivers and no sizing (`runs/signoff_14.rst`). Revision B's sign-off of that database had not ended when this README was written, and its pending rows carry these figures. The figures of revision A below are those of signoff-14 unless a row names another run, and `runs/runs.csv` names each run's commit. This README describes commit 77af978 and the records that follow it.
+**Status: revision A is signed off; revision B is not yet, and release 1.0 has not been cut.** signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on a new machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran. It built revision A from the RTL to GDS in 3 h 35 min, and `signoff run signoff/tsu.toml --record` on it ended in **SIGNOFF PASS** (28 passed, none open) after 38 min (`runs/signoff_14.rst`). Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at pins inside the tree (19 pins, none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions. In the same command revision B's ECO stage ran beside revision A's sign-off, and our memory watchdog stopped it when the machine fell to 2 GB free (eco-b-10); the command therefore ended with exit status 1 after 4 h 21 min and no verdict for revision B. 77af978 runs revision B's ECO stage after revision A's sign-off instead. Run alone on signoff-14's build (`make signoff-b`, eco-b-11), it routed and spliced revision B's patch with no router marker, but its own extraction reads **-1.598 ns of setup at SS on 939 endpoints and 136 slew misses** on the patch's pins: the stage places new cells and the spares it takes at the die centre, 130 to 200 um from the VST banks they serve, with x1 drivers and no sizing (`runs/signoff_14.rst`). That database was not signed off: the stage now places each new cell at the centre of all pins of its nets (221b4fe; at placement the patch nets' mean half perimeter falls from 30.3 to 8.6 um, eco-b-12), and `make signoff-b` with it (eco-b-13) was started at 00:25 and was still running when this README was written. Revision B's pending rows carry eco-b-11's figures. The figures of revision A below are those of signoff-14 unless a row names another run, and `runs/runs.csv` names each run's commit. This README describes the flow of commit 221b4fe and the records that follow it; revision A's figures come from signoff-14 at 35d1f55, whose revision A flow 221b4fe does not change.
 
 ## Targets and measured results
 
