@@ -148,4 +148,4 @@ eco-b-10,4245d6c with eco/revb.patch (final-3's database; signoff-14),ECO-B besi
 views-3,4245d6c (signoff-14's final database; make views-one at 77af978),hand-off views of revision A: three view checks pass; func at SS setup +0.001 ns and hold +0.025 ns from the netlist with its SPEF and SDC,,,,,,,,views_3.rst
 eco-b-11,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 77af978; 12 threads),ECO-B alone: 124 patch cells (112 added; 12 spares); window attempt 1 stopped on DRT-1231 at u_vst._8805_; retry 5534 to 0 violations; splice of 765 of 777 touched nets; extraction: setup -1.598 ns on 939 endpoints at SS (TNS -922.3 ns); hold +0.0052 ns at FF; 136 slew misses on the patch's pins: new cells and spares at the die centre 130 to 200 um from their banks; stopped in the second swap round before its sign-off,-1.598,-922.280,0.0052,,0,,144649,signoff_14.rst
 eco-b-12,4245d6c with eco/revb.patch (copy of final-3's database; eco_b.tcl of the next commit alone; 2 threads),ECO-B placement only: new cells at the centre of all pins of their nets: 122 added; 2 spares; 0 start cells moved; half perimeter of the patch nets: largest 92.3 um (eco-b-11: 199.4); mean 8.6 um (30.3); 9 over 50 um (57); not routed,,,,,,,,signoff_14.rst
-eco-b-13,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 221b4fe; 12 threads),ECO-B with the new placement and revision B's sign-off: started 00:25:25; running when the session landed,,,,,,,,signoff_14.rst
+eco-b-13,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 221b4fe; 12 threads),ECO-B with the new placement: started 00:25:25; window attempt 1 ended with 0 violations; splice of 735 of 747 touched nets; extraction: setup -0.524 ns on 916 endpoints at SS (TNS -338.1 ns); hold +0.0059 ns at FF; 9 slew misses; stopped at 00:58 in the second swap round before its sign-off,-0.524,-338.099,0.0059,,0,,144659,signoff_14.rst

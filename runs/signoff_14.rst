@@ -264,4 +264,19 @@ estimate is not used here. eco-b-12 was not routed, and nothing sizes or buffers
 nets still over 50 um need that, within the 150 cells that the goal allows (122 are added now).
 
 eco-b-13 is ``make signoff-b TSU_CORES=12 JOBS=8`` at 221b4fe in the same build folder, started at 00:25:25
-with that placement; it was still running when this record was written.
+with that placement. Its window route ended with no marker at the first attempt, the splice took 735 of 747
+touched nets (the rest have one pin) and found the other 144,890 wired nets unchanged, and its extraction
+read::
+
+   eco after slow setup_wns_ns -0.5243 setup_endpoints 916 hold_wns_ns 0.0247 hold_endpoints 0
+   eco after fast setup_wns_ns 0.2324 setup_endpoints 0 hold_wns_ns 0.0059 hold_endpoints 0
+   eco after setup_tns_ns -338.099
+   eco after slew_violations 9
+
+against eco-b-11's -1.598 ns and 136 slew misses. The worst path at SS runs from
+``u_vst.g_bank[3].u_bank.release_low[4]`` to ``release_high[10]`` through eight x1 cells of the patch
+(``eco_b_b3_super_112`` OR5x1 to ``eco_b_b3_inv_126``), the last two adding 128 and 161 ps, the NAND2x1
+``eco_b_b3_done_125`` driving 22 pins. The second swap round changed 45, 59 and 67 cells in its first three
+rounds with 906 endpoints still failing, and the run was stopped at 00:58 in that round, since its sign-off
+could not end within the session. So revision B still misses setup at SS, by 0.524 ns, and needs the patch's
+cells sized and its high-fanout nets buffered, or the free decision's logic restructured; neither is written.

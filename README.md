@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-14 (`6_final.odb`) without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is signed off; revision B is not yet, and release 1.0 has not been cut.** signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on a new machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran. It built revision A from the RTL to GDS in 3 h 35 min, and `signoff run signoff/tsu.toml --record` on it ended in **SIGNOFF PASS** (28 passed, none open) after 38 min (`runs/signoff_14.rst`). Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at pins inside the tree (19 pins, none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions. In the same command revision B's ECO stage ran beside revision A's sign-off, and our memory watchdog stopped it when the machine fell to 2 GB free (eco-b-10); the command therefore ended with exit status 1 after 4 h 21 min and no verdict for revision B. 77af978 runs revision B's ECO stage after revision A's sign-off instead. Run alone on signoff-14's build (`make signoff-b`, eco-b-11), it routed and spliced revision B's patch with no router marker, but its own extraction reads **-1.598 ns of setup at SS on 939 endpoints and 136 slew misses** on the patch's pins: the stage places new cells and the spares it takes at the die centre, 130 to 200 um from the VST banks they serve, with x1 drivers and no sizing (`runs/signoff_14.rst`). That database was not signed off: the stage now places each new cell at the centre of all pins of its nets (221b4fe; at placement the patch nets' mean half perimeter falls from 30.3 to 8.6 um, eco-b-12), and `make signoff-b` with it (eco-b-13) was started at 00:25 and was still running when this README was written. Revision B's pending rows carry eco-b-11's figures. The figures of revision A below are those of signoff-14 unless a row names another run, and `runs/runs.csv` names each run's commit. This README describes the flow of commit 221b4fe and the records that follow it; revision A's figures come from signoff-14 at 35d1f55, whose revision A flow 221b4fe does not change.
+**Status: revision A is signed off; revision B is not yet, and release 1.0 has not been cut.** signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on a new machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran. It built revision A from the RTL to GDS in 3 h 35 min, and `signoff run signoff/tsu.toml --record` on it ended in **SIGNOFF PASS** (28 passed, none open) after 38 min (`runs/signoff_14.rst`). Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at pins inside the tree (19 pins, none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions. In the same command revision B's ECO stage ran beside revision A's sign-off, and our memory watchdog stopped it when the machine fell to 2 GB free (eco-b-10); the command therefore ended with exit status 1 after 4 h 21 min and no verdict for revision B. 77af978 runs revision B's ECO stage after revision A's sign-off instead. Run alone on signoff-14's build (`make signoff-b`, eco-b-11), it routed and spliced revision B's patch with no router marker, but its own extraction reads **-1.598 ns of setup at SS on 939 endpoints and 136 slew misses** on the patch's pins: the stage places new cells and the spares it takes at the die centre, 130 to 200 um from the VST banks they serve, with x1 drivers and no sizing (`runs/signoff_14.rst`). That database was not signed off: the stage now places each new cell at the centre of all pins of its nets (221b4fe; at placement the patch nets' mean half perimeter falls from 30.3 to 8.6 um, eco-b-12), and with it the routed patch reads **-0.524 ns of setup at SS on 916 endpoints and 9 slew misses** (eco-b-13, stopped before its sign-off), the worst path running through eight x1 patch cells on a VST bank's release path. Sizing and buffering of the patch are not written. Revision B's pending rows carry these figures. The figures of revision A below are those of signoff-14 unless a row names another run, and `runs/runs.csv` names each run's commit. This README describes the flow of commit 221b4fe and the records that follow it; revision A's figures come from signoff-14 at 35d1f55, whose revision A flow 221b4fe does not change.
 
 ## Targets and measured results
 
@@ -56,7 +56,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 
 - clock insertion at SS: 369.1 ps against 350 (skew 59.0 ps meets; FF meets both). Five constructions have missed insertion at SS. The fifth (branch split 2 4 4, clusters within 50 um) moved the load onto the longest nets and read 465.8 ps at global route. Insertion is limited by the 490 um from the north-east clock pin to the farthest registers over eight stages (`runs/clock_tree_4.rst`, `runs/clock_tree_5.rst`);
 - clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 tree pins over 60 ps at TT, worst 100.46 ps at a branch buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, and sign-off's clocks check passes (`runs/clock_tree_5.rst`);
-- revision B: signed off by no run yet. Its ECO stage patches revision A's database with 124 cells (112 added, 12 spares, none moved) and now routes and splices them with no router marker (eco-b-11), but the patch misses setup at SS by 1.598 ns on 939 endpoints and has 136 slew misses, because new cells and spares stand at the die centre, far from the VST banks, with x1 drivers. The stage now places each new cell at the centre of all pins of its nets (eco-b-12, placement only: the patch nets' mean half perimeter fell from 30.3 to 8.6 um and the largest from 199.4 to 92.3 um), not yet routed or signed off; nothing sizes or buffers the patch yet, and nine of its nets are still over 50 um (`runs/signoff_14.rst`). Release 1.0 waits for it;
+- revision B: signed off by no run yet. Its ECO stage patches revision A's database with 124 cells (112 added, 12 spares, none moved) and now routes and splices them with no router marker (eco-b-11), but the patch misses setup at SS by 1.598 ns on 939 endpoints and has 136 slew misses, because new cells and spares stand at the die centre, far from the VST banks, with x1 drivers. The stage now places each new cell at the centre of all pins of its nets (eco-b-12, placement only: the patch nets' mean half perimeter fell from 30.3 to 8.6 um and the largest from 199.4 to 92.3 um), routed in eco-b-13 to -0.524 ns of setup at SS on 916 endpoints and 9 slew misses; nothing sizes or buffers the patch yet (`runs/signoff_14.rst`). Release 1.0 waits for it;
 - hand-off views of revision B: not built, since revision B has no final database yet;
 - setup at SS has 0.9 ps to spare after the ECO stage, and the window route's first attempt always stops once with DRT-1231 on the scan enable net `net25948` (8 min on this machine) before the retry routes it;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
