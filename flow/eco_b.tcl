@@ -208,13 +208,76 @@ proc target_of {name} {
   return {}
 }
 
+# SIZES
+# Each new cell is sized for the input pins that its output net will have: the patch's own pins on it, the
+# pins that the patch moves to it and the loads already on a net that it takes over. eco-b-13 left every
+# patch cell at x1, and a NAND2x1 and an INVx1 drove a VST bank's 21 and 17 release-done loads (128 and
+# 161 ps at SS).
+set net_loads [dict create]
+foreach line $lines {
+  switch [lindex $line 0] {
+    connect {
+      if {[lindex $line 2] ne "Y"} {
+        dict incr net_loads [lindex $line 3]
+      }
+    }
+    move {
+      dict incr net_loads [lindex $line 3]
+    }
+  }
+}
+dict for {name cell} $cells {
+  set out [dict get $cell pins Y]
+  set net [$block findNet $out]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $out]]
+  }
+  if {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        dict incr net_loads $out
+      }
+    }
+  }
+}
+proc sized {master loads} {
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)_ASAP7_75t_(R|L|SL)$} $master - function drive vt]} {
+    return $master
+  }
+  if {$function eq "INV"} {
+    set drive [expr {$loads >= 12 ? 4 : ($loads >= 6 ? 3 : ($loads >= 3 ? 2 : 1))}]
+  } elseif {$loads >= 4 && $drive < 2} {
+    set drive 2
+  }
+  set wanted ${function}x${drive}_ASAP7_75t_$vt
+  if {[[ord::get_db] findMaster $wanted] eq "NULL"} {
+    return $master
+  }
+  return $wanted
+}
+set resized 0
+dict for {name cell} $cells {
+  set out [dict get $cell pins Y]
+  set loads [expr {[dict exists $net_loads $out] ? [dict get $net_loads $out] : 0}]
+  set master [sized [dict get $cell master] $loads]
+  if {$master ne [dict get $cell master]} {
+    dict set cells $name master $master
+    incr resized
+  }
+}
+puts "eco-b sizes: $resized of [dict size $cells] cells sized up for their loads"
+
 # SPARES
-# Free spare gates by master; a spare further than this from a cell's place is passed over.
+# Free spare gates by function and drive; a spare further than this from a cell's place is passed over. The
+# spares are RVT; one that is taken gets the cell's threshold, which keeps its footprint.
+proc spare_key {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master ""]
+}
 set spares [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name] || [string match *_tie $name] || [string match *_flop_* $name]} continue
-  dict lappend spares [[$inst getMaster] getName] $inst
+  dict lappend spares [spare_key [[$inst getMaster] getName]] $inst
 }
 set spare_reach [expr {40 * $dbu}]
 
@@ -229,10 +292,11 @@ foreach name [dict keys $cells] {
     set target [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
   }
   set master [dict get $cell master]
+  set key [spare_key $master]
   set inst {}
-  if {[dict exists $spares $master]} {
+  if {[dict exists $spares $key]} {
     set nearest {}
-    foreach spare [dict get $spares $master] {
+    foreach spare [dict get $spares $key] {
       set d [distance [centre $spare] $target]
       if {$d <= $spare_reach && ($nearest eq {} || $d < [lindex $nearest 0])} {
         set nearest [list $d $spare]
@@ -240,8 +304,9 @@ foreach name [dict keys $cells] {
     }
     if {$nearest ne {}} {
       set inst [lindex $nearest 1]
-      dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $inst]
+      dict set spares $key [lsearch -all -inline -not -exact [dict get $spares $key] $inst]
       $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster $master]
       # The tie net that held the spare's inputs loses those pins, so it is routed again with the patch
       # (eco-b-6 left it out: the global route's callbacks took its wire and the splice found it unrouted).
       foreach term [$inst getITerms] {

@@ -12,19 +12,23 @@ from eco_netlist import Model, Netlist, Patterns, add_generic, read_liberty  # n
 BANKS = 4
 HELD = {"scan_en": 0, "test_mode": 0}
 
-# Cells the patch may use, by role.
-INV = "INVx1_ASAP7_75t_R"
-AND2 = "AND2x2_ASAP7_75t_R"
-AND4 = "AND4x1_ASAP7_75t_R"
-NAND3 = "NAND3x1_ASAP7_75t_R"
-NAND2 = "NAND2x1_ASAP7_75t_R"
-NOR2 = "NOR2x1_ASAP7_75t_R"
-NOR3 = "NOR3x1_ASAP7_75t_R"
-OR5 = "OR5x1_ASAP7_75t_R"
-AO21 = "AO21x1_ASAP7_75t_R"
-OA21 = "OA21x2_ASAP7_75t_R"
-OR2 = "OR2x2_ASAP7_75t_R"
-AO22 = "AO22x1_ASAP7_75t_R"
+# Cells the patch may use, by role. The patch sits on the VST banks' release and rename paths, which had 7 to
+# 60 ps to spare at SS in revision A, so its cells are SLVT. The ECO stage (flow/eco_b.tcl) sizes each one for
+# the pins that it drives once the cell is connected.
+INV = "INVx1_ASAP7_75t_SL"
+AND2 = "AND2x2_ASAP7_75t_SL"
+AND5 = "AND5x1_ASAP7_75t_SL"
+NAND3 = "NAND3x1_ASAP7_75t_SL"
+NAND2 = "NAND2x1_ASAP7_75t_SL"
+NOR3 = "NOR3x1_ASAP7_75t_SL"
+AO21 = "AO21x1_ASAP7_75t_SL"
+OA21 = "OA21x2_ASAP7_75t_SL"
+OR2 = "OR2x2_ASAP7_75t_SL"
+AO22 = "AO22x1_ASAP7_75t_SL"
+AO221 = "AO221x2_ASAP7_75t_SL"
+AO222 = "AO222x2_ASAP7_75t_SL"
+OA221 = "OA221x2_ASAP7_75t_SL"
+OA222 = "OA222x2_ASAP7_75t_SL"
 
 
 # LOCATING NETS
@@ -293,13 +297,15 @@ def bank_patch(patch, locate, start, bank):
     old_free = polar(*olds["release_free"], True)
     old_retire = polar(*olds["release_retire"], True) if "release_retire" in olds else None
 
-    # A superseded idle version is written with status 0xA0 (superseded, ready, no waiters, no
-    # consumers), and no other release writes that value, so the status data tells the new free.
-    spare_bits = patch.cell(OR5, f"b{bank}_super", A=release_status[6], B=release_status[4],
-                            C=release_status[3], D=release_status[2], E=release_status[1])
-    clear_bits = patch.cell(NOR2, f"b{bank}_super", A=spare_bits, B=release_status[0])
-    superseded_free = patch.cell(AND4, f"b{bank}_super", A=release_status[7], B=release_status[5],
-                                 C=clear_bits, D=not_ignored)
+    # A superseded idle version is written with status 0xA0 (superseded, ready, no waiters, no consumers),
+    # and no other release writes that value, so the status data tells the new free: two cells deep (three
+    # in eco-b-13). The status's terms ahead of the free decision's mux (old life, new life, ready, flag,
+    # count, idle) would come earlier, but synthesis kept no net of exactly their values in any bank (the
+    # nearest differ on 76 to 502 of 12,288 patterns), so the status data stays the source.
+    clear_high = patch.cell(NOR3, f"b{bank}_super", A=release_status[6], B=release_status[4], C=release_status[3])
+    clear_low = patch.cell(NOR3, f"b{bank}_super", A=release_status[2], B=release_status[1], C=release_status[0])
+    superseded_free = patch.cell(AND5, f"b{bank}_super", A=release_status[7], B=release_status[5],
+                                 C=clear_high, D=clear_low, E=not_ignored)
     keep_status = patch.cell(INV, f"b{bank}_super", A=superseded_free)
 
     # A queued next-writer-done that meets an idle version whose next writer is done leaves it as it is
@@ -326,21 +332,34 @@ def bank_patch(patch, locate, start, bank):
     done_copies = locate.copies(active_values & ~hold_values & locate.mask)
     report.append(f"bank {bank}: release_done is " + (", ".join(
         ("" if positive else "the complement of ") + net for net, positive in done_copies) or "no net of its own"))
+    # hold = not_ignored & old hold | ignored & yield | new free & !free_ready, one cell from each input, and
+    # the done (active & !hold) from the same terms beside it rather than behind the hold: revision A's hold
+    # and done nets had 7 to 73 ps to spare at SS. In eco-b-13 the done came through the hold, an inverter
+    # and a NAND2, four cells behind the new free.
     old = patch.detach(hold)
     if polarity:
-        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=polar(yielding, yield_positive, True),
-                   B1=not_ignored, B2=patch.cell(AO21, f"b{bank}_hold", A1=superseded_free,
-                                                 A2=polar(ready, ready_positive, False), B=old))
+        # old is the old hold
+        not_ready = polar(ready, ready_positive, False)
+        yield_high = polar(yielding, yield_positive, True)
+        patch.cell(AO222, f"b{bank}_hold", output=hold, A1=not_ignored, A2=old, B1=ignored, B2=yield_high,
+                   C1=superseded_free, C2=not_ready)
+        if done_copies:
+            early = patch.cell(AO21, f"b{bank}_done", A1=ignored, A2=yield_high, B=polar(active, active_positive, False))
+            done, done_positive = patch.cell(AO221, f"b{bank}_done", A1=not_ignored, A2=old, B1=superseded_free,
+                                             B2=not_ready, C=early), False
     else:
-        patch.cell(AO22, f"b{bank}_hold", output=hold, A1=ignored, A2=polar(yielding, yield_positive, False),
-                   B1=not_ignored, B2=patch.cell(OA21, f"b{bank}_hold", A1=keep_status,
-                                                 A2=polar(ready, ready_positive, True), B=old))
+        # old is the complement of the old hold
+        yield_low = polar(yielding, yield_positive, False)
+        ready_high = polar(ready, ready_positive, True)
+        patch.cell(OA222, f"b{bank}_hold", output=hold, A1=ignored, A2=old, B1=not_ignored, B2=yield_low,
+                   C1=keep_status, C2=ready_high)
+        if done_copies:
+            early = patch.cell(OA21, f"b{bank}_done", A1=not_ignored, A2=yield_low, B=polar(active, active_positive, True))
+            done, done_positive = patch.cell(OA221, f"b{bank}_done", A1=ignored, A2=old, B1=keep_status,
+                                             B2=ready_high, C=early), True
     take_over(hold_copies, hold, polarity)
-    if done_copies:
-        not_done = patch.cell(NAND2, f"b{bank}_done", A=polar(active, active_positive, True),
-                              B=polar(hold, polarity, False))
-        for net, positive in done_copies:
-            later.append((net, polar(not_done, False, positive)))
+    for net, positive in done_copies:
+        later.append((net, polar(done, done_positive, positive)))
 
     # Some banks compute the status's retiring bit from the hold, so it is cleared here where the queued
     # next-writer-done meets an idle version, which has no waiters.
@@ -359,12 +378,13 @@ def bank_patch(patch, locate, start, bank):
     # A rename that supersedes an idle version (status 0xA0 with no read added) frees it in revision B.
     rename_active, active_positive = find("rename_active", signal("rename_active"), region)
     reads, reads_positive = find("rename_reads", signal("rename_reads"), region)
-    spare_bits = patch.cell(OR5, f"b{bank}_rename", A=rename_status[6], B=rename_status[4],
-                            C=rename_status[3], D=rename_status[2], E=rename_status[1])
-    clear_bits = patch.cell(NOR3, f"b{bank}_rename", A=spare_bits, B=rename_status[0],
-                            C=polar(reads, reads_positive, True))
-    rename_free = patch.cell(AND4, f"b{bank}_rename", A=rename_status[7], B=rename_status[5],
-                             C=clear_bits, D=polar(rename_active, active_positive, True))
+    # Two cells deep from the status data (three in eco-b-13, where these paths missed by up to 0.2 ns at SS).
+    clear_high = patch.cell(NOR3, f"b{bank}_rename", A=rename_status[6], B=rename_status[4], C=rename_status[3])
+    clear_low = patch.cell(NOR3, f"b{bank}_rename", A=rename_status[2], B=rename_status[1], C=rename_status[0])
+    no_read = patch.cell(AND2, f"b{bank}_rename", A=polar(rename_active, active_positive, True),
+                         B=polar(reads, reads_positive, False))
+    rename_free = patch.cell(AND5, f"b{bank}_rename", A=rename_status[7], B=rename_status[5],
+                             C=clear_high, D=clear_low, E=no_read)
     keep_status = patch.cell(INV, f"b{bank}_rename", A=rename_free)
     for bit in (7, 5):
         inst = flop(start, prefix + f"pending_rename_status[{bit}]")
