@@ -16,6 +16,7 @@ HELD = {"scan_en": 0, "test_mode": 0}
 # 60 ps to spare at SS in revision A, so its cells are SLVT. The ECO stage (flow/eco_b.tcl) sizes each one for
 # the pins that it drives once the cell is connected.
 INV = "INVx1_ASAP7_75t_SL"
+BUF = "BUFx2_ASAP7_75t_SL"
 AND2 = "AND2x2_ASAP7_75t_SL"
 AND5 = "AND5x1_ASAP7_75t_SL"
 NAND3 = "NAND3x1_ASAP7_75t_SL"
@@ -180,7 +181,7 @@ class Patch:
                 handle.write(" ".join("{" + word + "}" for word in line) + "\n")
 
 
-def bank_patch(patch, locate, start, bank):
+def bank_patch(patch, locate, start, bank, free_copy=None):
     prefix = f"u_vst.g_bank[{bank}].u_bank."
     signal = lambda name: locate.signal(prefix + name)
     report = []
@@ -256,9 +257,17 @@ def bank_patch(patch, locate, start, bank):
     # taken from from_pred alone, the database's own logic gives revision B's new life; the queued
     # next-writer-done then still frees or retires an idle version, and a superseded idle version is not
     # freed, and these two cases are corrected at the decision's outputs.
+    # The loads go through a new buffer or inverter, not onto the register's own output: in eco-b-13 and
+    # eco-b-14 bank 1's from_pred QN took them directly, and 9 of its pins had 343 to 357 ps of slew at SS.
     pred, pred_positive = output("from_pred")
+    pred_buffer = None
     for net, polarity in copies("release_is_next_done"):
-        target = polar(pred, pred_positive, polarity)
+        if polarity == pred_positive:
+            if pred_buffer is None:
+                pred_buffer = patch.cell(BUF, f"b{bank}_pred", A=pred)
+            target = pred_buffer
+        else:
+            target = polar(pred, pred_positive, polarity)
         for name, pin in list(start.loads[net]):
             if name:
                 patch.move(name, pin, target)
@@ -302,10 +311,17 @@ def bank_patch(patch, locate, start, bank):
     # in eco-b-13). The status's terms ahead of the free decision's mux (old life, new life, ready, flag,
     # count, idle) would come earlier, but synthesis kept no net of exactly their values in any bank (the
     # nearest differ on 76 to 502 of 12,288 patterns), so the status data stays the source.
-    clear_high = patch.cell(NOR3, f"b{bank}_super", A=release_status[6], B=release_status[4], C=release_status[3])
-    clear_low = patch.cell(NOR3, f"b{bank}_super", A=release_status[2], B=release_status[1], C=release_status[0])
-    superseded_free = patch.cell(AND5, f"b{bank}_super", A=release_status[7], B=release_status[5],
-                                 C=clear_high, D=clear_low, E=not_ignored)
+    # Where the resynthesized netlist of revision B computes its free decision from nets that the
+    # database has within a few cells (free_copy, found by main() after a first pass), that decision is
+    # copied instead, and takes the new free's place: it differs from it only where the gated free of
+    # revision A is set, and there the hold, the status and the free request already have that free.
+    if free_copy is not None:
+        superseded_free = copy_cone(patch, polar, bank, free_copy)
+    else:
+        clear_high = patch.cell(NOR3, f"b{bank}_super", A=release_status[6], B=release_status[4], C=release_status[3])
+        clear_low = patch.cell(NOR3, f"b{bank}_super", A=release_status[2], B=release_status[1], C=release_status[0])
+        superseded_free = patch.cell(AND5, f"b{bank}_super", A=release_status[7], B=release_status[5],
+                                     C=clear_high, D=clear_low, E=not_ignored)
     keep_status = patch.cell(INV, f"b{bank}_super", A=superseded_free)
 
     # A queued next-writer-done that meets an idle version whose next writer is done leaves it as it is
@@ -393,7 +409,91 @@ def bank_patch(patch, locate, start, bank):
     inst = flop(start, prefix + "free_valid[1]")
     patch.move(inst, "D", patch.cell(AO21, f"b{bank}_rename", A1=rename_free, A2=rename_valid,
                                      B=data("free_valid[1]")))
-    return report, later
+    gated_free = free_copies[0]
+    return report, later, {"free": gated_free, "superseded_free": superseded_free,
+                           "handed": [net for net, _target in later] + [net for net, _positive in hold_copies]}
+
+
+def copy_cone(patch, polar, bank, free_copy):
+    """The copied cells of the new netlist, in order, on the database's nets at the cut. Returns the net
+    with the new free decision's value."""
+    cells, cut, target, positive = free_copy
+    nets = {}
+    for net, (db_net, polarity) in cut.items():
+        nets[net] = polar(db_net, polarity, True)
+    for master, pins, output in cells:
+        master = re.sub(r"_ASAP7_75t_(R|L|SL)$", "_ASAP7_75t_SL", master)
+        nets[output] = patch.cell(master, f"b{bank}_free", **{pin: nets[net] for pin, net in pins.items()})
+    return polar(nets[target], positive, True)
+
+
+def find_free_copy(new, new_values, patched, patched_values, far, target_value, mask, most):
+    """The cells of the new netlist between its net with the given value and the nearest nets of the
+    patched database with the same values (either polarity), outside the nets in far. None where that
+    takes more than most cells, a cell with another output than Y, or a start or end that is not logic."""
+    by_value = defaultdict(list)
+    for net, have in patched_values.items():
+        # Only nets that start cells drive: the patch's own nets are numbered again in the second pass.
+        if net in patched.driver and net not in far and not patched.driver[net][0].startswith("eco_b_"):
+            by_value[have].append(net)
+    found = [net for net, have in new_values.items() if have in (target_value, ~target_value & mask)
+             and net in new.driver and new.kind[new.driver[net][0]] == "comb"]
+    best = None
+    for target in sorted(found):
+        positive = new_values[target] == target_value
+        cells = []
+        cut = {}
+        seen = set()
+        queue = [target]
+        failed = False
+        while queue:
+            net = queue.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            if net != target:
+                have = new_values.get(net)
+                match = None
+                for polarity, value in ((True, have), (False, None if have is None else ~have & mask)):
+                    if value is not None and by_value.get(value):
+                        match = (sorted(by_value[value])[0], polarity)
+                        break
+                if match:
+                    cut[net] = match
+                    continue
+            driver = new.driver.get(net)
+            if driver is None or new.kind[driver[0]] != "comb" or new.outputs[driver[0]] != ["Y"]:
+                failed = True
+                break
+            master, pins = new.netlist.insts[driver[0]]
+            cells.append((master, {pin: pins[pin] for pin in new.inputs[driver[0]]}, net))
+            if len(cells) > most:
+                failed = True
+                break
+            queue += [pins[pin] for pin in new.inputs[driver[0]]]
+        if failed:
+            continue
+        # drivers before their loads
+        order = []
+        placed = set(cut)
+        pending = list(reversed(cells))
+        while pending:
+            progress = False
+            for cell in list(pending):
+                if all(net in placed for net in cell[1].values()):
+                    order.append(cell)
+                    placed.add(cell[2])
+                    pending.remove(cell)
+                    progress = True
+            if not progress:
+                failed = True
+                break
+        if failed:
+            continue
+        cost = len(order) + sum(1 for _net, (_db, polarity) in cut.items() if not polarity)
+        if best is None or cost < best[0]:
+            best = (cost, (order, cut, target, positive))
+    return None if best is None else best[1]
 
 
 # MAIN
@@ -555,35 +655,68 @@ def main():
 
     # PATCH
     locate = Locator(start, start_values, reference, reference_values, patterns.mask)
-    patch = Patch(start)
-    later = []
-    for bank in range(BANKS):
-        lines, moves = bank_patch(patch, locate, start, bank)
-        later += moves
-        for line in lines:
-            log(line)
 
-    # Copies hand their loads to the patched nets, except the start cells that the new cells read
-    # through.
-    read_nets = {line[3] for line in patch.lines if line[0] == "connect" and line[2] != "Y"}
-    read_nets |= {line[1] for line in patch.lines if line[0] == "splice"}
-    behind = set(start.cone([net for net in read_nets if net in start.driver]))
-    kept = 0
-    for copy, target in later:
-        for name, pin in list(start.loads[copy]):
-            if not name:
-                continue
-            if name in behind:
-                kept += 1
-                continue
-            patch.move(name, pin, target)
-    log(f"copies: {len(later)} nets handed over, {kept} loads kept because the patch reads through them")
-    log(f"patch: {len(patch.cells)} cells, {sum(1 for line in patch.lines if line[0] == 'move')} pins moved, "
-        f"{sum(1 for line in patch.lines if line[0] == 'splice')} nets spliced")
+    def build(free_copies):
+        patch = Patch(start)
+        later = []
+        infos = []
+        text = []
+        for bank in range(BANKS):
+            lines, moves, info = bank_patch(patch, locate, start, bank, free_copies.get(bank))
+            later += moves
+            infos.append(info)
+            text += lines
+        # Copies hand their loads to the patched nets, except the start cells that the new cells read
+        # through.
+        read_nets = {line[3] for line in patch.lines if line[0] == "connect" and line[2] != "Y"}
+        read_nets |= {line[1] for line in patch.lines if line[0] == "splice"}
+        behind = set(start.cone([net for net in read_nets if net in start.driver]))
+        kept = 0
+        for copy, target in later:
+            for name, pin in list(start.loads[copy]):
+                if not name:
+                    continue
+                if name in behind:
+                    kept += 1
+                    continue
+                patch.move(name, pin, target)
+        text.append(f"copies: {len(later)} nets handed over, {kept} loads kept because the patch reads through them")
+        text.append(f"patch: {len(patch.cells)} cells, {sum(1 for line in patch.lines if line[0] == 'move')} pins "
+                    f"moved, {sum(1 for line in patch.lines if line[0] == 'splice')} nets spliced")
+        patched = Model(patch.apply(start.netlist), cells, HELD)
+        patched.key.update({name: key for name, key in start.key.items() if name in patched.key})
+        return patch, patched, patched.simulate(patterns), infos, text
 
-    patched = Model(patch.apply(start.netlist), cells, HELD)
-    patched.key.update({name: key for name, key in start.key.items() if name in patched.key})
-    patched_values = patched.simulate(patterns)
+    # First pass: the new free from the status data. The status data waits for the free decision and the
+    # status mux, and in eco-b-14 the hold of bank 1 missed setup at SS by 0.24 ns behind it. Where the
+    # resynthesized netlist of revision B computes its own free decision (the gated free or the new free)
+    # within TSU_FREE_COPY_CELLS cells of nets that the patched database has, outside the fanout of the new
+    # free (which would close a loop), those cells are copied in a second pass.
+    patch, patched, patched_values, infos, text = build({})
+    most = int(os.environ.get("TSU_FREE_COPY_CELLS", "10"))
+    free_copies = {}
+    for bank, info in enumerate(infos):
+        free_net, free_positive = info["free"]
+        gated = patched_values[free_net] if free_positive else ~patched_values[free_net] & patterns.mask
+        value = gated | patched_values[info["superseded_free"]]
+        # Loads of the nets that the patch hands over may stay on their old nets in one pass and move in
+        # the other, so everything behind those nets in the start netlist is left out as well.
+        far = set(patched.fanout([info["superseded_free"]])) | set(start.fanout(info["handed"]))
+        found = find_free_copy(new, new_values, patched, patched_values, far, value, patterns.mask, most)
+        if found is None:
+            text.append(f"bank {bank}: the new free is read from the status data (no copy of revision B's "
+                        f"free decision within {most} cells)")
+        else:
+            free_copies[bank] = found
+            order, cut, target, _positive = found
+            text.append(f"bank {bank}: the new free is revision B's free decision {target}, copied in "
+                        f"{len(order)} cells from {len(cut)} nets of the database "
+                        f"({sum(1 for _net, (_db, polarity) in cut.items() if not polarity)} of them inverted)")
+    if free_copies:
+        patch, patched, patched_values, infos, more = build(free_copies)
+        text = [line for line in text if line.startswith("bank") and "new free" in line] + more
+    for line in text:
+        log(line)
     patched_points = patched.register_inputs()
     after = differing(patched_points, patched_values)
     log(f"{len(after)} compare points differ after the patch (simulation)")
