@@ -89,6 +89,9 @@ eco-b: $(REVB_RESULTS)/6_final.gds
 # The spliced database is extracted and reported, and setup or hold misses that the rerouted nets bring are
 # repaired by threshold swaps, which change no wire, as in revision A's stage after its splice (eco-14b).
 REVB_ECO_ROUTE = $(REVB_ORFS) TSU_ECO_ROUTE=1 TSU_ECO_SDC=5_route_start.sdc
+# The threshold swaps on the spliced database run in sessions of 8 rounds each (flow/eco_timing.tcl), at
+# most this many sessions, each on the database that the last one wrote.
+REVB_SWAP_SESSIONS ?= 3
 
 $(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl flow/eco_common.tcl \
 		flow/eco_window.tcl flow/eco_unwire.tcl flow/eco_splice.tcl flow/eco_report.tcl flow/eco_timing.tcl
@@ -105,8 +108,12 @@ $(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl flow
 	done
 	$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_splice.tcl) RUN_LOG_NAME_STEM=5_4_eco_splice
 	$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report
-	$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing_routed \
-		TSU_ECO_SWAP_IN=5_route.odb TSU_ECO_SWAP_SPEF=5_4_eco_routed.spef TSU_ECO_SWAP_OUT=5_route.odb
+	for session in $$(seq 1 $(REVB_SWAP_SESSIONS)); do \
+		$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing_routed_$$session \
+			TSU_ECO_SWAP_IN=5_route.odb TSU_ECO_SWAP_SPEF=5_4_eco_routed.spef TSU_ECO_SWAP_OUT=5_route.odb \
+			TSU_ECO_SWAP_SESSION=8 || exit 1; \
+		test -f $(REVB_RESULTS)/5_4_eco_swap_more.txt || break; \
+	done
 	$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_routed
 	test -f $@
 

@@ -175,6 +175,14 @@ proc swap_round {check} {
 # Setup swaps to faster flavors where hold has 15 ps to spare at FF, hold swaps to slower ones where setup
 # has 25 ps to spare at SS. Up to 24 rounds each, ended early by a round that swaps nothing: eco-3 still
 # swapped 7 cells in its eighth setup round, with 45 endpoints left, and eco-12 one cell in its 16th.
+# Each round reads the extraction again, and the session grows by about 1.6 GB a round: eco-b-15's session
+# was killed for memory at 49 GB in its 24th setup round. TSU_ECO_SWAP_SESSION ends a session after that
+# many rounds of a check that still swaps, writes the database and leaves 5_4_eco_swap_more.txt, so that the
+# stage can start another session on it (flow/eco_b.mk); the hold rounds then wait for a session whose setup
+# rounds end by themselves.
+set session_rounds [swap_setting TSU_ECO_SWAP_SESSION 24]
+file delete -force $::env(RESULTS_DIR)/5_4_eco_swap_more.txt
+set more 0
 foreach check {setup hold} {
   for {set round 1} {$round <= 24} {incr round} {
     lassign [swap_round $check] ends swapped
@@ -182,6 +190,16 @@ foreach check {setup hold} {
     if {$swapped == 0} {
       break
     }
+    if {$round >= $session_rounds && $session_rounds < 24} {
+      set more 1
+      break
+    }
+  }
+  if {$more} {
+    set file [open $::env(RESULTS_DIR)/5_4_eco_swap_more.txt w]
+    puts $file "$check rounds still swapping after $session_rounds rounds of this session"
+    close $file
+    break
   }
 }
 
