@@ -31,6 +31,16 @@ sdc = ["constraints/tsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+# SCAN PORT BUDGETS
+# As in signoff/tsu.toml: the limits budget the scan ports in shift mode only. In functional use the chains
+# idle, and the constraints give their ports half a core cycle against the mean clock arrival. signoff-15
+# ran without this entry and failed sdc on the 32 scan ports alone.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
 [[macro]]
 name = "fakeram_256x64"
 
