@@ -170,7 +170,7 @@ The ECO adds at most 150 cells, moves at most 1% of the placed cells, and keeps 
 - the scan chains may grow by the new flops, and the tester must take the chain lengths from revision B's own stitch report,
 - software sees versions freed earlier, so ``POOL_FREE`` recovers sooner.
 
-Revision B's ECO stage patches revision A's final database with 112 added cells and 12 spares and moves none, and sign-off proved the patched netlist equal to the resynthesized netlist of revision B's RTL on every register on the placed database (eco-b-2). On signoff-14's database the stage now routes the touched nets in a window copy and splices them back with no router marker (eco-b-11), but the patched database misses setup at SS by 1.598 ns and has 136 slew misses on the patch's pins, so revision B has no signed-off database and none of its views exists. They will be made by ``make views`` (or ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``). The patch adds no register, so the scan chains keep revision A's lengths.
+Revision B's ECO stage patches revision A's final database (signoff-14's) with 149 cells, 147 added and 2 spares, and moves none (eco-b-15). Sign-off run signoff-15 on its final database found it equal to the resynthesized netlist of revision B's RTL on every register, its ports, pins, pin order, outline, clock tree and placement frozen as revision A's, no slew, DRC, LVS or routing miss, and hold met, but setup at SS missed by 0.127 ns on 410 of 49,769 endpoints, in the VST banks' hold and done paths (``runs/revb_timing_1.rst``). Revision B is therefore not signed off. Its views (views-4) were built from that database by ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``, so that the die can be planned with them, and they carry that miss: a die that takes them must not assume 850 MHz at SS for revision B. The patch adds no register, so the scan chains keep revision A's lengths.
 
 What is not signed off
 ----------------------
@@ -184,4 +184,4 @@ Also to note:
 
 - the RTL comparison, in which 56 of 73,137 compare points rest on 20,000 random cycles and not on a proof,
 - the cell count, 142,710 synthesized against the requirements' estimate of about 50,000,
-- revision B, which no run has yet signed off: its ECO stage was stopped for memory in signoff-14 (eco-b-10), and run alone on signoff-14's database (eco-b-11) it routes the patch cleanly but misses setup at SS by 1.598 ns, with 136 slew misses on the patch's pins, because new cells and spares stand at the die centre far from the VST banks; until it is signed off none of its views exists.
+- revision B, which is not signed off: setup at SS misses by 0.127 ns on 410 endpoints (signoff-15); its other sign-off checks pass.

@@ -94,3 +94,67 @@ The slew misses are gone, TNS fell from -117.4 to -77.1 ns and the failing endpo
 worst path is now in bank 2, which keeps the status data form: release_low[15] to ``queue_entry[116]``,
 through revision A's status logic (arriving at 1,331 ps), the new free (NOR3, AND5, INV: 71 ps) and the hold
 (OA222, 39 ps), then 226 ps of revision A's hold fanout: -0.2143 ns.
+
+The threshold swaps then took the failing endpoints from 692 to 189 in 23 rounds (86, 32, 41 ... 6 cells a
+round; 2.5 to 3.5 min a round). In its 24th round the kernel killed the session for memory at 49 GB (the
+machine has 47 GB): each round reads the extraction of both corners again, and the session grew by about
+1.6 GB a round. eco-b-14's 17 rounds had stayed below that. 52736a2 runs these swaps in sessions of 8 rounds,
+up to three, each on the database that the last one wrote.
+
+The rest of eco-b-15's recipe was then run by hand in the same build folder, at 52736a2, from the spliced
+database that the killed session had left unchanged (``5_route.odb``, written by the splice at 04:36): one
+swap session of 8 rounds (not the three that ``make eco-b`` now allows, for lack of time in this session),
+the routed report, ``do-finish`` and ``do-gds`` of the revb variant, then ``signoff run
+signoff/tsu_revb.toml --record`` and our own checks on revision B, with ``make views-one`` for revision B
+beside the sign-off run. The command lines are those of the Makefile's recipe.
+
+The swap session (``5_4_eco_timing_routed_1``) repeated the killed session's first 8 rounds exactly (692,
+640, 592, 546, 543, 510, 466 and 431 endpoints) and stopped at its limit with swaps still being made; the
+routed report then read::
+
+   eco after slow setup_wns_ns -0.1270 setup_endpoints 410 hold_wns_ns 0.0247 hold_endpoints 0
+   eco after fast setup_wns_ns 0.2722 setup_endpoints 0 hold_wns_ns 0.0056 hold_endpoints 0
+   eco after setup_tns_ns -21.449
+   eco after slew_violations 0
+
+The worst path is still bank 2's: release_high[1] to ``pred_row[10]`` through the status logic, the new free
+(NOR3, AND5, INV) and the hold (OA222). ``do-finish`` and ``do-gds`` ended at 06:27 (``6_final.odb`` SHA-1
+2dbef4118dfb..., ``6_final.gds`` 2a73366ad78f...).
+
+Sign-off of revision B (signoff-15)
+-----------------------------------
+
+``signoff run signoff/tsu_revb.toml --record -j 8 --out build/signoff/revb`` at 52736a2 on eco-b-15's final
+database, 06:27 to 07:16 UTC, beside views-4 (``runs/views_4.rst``)::
+
+   SIGNOFF FAIL tsu_revb (not signed off): 27 passed; failed: sdc; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+- slack (open, pending row ``tsu_revb:slack``): setup/func/SS -0.12701 ns, release_high[1] of bank 2 to
+  ``pred_row[10]``; 410 of 49,769 endpoints miss, by 21.45 ns in all. This is the ECO stage's own figure
+  after its swap session, to the picosecond. Hold +0.005554 ns.
+- sdc (failed): ``input_delay/func`` and ``output_delay/func`` on the 16 ``scan_in`` and 16 ``scan_out``
+  ports: no ``[[timing.port]]`` gave them a functional budget. Revision A's configuration has that entry
+  (half a core cycle, 5fd87a6) and revision B's did not: our configuration's fault, not the design's.
+  d6696d0 adds it; ``signoff run --only sdc`` then is signoff-15b below.
+- Passed, among the 27: equiv 6 of 6 (so the copied free decisions of banks 1 and 3 are equal to the
+  resynthesized netlist's, beyond the patterns), rtl 7 of 7 (56 of 73,145 compare points on random cycles),
+  frozen 6 of 6 (0 changes to ports, pins, pin order, outline, clock tree and placement; the two spares'
+  threshold change is not a placement change), goals 6 of 6 (``cells_added`` 147 of at most 150,
+  ``cells_moved`` 0), electrical 13 of 13 (worst slew 0.3117 ns at FF), drc (no judged marker; 76,423 in the
+  17 rules not judged), routing (0 opens in 146,024 signal nets, no short), lvs, ir (1.515% and 1.6076%),
+  power (147.3 mW at TT), clocks 16 of 16, bench 16 of 16 at 425.17 M tasks/s, coverage, mutants (the bar is
+  met; survivor 19, ``releasing == 4'b0`` stuck at 1 in the logic of ``STATUS.IDLE``, survives on revision
+  B's RTL, where the capacity case that catches it on revision A does not), gatesim 24 of 24.
+
+Our own checks on revision B's final database (``make own-checks`` with revision B's results, as
+``make signoff-b`` runs them, 07:16 to 07:20)::
+
+   CHECK scan_shift PASS lengths 1580,1580,1584,1579,1581,1586,1566,1581,1598,1558,1583,1578,1576,1588,1566,55; 23739 flops, every chain flushed
+   CHECK xprop PASS 697 clk and 402 hclk cycles, 12 tasks, 8 AHB transfers; no control output unknown
+   CHECK clock_tree FAIL slow skew 58.5 ps (limit 80), insertion 369.1 ps (limit 350), 23708 sinks; fast skew 51.2 ps (limit 80), insertion 277.2 ps (limit 350), 23708 sinks
+   CHECK clock_slew FAIL typical 19 of 25821 clock pins over 60 ps, worst 100.47 ps at clk_branch_1_0_2_0/A
+   CHECK slvt_share PASS 15.9% SLVT (23025 of 144684 cells), limit 35%
+   CHECK utilization PASS start 51.9% (target 52% +/- 0.5 points), 42.1% of free rows; final 56.6%, 48.4% of free rows (6_final.odb)
+
+The two failures are revision A's, on the clock tree that the ECO stage keeps; their pending rows
+(``clock_tree``, ``clock_slew``) carry signoff-14's figures.

@@ -149,3 +149,7 @@ views-3,4245d6c (signoff-14's final database; make views-one at 77af978),hand-of
 eco-b-11,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 77af978; 12 threads),ECO-B alone: 124 patch cells (112 added; 12 spares); window attempt 1 stopped on DRT-1231 at u_vst._8805_; retry 5534 to 0 violations; splice of 765 of 777 touched nets; extraction: setup -1.598 ns on 939 endpoints at SS (TNS -922.3 ns); hold +0.0052 ns at FF; 136 slew misses on the patch's pins: new cells and spares at the die centre 130 to 200 um from their banks; stopped in the second swap round before its sign-off,-1.598,-922.280,0.0052,,0,,144649,signoff_14.rst
 eco-b-12,4245d6c with eco/revb.patch (copy of final-3's database; eco_b.tcl of the next commit alone; 2 threads),ECO-B placement only: new cells at the centre of all pins of their nets: 122 added; 2 spares; 0 start cells moved; half perimeter of the patch nets: largest 92.3 um (eco-b-11: 199.4); mean 8.6 um (30.3); 9 over 50 um (57); not routed,,,,,,,,signoff_14.rst
 eco-b-13,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 221b4fe; 12 threads),ECO-B with the new placement: started 00:25:25; window attempt 1 ended with 0 violations; splice of 735 of 747 touched nets; extraction: setup -0.524 ns on 916 endpoints at SS (TNS -338.1 ns); hold +0.0059 ns at FF; 9 slew misses; stopped at 00:58 in the second swap round before its sign-off,-0.524,-338.099,0.0059,,0,,144659,signoff_14.rst
+eco-b-14,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 5143e90; 12 threads),ECO-B with SLVT sized patch cells and the hold and done one cell from the new free: 131 patch cells (129 added; 2 spares); window attempt 1 ended with 0 violations; extraction: setup -0.240 ns on 874 endpoints at SS (TNS -117.4 ns); hold +0.0055 ns at FF; 9 slew misses on bank 1's from_pred QN; swaps 874 to 433 endpoints in 17 rounds; stopped at 04:05 for the next change,-0.240,-117.420,0.0055,,0,,,revb_timing_1.rst
+eco-b-15,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 0196ed9; 12 threads),ECO-B with revision B's free decision copied in banks 1 and 3: 149 patch cells (147 added; 2 spares); window attempt 1 ended with 0 violations; extraction: setup -0.214 ns on 692 endpoints at SS (TNS -77.1 ns); hold +0.0056 ns at FF; no slew miss; swaps 692 to 189 endpoints in 23 rounds; the swap session was killed by the kernel for memory (49 GB) in round 24,-0.214,-77.136,0.0056,,0,,,revb_timing_1.rst
+signoff-15,4245d6c with eco/revb.patch (eco-b-15's final database; signoff run at 52736a2),revision B's sign-off: SIGNOFF FAIL; 27 passed; failed sdc (the 32 scan ports' functional budget entry missing from revision B's configuration); open slack: setup -0.12701 ns at SS on 410 of 49769 endpoints (21.45 ns); hold +0.005554 ns; no slew miss; no judged DRC marker; 0 opens and shorts; IR 1.515/1.6076%; equiv 6/6; rtl 7/7; frozen 6/6; cells_added 147; cells_moved 0,-0.127,-21.45,0.0056,,0,21734.1,144684,revb_timing_1.rst
+views-4,4245d6c with eco/revb.patch (eco-b-15's final database; make views-one TSU_VIEWS_REVISION=B at 52736a2),hand-off views of revision B: three view checks pass; func at SS setup -0.127 ns and hold +0.025 ns from the netlist with its SPEF and SDC; LEF and pin order equal to revision A's,,,,,,,,views_4.rst

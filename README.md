@@ -6,7 +6,13 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-14 (`6_final.odb`) without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: revision A is signed off; revision B is not yet, and release 1.0 has not been cut.** signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on a new machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran. It built revision A from the RTL to GDS in 3 h 35 min, and `signoff run signoff/tsu.toml --record` on it ended in **SIGNOFF PASS** (28 passed, none open) after 38 min (`runs/signoff_14.rst`). Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at pins inside the tree (19 pins, none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions. In the same command revision B's ECO stage ran beside revision A's sign-off, and our memory watchdog stopped it when the machine fell to 2 GB free (eco-b-10); the command therefore ended with exit status 1 after 4 h 21 min and no verdict for revision B. 77af978 runs revision B's ECO stage after revision A's sign-off instead. Run alone on signoff-14's build (`make signoff-b`, eco-b-11), it routed and spliced revision B's patch with no router marker, but its own extraction reads **-1.598 ns of setup at SS on 939 endpoints and 136 slew misses** on the patch's pins: the stage places new cells and the spares it takes at the die centre, 130 to 200 um from the VST banks they serve, with x1 drivers and no sizing (`runs/signoff_14.rst`). That database was not signed off: the stage now places each new cell at the centre of all pins of its nets (221b4fe; at placement the patch nets' mean half perimeter falls from 30.3 to 8.6 um, eco-b-12), and with it the routed patch reads **-0.524 ns of setup at SS on 916 endpoints and 9 slew misses** (eco-b-13, stopped before its sign-off), the worst path running through eight x1 patch cells on a VST bank's release path. Sizing and buffering of the patch are not written. Revision B's pending rows carry these figures. The figures of revision A below are those of signoff-14 unless a row names another run, and `runs/runs.csv` names each run's commit. This README describes the flow of commit 221b4fe and the records that follow it; revision A's figures come from signoff-14 at 35d1f55, whose revision A flow 221b4fe does not change.
+**Status: release 1.0 is not signed off.** Revision A is signed off and revision B is not. Release 1.0 is the commit that the line *Release 1.0* at the end of this file names.
+
+- **Revision A: SIGNOFF PASS** (28 passed, none open). signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on this machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran: 3 h 35 min from the RTL to GDS, then 38 min of sign-off (`runs/signoff_14.rst`). Since 35d1f55 the commits change revision B's files, the order of `make signoff` (77af978, revision B after revision A's sign-off) and `flow/eco_timing.tcl` (52736a2, whose change leaves revision A's swap rounds as they were); no RTL, constraint or other script of revision A's stages changed, and revision A was not built again. Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at 19 pins inside the tree (none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions.
+- **Revision B: SIGNOFF FAIL** (signoff-15: 27 passed; open: slack; failed: sdc, for a scan port budget entry missing from revision B's configuration, since added), built by its ECO stage on signoff-14's final database in the same build folder (eco-b-15, sign-off signoff-15, `runs/revb_timing_1.rst`). Setup at SS misses by **0.127 ns on 410 of 49,769 endpoints** (TNS -21.45 ns), in the VST banks' hold and done paths; every other sign-off check passes, equivalence to the resynthesized netlist of revision B's RTL among them, as do the goals of at most 150 added cells (147) and 1% moved (none) and the frozen ports, pins, pin order, outline, clock tree and placement. The patch reads the new free decision from the status data in banks 0 and 2, and the status data arrives too late for the hold there; banks 1 and 3 take revision B's own free decision copied from its resynthesized netlist, which in banks 0 and 2 would take over 80 cells against the 3 left under the cell goal. eco-b-15 was run by `make signoff-b` at 0196ed9 up to its threshold swaps, whose session the kernel killed for memory in its 24th round; the rest of the recipe was run by hand at 52736a2 (swaps in sessions of 8 rounds) from the spliced database, with one swap session instead of the three that `make eco-b` now allows. So no single `make signoff` has built and judged both revisions, and revision B's figures are not from a clean checkout.
+- Hand-off views: both revisions', by `make views-one` (views-3 for revision A, views-4 for revision B); revision B's views are of a database that is not signed off.
+
+The figures of revision A below are those of signoff-14 unless a row names another run; those of revision B are signoff-15's. `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
@@ -35,9 +41,25 @@ Revision A, from signoff-14 (clean checkout of 35d1f55, RTL frozen at 4245d6c) u
 | four-state check | no unknown control output after reset | passes on the final netlist | signoff-14 (own check) |
 | static IR drop | 3% per rail | 1.515% on VDD, 1.608% on VSS | signoff-14 |
 | power | reported | 147.6 mW at TT on the workload run, 109.5 mW of it in the macros | signoff-14 |
-| sign-off | SIGNOFF PASS | **revision A: SIGNOFF PASS**, 28 passed. Revision B: not signed off (its ECO stage was stopped in signoff-14, eco-b-10; run alone it misses setup by 1.598 ns, eco-b-11) | signoff-14; eco-b-11 |
+| sign-off | SIGNOFF PASS | **revision A: SIGNOFF PASS**, 28 passed (revision B: below) | signoff-14 |
 
-Revision B: its bench passes 16 of 16 at 425.17 M tasks/s. On its routed database (eco-b-11) the ECO stage's own extraction reads setup -1.598 ns at SS on 939 endpoints, hold +0.0052 ns at FF and 136 slew misses; no sign-off verdict yet.
+Revision B, from signoff-15 (`signoff run signoff/tsu_revb.toml --record` on eco-b-15's final database, the ECO stage of 0196ed9 and 52736a2 on signoff-14's revision A; `runs/revb_timing_1.rst`):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, setup at SS | 1.176 ns (850 MHz) | **-0.127 ns, missed**: 410 of 49,769 endpoints, 21.45 ns in all, worst bank 2's `release_high[1]` to `pred_row[10]` through the status data, the new free and the hold; +0.272 ns at FF (ECO stage's extraction) | signoff-15 |
+| hold | no negative slack | +0.005554 ns at FF | signoff-15 |
+| signal slew, capacitance | at most 0.32 ns | none over; worst 0.3117 ns at FF at the same clock gate copy's scan enable pin as revision A | signoff-15 |
+| cells added, cells moved (own goals) | at most 150 added, at most 1,452 moved (1% of 144,537) | 147 added (and 2 spares taken), 0 moved | signoff-15 (goals) |
+| frozen against revision A | ports, pins, pin order, outline, clock tree, placement | 0 changes in each | signoff-15 (frozen) |
+| equivalence | final netlist equal to the resynthesized patched RTL, and that to the RTL | equiv 6 of 6; RTL comparison 7 of 7, with 56 of 73,145 compare points resting on 20,000 random cycles | signoff-15 |
+| DRC, LVS, routing | no marker, no open or short | no marker in a judged rule (128 of 640 windows; 76,423 markers in the 17 rules that stock blocks break too), 0 opens in 146,024 signal nets, no short | signoff-15 |
+| sustained rate, latencies | 425.0 M tasks/s, 10 and 9 cycles | 425.17 M tasks/s, 10, 9; bench 16 of 16 | signoff-15 |
+| static IR drop, power | 3% per rail | 1.515% on VDD, 1.6076% on VSS; 147.3 mW at TT | signoff-15 |
+| port budgets | every port budgeted in both modes | signoff-15's `sdc` failed on the 32 scan ports, whose functional budget entry revision B's configuration lacked; with it (d6696d0) `signoff run --only sdc` (signoff-15b) was still running when this was written | signoff-15; signoff-15b |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed, failed sdc (our configuration, above), open slack | signoff-15 |
+| own checks | as revision A | scan shift (every chain flushed, revision A's lengths), four-state, SLVT share (15.9%, 23,025 of 144,684) and utilization (56.6% final) pass; clock insertion at SS (369.1 ps, skew 58.5 ps) and clock slew inside the tree (19 pins, worst 100.47 ps) fail as on revision A, whose tree the ECO stage keeps | own checks on eco-b-15's final database |
+| hand-off views | both revisions | views-4: three view checks pass; the LEF and the pin order are revision A's, byte for byte | views-4 (`runs/views_4.rst`) |
 
 ## Closed and open
 
@@ -50,14 +72,17 @@ Closed:
 - model finding M1 and the lane pick probe (`runs/weaknesses_1.rst`), the Murphi models with the bypass and the paired release (`runs/model_2.rst`), and the review of the change (`runs/review_2.rst`), whose text rows V5, V6 and V8 are now corrected in the specification and the interface;
 - review row V7: review case V7 holds a fresh row at the FIFO head behind the read stage in every bank of both revisions, and the hold turned out not to be needed, because no write-back takes the macro while the stage has to read again (run record *Read stage hold*). A second form of the case keeps the predecessor queue full for two cycles behind the fresh row, and fails the review run on a scratch copy of the bank without the hold whose stage lets write-backs go first (v7-2, `runs/v7_2.rst`);
 - mutant 19 (`STATUS.IDLE` without the banks' release work), caught by the capacity run in mutants-3 (run record *A test of STATUS.IDLE for survivor 19*);
-- hand-off views of revision A by `make views-one` on signoff-14's final database, with their three checks passing (views-3, `runs/views_3.rst`), the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`) with signoff-14's and views-3's figures;
+- hand-off views of both revisions by `make views-one`: revision A's on signoff-14's final database (views-3, `runs/views_3.rst`) and revision B's on eco-b-15's (views-4, `runs/views_4.rst`, of a database that is not signed off), each with its three checks passing and revision B's LEF and pin order equal to revision A's; the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`) with signoff-14's, signoff-15's and the views' figures;
+- revision B's ECO stage: 149 patch cells (147 added, 2 spares), none of revision A's cells moved, ports, pins, pin order, outline, clock tree and placement frozen, proved equal to the resynthesized patched RTL, routed with no DRC marker, open or short, hold and slew met (signoff-15);
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
 - clock insertion at SS: 369.1 ps against 350 (skew 59.0 ps meets; FF meets both). Five constructions have missed insertion at SS. The fifth (branch split 2 4 4, clusters within 50 um) moved the load onto the longest nets and read 465.8 ps at global route. Insertion is limited by the 490 um from the north-east clock pin to the farthest registers over eight stages (`runs/clock_tree_4.rst`, `runs/clock_tree_5.rst`);
 - clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 tree pins over 60 ps at TT, worst 100.46 ps at a branch buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, and sign-off's clocks check passes (`runs/clock_tree_5.rst`);
-- revision B: signed off by no run yet. Its ECO stage patches revision A's database with 124 cells (112 added, 12 spares, none moved) and now routes and splices them with no router marker (eco-b-11), but the patch misses setup at SS by 1.598 ns on 939 endpoints and has 136 slew misses, because new cells and spares stand at the die centre, far from the VST banks, with x1 drivers. The stage now places each new cell at the centre of all pins of its nets (eco-b-12, placement only: the patch nets' mean half perimeter fell from 30.3 to 8.6 um and the largest from 199.4 to 92.3 um), routed in eco-b-13 to -0.524 ns of setup at SS on 916 endpoints and 9 slew misses; nothing sizes or buffers the patch yet (`runs/signoff_14.rst`). Release 1.0 waits for it;
-- hand-off views of revision B: not built, since revision B has no final database yet;
+- revision B: not signed off. Setup at SS misses by 0.127 ns on 410 endpoints (signoff-15, pending row `tsu_revb:slack`). In banks 0 and 2 the patch reads the new free decision from the status data, which arrives 0.1 to 0.2 ns too late for the hold and done paths behind it; banks 1 and 3 take revision B's free decision copied from its resynthesized netlist (5 and 7 cells), which in banks 0 and 2 would take over 80 cells against the 3 left under the goal of 150 added cells. The threshold swaps ran one session of 8 rounds; `make eco-b` now allows three, not yet run. The next steps are the same copy for banks 0 and 2 with the cells that moving the patch's off-path gates onto the spares would free, or a larger `cells_added` goal (`runs/revb_timing_1.rst`);
+- revision B's figures are not from one `make signoff` of a clean checkout: its ECO stage was run on signoff-14's build folder by `make signoff-b` and, after the kernel killed its swap session for memory, continued by hand from the spliced database (`runs/revb_timing_1.rst`);
+- signoff-15 failed `sdc` because revision B's configuration lacked the scan ports' functional budget entry of revision A's; d6696d0 adds it, and `signoff run --only sdc` (signoff-15b) was still running when this was written;
+- mutant 19 (`releasing == 4'b0` stuck at 1 in the logic of `STATUS.IDLE`) survives on revision B's RTL (signoff-15's mutants check passes its bar with it): the capacity case that catches it on revision A does not on revision B, where versions are freed earlier; no better test is written yet;
 - setup at SS has 0.9 ps to spare after the ECO stage, and the window route's first attempt always stops once with DRT-1231 on the scan enable net `net25948` (8 min on this machine) before the retry routes it;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
@@ -72,11 +97,17 @@ Synthesis of the frozen RTL gave 142,710 cells in every run since synth-15, on t
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back; `TSU_ECO_ROUTE=0` leaves the swaps alone |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. Revision A took 4 h 14 min to its verdict and 4 h 21 min with our own checks, on this machine at 12 threads (signoff-14); revision B's part has not yet run in one command. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. Revision A took 4 h 14 min to its verdict and 4 h 21 min with our own checks, on this machine at 12 threads (signoff-14); revision B's part has not yet run in one command; in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min and ran 23 swap rounds in about 66 min before the kernel killed that session for memory; one 8-round swap session then took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15). It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
-| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch and applies it to revision A's `6_final.odb` as the flow variant `revb`, routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup, then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells; in banks where the resynthesized netlist computes revision B's free decision within 10 cells of nets the database has, those cells are copied) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
 | `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
 
 The project needs these installed tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, `jq`, Python 3, and for `make model` `rumur` from Debian. `build/` is a link to a folder outside the checkout; CI starts with an empty one.
+
+## Release 1.0
+
+Release 1.0 is the commit named here, with the tag `v1.0`. It is **not signed off**: revision A is (signoff-14, SIGNOFF PASS), and revision B misses setup at SS by 0.127 ns on 410 endpoints (signoff-15, pending row `tsu_revb:slack`), with its sign-off's `sdc` failure fixed in the configuration since. Our own checks miss clock insertion at SS (369.1 ps against 350) and clock slew inside the tree (19 pins) on both revisions. `signoff run --release` was not run, since revision B has a miss. Its views and revision A's are built by `make views` and are not in the repository.
+
+Release 1.0: RELEASE_COMMIT.
