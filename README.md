@@ -110,4 +110,4 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 Release 1.0 is the commit named here, with the tag `v1.0`. It is **not signed off**: revision A is (signoff-14, SIGNOFF PASS), and revision B misses setup at SS by 0.127 ns on 410 endpoints (signoff-15, pending row `tsu_revb:slack`), with its sign-off's `sdc` failure fixed in the configuration since. Our own checks miss clock insertion at SS (369.1 ps against 350) and clock slew inside the tree (19 pins) on both revisions. `signoff run --release` was not run, since revision B has a miss. Its views and revision A's are built by `make views` and are not in the repository.
 
-Release 1.0: RELEASE_COMMIT.
+Release 1.0: commit 859b008 (tag `v1.0`).
