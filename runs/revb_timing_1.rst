@@ -158,3 +158,12 @@ Our own checks on revision B's final database (``make own-checks`` with revision
 
 The two failures are revision A's, on the clock tree that the ECO stage keeps; their pending rows
 (``clock_tree``, ``clock_slew``) carry signoff-14's figures.
+
+signoff-15b: ``signoff run signoff/tsu_revb.toml --only sdc -j 4 --out build/signoff/revb_sdc`` at d6696d0 on
+the same database, 07:17 to 07:42::
+
+   PASS  sdc          21 of 21 items passed, 1453 s
+   SIGNOFF PARTIAL tsu_revb (not signed off): 1 passed; not run: ...
+
+So with the configuration of d6696d0 the only miss of revision B that signoff-15 found is setup at SS. No
+full sign-off run was made at d6696d0.

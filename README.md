@@ -56,7 +56,7 @@ Revision B, from signoff-15 (`signoff run signoff/tsu_revb.toml --record` on eco
 | DRC, LVS, routing | no marker, no open or short | no marker in a judged rule (128 of 640 windows; 76,423 markers in the 17 rules that stock blocks break too), 0 opens in 146,024 signal nets, no short | signoff-15 |
 | sustained rate, latencies | 425.0 M tasks/s, 10 and 9 cycles | 425.17 M tasks/s, 10, 9; bench 16 of 16 | signoff-15 |
 | static IR drop, power | 3% per rail | 1.515% on VDD, 1.6076% on VSS; 147.3 mW at TT | signoff-15 |
-| port budgets | every port budgeted in both modes | signoff-15's `sdc` failed on the 32 scan ports, whose functional budget entry revision B's configuration lacked; with it (d6696d0) `signoff run --only sdc` (signoff-15b) was still running when this was written | signoff-15; signoff-15b |
+| port budgets | every port budgeted in both modes | signoff-15's `sdc` failed on the 32 scan ports, whose functional budget entry revision B's configuration lacked; with it (d6696d0) `signoff run --only sdc` (signoff-15b, 07:17 to 07:42) passes 21 of 21 | signoff-15; signoff-15b |
 | sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed, failed sdc (our configuration, above), open slack | signoff-15 |
 | own checks | as revision A | scan shift (every chain flushed, revision A's lengths), four-state, SLVT share (15.9%, 23,025 of 144,684) and utilization (56.6% final) pass; clock insertion at SS (369.1 ps, skew 58.5 ps) and clock slew inside the tree (19 pins, worst 100.47 ps) fail as on revision A, whose tree the ECO stage keeps | own checks on eco-b-15's final database |
 | hand-off views | both revisions | views-4: three view checks pass; the LEF and the pin order are revision A's, byte for byte | views-4 (`runs/views_4.rst`) |
@@ -81,7 +81,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 tree pins over 60 ps at TT, worst 100.46 ps at a branch buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, and sign-off's clocks check passes (`runs/clock_tree_5.rst`);
 - revision B: not signed off. Setup at SS misses by 0.127 ns on 410 endpoints (signoff-15, pending row `tsu_revb:slack`). In banks 0 and 2 the patch reads the new free decision from the status data, which arrives 0.1 to 0.2 ns too late for the hold and done paths behind it; banks 1 and 3 take revision B's free decision copied from its resynthesized netlist (5 and 7 cells), which in banks 0 and 2 would take over 80 cells against the 3 left under the goal of 150 added cells. The threshold swaps ran one session of 8 rounds; `make eco-b` now allows three, not yet run. The next steps are the same copy for banks 0 and 2 with the cells that moving the patch's off-path gates onto the spares would free, or a larger `cells_added` goal (`runs/revb_timing_1.rst`);
 - revision B's figures are not from one `make signoff` of a clean checkout: its ECO stage was run on signoff-14's build folder by `make signoff-b` and, after the kernel killed its swap session for memory, continued by hand from the spliced database (`runs/revb_timing_1.rst`);
-- signoff-15 failed `sdc` because revision B's configuration lacked the scan ports' functional budget entry of revision A's; d6696d0 adds it, and `signoff run --only sdc` (signoff-15b) was still running when this was written;
+- signoff-15 failed `sdc` because revision B's configuration lacked the scan ports' functional budget entry of revision A's; d6696d0 adds it, and `signoff run --only sdc` (signoff-15b, 07:17 to 07:42) passes 21 of 21;
 - mutant 19 (`releasing == 4'b0` stuck at 1 in the logic of `STATUS.IDLE`) survives on revision B's RTL (signoff-15's mutants check passes its bar with it): the capacity case that catches it on revision A does not on revision B, where versions are freed earlier; no better test is written yet;
 - setup at SS has 0.9 ps to spare after the ECO stage, and the window route's first attempt always stops once with DRT-1231 on the scan enable net `net25948` (8 min on this machine) before the retry routes it;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
