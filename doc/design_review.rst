@@ -422,7 +422,7 @@ No case failed on the patched RTL. The patch was recut against the frozen RTL (R
    * - RB8
      - ``REL_NWD`` changes nothing in revision B but still takes a release port turn after its pair's ``REL_W``, and holds a rename operation on the same row for a cycle.
      - low
-     - None in the ECO. Dropping it in the release lanes would change ``tsu_release``, outside the three places that the ECO may touch.
+     - None in the ECO. Dropping it in the release lanes would change ``tsu_release``, outside the VST status stage that the ECO may touch.
      - workload on both revisions
      - open: 425.17 M tasks/s on both, the intake's maximum
    * - RB9
@@ -437,3 +437,9 @@ No case failed on the patched RTL. The patch was recut against the frozen RTL (R
      - Correct the text.
      - by reading
      - fixed in the specification; the comment in the frozen VST bank RTL is unchanged
+   * - RB11
+     - A later hunk makes revision B's release port hold every operation while the free FIFO has no room for two, as the rename port does, so that its hold and done do not wait for the new free test (the ECO missed setup at SS behind it). A held ``REL_PRED``, a retire that waits for a credit, the yield after it and the rename port's row compare could then wait on each other, and a held op could lose or repeat a free.
+     - serious if it failed
+     - None needed. The free FIFO drains without either port (one reclaim per allocator half and cycle, alternating between its banks), so ``free_ready`` is low for at most 4 cycles in a row. ``credit_wait`` is set whatever else holds the port, and every effect of a release op is gated by its done, so a held op changes nothing.
+     - workload, review, capacity, banks, readwrite, errors, chains and reset_core on revision B with the hunk, monitor
+     - holds: bench 16 of 16 at 425.17 M tasks/s, 468 cycles held by the new term alone over seed 1, longest 3 cycles without room, no assertion fired. Open: no run reaches a yield after a credit wait while the FIFO has no room, and the Murphi models do not model this hold

@@ -78,7 +78,9 @@ Revision B frees a version when it is allocated, ready, not current, has no cons
 
 In revision B the next writer's completion neither tests nor updates its predecessor. By then the predecessor may already be free and granted again, and a test would free the reused version a second time.
 
-The ECO touches only the free test in the VST status stage, the free test made on a write hit at rename, and the handling of the next-writer-done event. The rename port already sends frees into the free FIFO for evictions, so no new allocator input is needed.
+In revision B the release port judges the free FIFO's room from the operation alone, as the rename port does, and holds any operation while the FIFO has no room for two. Its free test now needs the life read from the status, which comes late in the cycle, and the hold and the done fan out to the release queues and the row pipeline, so they must not wait for that test. The FIFO drains without either port, one entry at least every second cycle, so this hold cannot deadlock.
+
+The ECO touches only the free test in the VST status stage, the release port's hold for the free FIFO, the free test made on a write hit at rename, and the handling of the next-writer-done event. The rename port already sends frees into the free FIFO for evictions, so no new allocator input is needed.
 
 Retirement
 ~~~~~~~~~~
@@ -439,7 +441,7 @@ The two tests, for revision A:
 
 A retirement needs a retire credit. Each bank has 4, one for each entry of its clear queue. A credit is taken when the retire test sets ``ret`` and returned when the map's clear queue takes the clear from the bank's own clear queue (4 entries), so that queue always has room. When the retire test passes and no credit is left, the release port holds the operation and changes nothing until a credit comes back. The hold cannot deadlock, because the credits come back through map M0, which needs only room in the output queue, and the rename port that drains that queue waits for a holding release port for one cycle at most (the consumer capacity is checked in map M1).
 
-Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The rename port judges this from the operation's kind alone, so that the map's ready does not wait for the status read: it holds any operation while the free FIFO has no room for two, a read or write while the macro FIFO has no room for two, and a read-write while it has no room for three. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
+Each port sends at most one operation to the macro pipeline and at most one free to the free FIFO in a cycle. When either cannot take it, the port holds. The rename port judges this from the operation's kind alone (and in revision B the release port does so for the free FIFO), so that the map's ready does not wait for the status read: it holds any operation while the free FIFO has no room for two, a read or write while the macro FIFO has no room for two, and a read-write while it has no room for three. The bank exports ``evictable = alloc & ready`` for its versions to the map, and ``crowded`` and the ``full`` lookup for map M1.
 
 The bank reports release work while its release queue holds an op, its predecessor queue's busy flag is set or a retire credit is out, and ``STATUS.IDLE`` stays 0 until no bank reports any. The busy flag rises a cycle after a push, and a retire credit comes back when the map takes the clear, so ``STATUS.IDLE`` can be 1 for a few cycles while a predecessor release or a map clear and its recheck are still on their way (row V5 of the design review). ``POOL_FREE`` is still full within 64 cycles of ``STATUS.IDLE``.
 
@@ -1057,7 +1059,7 @@ Both models are set up as the RTL is built after the throughput change. A plain 
 - A push that misses reads the macro into a place in the buffer and is carried out in the next cycle. A row read that misses leaves the FIFO for the read stage, which carries it out from the macro data in the next cycle or reads the macro again. While the read stage holds a read that does not finish, a row read at the head and any operation on the stage's row wait. A row read that hits also waits for a read stage that finishes.
 - In a cycle without a macro read, one dirty row is written back. A fresh row goes only when every dirty row is fresh and the buffer is full. When two rows qualify, the model tries both.
 - The release port carries out a pair's ``REL_W`` first and leaves the entry in place as its ``REL_NWD``. A ``REL_PRED`` may come between the two.
-- When the release port carries out an operation on the version that the rename port's operation names, the rename port waits a cycle. The models leave out the longer hold of the RTL while the release port holds on that row.
+- When the release port carries out an operation on the version that the rename port's operation names, the rename port waits a cycle. The models leave out the longer hold of the RTL while the release port holds on that row, and revision B's hold of every release operation while the free FIFO has no room (their release port holds only an operation that frees).
 - A read-write's new version is freed when its free test passes, even with its row read still queued, and its row is kept for that read. The RTL keeps the row until the version's next fresh row, which joins the macro FIFO behind the old read. The models write the fresh row at rename, so their rename port waits for the old read instead.
 
 The models leave out the fresh row as an operation of the macro FIFO (see above), clean rows and the victim pointer, the row of a freed version once no read of it is queued, the registered ``crowded`` and ``full`` signals of the capacity check (the models replay in M1 on the count itself), and the read stage's extra macro reads for an output that it does not need. The figures are from the run of ``make model`` at commit c79fa95, recorded in *Model check of the throughput change*. The state counts of failing variants change from run to run, because the four threads find the error in a different order.

@@ -18,7 +18,7 @@
  
    assign release_life = release_old[7:6];
    assign release_ready = release_old[5];
-@@ -668,9 +670,11 @@
+@@ -668,13 +670,17 @@
    assign release_walk = release_is_write & release_flag;
  
    // free and retire tests
@@ -32,7 +32,14 @@
    assign release_retire = release_idle & (release_new_life == LIFE_CURRENT);
  
    assign release_needs_read = release_is_write & (release_walk | release_rw) | release_retire;
-@@ -761,7 +765,7 @@
+-  assign release_hold = release_free & !free_ready
++  // Any op holds while the free FIFO has no room for two, as at the rename
++  // port, so that the hold and the done never wait for the new free test.
++  assign release_hold = !free_ready
+                       | release_needs_read & !fifo_room_one
+                       | release_retire & !retire_credit
+                       | release_yield;
+@@ -761,7 +767,7 @@
    // A write that hits V reads and rewrites V's status here as well, so a free
    // on supersede (revision B) changes only this test.
    assign rename_free = rename_active & !rename_reads & rename_ready & !rename_new_flag & (rename_count == 4'd0)

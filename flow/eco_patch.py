@@ -22,14 +22,12 @@ AND5 = "AND5x1_ASAP7_75t_SL"
 NAND3 = "NAND3x1_ASAP7_75t_SL"
 NAND2 = "NAND2x1_ASAP7_75t_SL"
 NOR3 = "NOR3x1_ASAP7_75t_SL"
+NOR2 = "NOR2x1_ASAP7_75t_SL"
 AO21 = "AO21x1_ASAP7_75t_SL"
 OA21 = "OA21x2_ASAP7_75t_SL"
 OR2 = "OR2x2_ASAP7_75t_SL"
-AO22 = "AO22x1_ASAP7_75t_SL"
 AO221 = "AO221x2_ASAP7_75t_SL"
-AO222 = "AO222x2_ASAP7_75t_SL"
 OA221 = "OA221x2_ASAP7_75t_SL"
-OA222 = "OA222x2_ASAP7_75t_SL"
 
 
 # LOCATING NETS
@@ -181,7 +179,7 @@ class Patch:
                 handle.write(" ".join("{" + word + "}" for word in line) + "\n")
 
 
-def bank_patch(patch, locate, start, bank, free_copy=None):
+def bank_patch(patch, locate, start, bank, free_copy=None, short_hold=True):
     prefix = f"u_vst.g_bank[{bank}].u_bank."
     signal = lambda name: locate.signal(prefix + name)
     report = []
@@ -311,10 +309,14 @@ def bank_patch(patch, locate, start, bank, free_copy=None):
     # in eco-b-13). The status's terms ahead of the free decision's mux (old life, new life, ready, flag,
     # count, idle) would come earlier, but synthesis kept no net of exactly their values in any bank (the
     # nearest differ on 76 to 502 of 12,288 patterns), so the status data stays the source.
-    # Where the resynthesized netlist of revision B computes its free decision from nets that the
-    # database has within a few cells (free_copy, found by main() after a first pass), that decision is
-    # copied instead, and takes the new free's place: it differs from it only where the gated free of
-    # revision A is set, and there the hold, the status and the free request already have that free.
+    # The new free reaches only registers' data pins (the status and the free request), which it meets
+    # from the status data with over 100 ps to spare at SS (eco-b-15, banks 0 and 2), so by default it is
+    # taken from there in every bank. Where the resynthesized netlist of revision B computes its free
+    # decision from nets that the database has within TSU_FREE_COPY_CELLS cells (free_copy, found by
+    # main() after a first pass), that decision can be copied instead and take the new free's place: it
+    # differs from it only where the gated free of revision A is set, and there the status and the free
+    # request already have that free. eco-b-15 copied it in banks 1 and 3 (5 and 7 cells and their
+    # inverters), when the hold still waited for the new free.
     if free_copy is not None:
         superseded_free = copy_cone(patch, polar, bank, free_copy)
     else:
@@ -334,9 +336,11 @@ def bank_patch(patch, locate, start, bank, free_copy=None):
     inst = flop(start, prefix + "pending_release_status[6]")
     patch.move(inst, "D", patch.cell(OR2, f"b{bank}_status", A=release_status[6], B=restore))
 
-    # The port holds in revision B for the new free while the allocator is full, and for nothing but a
-    # yield on a queued next-writer-done. Every copy of the hold and of the done that synthesis made
-    # takes the patched one.
+    # The port holds in revision B, as the rename port does, for the free FIFO's room alone: any op holds
+    # while the FIFO has no room for two, whether or not it frees, so the hold and the done never wait for
+    # the new free (in eco-b-15 they waited for it and missed setup at SS by 0.127 ns in bank 2). On a
+    # queued next-writer-done it holds for nothing but that and a yield. Every copy of the hold and of the
+    # done that synthesis made takes the patched one.
     hold_copies = copies("release_hold")
     hold, polarity = hold_copies[0]
     behind = start.fanout([hold])
@@ -348,34 +352,64 @@ def bank_patch(patch, locate, start, bank, free_copy=None):
     done_copies = locate.copies(active_values & ~hold_values & locate.mask)
     report.append(f"bank {bank}: release_done is " + (", ".join(
         ("" if positive else "the complement of ") + net for net, positive in done_copies) or "no net of its own"))
-    # hold = not_ignored & old hold | ignored & yield | new free & !free_ready, one cell from each input, and
-    # the done (active & !hold) from the same terms beside it rather than behind the hold: revision A's hold
-    # and done nets had 7 to 73 ps to spare at SS. In eco-b-13 the done came through the hold, an inverter
-    # and a NAND2, four cells behind the new free.
+    # hold = old hold | !free_ready, where the old hold, which reads the gated free, retire and read
+    # decisions, is already the yield alone on a queued next-writer-done (short_hold), and otherwise
+    # not_ignored & old hold | ignored & yield | !free_ready: one cell behind the old hold either way. The
+    # done (active & !hold) is computed from the same terms beside it rather than behind the hold, with the
+    # active and the free FIFO's room, which come early, in one cell ahead. main() finds by simulation the
+    # banks whose old hold is not the yield alone there and builds them in the long form.
     old = patch.detach(hold)
+    ready_high = polar(ready, ready_positive, True)
+    active_high = polar(active, active_positive, True)
     if polarity:
         # old is the old hold
         not_ready = polar(ready, ready_positive, False)
-        yield_high = polar(yielding, yield_positive, True)
-        patch.cell(AO222, f"b{bank}_hold", output=hold, A1=not_ignored, A2=old, B1=ignored, B2=yield_high,
-                   C1=superseded_free, C2=not_ready)
-        if done_copies:
-            early = patch.cell(AO21, f"b{bank}_done", A1=ignored, A2=yield_high, B=polar(active, active_positive, False))
-            done, done_positive = patch.cell(AO221, f"b{bank}_done", A1=not_ignored, A2=old, B1=superseded_free,
-                                             B2=not_ready, C=early), False
+        early = patch.cell(NAND2, f"b{bank}_done", A=active_high, B=ready_high) if done_copies else None
+        if short_hold:
+            patch.cell(OR2, f"b{bank}_hold", output=hold, A=old, B=not_ready)
+            if done_copies:
+                done, done_positive = patch.cell(OR2, f"b{bank}_done", A=old, B=early), False
+        else:
+            yield_high = polar(yielding, yield_positive, True)
+            patch.cell(AO221, f"b{bank}_hold", output=hold, A1=not_ignored, A2=old, B1=ignored, B2=yield_high,
+                       C=not_ready)
+            if done_copies:
+                done, done_positive = patch.cell(AO221, f"b{bank}_done", A1=not_ignored, A2=old, B1=ignored,
+                                                 B2=yield_high, C=early), False
     else:
         # old is the complement of the old hold
-        yield_low = polar(yielding, yield_positive, False)
-        ready_high = polar(ready, ready_positive, True)
-        patch.cell(OA222, f"b{bank}_hold", output=hold, A1=ignored, A2=old, B1=not_ignored, B2=yield_low,
-                   C1=keep_status, C2=ready_high)
-        if done_copies:
-            early = patch.cell(OA21, f"b{bank}_done", A1=not_ignored, A2=yield_low, B=polar(active, active_positive, True))
-            done, done_positive = patch.cell(OA221, f"b{bank}_done", A1=ignored, A2=old, B1=keep_status,
-                                             B2=ready_high, C=early), True
+        early = patch.cell(AND2, f"b{bank}_done", A=active_high, B=ready_high) if done_copies else None
+        if short_hold:
+            patch.cell(AND2, f"b{bank}_hold", output=hold, A=old, B=ready_high)
+            if done_copies:
+                done, done_positive = patch.cell(AND2, f"b{bank}_done", A=old, B=early), True
+        else:
+            yield_low = polar(yielding, yield_positive, False)
+            patch.cell(OA221, f"b{bank}_hold", output=hold, A1=ignored, A2=old, B1=not_ignored, B2=yield_low,
+                       C=ready_high)
+            if done_copies:
+                done, done_positive = patch.cell(OA221, f"b{bank}_done", A1=ignored, A2=old, B1=not_ignored,
+                                                 B2=yield_low, C=early), True
     take_over(hold_copies, hold, polarity)
     for net, positive in done_copies:
         later.append((net, polar(done, done_positive, positive)))
+
+    # A bank whose logic computes the predecessor queue's pop (from_pred & done) on a net of its own
+    # takes it from the patched done: a predecessor op now holds on the free FIFO as well.
+    if done_copies:
+        pred_values = locate.values[pred] if pred_positive else ~locate.values[pred] & locate.mask
+        done_nets = {net for net, _positive in done_copies}
+        pops = [item for item in locate.copies(pred_values & active_values & ~hold_values & locate.mask)
+                if item[0] not in done_nets]
+        if pops:
+            if done_positive:
+                pop = patch.cell(AND2, f"b{bank}_pop", A=polar(pred, pred_positive, True), B=done)
+            else:
+                pop = patch.cell(NOR2, f"b{bank}_pop", A=polar(pred, pred_positive, False), B=done)
+            report.append(f"bank {bank}: pred_pop is " + ", ".join(
+                ("" if positive else "the complement of ") + net for net, positive in pops))
+            for net, positive in pops:
+                later.append((net, polar(pop, True, positive)))
 
     # Some banks compute the status's retiring bit from the hold, so it is cleared here where the queued
     # next-writer-done meets an idle version, which has no waiters.
@@ -394,17 +428,22 @@ def bank_patch(patch, locate, start, bank, free_copy=None):
     # A rename that supersedes an idle version (status 0xA0 with no read added) frees it in revision B.
     rename_active, active_positive = find("rename_active", signal("rename_active"), region)
     reads, reads_positive = find("rename_reads", signal("rename_reads"), region)
-    # Two cells deep from the status data (three in eco-b-13, where these paths missed by up to 0.2 ns at SS).
+    # The status bits 7 and 5 are kept unless the rest of 0xA0 is there and no read is added, four
+    # stages from the status data (NOR3, NAND3, OA21). eco-b-15 took them through NOR3, AND5, INV and
+    # AND2, six stages, and missed setup at SS on these data pins by 21 to 34 ps in every bank.
     clear_high = patch.cell(NOR3, f"b{bank}_rename", A=rename_status[6], B=rename_status[4], C=rename_status[3])
     clear_low = patch.cell(NOR3, f"b{bank}_rename", A=rename_status[2], B=rename_status[1], C=rename_status[0])
     no_read = patch.cell(AND2, f"b{bank}_rename", A=polar(rename_active, active_positive, True),
                          B=polar(reads, reads_positive, False))
-    rename_free = patch.cell(AND5, f"b{bank}_rename", A=rename_status[7], B=rename_status[5],
-                             C=clear_high, D=clear_low, E=no_read)
-    keep_status = patch.cell(INV, f"b{bank}_rename", A=rename_free)
-    for bit in (7, 5):
-        inst = flop(start, prefix + f"pending_rename_status[{bit}]")
-        patch.move(inst, "D", patch.cell(AND2, f"b{bank}_rename", A=rename_status[bit], B=keep_status))
+    # not_rest: not (no waiter, no consumer and no read added)
+    not_rest = patch.cell(NAND3, f"b{bank}_rename", A=clear_high, B=clear_low, C=no_read)
+    life_low = polar(rename_status[7], True, False)
+    ready_low = polar(rename_status[5], True, False)
+    patch.move(flop(start, prefix + "pending_rename_status[7]"), "D",
+               patch.cell(OA21, f"b{bank}_rename", A1=ready_low, A2=not_rest, B=rename_status[7]))
+    patch.move(flop(start, prefix + "pending_rename_status[5]"), "D",
+               patch.cell(OA21, f"b{bank}_rename", A1=life_low, A2=not_rest, B=rename_status[5]))
+    rename_free = patch.cell(NOR3, f"b{bank}_rename", A=life_low, B=ready_low, C=not_rest)
     rename_valid = data("pending_rename_valid")
     inst = flop(start, prefix + "free_valid[1]")
     patch.move(inst, "D", patch.cell(AO21, f"b{bank}_rename", A1=rename_free, A2=rename_valid,
@@ -597,53 +636,61 @@ def main():
         new_values = new.simulate(patterns)
     # The rest are paired by their data with every unpaired register of both netlists held at 0 and then
     # at 1, since most of them feed their own data.
-    new_keys = {new.key[inst] for inst in new.key if new.kind[inst] == "flop"}
-    start_free = {start.key[inst] for inst in start.key if start.kind[inst] == "flop"} - new_keys
-    new_free = {new.key[new.registers[name][0]] for name in unmatched}
-    signatures = defaultdict(set)
-    runs = [start.simulate(Held(patterns, start_free, level)) for level in (0, 1)]
-    for name, insts in start.registers.items():
-        if "reg:" + name in start_free:
-            signatures[tuple(run[start.netlist.insts[insts[0]][1]["D"]] for run in runs)].add(name)
-    runs = [new.simulate(Held(patterns, new_free, level)) for level in (0, 1)]
     renamed = {}
-    left = []
-    for name in unmatched:
-        signature = tuple(run[new.netlist.insts[new.registers[name][0]][1]["D"]] for run in runs)
-        found = signatures.get(signature, set())
-        if len(found) != 1 or signature in ((0, 0), (patterns.mask, patterns.mask)):
-            left.append(name)
-            continue
-        other = next(iter(found))
-        for inst in new.registers[name]:
-            new.key[inst] = "reg:" + other
-        if re.search(r"\._\d+_$", name) and re.search(r"\._\d+_$", other):
-            renamed[name] = other
-    log(f"{len(unmatched) - len(left)} registers paired by their data with the unpaired ones held, "
-        f"{len(renamed)} of them without a public name in either netlist")
-    unmatched = left
-    new_values = new.simulate(patterns)
-    for name in unmatched:
-        log(f"register {name} of the new netlist has no match in the database")
-    new_points = {key: net for key, net in new.register_inputs().items()
-                  if not (key[0] == "port" and key[1].startswith("scan_out"))}
 
-    # Points behind a register of the new netlist that has no partner in the database are left to the
-    # sign-off equivalence check, which pairs registers by their function.
-    tainted = set()
-    stack = [pins[pin] for name in unmatched for inst in new.registers[name]
-             for pins in [new.netlist.insts[inst][1]] for pin in new.outputs[inst]]
-    while stack:
-        net = stack.pop()
-        if net in tainted:
-            continue
-        tainted.add(net)
-        for name, _pin in new.loads.get(net, []):
-            if name and new.kind[name] == "comb":
-                stack += [new.netlist.insts[name][1][pin] for pin in new.outputs[name]]
-    log(f"{sum(1 for net in new_points.values() if net in tainted)} compare points lie behind "
-        f"{len(unmatched)} unpaired registers and are not compared here")
-    new_points = {key: net for key, net in new_points.items() if net not in tainted}
+    def pair_held(other, unmatched):
+        new_keys = {new.key[inst] for inst in new.key if new.kind[inst] == "flop"}
+        other_free = {other.key[inst] for inst in other.key if other.kind[inst] == "flop"} - new_keys
+        new_free = {new.key[new.registers[name][0]] for name in unmatched}
+        signatures = defaultdict(set)
+        runs = [other.simulate(Held(patterns, other_free, level)) for level in (0, 1)]
+        for name, insts in other.registers.items():
+            if "reg:" + name in other_free:
+                signatures[tuple(run[other.netlist.insts[insts[0]][1]["D"]] for run in runs)].add(name)
+        runs = [new.simulate(Held(patterns, new_free, level)) for level in (0, 1)]
+        left = []
+        named = 0
+        for name in unmatched:
+            signature = tuple(run[new.netlist.insts[new.registers[name][0]][1]["D"]] for run in runs)
+            found = signatures.get(signature, set())
+            if len(found) != 1 or signature in ((0, 0), (patterns.mask, patterns.mask)):
+                left.append(name)
+                continue
+            partner = next(iter(found))
+            for inst in new.registers[name]:
+                new.key[inst] = "reg:" + partner
+            if re.search(r"\._\d+_$", name) and re.search(r"\._\d+_$", partner):
+                renamed[name] = partner
+                named += 1
+        log(f"{len(unmatched) - len(left)} registers paired by their data with the unpaired ones held, "
+            f"{named} of them without a public name in either netlist")
+        return left
+
+    def compare_points(unmatched):
+        for name in unmatched:
+            log(f"register {name} of the new netlist has no match in the database")
+        points = {key: net for key, net in new.register_inputs().items()
+                  if not (key[0] == "port" and key[1].startswith("scan_out"))}
+        # Points behind a register of the new netlist that has no partner in the database are left to the
+        # sign-off equivalence check, which pairs registers by their function.
+        tainted = set()
+        stack = [pins[pin] for name in unmatched for inst in new.registers[name]
+                 for pins in [new.netlist.insts[inst][1]] for pin in new.outputs[inst]]
+        while stack:
+            net = stack.pop()
+            if net in tainted:
+                continue
+            tainted.add(net)
+            for name, _pin in new.loads.get(net, []):
+                if name and new.kind[name] == "comb":
+                    stack += [new.netlist.insts[name][1][pin] for pin in new.outputs[name]]
+        log(f"{sum(1 for net in points.values() if net in tainted)} compare points lie behind "
+            f"{len(unmatched)} unpaired registers and are not compared here")
+        return {key: net for key, net in points.items() if net not in tainted}
+
+    unmatched = pair_held(start, unmatched)
+    new_values = new.simulate(patterns)
+    new_points = compare_points(unmatched)
 
     def differing(model_points, values):
         return sorted(key for key, net in new_points.items()
@@ -656,13 +703,14 @@ def main():
     # PATCH
     locate = Locator(start, start_values, reference, reference_values, patterns.mask)
 
-    def build(free_copies):
+    def build(free_copies, long_holds=()):
         patch = Patch(start)
         later = []
         infos = []
         text = []
         for bank in range(BANKS):
-            lines, moves, info = bank_patch(patch, locate, start, bank, free_copies.get(bank))
+            lines, moves, info = bank_patch(patch, locate, start, bank, free_copies.get(bank),
+                                            short_hold=bank not in long_holds)
             later += moves
             infos.append(info)
             text += lines
@@ -688,14 +736,17 @@ def main():
         return patch, patched, patched.simulate(patterns), infos, text
 
     # First pass: the new free from the status data. The status data waits for the free decision and the
-    # status mux, and in eco-b-14 the hold of bank 1 missed setup at SS by 0.24 ns behind it. Where the
+    # status mux, and in eco-b-14 the hold of bank 1 missed setup at SS by 0.24 ns behind it, when the hold
+    # still waited for the new free; the hold no longer does, so TSU_FREE_COPY_CELLS is 0 by default. Where the
     # resynthesized netlist of revision B computes its own free decision (the gated free or the new free)
     # within TSU_FREE_COPY_CELLS cells of nets that the patched database has, outside the fanout of the new
     # free (which would close a loop), those cells are copied in a second pass.
     patch, patched, patched_values, infos, text = build({})
-    most = int(os.environ.get("TSU_FREE_COPY_CELLS", "10"))
+    most = int(os.environ.get("TSU_FREE_COPY_CELLS", "0"))
     free_copies = {}
-    for bank, info in enumerate(infos):
+    if most == 0:
+        text.append("the new free is read from the status data in every bank (TSU_FREE_COPY_CELLS is 0)")
+    for bank, info in enumerate(infos if most > 0 else []):
         free_net, free_positive = info["free"]
         gated = patched_values[free_net] if free_positive else ~patched_values[free_net] & patterns.mask
         value = gated | patched_values[info["superseded_free"]]
@@ -715,10 +766,33 @@ def main():
     if free_copies:
         patch, patched, patched_values, infos, more = build(free_copies)
         text = [line for line in text if line.startswith("bank") and "new free" in line] + more
-    for line in text:
-        log(line)
+    # Registers whose data revision B changes and that have no name in either netlist (the VST banks'
+    # release row registers, behind the done) pair with the patched database's instead.
+    if unmatched:
+        unmatched = pair_held(patched, unmatched)
+        new_values = new.simulate(patterns)
+        new_points = compare_points(unmatched)
+
+    # The short hold (old hold | !free_ready) is right only where the old hold is the yield alone on a
+    # queued next-writer-done. Banks whose registers then differ by simulation are built again with the
+    # long form, and so is every bank if a register outside the VST banks differs.
     patched_points = patched.register_inputs()
     after = differing(patched_points, patched_values)
+    if after:
+        long_holds = set()
+        for key in after:
+            found = re.search(r"u_vst\.g_bank\[(\d)\]", str(key[0]))
+            long_holds |= {int(found.group(1))} if found else set(range(BANKS))
+        text.append(f"{len(after)} compare points differ with the short hold in every bank; banks "
+                    f"{sorted(long_holds)} take the long form")
+        patch, patched, patched_values, infos, more = build(free_copies, long_holds)
+        text += more
+        patched_points = patched.register_inputs()
+        after = differing(patched_points, patched_values)
+    else:
+        text.append("every bank takes the short hold (old hold | !free_ready)")
+    for line in text:
+        log(line)
     log(f"{len(after)} compare points differ after the patch (simulation)")
     groups = defaultdict(int)
     for key in after:
