@@ -916,6 +916,7 @@ def capacity(case):
         case.read(ref.REG_POOL_FREE)
 
     release_burst(case)
+    read_write_burst(case)
     case.drain()
     return f"model evictions {case.model.counters['evictions']}"
 
@@ -949,6 +950,44 @@ def release_burst(case, shifts=(0, 3, 6, 9)):
 
         # the burst, with the first status read at another phase each time
         case.open(13)
+        case.cycles(shift)
+        case.idle_pool(0)
+
+
+def read_write_burst(case, shifts=(0, 3, 6, 9)):
+    """STATUS.IDLE against the banks' release queues in revision B, where a plain write's queue entry
+    frees only its own version. A read-write's entry frees two in both revisions, its own version at
+    REL_W (a later write has superseded it) and the version it read at the REL_PRED that follows.
+    Sixteen read-writes on lines of banks 0 and 1 leave up to 32 frees for allocator half 0 when the
+    last slot goes idle. One plain write completes last, so that every bank's queue ends with an entry
+    that needs no row read and no REL_PRED is left to trail STATUS.IDLE."""
+    for number, shift in enumerate(shifts):
+        for group in (12, 13, 14):
+            case.close(group)
+        upper = 0x3_7000 + number
+        lines = [line_at(k % 2, k // 2, upper) for k in range(68)]
+        operands = [lines[4 * k:4 * k + 4] for k in range(17)]
+
+        # each read-write waits on a held first writer, and a third writer supersedes it
+        for group in operands:
+            case.task([(ref.WRITE, x) for x in group], group=12, exec_cycles=4)
+        burst = [case.task([(ref.READ_WRITE, x) for x in group], group=13, exec_cycles=4)
+                 for group in operands[:16]]
+        last = case.task([(ref.WRITE, x) for x in operands[16]], group=14, exec_cycles=4)
+        for group in operands:
+            case.task([(ref.WRITE, x) for x in group], group=12, exec_cycles=4)
+        case.offer()
+        case.quiet(100)
+
+        # first and third writers complete, and the third writers' versions retire
+        case.open(12)
+        case.wait_held(burst[-1])
+        case.wait_held(last)
+        case.quiet(100)
+
+        # the burst, with the plain write's completion behind the read-writes
+        case.open(13)
+        case.open(14)
         case.cycles(shift)
         case.idle_pool(0)
 
