@@ -19,12 +19,14 @@ INV = "INVx1_ASAP7_75t_SL"
 BUF = "BUFx2_ASAP7_75t_SL"
 AND2 = "AND2x2_ASAP7_75t_SL"
 AND5 = "AND5x1_ASAP7_75t_SL"
+AND4 = "AND4x1_ASAP7_75t_SL"
 NAND3 = "NAND3x1_ASAP7_75t_SL"
 NAND2 = "NAND2x1_ASAP7_75t_SL"
 NOR3 = "NOR3x1_ASAP7_75t_SL"
 NOR2 = "NOR2x1_ASAP7_75t_SL"
 AO21 = "AO21x1_ASAP7_75t_SL"
 OA21 = "OA21x2_ASAP7_75t_SL"
+AO31 = "AO31x2_ASAP7_75t_SL"
 OR2 = "OR2x2_ASAP7_75t_SL"
 AO221 = "AO221x2_ASAP7_75t_SL"
 OA221 = "OA221x2_ASAP7_75t_SL"
@@ -443,10 +445,14 @@ def bank_patch(patch, locate, start, bank, free_copy=None, short_hold=True):
                patch.cell(OA21, f"b{bank}_rename", A1=ready_low, A2=not_rest, B=rename_status[7]))
     patch.move(flop(start, prefix + "pending_rename_status[5]"), "D",
                patch.cell(OA21, f"b{bank}_rename", A1=life_low, A2=not_rest, B=rename_status[5]))
-    rename_free = patch.cell(NOR3, f"b{bank}_rename", A=life_low, B=ready_low, C=not_rest)
+
+    # The free request takes the status's count and flag terms in its last cell, three stages from the
+    # status data. Through NAND3, NOR3 and AO21 (five stages) it missed setup at SS by 20 ps in bank 3
+    # after 16 swap rounds (eco-b-16, stopped).
     rename_valid = data("pending_rename_valid")
+    free_terms = patch.cell(AND4, f"b{bank}_rename", A=rename_status[7], B=rename_status[5], C=no_read, D=rename_valid)
     inst = flop(start, prefix + "free_valid[1]")
-    patch.move(inst, "D", patch.cell(AO21, f"b{bank}_rename", A1=rename_free, A2=rename_valid,
+    patch.move(inst, "D", patch.cell(AO31, f"b{bank}_rename", A1=clear_high, A2=clear_low, A3=free_terms,
                                      B=data("free_valid[1]")))
     gated_free = free_copies[0]
     return report, later, {"free": gated_free, "superseded_free": superseded_free,
