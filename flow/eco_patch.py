@@ -181,7 +181,7 @@ class Patch:
                 handle.write(" ".join("{" + word + "}" for word in line) + "\n")
 
 
-def bank_patch(patch, locate, start, bank, free_copy=None, short_hold=True):
+def bank_patch(patch, locate, start, bank, free_copy=None):
     prefix = f"u_vst.g_bank[{bank}].u_bank."
     signal = lambda name: locate.signal(prefix + name)
     report = []
@@ -354,44 +354,32 @@ def bank_patch(patch, locate, start, bank, free_copy=None, short_hold=True):
     done_copies = locate.copies(active_values & ~hold_values & locate.mask)
     report.append(f"bank {bank}: release_done is " + (", ".join(
         ("" if positive else "the complement of ") + net for net, positive in done_copies) or "no net of its own"))
-    # hold = old hold | !free_ready, where the old hold, which reads the gated free, retire and read
-    # decisions, is already the yield alone on a queued next-writer-done (short_hold), and otherwise
-    # not_ignored & old hold | ignored & yield | !free_ready: one cell behind the old hold either way. The
-    # done (active & !hold) is computed from the same terms beside it rather than behind the hold, with the
-    # active and the free FIFO's room, which come early, in one cell ahead. main() finds by simulation the
-    # banks whose old hold is not the yield alone there and builds them in the long form.
+    # hold = not_ignored & old hold | ignored & yield | !free_ready, one cell behind the old hold. Where the
+    # old hold comes in its true polarity, the done (active & !hold) is computed from the same terms beside
+    # it, with the active and the free FIFO's room, which come early, in one cell ahead. The shorter old hold | !free_ready, right
+    # on every random pattern, was not equivalent in banks 1 to 3 (signoff-17): the old hold reads nets that
+    # equal the gated decisions only where the RTL leaves no value open.
     old = patch.detach(hold)
     ready_high = polar(ready, ready_positive, True)
     active_high = polar(active, active_positive, True)
     if polarity:
         # old is the old hold
-        not_ready = polar(ready, ready_positive, False)
-        early = patch.cell(NAND2, f"b{bank}_done", A=active_high, B=ready_high) if done_copies else None
-        if short_hold:
-            patch.cell(OR2, f"b{bank}_hold", output=hold, A=old, B=not_ready)
-            if done_copies:
-                done, done_positive = patch.cell(OR2, f"b{bank}_done", A=old, B=early), False
-        else:
-            yield_high = polar(yielding, yield_positive, True)
-            patch.cell(AO221, f"b{bank}_hold", output=hold, A1=not_ignored, A2=old, B1=ignored, B2=yield_high,
-                       C=not_ready)
-            if done_copies:
-                done, done_positive = patch.cell(AO221, f"b{bank}_done", A1=not_ignored, A2=old, B1=ignored,
-                                                 B2=yield_high, C=early), False
+        yield_high = polar(yielding, yield_positive, True)
+        patch.cell(AO221, f"b{bank}_hold", output=hold, A1=not_ignored, A2=old, B1=ignored, B2=yield_high,
+                   C=polar(ready, ready_positive, False))
+        if done_copies:
+            early = patch.cell(NAND2, f"b{bank}_done", A=active_high, B=ready_high)
+            done, done_positive = patch.cell(AO221, f"b{bank}_done", A1=not_ignored, A2=old, B1=ignored,
+                                             B2=yield_high, C=early), False
     else:
         # old is the complement of the old hold
-        early = patch.cell(AND2, f"b{bank}_done", A=active_high, B=ready_high) if done_copies else None
-        if short_hold:
-            patch.cell(AND2, f"b{bank}_hold", output=hold, A=old, B=ready_high)
-            if done_copies:
-                done, done_positive = patch.cell(AND2, f"b{bank}_done", A=old, B=early), True
-        else:
-            yield_low = polar(yielding, yield_positive, False)
-            patch.cell(OA221, f"b{bank}_hold", output=hold, A1=ignored, A2=old, B1=not_ignored, B2=yield_low,
-                       C=ready_high)
-            if done_copies:
-                done, done_positive = patch.cell(OA221, f"b{bank}_done", A1=ignored, A2=old, B1=not_ignored,
-                                                 B2=yield_low, C=early), True
+        yield_low = polar(yielding, yield_positive, False)
+        patch.cell(OA221, f"b{bank}_hold", output=hold, A1=ignored, A2=old, B1=not_ignored, B2=yield_low,
+                   C=ready_high)
+        # The done follows the hold here, one cell fewer than beside it, to keep within the cell goal
+        # (revision A's done nets had 37 to 102 ps to spare through the old hold in eco-b-15).
+        if done_copies:
+            done, done_positive = patch.cell(AND2, f"b{bank}_done", A=hold, B=active_high), True
     take_over(hold_copies, hold, polarity)
     for net, positive in done_copies:
         later.append((net, polar(done, done_positive, positive)))
@@ -709,14 +697,13 @@ def main():
     # PATCH
     locate = Locator(start, start_values, reference, reference_values, patterns.mask)
 
-    def build(free_copies, long_holds=()):
+    def build(free_copies):
         patch = Patch(start)
         later = []
         infos = []
         text = []
         for bank in range(BANKS):
-            lines, moves, info = bank_patch(patch, locate, start, bank, free_copies.get(bank),
-                                            short_hold=bank not in long_holds)
+            lines, moves, info = bank_patch(patch, locate, start, bank, free_copies.get(bank))
             later += moves
             infos.append(info)
             text += lines
@@ -779,24 +766,8 @@ def main():
         new_values = new.simulate(patterns)
         new_points = compare_points(unmatched)
 
-    # The short hold (old hold | !free_ready) is right only where the old hold is the yield alone on a
-    # queued next-writer-done. Banks whose registers then differ by simulation are built again with the
-    # long form, and so is every bank if a register outside the VST banks differs.
     patched_points = patched.register_inputs()
     after = differing(patched_points, patched_values)
-    if after:
-        long_holds = set()
-        for key in after:
-            found = re.search(r"u_vst\.g_bank\[(\d)\]", str(key[0]))
-            long_holds |= {int(found.group(1))} if found else set(range(BANKS))
-        text.append(f"{len(after)} compare points differ with the short hold in every bank; banks "
-                    f"{sorted(long_holds)} take the long form")
-        patch, patched, patched_values, infos, more = build(free_copies, long_holds)
-        text += more
-        patched_points = patched.register_inputs()
-        after = differing(patched_points, patched_values)
-    else:
-        text.append("every bank takes the short hold (old hold | !free_ready)")
     for line in text:
         log(line)
     log(f"{len(after)} compare points differ after the patch (simulation)")
