@@ -153,3 +153,8 @@ eco-b-14,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 5143
 eco-b-15,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 0196ed9; 12 threads),ECO-B with revision B's free decision copied in banks 1 and 3: 149 patch cells (147 added; 2 spares); window attempt 1 ended with 0 violations; extraction: setup -0.214 ns on 692 endpoints at SS (TNS -77.1 ns); hold +0.0056 ns at FF; no slew miss; swaps 692 to 189 endpoints in 23 rounds; the swap session was killed by the kernel for memory (49 GB) in round 24,-0.214,-77.136,0.0056,,0,,,revb_timing_1.rst
 signoff-15,4245d6c with eco/revb.patch (eco-b-15's final database; signoff run at 52736a2),revision B's sign-off: SIGNOFF FAIL; 27 passed; failed sdc (the 32 scan ports' functional budget entry missing from revision B's configuration); open slack: setup -0.12701 ns at SS on 410 of 49769 endpoints (21.45 ns); hold +0.005554 ns; no slew miss; no judged DRC marker; 0 opens and shorts; IR 1.515/1.6076%; equiv 6/6; rtl 7/7; frozen 6/6; cells_added 147; cells_moved 0,-0.127,-21.45,0.0056,,0,21734.1,144684,revb_timing_1.rst
 views-4,4245d6c with eco/revb.patch (eco-b-15's final database; make views-one TSU_VIEWS_REVISION=B at 52736a2),hand-off views of revision B: three view checks pass; func at SS setup -0.127 ns and hold +0.025 ns from the netlist with its SPEF and SDC; LEF and pin order equal to revision A's,,,,,,,,views_4.rst
+eco-b-16,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 4999f04; 12 threads),ECO-B with the release port's hold on the free FIFO alone: 150 patch cells (148 added; 2 spares); window attempt 1 ended with 0 violations; extraction: setup -0.0858 ns on 123 endpoints at SS (TNS -2.009 ns); hold +0.0014 ns at FF; no slew miss; swaps to -0.020 ns on 5 endpoints after two sessions; stopped in the third session for the rename free request's shorter form,-0.086,-2.009,0.0014,,0,,,revb_timing_2.rst
+eco-b-17,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 8f465a9; 12 threads),ECO-B as eco-b-16 with the rename free request three stages from the status data: 150 patch cells (148 added; 2 spares); window attempt 1 ended with 0 violations; extraction -0.0698 ns on 125 endpoints; after three swap sessions -0.0067 ns on 2 endpoints (TNS -0.013 ns); hold +0.0014 ns at FF; no slew miss,-0.0067,-0.013,0.0014,,0,,,revb_timing_2.rst
+signoff-17,4245d6c with eco/revb.patch (eco-b-17's final database; make signoff-b at 8f465a9 with e19c846's tests),revision B's sign-off: SIGNOFF FAIL; 26 passed; failed equiv and rtl (606 registers of banks 1 to 3 behind the release done: the short hold form); open slack: setup -0.006714 ns at SS on 2 of 49769 endpoints; hold +0.001397 ns; cells_added 148; cells_moved 0; bench 16/16 425.17; mutants pass,-0.0067,-0.013,0.0014,,0,21734.3,144685,revb_timing_2.rst
+views-5,4245d6c with eco/revb.patch (eco-b-17's final database; make views-one TSU_VIEWS_REVISION=B at 8f465a9),hand-off views of revision B: three view checks pass; LEF equal to revision A's; not usable since the database fails equivalence,,,,,,,,revb_timing_2.rst
+func-a-1,e19c846,revision A's lock design bench coverage and mutants with the new capacity case: all pass; bench 16/16 425.17; 50 mutants caught and 1 set aside,,,,,,,,revb_timing_2.rst

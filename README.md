@@ -9,10 +9,10 @@ The picture is revision A's final database of signoff-14 (`6_final.odb`) without
 **Status: release 1.0 is not signed off.** Revision A is signed off and revision B is not. Release 1.0 is the commit that the line *Release 1.0* at the end of this file names.
 
 - **Revision A: SIGNOFF PASS** (28 passed, none open). signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on this machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran: 3 h 35 min from the RTL to GDS, then 38 min of sign-off (`runs/signoff_14.rst`). Since 35d1f55 the commits change revision B's files, the order of `make signoff` (77af978, revision B after revision A's sign-off) and `flow/eco_timing.tcl` (52736a2, whose change leaves revision A's swap rounds as they were); no RTL, constraint or other script of revision A's stages changed, and revision A was not built again. Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at 19 pins inside the tree (none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions.
-- **Revision B: SIGNOFF FAIL** (signoff-15: 27 passed; open: slack; failed: sdc, for a scan port budget entry missing from revision B's configuration, since added), built by its ECO stage on signoff-14's final database in the same build folder (eco-b-15, sign-off signoff-15, `runs/revb_timing_1.rst`). Setup at SS misses by **0.127 ns on 410 of 49,769 endpoints** (TNS -21.45 ns), in the VST banks' hold and done paths; every other sign-off check passes, equivalence to the resynthesized netlist of revision B's RTL among them, as do the goals of at most 150 added cells (147) and 1% moved (none) and the frozen ports, pins, pin order, outline, clock tree and placement. The patch reads the new free decision from the status data in banks 0 and 2, and the status data arrives too late for the hold there; banks 1 and 3 take revision B's own free decision copied from its resynthesized netlist, which in banks 0 and 2 would take over 80 cells against the 3 left under the cell goal. eco-b-15 was run by `make signoff-b` at 0196ed9 up to its threshold swaps, whose session the kernel killed for memory in its 24th round; the rest of the recipe was run by hand at 52736a2 (swaps in sessions of 8 rounds) from the spliced database, with one swap session instead of the three that `make eco-b` now allows. So no single `make signoff` has built and judged both revisions, and revision B's figures are not from a clean checkout.
+- **Revision B: SIGNOFF FAIL** (signoff-17 at 8f465a9 on eco-b-17: 26 passed; failed: equiv, rtl; open: slack; `runs/revb_timing_2.rst`). Revision B's release port now holds every op while the free FIFO has no room (RTL patch, as the rename port), so the hold and done no longer wait for the new free: setup at SS went from -0.127 ns on 410 endpoints (signoff-15) to **-0.0067 ns on 2 endpoints** (bank 3's rename status bits 7 and 5), hold +0.0014 ns, 148 cells added, 0 moved, frozen, DRC, LVS, routing, bench, mutants (survivor 19 now caught on revision B) and gatesim pass. But equivalence failed in banks 1 to 3 (606 registers behind the release done): the patch's short hold `old hold | !free_ready` was right on every random pattern of the patch finder and not on every state. 6dbeccf restores eco-b-15's gated hold form (patch finder: 150 cells, 0 differing points); it has **not** been through the ECO stage or sign-off. eco-b-17 was one `make signoff-b` in signoff-14's build folder, not a clean checkout, and no single `make signoff` has built both revisions. views-5 (revision B's views of eco-b-17) must not be used.
 - Hand-off views: both revisions', by `make views-one` (views-3 for revision A, views-4 for revision B); revision B's views are of a database that is not signed off.
 
-The figures of revision A below are those of signoff-14 unless a row names another run; those of revision B are signoff-15's. `runs/runs.csv` names each run's commit.
+The figures of revision A below are those of signoff-14 unless a row names another run; those of revision B in the table below are signoff-15's; signoff-17's are in the status line above and in `runs/revb_timing_2.rst`. `runs/runs.csv` names each run's commit.
 
 ## Targets and measured results
 
@@ -71,7 +71,7 @@ Closed:
 - the ECO stage's routed repair: threshold swaps, sizing and buffering on the extraction, the touched nets and the nets over changed cells routed in a window copy and spliced back, and a second round of swaps on the spliced database (eco-15, `runs/signoff_14.rst`, `runs/eco_13.rst`);
 - model finding M1 and the lane pick probe (`runs/weaknesses_1.rst`), the Murphi models with the bypass and the paired release (`runs/model_2.rst`), and the review of the change (`runs/review_2.rst`), whose text rows V5, V6 and V8 are now corrected in the specification and the interface;
 - review row V7: review case V7 holds a fresh row at the FIFO head behind the read stage in every bank of both revisions, and the hold turned out not to be needed, because no write-back takes the macro while the stage has to read again (run record *Read stage hold*). A second form of the case keeps the predecessor queue full for two cycles behind the fresh row, and fails the review run on a scratch copy of the bank without the hold whose stage lets write-backs go first (v7-2, `runs/v7_2.rst`);
-- mutant 19 (`STATUS.IDLE` without the banks' release work), caught by the capacity run in mutants-3 (run record *A test of STATUS.IDLE for survivor 19*);
+- mutant 19 (`STATUS.IDLE` without the banks' release work), caught by the capacity run on revision A in mutants-3 (run record *A test of STATUS.IDLE for survivor 19*) and, since e19c846, on revision B too: a burst of read-writes in banks 0 and 1, whose queue entries free two versions each in both revisions, leaves allocator half 0 with frees to take when `STATUS.IDLE` is read (revision B's mutants 30 of 30 in a run beside eco-b-16 and in signoff-17; revision A's bench, coverage and mutants pass with the case, func-a-1);
 - hand-off views of both revisions by `make views-one`: revision A's on signoff-14's final database (views-3, `runs/views_3.rst`) and revision B's on eco-b-15's (views-4, `runs/views_4.rst`, of a database that is not signed off), each with its three checks passing and revision B's LEF and pin order equal to revision A's; the cluster pin order file that the pin placement reads, and the integration notes (`doc/integration.rst`) with signoff-14's, signoff-15's and the views' figures;
 - revision B's ECO stage: 149 patch cells (147 added, 2 spares), none of revision A's cells moved, ports, pins, pin order, outline, clock tree and placement frozen, proved equal to the resynthesized patched RTL, routed with no DRC marker, open or short, hold and slew met (signoff-15);
 
@@ -79,10 +79,9 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 
 - clock insertion at SS: 369.1 ps against 350 (skew 59.0 ps meets; FF meets both). Five constructions have missed insertion at SS. The fifth (branch split 2 4 4, clusters within 50 um) moved the load onto the longest nets and read 465.8 ps at global route. Insertion is limited by the 490 um from the north-east clock pin to the farthest registers over eight stages (`runs/clock_tree_4.rst`, `runs/clock_tree_5.rst`);
 - clock slew inside the tree: our own check `clock_slew` finds 19 of 25,821 tree pins over 60 ps at TT, worst 100.46 ps at a branch buffer input, 16 of them on the 16 nets of the lowest branch level, which drive about ten cluster buffers across 100 to 120 um each. No register or macro clock pin is over, and sign-off's clocks check passes (`runs/clock_tree_5.rst`);
-- revision B: not signed off. Setup at SS misses by 0.127 ns on 410 endpoints (signoff-15, pending row `tsu_revb:slack`). In banks 0 and 2 the patch reads the new free decision from the status data, which arrives 0.1 to 0.2 ns too late for the hold and done paths behind it; banks 1 and 3 take revision B's free decision copied from its resynthesized netlist (5 and 7 cells), which in banks 0 and 2 would take over 80 cells against the 3 left under the goal of 150 added cells. The threshold swaps ran one session of 8 rounds; `make eco-b` now allows three, not yet run. The next steps are the same copy for banks 0 and 2 with the cells that moving the patch's off-path gates onto the spares would free, or a larger `cells_added` goal (`runs/revb_timing_1.rst`);
+- revision B: not signed off. signoff-17 failed equiv and rtl (the short hold form, fixed in 6dbeccf, not yet run) and misses setup at SS by 0.0067 ns on 2 endpoints (pending row `tsu_revb:slack`); the next run is `make signoff-b` at 6dbeccf or later (`runs/revb_timing_2.rst`);
 - revision B's figures are not from one `make signoff` of a clean checkout: its ECO stage was run on signoff-14's build folder by `make signoff-b` and, after the kernel killed its swap session for memory, continued by hand from the spliced database (`runs/revb_timing_1.rst`);
 - signoff-15 failed `sdc` because revision B's configuration lacked the scan ports' functional budget entry of revision A's; d6696d0 adds it, and `signoff run --only sdc` (signoff-15b, 07:17 to 07:42) passes 21 of 21;
-- mutant 19 (`releasing == 4'b0` stuck at 1 in the logic of `STATUS.IDLE`) survives on revision B's RTL (signoff-15's mutants check passes its bar with it): the capacity case that catches it on revision A does not on revision B, where versions are freed earlier; no better test is written yet;
 - setup at SS has 0.9 ps to spare after the ECO stage, and the window route's first attempt always stops once with DRT-1231 on the scan enable net `net25948` (8 min on this machine) before the retry routes it;
 - the tree stage's setup repair spends its iterations on the scan chains' unbuffered end nets, which only the global route stage buffers;
 - the cell count stays far above the requirements' estimate of about 50,000.
@@ -99,7 +98,7 @@ Synthesis of the frozen RTL gave 142,710 cells in every run since synth-15, on t
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
 | `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. Revision A took 4 h 14 min to its verdict and 4 h 21 min with our own checks, on this machine at 12 threads (signoff-14); revision B's part has not yet run in one command; in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min and ran 23 swap rounds in about 66 min before the kernel killed that session for memory; one 8-round swap session then took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15). It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
-| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells; in banks where the resynthesized netlist computes revision B's free decision within 10 cells of nets the database has, those cells are copied) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
+| `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells, the hold as the old hold or a full free FIFO, the new free from the status data; `TSU_FREE_COPY_CELLS` copies revision B's free decision from the resynthesized netlist where it takes that many cells, 0 by default) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
 | `make check-xprop-synth` | the four-state check on the synthesized netlist |
 | `make model` | the Murphi models (both revisions) and the cycle model, outside CI |
