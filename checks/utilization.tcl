@@ -4,15 +4,17 @@ set target 0.52
 # 0.003 on this core. Half a point covers that and the rounding of the synthesis report.
 set tolerance 0.005
 
-# SYNTHESIZED AREA
+# OUTLINE REPORT
 set report [open $::env(CHECKS_FLOORPLAN_REPORT)]
 while {[gets $report line] >= 0} {
   lassign $line key value
   set outline($key) $value
 }
 close $report
-if {![info exists outline(cell_area_um2)] || ![string is double -strict $outline(cell_area_um2)]} {
-  error "no cell_area_um2 in $::env(CHECKS_FLOORPLAN_REPORT)"
+foreach key {cell_area_um2 scan_area_um2} {
+  if {![info exists outline($key)] || ![string is double -strict $outline($key)]} {
+    error "no $key in $::env(CHECKS_FLOORPLAN_REPORT)"
+  }
 }
 
 # AREAS
@@ -56,13 +58,17 @@ proc areas {path} {
 }
 
 # STARTING UTILIZATION
-# Starting utilization counts the macro area in, as flow/outline.tcl does when it sizes the core. The share of
-# the rows left after macros and halos is printed beside it.
+# Placement starts from the floorplan database, whose flops are already scan flops, so its own cell area is
+# the start figure. The outline's estimate (synthesized cells, the scan swap's extra area and the macros, as
+# flow/outline.tcl sizes the core) is printed beside it.
 lassign [areas $::env(CHECKS_FLOORPLAN_ODB)] core macros rows cells
-set start [expr {($outline(cell_area_um2) + $macros) / $core}]
-set start_rows [expr {$outline(cell_area_um2) / $rows}]
-puts [format "utilization: start %.4f with macros, %.4f of the free rows, from %.1f um2 synthesized" \
-        $start $start_rows $outline(cell_area_um2)]
+set start [expr {($cells + $macros) / $core}]
+set start_rows [expr {$cells / $rows}]
+set estimate [expr {($outline(cell_area_um2) + $outline(scan_area_um2) + $macros) / $core}]
+puts [format "utilization: start %.4f with macros, %.4f of the free rows, from %.1f um2 of cells in the floorplan" \
+        $start $start_rows $cells]
+puts [format "utilization: outline estimate %.4f from %.1f um2 synthesized and %.1f um2 of scan swap" \
+        $estimate $outline(cell_area_um2) $outline(scan_area_um2)]
 
 # FINAL UTILIZATION
 # Fillers, decaps and taps are left out of the cell area.

@@ -9,9 +9,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The fakeram macros have only a typical view, so their own delays get twice the library margin.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# The fakeram macros have only a typical view, so their own delays and their setup and hold checks get twice
+# the library margin. OpenSTA takes a hold check's derate from -early and a setup check's from -late, so both
+# check derates are 1.10 (55 ps of hold at the macro inputs).
+set fakeram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -early 0.90 $fakeram_cells
+set_timing_derate -cell_delay -late 1.10 $fakeram_cells
+set_timing_derate -cell_check -early 1.10 $fakeram_cells
+set_timing_derate -cell_check -late 1.10 $fakeram_cells
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -45,6 +45,11 @@ proc tree_nets {root} {
 set ::clock_tree_built 1
 read_sdc $::env(TSU_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Shift mode budgets scan_en from 0 ns after the mean clock arrival, so hold repair sees its paths to the SE pins
+# from that early end.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] 0 [get_ports scan_en] -add_delay
 estimate_parasitics -placement
 
 # REPAIR

@@ -23,7 +23,8 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
 # OUTLINE AND STARTING UTILIZATION
-# Starting utilization is the synthesized cell area plus the macro area over the core.
+# Starting utilization is the synthesized cell area, the area that the scan swap adds and the macro area
+# over the core.
 set summary [open $::env(REPORTS_DIR)/synth_summary.txt]
 while {[gets $summary line] >= 0} {
   lassign $line key value
@@ -36,7 +37,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
   }
 }
-set utilization [expr {($synthesized(cell_area_um2) + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {($synthesized(cell_area_um2) + $synthesized(scan_area_um2) + $macro_area) /
+                       ($core_width * $core_height)}]
 set aspect [expr {$core_height / $core_width}]
 puts [format "plan: core %.3f x %.3f um, aspect %.3f, starting utilization %.3f" $core_width $core_height $aspect $utilization]
 if {abs($utilization - 0.52) > 0.005} {
