@@ -142,7 +142,7 @@ Descriptor
    * - 3
      - read-write
 
-The task's slot is ``task_id[8:0]``. The runtime numbers tasks in program order, so consecutive tasks take consecutive slots. A task depends only on true dependences: a read (or the read part of a read-write) waits for the latest earlier task in intake order that writes the same address. Writes never wait.
+The task's slot is ``task_id[8:0]``. The runtime numbers tasks in program order, so consecutive tasks take consecutive slots. Task IDs need not be consecutive; a descriptor whose slot still holds an earlier task waits at intake. A task depends only on true dependences: a read (or the read part of a read-write) waits for the latest earlier task in intake order that writes the same address. Writes never wait.
 
 Two operands of one descriptor that name the same address are merged into one operand whose mode is the union of both (read and write give read-write). Each operand removed this way is counted in ``OPS_MERGED``. A descriptor with no used operand is ready at once.
 
@@ -155,18 +155,18 @@ A descriptor is taken on a rising edge where ``in_valid`` and ``in_ready`` are b
 - while ``CTRL.INTAKE_EN`` is 0,
 - while the two-entry intake buffer is full. The buffer fills when the descriptor at its head waits because its slot still holds an earlier task (until that task's completion has been released), or when the rename lanes are full. One more descriptor is therefore taken after a descriptor that waits for its slot.
 
-The TSU takes at most one descriptor every two cycles when the descriptor has three or four operands after merging. The descriptor's fields need not be held after the transfer.
+A descriptor with three or four used operands after merging takes two cycles in the rename lanes, so such descriptors are sustained at one every two cycles; the intake buffer can take two in consecutive cycles. The descriptor's fields need not be held after the transfer. ``in_valid`` may fall, and ``in_desc`` change, in a cycle without a transfer.
 
 Dispatch
 --------
 
 ``dsp_valid`` is high for one cycle for each flit, and ``dsp_data`` then holds the task ID. Between flits ``dsp_data`` keeps the last flit sent, and it is 0 after reset.
 
-The credit count starts at ``DSP_CREDITS`` after reset. Each flit spends one credit, and each cycle with ``dsp_credit`` high returns one. A flit is sent only while the count is above zero. A credit returned while the count is already ``DSP_CREDITS`` is ignored. A flit and a returned credit in the same cycle leave the count unchanged. ``CTRL.DISPATCH_EN`` at 0 holds flits back without changing the count.
+The credit count starts at ``DSP_CREDITS`` after reset. Each flit spends one credit, and each cycle with ``dsp_credit`` high returns one. A flit is sent only while the count is above zero. A credit returned while the count is already ``DSP_CREDITS`` is ignored, unless a flit is sent in the same cycle. A flit and a returned credit in the same cycle leave the count unchanged. ``CTRL.DISPATCH_EN`` at 0 holds flits back without changing the count.
 
 A task is offered once all the versions it reads have been written, that is once the tasks it depends on have completed. Each accepted task is dispatched exactly once. The order among tasks that are ready at the same time is free.
 
-Latency without contention, counted in clk cycles from the edge that takes the transfer to the edge at which ``dsp_valid`` is high:
+Without contention means that no other task is renamed, released or woken in those cycles, at most two used operands of the task fall in one map bank, at most one of the versions that the completion makes ready for it falls in one VST bank, and the task's rename does not meet the release of a version that it reads. Latency without contention, counted in clk cycles from the edge that takes the transfer to the edge at which ``dsp_valid`` is high:
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ Latency without contention, counted in clk cycles from the edge that takes the t
 Completion
 ----------
 
-A completion is taken on a rising edge where ``cpl_valid`` and ``cpl_ready`` are both high. ``cpl_tag`` is ``task_id[11:0]`` of a dispatched task, so its slot is ``cpl_tag[8:0]``. ``cpl_ready`` is low during reset and the map clear, and while the release lanes are full.
+A completion is taken on a rising edge where ``cpl_valid`` and ``cpl_ready`` are both high. ``cpl_tag`` is ``task_id[11:0]`` of a dispatched task, so its slot is ``cpl_tag[8:0]``. ``cpl_ready`` is low during reset and the map clear, and while the release lanes are full. ``cpl_valid`` may fall, and ``cpl_tag`` change, in a cycle without a transfer.
 
 The completion is checked against the slot's state at the edge that takes it:
 
@@ -219,9 +219,9 @@ AHB-Lite registers
 
 The subordinate decodes a 4 KB window (``haddr[11:0]``). A transfer starts on an hclk edge where ``hsel``, ``hready`` and ``htrans[1]`` are high. Only word transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are supported. Any other size or alignment gets the two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
 
-Every register lives in the clk domain, so each word transfer is carried across to it. ``hreadyout`` is low while the transfer crosses, usually 3 to 6 hclk cycles, and goes high with ``hresp`` at OKAY. A read returns its data in ``hrdata`` in the cycle in which ``hreadyout`` returns high. ``hrdata`` is 0 in every other cycle. A write takes effect in the clk domain before ``hreadyout`` returns high. Reads of unused offsets return 0 and writes to them, or to read-only registers, are ignored.
+Every register lives in the clk domain, so each word transfer is carried across to it. ``hreadyout`` is low while the transfer crosses, 5 to 7 hclk cycles at the rated clocks, and goes high with ``hresp`` at OKAY. A read returns its data in ``hrdata`` in the cycle in which ``hreadyout`` returns high. ``hrdata`` is 0 in every other cycle. A write takes effect in the clk domain before ``hreadyout`` returns high. A write to ``CTRL`` acts on the cluster links before ``hreadyout`` returns high. Reads of unused offsets return 0 and writes to them, or to read-only registers, are ignored. Bits that a register does not name read 0.
 
-Counters are 32 bits wide, wrap, and are cleared only by the core reset. A read of a counter as it changes returns its value in one clk cycle between the request reaching the clk domain and the reply leaving it, never a mix of two values.
+Counters are 32 bits wide, wrap, and are cleared only by the core reset. A read of a counter as it changes returns its value in one clk cycle between the request reaching the clk domain and the reply leaving it, never a mix of two values. ``TASKS_IN`` and ``TASKS_OUT`` count a transfer by the second clk edge after it. ``TASKS_DONE``, ``CPL_STALE``, ``CPL_EARLY``, ``CPL_DUP`` and ``ERR_LOG`` take a completion when its check has read the table, in the order the completions were taken, which waits while the release lanes are full, so a completion taken before a write to ``ERR_LOG`` can be logged after it.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ Counters are 32 bits wide, wrap, and are cleared only by the core reset. A read 
      - ``ID``
      - RO
      - 0x54535541
-     - block and revision ("TSUA")
+     - block ("TSUA"), the same in both revisions
    * - 0x004
      - ``CTRL``
      - RW
@@ -250,7 +250,7 @@ Counters are 32 bits wide, wrap, and are cleared only by the core reset. A read 
      - ``CREDITS``
      - RO
      - ``DSP_CREDITS``
-     - bits 3:0, dispatch credits held
+     - bits 3:0, dispatch credits held. The count drops at the edge at which ``dsp_valid`` rises.
    * - 0x010
      - ``TASKS_IN``
      - RO
@@ -317,13 +317,13 @@ Counters are 32 bits wide, wrap, and are cleared only by the core reset. A read 
 Resets
 ------
 
-The two domains are reset separately. A reset of one domain leaves the other running.
+The two domains are reset separately. A reset of one domain leaves the other running. A reset pulse of any length, even shorter than a clock period, resets its whole domain. The core domain runs with hclk stopped while no transfer is in flight.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. It resets the whole core domain: tasks in flight are dropped, counters clear, the credit count returns to ``DSP_CREDITS`` and every map entry is cleared over the next 256 cycles (``STATUS.CLEARING``). The cluster's dispatcher and completion source must be reset with ``rst_n``, so that no credit or completion from before the reset arrives after it. While ``rst_n`` is low and during the clear, ``in_ready`` and ``cpl_ready`` are low, ``dsp_valid`` is low and ``dsp_credit`` is ignored. The first descriptor and the first completion can be taken in the first cycle in which the ready signal is high again.
 
 ``hresetn`` is asserted asynchronously and released through a two-stage synchronizer. It resets the AHB subordinate. The registers stay as they are, because they are in the clk domain.
 
-The crossing between the two domains is reset on both sides when either reset is asserted. A transfer that is in flight when ``rst_n`` is asserted, or that starts while the core domain is in reset, is held with ``hreadyout`` low until the core domain is out of reset, and is then carried out. A read then returns the value after the reset. The fabric reset ends two hclk edges after ``hresetn`` is released, when the subordinate's own synchronizer lets go. The AHB manager must be held in reset by the same synchronized reset, as is usual for a bus in one clock domain, so it starts no transfer before then. The first transfer can start in the first cycle after the fabric reset ends, that is in the third hclk cycle after ``hresetn`` rises.
+The crossing between the two domains is reset on both sides when either reset is asserted. A transfer cut by ``hresetn`` may or may not have taken effect. A transfer that is in flight when ``rst_n`` is asserted, or that starts while the core domain is in reset, is held with ``hreadyout`` low until the core domain is out of reset, and is then carried out. A read then returns the value after the reset. The fabric reset ends two hclk edges after ``hresetn`` is released, when the subordinate's own synchronizer lets go. The AHB manager must be held in reset by the same synchronized reset, as is usual for a bus in one clock domain, so it starts no transfer before then. The first transfer can start in the first cycle after the fabric reset ends, that is in the third hclk cycle after ``hresetn`` rises.
 
 Requests that meet
 ------------------

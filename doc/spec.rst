@@ -209,7 +209,7 @@ Tasks 0 to 23 have no reads (op0 and op1 unused).
 
 The cluster behind the dispatch link has 16 cores. The dispatcher returns a credit when it hands a flit to an idle core, and a core runs each task for a time drawn uniformly from 4 to 44 cycles before it sends the completion. Descriptors are offered every cycle.
 
-Under the address hash below, x(j) falls in bank ``j mod 4`` and y(j) in bank ``(j mod 4) xor 2`` for both patterns. Every task therefore uses two banks, with two operands in each, and consecutive tasks rotate through the four banks. The recurring pattern uses 128 addresses in 128 different sets. The written-once pattern puts at most two addresses in one set within any 256 consecutive tasks.
+Under the address hash below, x(j) falls in bank ``(j xor j/1024) mod 4`` and y(j) in that bank xor 2, which is ``j mod 4`` and ``(j mod 4) xor 2`` for the recurring pattern and for j below 1024. Every task therefore uses two banks, with two operands in each, and consecutive tasks rotate through the four banks. The recurring pattern uses 128 addresses in 128 different sets. The written-once pattern puts at most two addresses in one set within any 256 consecutive tasks.
 
 The target is one task every two cycles, 425 million tasks per second, on both patterns.
 
