@@ -406,6 +406,47 @@ def latency(case):
         case.quiet(40)
         return index
 
+    def wake(producer, dependent, quiet=40):
+        case.quiet(quiet)
+        case.not_dispatched(dependent)
+        case.push(producer)
+        case.wait_dispatched(dependent)
+        case.quiet(40)
+
+    # dependent loaded before a task without operands, first after reset
+    producer = alone([(ref.WRITE, 0x7_0000_0000)], group=2)
+    case.wait_held(producer)
+    dependent = alone([(ref.READ, 0x7_0000_0000), (ref.WRITE, 0x7_0000_0080)])
+    alone([])
+    wake(producer, dependent, quiet=500)
+
+    # dependent loaded before other tasks, in both table halves
+    for later in range(1, 4):
+        base = 0x7_0001_0000 + 0x1000 * later
+        producer = alone([(ref.WRITE, base)], group=2)
+        case.wait_held(producer)
+        dependent = alone([(ref.READ, base), (ref.WRITE, base + 64)][:later])
+        for k in range(later):
+            alone([(ref.WRITE, base + 128 + 64 * k)] if k % 2 else [])
+        wake(producer, dependent)
+
+    # two versions of one producer in different banks, woken in one cycle
+    for shape in range(4):
+        base = 0x7_0002_0000 + 0x1000 * shape
+        first, second = base, base + 64 * (1 + shape % 3)
+        producer = alone([(ref.WRITE, first), (ref.WRITE, second)], group=2)
+        case.wait_held(producer)
+        if shape == 0:
+            operands = [(ref.READ, first), (ref.READ, second)]
+        elif shape == 1:
+            operands = [(ref.READ, second), (ref.READ, first)]
+        elif shape == 2:
+            operands = [(ref.READ, first), (ref.WRITE, base + 0x800), (ref.READ, second)]
+        else:
+            operands = [(ref.WRITE, base + 0x800), (ref.READ_WRITE, first), (ref.READ, second)]
+        dependent = alone(operands)
+        wake(producer, dependent)
+
     # no pending input
     for count in range(1, 5):
         address = [X_BASE + 0x40000 + 64 * (8 * count + k) for k in range(4)]
