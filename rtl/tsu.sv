@@ -184,6 +184,8 @@ module tsu
   logic                        pick_valid;
   logic                        pick_ready;
   logic [SLOT_W-1:0]           pick_slot;
+  logic                        count_valid;
+  logic [SLOT_W-1:0]           count_slot;
   logic                        dispatch_valid;
   logic [SLOT_W-1:0]           dispatch_slot;
   logic [2:0]                  unsent_valid;
@@ -495,6 +497,8 @@ module tsu
     .pick_valid            (pick_valid),
     .pick_slot             (pick_slot),
     .pick_ready            (pick_ready),
+    .count_valid           (count_valid),
+    .count_slot            (count_slot),
     .slot_busy             (slot_busy),
     .slot_taken            (slot_taken),
     .in_flight             (in_flight),
@@ -535,6 +539,8 @@ module tsu
     .pick_valid           (pick_valid),
     .pick_slot            (pick_slot),
     .pick_ready           (pick_ready),
+    .count_valid          (count_valid),
+    .count_slot           (count_slot),
     .wake_load_valid      (wake_load_valid),
     .wake_load_count      (wake_load_count),
     .wake_load_task_id    (wake_load_task_id),

@@ -14,6 +14,10 @@ module tsu_dispatch
   input  logic [SLOT_W-1:0]    pick_slot,
   output logic                 pick_ready,
 
+  // slot counted down in wake
+  input  logic                 count_valid,
+  input  logic [SLOT_W-1:0]    count_slot,
+
   // task loaded in this cycle, and its flit sent at once
   input  logic                 wake_load_valid,
   input  logic [2:0]           wake_load_count,
@@ -51,9 +55,35 @@ module tsu_dispatch
   logic [1:0][SLOT_W-1:0]  queue_slot;
   logic [SLOT_W-1:0]       read_slot;
 
+  // TASK ID FETCH
+  // The slot counted down at the last edge can be picked in this cycle, so
+  // its task ID is read now, while no head needs the table. The row comes
+  // back as that slot reaches the head, as fast as the load bypass.
+
+  logic                    fetch_valid;
+  logic [SLOT_W-1:0]       fetch_slot;
+  logic                    read_fetch;
+  logic                    fetch_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_slot <= count_slot;
+  end
+
+  assign fetch_data = tbl_tid_rdata_valid & read_fetch;
+
   // LOAD BYPASS
-  // The last task loaded. Every load replaces it, so a slot that matches
-  // still holds that task and its task ID needs no table read.
+  // The last task loaded or fetched. Every load replaces it, so a slot
+  // that matches still holds that task and its task ID needs no table
+  // read. A fetch may read a slot before its load and get the old task,
+  // so the load wins when both arrive together.
 
   logic                    bypass_valid;
   logic [TASK_W-1:0]       bypass_task;
@@ -61,7 +91,7 @@ module tsu_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       bypass_valid <= 1'b0;
-    end else if (wake_load_valid) begin
+    end else if (wake_load_valid | fetch_data) begin
       bypass_valid <= 1'b1;
     end
   end
@@ -69,16 +99,22 @@ module tsu_dispatch
   always_ff @(posedge clk) begin
     if (wake_load_valid) begin
       bypass_task <= wake_load_task_id;
+    end else if (fetch_data) begin
+      bypass_task <= {tbl_tid_rdata[TASK_W-SLOT_W-1:0], read_slot};
     end
   end
 
   // HEAD
   // The row read returns in the next cycle and goes out at once, so a
-  // bypass flit waits in a cycle with row data.
+  // bypass flit waits in a cycle with row data for an earlier head.
 
   logic head_valid;
   logic head_bypass;
+  logic head_fetched;
+  logic head_want;
   logic head_read;
+  logic row_flit;
+  logic fetch_flit;
   logic bypass_flit;
   logic flit;
   logic pop;
@@ -86,13 +122,17 @@ module tsu_dispatch
 
   assign head_valid = queue_count != 2'd0;
   assign head_bypass = bypass_valid & (bypass_task[SLOT_W-1:0] == queue_slot[0]);
+  assign head_fetched = fetch_data & (read_slot == queue_slot[0]);
 
-  assign tbl_tid_valid = dispatch_en & head_valid & !head_bypass;
-  assign tbl_tid_slot = queue_slot[0];
-  assign head_read = tbl_tid_valid & tbl_tid_ready;
+  assign head_want = dispatch_en & head_valid & !head_bypass & !head_fetched;
+  assign tbl_tid_valid = head_want | fetch_valid;
+  assign tbl_tid_slot = head_want ? queue_slot[0] : fetch_slot;
+  assign head_read = head_want & tbl_tid_ready;
 
-  assign bypass_flit = dispatch_en & head_valid & head_bypass & !tbl_tid_rdata_valid;
-  assign pop = head_read | bypass_flit;
+  assign row_flit = tbl_tid_rdata_valid & !read_fetch;
+  assign fetch_flit = dispatch_en & head_valid & head_fetched;
+  assign bypass_flit = dispatch_en & head_valid & head_bypass & !row_flit & !head_fetched;
+  assign pop = head_read | fetch_flit | bypass_flit;
 
   // LOAD FLIT
   // A task loaded with no waits is ready at once. When nothing else is
@@ -103,14 +143,14 @@ module tsu_dispatch
 
   logic load_room;
 
-  assign load_room = !head_valid & !tbl_tid_rdata_valid & ((credits > 4'd1) | ((credits != 4'd0) & !pick_valid));
+  assign load_room = !head_valid & !row_flit & ((credits > 4'd1) | ((credits != 4'd0) & !pick_valid));
   assign load_take = dispatch_en & wake_load_valid & (wake_load_count == 3'd0) & load_room;
-  assign flit = tbl_tid_rdata_valid | bypass_flit | load_take;
+  assign flit = row_flit | fetch_flit | bypass_flit | load_take;
 
   assign dispatch_valid = flit;
 
   always_comb begin
-    if (tbl_tid_rdata_valid) begin
+    if (row_flit) begin
       dispatch_slot = read_slot;
     end else if (load_take) begin
       dispatch_slot = wake_load_task_id[SLOT_W-1:0];
@@ -121,7 +161,7 @@ module tsu_dispatch
 
   assign unsent_valid[0] = head_valid;
   assign unsent_valid[1] = queue_count == 2'd2;
-  assign unsent_valid[2] = tbl_tid_rdata_valid;
+  assign unsent_valid[2] = row_flit;
   assign unsent_slot[0] = queue_slot[0];
   assign unsent_slot[1] = queue_slot[1];
   assign unsent_slot[2] = read_slot;
@@ -130,7 +170,7 @@ module tsu_dispatch
 
   logic [2:0] held;
 
-  assign held = 3'(queue_count) + 3'(tbl_tid_rdata_valid);
+  assign held = 3'(queue_count) + 3'(row_flit);
   assign pick_ready = dispatch_en & (queue_count != 2'd2) & (4'(held) < credits);
   assign take = pick_valid & pick_ready;
 
@@ -163,7 +203,8 @@ module tsu_dispatch
     if (take) begin
       queue_slot[take_index] <= pick_slot;
     end
-    read_slot <= queue_slot[0];
+    read_slot <= tbl_tid_slot;
+    read_fetch <= !head_want;
   end
 
   // FLIT
@@ -174,7 +215,7 @@ module tsu_dispatch
       dsp_data <= '0;
     end else begin
       dsp_valid <= flit;
-      if (tbl_tid_rdata_valid) begin
+      if (row_flit | fetch_flit) begin
         dsp_data <= {tbl_tid_rdata[TASK_W-SLOT_W-1:0], read_slot};
       end else if (bypass_flit) begin
         dsp_data <= bypass_task;

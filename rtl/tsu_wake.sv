@@ -45,6 +45,10 @@ module tsu_wake
   output logic [SLOT_W-1:0]             pick_slot,
   input  logic                          pick_ready,
 
+  // slot counted down by port 0, for the task ID fetch
+  output logic                          count_valid,
+  output logic [SLOT_W-1:0]             count_slot,
+
   // slot status
   output logic [(1<<SLOT_W)-1:0]        slot_busy,
   output logic [(1<<SLOT_W)-1:0]        slot_taken,
@@ -166,8 +170,9 @@ module tsu_wake
 
   // DECREMENT PORTS
   // Steps that need no link are served in this order: replay, pending,
-  // the chain, then the banks. Port 1 takes the second, unless it has the
-  // slot of port 0, so each slot sees at most one count down per edge.
+  // the chain, then the banks. Port 1 takes the second. When both ports
+  // name one slot it counts down twice, except at its load, where port 1
+  // keeps its step because the replay carries a single count.
 
   logic              chain_plain;
   logic [2:0]        special;
@@ -237,7 +242,10 @@ module tsu_wake
     end
   end
 
-  assign port1_go = port1_found & (port1_slot != port0_slot);
+  assign port1_go = port1_found & ((port1_slot != port0_slot) | !wake_load_valid | (port0_slot != wake_load_slot));
+
+  assign count_valid = port0_found;
+  assign count_slot = port0_slot;
 
   // CONSUMED STEPS
 
@@ -350,6 +358,7 @@ module tsu_wake
   logic [WIN-1:0][SLOT_W-1:0]  early_slot;
   logic [WIN-1:0][2:0]         early_count;
   logic [WIN-1:0]              early_step;
+  logic [WIN-1:0]              early_second;
   logic [WIN-1:0]              early_load;
   logic [WIN_W-1:0]            free_entry;
   logic [2:0]                  load_early;
@@ -366,6 +375,7 @@ module tsu_wake
     end
     for (int e = 0; e < WIN; e++) begin
       early_step[e] = early_valid[e] & (((early_slot[e] == port0_slot) & port0_found) | ((early_slot[e] == port1_slot) & port1_go));
+      early_second[e] = early_valid[e] & (early_slot[e] == port0_slot) & port0_found & (early_slot[e] == port1_slot) & port1_go;
       early_load[e] = wake_load_valid & early_valid[e] & (early_slot[e] == wake_load_slot);
       if (early_load[e]) begin
         load_early = load_early | early_count[e];
@@ -411,7 +421,7 @@ module tsu_wake
         early_slot[e] <= wake_start_slot;
         early_count[e] <= 3'd0;
       end else if (early_step[e]) begin
-        early_count[e] <= early_count[e] + 3'd1;
+        early_count[e] <= early_count[e] + 3'd1 + 3'(early_second[e]);
       end
     end
   end
@@ -518,14 +528,17 @@ module tsu_wake
   logic [SLOTS-1:0] free_hit;
   logic [SLOTS-1:0] load_hit;
   logic [SLOTS-1:0] count_hit;
+  logic [SLOTS-1:0] count_twice;
   logic [SLOTS-1:0] take_hit;
 
   assign start_hit = decode(wake_start_valid, wake_start_slot);
   assign free_hit = decode(wake_free_valid, wake_free_slot);
   assign load_hit = decode(wake_load_valid, wake_load_slot);
-  // When both ports name one slot, the slot counts down once and port 1
-  // keeps its step, so the slot compare stays off this path.
+  // Both ports on one slot count twice. At the load of that slot port 1
+  // keeps its step, but the load then overrides the count, so port1_go
+  // stays off this path.
   assign count_hit = decode(port0_found, port0_slot) | decode(port1_found, port1_slot);
+  assign count_twice = decode(port0_found, port0_slot) & decode(port1_found, port1_slot);
 
   // The pick hits a word only when a slot is ready, so the take needs no
   // term of its own here.
@@ -556,7 +569,7 @@ module tsu_wake
       if (load_hit[s]) begin
         waits[s] <= load_value;
       end else if (count_hit[s]) begin
-        waits[s] <= waits[s] - 2'd1;
+        waits[s] <= waits[s] - 2'd1 - 2'(count_twice[s]);
       end
 
       if (take_hit[s] | (load_hit[s] & load_take)) begin
@@ -582,7 +595,7 @@ module tsu_wake
         if (load_hit[s]) begin
           ready[s] <= load_zero & !load_take;
         end else if (count_hit[s] & loaded[s]) begin
-          ready[s] <= waits[s] == 2'd0;
+          ready[s] <= waits[s] == 2'(count_twice[s]);
         end else if (take_hit[s]) begin
           ready[s] <= 1'b0;
         end
