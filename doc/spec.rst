@@ -577,7 +577,7 @@ Wake
 ``tsu_wake`` keeps for every slot a state (idle, pending, dispatched, completed), a signed 4-bit counter, a loaded bit and a ready bit.
 
 - The rename window's entry sets the slot pending with counter 0, not loaded.
-- Wake events from the four VST banks queue in a FIFO of 4 per bank. Each step decrements the waiter's slot counter and, when the waiter has a successor, looks up its link in the rename window or, on a miss, reads it from the table. The walk reads a waiter's link no later than the cycle in which it decrements that waiter's counter, because the decrement can make the task ready, and once it has completed its row can be taken by the next task in its slot. At most two decrements are made per cycle.
+- Wake events from the four VST banks queue in a FIFO of 4 per bank. Each step decrements the waiter's slot counter and, when the waiter has a successor, looks up its link in the rename window or, on a miss, reads it from the table. The walk reads a waiter's link no later than the cycle in which it decrements that waiter's counter, because the decrement can make the task ready, and once it has completed its row can be taken by the next task in its slot. At most two decrements are made per cycle, and both may fall on one slot. Only in the cycle of that slot's load does the second wait a cycle, because a decrement that meets the load is made again in the next cycle and that replay carries one count.
 - The table write adds the number of pushed operands to the counter and sets the loaded bit.
 - A slot is ready when it is loaded and its counter is zero, whether that happens at the load or at a decrement. Decrements that arrive before the load take the counter below zero.
 
@@ -586,7 +586,15 @@ Ready slots are picked round robin through a two-level bitmap. The unit gives th
 Dispatch
 ~~~~~~~~
 
-``tsu_dispatch`` takes a ready slot when it holds a credit and ``CTRL.DISPATCH_EN`` is 1. It reads ``task_id[47:9]`` from the table, or takes it from the bypass when the slot became ready at its load in the same cycle, and loads the flit register with ``{task_id[47:9], slot}``. ``dsp_valid`` is high for that one cycle and the slot becomes dispatched. The credit counter follows *Salmon-TSU interface*.
+``tsu_dispatch`` takes a ready slot when it holds a credit and ``CTRL.DISPATCH_EN`` is 1, and in the next cycle loads the flit register with ``{task_id[47:9], slot}``. ``dsp_valid`` is high for that one cycle and the slot becomes dispatched. The credit counter follows *Salmon-TSU interface*.
+
+The upper task ID bits come from one of three places:
+
+- the bypass register, which holds the task ID of the last task loaded or fetched
+- a fetch, which reads the table in the cycle after a decrement for the slot that the first decrement port counted, so a slot made ready by that decrement has its row arriving as it is taken
+- a table read of the taken slot, which adds a cycle
+
+A fetch has the lowest priority at the table and is dropped when it is refused or when a taken slot needs the table. Its row replaces the bypass register unless a load does so in the same cycle. The load takes precedence because a fetch may read a slot before its load and return the previous task.
 
 AHB crossing and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,7 +818,7 @@ Every map bank, VST bank and table macro is single-ported. At one task every two
      - 10
      - 8
    * - table, task ID group
-     - row write, completion read, task ID read (none with the bypass)
+     - row write, completion read, task ID read (none with the bypass or a fetch), and fetches in cycles left free
      - 2 to 3
      - 3
      - 4
@@ -876,24 +884,26 @@ The limits are 10 cycles from intake to the flit of a task with no pending input
 
    * - Completion to dependent's flit
      - Cycles
-   * - completion accepted
-     - 1
-   * - slot state check and table row read
+   * - completion accepted, slot state check and table row read
      - 2
-   * - release lane and VST release port
+   * - release lane into the VST release queue
      - 1
-   * - row read in the macro pipeline, row buffer hit
+   * - VST release port, status update and walk read queued
+     - 1
+   * - walk read, row buffer hit
      - 1
    * - wake event and counter decrement
      - 1
-   * - ready pick
+   * - ready pick and task ID fetch
      - 1
-   * - task ID read into the flit register
-     - 2
+   * - flit register, task ID from the fetched row or the bypass
+     - 1
+   * - ``dsp_valid`` high
+     - 1
    * - total
      - 9
 
-A row that must be read from the macro adds a cycle. Without contention the dependent's push has just brought the producer's row into the row buffer, so the 9 cycles hold for the latency run.
+The same count holds for any woken slot, and for two versions of one producer in different VST banks, whose wake events are counted on one edge. A walk read that misses the row buffer reads the macro and adds a cycle, so the 9 cycles need the producer's row in the buffer. The dependent's push brings it there, and it stays until it is taken as a victim. A slot taken when its fetch was refused, or after another slot's fetch, reads its task ID from the table, which adds a cycle.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
