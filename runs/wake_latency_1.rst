@@ -73,6 +73,15 @@ The middle column is a scratch copy with the dispatch change and the old wake, r
 
 We traced task 1 of the mended RTL with a probe built beside the bench, outside the repository. Counted from the completion's edge K, the completion read is granted in the next cycle, the release lane enters the VST bank at K+3, the walk read hits the row buffer in the cycle to K+5, the wake event is counted at K+6, the slot is picked and its task ID fetched at K+7, the flit register loads at K+8, and the bench sees ``dsp_valid`` at K+9. The specification's table now lists these steps, where it had a 2-cycle table read at the end and no status cycle in the VST bank.
 
+Mutants and revision B
+----------------------
+
+``make mutants JOBS=4`` at f9c7bfc passed, with 29 of 30 caught over all modules and 20 of 20 in control logic. The new draw includes ``!read_fetch`` stuck at 0 in ``row_flit``, which the reset_fabric run catches. The one survivor is outside this change::
+
+   note: survivor 30 (all): rtl/tsu_map_bank.sv:340: u_map.g_bank[1].u_bank.drain_index[2] inverted in 'drain_index[pwb_way[i]]', in the logic of u_map.g_bank[1].u_bank.draining (Yosys's $mux, pin B, bit 0 of 2)
+
+It has no better test yet. ``make revb-bench JOBS=4`` passed 16 of 16 items with the regenerated revision B cases, wake latency 9 cycles, and ``make coverage JOBS=4`` passed 3 of 3 items.
+
 Not checked
 -----------
 
@@ -80,4 +89,4 @@ Not checked
 - A walk read that misses the row buffer still adds a cycle. A scratch variant with 16, 48 and 128 two-write tasks between the push and the completion still hit, so no case here covers a miss.
 - The case in which two wake events for one slot meet its load is not aimed at by any case.
 - The cycle model was not changed. It does not measure latency, and its task ID column counts leave out fetches, which only use cycles that the table has free.
-- Coverage, gate simulation and revision B's bench were not run. The revision B case files were regenerated.
+- Gate simulation was not run.
