@@ -373,18 +373,24 @@ FLAG_LATENCY = 1
 
 
 # RUNS
-def workload(case, count=4480, recurring=True):
+def reference_mix(case, count, recurring, measured=4096):
+    first = len(case.records)
     for i in range(count):
         case.task(reference_operands(i, recurring))
     case.emit("POLL", 1)
     case.offer()
-    case.emit("RATE", 256, 4352)
+    case.emit("RATE", first + 256, first + 256 + measured)
     case.emit("POLL", 0)
     case.drain()
 
 
+def workload(case):
+    reference_mix(case, 3700, recurring=True, measured=3328)
+    reference_mix(case, 4416, recurring=False)
+
+
 def stream(case):
-    workload(case, count=4416, recurring=False)
+    reference_mix(case, 4416, recurring=False)
 
     # the same tasks without retirement never get past the pool
     plain = ref.Scheduler(versions=case.versions, credits=case.credits, retire=False)
@@ -2158,7 +2164,7 @@ def banks(case):
     case.drain()
 
 
-RUNS = dict(workload=(workload, 0, "recurring reference mix, intake offered every cycle"),
+RUNS = dict(workload=(workload, 0, "reference mix, recurring and then written once, intake offered every cycle"),
             stream=(stream, None, "reference mix on objects written once"),
             latency=(latency, None, "intake and wake latency without contention"),
             chains=(chains, None, "dependence chains and the completion-to-rename window"),

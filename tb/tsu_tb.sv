@@ -215,6 +215,8 @@ module tsu_tb;
   int intake_worst;
   int wake_worst;
   bit sweep_seen [int];
+  real rate_lowest;
+  int rate_samples;
 
   // INTAKE DRIVER
   int in_limit;
@@ -1283,8 +1285,10 @@ module tsu_tb;
           wait_taken(b);
           wait_taken(a);
           rate = real'(b - a) / real'(take_cycle[b] - take_cycle[a]) / clk_ns * 1000.0;
-          $display("FIGURE mtasks_per_s %0.2f", rate);
-          $display("intake of tasks %0d to %0d took %0d cycles", a, b, take_cycle[b] - take_cycle[a]);
+          $display("intake of tasks %0d to %0d took %0d cycles, %0.2f M tasks/s", a, b,
+                   take_cycle[b] - take_cycle[a], rate);
+          if (rate_samples == 0 || rate < rate_lowest) rate_lowest = rate;
+          rate_samples++;
         end
         OP_INTAKE_MODE: in_bubble = a;
         OP_CPL_MODE: cpl_bubble = a;
@@ -1469,6 +1473,7 @@ module tsu_tb;
     wake_latency_max = 0;
     intake_samples = 0;
     wake_samples = 0;
+    rate_samples = 0;
     in_limit = 0;
     in_next = 0;
     in_current = -1;
@@ -1533,6 +1538,12 @@ module tsu_tb;
                intake_worst, wake_samples, wake_worst);
       if (intake_latency_max > 10) fail($sformatf("intake latency %0d cycles, limit 10", intake_latency_max));
       if (wake_latency_max > 9) fail($sformatf("wake latency %0d cycles, limit 9", wake_latency_max));
+    end
+    // Only the workload run prints the rate figure, because the bench takes it from another
+    // run when that one fails.
+    if (rate_samples > 0) begin
+      if (test_name == "workload") $display("FIGURE mtasks_per_s %0.2f", rate_lowest);
+      if (rate_lowest < 425.0) fail($sformatf("sustained rate %0.2f M tasks/s, target 425.0", rate_lowest));
     end
     if (n_merged != merged_total && core_resets == 0 && skip_to == 0)
       fail($sformatf("%0d operands merged, the case file holds %0d", n_merged, merged_total));
