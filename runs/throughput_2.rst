@@ -6,7 +6,7 @@ The target of 425 M tasks/s holds for both reference patterns, but the bench mea
 Bench on the unmended RTL
 -------------------------
 
-We ran ``make bench JOBS=4`` on commit 4143276, revision A at ``VERSIONS`` 768:
+We ran ``make bench JOBS=4`` on commit 4143276 (revision A at ``VERSIONS`` 768):
 
 .. code-block:: text
 
@@ -18,6 +18,15 @@ We ran ``make bench JOBS=4`` on commit 4143276, revision A at ``VERSIONS`` 768:
    intake of tasks 256 to 3584 took 6656 cycles, 425.17 M tasks/s      (workload, recurring)
    intake of tasks 3956 to 8052 took 8197 cycles, 424.91 M tasks/s     (workload, written once)
    intake of tasks 256 to 4352 took 8273 cycles, 421.01 M tasks/s      (stream, written once)
+
+Revision B (``make revb-bench JOBS=4``, same commit) loses 3 cycles in the written-once half and passes the workload run at 425.01 M tasks/s, while its stream run fails at 421.01 like revision A's:
+
+.. code-block:: text
+
+   intake of tasks 3956 to 8052 took 8195 cycles, 425.01 M tasks/s     (workload, written once)
+   intake of tasks 256 to 4352 took 8273 cycles, 421.01 M tasks/s      (stream, written once)
+
+The pending row of the workload run therefore names revision A alone, and that of the stream run both revisions.
 
 A failed run gives signoff no figure, so ``bench_mtasks_per_s`` is missing until the workload run passes. Only the workload run prints it, because the bench would otherwise take the figure of the review run, which measures 1,024 recurring tasks at 425.17. The whole bench took 25.6 s of simulation, 3.1 s of it in the workload run.
 
@@ -80,7 +89,6 @@ The cycle model does not reproduce the loss. Its tasks complete a fixed lag afte
 Not checked
 -----------
 
-- Revision B's bench was not run, although its workload case is regenerated.
 - Coverage, mutants and gate-level runs were not run. The map and VST copies were only simulated and never synthesized or timed.
 - The Murphi models were not run, because their order of map operations is unchanged.
 - The bench runs at ``VERSIONS`` 768 with ``DSP_CREDITS`` 8. The configuration of 1,024 versions and 15 credits was not run.
