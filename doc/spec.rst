@@ -146,7 +146,7 @@ The two clock domains are reset separately, and a reset of one leaves the other 
 - ``hresetn`` resets the AHB subordinate only. The registers are in the core domain and keep their values.
 - Both sides of the clock-domain crossing are reset when either reset is asserted. Each side takes the other domain's reset through its own synchronizer.
 
-Every reset is asserted asynchronously and released through a two-stage synchronizer. Every other flop that is reset has a synchronous reset. No port accepts a transfer while the logic behind it is in reset or while the map is being cleared.
+Every reset is asserted asynchronously and released through a two-stage synchronizer. The flops behind ``in_ready``, ``cpl_ready`` and ``dsp_valid`` are cleared asynchronously by ``rst``, so that all three are low at the first ``clk`` edge after ``rst_n`` falls. Every other flop that is reset has a synchronous reset. No cluster link accepts a transfer while the logic behind it is in reset or while the map is being cleared. The AHB-Lite port serves transfers during the clear.
 
 Control registers are reset, and most data registers are not. After a reset no control output may depend on a register without reset, even through logic that would cancel its value, because the four-state check of the netlist cannot resolve such logic.
 
@@ -1046,7 +1046,7 @@ The static drop limit is 3% of 0.70 V, 21 mV, on each rail, at the workload's po
 Scan
 ~~~~
 
-Resets are synchronous except in the reset synchronizers, because no ASAP7 scan flop has an asynchronous reset. The reset synchronizer flops stay off the chains. There are sixteen chains, stitched by placement, that shift at 100 MHz. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. No chain ends on the first stage of a synchronizer.
+Resets are synchronous except in the reset synchronizers and the three port flops named in Resets, because no ASAP7 scan flop has an asynchronous reset. These flops stay off the chains. There are sixteen chains, stitched by placement, that shift at 100 MHz. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. No chain ends on the first stage of a synchronizer.
 
 Model results
 -------------
@@ -1215,8 +1215,8 @@ The testbench runs and what each checks are given in the table below.
      - stale, duplicate and early completions, duplicate addresses
      - ``CPL_STALE``, ``CPL_EARLY``, ``CPL_DUP``, ``ERR_LOG`` and its clearing
    * - reset_core
-     - ``rst_n`` alone in mid-traffic, then a descriptor and a completion in the first cycle they can be taken
-     - ready signals low through the reset and the 256-cycle clear, counters and credits back to reset values
+     - ``rst_n`` alone in mid-traffic and between the edges of a flit, then a descriptor and a completion in the first cycle they can be taken
+     - ready signals and ``dsp_valid`` low from the first edge of the reset through the 256-cycle clear, counters and credits back to reset values
    * - reset_fabric
      - ``hresetn`` alone in mid-transfer while tasks flow, then a transfer in the first cycle after the fabric reset ends
      - tasks unaffected, registers kept, the first transfer served

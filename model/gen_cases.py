@@ -1137,6 +1137,18 @@ def reset_core(case):
     case.reset_core(40, third, 1)
     case.quiet(60)
     case.read_all()
+
+    # rst_n between two edges of a flit
+    case.offer()
+    case.segment()
+    cut = case.task([(ref.WRITE, 0x6_2000_0000)])
+    case.reset_core(6, cut, 2)
+
+    case.quiet(60)
+    case.read_all()
+    case.segment()
+    for i in range(120):
+        case.task(reference_operands(i, True))
     case.offer()
     case.drain()
 

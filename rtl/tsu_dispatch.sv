@@ -168,12 +168,19 @@ module tsu_dispatch
 
   // FLIT
 
-  always_ff @(posedge clk) begin
+  // Cleared asynchronously by rst, to send no flit at the first edge of a core reset.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       dsp_valid <= 1'b0;
-      dsp_data <= '0;
     end else begin
       dsp_valid <= flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dsp_data <= '0;
+    end else begin
       if (tbl_tid_rdata_valid) begin
         dsp_data <= {tbl_tid_rdata[TASK_W-SLOT_W-1:0], read_slot};
       end else if (bypass_flit) begin

@@ -93,7 +93,8 @@ module tsu_intake
     fifo_tail <= in_desc;
   end
 
-  always_ff @(posedge clk) begin
+  // Cleared asynchronously by rst, to take no descriptor at the first edge of a core reset.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_ready <= 1'b0;
     end else begin

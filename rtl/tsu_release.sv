@@ -204,14 +204,21 @@ module tsu_release
   assign wait_count_next = wait_count + 2'(take) - 2'(dequeue);
   assign enqueue_index = 1'(wait_count - 2'(dequeue));
 
+  // Cleared asynchronously by rst, to take no completion at the first edge of a core reset.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cpl_ready <= 1'b0;
+    end else begin
+      cpl_ready <= !clearing & (wait_count_next != 2'd2);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= 2'd0;
       wait_fresh <= 2'b00;
-      cpl_ready <= 1'b0;
     end else begin
       wait_count <= wait_count_next;
-      cpl_ready <= !clearing & (wait_count_next != 2'd2);
 
       wait_fresh <= 2'b00;
       if (take) begin

@@ -600,10 +600,14 @@ module tsu_tb;
     end
 
     if (judge_clk) begin
-      if ((!rst_n && reset_low >= 3) || (rst_n && since_release <= 256)) begin
+      if (!rst_n) begin
+        if (in_ready) fail($sformatf("in_ready high at clk edge %0d of the core reset", reset_low));
+        if (cpl_ready) fail($sformatf("cpl_ready high at clk edge %0d of the core reset", reset_low));
+        if (dsp_valid) fail($sformatf("dsp_valid high at clk edge %0d of the core reset", reset_low));
+      end else if (since_release <= 256) begin
         if (in_ready) fail($sformatf("in_ready high %0d cycles after rst_n was released", since_release));
         if (cpl_ready) fail($sformatf("cpl_ready high %0d cycles after rst_n was released", since_release));
-        if (dsp_valid) fail("dsp_valid high during reset or map clear");
+        if (dsp_valid) fail("dsp_valid high during the map clear");
       end
       if (rst_n && in_ready && in_ready_rise == 0) in_ready_rise = since_release;
       if (rst_n && cpl_ready && cpl_ready_rise == 0) cpl_ready_rise = since_release;
@@ -943,17 +947,29 @@ module tsu_tb;
   endtask
 
   // RESETS
+  // Modes: 0 a read that starts in the reset, 1 a read cut at its data phase, 2 rst_n during a flit,
+  // 10 + k a CTRL write and 20 + k a CPL_DUP read whose address phase is k clk cycles before rst_n falls.
   task automatic core_reset(input int low_cycles, input int next_task, input logic [11:0] tag, input int mode);
     logic [31:0] value;
     int release_cycle;
+    int waited;
     bit pending_done;
+    bit answered;
+    bit ctrl_write;
+    realtime address_time;
+    string what;
     poll_on = 0;
     while (poll_busy) @(posedge hclk);
-    if (mode == 1) begin
+    ctrl_write = mode >= 10 && mode < 20;
+    answered = 0;
+    pending_done = 0;
+    if (mode == 1 || mode >= 10) begin
       ahb_acquire();
-      burst_addr[0] = REG_TASKS_DONE;
-      burst_write[0] = 0;
+      burst_addr[0] = mode == 1 ? REG_TASKS_DONE : (ctrl_write ? REG_CTRL : REG_CPL_DUP);
+      burst_write[0] = ctrl_write;
+      burst_data[0] = 32'h1;
       burst_size[0] = 3'd2;
+      if (ctrl_write) ctrl_changing = 1;
       pending_done = 0;
       fork
         begin
@@ -962,7 +978,25 @@ module tsu_tb;
         end
       join_none
       while (!(data_phase && hsel == 0)) @(negedge hclk);
-      #0.3;
+      if (mode == 1) begin
+        #0.3;
+      end else begin
+        address_time = $realtime - HCLK_NS / 2.0;
+        while ($realtime - address_time < (real'(mode % 10) - 0.5) * clk_ns) @(negedge clk);
+        #0.2;
+        answered = pending_done || hreadyout;
+        what = ctrl_write ? "CTRL write" : "CPL_DUP read";
+        if (answered) what = {what, " (answered)"};
+        $display("core reset: %s in flight, rst_n falls %0.2f ns after its address phase", what,
+                 $realtime - address_time);
+      end
+    end else if (mode == 2) begin
+      waited = 0;
+      do begin
+        @(negedge clk);
+        if (++waited > 5000) fail("no flit to cut with rst_n");
+      end while (!(dsp_valid && in_ready && cpl_ready));
+      #0.2;
     end else begin
       @(negedge clk);
       #0.2;
@@ -997,17 +1031,19 @@ module tsu_tb;
     end
     repeat (low_cycles) begin
       @(negedge clk);
-      if (pending_done) fail("AHB read finished while rst_n was low");
+      if (pending_done && !answered && mode != 2) fail("AHB transfer finished while rst_n was low");
     end
     extra_credits = 2;
     rst_n = 1;
     release_cycle = int'(cycle);
 
-    while (!pending_done) @(negedge clk);
-    if (burst_aborted || burst_error[0]) fail("AHB read held over the core reset failed");
-    if (burst_rdata[0] > (mode == 0 ? n_taken : n_done))
-      fail($sformatf("read held over the core reset returned %0d, not the value after it", burst_rdata[0]));
-    ahb_lock = 0;
+    if (mode != 2) begin
+      while (!pending_done) @(negedge clk);
+      if (burst_aborted || burst_error[0]) fail("AHB transfer held over the core reset failed");
+      if (!answered && burst_rdata[0] > (mode == 0 ? n_taken : (mode == 1 ? n_done : n_dup)))
+        fail($sformatf("read held over the core reset returned %0d, not the value after it", burst_rdata[0]));
+      ahb_lock = 0;
+    end
 
     repeat (20) @(negedge clk);
     ahb_read(REG_STATUS, value);
@@ -1025,6 +1061,14 @@ module tsu_tb;
       fail($sformatf("first completion taken at cycle %0d, cpl_ready rose at %0d", inject_cycle,
                      release_cycle + cpl_ready_rise));
     $display("core reset: in_ready rose %0d cycles and cpl_ready %0d cycles after release", in_ready_rise, cpl_ready_rise);
+
+    // A write answered before rst_n fell is undone by the reset.
+    if (ctrl_write) begin
+      ahb_read(REG_CTRL, value);
+      if (value != (answered ? 32'h3 : 32'h1))
+        fail($sformatf("CTRL %h after a write held over the core reset, expected %h", value, answered ? 3 : 1));
+      ahb_write(REG_CTRL, 32'h3);
+    end
   endtask
 
   task automatic fabric_reset(input int low_cycles, input int mode);
