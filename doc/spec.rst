@@ -144,7 +144,7 @@ The two clock domains are reset separately, and a reset of one leaves the other 
 
 - ``rst_n`` resets the whole core domain. Tasks in flight are dropped, counters clear, the credit count returns to ``DSP_CREDITS`` and the map is cleared over the next 256 cycles. The core reset also covers both cluster links. The dispatcher's credit side and the completion source are reset with ``rst_n``, so that no credit or completion from before the reset can arrive after it.
 - ``hresetn`` resets the AHB subordinate only. The registers are in the core domain and keep their values.
-- Both sides of the clock-domain crossing are reset when either reset is asserted. Each side takes the other domain's reset through its own synchronizer.
+- Both sides of the clock-domain crossing are reset when either reset is asserted. Each side takes the other domain's reset through its own synchronizer. The fabric side also takes ``rst_n`` through a synchronizer of its own in ``hclk`` (see AHB crossing and registers).
 
 Every reset is asserted asynchronously and released through a two-stage synchronizer. The flops behind ``in_ready``, ``cpl_ready`` and ``dsp_valid`` are cleared asynchronously by ``rst``, so that all three are low at the first ``clk`` edge after ``rst_n`` falls. Every other flop that is reset has a synchronous reset. No cluster link accepts a transfer while the logic behind it is in reset or while the map is being cleared. The AHB-Lite port serves transfers during the clear.
 
@@ -253,8 +253,8 @@ Microarchitecture
      - ``u_ahb``, ``u_csr``
      - AHB-Lite subordinate in ``hclk``, registers in ``clk``, handshake crossing
    * - ``tsu_reset_sync``
-     - ``u_core_reset``, ``u_fabric_reset``
-     - reset synchronizers
+     - ``u_core_reset``, ``u_fabric_reset``, ``u_core_reset_hclk``
+     - reset synchronizers, the last one taking ``rst_n`` into ``hclk``
 
 SRAMs, clock gates and synchronizers are used only through the wrappers ``tsu_sram_256x64``, ``tsu_sram_256x32``, ``tsu_clock_gate`` and ``tsu_sync``. Each SRAM wrapper holds the macro as ``u_macro``. Read data is valid in the cycle after the read and is undefined in any later cycle, so the reader registers what it needs in that cycle. The macros have no write mask.
 
@@ -593,7 +593,7 @@ AHB crossing and registers
 
 ``tsu_ahb`` in ``hclk`` and ``tsu_csr`` in ``clk`` talk through a four-phase request and acknowledge handshake with a two-flop synchronizer each way. The request carries ``{write, offset[11:2], wdata}`` and is held stable while the request is high. The reply carries the read data and is held while the acknowledge is high. The ``hclk`` side starts a request only once it sees the acknowledge low, and holds ``hreadyout`` low until the reply.
 
-Both sides of the crossing are reset when either domain resets. The core side uses ``rst`` combined with the synchronized fabric reset, and the fabric side the reverse. The AHB subordinate keeps a transfer that is waiting across a core reset and raises its request again once the crossing is out of reset. A read of a counter returns the value of one ``clk`` cycle, captured when the request reaches the core domain.
+Both sides of the crossing are reset when either domain resets. The core side uses ``rst`` combined with the synchronized fabric reset, and the fabric side the reverse. The fabric side also takes ``rst_n`` through ``u_core_reset_hclk``, whose output is asserted as soon as ``rst_n`` falls. It clears the request and stops an acknowledge already in the synchronizer from ending the transfer, because the core reset undoes that access. The AHB subordinate keeps a transfer that is waiting across a core reset and raises its request again once the crossing is out of reset. A read of a counter returns the value of one ``clk`` cycle, captured when the request reaches the core domain.
 
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1215,8 +1215,8 @@ The testbench runs and what each checks are given in the table below.
      - stale, duplicate and early completions, duplicate addresses
      - ``CPL_STALE``, ``CPL_EARLY``, ``CPL_DUP``, ``ERR_LOG`` and its clearing
    * - reset_core
-     - ``rst_n`` alone in mid-traffic and between the edges of a flit, then a descriptor and a completion in the first cycle they can be taken
-     - ready signals and ``dsp_valid`` low from the first edge of the reset through the 256-cycle clear, counters and credits back to reset values
+     - ``rst_n`` alone in mid-traffic and between the edges of a flit, then a descriptor and a completion in the first cycle they can be taken, and a ``CTRL`` write or ``CPL_DUP`` read in flight as ``rst_n`` falls 2 to 8 ``clk`` cycles after its address phase
+     - ready signals and ``dsp_valid`` low from the first edge of the reset through the 256-cycle clear, counters and credits back to reset values, the held transfer carried out after the reset (``CTRL`` reads the written value, the read returns the value after the reset)
    * - reset_fabric
      - ``hresetn`` alone in mid-transfer while tasks flow, then a transfer in the first cycle after the fabric reset ends
      - tasks unaffected, registers kept, the first transfer served

@@ -1144,6 +1144,12 @@ def reset_core(case):
     cut = case.task([(ref.WRITE, 0x6_2000_0000)])
     case.reset_core(6, cut, 2)
 
+    # AHB write and read in flight as rst_n falls
+    for cycles in range(2, 9):
+        for mode in (10 + cycles, 20 + cycles):
+            case.segment()
+            held = case.task([(ref.WRITE, 0x6_3000_0000 + 0x40 * mode)])
+            case.reset_core(6, held, mode)
     case.quiet(60)
     case.read_all()
     case.segment()

@@ -53,6 +53,7 @@ module tsu
   // RESETS
   logic rst;
   logic fabric_rst;
+  logic core_rst_hclk;
 
   tsu_reset_sync u_core_reset (
     .clk   (clk),
@@ -64,6 +65,12 @@ module tsu
     .clk   (hclk),
     .rst_n (hresetn),
     .rst   (fabric_rst)
+  );
+
+  tsu_reset_sync u_core_reset_hclk (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .rst   (core_rst_hclk)
   );
 
   // CONTROL AND STATUS
@@ -558,6 +565,7 @@ module tsu
   tsu_ahb u_ahb (
     .hclk             (hclk),
     .rst              (fabric_rst),
+    .core_rst         (core_rst_hclk),
     .core_link_rst    (core_link_rst),
     .fabric_link_rst  (fabric_link_rst),
     .hsel             (hsel),

@@ -2,6 +2,7 @@
 module tsu_ahb (
   input  logic        hclk,
   input  logic        rst,
+  input  logic        core_rst,         // core reset, asserted asynchronously on hclk
   input  logic        core_link_rst,    // core side of the crossing in reset, clk domain
   output logic        fabric_link_rst,  // fabric side of the crossing in reset
   input  logic        hsel,
@@ -41,7 +42,7 @@ module tsu_ahb (
     .q   (core_in_reset)
   );
 
-  assign link_clear = rst | core_in_reset;
+  assign link_clear = rst | core_rst | core_in_reset;
 
   always_ff @(posedge hclk) begin
     fabric_link_rst <= link_clear;
@@ -59,7 +60,9 @@ module tsu_ahb (
   assign start = hsel & hready & htrans[1];
   assign word = (hsize == 3'd2) & (haddr[1:0] == 2'b00);
 
-  assign done = req & ack_seen;
+  // core_rst holds done from the moment rst_n falls, because the core reset undoes an access whose
+  // acknowledge is still in the synchronizer. The transfer is made again after the reset.
+  assign done = req & ack_seen & !core_rst;
 
   always_ff @(posedge hclk) begin
     if (start & word & !pending) begin

@@ -36,7 +36,7 @@ output_ns = [0.0, 0.588]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer in clk and through its copy u_core_reset_hclk in hclk, which holds the AHB transfer"
 
 [[crossing]]
 scheme = "reset"
