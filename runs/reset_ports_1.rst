@@ -50,7 +50,7 @@ The ports mend is commit 7d497ef and the AHB mend 11048d7. The commands were the
 
 With both mends, ``make bench JOBS=4`` gives 16 of 16 items passed (425.17 Mtasks/s, intake latency 10, wake latency 9), and ``make revb-bench JOBS=4`` with the regenerated revision B case files gives the same. The reset_core run takes 1.1 s of simulation against 0.5 s before, and the twelve runs 25.1 s together.
 
-``make mutants JOBS=4`` on 11048d7 passed with 29 of 30 caught over all modules and 20 of 20 in control logic, with one set aside by rule. The one survivor is new with this draw::
+``make coverage JOBS=4`` on 247e9d5 passed (3 of 3 items). ``make mutants JOBS=4`` on 11048d7 passed with 29 of 30 caught over all modules and 20 of 20 in control logic, with one set aside by rule. The one survivor is new with this draw::
 
    note: survivor 16 (all): rtl/tsu_sync.sv:11: u_ahb.u_core_link_sync.first stuck at 0
 
@@ -61,4 +61,4 @@ Not checked
 
 - Synthesis, the four-state check and timing were not run on the mended RTL. The four-state check already samples all three ports after the release. The recovery and removal checks of the three new asynchronous clears, and the path from ``core_rst_hclk`` through ``done``, were not timed.
 - ``rst_n`` falling inside the setup window of the ``hclk`` edge that takes ``done`` is not covered by any test. The flops that take ``done`` can then resolve differently.
-- The crossings check runs only after layout and was not run. Coverage was not run.
+- The crossings check runs only after layout and was not run.

@@ -158,4 +158,4 @@ eco-b-17,4245d6c with eco/revb.patch (final-3's database; make signoff-b at 8f46
 signoff-17,4245d6c with eco/revb.patch (eco-b-17's final database; make signoff-b at 8f465a9 with e19c846's tests),revision B's sign-off: SIGNOFF FAIL; 26 passed; failed equiv and rtl (606 registers of banks 1 to 3 behind the release done: the short hold form); open slack: setup -0.006714 ns at SS on 2 of 49769 endpoints; hold +0.001397 ns; cells_added 148; cells_moved 0; bench 16/16 425.17; mutants pass,-0.0067,-0.013,0.0014,,0,21734.3,144685,revb_timing_2.rst
 views-5,4245d6c with eco/revb.patch (eco-b-17's final database; make views-one TSU_VIEWS_REVISION=B at 8f465a9),hand-off views of revision B: three view checks pass; LEF equal to revision A's; not usable since the database fails equivalence,,,,,,,,revb_timing_2.rst
 func-a-1,e19c846,revision A's lock design bench coverage and mutants with the new capacity case: all pass; bench 16/16 425.17; 50 mutants caught and 1 set aside,,,,,,,,revb_timing_2.rst
-func-a-2,11048d7,revision A and B benches and revision A mutants with the core reset cases: bench 16/16 425.17 in both revisions; mutants 29 of 30 and 20 of 20 caught; survivor 16 (u_core_link_sync.first stuck at 0),,,,,,,,reset_ports_1.rst
+func-a-2,11048d7,revision A and B benches and revision A mutants with the core reset cases: bench 16/16 425.17 in both revisions; coverage pass; mutants 29 of 30 and 20 of 20 caught; survivor 16 (u_core_link_sync.first stuck at 0),,,,,,,,reset_ports_1.rst
