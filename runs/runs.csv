@@ -159,3 +159,4 @@ signoff-17,4245d6c with eco/revb.patch (eco-b-17's final database; make signoff-
 views-5,4245d6c with eco/revb.patch (eco-b-17's final database; make views-one TSU_VIEWS_REVISION=B at 8f465a9),hand-off views of revision B: three view checks pass; LEF equal to revision A's; not usable since the database fails equivalence,,,,,,,,revb_timing_2.rst
 func-a-1,e19c846,revision A's lock design bench coverage and mutants with the new capacity case: all pass; bench 16/16 425.17; 50 mutants caught and 1 set aside,,,,,,,,revb_timing_2.rst
 bench-throughput-2,4143276,bench of revision A with the written-once pattern in the workload run: 14 of 16; workload 424.91 and stream 421.01 M tasks/s against 425.0; no figure,,,,,,,,throughput_2.rst
+func-a-2,11048d7,revision A and B benches and revision A mutants with the core reset cases: bench 16/16 425.17 in both revisions; coverage pass; mutants 29 of 30 and 20 of 20 caught; survivor 16 (u_core_link_sync.first stuck at 0),,,,,,,,reset_ports_1.rst
