@@ -47,9 +47,11 @@ read_sdc $::env(TSU_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Shift mode budgets scan_en from 0 ns after the mean clock arrival, so hold repair sees its paths to the SE pins
-# from that early end.
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival hclk] 0 [get_ports scan_en] -add_delay
+# from that early end. Only the early end is set: at the core period, a setup check on scan_en would send repair
+# after its 3,000 ps shift budget, which sign-off's shift mode times at its own period.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports scan_en] -add_delay
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # REPAIR
