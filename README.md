@@ -6,13 +6,9 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-14 (`6_final.odb`) without its supply grid and fill (`flow/final_image.tcl`, the script of `make final-image`, run on that database and scaled to 400 pixels with ImageMagick).
 
-**Status: release 1.0 is not signed off.** Revision A is signed off and revision B is not. Release 1.0 is the commit that the line *Release 1.0* at the end of this file names.
+**Status: release 1.0 is not signed off, and the current RTL is not signed off.** The RTL changed after the layouts below: in_ready, cpl_ready and dsp_valid are cleared asynchronously at the core reset, an AHB transfer in flight when rst_n falls is held through the core reset by a reset copy in hclk, and dispatch fetches the task ID of a woken slot so that every dependent is offered 9 cycles after its last input's completion (7c2efd5). The macro checks are derated by 10%, the outline counts the scan swap, and scan_en is timed in shift mode (4eae7ac, e332cbf; `runs/checks_2.rst`). The written-once reference pattern sustains 423.77 M tasks/s on revision A and 424.39 on revision B, under the 425.0 target (pending row `tsu*:goals:bench_mtasks_per_s`, `runs/throughput_2.rst`). Revision A of the current RTL is being laid out by `make signoff` and has no sign-off result yet; revision B's ECO has not been made on it.
 
-- **Revision A: SIGNOFF PASS** (28 passed, none open). signoff-14 is one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 35d1f55 with an empty build folder, on this machine (15 cores, 47 GB), started at 19:03:17 UTC and not moved forward while it ran: 3 h 35 min from the RTL to GDS, then 38 min of sign-off (`runs/signoff_14.rst`). Since 35d1f55 the commits change revision B's files, the order of `make signoff` (77af978, revision B after revision A's sign-off) and `flow/eco_timing.tcl` (52736a2, whose change leaves revision A's swap rounds as they were); no RTL, constraint or other script of revision A's stages changed, and revision A was not built again. Of our own checks, scan shift, four-state, SLVT share and utilization pass; clock insertion at SS (369.1 ps against 350) and clock slew at 19 pins inside the tree (none of them a register or macro clock pin) fail, and stand as pending rows after five tree constructions.
-- **Revision B: SIGNOFF FAIL** (signoff-17 at 8f465a9 on eco-b-17: 26 passed; failed: equiv, rtl; open: slack; `runs/revb_timing_2.rst`). Revision B's release port now holds every op while the free FIFO has no room (RTL patch, as the rename port), so the hold and done no longer wait for the new free: setup at SS went from -0.127 ns on 410 endpoints (signoff-15) to **-0.0067 ns on 2 endpoints** (bank 3's rename status bits 7 and 5), hold +0.0014 ns, 148 cells added, 0 moved, frozen, DRC, LVS, routing, bench, mutants (survivor 19 now caught on revision B) and gatesim pass. But equivalence failed in banks 1 to 3 (606 registers behind the release done): the patch's short hold `old hold | !free_ready` was right on every random pattern of the patch finder and not on every state. 6dbeccf restores eco-b-15's gated hold form (patch finder: 150 cells, 0 differing points); it has **not** been through the ECO stage or sign-off. eco-b-17 was one `make signoff-b` in signoff-14's build folder, not a clean checkout, and no single `make signoff` has built both revisions. views-5 (revision B's views of eco-b-17) must not be used.
-- Hand-off views: both revisions', by `make views-one` (views-3 for revision A, views-4 for revision B); revision B's views are of a database that is not signed off.
-
-The figures of revision A below are those of signoff-14 unless a row names another run; those of revision B in the table below are signoff-15's; signoff-17's are in the status line above and in `runs/revb_timing_2.rst`. `runs/runs.csv` names each run's commit.
+Every figure below is of the previous RTL (frozen at 4245d6c): revision A's signoff-14 (SIGNOFF PASS at 35d1f55) and revision B's signoff-15 and signoff-17 (SIGNOFF FAIL). They do not describe the current RTL, whose bench gives 16 of 16 runs passing with bench_mtasks_per_s = 423.77, an intake latency of 10 and a wake latency of 9 cycles.
 
 ## Targets and measured results
 
@@ -22,7 +18,7 @@ Revision A, from signoff-14 (clean checkout of 35d1f55, RTL frozen at 4245d6c) u
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | **+0.000879 ns** at SS by sign-off's extraction (+0.195 ns at TT, +0.268 ns at FF); +0.011 ns after placement; -0.066 ns on 408 endpoints after detailed routing, closed by the ECO stage's threshold swaps and routed repair | signoff-14 (place-16, route-7, eco-15) |
 | hold, 8 ps uncertainty | no negative slack | +0.005378 ns at FF, +0.0247 ns at SS | signoff-14 |
-| sustained rate, reference mix | at least 425.0 M tasks/s | 425.17 M tasks/s (lowest run 421.01), no margin: it is the intake's maximum at one descriptor every two cycles | signoff-14 (bench) |
+| sustained rate, reference mix | at least 425.0 M tasks/s | 425.17 M tasks/s on the recurring pattern alone; the written-once pattern was not in the workload run and read 421.01 in the stream run, so the target was **not met** | signoff-14 (bench) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | signoff-14 (bench) |
 | completion to dependent's dispatch | at most 9 cycles | 9 | signoff-14 (bench) |
 | cells | about 50,000 in the requirements, an estimate; planned 140,000 (the first synthesis at `VERSIONS` 768), at most 1.5 times that synthesized | 142,710 synthesized, 144,537 placed in the final database | signoff-14 (synth-20, final-3) |
