@@ -1197,6 +1197,11 @@ def reset_core(case):
             case.segment()
             held = case.task([(ref.WRITE, 0x6_3000_0000 + 0x40 * mode)])
             case.reset_core(6, held, mode)
+
+    # a read that starts in the reset, with the first clk edge late after the release
+    case.segment()
+    late = case.task([(ref.WRITE, 0x6_4000_0000)])
+    case.reset_core(24, late, 3)
     case.quiet(60)
     case.read_all()
     case.segment()
@@ -1977,6 +1982,35 @@ def throughput_review(case):
 def banks(case):
     rng = case.rng
     case.emit("INTAKE_MODE", 0)
+
+    # posted writes to one way of map bank 1, four in a row
+    # After reset, installs into empty sets alternate between the ways from way 0, so the odd lines
+    # go to way 1. A second writer hits them there while the first is held, and its four posted
+    # writes fill the buffer before the macro is free. The readers look the lines up after the
+    # buffer has drained, and still wait for the second writer once the first has completed.
+    lines = [line_at(1, 200 + k, 0x39_0000) for k in range(8)]
+    first = [case.task([(ref.WRITE, x) for x in lines[4 * k:4 * k + 4]], group=12, exec_cycles=4)
+             for k in range(2)]
+    case.offer()
+    case.wait_held(first[-1])
+    case.quiet(60)
+    second = case.task([(ref.WRITE, lines[k]) for k in range(1, 8, 2)], group=13, exec_cycles=4)
+    case.offer()
+    case.wait_held(second)
+    case.quiet(60)
+    readers = [case.task([(ref.READ, lines[k])], exec_cycles=4) for k in range(1, 8, 2)]
+    case.offer()
+    case.quiet(60)
+    case.open(12)
+    case.quiet(60)
+    for index in readers:
+        case.not_dispatched(index)
+    case.open(13)
+    for index in readers:
+        case.wait_dispatched(index)
+    case.close(12)
+    case.close(13)
+    case.quiet(60)
 
     # every set bit in every bank, with a held producer and the same tag one set away
     upper = 0x2A5_A5A5

@@ -162,6 +162,7 @@ module tsu_tb;
   // RUN SETUP
   string test_name;
   real clk_ns;
+  real clk_pause_ns;  // added once to a low phase of clk
   logic [319:0] cases [0:16383];
   int task_count;
   int merged_total;
@@ -950,6 +951,7 @@ module tsu_tb;
 
   // RESETS
   // Modes: 0 a read that starts in the reset, 1 a read cut at its data phase, 2 rst_n during a flit,
+  // 3 as 0 with the first clk edge 12 ns after rst_n rises, so the hclk side leaves reset first,
   // 10 + k a CTRL write and 20 + k a CPL_DUP read whose address phase is k clk cycles before rst_n falls.
   task automatic core_reset(input int low_cycles, input int next_task, input logic [11:0] tag, input int mode);
     logic [31:0] value;
@@ -1017,7 +1019,7 @@ module tsu_tb;
     inject_request = 1;
     inject_after_reset = 1;
 
-    if (mode == 0) begin
+    if (mode == 0 || mode == 3) begin
       repeat (4) @(negedge clk);
       ahb_acquire();
       burst_addr[0] = REG_TASKS_IN;
@@ -1037,12 +1039,13 @@ module tsu_tb;
     end
     extra_credits = 2;
     rst_n = 1;
+    if (mode == 3) clk_pause_ns = 12.0;
     release_cycle = int'(cycle);
 
     if (mode != 2) begin
       while (!pending_done) @(negedge clk);
       if (burst_aborted || burst_error[0]) fail("AHB transfer held over the core reset failed");
-      if (!answered && burst_rdata[0] > (mode == 0 ? n_taken : (mode == 1 ? n_done : n_dup)))
+      if (!answered && burst_rdata[0] > (mode == 0 || mode == 3 ? n_taken : (mode == 1 ? n_done : n_dup)))
         fail($sformatf("read held over the core reset returned %0d, not the value after it", burst_rdata[0]));
       ahb_lock = 0;
     end
@@ -1462,9 +1465,17 @@ module tsu_tb;
   initial begin : clocks
     clk = 0;
     hclk = 0;
+    clk_pause_ns = 0;
     if (!$value$plusargs("period_ns=%f", clk_ns)) clk_ns = 1.176;
     fork
-      forever #(clk_ns / 2.0) clk = ~clk;
+      forever begin
+        #(clk_ns / 2.0);
+        if (!clk && clk_pause_ns > 0) begin
+          #(clk_pause_ns);
+          clk_pause_ns = 0;
+        end
+        clk = ~clk;
+      end
       forever #(HCLK_NS / 2.0) hclk = ~hclk;
     join_none
   end
