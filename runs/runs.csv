@@ -161,3 +161,4 @@ func-a-1,e19c846,revision A's lock design bench coverage and mutants with the ne
 bench-throughput-2,4143276,bench of revision A with the written-once pattern in the workload run: 14 of 16; workload 424.91 and stream 421.01 M tasks/s against 425.0; no figure,,,,,,,,throughput_2.rst
 func-a-2,11048d7,revision A and B benches and revision A mutants with the core reset cases: bench 16/16 425.17 in both revisions; coverage pass; mutants 29 of 30 and 20 of 20 caught; survivor 16 (u_core_link_sync.first stuck at 0),,,,,,,,reset_ports_1.rst
 trial-1,de93bd5 with e332cbf's tree stage (make grt TSU_CORES=8 in a clean clone),trial of the restored checks on the previous RTL: macro checks 55 ps with -cell_check (50 without); start utilization 51.93% on the floorplan's own cells (estimate 51.91%); the utilization check fails at 55.2% on an upsized copy; tree stage 1403 hold buffers and -0.323 ns at scan_out[2]; shift mode scan_en +2.643 ns setup and +0.0206 ns hold at global route,-0.323,,0.0100,,,,,checks_2.rst
+func-a-3,9cb527f,revision A and B benches and revision A coverage and mutants with the cases for survivors 16 and 30: bench 16/16 423.77 (B 424.39); coverage 100 % lines and branches; mutants 30 of 30 and 20 of 20 caught,,,,,,,,mutants_4.rst
