@@ -243,7 +243,7 @@ These cases were found by the bench or by a probe of the RTL after the models ha
 Mutant survivors
 ----------------
 
-These cases came from mutants of the throughput change that no run caught (run records *Better tests for the surviving mutants* and, for T5, *A test of STATUS.IDLE for survivor 19*). Each is a fault that the bench could not see, so the fix is a bench case, and the RTL is unchanged. Results are from the runs named in those records.
+These cases came from mutants that no run caught (run records *Better tests for the surviving mutants*, *A test of STATUS.IDLE for survivor 19* for T5, and *Tests for survivors 16 and 30* for T6 and T7). Each is a fault that the bench could not see, so the fix is a bench case, and the RTL is unchanged. Results are from the runs named in those records.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +284,18 @@ These cases came from mutants of the throughput change that no run caught (run r
      - test gap
      - Plain writes with predecessors in banks 0 and 1 complete in bursts, so allocator half 0 falls behind and the queues still hold frees when the last slot goes idle. ``POOL_FREE`` is read right after the ``STATUS`` read that shows ``IDLE`` and must be full.
      - capacity
+     - fails on the mutant, passes on the RTL
+   * - T6
+     - The hclk side ignores ``core_link_rst`` and leaves its crossing reset with the hclk copy of the core reset. When the first ``clk`` edge after ``rst_n`` rises comes later than that, the core side waits for good for the hclk side's answer, and a transfer held over the reset never completes. Every reset case ran ``clk`` at its rated period.
+     - test gap
+     - A read starts while ``rst_n`` is low, and the testbench adds 12 ns to the low phase of ``clk`` in which ``rst_n`` rises. The read must complete.
+     - reset_core
+     - fails on the mutant, passes on the RTL
+   * - T7
+     - Entry 3 of map bank 1's posted-write buffer leaves with entry 2 when both hold way-1 writes, before it is written, so a later lookup finds the previous version. Installs into empty sets alternate between the ways, so the bench never filled the buffer with way-1 writes.
+     - test gap
+     - A held writer's four way-1 lines of bank 1 are written again in one task, the buffer drains, and readers of the lines must wait for the second writer after the first completes.
+     - banks
      - fails on the mutant, passes on the RTL
 
 
