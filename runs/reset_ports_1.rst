@@ -54,7 +54,7 @@ With both mends, ``make bench JOBS=4`` gives 16 of 16 items passed (425.17 Mtask
 
    note: survivor 16 (all): rtl/tsu_sync.sv:11: u_ahb.u_core_link_sync.first stuck at 0
 
-With it the fabric side never sees ``core_link_rst``. ``core_rst_hclk`` now clears the link from the fall of ``rst_n`` until two ``hclk`` edges after its rise, so the held transfer is still made once after the reset. Only the edge at which the request is raised again moves, by a few ``hclk`` cycles, and the interface fixes no such latency. Working through the reset orders by hand, we found no case within the interface that fails on it. No directed case was built or run against it, and it stays a survivor.
+With it the fabric side never sees ``core_link_rst``. ``core_rst_hclk`` clears the link from the fall of ``rst_n`` until two ``hclk`` edges after its rise, so the two differ only when the core domain is still in reset after that, which no case of this run reached. The reset_core case that catches it is in the run record *Tests for survivors 16 and 30*.
 
 Not checked
 -----------
