@@ -162,3 +162,8 @@ bench-throughput-2,4143276,bench of revision A with the written-once pattern in 
 func-a-2,11048d7,revision A and B benches and revision A mutants with the core reset cases: bench 16/16 425.17 in both revisions; coverage pass; mutants 29 of 30 and 20 of 20 caught; survivor 16 (u_core_link_sync.first stuck at 0),,,,,,,,reset_ports_1.rst
 trial-1,de93bd5 with e332cbf's tree stage (make grt TSU_CORES=8 in a clean clone),trial of the restored checks on the previous RTL: macro checks 55 ps with -cell_check (50 without); start utilization 51.93% on the floorplan's own cells (estimate 51.91%); the utilization check fails at 55.2% on an upsized copy; tree stage 1403 hold buffers and -0.323 ns at scan_out[2]; shift mode scan_en +2.643 ns setup and +0.0206 ns hold at global route,-0.323,,0.0100,,,,,checks_2.rst
 func-a-3,9cb527f,revision A and B benches and revision A coverage and mutants with the cases for survivors 16 and 30: bench 16/16 423.77 (B 424.39); coverage 100 % lines and branches; mutants 30 of 30 and 20 of 20 caught,,,,,,,,mutants_4.rst
+synth-21,7c2efd5 (signoff-18: make signoff TSU_CORES=12 JOBS=8 in a clean clone of e332cbf),synthesis of the mended RTL: 23744 flops; revision B's synthesis beside it passed,,,,,,19171.0,145665,signoff_18.rst
+place-17,7c2efd5 (signoff-18),floorplan and placement: core 198.720 x 317.520 um; die 65346 um2; plan check start 0.520,-0.0406,-0.192,,,,,,signoff_18.rst
+cts-18,7c2efd5 (signoff-18),clock tree and repair: 1569 hold buffers; setup misses on the scan chain end nets (scan_out[0]) and 531 endpoints,-0.383,-18.55,0.0074,,,,,signoff_18.rst
+grt-17,7c2efd5 (signoff-18),global route and repair: 257 slew buffers in 97 nets; 241 hold buffers; 32.33% usage,0.000676,0.0,0.0100,none,,,148079,signoff_18.rst
+route-8,7c2efd5 (signoff-18),detailed route: 0 violations after 9 passes; 1 h 52 min; peak 29.1 GB,,,,,0,,,signoff_18.rst
