@@ -60,6 +60,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - the sustained rate on the written-once pattern: 423.77 M tasks/s on revision A and 424.39 on revision B against 425.0 (pending row `tsu*:goals:bench_mtasks_per_s`). Renames ahead of clears in map M0, tried in a copy, reached 425.0 on 3 of 9 draws, and a 12-entry VST macro FIFO on 5 of 9, so a mend has to cover the map's clear order and the VST rename port's hold together (`runs/throughput_2.rst`);
 - revision A's layout and sign-off on the current RTL: signoff-18 is running (state above); setup, hold, slew, DRC, LVS, IR drop, equivalence, crossings with the new hclk reset copy, gate simulation and power have no figure on the current RTL yet;
 - clock insertion and clock slew inside the tree: the pending rows `clock_tree` and `clock_slew` give signoff-14's figures on the previous layout (369.1 ps at SS against 350; 19 tree pins over 60 ps); on signoff-18's global route database the estimate reads 439.2 ps and 97 pins, to be measured again on its extraction;
+- a walk read that misses the VST row buffer adds a cycle, so a dependent whose producer's row was taken as a victim would be offered after 10 cycles; no case made such a miss happen (up to 128 two-write tasks between the push and the completion, `runs/wake_latency_1.rst`), and the specification's latency table assumes a hit;
 - revision B on the current RTL: its ECO has not been made on the new revision A database, so it has no layout or sign-off; `make signoff-b` in the build folder of a finished `make signoff` does it. The pending row `tsu_revb:slack` still describes signoff-17 of the previous RTL;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the hand-off views of the current RTL are not built, and the integration notes still give the previous layout's figures;
