@@ -37,9 +37,13 @@ Stages
      - route-8
      - 05:32
      - violations after each pass 83,490, 19,360, 16,588, 716, 17, 2, 1, 1 and 0; 1 h 52 min; peak 29.1 GB
-   * - ECO stage, fill, GDS, sign-off, own checks, revision B
-     - eco-16, final-4
+   * - ECO stage
+     - eco-16
      - running
+     - on the extraction of the routed database: setup -0.055 ns at SS (TNS -5.363 ns), hold -0.002 ns at SS and -0.008 ns at FF, +0.278 ns of setup at FF; no net with a routing marker; threshold swap rounds on 314, 140, 82 and 45 endpoints (65, 26, 11 and 9 cells) by 06:01 UTC
+   * - fill, GDS, sign-off, own checks, revision B
+     - final-4
+     - not started
      - not finished when this record was written
 
 Notes
