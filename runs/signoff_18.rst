@@ -40,7 +40,7 @@ Stages
    * - ECO stage
      - eco-16
      - running
-     - on the extraction of the routed database: setup -0.055 ns at SS (TNS -5.363 ns), hold -0.002 ns at SS and -0.008 ns at FF, +0.278 ns of setup at FF; no net with a routing marker; threshold swap rounds on 314, 140, 82 and 45 endpoints (65, 26, 11 and 9 cells) by 06:01 UTC
+     - on the extraction of the routed database: setup -0.055 ns at SS (TNS -5.363 ns), hold -0.002 ns at SS and -0.008 ns at FF, +0.278 ns of setup at FF; no net with a routing marker; threshold swap rounds on 314, 140, 82, 45, 38, 6, 5, 4, 4, 3 and 3 endpoints (65, 26, 11, 9, 6, 3, 2, 1, 1, 1 and 1 cells) by 06:31 UTC, about 5 minutes a round; from round 8 on each round swaps a single cell, so the last few endpoints need more than a threshold swap
    * - fill, GDS, sign-off, own checks, revision B
      - final-4
      - not started
@@ -56,5 +56,5 @@ The four-state check passes on synth-21's netlist (``make check-xprop-synth``: 6
 Not yet run
 -----------
 
-The ECO stage, fill and GDS, sign-off, our own checks on the final database and revision B's ECO stage had not finished when this record was written.
+The ECO stage, fill and GDS, sign-off, our own checks on the final database and revision B's ECO stage had not finished when this record was written. At one cell a round the setup swaps could run to the stage's limit of 24 rounds before the hold rounds and the routed repair, so no verdict could come within the session. The next step is to read the last endpoints' paths on the extraction (they were not printed by the stage) rather than to run the rounds again.
 

@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's routed database of signoff-18 (`5_3_fillcell.odb`, after detailed routing and before the ECO stage), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: release 1.0 is not signed off, and neither revision of the current RTL is signed off.** signoff-18, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of e332cbf (RTL of 7c2efd5), had passed synthesis, floorplan, placement, the clock tree and global routing and detailed routing (0 violations after 9 passes, at 05:32 UTC), and was in its ECO stage when this file was last written, so revision A of the current RTL has no sign-off verdict yet; the figures below are of the stages it had finished. Revision B's ECO has not been made on it. The figures from signoff-14 of the previous RTL (SIGNOFF PASS for revision A) no longer describe the design and stand only in `runs/signoff_14.rst`.
+**Status: release 1.0 is not signed off, and neither revision of the current RTL is signed off.** signoff-18, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of e332cbf (RTL of 7c2efd5), had passed synthesis, floorplan, placement, the clock tree and global routing and detailed routing (0 violations after 9 passes, at 05:32 UTC), and was in its ECO stage when this file was last written (extraction of the routed database: setup -0.055 ns at SS, hold -0.008 ns at FF; threshold swaps down to 3 endpoints after 11 rounds, one cell a round from round 8, at 06:31 UTC), so revision A of the current RTL has no sign-off verdict yet; the figures below are of the stages it had finished. Revision B's ECO has not been made on it. The figures from signoff-14 of the previous RTL (SIGNOFF PASS for revision A) no longer describe the design and stand only in `runs/signoff_14.rst`.
 
 The current RTL mends three faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -23,8 +23,8 @@ Revision A of the current RTL, from signoff-18's stages to detailed routing (`ru
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | -0.0406 ns at SS after placement (TNS -0.192 ns); +0.000676 ns at global route after repair, by the global route estimate; no routed or extracted figure yet | place-17, grt-17 |
-| hold, 8 ps uncertainty | no negative slack | +0.0100 ns at global route (repair margin 10 ps); no extracted figure yet | grt-17 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | -0.0406 ns at SS after placement (TNS -0.192 ns); +0.000676 ns at global route after repair, by the global route estimate; -0.055 ns at SS (TNS -5.363 ns) on the extraction of the routed database, 3 endpoints left after 11 swap rounds of the ECO stage, not finished | place-17, grt-17, eco-16 (running) |
+| hold, 8 ps uncertainty | no negative slack | +0.0100 ns at global route; -0.008 ns at FF and -0.002 ns at SS on the extraction of the routed database, before the ECO stage's hold rounds | grt-17, eco-16 (running) |
 | sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | **423.77 M tasks/s, missed**: the written-once half of the workload run (recurring half 425.17; revision B 424.39); the stream run's written-once pattern reads 423.67 | bench at dda95f1 (`make bench`) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench at dda95f1 |
 | completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, with the dependent not the last task loaded and with two wake events of one slot in one cycle | bench at dda95f1 |
