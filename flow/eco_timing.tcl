@@ -181,13 +181,25 @@ proc swap_round {check} {
 # stage can start another session on it (flow/eco_b.mk); the hold rounds then wait for a session whose setup
 # rounds end by themselves.
 set session_rounds [swap_setting TSU_ECO_SWAP_SESSION 24]
+# In the session ahead of the routed repair (no TSU_ECO_SWAP_IN), the setup rounds end after two rounds in a
+# row that swap a single cell each, and the routed repair's repair_timing sizes and buffers what they leave.
+# In eco-16 rounds 8 to 11 swapped one cell each on 4 to 3 endpoints, at about 5 minutes a round, so the
+# limit of 24 rounds would have taken over an hour more. The sessions after a splice keep every round
+# (TSU_ECO_SWAP_TAIL 0), since nothing follows them.
+set swap_tail [swap_setting TSU_ECO_SWAP_TAIL [expr {[env_var_exists_and_non_empty TSU_ECO_SWAP_IN] ? 0 : 2}]]
 file delete -force $::env(RESULTS_DIR)/5_4_eco_swap_more.txt
 set more 0
 foreach check {setup hold} {
+  set single 0
   for {set round 1} {$round <= 24} {incr round} {
     lassign [swap_round $check] ends swapped
     puts "eco $check round $round: $ends endpoints, $swapped cells swapped"
     if {$swapped == 0} {
+      break
+    }
+    set single [expr {$swapped == 1 ? $single + 1 : 0}]
+    if {$check eq "setup" && $swap_tail > 0 && $single >= $swap_tail} {
+      puts "eco setup rounds ended after $single rounds of one cell each; the routed repair takes the rest"
       break
     }
     if {$round >= $session_rounds && $session_rounds < 24} {
@@ -210,5 +222,12 @@ if {[unrouted_nets $block] != $unrouted} {
 set setup_left [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 puts "eco endpoints left: setup $setup_left, hold $hold_left"
+# The paths of the endpoints left, at most ten a check, so that the log says what the swaps could not reach.
+if {$setup_left > 0} {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
+}
+if {$hold_left > 0} {
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
+}
 check_wires $block
 orfs_write_db $::env(RESULTS_DIR)/$swap_out
