@@ -44,6 +44,20 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "fabric reset pin, asserted asynchronously and released through the fabric reset synchronizer"
 
+# Shift mode leaves scan_en free, so the reset pins' paths are searched in that mode too. No test bypass
+# exists, and the same synchronizers take both resets in every mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "core reset pin in shift mode, through the same two synchronizers as in functional use"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "fabric reset pin in shift mode, through the same synchronizer as in functional use"
+
 # AHB HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
