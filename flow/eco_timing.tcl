@@ -67,7 +67,25 @@ foreach corner {slow fast} {
 }
 report_slack before
 
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+# SLEW MISSES
+# Sessions after a splice also swap the driver of each pin over its slew limit to a faster flavor, since
+# no sizing follows them: signoff-19 found one pin at 0.3203 ns against 0.32, at the end of a BUFx6f_L net
+# with 34 loads. The session ahead of the routed repair leaves slews to repair_design there.
+set slew_swaps [env_var_exists_and_non_empty TSU_ECO_SWAP_IN]
+proc slew_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators -max_count 100000 -digits 4}
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+set slew_count [expr {$slew_swaps ? [llength [slew_violators]] : 0}]
+puts "eco before slew_violations $slew_count"
+
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $slew_count == 0} {
   puts "eco nothing to repair"
   check_wires $block
   orfs_write_db $::env(RESULTS_DIR)/$swap_out
@@ -213,6 +231,58 @@ foreach check {setup hold} {
     close $file
     break
   }
+}
+
+# A driver is swapped where hold at its output keeps the setup rounds' reserve of 15 ps, at most four
+# rounds, each reading the extraction again.
+for {set round 1} {$slew_swaps && $round <= 4} {incr round} {
+  set db [ord::get_db]
+  set chosen [dict create]
+  set names [slew_violators]
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $cell -> base flavor] || $flavor eq "SL" || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $base]} {
+        continue
+      }
+      set driver [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $driver] != 1 || [get_property $driver slack_min] < 15.0} {
+        continue
+      }
+      set master [$db findMaster "${base}_ASAP7_75t_[dict get {R L L SL} $flavor]"]
+      if {$master ne "NULL"} {
+        dict set chosen $inst $master
+      }
+    }
+  }
+  puts "eco slew round $round: [llength $names] pins, [dict size $chosen] drivers swapped"
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  dict for {inst master} $chosen {
+    $inst swapMaster $master
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+}
+if {$slew_swaps} {
+  puts "eco after slew_violations [llength [slew_violators]]"
 }
 
 report_slack after
