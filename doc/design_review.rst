@@ -351,13 +351,13 @@ No case failed on the RTL. Four rows were left without a functional fault: V5 an
      - moderate
      - Write a fresh row back only when no row is clean or empty (no victim), or correct the specification and the macro activity of the power estimate.
      - monitor on the workload and stream runs
-     - fixed (text): the specification now says that fresh rows reach the macro in cycles without a read once the buffer is full; the power estimate takes a fixed power for each macro, which does not change
+     - fixed (RTL): a fresh row now goes back only when no row is clean or empty, because pushes that hit no longer read the macro and the write-backs in those cycles would otherwise clean fresh rows that are then taken as victims before their push (run record *Written-once rate at the VST macro FIFO*); the power estimate takes a fixed power for each macro, which does not change
    * - V7
      - The read stage reads the macro again while its wake or predecessor output is full, and an op at the FIFO head on the stage's row must then wait (``head_blocked``). Only case M1 can put such an op there: the stage holds a read-write's row read, its new version has been freed, granted again, and its new fresh row reaches the head, which could be written back before the stage reads the row again. Over the 12 runs the stage read again once (readwrite, bank 0) and ``head_blocked`` was never 1 with an op at the head. The pipeline model does not reach case M1, so neither the models nor the bench check this rule.
      - low
      - None in the RTL. The case does not need a long hold of the predecessor queue. The row read can wait in the FIFO behind walk reads while N is freed, granted to a writer that waits for the bank's last version and renamed, and the fresh row then joins the FIFO right behind the read. The hold is not what keeps the read right, though. A write-back takes the macro only in a cycle in which the stage does not read again, and the stage finishes in every such cycle, so no row can reach the macro between the stage's first read and its last.
      - review (case V7 and case V7 with a held predecessor queue, every bank, both revisions), monitor
-     - closed: in every bank of both revisions the new grant's fresh row waits at the head for two cycles, the first while the stage reads again with the predecessor queue full. The review run fails on a copy of the VST bank whose stage does not read again for a read-write (``POOL_FREE`` 767) and passes on one with ``head_blocked`` tied to 0, as do the other 11 runs (run record *Read stage hold*). The second case keeps the queue full for two cycles behind the fresh row with the free FIFO full, and the review run then fails on a copy whose waiting stage lets a write-back go first and has no hold (``POOL_FREE`` 767 in both revisions). On revision A it passes with either change alone (run record *Review case V7 with a held predecessor queue*)
+     - closed: in every bank of both revisions the new grant's fresh row waits at the head for two cycles, the first while the stage reads again with the predecessor queue full. The review run fails on a copy of the VST bank whose stage does not read again for a read-write (``POOL_FREE`` 767) and passes on one with ``head_blocked`` tied to 0, as do the other 11 runs (run record *Read stage hold*). The second case keeps the queue full for two cycles behind the fresh row with the free FIFO full, and the review run then fails on a copy whose waiting stage lets a write-back go first and has no hold (``POOL_FREE`` 767 in both revisions). On revision A it passes with either change alone (run record *Review case V7 with a held predecessor queue*). Since fresh rows can go into the row buffer beside the head op (run record *Written-once rate at the VST macro FIFO*), the fresh row still joins the FIFO behind the queued read, but it no longer reaches the head while the stage reads again, and no run of revision A holds an op with ``head_blocked`` (revision B was not traced); the copies above were not run again
    * - V8
      - The specification says that the rename port waits a cycle when both ports name one version. The RTL holds it while the release port is active on that row, which is longer when the release port holds for the free FIFO or for room in the macro FIFO.
      - low

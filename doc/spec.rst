@@ -493,10 +493,18 @@ Operations from both ports enter a FIFO of 8 and are carried out in order, at mo
 The operation at the head of the FIFO is carried out as follows:
 
 - A fresh row needs no read. It overwrites its row on a hit and otherwise takes a victim, and the row becomes valid, dirty and fresh. It waits while there is no victim.
-- A push that hits updates its row in the buffer. It waits in a cycle in which a row is written back, because the write-back and the head share one row select. A push that misses reads the macro into a victim and is carried out in the next cycle from the macro data, so it spends two cycles at the head. The row is dirty and no longer fresh.
+- A push that hits updates its row in the buffer. A push that misses reads the macro into a victim in the cycle after its lookup and is carried out in the cycle after that from the macro data, so it spends three cycles at the head. The row is dirty and no longer fresh.
 - A row read that hits is carried out from the buffer. A row read that misses bypasses the buffer: it reads the macro, leaves the FIFO in that cycle and is carried out in the next cycle from the macro data by the read stage, without taking a victim or writing the buffer.
 
-A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. The macro is read for the head operation whenever it may need its row, hit or not, so the macro's inputs do not wait for the lookup. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when all 16 rows are valid. Fresh rows therefore go to the macro last. Once the 16 rows are valid, which is the case in steady state because a write-back leaves a clean valid row, a fresh row can be written back in any cycle without a macro read, so in the workload run most fresh rows do reach the macro, in cycles that no read needs (bank 0 wrote back 1,948 of its 2,240 fresh rows while they were still fresh, row V6 of the design review). The rate does not depend on it.
+A fresh row takes a turn at the head only when it cannot go straight into the buffer. In the cycle in which it would join the FIFO, it is written into its row or a victim instead, as at the head, and takes no FIFO entry, when all of these hold:
+
+- the head operation is a row read, or a push that has neither hit a clean row nor missed in an earlier cycle, so the head writes no row that could be the victim,
+- no operation in the FIFO names the fresh row's row,
+- the row hits in the buffer or a victim is free.
+
+The rename port's room check still counts such a fresh row as joining the FIFO. A read in the read stage needs no such check, because it reads the macro, and no row is written back while the stage still has to read again. In the written-once pattern each bank gets a fresh row, a push, a walk read and a retire read for every version, four operations in the four cycles in which it takes one version, so a FIFO that carries out one operation a cycle would have no margin left.
+
+A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. A row read at the head reads the macro whether it hits or not, so the macro's inputs do not wait for the lookup. A push reads the macro only after its lookup has missed, which leaves the cycles of pushes that hit to write-backs. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when no row is clean or empty. A fresh row therefore goes to the macro only when a victim is needed and every other dirty row has gone back. Written back earlier, it would be taken as a victim before its push, and the push would miss. The write-back and a push that hits each have their own row select, so they can share a cycle.
 
 The read stage holds one row read. It is carried out in the cycle after its macro read when the wake event register and the predecessor queue can take what it sends. Otherwise the read stage reads the macro again in that cycle, which it does whenever its wake or predecessor output is full at the start of the cycle, and tries again in the next. While the read stage holds a read, a row read at the head waits unless it misses and the read stage finishes in that cycle, an operation at the head on the read stage's row waits, and the head's macro read waits whenever the read stage reads again. A row read that misses finds the latest row in the macro, because a victim is always clean and every operation ahead of it that changes a row has been carried out in the buffer.
 
@@ -505,7 +513,7 @@ The read stage holds one row read. It is carried out in the cycle after its macr
 
 A push that is sent before a walk's row read is on the chain when it is walked. A read renamed after the release port set ``ready`` does not push. So no waiter is missed, whichever order the read and the completion take.
 
-A read-write's new version N can be freed in the same cycle in which its row read is queued, when the next writer of the address completed first (in revision B, when that writer has only superseded it). The read still carries the predecessor's ``REL_PRED``, because the free leaves N's row in place, and every later op on that row (the new row of the next grant of N, and pushes on it) joins the FIFO behind the read. A walk read needs waiters, which hold consumers, and a retire read holds ``ret``, so neither version can be freed while its read is queued. The bank asserts both facts in simulation: no version is freed while a walk or retire read of it is queued, and no dirty row leaves the row buffer before its write-back.
+A read-write's new version N can be freed in the same cycle in which its row read is queued, when the next writer of the address completed first (in revision B, when that writer has only superseded it). The read still carries the predecessor's ``REL_PRED``, because the free leaves N's row in place, and every later op on that row (the new row of the next grant of N, and pushes on it) joins the FIFO behind the read. A walk read needs waiters, which hold consumers, and a retire read holds ``ret``, so neither version can be freed while its read is queued. The bank asserts both facts in simulation: no version is freed while a walk or retire read of it is queued, and no dirty row leaves the row buffer before its write-back. It also asserts that a fresh row that goes straight into the buffer shares its cycle with no operation on its row that joins the FIFO, and no row with the head operation.
 
 Allocator
 ~~~~~~~~~
@@ -1153,7 +1161,7 @@ The models leave out the fresh row as an operation of the macro FIFO (see above)
 What the models found, and what it means for the RTL:
 
 - Revision B must gate the next-writer-done event so that it neither tests nor updates the predecessor. Without the gate the predecessor can already be free and granted again.
-- A read-write's new version can be freed while its row read is still queued (review case M1), and that read carries the predecessor's release. The RTL frees the version and keeps its row, and both models pass with the row kept and the version's next row held behind the read. When the next row may overtake the read, the message model fails. So the RTL depends on a new row joining the macro FIFO behind every queued row read of its version. The read stage also holds back any operation on its row, but the RTL does not depend on that hold, because no write-back takes the macro while the stage still has to read again. The pipeline model does not reach the case at its size. In the bench the readwrite run reaches it three times with five operations in the FIFO ahead of the read, the review run's case M1 with one (its read then hits the buffer), and case V7 with seven, after which the fresh row of the version's next grant waits at the head while the stage reads the old row again; an assertion in the VST bank fails if a version is freed while a walk or retire row read of it is queued.
+- A read-write's new version can be freed while its row read is still queued (review case M1), and that read carries the predecessor's release. The RTL frees the version and keeps its row, and both models pass with the row kept and the version's next row held behind the read. When the next row may overtake the read, the message model fails. So the RTL depends on a new row joining the macro FIFO behind every queued row read of its version. The read stage also holds back any operation on its row, but the RTL does not depend on that hold, because no write-back takes the macro while the stage still has to read again. The pipeline model does not reach the case at its size. In the bench the readwrite run reaches it three times and the review run 13 times (case M1 and both V7 cases in every bank, and once more in bank 1). In both V7 cases the fresh row of the version's next grant finds the read still queued and joins the FIFO behind it. It no longer reaches the head while the read stage reads the old row again, since fresh rows can go into the row buffer beside the head operation. An assertion in the VST bank fails if a version is freed while a walk or retire row read of it is queued.
 - Retire credits that hold the release port deadlock with a read held at 15 consumers in the VST rename port. The RTL therefore checks the consumer capacity in map M1, where a read at 15 consumers is replayed and clears pass it, and its release port holds for a credit. The pipeline model was written with the capacity check in the VST.
 - A posted write must not drain under an op that M1 holds on old data. The RTL replays a held op from M0 with a fresh read, so it does not hold old data. With the rename port's wait behind a release, the contract variant now fails first as a read of the version that the clear's recheck frees.
 - The map clear that reads no macro (the RTL's) is not in the models. They check the clear that reads the entry, followed by the recheck.
@@ -1190,7 +1198,7 @@ The cycle model measures the bank, port and queue occupancy of the contract at 1
 
 The six changes are: both release operations of a plain write in one lane slot, two posted writes a cycle (one per way) with installs alternating between empty ways, retire credits with the consumer capacity check moved into map M1, a 16-row VST row buffer that writes new rows back last, and row reads that bypass the row buffer. The RTL has all six, with the balanced ways, the two posted writes and a clear without a macro read from before, and the other four as described in this specification (*Throughput change*, in ``runs/``, gives the cycle model runs and the bench figures). Without them the RTL reached 0.42 to 0.44 tasks per cycle (359 to 376 M tasks/s in the bench), and its VST row pipeline was the binding resource, because row buffer hits were about 8% and each miss cost a cycle at the head of the macro op FIFO.
 
-The RTL's macro pipeline differs from the cycle model's in two ways that the model does not measure. A push that misses spends two cycles at the head of the FIFO, where the model overlaps it with the next operation, and the fresh row of a new version is an operation of the FIFO, where the model writes it into the row buffer at rename.
+The RTL's macro pipeline differs from the cycle model's in two ways that the model does not measure. A push that misses spends three cycles at the head of the FIFO, where the model overlaps it with the next operation, and the fresh row of a new version takes a turn at the head when it cannot go into the row buffer beside the head operation, where the model always writes it into the row buffer at rename.
 
 Verification plan
 -----------------

@@ -489,6 +489,25 @@ module tsu_vst_bank
   assign first_op = new_read_valid ? new_read_op : (new_push_valid ? new_push_op : new_fresh_op);
   assign second_op = (new_read_valid & new_push_valid) ? new_push_op : new_fresh_op;
 
+  // A fresh row that goes straight into the row buffer takes no entry. It is
+  // the last op of its cycle, so it is still written behind the others and
+  // the tail steps back over it, and the entry enables do not wait for that
+  // decision.
+  logic                  fresh_direct;
+  logic [FIFO_DEPTH-1:0] tail_moved;
+
+  always_comb begin
+    if (all_three) begin
+      tail_moved = rotate(fifo_tail, 3);
+    end else if (at_least_two) begin
+      tail_moved = rotate(fifo_tail, 2);
+    end else if (at_least_one) begin
+      tail_moved = rotate(fifo_tail, 1);
+    end else begin
+      tail_moved = fifo_tail;
+    end
+  end
+
   // Room counts the ops still waiting to join.
   assign fifo_empty = fifo_count == 4'd0;
   assign fifo_used = fifo_count + {3'b0, new_read_valid} + {3'b0, new_push_valid} + {3'b0, new_fresh_valid};
@@ -530,14 +549,8 @@ module tsu_vst_bank
       fifo_count <= '0;
     end else begin
       fifo_head <= fifo_pop ? rotate(fifo_head, 1) : fifo_head;
-      fifo_count <= fifo_used - {3'b0, fifo_pop};
-      if (all_three) begin
-        fifo_tail <= rotate(fifo_tail, 3);
-      end else if (at_least_two) begin
-        fifo_tail <= rotate(fifo_tail, 2);
-      end else if (at_least_one) begin
-        fifo_tail <= rotate(fifo_tail, 1);
-      end
+      fifo_count <= fifo_used - {3'b0, fifo_pop} - {3'b0, fresh_direct};
+      fifo_tail <= fresh_direct ? rotate(tail_moved, FIFO_DEPTH - 1) : tail_moved;
     end
   end
 
@@ -895,7 +908,8 @@ module tsu_vst_bank
   logic [ROWS-1:0]        match;
   logic                   hit;
   logic [31:0]            hit_data;
-  logic [ROWS-1:0]        data_select;
+  logic [31:0]            writeback_data;
+  logic                   push_missed;       // the head push missed and reads the macro next
   logic [31:0]            row_data;
   logic                   have_row;
   logic [ROWS-1:0]        spare;
@@ -915,6 +929,9 @@ module tsu_vst_bank
   logic [ROWS-1:0]        now_ready;
   logic [31:0]            pushed_row;
   logic [31:0]            fresh_row;
+  logic [7:0]             direct_row;
+  logic [31:0]            direct_data;
+  logic [ROWS-1:0]        direct_entry;
   logic                   wake_needed;
   logic                   pred_needed;
   logic                   clear_needed;
@@ -991,20 +1008,20 @@ module tsu_vst_bank
   assign head_blocked = stage_valid & (stage_row == head_row);
 
   // lookup
-  // A write-back and a head op that uses its buffered row never share a
-  // cycle, so both read the rows through one select.
   always_comb begin
     for (int i = 0; i < ROWS; i++) begin
       match[i] = buffer_valid[i] & (buffer_index[i] == head_row);
     end
   end
 
-  assign data_select = writeback_found ? writeback : match;
-
+  // A push that hits and a write-back share a cycle, so each has its own
+  // row select.
   always_comb begin
     hit_data = '0;
+    writeback_data = '0;
     for (int i = 0; i < ROWS; i++) begin
-      hit_data = hit_data | ({32{data_select[i]}} & buffer_data[i]);
+      hit_data = hit_data | ({32{match[i]}} & buffer_data[i]);
+      writeback_data = writeback_data | ({32{writeback[i]}} & buffer_data[i]);
     end
   end
 
@@ -1033,10 +1050,12 @@ module tsu_vst_bank
   assign clear_needed = head_data[1];
   assign pred_needed = head_data[0] & row_data[23];
 
-  // The macro is read whenever the head op may need its row, hit or not, so
-  // the macro's inputs do not wait for the lookup. Only a push takes a
-  // victim, and a row read that misses goes to the read stage.
-  assign read_possible = !stage_reread & !fill & !head_blocked & (head_push & victim_found | head_read);
+  // A row read at the head reads the macro whether it hits or not, so the
+  // macro's inputs do not wait for the lookup. A push usually hits, so it
+  // reads the macro only in the cycle after its lookup missed, and leaves
+  // the macro to write-backs meanwhile. Only a push takes a victim, and a row
+  // read that misses goes to the read stage.
+  assign read_possible = !stage_reread & !fill & !head_blocked & (head_push & push_missed & victim_found | head_read);
 
   always_comb begin
     step_done = 1'b0;
@@ -1057,7 +1076,7 @@ module tsu_vst_bank
       read_issue = read_possible;
       allocate = read_possible;
     end else if (head_push) begin
-      step_done = !head_blocked & (fill | !writeback_found);
+      step_done = !head_blocked;
       row_write = step_done;
     end else if (head_read & hit) begin
       head_finish = !stage_valid & (!wake_needed | wake_room) & (!pred_needed | pred_room);
@@ -1070,8 +1089,48 @@ module tsu_vst_bank
 
   assign fifo_pop = step_done;
 
+  // FRESH ROWS BESIDE THE HEAD OP
+
+  // A new fresh row goes straight into the row buffer, without a turn at the
+  // head, in a cycle in which the head op cannot write the victim: a row
+  // read, which writes no row, or a push that neither hit a clean row nor
+  // missed in an earlier cycle. The fresh row joins the FIFO as before when
+  // an op queued ahead of it names its row (the read of a read-write's freed
+  // version), so the ops on one row stay in order. A read in the read stage
+  // needs no such check, because it reads the macro, and no row is written
+  // back while the stage still has to read again.
+  logic [FIFO_DEPTH-1:0] fifo_occupied;
+  logic                  fresh_behind;
+  logic [ROWS-1:0]       direct_match;
+  logic                  direct_hit;
+  logic                  beside_push;
+
+  assign direct_row = new_fresh_op[26:19];
+  assign direct_data = {new_fresh_op[7:0], new_fresh_op[8], new_fresh_op[18:9], 13'b0};
+
+  always_comb begin
+    fifo_occupied = '0;
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      fifo_occupied = fifo_occupied | ({FIFO_DEPTH{4'(k) < fifo_count}} & rotate(fifo_head, k));
+    end
+    fresh_behind = 1'b0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      fresh_behind = fresh_behind | fifo_occupied[i] & (fifo_row[i] == direct_row);
+    end
+    for (int i = 0; i < ROWS; i++) begin
+      direct_match[i] = buffer_valid[i] & (buffer_index[i] == direct_row);
+    end
+  end
+
+  assign direct_hit = direct_match != '0;
+  assign beside_push = head_push & !fill & !push_missed & ((match & ~buffer_dirty) == '0);
+  assign fresh_direct = new_fresh_valid & (head_read | beside_push) & !fresh_behind & (direct_hit | victim_found);
+  assign direct_entry = {ROWS{fresh_direct}} & (direct_hit ? direct_match : victim);
+
   // A fresh row stays in the buffer until every other dirty row has gone
-  // back, and loses that rank once it has a waiter or its version is ready.
+  // back and no row is left for a victim, and loses that rank once it has a
+  // waiter or its version is ready. Written back earlier, it would be taken as
+  // a victim before its push, which would then miss.
   always_comb begin
     for (int i = 0; i < ROWS; i++) begin
       now_ready[i] = pending_release_valid & pending_release_status[5] & buffer_valid[i]
@@ -1082,7 +1141,7 @@ module tsu_vst_bank
   assign dirty_rows = buffer_valid & buffer_dirty;
   assign settled_rows = dirty_rows & ~buffer_fresh;
   assign writeback = (settled_rows != '0) ? lowest(settled_rows)
-                   : (buffer_valid == '1) ? lowest(dirty_rows) : '0;
+                   : !victim_found ? lowest(dirty_rows) : '0;
   assign writeback_found = !stage_reread & !read_possible & (writeback != '0);
 
   for (genvar i = 0; i < ROWS; i++) begin : g_row_entry
@@ -1092,14 +1151,14 @@ module tsu_vst_bank
 
     tsu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (row_write & target[i]),
+      .enable      (row_write & target[i] | direct_entry[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_index <= head_row;
-      entry_data <= row_write_data;
+      entry_index <= direct_entry[i] ? direct_row : head_row;
+      entry_data <= direct_entry[i] ? direct_data : row_write_data;
     end
 
     assign buffer_index[i] = entry_index;
@@ -1114,12 +1173,13 @@ module tsu_vst_bank
       buffer_pointer <= ROWS'(1);
       fill <= 1'b0;
       fill_entry <= '0;
+      push_missed <= 1'b0;
     end else begin
       for (int i = 0; i < ROWS; i++) begin
-        if (row_write & target[i]) begin
+        if (row_write & target[i] | direct_entry[i]) begin
           buffer_valid[i] <= 1'b1;
           buffer_dirty[i] <= 1'b1;
-          buffer_fresh[i] <= head_fresh;
+          buffer_fresh[i] <= head_fresh | direct_entry[i];
         end else begin
           if (read_issue & victim[i]) begin
             buffer_valid[i] <= 1'b0;
@@ -1131,11 +1191,12 @@ module tsu_vst_bank
           end
         end
       end
-      if (allocate) begin
+      if (allocate | fresh_direct & !direct_hit) begin
         buffer_pointer <= {victim[ROWS-2:0], victim[ROWS-1]};
       end
       fill <= read_issue;
       fill_entry <= victim;
+      push_missed <= head_push & !have_row & !read_issue;
     end
   end
 
@@ -1151,7 +1212,7 @@ module tsu_vst_bank
   assign sram_ce = stage_reread | read_possible | writeback_found;
   assign sram_we = !stage_reread & !read_possible;
   assign sram_addr = stage_reread ? stage_row : (read_possible ? head_row : writeback_row);
-  assign sram_wdata = hit_data;
+  assign sram_wdata = writeback_data;
 
   // LINKS AND WAKE EVENTS
 
@@ -1286,6 +1347,14 @@ module tsu_vst_bank
     return queued;
   endfunction
 
+  // A fresh row that goes straight into the buffer is not compared with the ops
+  // that join the FIFO in its own cycle. Those are a release read and a push
+  // of an allocated version, and a freed version takes several cycles to be
+  // granted and renamed again, so neither names the new row.
+  function automatic logic held_op_staged(input logic [7:0] row);
+    return new_read_valid & (new_read_op[26:19] == row) | new_push_valid & (new_push_op[26:19] == row);
+  endfunction
+
   logic [ROWS-1:0]      check_dirty;   // rows dirty in the last cycle
   logic [ROWS-1:0][7:0] check_index;
 
@@ -1298,6 +1367,8 @@ module tsu_vst_bank
     if (!rst) begin
       assert (!(release_done & release_free & held_read_queued(release_row)));
       assert (!(rename_done & rename_free & held_read_queued(rename_row)));
+      assert (!(fresh_direct & held_op_staged(direct_row)));
+      assert ((direct_entry & target & {ROWS{row_write}}) == '0);
       for (int i = 0; i < ROWS; i++) begin
         assert (!check_dirty[i] | buffer_valid[i] & (buffer_index[i] == check_index[i]));
       end
