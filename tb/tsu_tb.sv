@@ -1594,12 +1594,12 @@ module tsu_tb;
       if (intake_latency_max > 10) fail($sformatf("intake latency %0d cycles, limit 10", intake_latency_max));
       if (wake_latency_max > 9) fail($sformatf("wake latency %0d cycles, limit 9", wake_latency_max));
     end
-    // The rate is judged by the sign-off goal on the workload run's figure, the lower of its two patterns,
-    // and not by the run's verdict: with any run failing, no mutant, coverage or gate run can be judged.
+    // sustained rate
+    // Every measured window must reach the target. The workload run alone prints the figure, which is the
+    // lower of its two patterns.
     if (rate_samples > 0) begin
       if (test_name == "workload") $display("FIGURE mtasks_per_s %0.2f", rate_lowest);
-      $display("lowest sustained rate %0.2f M tasks/s, %s the 425.0 target", rate_lowest,
-               rate_lowest < 425.0 ? "under" : "at or over");
+      if (rate_lowest < 425.0) fail($sformatf("sustained rate %0.2f M tasks/s, target 425.0", rate_lowest));
     end
     if (n_merged != merged_total && core_resets == 0 && skip_to == 0)
       fail($sformatf("%0d operands merged, the case file holds %0d", n_merged, merged_total));

@@ -15,7 +15,7 @@ The current RTL mends three faults of the earlier one, and the constraints, the 
 - dispatch fetches the task ID of the slot that wake counted down at the last edge, and wake counts two events of one slot in one cycle, so every dependent is offered 9 cycles after its last input's completion, not only the last task loaded (`runs/wake_latency_1.rst`);
 - the macros' setup and hold checks carry the 10% derate (55 ps of hold), the outline counts the scan swap, so placement starts at 52%, and scan_en is timed in shift mode and seen by the tree stage's hold repair (`runs/checks_2.rst`).
 
-The written-once reference pattern is still below the rate target: the workload run's figure is 423.77 M tasks/s on revision A and 424.39 on revision B, against 425.0 (pending row `tsu*:goals:bench_mtasks_per_s`, `runs/throughput_2.rst`). No mend was found in the map banks' clear order alone, and the figure of 425.17 that earlier versions of this file gave as met covered the recurring pattern only.
+The written-once reference pattern now meets the rate target. With the VST bank mend of b1c7b45 every measured window of the workload and stream runs reads 425.17 M tasks/s on both revisions (`runs/throughput_3.rst`), and a run whose window falls below 425.0 fails again. No run of the flow has been made of the mended RTL, so the layout figures below are of 7c2efd5, the RTL before the mend.
 
 ## Targets and measured results
 
@@ -57,7 +57,6 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- the sustained rate on the written-once pattern: 423.77 M tasks/s on revision A and 424.39 on revision B against 425.0 (pending row `tsu*:goals:bench_mtasks_per_s`). Renames ahead of clears in map M0, tried in a copy, reached 425.0 on 3 of 9 draws, and a 12-entry VST macro FIFO on 5 of 9, so a mend has to cover the map's clear order and the VST rename port's hold together (`runs/throughput_2.rst`);
 - revision A's layout and sign-off on the current RTL: signoff-18 is running (state above); setup, hold, slew, DRC, LVS, IR drop, equivalence, crossings with the new hclk reset copy, gate simulation and power have no figure on the current RTL yet;
 - clock insertion and clock slew inside the tree: the pending rows `clock_tree` and `clock_slew` give signoff-14's figures on the previous layout (369.1 ps at SS against 350; 19 tree pins over 60 ps); on signoff-18's global route database the estimate reads 439.2 ps and 97 pins, to be measured again on its extraction;
 - a walk read that misses the VST row buffer adds a cycle, so a dependent whose producer's row was taken as a victim would be offered after 10 cycles; no case made such a miss happen (up to 128 two-write tasks between the push and the completion, `runs/wake_latency_1.rst`), and the specification's latency table assumes a hit;
