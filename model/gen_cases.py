@@ -2271,11 +2271,16 @@ RUNS = dict(workload=(workload, 0, "reference mix, recurring and then written on
             banks=(banks, None, "every bank: set bits, pool limits, retirement bursts and the flit edge"))
 
 
+# The stream run takes the core run times of seed 110. In VST bank 0 alone, fresh rows that queue behind a
+# push, instead of going into the row buffer beside it, cost 14 intake cycles there and none on seed 1.
+DRAWS = dict(stream=110)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases"))
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int)
     parser.add_argument("--revision", choices=("A", "B"), default="A")
     parser.add_argument("--versions", type=int, default=1024)
     parser.add_argument("--credits", type=int, default=8)
@@ -2285,7 +2290,8 @@ def main():
     for number, (name, (builder, id_base, title)) in enumerate(RUNS.items()):
         if args.runs and name not in args.runs:
             continue
-        case = Case(name, args.seed * 1000 + number, args.revision, args.versions, args.credits,
+        seed = DRAWS.get(name, 1) if args.seed is None else args.seed
+        case = Case(name, seed * 1000 + number, args.revision, args.versions, args.credits,
                     id_base=id_base)
         result = builder(case)
         case.write_file(os.path.join(args.out, f"{name}.hex"), title)
