@@ -168,3 +168,5 @@ cts-18,7c2efd5 (signoff-18),clock tree and repair: 1569 hold buffers; setup miss
 grt-17,7c2efd5 (signoff-18),global route and repair: 257 slew buffers in 97 nets; 241 hold buffers; 32.33% usage,0.000676,0.0,0.0100,none,,,148079,signoff_18.rst
 route-8,7c2efd5 (signoff-18),detailed route: 0 violations after 9 passes; 1 h 52 min; peak 29.1 GB,,,,,0,,,signoff_18.rst
 eco-16,7c2efd5 (signoff-18),ECO stage on the routed database (not finished): extraction setup -0.055 ns at SS (TNS -5.363 ns); hold -0.008 ns at FF; 11 setup swap rounds to 3 endpoints by 06:31 UTC; one cell a round from round 8,-0.055,-5.363,-0.008,,0,,,signoff_18.rst
+mutants-5a,9442f66 with a draft workload case on seed 118's draw,mutants with the rate check restored: 30 of 30 and 19 of 20 caught; survivor 93 (mutant in VST bank 0 alone) not caught by the draft,,,,,,,,mutants_5.rst
+func-a-4,e32bcf5,revision A and B benches and revision A coverage and mutants with the rate check restored and the stream run on seed 110's draw: bench 16/16 425.17 (B 425.17); coverage 100 % lines and branches; mutants 30 of 30 and 20 of 20 caught (survivor 93 by test=stream at 424.44),,,,,,,,mutants_5.rst

@@ -25,9 +25,9 @@ Revision A of the current RTL, from signoff-18's stages to detailed routing (`ru
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | -0.0406 ns at SS after placement (TNS -0.192 ns); +0.000676 ns at global route after repair, by the global route estimate; -0.055 ns at SS (TNS -5.363 ns) on the extraction of the routed database, 3 endpoints left after 11 swap rounds of the ECO stage, not finished | place-17, grt-17, eco-16 (running) |
 | hold, 8 ps uncertainty | no negative slack | +0.0100 ns at global route; -0.008 ns at FF and -0.002 ns at SS on the extraction of the routed database, before the ECO stage's hold rounds | grt-17, eco-16 (running) |
-| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | **423.77 M tasks/s, missed**: the written-once half of the workload run (recurring half 425.17; revision B 424.39); the stream run's written-once pattern reads 423.67 | bench at dda95f1 (`make bench`) |
-| intake to dispatch, no contention | at most 10 cycles | 10 | bench at dda95f1 |
-| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, with the dependent not the last task loaded and with two wake events of one slot in one cycle | bench at dda95f1 |
+| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; a run below 425.0 fails | bench and revision B bench at e32bcf5 (`make bench`, `make revb-bench`) |
+| intake to dispatch, no contention | at most 10 cycles | 10 | bench at e32bcf5 |
+| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, with the dependent not the last task loaded and with two wake events of one slot in one cycle | bench at e32bcf5 |
 | cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | 145,665 synthesized; the final count is not yet known | synth-21; signoff-18 |
 | die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | core 198.720 x 317.520 um (aspect 1.598), die 203.040 x 321.840 um, 65,346 um2 | place-17 |
 | starting utilization | 52% | 52.0% by the plan check on the placed database (cells, scan swap and macros over the core) | place-17 (`make flow-check` on its database) |
@@ -38,7 +38,7 @@ Revision A of the current RTL, from signoff-18's stages to detailed routing (`ru
 | macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10 (55.00 ps of hold and setup at the fakeram inputs, 50.00 ps without) | trial-1 (`runs/checks_2.rst`) |
 | scan enable in shift mode | 3,000 ps budget at each end | timed from both clocks; trial-1 at global route: +2.643 ns setup, +0.0206 ns hold | trial-1 |
 | four-state check | no unknown control output after reset | passes on the synthesized netlist of synth-21 (697 clk and 402 hclk cycles); not yet run on the final netlist | synth-21 (`make check-xprop-synth`) |
-| line and branch coverage, mutants | 90%, mutant bars | lines 100% (1,688), branches 100% (541); mutants 30 of 30 (1 set aside), control 20 of 20 | coverage and mutants at 9cb527f (`runs/mutants_4.rst`) |
+| line and branch coverage, mutants | 90%, mutant bars | lines 100% (1,708), branches 100% (545); mutants 30 of 30 (1 set aside), control 20 of 20 | coverage and mutants at e32bcf5 (`runs/mutants_5.rst`) |
 | sign-off | SIGNOFF PASS | **none yet**: the run had not reached sign-off | signoff-18 |
 
 Revision B has not been built on the current RTL. Its ECO stage (`make eco-b`, `eco/revb.patch`) is to run again on the new revision A database; its last figures, of the previous RTL, are in `runs/revb_timing_2.rst` (signoff-17: SIGNOFF FAIL, equiv and rtl failed, setup -0.0067 ns at SS).
@@ -53,6 +53,7 @@ Closed:
 - the completion to flit latency of 9 cycles for every dependent: the latency run's cases with the dependent not the last task loaded and with two wake events of one slot fail on the unmended RTL at 10 cycles and pass now (`runs/wake_latency_1.rst`);
 - the macro check derate, the outline with the scan swap (the utilization check fails at 55.2% on an upsized copy of the floorplan) and the timing of scan_en in shift mode (`runs/checks_2.rst`);
 - survivors 16 and 30 of the mutant draw on the mended RTL, now caught by cases in the reset_core and banks runs (`runs/mutants_4.rst`);
+- the sustained rate on the written-once pattern, met by the VST bank mend (`runs/throughput_3.rst`), and its survivor 93 (fresh rows beside a push in bank 0), now caught by the stream run's rate check on another draw of core run times (`runs/mutants_5.rst`);
 - the interface and specification texts on contention, task IDs, the credit count, unnamed bits, CTRL writes, counter timing, reset pulses, three- and four-operand intake, hreadyout (5 to 7 hclk cycles, measured again after the AHB mend: 809 transfers of 5 cycles and 7 of 7), the ID register, the written-once pattern's banks, and which ports take transfers during the clear;
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
