@@ -1212,11 +1212,11 @@ The testbench runs and what each checks are given in the table below.
      - Stimulus
      - Checks
    * - workload
-     - reference mix, recurring addresses, a descriptor offered every cycle, 4,352 tasks
-     - every dispatch after its producers, each task dispatched once, the intake rate between tasks 256 and 4352 (``FIGURE mtasks_per_s``), pool back to ``VERSIONS``; gives the activity for power
+     - reference mix, a descriptor offered every cycle, 3,700 tasks on recurring addresses and then 4,416 tasks on addresses written once
+     - every dispatch after its producers, each task dispatched once, the intake rate of each pattern from its 256th task on (3,328 and 4,096 tasks), at least 425 M tasks/s, with the lower as ``FIGURE mtasks_per_s``, pool back to ``VERSIONS``; gives the activity for power
    * - stream
-     - reference mix, addresses written once, four times ``VERSIONS`` tasks
-     - as workload; the pool would run dry without retirement
+     - reference mix on addresses written once, 4,416 tasks, core run times of another draw
+     - as workload, with the rate of tasks 256 to 4352; the pool would run dry without retirement
    * - latency
      - single tasks without contention
      - ``FIGURE intake_latency_cycles`` (limit 10) and ``FIGURE wake_latency_cycles`` (limit 9), printed by this run only
