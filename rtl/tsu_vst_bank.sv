@@ -930,7 +930,7 @@ module tsu_vst_bank
   logic [31:0]            pushed_row;
   logic [31:0]            fresh_row;
   logic [7:0]             direct_row;
-  logic [31:0]            direct_data;
+  logic [18:0]            direct_data;
   logic [ROWS-1:0]        direct_entry;
   logic                   wake_needed;
   logic                   pred_needed;
@@ -1015,15 +1015,29 @@ module tsu_vst_bank
   end
 
   // A push that hits and a write-back share a cycle, so each has its own
-  // row select.
+  // select of the head link (bits 12:0), the only field a push reads. A row
+  // read that finishes from the buffer also reads the macro and never meets
+  // a write-back, so the location and predecessor take one select for both.
+  logic [ROWS-1:0] upper_select;
+  logic [18:0]     upper_read;
+  logic [12:0]     hit_link;
+  logic [12:0]     writeback_link;
+
+  assign upper_select = writeback_found ? writeback : match;
+
   always_comb begin
-    hit_data = '0;
-    writeback_data = '0;
+    upper_read = '0;
+    hit_link = '0;
+    writeback_link = '0;
     for (int i = 0; i < ROWS; i++) begin
-      hit_data = hit_data | ({32{match[i]}} & buffer_data[i]);
-      writeback_data = writeback_data | ({32{writeback[i]}} & buffer_data[i]);
+      upper_read = upper_read | ({19{upper_select[i]}} & buffer_data[i][31:13]);
+      hit_link = hit_link | ({13{match[i]}} & buffer_data[i][12:0]);
+      writeback_link = writeback_link | ({13{writeback[i]}} & buffer_data[i][12:0]);
     end
   end
+
+  assign hit_data = {upper_read, hit_link};
+  assign writeback_data = {upper_read, writeback_link};
 
   assign hit = match != '0;
   assign row_data = fill ? sram_rdata : hit_data;
@@ -1106,7 +1120,7 @@ module tsu_vst_bank
   logic                  beside_push;
 
   assign direct_row = new_fresh_op[26:19];
-  assign direct_data = {new_fresh_op[7:0], new_fresh_op[8], new_fresh_op[18:9], 13'b0};
+  assign direct_data = {new_fresh_op[7:0], new_fresh_op[8], new_fresh_op[18:9]};
 
   always_comb begin
     fifo_occupied = '0;
@@ -1144,25 +1158,51 @@ module tsu_vst_bank
                    : !victim_found ? lowest(dirty_rows) : '0;
   assign writeback_found = !stage_reread & !read_possible & (writeback != '0);
 
-  for (genvar i = 0; i < ROWS; i++) begin : g_row_entry
-    logic        entry_clk;
-    logic [7:0]  entry_index;
-    logic [31:0] entry_data;
+  // A push that hits rewrites only the head link of its row. The index,
+  // location and predecessor of an entry therefore have one writer in any
+  // cycle and take one select for the whole buffer. The head link keeps a
+  // select per entry, because a push and a fresh row beside it write two
+  // entries in one cycle.
+  logic        upper_from_head;
+  logic [7:0]  upper_index;
+  logic [18:0] upper_data;
 
-    tsu_clock_gate u_gate (
+  assign upper_from_head = head_fresh | fill;
+  assign upper_index = upper_from_head ? head_row : direct_row;
+  assign upper_data = upper_from_head ? row_write_data[31:13] : direct_data;
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_row_entry
+    logic        upper_clk;
+    logic        lower_clk;
+    logic [7:0]  entry_index;
+    logic [18:0] entry_upper;
+    logic [12:0] entry_lower;
+
+    tsu_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (row_write & target[i] & upper_from_head | direct_entry[i]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk)
+    );
+
+    tsu_clock_gate u_lower_gate (
       .clk         (clk),
       .enable      (row_write & target[i] | direct_entry[i]),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (lower_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry_index <= direct_entry[i] ? direct_row : head_row;
-      entry_data <= direct_entry[i] ? direct_data : row_write_data;
+    always_ff @(posedge upper_clk) begin
+      entry_index <= upper_index;
+      entry_upper <= upper_data;
+    end
+
+    always_ff @(posedge lower_clk) begin
+      entry_lower <= direct_entry[i] ? 13'b0 : row_write_data[12:0];
     end
 
     assign buffer_index[i] = entry_index;
-    assign buffer_data[i] = entry_data;
+    assign buffer_data[i] = {entry_upper, entry_lower};
   end
 
   always_ff @(posedge clk) begin
@@ -1369,6 +1409,8 @@ module tsu_vst_bank
       assert (!(rename_done & rename_free & held_read_queued(rename_row)));
       assert (!(fresh_direct & held_op_staged(direct_row)));
       assert ((direct_entry & target & {ROWS{row_write}}) == '0);
+      assert (!(fresh_direct & upper_from_head));
+      assert (!(head_finish & writeback_found));
       for (int i = 0; i < ROWS; i++) begin
         assert (!check_dirty[i] | buffer_valid[i] & (buffer_index[i] == check_index[i]));
       end
