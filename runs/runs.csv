@@ -168,3 +168,5 @@ cts-18,7c2efd5 (signoff-18),clock tree and repair: 1569 hold buffers; setup miss
 grt-17,7c2efd5 (signoff-18),global route and repair: 257 slew buffers in 97 nets; 241 hold buffers; 32.33% usage,0.000676,0.0,0.0100,none,,,148079,signoff_18.rst
 route-8,7c2efd5 (signoff-18),detailed route: 0 violations after 9 passes; 1 h 52 min; peak 29.1 GB,,,,,0,,,signoff_18.rst
 eco-16,7c2efd5 (signoff-18),ECO stage on the routed database (not finished): extraction setup -0.055 ns at SS (TNS -5.363 ns); hold -0.008 ns at FF; 11 setup swap rounds to 3 endpoints by 06:31 UTC; one cell a round from round 8,-0.055,-5.363,-0.008,,0,,,signoff_18.rst
+area-1a,b1c7b45 with split row buffer entry writes (not committed),synthesis (make synth TSU_CORES=1),,,,,,19936.0,152571,area_1.rst
+area-1,b76f22c,synthesis (make synth TSU_CORES=1): 23748 flops; die 204.768 x 324.000 um by the outline rule,,,,,,19716.1,149914,area_1.rst
