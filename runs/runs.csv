@@ -170,3 +170,5 @@ route-8,7c2efd5 (signoff-18),detailed route: 0 violations after 9 passes; 1 h 52
 eco-16,7c2efd5 (signoff-18),ECO stage on the routed database (not finished): extraction setup -0.055 ns at SS (TNS -5.363 ns); hold -0.008 ns at FF; 11 setup swap rounds to 3 endpoints by 06:31 UTC; one cell a round from round 8,-0.055,-5.363,-0.008,,0,,,signoff_18.rst
 mutants-5a,9442f66 with a draft workload case on seed 118's draw,mutants with the rate check restored: 30 of 30 and 19 of 20 caught; survivor 93 (mutant in VST bank 0 alone) not caught by the draft,,,,,,,,mutants_5.rst
 func-a-4,e32bcf5,revision A and B benches and revision A coverage and mutants with the rate check restored and the stream run on seed 110's draw: bench 16/16 425.17 (B 425.17); coverage 100 % lines and branches; mutants 30 of 30 and 20 of 20 caught (survivor 93 by test=stream at 424.44),,,,,,,,mutants_5.rst
+area-1a,b1c7b45 with split row buffer entry writes (not committed),synthesis (make synth TSU_CORES=1),,,,,,19936.0,152571,area_1.rst
+area-1,b76f22c,synthesis (make synth TSU_CORES=1): 23748 flops; die 204.768 x 324.000 um by the outline rule,,,,,,19716.1,149914,area_1.rst
