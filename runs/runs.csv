@@ -172,3 +172,18 @@ mutants-5a,9442f66 with a draft workload case on seed 118's draw,mutants with th
 func-a-4,e32bcf5,revision A and B benches and revision A coverage and mutants with the rate check restored and the stream run on seed 110's draw: bench 16/16 425.17 (B 425.17); coverage 100 % lines and branches; mutants 30 of 30 and 20 of 20 caught (survivor 93 by test=stream at 424.44),,,,,,,,mutants_5.rst
 area-1a,b1c7b45 with split row buffer entry writes (not committed),synthesis (make synth TSU_CORES=1),,,,,,19936.0,152571,area_1.rst
 area-1,b76f22c,synthesis (make synth TSU_CORES=1): 23748 flops; die 204.768 x 324.000 um by the outline rule,,,,,,19716.1,149914,area_1.rst
+synth-22,7c2efd5 (signoff-19: make signoff TSU_CORES=12 JOBS=8 in a clean clone of 30bd83e),synthesis (as synth-21); revision B's synthesis beside it passed,,,,,,19171.0,145665,signoff_19.rst
+place-18,7c2efd5 (signoff-19),floorplan and placement (as place-17): core 198.720 x 317.520 um; die 65346 um2,-0.041,-0.192,0.014,,,,,signoff_19.rst
+cts-19,7c2efd5 (signoff-19),clock tree and repair (as cts-18): 1569 hold buffers; setup misses on the scan chain end nets (scan_out[0]),-0.383,,,,,,,signoff_19.rst
+grt-18,7c2efd5 (signoff-19),global route and repair (as grt-17): 257 slew buffers in 97 nets; 241 hold buffers; 32.33% usage; 19 min,,,,none,,,,signoff_19.rst
+route-9,7c2efd5 (signoff-19),detailed route (as route-8): 0 violations after 9 passes; 1 h 15 min at 12 threads; 28.3 GB,,,,,0,,,signoff_19.rst
+eco-17,7c2efd5 (signoff-19; eco_timing.tcl of a436747),ECO stage: extraction -0.055 ns at SS; 9 setup swap rounds ended by the single-cell rule and 3 hold rounds to -0.005 ns on 3 endpoints; routed repair (9 slew buffers; 14 setup buffers; 34 resized; 10 hold buffers); window route 4906 to 0 in 7 passes; splice of 299 nets; -0.033 ns on 12 endpoints; 5 swap rounds to +0.0013 ns at SS; hold +0.0057 ns at FF; 1 h 31 min,0.0013,0.000,0.0057,,0,,148112,signoff_19.rst
+final-4,7c2efd5 (signoff-19),fill; reports; GDS,,,,,,,,signoff_19.rst
+signoff-19,7c2efd5 (signoff-19's final database; signoff run of 30bd83e's configuration),first sign-off run: crossings failed on the six reset crossings in shift mode (unlisted); stopped after it; placement size structure design grid bench equiv coverage passed; own checks: scan shift xprop slvt utilization pass; clock_tree (388.7 ps at SS) and clock_slew (48 pins) fail,,,,,,,,signoff_19.rst
+signoff-19b,7c2efd5 (signoff-19's final database; configuration of 4a07644),second sign-off run: crossings 13 of 13; electrical failed on one pin (u_vst._118144_/B 0.3203 ns against 0.32 at SS in both modes); SIGNOFF FAIL (25 passed; failed electrical; goals open on the rate of this RTL),0.001347,,0.00565,,,,,signoff_19.rst
+eco-17b,7c2efd5 (signoff-19's build; eco_timing.tcl of c139596),the post-splice swap session again with the slew swaps: 1 driver (BUFx6f_L to SL); slew misses 1 to 0; setup +0.003 ns at SS; then the reports; fill and GDS again,0.003,0.000,0.006,,,,148112,signoff_19.rst
+signoff-19c,7c2efd5 (eco-17b's final database; configuration of 4a07644),third sign-off run: running,,,,,,,,signoff_19.rst
+synth-23,b1c7b45 (probe at 3 threads),synthesis of the first form of the rate mend: die 206.064 x 326.160 um = 67210 um2 by the outline; over the cap,,,,,,20215.5,155571,area_1.rst
+place-19,b1c7b45 (probe at 3 threads),floorplan and placement probe,-0.025,-0.366,0.014,,,22075.8,151412,signoff_19.rst
+synth-24,f7f5ad2 (probe at 3 threads),synthesis of the current RTL,,,,,,19716.1,149914,signoff_19.rst
+place-20,f7f5ad2 (probe at 3 threads),floorplan and placement probe: core 200.448 x 319.680 um; die 66345 um2,0.012,0.000,0.014,,,21716.0,147653,signoff_19.rst
