@@ -2,79 +2,70 @@
 
 Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core processor. It takes task descriptors in program order, renames every written operand to a fresh version so that tasks wait only on true dependences, holds each task until the versions it reads are written, and offers ready tasks to the cluster dispatcher over a credit link. It is built flat in ASAP7 for 850 MHz with 22 SRAM macros (eight map ways and four version state banks of 256x64, ten task table columns of 256x32) and a 32-bit AHB-Lite register port at 500 MHz. The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review record in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
-![Routed TSU](runs/route_18.png)
+![Routed TSU](runs/route_19.png)
 
-The picture is revision A's routed database of signoff-18 (`5_3_fillcell.odb`, after detailed routing and before the ECO stage), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
+The picture is revision A's final database of signoff-19 (`6_final.odb`), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: release 1.0 is not signed off, and neither revision of the current RTL is signed off.** signoff-18, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of e332cbf (RTL of 7c2efd5), had passed synthesis, floorplan, placement, the clock tree and global routing and detailed routing (0 violations after 9 passes, at 05:32 UTC), and was in its ECO stage when this file was last written (extraction of the routed database: setup -0.055 ns at SS, hold -0.008 ns at FF; threshold swaps down to 3 endpoints after 11 rounds, one cell a round from round 8, at 06:31 UTC), so revision A of the current RTL has no sign-off verdict yet; the figures below are of the stages it had finished. Revision B's ECO has not been made on it. The figures from signoff-14 of the previous RTL (SIGNOFF PASS for revision A) no longer describe the design and stand only in `runs/signoff_14.rst`.
+**Status: neither revision of the current RTL is signed off, and release 1.0 is not signed off.** The current RTL (from 630ed07 on) mends four faults of the earlier one. Its last mend, the written-once rate in the VST banks, came after the last layout, so no layout of the current RTL exists yet: it has been synthesized and placed as a probe only (synth-24 and place-20 at 3 threads, below). The layout figures in this file are those of signoff-19, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 30bd83e, which laid out revision A of the RTL of 7c2efd5 (the first three mends) and was finished by the ECO and sign-off configuration commits c139596 and 4a07644 (`runs/signoff_19.rst`). Its second sign-off run (signoff-19b) failed electrical on one pin 0.3 ps over the slew limit, which a threshold swap of its driver has since mended (eco-17b), and its rate goal is open because that RTL lacks the rate mend, so that layout cannot be signed off; the third run (signoff-19c) on the mended database was running when this file was written. Revision B was not made on it. The RTL figures in this file are of commit 630ed07 (the same RTL as f7f5ad2), and each row names its run.
 
-The current RTL mends three faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
+The current RTL mends four faults, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
 - in_ready, cpl_ready and dsp_valid are cleared asynchronously by the core reset, so none of them is high at the first clk edge after rst_n falls (`runs/reset_ports_1.rst`);
 - an AHB transfer in flight when rst_n falls is held with hreadyout low through the core reset by a copy of the core reset in hclk, and is then carried out (`runs/reset_ports_1.rst`);
-- dispatch fetches the task ID of the slot that wake counted down at the last edge, and wake counts two events of one slot in one cycle, so every dependent is offered 9 cycles after its last input's completion, not only the last task loaded (`runs/wake_latency_1.rst`);
-- the macros' setup and hold checks carry the 10% derate (55 ps of hold), the outline counts the scan swap, so placement starts at 52%, and scan_en is timed in shift mode and seen by the tree stage's hold repair (`runs/checks_2.rst`).
-
-The written-once reference pattern now meets the rate target. With the VST bank mend of b1c7b45 every measured window of the workload and stream runs reads 425.17 M tasks/s on both revisions (`runs/throughput_3.rst`), and a run whose window falls below 425.0 fails again. No run of the flow has been made of the mended RTL, so the layout figures below are of 7c2efd5, the RTL before the mend.
+- dispatch fetches the task ID of the slot that wake counted down at the last edge, and wake counts two events of one slot in one cycle, so every dependent is offered 9 cycles after its last input's completion (`runs/wake_latency_1.rst`);
+- a VST bank puts a new version's fresh row into its row buffer beside the head operation instead of queuing it at the macro, a push reads the macro only after its lookup missed, and fresh rows go back last, so the written-once reference pattern sustains 425.17 M tasks/s on every draw of core run times tried (`runs/throughput_3.rst`, `runs/area_1.rst`);
+- the macros' setup and hold checks carry the 10% derate (55 ps of hold), the outline counts the scan swap, so placement starts at 52%, and scan_en is timed in shift mode (`runs/checks_2.rst`).
 
 ## Targets and measured results
 
-Revision A of the current RTL, from signoff-18's stages to detailed routing (`runs/signoff_18.rst`) and the bench, coverage and mutant runs of the current commits; a row names its run.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | -0.0406 ns at SS after placement (TNS -0.192 ns); +0.000676 ns at global route after repair, by the global route estimate; -0.055 ns at SS (TNS -5.363 ns) on the extraction of the routed database, 3 endpoints left after 11 swap rounds of the ECO stage, not finished | place-17, grt-17, eco-16 (running) |
-| hold, 8 ps uncertainty | no negative slack | +0.0100 ns at global route; -0.008 ns at FF and -0.002 ns at SS on the extraction of the routed database, before the ECO stage's hold rounds | grt-17, eco-16 (running) |
-| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; a run below 425.0 fails | bench and revision B bench at e32bcf5 (`make bench`, `make revb-bench`) |
-| intake to dispatch, no contention | at most 10 cycles | 10 | bench at e32bcf5 |
-| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, with the dependent not the last task loaded and with two wake events of one slot in one cycle | bench at e32bcf5 |
-| cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | 145,665 synthesized; the final count is not yet known | synth-21; signoff-18 |
-| die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | core 198.720 x 317.520 um (aspect 1.598), die 203.040 x 321.840 um, 65,346 um2 | place-17 |
-| starting utilization | 52% | 52.0% by the plan check on the placed database (cells, scan swap and macros over the core) | place-17 (`make flow-check` on its database) |
-| SLVT share | at most 35% of cells | 15.2% (22,440 of 148,079 cells) on the global route database | grt-17 (own check) |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | by the global route estimate: SS skew 77.9 ps and **insertion 439.2 ps, missed**; FF 69.3 ps and 338.0 ps; the routed, extracted figure is not yet known (signoff-14's tree read 369.1 ps at SS on its extraction, against 350) | grt-17 (own check, estimate) |
-| clock slew | at most 60 ps at TT on every clock pin | by the global route estimate: **97 of 25,960 tree pins over 60 ps**, worst 176.0 ps at a branch buffer input; not yet measured on the extraction | grt-17 (own check, estimate) |
-| congestion | routable, no overflow | no overflow at global route, 32.33% of resources; detailed routing ended with 0 router violations after 9 passes (83,490, 19,360, 16,588, 716, 17, 2, 1, 1, 0), peak 29.1 GB | grt-17; route-8 |
-| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10 (55.00 ps of hold and setup at the fakeram inputs, 50.00 ps without) | trial-1 (`runs/checks_2.rst`) |
-| scan enable in shift mode | 3,000 ps budget at each end | timed from both clocks; trial-1 at global route: +2.643 ns setup, +0.0206 ns hold | trial-1 |
-| four-state check | no unknown control output after reset | passes on the synthesized netlist of synth-21 (697 clk and 402 hclk cycles); not yet run on the final netlist | synth-21 (`make check-xprop-synth`) |
-| line and branch coverage, mutants | 90%, mutant bars | lines 100% (1,708), branches 100% (545); mutants 30 of 30 (1 set aside), control 20 of 20 | coverage and mutants at e32bcf5 (`runs/mutants_5.rst`) |
-| sign-off | SIGNOFF PASS | **none yet**: the run had not reached sign-off | signoff-18 |
-
-Revision B has not been built on the current RTL. Its ECO stage (`make eco-b`, `eco/revb.patch`) is to run again on the new revision A database; its last figures, of the previous RTL, are in `runs/revb_timing_2.rst` (signoff-17: SIGNOFF FAIL, equiv and rtl failed, setup -0.0067 ns at SS).
-
-The previous RTL's layout (signoff-14, `make signoff` of 35d1f55, SIGNOFF PASS for revision A) is described in `runs/signoff_14.rst`. Its figures do not carry over.
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.001347 ns at SS by sign-off's extraction (TT +0.2255, FF +0.283), on signoff-19's final database (RTL of 7c2efd5) on signoff-19's final database (RTL of 7c2efd5); current RTL after placement **+0.012 ns** (probe) | signoff-19b; place-20 |
+| hold, 8 ps uncertainty | no negative slack | +0.00565 ns at FF, +0.019 ns at SS | signoff-19b |
+| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every draw of seeds 1 to 9 at 425.17; a run below 425.0 fails | bench and revision B bench at f7f5ad2 (`make bench`, `make revb-bench`) |
+| intake to dispatch, no contention | at most 10 cycles | 10 | bench at f7f5ad2 |
+| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case | bench at f7f5ad2 |
+| cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | current RTL 149,914 synthesized, 147,653 after placement; signoff-19 148,112 in its final database (RTL of 7c2efd5) | synth-24, place-20; eco-17 |
+| die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | current RTL: core 200.448 x 319.680 um, die 204.768 x 324.000 um, 66,345 um2; signoff-19: 65,346 um2 | place-20; place-18 |
+| starting utilization | 52% | 52.1% on signoff-19's floorplan database (own check) | signoff-19 |
+| SLVT share | at most 35% of cells | 15.2% (22,504 of 148,112 cells) | signoff-19 (own check) |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 75.8 ps and **insertion 388.7 ps, missed**; FF 67.5 ps and 294.8 ps | signoff-19 (own check, pending row `clock_tree`) |
+| clock slew | at most 60 ps at TT on every clock pin | sign-off's register and macro clock pins: worst 49.751 ps at TT over 23,778 pins; **48 of 25,960 pins inside the tree over 60 ps**, worst 154.56 ps at a branch buffer input | signoff-19b; signoff-19 (own check, pending row `clock_slew`) |
+| congestion | routable, no overflow | no overflow at global route (32.33% of resources); 0 router violations after 9 passes; the ECO window route 0 after 7 | grt-18, route-9, eco-17 |
+| signal slew | at most 0.32 ns | **0.3203 ns at one pin at SS, missed** in signoff-19b; after the slew swap of eco-17b no pin is over by the flow's extraction | signoff-19b |
+| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | no DRC marker in a judged rule (73,571 in the rules that stock blocks break too); LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); static drop 1.87% on VDD and 1.46% on VSS | signoff-19b |
+| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-19b (`runs/checks_2.rst`) |
+| four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on signoff-19's final netlist (697 clk and 402 hclk cycles; 16 chains, 23,747 flops) | signoff-19 (own checks) |
+| line and branch coverage, mutants | 90%, mutant bars | lines 100% (1,717), branches 100% (549); mutants 100%, control 100% | coverage and mutants at f7f5ad2 |
+| sign-off | SIGNOFF PASS | **none**: signoff-19b SIGNOFF FAIL (electrical, since mended; goals open on the rate of 7c2efd5's RTL); signoff-19c running | signoff-19b |
 
 ## Closed and open
 
 Closed:
 
-- the core reset at the cluster ports: in_ready, cpl_ready and dsp_valid low at every clk edge while rst_n is low, the first one included, and an AHB transfer in flight when rst_n falls held until the core domain is out of reset and then carried out; the reset_core run fails on the unmended RTL and passes now (`runs/reset_ports_1.rst`);
-- the completion to flit latency of 9 cycles for every dependent: the latency run's cases with the dependent not the last task loaded and with two wake events of one slot fail on the unmended RTL at 10 cycles and pass now (`runs/wake_latency_1.rst`);
-- the macro check derate, the outline with the scan swap (the utilization check fails at 55.2% on an upsized copy of the floorplan) and the timing of scan_en in shift mode (`runs/checks_2.rst`);
-- survivors 16 and 30 of the mutant draw on the mended RTL, now caught by cases in the reset_core and banks runs (`runs/mutants_4.rst`);
-- the sustained rate on the written-once pattern, met by the VST bank mend (`runs/throughput_3.rst`), and its survivor 93 (fresh rows beside a push in bank 0), now caught by the stream run's rate check on another draw of core run times (`runs/mutants_5.rst`);
-- the interface and specification texts on contention, task IDs, the credit count, unnamed bits, CTRL writes, counter timing, reset pulses, three- and four-operand intake, hreadyout (5 to 7 hclk cycles, measured again after the AHB mend: 809 transfers of 5 cycles and 7 of 7), the ID register, the written-once pattern's banks, and which ports take transfers during the clear;
+- the core reset at the cluster ports and the AHB transfer held through it (`runs/reset_ports_1.rst`), and the 9-cycle wake latency for every dependent (`runs/wake_latency_1.rst`), each with a run that fails on the unmended RTL;
+- the sustained rate on the written-once pattern, 425.17 M tasks/s on seeds 1 to 9 of the workload and stream runs at both settings (768 versions with 8 credits, 1,024 with 15), with the rate check back in the runs and mutant 93 caught by the stream run (`runs/throughput_3.rst`, `runs/mutants_5.rst`). The mend's first form took the die to 67,210 um2; its row buffer entries were then split so that the outline stays under the cap (`runs/area_1.rst`);
+- the macro check derate, the outline with the scan swap and the timing of scan_en in shift mode (`runs/checks_2.rst`), with the reset pins' crossing entries for shift mode that sign-off needs since scan_en is free there (4a07644);
+- the ECO stage's setup swaps ahead of the routed repair end after two single-cell rounds (a436747), and the swap sessions after a splice also mend slew misses by threshold swaps (c139596) (`runs/signoff_19.rst`).
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- revision A's layout and sign-off on the current RTL: signoff-18 is running (state above); setup, hold, slew, DRC, LVS, IR drop, equivalence, crossings with the new hclk reset copy, gate simulation and power have no figure on the current RTL yet;
-- clock insertion and clock slew inside the tree: the pending rows `clock_tree` and `clock_slew` give signoff-14's figures on the previous layout (369.1 ps at SS against 350; 19 tree pins over 60 ps); on signoff-18's global route database the estimate reads 439.2 ps and 97 pins, to be measured again on its extraction;
-- a walk read that misses the VST row buffer adds a cycle, so a dependent whose producer's row was taken as a victim would be offered after 10 cycles; no case made such a miss happen (up to 128 two-write tasks between the push and the completion, `runs/wake_latency_1.rst`), and the specification's latency table assumes a hit;
-- revision B on the current RTL: its ECO has not been made on the new revision A database, so it has no layout or sign-off; `make signoff-b` in the build folder of a finished `make signoff` does it. The pending row `tsu_revb:slack` still describes signoff-17 of the previous RTL;
+- the layout of the current RTL: not made. Placement of its probe reads +0.012 ns at SS; the tree, routing, ECO, sign-off and hand-off views are still to run, and revision B is to be made on it;
+- clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, signoff-19's figures above); on signoff-19's ECO stage the worst path lost 82 ps to skew between VST bank 3's and map bank 3's branches;
+- revision B: not made on any layout of the mended RTL. The pending row `tsu_revb:slack` describes signoff-17 of the previous RTL;
+- a walk read that misses the VST row buffer adds a cycle, so a dependent whose producer's row was taken as a victim would be offered after 10 cycles; no case made such a miss happen (`runs/wake_latency_1.rst`);
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
-- the hand-off views of the current RTL are not built, and the integration notes still give the previous layout's figures;
+- the rate check is met with little margin: on 200 draws of core run times the lowest written-once window took 8,195 cycles (425.02 M tasks/s), and the stream run's draw was chosen to catch one mutant (`runs/mutants_5.rst`);
+- the integration notes still give the previous layout's figures;
 - the cell count stays far above the requirements' estimate of about 50,000.
 
 ## Use
 
-| Command | What it does |
-|---|---|
 | `bash .ci/run` | the test command: installs what it uses, runs the bench, coverage, the mutants, then the flow through placement with its checks and `signoff run --early` |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back; `TSU_ECO_ROUTE=0` leaves the swaps alone |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. Revision A took 4 h 14 min to its verdict and 4 h 21 min with our own checks, on this machine at 12 threads, in signoff-14 of the previous RTL; signoff-18 of the current RTL, with other runs beside it, reached the end of detailed routing in 4 h 8 min; revision B's part has not yet run in one command; in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min and ran 23 swap rounds in about 66 min before the kernel killed that session for memory; one 8-round swap session then took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15). It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-19 (12 threads, nothing else running until the ECO stage) revision A took 3 h 51 min to its GDS: 6 min synthesis, 18 min floorplan and placement, 10 min clock tree, 19 min global route, 1 h 15 min detailed route, 1 h 31 min ECO stage, 12 min fill and GDS; its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min, an 8-round swap session took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15), so the whole command takes about 6.5 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells, the hold as the old hold or a full free FIFO, the new free from the status data; `TSU_FREE_COPY_CELLS` copies revision B's free decision from the resynthesized netlist where it takes that many cells, 0 by default) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
