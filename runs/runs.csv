@@ -187,3 +187,5 @@ synth-23,b1c7b45 (probe at 3 threads),synthesis of the first form of the rate me
 place-19,b1c7b45 (probe at 3 threads),floorplan and placement probe,-0.025,-0.366,0.014,,,22075.8,151412,signoff_19.rst
 synth-24,f7f5ad2 (probe at 3 threads),synthesis of the current RTL,,,,,,19716.1,149914,signoff_19.rst
 place-20,f7f5ad2 (probe at 3 threads),floorplan and placement probe: core 200.448 x 319.680 um; die 66345 um2,0.012,0.000,0.014,,,21716.0,147653,signoff_19.rst
+cts-20,f7f5ad2 (probe at 4 threads),clock tree and repair: 1761 hold buffers; setup misses on the scan chain end nets (scan_out[0]) on 15 endpoints,-0.407,,,,,,,signoff_19.rst
+grt-19,f7f5ad2 (probe at 4 threads),global route and repair: 252 slew buffers in 96 nets; 289 setup endpoints repaired; 403 hold buffers; 31.60% usage; 30 min,0.000009,0.0,0.0100,none,,,,signoff_19.rst

@@ -20,7 +20,7 @@ The current RTL mends four faults, and the constraints, the flow and our own che
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.001347 ns at SS by sign-off's extraction (TT +0.2255, FF +0.283), on signoff-19's final database (RTL of 7c2efd5) on signoff-19's final database (RTL of 7c2efd5); current RTL after placement **+0.012 ns** (probe) | signoff-19b; place-20 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.001347 ns at SS by sign-off's extraction (TT +0.2255, FF +0.283), on signoff-19's final database (RTL of 7c2efd5); current RTL: +0.012 ns after placement and +0.000009 ns after global route repair, by estimates (probes) | signoff-19b; place-20, grt-19 |
 | hold, 8 ps uncertainty | no negative slack | +0.00565 ns at FF, +0.019 ns at SS | signoff-19b |
 | sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every draw of seeds 1 to 9 at 425.17; a run below 425.0 fails | bench and revision B bench at f7f5ad2 (`make bench`, `make revb-bench`) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench at f7f5ad2 |
@@ -50,7 +50,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- the layout of the current RTL: not made. Placement of its probe reads +0.012 ns at SS; the tree, routing, ECO, sign-off and hand-off views are still to run, and revision B is to be made on it;
+- the layout of the current RTL: not made. Its probe reached global route with no overflow and setup met by the estimate (+0.012 ns after placement, +0.000009 ns after repair at global route); detailed routing, the ECO stage, sign-off and hand-off views are still to run, and revision B is to be made on it;
 - clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, signoff-19's figures above); on signoff-19's ECO stage the worst path lost 82 ps to skew between VST bank 3's and map bank 3's branches;
 - revision B: not made on any layout of the mended RTL. The pending row `tsu_revb:slack` describes signoff-17 of the previous RTL;
 - a walk read that misses the VST row buffer adds a cycle, so a dependent whose producer's row was taken as a victim would be offered after 10 cycles; no case made such a miss happen (`runs/wake_latency_1.rst`);
