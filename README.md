@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-19 (`6_final.odb`), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: neither revision of the current RTL is signed off, and release 1.0 is not signed off.** The current RTL (from 630ed07 on) mends four faults of the earlier one. Its last mend, the written-once rate in the VST banks, came after the last layout, so no layout of the current RTL exists yet: it has been synthesized and placed as a probe only (synth-24 and place-20 at 3 threads, below). The layout figures in this file are those of signoff-19, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 30bd83e, which laid out revision A of the RTL of 7c2efd5 (the first three mends) and was finished by the ECO and sign-off configuration commits c139596 and 4a07644 (`runs/signoff_19.rst`). Its second sign-off run (signoff-19b) failed electrical on one pin 0.3 ps over the slew limit, which a threshold swap of its driver has since mended (eco-17b), and its rate goal is open because that RTL lacks the rate mend, so that layout cannot be signed off; the third run (signoff-19c) on the mended database was running when this file was written. Revision B was not made on it. The RTL figures in this file are of commit 630ed07 (the same RTL as f7f5ad2), and each row names its run.
+**Status: neither revision of the current RTL is signed off, and release 1.0 is not signed off.** The current RTL (from 630ed07 on) mends four faults of the earlier one. Its last mend, the written-once rate in the VST banks, came after the last layout, so no layout of the current RTL exists yet: it has been synthesized, placed and globally routed as a probe only (synth-24, place-20, cts-20 and grt-19 at 3 and 4 threads, below). The layout figures in this file are those of signoff-19, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 30bd83e, which laid out revision A of the RTL of 7c2efd5 (the first three mends) and was finished by the ECO and sign-off configuration commits c139596 and 4a07644 (`runs/signoff_19.rst`). Its second sign-off run (signoff-19b) failed electrical on one pin 0.3 ps over the slew limit, which a threshold swap of its driver has since mended (eco-17b), and its rate goal is open because that RTL lacks the rate mend, so that layout cannot be signed off; the third run (signoff-19c) on the mended database was running when this file was written. Revision B was not made on it. The RTL figures in this file are of commit 630ed07 (the same RTL as f7f5ad2), and each row names its run.
 
 The current RTL mends four faults, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -55,7 +55,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - revision B: not made on any layout of the mended RTL. The pending row `tsu_revb:slack` describes signoff-17 of the previous RTL;
 - a walk read that misses the VST row buffer adds a cycle, so a dependent whose producer's row was taken as a victim would be offered after 10 cycles; no case made such a miss happen (`runs/wake_latency_1.rst`);
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
-- the rate check is met with little margin: on 200 draws of core run times the lowest written-once window took 8,195 cycles (425.02 M tasks/s), and the stream run's draw was chosen to catch one mutant (`runs/mutants_5.rst`);
+- the rate check is met with little margin: on 200 draws of core run times the lowest written-once window took 8,195 cycles (425.02 M tasks/s), measured on the mend's first form (b1c7b45) and not repeated on the current one, and the stream run's draw was chosen to catch one mutant (`runs/mutants_5.rst`);
 - the integration notes still give the previous layout's figures;
 - the cell count stays far above the requirements' estimate of about 50,000.
 
