@@ -185,7 +185,7 @@ The rate mend was synthesized and placed at 3 threads in clones of its own besid
    place setup_tns_ns 0.000
    place cells 147653
 
-Its clock tree stage (cts-20, 4 threads) added 1,761 hold buffers and left setup at ``scan_out[0]`` (-0.407 ns on 15 endpoints), as the tree stage does before global routing buffers the scan end nets. Its global route and repair (grt-19, 4 threads, 30 min) found no overflow (31.60% of resources), put 252 buffers on 96 slew nets, repaired 289 setup endpoints to +0.009 ps at SS by the global route estimate and inserted 403 hold buffers. The current RTL therefore reaches global routing closed, as 7c2efd5's did (+0.7 ps in grt-18); routing, the ECO stage and sign-off of it have not run.
+Its clock tree stage (cts-20, 4 threads) added 1,761 hold buffers and left setup at ``scan_out[0]`` (-0.407 ns on 15 endpoints), as the tree stage does before global routing buffers the scan end nets. Its global route and repair (grt-19, 4 threads, 30 min) found no overflow (31.60% of resources), put 252 buffers on 96 slew nets, repaired 289 setup endpoints to +0.009 ps at SS by the global route estimate and inserted 403 hold buffers. The current RTL therefore reaches global routing closed, as 7c2efd5's did (+0.7 ps in grt-18); routing, the ECO stage and sign-off of it have not run. ``make flow-check TSU_CORES=4 JOBS=4`` on place-20's database passed: the tools' checks in both modes, ``signoff run --early`` (placement 2 of 2, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21) and the plan check (core 200.448 x 319.680 um, aspect 1.595, start 0.521, 23,751 scan flops, 9 asynchronous reset flops).
 
 Own checks
 ----------
