@@ -182,7 +182,7 @@ final-4,7c2efd5 (signoff-19),fill; reports; GDS,,,,,,,,signoff_19.rst
 signoff-19,7c2efd5 (signoff-19's final database; signoff run of 30bd83e's configuration),first sign-off run: crossings failed on the six reset crossings in shift mode (unlisted); stopped after it; placement size structure design grid bench equiv coverage passed; own checks: scan shift xprop slvt utilization pass; clock_tree (388.7 ps at SS) and clock_slew (48 pins) fail,,,,,,,,signoff_19.rst
 signoff-19b,7c2efd5 (signoff-19's final database; configuration of 4a07644),second sign-off run: crossings 13 of 13; electrical failed on one pin (u_vst._118144_/B 0.3203 ns against 0.32 at SS in both modes); SIGNOFF FAIL (25 passed; failed electrical; goals open on the rate of this RTL),0.001347,,0.00565,,,,,signoff_19.rst
 eco-17b,7c2efd5 (signoff-19's build; eco_timing.tcl of c139596),the post-splice swap session again with the slew swaps: 1 driver (BUFx6f_L to SL); slew misses 1 to 0; setup +0.003 ns at SS; then the reports; fill and GDS again,0.003,0.000,0.006,,,,148112,signoff_19.rst
-signoff-19c,7c2efd5 (eco-17b's final database; configuration of 4a07644),third sign-off run: running,,,,,,,,signoff_19.rst
+signoff-19c,7c2efd5 (eco-17b's final database; configuration of 4a07644),third sign-off run: SIGNOFF OPEN (26 passed; goals open on the rate of this RTL); electrical 13 of 13; worst slew 0.3108 ns,0.003166,,0.00565,,,,,signoff_19.rst
 synth-23,b1c7b45 (probe at 3 threads),synthesis of the first form of the rate mend: die 206.064 x 326.160 um = 67210 um2 by the outline; over the cap,,,,,,20215.5,155571,area_1.rst
 place-19,b1c7b45 (probe at 3 threads),floorplan and placement probe,-0.025,-0.366,0.014,,,22075.8,151412,signoff_19.rst
 synth-24,f7f5ad2 (probe at 3 threads),synthesis of the current RTL,,,,,,19716.1,149914,signoff_19.rst

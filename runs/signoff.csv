@@ -1,20 +1,20 @@
 name,figure,value
 tsu,bench_intake_latency_cycles,10
-tsu,bench_mtasks_per_s,425.17
+tsu,bench_mtasks_per_s,423.77
 tsu,bench_wake_latency_cycles,9
-tsu,cell_area_um2,21719.8
-tsu,core_area_um2,59512.5
-tsu,die_area_um2,61697.9
-tsu,excepted_endpoints,356
+tsu,cell_area_um2,22069.7
+tsu,core_area_um2,63097.6
+tsu,die_area_um2,65346.4
+tsu,excepted_endpoints,50856
 tsu,exceptions,10
-tsu,hold_slack_ns,0.005378
+tsu,hold_slack_ns,0.00565
 tsu,max_delays_ns,13.176
 tsu,period_ns,1.176
-tsu,power_mw,147.621
-tsu,setup_slack_ns,0.000879
-tsu,synth_cells,142710
-tsu,timed_endpoints,99748
-tsu,wire_length_um,1.51913e+06
+tsu,power_mw,148.609
+tsu,setup_slack_ns,0.003166
+tsu,synth_cells,145665
+tsu,timed_endpoints,125268
+tsu,wire_length_um,1.56604e+06
 tsu_revb,bench_intake_latency_cycles,10
 tsu_revb,bench_mtasks_per_s,425.17
 tsu_revb,bench_wake_latency_cycles,9

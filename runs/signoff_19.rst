@@ -63,14 +63,14 @@ Stages
      - SIGNOFF FAIL: electrical (one pin 0.3 ps over the slew limit); goals open (the rate of this RTL); 25 passed
    * - slew swap and GDS again
      - eco-17b, final-4b
-     - 13:1x
-     - about 12 min
+     - 13:07
+     - 8 min (after 5 min for the swap session and reports)
      - one driver swapped; no slew miss; setup +0.003 ns at SS
    * - sign-off, third run
      - signoff-19c
-     - running
-     - 
-     - started after final-4b
+     - 13:46
+     - 39 min
+     - SIGNOFF OPEN: 26 passed; open: goals (the rate of this RTL)
    * - own checks
      - signoff-19
      - 12:25
@@ -169,7 +169,17 @@ A rebuild from c139596 should give the same database, because the first run of t
 Sign-off, third run
 -------------------
 
-Started on final-4b's database with ``--out build/signoff/tsu_c``; no verdict at the time of writing.
+``signoff run signoff/tsu.toml --record -j 8 --out build/signoff/tsu_c`` at c139596 on final-4b's database, 13:07 to 13:46 (signoff-19c)::
+
+   PASS  electrical   13 of 13 items passed, 1075 s
+   PASS  slack        48 of 48 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1540 s
+   PASS  drc          3 of 3 items passed, 2052 s
+   PASS  rtl          7 of 7 items passed, 2263 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN tsu (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check passes. The one open item is the goal ``bench_mtasks_per_s`` (423.77 against 425.0), which this RTL misses and its pending row names, so this layout is not signed off. Setup at SS is +0.003166 ns (``u_vst.g_bank[2].u_bank.release_low[7]`` to ``queue_count[3]`` of the same bank), hold +0.00565 ns at FF, the worst signal slew 0.3108 ns at the pin that failed before, and the other figures are those of signoff-19b. ``runs/signoff.csv`` holds this run's recorded figures.
 
 Probes of the rate mend
 -----------------------

@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-19 (`6_final.odb`), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: neither revision of the current RTL is signed off, and release 1.0 is not signed off.** The current RTL (from 630ed07 on) mends four faults of the earlier one. Its last mend, the written-once rate in the VST banks, came after the last layout, so no layout of the current RTL exists yet: it has been synthesized, placed and globally routed as a probe only (synth-24, place-20, cts-20 and grt-19 at 3 and 4 threads, below). The layout figures in this file are those of signoff-19, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 30bd83e, which laid out revision A of the RTL of 7c2efd5 (the first three mends) and was finished by the ECO and sign-off configuration commits c139596 and 4a07644 (`runs/signoff_19.rst`). Its second sign-off run (signoff-19b) failed electrical on one pin 0.3 ps over the slew limit, which a threshold swap of its driver has since mended (eco-17b), and its rate goal is open because that RTL lacks the rate mend, so that layout cannot be signed off; the third run (signoff-19c) on the mended database was running when this file was written. Revision B was not made on it. The RTL figures in this file are of commit 630ed07 (the same RTL as f7f5ad2), and each row names its run.
+**Status: neither revision of the current RTL is signed off, and release 1.0 is not signed off.** The current RTL (from 630ed07 on) mends four faults of the earlier one. Its last mend, the written-once rate in the VST banks, came after the last layout, so no layout of the current RTL exists yet: it has been synthesized, placed and globally routed as a probe only (synth-24, place-20, cts-20 and grt-19 at 3 and 4 threads, below). The layout figures in this file are those of signoff-19, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 30bd83e, which laid out revision A of the RTL of 7c2efd5 (the first three mends) and was finished by the ECO and sign-off configuration commits c139596 and 4a07644 (`runs/signoff_19.rst`). Its second sign-off run (signoff-19b) failed electrical on one pin 0.3 ps over the slew limit, which a threshold swap of its driver has since mended (eco-17b), and its rate goal is open because that RTL lacks the rate mend, so that layout cannot be signed off; the third run (signoff-19c) on the mended database passes every check (26) and leaves only that goal open: SIGNOFF OPEN. Revision B was not made on it. The RTL figures in this file are of commit 630ed07 (the same RTL as f7f5ad2), and each row names its run.
 
 The current RTL mends four faults, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -20,8 +20,8 @@ The current RTL mends four faults, and the constraints, the flow and our own che
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.001347 ns at SS by sign-off's extraction (TT +0.2255, FF +0.283), on signoff-19's final database (RTL of 7c2efd5); current RTL: +0.012 ns after placement and +0.000009 ns after global route repair, by estimates (probes) | signoff-19b; place-20, grt-19 |
-| hold, 8 ps uncertainty | no negative slack | +0.00565 ns at FF, +0.019 ns at SS | signoff-19b |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.003166 ns at SS by sign-off's extraction (TT +0.2255, FF +0.283), on signoff-19's final database (RTL of 7c2efd5); current RTL: +0.012 ns after placement and +0.000009 ns after global route repair, by estimates (probes) | signoff-19c; place-20, grt-19 |
+| hold, 8 ps uncertainty | no negative slack | +0.00565 ns at FF, +0.019 ns at SS | signoff-19c |
 | sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every draw of seeds 1 to 9 at 425.17; a run below 425.0 fails | bench and revision B bench at f7f5ad2 (`make bench`, `make revb-bench`) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench at f7f5ad2 |
 | completion to dependent's dispatch | at most 9 cycles | 9, in every latency case | bench at f7f5ad2 |
@@ -30,14 +30,14 @@ The current RTL mends four faults, and the constraints, the flow and our own che
 | starting utilization | 52% | 52.1% on signoff-19's floorplan database (own check) | signoff-19 |
 | SLVT share | at most 35% of cells | 15.2% (22,504 of 148,112 cells) | signoff-19 (own check) |
 | clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 75.8 ps and **insertion 388.7 ps, missed**; FF 67.5 ps and 294.8 ps | signoff-19 (own check, pending row `clock_tree`) |
-| clock slew | at most 60 ps at TT on every clock pin | sign-off's register and macro clock pins: worst 49.751 ps at TT over 23,778 pins; **48 of 25,960 pins inside the tree over 60 ps**, worst 154.56 ps at a branch buffer input | signoff-19b; signoff-19 (own check, pending row `clock_slew`) |
+| clock slew | at most 60 ps at TT on every clock pin | sign-off's register and macro clock pins: worst 49.751 ps at TT over 23,778 pins (signoff-19c); **48 of 25,960 pins inside the tree over 60 ps**, worst 154.56 ps at a branch buffer input | signoff-19c; signoff-19 (own check, pending row `clock_slew`) |
 | congestion | routable, no overflow | no overflow at global route (32.33% of resources); 0 router violations after 9 passes; the ECO window route 0 after 7 | grt-18, route-9, eco-17 |
-| signal slew | at most 0.32 ns | **0.3203 ns at one pin at SS, missed** in signoff-19b; after the slew swap of eco-17b no pin is over by the flow's extraction | signoff-19b |
-| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | no DRC marker in a judged rule (73,571 in the rules that stock blocks break too); LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); static drop 1.87% on VDD and 1.46% on VSS | signoff-19b |
-| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-19b (`runs/checks_2.rst`) |
+| signal slew | at most 0.32 ns | 0.3108 ns at SS, after the slew swap of eco-17b (0.3203 ns, over, in signoff-19b) | signoff-19c |
+| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | no DRC marker in a judged rule (73,571 in the rules that stock blocks break too); LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); static drop 1.87% on VDD and 1.46% on VSS | signoff-19c |
+| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-19c (`runs/checks_2.rst`) |
 | four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on signoff-19's final netlist (697 clk and 402 hclk cycles; 16 chains, 23,747 flops) | signoff-19 (own checks) |
 | line and branch coverage, mutants | 90%, mutant bars | lines 100% (1,717), branches 100% (549); mutants 100%, control 100% | coverage and mutants at f7f5ad2 |
-| sign-off | SIGNOFF PASS | **none**: signoff-19b SIGNOFF FAIL (electrical, since mended; goals open on the rate of 7c2efd5's RTL); signoff-19c running | signoff-19b |
+| sign-off | SIGNOFF PASS | **none**: signoff-19c SIGNOFF OPEN on signoff-19's layout (26 checks pass; the rate goal is open on 7c2efd5's RTL); the current RTL has no layout | signoff-19c |
 
 ## Closed and open
 
