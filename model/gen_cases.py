@@ -510,6 +510,28 @@ def latency(case):
     case.wait_dispatched(dependent)
     case.quiet(40)
 
+    # producer's row pushed out of the row buffer by 80 later versions of its VST bank, each read by
+    # a waiting task that is held until all are in, so the versions keep their rows; the fillers
+    # meet in one VST bank, so only the last wake is measured
+    base = 0x7_0003_0000
+    bank = ref.map_location(base)[0]
+    others = [address for address in (base + 64 * k for k in range(1, 1024))
+              if ref.map_location(address)[0] == bank][:80]
+    producer = alone([(ref.WRITE, base)], group=2)
+    case.wait_held(producer)
+    dependent = alone([(ref.READ, base), (ref.WRITE, base + 0x8000)])
+    case.emit("LATENCY", 0)
+    for k in range(0, len(others), 2):
+        case.task([(ref.WRITE, others[k]), (ref.WRITE, others[k + 1])], exec_cycles=rng.randint(4, 12))
+        case.task([(ref.READ, others[k]), (ref.READ, others[k + 1])], group=1,
+                  exec_cycles=rng.randint(4, 12))
+        case.offer()
+        case.quiet(40)
+    case.open(1)
+    case.quiet(200)
+    case.emit("LATENCY", 1)
+    wake(producer, dependent, quiet=1000)
+
     case.open(1)
     case.open(2)
     case.quiet(60)

@@ -910,6 +910,10 @@ module tsu_vst_bank
   logic [31:0]            hit_data;
   logic [31:0]            writeback_data;
   logic                   push_missed;       // the head push missed and reads the macro next
+  logic                   macro_read;        // the macro read a row in the last cycle
+  logic [7:0]             macro_read_row;
+  logic                   head_macro;
+  logic                   early_read;
   logic [31:0]            row_data;
   logic                   have_row;
   logic [ROWS-1:0]        spare;
@@ -1040,7 +1044,8 @@ module tsu_vst_bank
   assign writeback_data = {upper_read, writeback_link};
 
   assign hit = match != '0;
-  assign row_data = fill ? sram_rdata : hit_data;
+  assign head_macro = macro_read & (macro_read_row == head_row);
+  assign row_data = (fill | head_read & !hit & head_macro) ? sram_rdata : hit_data;
   assign have_row = hit | fill;
 
   // Victims are clean or empty rows, taken round robin after the last one.
@@ -1065,11 +1070,14 @@ module tsu_vst_bank
   assign pred_needed = head_data[0] & row_data[23];
 
   // A row read at the head reads the macro whether it hits or not, so the
-  // macro's inputs do not wait for the lookup. A push usually hits, so it
-  // reads the macro only in the cycle after its lookup missed, and leaves
-  // the macro to write-backs meanwhile. Only a push takes a victim, and a row
-  // read that misses goes to the read stage.
-  assign read_possible = !stage_reread & !fill & !head_blocked & (head_push & push_missed & victim_found | head_read);
+  // macro's inputs do not wait for the lookup. It needs no read when the
+  // macro read its row in the last cycle, since a row outside the buffer is
+  // clean and no write-back shares a cycle with a macro read. A push usually
+  // hits, so it reads the macro only in the cycle after its lookup missed,
+  // and leaves the macro to write-backs meanwhile. Only a push takes a
+  // victim, and a row read that misses goes to the read stage.
+  assign read_possible = !stage_reread & !fill & !head_blocked
+                       & (head_push & push_missed & victim_found | head_read & !head_macro);
 
   always_comb begin
     step_done = 1'b0;
@@ -1092,7 +1100,7 @@ module tsu_vst_bank
     end else if (head_push) begin
       step_done = !head_blocked;
       row_write = step_done;
-    end else if (head_read & hit) begin
+    end else if (head_read & (hit | head_macro)) begin
       head_finish = !stage_valid & (!wake_needed | wake_room) & (!pred_needed | pred_room);
       step_done = head_finish;
     end else if (head_read) begin
@@ -1156,7 +1164,7 @@ module tsu_vst_bank
   assign settled_rows = dirty_rows & ~buffer_fresh;
   assign writeback = (settled_rows != '0) ? lowest(settled_rows)
                    : !victim_found ? lowest(dirty_rows) : '0;
-  assign writeback_found = !stage_reread & !read_possible & (writeback != '0);
+  assign writeback_found = !stage_reread & !read_possible & !(head_read & head_macro) & (writeback != '0);
 
   // A push that hits rewrites only the head link of its row. The index,
   // location and predecessor of an entry therefore have one writer in any
@@ -1223,7 +1231,7 @@ module tsu_vst_bank
         end else begin
           if (read_issue & victim[i]) begin
             buffer_valid[i] <= 1'b0;
-          end else if (writeback_found & writeback[i]) begin
+          end else if (writeback_found & !early_read & writeback[i]) begin
             buffer_dirty[i] <= 1'b0;
           end
           if (now_ready[i]) begin
@@ -1249,10 +1257,32 @@ module tsu_vst_bank
     end
   end
 
-  assign sram_ce = stage_reread | read_possible | writeback_found;
-  assign sram_we = !stage_reread & !read_possible;
-  assign sram_addr = stage_reread ? stage_row : (read_possible ? head_row : writeback_row);
+  // EARLY WALK READ
+
+  // A walk that the release port queues while the FIFO and its inputs are
+  // empty is the head op in the next cycle. Its row is read from the macro
+  // now, ahead of any write-back, so that it finishes at the head like a hit
+  // when the row has left the buffer. The wake then keeps its 9 cycles.
+  assign early_read = release_walk & (fifo_used == 4'd0) & !stage_reread;
+
+  assign sram_ce = stage_reread | read_possible | early_read | writeback_found;
+  assign sram_we = !stage_reread & !read_possible & !early_read;
+  assign sram_addr = stage_reread ? stage_row
+                   : read_possible ? head_row
+                   : early_read ? release_row : writeback_row;
   assign sram_wdata = writeback_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_read <= 1'b0;
+    end else begin
+      macro_read <= sram_ce & !sram_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_read_row <= sram_addr;
+  end
 
   // LINKS AND WAKE EVENTS
 
@@ -1397,10 +1427,12 @@ module tsu_vst_bank
 
   logic [ROWS-1:0]      check_dirty;   // rows dirty in the last cycle
   logic [ROWS-1:0][7:0] check_index;
+  logic                 check_early;   // a walk read early and queued
 
   always_ff @(posedge clk) begin
     check_dirty <= buffer_valid & buffer_dirty;
     check_index <= buffer_index;
+    check_early <= !rst & early_read & release_done;
   end
 
   always_ff @(posedge clk) begin
@@ -1411,6 +1443,7 @@ module tsu_vst_bank
       assert ((direct_entry & target & {ROWS{row_write}}) == '0);
       assert (!(fresh_direct & upper_from_head));
       assert (!(head_finish & writeback_found));
+      assert (!check_early | head_read & head_macro);
       for (int i = 0; i < ROWS; i++) begin
         assert (!check_dirty[i] | buffer_valid[i] & (buffer_index[i] == check_index[i]));
       end
