@@ -504,7 +504,7 @@ A fresh row takes a turn at the head only when it cannot go straight into the bu
 
 The rename port's room check still counts such a fresh row as joining the FIFO. A read in the read stage needs no such check, because it reads the macro, and no row is written back while the stage still has to read again. In the written-once pattern each bank gets a fresh row, a push, a walk read and a retire read for every version, four operations in the four cycles in which it takes one version, so a FIFO that carries out one operation a cycle would have no margin left.
 
-A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. A row read at the head reads the macro whether it hits or not, so the macro's inputs do not wait for the lookup, unless the macro read its row in the last cycle. That data is the latest row when the row misses, because a row outside the buffer is clean and no write-back shares a cycle with a macro read. When the release port queues a walk read while the FIFO and the operations waiting to join it are empty, the walk is the head operation in the next cycle, so the release port reads its row from the macro in its own cycle, ahead of any write-back. The walk is then carried out at the head whether its row is in the buffer or not. A push reads the macro only after its lookup has missed, which leaves the cycles of pushes that hit to write-backs. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when no row is clean or empty. A fresh row therefore goes to the macro only when a victim is needed and every other dirty row has gone back. Written back earlier, it would be taken as a victim before its push, and the push would miss. A push that hits rewrites only a row's head link (bits 12:0), and it reads only those bits. The head link therefore has a read select for the write-back and another for the lookup, so the write-back and a push that hits can share a cycle, while bits 31:13 and the row index have one read select and one writer a cycle (a fresh row at the head, a fill, or a fresh row beside the head operation).
+A victim is an invalid or clean row, taken round robin. ``fresh`` is also cleared when the release port's status write sets ``ready`` on the row's version. A row read at the head reads the macro whether it hits or not, so the macro's inputs do not wait for the lookup, unless the macro read its row in the last cycle. That data is the latest row when the row misses, because a row outside the buffer is clean and no write-back shares a cycle with a macro read. When the release port queues a walk read while the FIFO and the operations waiting to join it are empty, the walk is the head operation in the next cycle, so the release port reads its row from the macro in its own cycle, ahead of any write-back. The walk is then carried out at the head whether its row is in the buffer or not. A push reads the macro only after its lookup has missed, which leaves the cycles of pushes that hit to write-backs. In a cycle without a macro read, one dirty row is written back: the lowest-numbered dirty row that is not fresh, or the lowest-numbered dirty row when no row is clean or empty. A fresh row therefore goes to the macro only when a victim is needed and every other dirty row has gone back. Written back earlier, it would be taken as a victim before its push, and the push would miss. A push that hits rewrites only a row's head link (bits 12:0), and it reads only those bits. The head link therefore has a read select for the write-back and another for the lookup, so the write-back can share a cycle with a push that hits, and with a walk read that needs no macro read and carries neither the retire nor the read-write flag, while bits 31:13 and the row index have one read select and one writer a cycle (a fresh row at the head, a fill, or a fresh row beside the head operation).
 
 The read stage holds one row read. It is carried out in the cycle after its macro read when the wake event register and the predecessor queue can take what it sends. Otherwise the read stage reads the macro again in that cycle, which it does whenever its wake or predecessor output is full at the start of the cycle, and tries again in the next. While the read stage holds a read, a row read at the head waits unless it misses and the read stage finishes in that cycle, an operation at the head on the read stage's row waits, and the head's macro read waits whenever the read stage reads again. A row read that misses finds the latest row in the macro, because a victim is always clean and every operation ahead of it that changes a row has been carried out in the buffer.
 

@@ -1164,7 +1164,11 @@ module tsu_vst_bank
   assign settled_rows = dirty_rows & ~buffer_fresh;
   assign writeback = (settled_rows != '0) ? lowest(settled_rows)
                    : !victim_found ? lowest(dirty_rows) : '0;
-  assign writeback_found = !stage_reread & !read_possible & !(head_read & head_macro) & (writeback != '0);
+  // A row read that needs no macro read leaves the macro to a write-back
+  // only as a bare walk, which reads just the head link, because the other
+  // fields share their select with the write-back.
+  assign writeback_found = !stage_reread & !read_possible & (writeback != '0)
+                         & !(head_read & head_macro & (head_data[1] | head_data[0]));
 
   // A push that hits rewrites only the head link of its row. The index,
   // location and predecessor of an entry therefore have one writer in any
@@ -1442,7 +1446,7 @@ module tsu_vst_bank
       assert (!(fresh_direct & held_op_staged(direct_row)));
       assert ((direct_entry & target & {ROWS{row_write}}) == '0);
       assert (!(fresh_direct & upper_from_head));
-      assert (!(head_finish & writeback_found));
+      assert (!(head_finish & writeback_found & (head_data[1] | head_data[0])));
       assert (!check_early | head_read & head_macro);
       for (int i = 0; i < ROWS; i++) begin
         assert (!check_dirty[i] | buffer_valid[i] & (buffer_index[i] == check_index[i]));

@@ -33,7 +33,7 @@ With bank 0 alone mutated, seed 118 loses nothing. We searched again with a copy
    * - 11
      - workload, written once
      - 8,195
-     - 425.02
+     - 425.01
      - 8,192
    * - 15
      - stream
@@ -56,7 +56,7 @@ With bank 0 alone mutated, seed 118 loses nothing. We searched again with a copy
      - 424.44
      - 8,192
 
-The RTL, with the restored check, passed both runs on all 200 draws. It read 8,192 cycles in each window except seed 95's written-once half, where it took 8,195 (425.02 M tasks/s, over the target) and the four-bank copy took 8,210. So the RTL does not always keep one task every two cycles, and that draw is the closest to the target that we found.
+The RTL, with the restored check, passed both runs on all 200 draws. It read 8,192 cycles in each window except seed 95's written-once half, where it took 8,195 (425.01 M tasks/s, over the target) and the four-bank copy took 8,210. So the RTL does not always keep one task every two cycles, and that draw is the closest to the target that we found.
 
 Test
 ----
