@@ -2276,6 +2276,26 @@ def banks(case):
     case.open(7)
     case.quiet(100)
     case.emit("CHECK_COUNTS")
+
+    # read-write chains on four lines of each bank
+    # Each read-write pushes on the version that the task before made, and its fresh row goes into
+    # the row buffer beside that push at the head of the macro FIFO. The FIFO then carries out four
+    # ops a task, and the map bank needs at most 6 cycles a task (four lookups, and four installs
+    # written two a cycle in cycles without a lookup). A fresh row that takes its own turn at the
+    # head makes 8 ops a task, so the bound is 6 cycles a task. The chain is held in its group, so
+    # that no completion puts a row read at the head during the count.
+    for bank in range(4):
+        first = len(case.records)
+        lines = [line_at(bank, 16 * n + 3, 0x3A_0000 + bank) for n in range(4)]
+        for k in range(40):
+            case.task([(ref.READ_WRITE, x) for x in lines], group=14, exec_cycles=4)
+        case.offer()
+        case.emit("PACE", first + 4, first + 36, 32 * 6 + 16)
+        case.quiet(60)
+        case.open(14)
+        case.quiet(100)
+        case.close(14)
+    case.read(ref.REG_POOL_FREE)
     case.drain()
 
 
