@@ -18,7 +18,7 @@ CHECKS_FLOORPLAN_REPORT ?= $(CHECKS_REPORTS)/floorplan_outline.txt
 CHECKS = scan_shift xprop clock_tree clock_slew slvt_share utilization
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: own-checks $(addprefix check-,$(CHECKS)) check-xprop-synth
+.PHONY: own-checks $(addprefix check-,$(CHECKS)) check-xprop-synth check-assertions
 
 # ALL OWN CHECKS
 # Every check runs even after another has failed, and the target fails if any of them did.
@@ -48,6 +48,15 @@ check-xprop-synth:
 	mkdir -p $(CHECKS_OUT)
 	sed -E 's/\(\*([^*]|\*[^)])*\*\)//g' $(CHECKS_SYNTH_NETLIST) > $(CHECKS_OUT)/1_2_yosys_plain.v
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-xprop CHECKS_NETLIST=$(CHECKS_OUT)/1_2_yosys_plain.v
+
+# RTL ASSERTIONS
+# Sign-off builds its bench without --assert, so the RTL's immediate assertions are evaluated only here.
+# CHECKS_RTL runs the check on a copy of rtl/.
+CHECKS_RTL ?=
+
+check-assertions:
+	$(CHECKS_DIR)/run.sh assertions $(CHECKS_OUT) 3600 \
+	  python3 $(CHECKS_DIR)/assertions.py --out $(CHECKS_OUT) --jobs $(CHECKS_THREADS) $(if $(CHECKS_RTL),--rtl $(CHECKS_RTL))
 
 # ROUTED DATABASE
 check-clock_tree:
