@@ -136,6 +136,8 @@ For the before column, ``make mutants JOBS=3`` ran again with the banks case of 
      - none
      - banks, step 1380
 
+The figures above are from the RTL of 0d88bb0. fc657ca then let a bare walk share its cycle with a write-back. On that RTL with this segment, ``make bench JOBS=3`` passed 16 of 16 and ``make mutants JOBS=3`` (466 s) caught 30 of 30 over all modules and 20 of 20 in control logic, with no survivor.
+
 Not run
 -------
 

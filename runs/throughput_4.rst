@@ -89,12 +89,57 @@ Seed 95 read the same in both configurations, and every other window of seeds 1 
      - none
      - none
 
-The cycle counts are unchanged by b76f22c. The earlier record and the README give 8,195 cycles as 425.02 M tasks/s, but 4,096 tasks in 8,195 cycles of 1.176 ns is 425.014, which the bench prints as 425.01. The difference is in the rounding of that figure only.
+The cycle counts are unchanged by b76f22c. The earlier record gave 8,195 cycles as 425.02 M tasks/s, but 4,096 tasks in 8,195 cycles of 1.176 ns is 425.014, which the bench prints as 425.01. The difference is in the rounding of that figure only, and fc657ca corrects it there.
+
+After the early walk read
+-------------------------
+
+The early walk read of 0d88bb0 (*Wake latency after the producer's row has left the row buffer*) changes when the VST macro is free for write-backs, so the sweep was run again with the same script and benches built the same way. On 0d88bb0, at 768 versions and 8 credits, seeds 1 to 1000 (15:27 to 15:54 UTC, 2 threads) gave one fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Window
+     - Cycles
+     - M tasks/s
+   * - 161
+     - workload, recurring
+     - 6,660
+     - 424.91 (fail)
+   * - 701
+     - workload, recurring
+     - 6,658
+     - 425.04
+
+and seed 95's written-once half took 8,192 cycles. The sweep at 1,024 versions and 15 credits was stopped after about 130 seeds, none of them over 8,192 cycles, when fc657ca was made.
+
+fc657ca lets a walk without the retire or read-write flag share its cycle with a write-back. Its benches were built from a copy of 0d88bb0's RTL with that change (the same logic as fc657ca, whose commit only puts the expression on two lines under a comment):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Seeds
+     - Wall time (UTC)
+     - Runs passed
+     - Windows over 8,192 (6,656) cycles
+   * - 768 versions, 8 credits
+     - 1 to 1000
+     - 15:58 to 16:16, 3 threads
+     - 2,000 of 2,000
+     - none
+   * - 1,024 versions, 15 credits
+     - 1 to 200
+     - 16:19 to 16:24, 2 threads
+     - 400 of 400
+     - none
+
+Every window of every draw read 425.17 M tasks/s on that RTL, seed 95's written-once half included.
 
 Not run
 -------
 
-- Seeds 201 to 1000 were run at the bench's configuration only, not at 1,024 versions and 15 credits.
+- Seeds 201 to 1000 were run at the bench's configuration only, not at 1,024 versions and 15 credits, on every RTL above.
 - Only the workload and stream runs were drawn. The other ten runs, the review run's rate window among them, ran on the committed cases alone (``make bench``).
 - Revision B, the gate-level bench, coverage, mutants and the layout flow were not run. The cause of seed 95's three lost cycles was not traced.
-- The README's open list still says the sweep was not repeated on the current RTL and gives 425.02. It was not changed here.

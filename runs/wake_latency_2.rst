@@ -20,6 +20,25 @@ When the FIFO is not empty the release port does not read early, so under load t
 
 An assertion checks that every early read that queues its walk is followed by that walk at the head with the macro's row.
 
+Write-backs beside a bare walk
+------------------------------
+
+In 0d88bb0 a row read that finished from the early read also barred the write-back of its own cycle, because the location and predecessor fields share their select with the write-back. Each early read therefore cost two write-back cycles. The sweep of ``model/rate_draws.py`` over seeds 1 to 1000 (768 versions, 8 credits, *Rate draws on the current RTL*) found one draw under the target on 0d88bb0:
+
+.. code-block:: text
+
+   161,workload,recurring,256,3584,6660,424.91,FAIL
+   701,workload,recurring,256,3584,6658,425.04,PASS
+
+A walk without the retire or read-write flag reads only the head link, which has a select of its own, so fc657ca lets such a walk share its cycle with a write-back. On that logic every window of seeds 1 to 1000 took 8,192 cycles (6,656 in the recurring half), seed 161 and seed 95 included.
+
+Assertions
+----------
+
+Sign-off builds its bench without ``--assert``, so the bank's assertions were not evaluated by ``make bench``. ``make check-assertions`` (b8e4a5f) builds the same bench with ``--assert`` and runs its twelve runs. On b8e4a5f it gave ``CHECK assertions PASS 12 of 12 runs passed with the RTL's assertions on``. On a copy whose early read ignores the FIFO state it failed 10 of 12 runs, each at the new assertion::
+
+   CHECK assertions FAIL 10 of 12 runs failed: test=workload: [476000] %Error: tsu_vst_bank.sv:1450: Assertion failed in tsu_tb.dut.u_vst.g_bank[0].u_bank: 'assert' failed.; ...
+
 Case
 ----
 
@@ -44,7 +63,7 @@ On 0d88bb0 (mend)::
    PASS  bench        16 of 16 items passed, 67 s
    figures: bench_mtasks_per_s=425.17 bench_intake_latency_cycles=10 bench_wake_latency_cycles=9
 
-and in the debug copy the producer's walk finished at the head from the early read (``hit 0 macro 1 finish 1``). ``make revb-bench JOBS=3`` passed 16 of 16 and ``make coverage JOBS=3`` gave 100% of lines and branches on 0d88bb0.
+and in the debug copy the producer's walk finished at the head from the early read (``hit 0 macro 1 finish 1``). ``make revb-bench JOBS=3`` passed 16 of 16 and ``make coverage JOBS=3`` gave 100% of lines and branches on 0d88bb0. On fc657ca with the banks run of ce0ced9, ``make bench JOBS=3`` passed 16 of 16 (425.17 M tasks/s, intake 10, wake 9) and ``make mutants JOBS=3`` caught 30 of 30 and 20 of 20 control mutants.
 
 Not run
 -------
