@@ -189,3 +189,11 @@ synth-24,f7f5ad2 (probe at 3 threads),synthesis of the current RTL,,,,,,19716.1,
 place-20,f7f5ad2 (probe at 3 threads),floorplan and placement probe: core 200.448 x 319.680 um; die 66345 um2,0.012,0.000,0.014,,,21716.0,147653,signoff_19.rst
 cts-20,f7f5ad2 (probe at 4 threads),clock tree and repair: 1761 hold buffers; setup misses on the scan chain end nets (scan_out[0]) on 15 endpoints,-0.407,,,,,,,signoff_19.rst
 grt-19,f7f5ad2 (probe at 4 threads),global route and repair: 252 slew buffers in 96 nets; 289 setup endpoints repaired; 403 hold buffers; 31.60% usage; 30 min,0.000009,0.0,0.0100,none,,,,signoff_19.rst
+synth-25,0d88bb0 (signoff-20 first start),synthesis of the RTL with the early walk read,,,,,,19689.6,149928,signoff_20.rst
+place-21,0d88bb0 (signoff-20 first start),floorplan and placement: core 200.448 x 319.680 um; die 66345 um2,-0.035,-2.323,0.014,,,21742.8,147799,signoff_20.rst
+cts-21,0d88bb0 (signoff-20 first start),clock tree and repair: 1711 hold buffers; 65 setup endpoints left (scan_out[0] worst); 24 min,-0.386,-3.522,0.0099,,,,,signoff_20.rst
+grt-20,0d88bb0 (signoff-20 first start),global route and setup repair (472 endpoints) to +0.013 ns; 32.54% usage; stopped in hold repair when fc657ca was made,0.013,,,none,,,,signoff_20.rst
+synth-26,fc657ca (signoff-20),synthesis,,,,,,19715.8,149787,signoff_20.rst
+place-22,fc657ca (signoff-20),floorplan and placement: core 200.448 x 319.680 um; die 66345 um2,-0.017,-0.272,0.014,,,21784.7,147957,signoff_20.rst
+cts-22,fc657ca (signoff-20),clock tree and repair: 1804 hold buffers; setup misses on the scan chain end nets (scan_out[0]) on 15 endpoints,-0.405,-3.282,0.0096,,,,,signoff_20.rst
+grt-21,fc657ca (signoff-20),global route and repair: 202 slew buffers in 67 nets; 294 setup endpoints repaired; 247 hold buffers; 31.03% usage; 16 min,0.000581,0.0,0.0100,none,,,,signoff_20.rst
