@@ -1218,7 +1218,7 @@ The testbench runs and what each checks are given in the table below.
      - reference mix on addresses written once, 4,416 tasks, core run times of another draw
      - as workload, with the rate of tasks 256 to 4352; the pool would run dry without retirement
    * - latency
-     - single tasks without contention
+     - single tasks without contention, among them a producer whose row has been pushed out of the VST row buffer by 80 later versions of its bank
      - ``FIGURE intake_latency_cycles`` (limit 10) and ``FIGURE wake_latency_cycles`` (limit 9), printed by this run only
    * - chains
      - read after write, write after write and write after read on one address and one set, out-of-order completion, the completion-to-rename offset swept from -4 to +12 cycles
@@ -1245,5 +1245,7 @@ The testbench runs and what each checks are given in the table below.
      - one case for each serious review finding, for R1 to R5, for M1 (a read-write released behind queued row reads after its next writer) and for S1 (a burst of retirements in one bank past its retire credits, then ``POOL_FREE`` 64 cycles after ``STATUS.IDLE``)
      - as chains and capacity, pool count
    * - banks
-     - every set bit of every bank with waiting readers, intake pace, one-bank bursts, pools filled to the last version, retirement bursts, full sets, completions at the flit edge
+     - every set bit of every bank with waiting readers, intake pace, one-bank bursts, pools filled to the last version, retirement bursts, full sets, completions at the flit edge, and read-write chains in each VST bank whose fresh rows go into the row buffer beside a push
      - order, ``EVICTIONS``, ``POOL_FREE``, intake pace
+
+The assertions in the RTL are evaluated in the same twelve runs by ``make check-assertions``, which builds the testbench with Verilator's ``--assert``. Sign-off builds its bench without that option, so its runs do not evaluate them.
