@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_swapped.odb 5_1_grt.sdc
+# A second round starts from the spliced database and its extraction (flow/flow.mk).
+set start_odb [expr {[env_var_exists_and_non_empty TSU_ECO_ROUTE_IN] ? $::env(TSU_ECO_ROUTE_IN) : "5_4_eco_swapped.odb"}]
+set start_spef [expr {[env_var_exists_and_non_empty TSU_ECO_ROUTE_SPEF] ? $::env(TSU_ECO_ROUTE_SPEF) : "5_4_eco.spef"}]
+load_design $start_odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(TSU_ROOT)/flow/eco_common.tcl
@@ -11,7 +14,7 @@ file delete -force $::env(RESULTS_DIR)/5_4_eco_repaired.odb $::env(RESULTS_DIR)/
 # first session.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$start_spef
 }
 eco_report before
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0} {

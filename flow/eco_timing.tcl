@@ -281,8 +281,17 @@ for {set round 1} {$slew_swaps && $round <= 4} {incr round} {
     read_spef -corner $corner $::spef
   }
 }
+# A slew that the swaps leave is set by a wire, so the stage repairs the spliced database once more
+# (flow/flow.mk).
 if {$slew_swaps} {
-  puts "eco after slew_violations [llength [slew_violators]]"
+  set slew_left [llength [slew_violators]]
+  puts "eco after slew_violations $slew_left"
+  file delete -force $::env(RESULTS_DIR)/5_4_eco_slew_left.txt
+  if {$slew_left > 0} {
+    set file [open $::env(RESULTS_DIR)/5_4_eco_slew_left.txt w]
+    puts $file "$slew_left pins over the slew limit after the swaps"
+    close $file
+  }
 }
 
 report_slack after

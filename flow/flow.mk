@@ -89,7 +89,26 @@ $(TSU_RESULTS)/5_3_fillcell.odb: $(TSU_STAMPS)/route
 # once more on the spliced database with its own extraction, since the rerouted nets change the timing
 # (eco-14), and the report is made again.
 TSU_ECO_ROUTE ?= 1
+# A slew miss that the swaps after the splice leave is set by a rerouted wire (signoff-20: clock-gate SE pins
+# at the far end of a scan enable net). The routed repair then runs once more on the spliced database, where
+# it buffers such loads, and its nets are routed and spliced as in the first round.
+TSU_ECO_ROUND_2 = \
+	TSU_ECO_ROUTE=1 $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route_2 \
+		TSU_ECO_ROUTE_IN=5_route.odb TSU_ECO_ROUTE_SPEF=5_4_eco_routed.spef && \
+	for attempt in 1 2 3 4 5 6; do \
+		TSU_ECO_ROUTE=1 $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_window.tcl) \
+			RUN_LOG_NAME_STEM=5_4_eco_window_2_$$attempt || exit 1; \
+		test -f $(TSU_RESULTS)/5_4_eco_retry.txt || break; \
+		test $$attempt -lt 6 || { echo "ECO: the second window route still stops after $$attempt attempts"; exit 1; }; \
+		$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_unwire.tcl) RUN_LOG_NAME_STEM=5_4_eco_unwire_2_$$attempt || exit 1; \
+	done && \
+	TSU_ECO_ROUTE=1 $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_splice.tcl) RUN_LOG_NAME_STEM=5_4_eco_splice_2 && \
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_2 && \
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing_routed_2 \
+		TSU_ECO_SWAP_IN=5_route.odb TSU_ECO_SWAP_SPEF=5_4_eco_routed.spef TSU_ECO_SWAP_OUT=5_route.odb && \
+	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_routed_2
 $(TSU_RESULTS)/5_route.odb: $(TSU_STAMPS)/eco
+	rm -f $(TSU_RESULTS)/5_4_eco_slew_left.txt
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing
 	TSU_ECO_ROUTE=$(TSU_ECO_ROUTE) $(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route
@@ -106,6 +125,9 @@ $(TSU_RESULTS)/5_route.odb: $(TSU_STAMPS)/eco
 		$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing_routed \
 			TSU_ECO_SWAP_IN=5_route.odb TSU_ECO_SWAP_SPEF=5_4_eco_routed.spef TSU_ECO_SWAP_OUT=5_route.odb && \
 		$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_routed; \
+	fi
+	if [ "$(TSU_ECO_ROUTE)" = 1 ] && [ -f $(TSU_RESULTS)/5_4_eco_slew_left.txt ]; then \
+		$(TSU_ECO_ROUND_2); \
 	fi
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_fast CORNERS=fast
 	$(TSU_ORFS) do-5_route.sdc
