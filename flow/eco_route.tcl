@@ -74,6 +74,12 @@ foreach inst [$block getInsts] {
 # estimate until it is routed and extracted, so slews are kept 10% under the limit and setup and hold
 # keep 5 ps.
 remove_fillers
+# On the spliced database of a second round, removing the fillers leaves nets with stale estimates, and the
+# repair then stops (EST-0104), so the estimates and the extraction are read again first.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$start_spef
+}
 repair_design -slew_margin 10 -verbose
 
 # WIRE-LIMITED LOADS
