@@ -197,3 +197,7 @@ synth-26,fc657ca (signoff-20),synthesis,,,,,,19715.8,149787,signoff_20.rst
 place-22,fc657ca (signoff-20),floorplan and placement: core 200.448 x 319.680 um; die 66345 um2,-0.017,-0.272,0.014,,,21784.7,147957,signoff_20.rst
 cts-22,fc657ca (signoff-20),clock tree and repair: 1804 hold buffers; setup misses on the scan chain end nets (scan_out[0]) on 15 endpoints,-0.405,-3.282,0.0096,,,,,signoff_20.rst
 grt-21,fc657ca (signoff-20),global route and repair: 202 slew buffers in 67 nets; 294 setup endpoints repaired; 247 hold buffers; 31.03% usage; 16 min,0.000581,0.0,0.0100,none,,,,signoff_20.rst
+route-10,fc657ca (signoff-20),detailed route: violations 85525 18488 16555 593 14 1 1 0 after each pass; 29.2 GB; 1 h 1 min,,,,,0,,,signoff_20.rst
+eco-18,fc657ca (signoff-20),ECO stage first round: 111 threshold swaps; routed repair with 2 far-load buffers; window route of 400 nets (one DRT-1231 retry); after the splice 14 SE pins over the slew limit (up to 0.3608 ns),0.0054,0.0,0.0049,,0,,152151,signoff_20.rst
+eco-18b,fc657ca (signoff-20),ECO stage second round on the spliced database: one buffer for the 14 far SE loads of net31307; window route (one DRT-1231 retry); no slew miss,0.0054,0.0,0.0055,,0,,152154,signoff_20.rst
+final-5,fc657ca (signoff-20),fill and GDS after eco-18b,,,,,,,,signoff_20.rst
