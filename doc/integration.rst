@@ -3,7 +3,7 @@ Salmon-TSU integration notes
 
 The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
-The figures below are of the layout of the previous RTL (4245d6c) and do not describe the current one. The current RTL clears ``in_ready``, ``cpl_ready`` and ``dsp_valid`` asynchronously at the core reset, holds an AHB transfer through a core reset, and offers a woken task 9 cycles after its last input's completion in every case; its layout has a larger outline (the scan flops are counted at 52%), and its views have not been built. Until they are, the die must not be planned from the figures below. They come from revision A, the routed database that one ``make signoff`` built from a clean checkout of commit 35d1f55 (RTL 4245d6c), judged in that command by sign-off run signoff-14, which gave SIGNOFF PASS, and by our own checks (``runs/signoff_14.rst``). The views were built from the same database by run views-3 (``make views-one TSU_CORES=2`` in the same build folder).
+The figures below are of the layout of an earlier RTL (4245d6c) and do not describe the current one. The current RTL clears ``in_ready``, ``cpl_ready`` and ``dsp_valid`` asynchronously at the core reset, holds an AHB transfer through a core reset, and offers a woken task 9 cycles after its last input's completion in every case. Its revision A has been laid out (signoff-20, ``runs/signoff_20.rst``) with a larger outline of 204.768 by 324.000 um (66,345 um2), because the scan flops are counted at 52%, but its views have not been built and revision B has not been made on it. Until they are, the die must not be planned from the figures below. They come from revision A, the routed database that one ``make signoff`` built from a clean checkout of commit 35d1f55 (RTL 4245d6c), judged in that command by sign-off run signoff-14, which gave SIGNOFF PASS, and by our own checks (``runs/signoff_14.rst``). The views were built from the same database by run views-3 (``make views-one TSU_CORES=2`` in the same build folder).
 
 Hand-off views
 --------------

@@ -201,3 +201,4 @@ route-10,fc657ca (signoff-20),detailed route: violations 85525 18488 16555 593 1
 eco-18,fc657ca (signoff-20),ECO stage first round: 111 threshold swaps; routed repair with 2 far-load buffers; window route of 400 nets (one DRT-1231 retry); after the splice 14 SE pins over the slew limit (up to 0.3608 ns),0.0054,0.0,0.0049,,0,,152151,signoff_20.rst
 eco-18b,fc657ca (signoff-20),ECO stage second round on the spliced database: one buffer for the 14 far SE loads of net31307; window route (one DRT-1231 retry); no slew miss,0.0054,0.0,0.0055,,0,,152154,signoff_20.rst
 final-5,fc657ca (signoff-20),fill and GDS after eco-18b,,,,,,,,signoff_20.rst
+signoff-20,fc657ca (signoff-20),sign-off run of revision A: ir fails (VSS drop 4.05% at one row end); electrical, slack, drc, lvs, macros, gatesim, mutants and the rest that finished pass; routing and rtl still running at landing,,,,,,,,signoff_20.rst

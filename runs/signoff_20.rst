@@ -76,3 +76,42 @@ The second window route stopped once on the same kind of pin as the first round'
    eco after slow setup_wns_ns 0.0054 setup_endpoints 0 hold_wns_ns 0.0245 hold_endpoints 0
    eco after fast setup_wns_ns 0.2746 setup_endpoints 0 hold_wns_ns 0.0055 hold_endpoints 0
    eco after slew_violations 0
+
+Fill, GDS and own checks
+------------------------
+
+The finish stage (fill, reports, merge) ran with the ORFS commands of ``make final`` directly, from 19:51 to 19:57. The sign-off run and our own checks (``make own-checks``) then started beside each other at 19:57. The own checks read:
+
+.. code-block:: text
+
+   CHECK scan_shift PASS lengths 1586,1583,1577,1588,1600,1567,1579,1597,1566,1586,1587,1589,1579,1567,1581,55; 23787 flops, every chain flushed
+   CHECK xprop PASS 697 clk and 402 hclk cycles, 12 tasks, 8 AHB transfers; no control output unknown
+   CHECK clock_tree FAIL slow skew 61.6 ps (limit 80), insertion 372.4 ps (limit 350), 23759 sinks; fast skew 52.9 ps (limit 80), insertion 279.8 ps (limit 350), 23759 sinks
+   CHECK clock_slew FAIL typical 45 of 26033 clock pins over 60 ps, worst 110.55 ps at clk_branch_0_1_0_8/A
+   CHECK slvt_share PASS 15.9% SLVT (24205 of 152154 cells), limit 35%
+   CHECK utilization PASS start 52.1% (target 52% +/- 0.5 points), 43.4% of free rows; final 53.9%, 45.6% of free rows (6_final.odb)
+
+Clock insertion at SS and slew inside the tree stay misses as before, a little smaller than on signoff-19 (388.7 ps and 48 pins). Their pending rows give these figures.
+
+The sign-off run's memory rose to 27.7 GB used on the machine within four minutes, with the own checks beside it, so revision B's ECO stage, whose window route takes 22 to 25 GB, was not started beside it.
+
+Sign-off
+--------
+
+``signoff run signoff/tsu.toml --record -j 8 --out build/signoff/tsu`` started at 19:57 on the final database. At 20:38 every check that had finished passed except ir (lock, rebuilt, frozen and antenna are not applicable in a clone outside the project folder or on this kit; routing and rtl were still running, and the goals follow the record)::
+
+   PASS  electrical   13 of 13 items passed, 996 s
+   PASS  slack        48 of 48 items passed, 1004 s
+   FAIL  ir           1 of 2 items passed, 1435 s
+           fail drop/VSS: 4.0544 % (at most 3), 28.4 mV at place18669 (164.457, 247.32)
+   PASS  mutants      2 of 2 items passed, 1611 s
+   PASS  drc          3 of 3 items passed, 1699 s
+
+The drop is local. In the VSS voltage map of that run, 25 of 374,635 nodes read over 2%, all on the M1 rail of one row section at y 247.32 um between x 162 and 166 um, which ends in the row's east end cap beside a macro. The cells there are a placement buffer, a rename gate and the clock branch buffer ``clk_branch_1_1_2_5``. VDD reads 2.03% and signoff-19 read 1.87% and 1.46% on the same floorplan and grid. Why this rail piece carries more current or has a weaker path to the straps in this layout has not been traced, so revision A is not signed off.
+
+Not run
+-------
+
+- Revision B's ECO stage and sign-off on this database.
+- The hand-off views of this database.
+- A trace of the VSS drop.

@@ -2,70 +2,75 @@
 
 Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core processor. It takes task descriptors in program order, renames every written operand to a fresh version so that tasks wait only on true dependences, holds each task until the versions it reads are written, and offers ready tasks to the cluster dispatcher over a credit link. It is built flat in ASAP7 for 850 MHz with 22 SRAM macros (eight map ways and four version state banks of 256x64, ten task table columns of 256x32) and a 32-bit AHB-Lite register port at 500 MHz. The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review record in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
-![Routed TSU](runs/route_19.png)
+![Routed TSU](runs/route_20.png)
 
-The picture is revision A's final database of signoff-19 (`6_final.odb`), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
+The picture is revision A's final database of signoff-20 (`6_final.odb`), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: neither revision of the current RTL is signed off, and release 1.0 is not signed off.** The current RTL (from 630ed07 on) mends four faults of the earlier one. Its last mend, the written-once rate in the VST banks, came after the last layout, so no layout of the current RTL exists yet: it has been synthesized, placed and globally routed as a probe only (synth-24, place-20, cts-20 and grt-19 at 3 and 4 threads, below). The layout figures in this file are those of signoff-19, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 30bd83e, which laid out revision A of the RTL of 7c2efd5 (the first three mends) and was finished by the ECO and sign-off configuration commits c139596 and 4a07644 (`runs/signoff_19.rst`). Its second sign-off run (signoff-19b) failed electrical on one pin 0.3 ps over the slew limit, which a threshold swap of its driver has since mended (eco-17b), and its rate goal is open because that RTL lacks the rate mend, so that layout cannot be signed off; the third run (signoff-19c) on the mended database passes every check (26) and leaves only that goal open: SIGNOFF OPEN. Revision B was not made on it. The RTL figures in this file are of commit 630ed07 (the same RTL as f7f5ad2), and each row names its run.
+**Status: revision A of the current RTL (signoff-20) fails sign-off on one check, the static IR drop on VSS; revision B has not been made on it, and release 1.0 is not signed off.**
 
-The current RTL mends four faults, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
+The layout figures in this file are those of signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540, which its second ECO round ran by hand with the same commands (`runs/signoff_20.rst`). Its sign-off run passed every check but one at the time of this commit: ir failed with 4.05% static drop on VSS, and routing and rtl were still running. The RTL figures are of 95685d5 (the RTL of fc657ca), and each row names its run.
+
+The current RTL mends five faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
 - in_ready, cpl_ready and dsp_valid are cleared asynchronously by the core reset, so none of them is high at the first clk edge after rst_n falls (`runs/reset_ports_1.rst`);
 - an AHB transfer in flight when rst_n falls is held with hreadyout low through the core reset by a copy of the core reset in hclk, and is then carried out (`runs/reset_ports_1.rst`);
 - dispatch fetches the task ID of the slot that wake counted down at the last edge, and wake counts two events of one slot in one cycle, so every dependent is offered 9 cycles after its last input's completion (`runs/wake_latency_1.rst`);
-- a VST bank puts a new version's fresh row into its row buffer beside the head operation instead of queuing it at the macro, a push reads the macro only after its lookup missed, and fresh rows go back last, so the written-once reference pattern sustains 425.17 M tasks/s on every draw of core run times tried (`runs/throughput_3.rst`, `runs/area_1.rst`);
+- the release port reads a walk's row from the VST macro in the cycle that it queues the walk into an empty FIFO, so the walk finishes at the head whether its row is in the row buffer or not, and the 9 cycles hold whatever rows the buffer holds (`runs/wake_latency_2.rst`);
+- a VST bank puts a new version's fresh row into its row buffer beside the head operation instead of queuing it at the macro, a push reads the macro only after its lookup missed, and fresh rows go back last, so the written-once reference pattern sustains 425.17 M tasks/s (`runs/throughput_3.rst`, `runs/area_1.rst`);
 - the macros' setup and hold checks carry the 10% derate (55 ps of hold), the outline counts the scan swap, so placement starts at 52%, and scan_en is timed in shift mode (`runs/checks_2.rst`).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.003166 ns at SS by sign-off's extraction (TT +0.2255, FF +0.283), on signoff-19's final database (RTL of 7c2efd5); current RTL: +0.012 ns after placement and +0.000009 ns after global route repair, by estimates (probes) | signoff-19c; place-20, grt-19 |
-| hold, 8 ps uncertainty | no negative slack | +0.00565 ns at FF, +0.019 ns at SS | signoff-19c |
-| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every draw of seeds 1 to 9 at 425.17; a run below 425.0 fails | bench and revision B bench at f7f5ad2 (`make bench`, `make revb-bench`) |
-| intake to dispatch, no contention | at most 10 cycles | 10 | bench at f7f5ad2 |
-| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case | bench at f7f5ad2 |
-| cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | current RTL 149,914 synthesized, 147,653 after placement; signoff-19 148,112 in its final database (RTL of 7c2efd5) | synth-24, place-20; eco-17 |
-| die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | current RTL: core 200.448 x 319.680 um, die 204.768 x 324.000 um, 66,345 um2; signoff-19: 65,346 um2 | place-20; place-18 |
-| starting utilization | 52% | 52.1% on signoff-19's floorplan database (own check) | signoff-19 |
-| SLVT share | at most 35% of cells | 15.2% (22,504 of 148,112 cells) | signoff-19 (own check) |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 75.8 ps and **insertion 388.7 ps, missed**; FF 67.5 ps and 294.8 ps | signoff-19 (own check, pending row `clock_tree`) |
-| clock slew | at most 60 ps at TT on every clock pin | sign-off's register and macro clock pins: worst 49.751 ps at TT over 23,778 pins (signoff-19c); **48 of 25,960 pins inside the tree over 60 ps**, worst 154.56 ps at a branch buffer input | signoff-19c; signoff-19 (own check, pending row `clock_slew`) |
-| congestion | routable, no overflow | no overflow at global route (32.33% of resources); 0 router violations after 9 passes; the ECO window route 0 after 7 | grt-18, route-9, eco-17 |
-| signal slew | at most 0.32 ns | 0.3108 ns at SS, after the slew swap of eco-17b (0.3203 ns, over, in signoff-19b) | signoff-19c |
-| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | no DRC marker in a judged rule (73,571 in the rules that stock blocks break too); LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); static drop 1.87% on VDD and 1.46% on VSS | signoff-19c |
-| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-19c (`runs/checks_2.rst`) |
-| four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on signoff-19's final netlist (697 clk and 402 hclk cycles; 16 chains, 23,747 flops) | signoff-19 (own checks) |
-| line and branch coverage, mutants | 90%, mutant bars | lines 100% (1,717), branches 100% (549); mutants 100%, control 100% | coverage and mutants at f7f5ad2 |
-| sign-off | SIGNOFF PASS | **none**: signoff-19c SIGNOFF OPEN on signoff-19's layout (26 checks pass; the rate goal is open on 7c2efd5's RTL); the current RTL has no layout | signoff-19c |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | met at SS, TT and FF by sign-off's extraction (slack, 48 of 48 items); +0.0054 ns at SS by the flow's extraction after the ECO stage; -0.017 ns after placement | signoff-20; eco-18b; place-22 |
+| hold, 8 ps uncertainty | no negative slack | met by sign-off's extraction; +0.0055 ns at FF by the flow's extraction | signoff-20; eco-18b |
+| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every window of seeds 1 to 1000 of the core run times at 425.17 (768 versions, 8 credits), and of seeds 1 to 200 at 1,024 versions and 15 credits; a run below 425.0 fails | bench and revision B bench at 95685d5; rate draws on fc657ca's logic (`runs/throughput_4.rst`) |
+| intake to dispatch, no contention | at most 10 cycles | 10 | bench at 95685d5 |
+| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, the producer's row pushed out of the row buffer included | bench at 95685d5 |
+| cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | 149,787 synthesized, 147,957 after placement, 152,154 in the final database | synth-26, place-22, eco-18b |
+| die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | core 200.448 x 319.680 um, die 204.768 x 324.000 um, 66,345 um2 | place-22 |
+| starting utilization | 52% | 52.1% on signoff-20's floorplan database, 53.9% in its final database | signoff-20 (own check) |
+| SLVT share | at most 35% of cells | 15.9% (24,205 of 152,154 cells) | signoff-20 (own check) |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 61.6 ps and **insertion 372.4 ps, missed**; FF 52.9 ps and 279.8 ps | signoff-20 (own check, pending row `clock_tree`) |
+| clock slew | at most 60 ps at TT on every clock pin | register and macro clock pins pass sign-off's clocks check; **45 of 26,033 pins inside the tree over 60 ps**, worst 110.55 ps at a branch buffer input | signoff-20 (sign-off, and own check with pending row `clock_slew`) |
+| congestion | routable, no overflow | no overflow at global route (31.03% of resources); 0 router violations after 8 passes; the ECO stage's window routes 0 after their second attempts | grt-21, route-10, eco-18b |
+| signal slew | at most 0.32 ns | no pin over the limit (electrical, 13 of 13 items); the ECO stage's second round buffered 14 clock-gate SE pins that reached 0.3608 ns after its first | signoff-20 |
+| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | DRC and LVS pass (LVS traces metal and vias to the cells' pins, as ASAP7 has no LVS deck); **static drop 4.05% on VSS, missed**, at the east end of one row section (25 of 374,635 nodes over 2%); VDD 2.03% | signoff-20 |
+| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20 (`runs/checks_2.rst`) |
+| four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on signoff-20's final netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | signoff-20 (own checks) |
+| line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,728), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage at 95685d5, mutants at ce0ced9 on fc657ca's RTL, `make check-assertions` at b8e4a5f |
+| sign-off | SIGNOFF PASS | **none**: signoff-20 fails ir on revision A (routing and rtl still running at this commit); revision B not made on this layout | signoff-20 |
 
 ## Closed and open
 
 Closed:
 
-- the core reset at the cluster ports and the AHB transfer held through it (`runs/reset_ports_1.rst`), and the 9-cycle wake latency for every dependent (`runs/wake_latency_1.rst`), each with a run that fails on the unmended RTL;
-- the sustained rate on the written-once pattern, 425.17 M tasks/s on seeds 1 to 9 of the workload and stream runs at both settings (768 versions with 8 credits, 1,024 with 15), with the rate check back in the runs and mutant 93 caught by the stream run (`runs/throughput_3.rst`, `runs/mutants_5.rst`). The mend's first form took the die to 67,210 um2; its row buffer entries were then split so that the outline stays under the cap (`runs/area_1.rst`);
+- the core reset at the cluster ports and the AHB transfer held through it (`runs/reset_ports_1.rst`), and the 9-cycle wake latency for every dependent, whether or not it was the last task loaded (`runs/wake_latency_1.rst`) and whatever rows the VST row buffer holds (`runs/wake_latency_2.rst`), each with a run that fails on the unmended RTL;
+- the sustained rate on the written-once pattern: 425.17 M tasks/s in every window of seeds 1 to 1000 of the core run times at 768 versions with 8 credits and of seeds 1 to 200 at 1,024 versions with 15 credits, on fc657ca's logic (`runs/throughput_4.rst`). The early walk read's first form (0d88bb0) read 424.91 on seed 161, which fc657ca mends. The mend's first form took the die to 67,210 um2; its row buffer entries were then split so that the outline stays under the cap (`runs/area_1.rst`);
+- mutant 93, which only costs rate, is caught by read-write chains in each VST bank with an intake bound derived from the specification, in place of the stream run's draw of core run times (`runs/mutants_6.rst`);
+- the RTL's assertions, which sign-off's bench never evaluated, run in `make check-assertions` and in CI;
 - the macro check derate, the outline with the scan swap and the timing of scan_en in shift mode (`runs/checks_2.rst`), with the reset pins' crossing entries for shift mode that sign-off needs since scan_en is free there (4a07644);
-- the ECO stage's setup swaps ahead of the routed repair end after two single-cell rounds (a436747), and the swap sessions after a splice also mend slew misses by threshold swaps (c139596) (`runs/signoff_19.rst`).
+- the ECO stage: swap rounds ahead of the routed repair end after two single-cell rounds (a436747), the swap sessions after a splice mend slew misses by threshold swaps (c139596), and a second routed repair round buffers the far loads of a rerouted wire whose slew no swap can mend (f406a1f, 0f96540, `runs/signoff_20.rst`).
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- the layout of the current RTL: not made. Its probe reached global route with no overflow and setup met by the estimate (+0.012 ns after placement, +0.000009 ns after repair at global route); detailed routing, the ECO stage, sign-off and hand-off views are still to run, and revision B is to be made on it;
-- clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, signoff-19's figures above); on signoff-19's ECO stage the worst path lost 82 ps to skew between VST bank 3's and map bank 3's branches;
-- revision B: not made on any layout of the mended RTL. The pending row `tsu_revb:slack` describes signoff-17 of the previous RTL;
-- a walk read that misses the VST row buffer adds a cycle, so a dependent whose producer's row was taken as a victim would be offered after 10 cycles; no case made such a miss happen (`runs/wake_latency_1.rst`);
+- static IR drop on VSS in signoff-20: 4.05% (28.4 mV, limit 3%) on the M1 rail of one row section at y 247.32 um, x 162 to 166 um, which ends at the row's east edge beside a macro and feeds a clock branch buffer and a placement buffer. Only 25 of 374,635 nodes are over 2%, and VDD reads 2.03%, against 1.87% and 1.46% on signoff-19. The cause has not been traced;
+- revision B: not yet made on signoff-20's revision A. The pending row `tsu_revb:slack` describes the layouts of earlier RTL;
+- clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above);
+- hand-off views of signoff-20 are not built, and the integration notes still give the figures of signoff-14's layout of the earlier RTL;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
-- the rate check is met with little margin: on 200 draws of core run times the lowest written-once window took 8,195 cycles (425.02 M tasks/s), measured on the mend's first form (b1c7b45) and not repeated on the current one, and the stream run's draw was chosen to catch one mutant (`runs/mutants_5.rst`);
-- the integration notes still give the previous layout's figures;
+- the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
 
 ## Use
 
-| `bash .ci/run` | the test command: installs what it uses, runs the bench, coverage, the mutants, then the flow through placement with its checks and `signoff run --early` |
+| `bash .ci/run` | the test command: installs what it uses, runs the bench, coverage, the mutants and the RTL's assertions, then the flow through placement with its checks and `signoff run --early` |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back; `TSU_ECO_ROUTE=0` leaves the swaps alone |
+| `make check-assertions` | the bench's twelve runs built with Verilator's `--assert`, since sign-off builds its bench without it and so never evaluates the RTL's assertions (our own check) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back, and runs that routed repair once more on the spliced database when the swaps after the splice leave slew misses; `TSU_ECO_ROUTE=0` leaves the swaps alone |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-19 (12 threads, nothing else running until the ECO stage) revision A took 3 h 51 min to its GDS: 6 min synthesis, 18 min floorplan and placement, 10 min clock tree, 19 min global route, 1 h 15 min detailed route, 1 h 31 min ECO stage, 12 min fill and GDS; its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min, an 8-round swap session took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15), so the whole command takes about 6.5 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-20 (12 threads) revision A took 3 h 48 min to its GDS: 7 min synthesis, 19 min floorplan and placement, 6 min clock tree, 16 min global route, 1 h 1 min detailed route, 1 h 11 min for the ECO stage's first round and 31 min for its second, 6 min fill and GDS (the stage was stopped for 11 min in between); its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min, an 8-round swap session took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15), so the whole command takes about 6.5 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells, the hold as the old hold or a full free FIFO, the new free from the status data; `TSU_FREE_COPY_CELLS` copies revision B's free decision from the resynthesized netlist where it takes that many cells, 0 by default) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
