@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import itertools
 import os
 import re
 import sys
@@ -18,6 +19,7 @@ HELD = {"scan_en": 0, "test_mode": 0}
 INV = "INVx1_ASAP7_75t_SL"
 BUF = "BUFx2_ASAP7_75t_SL"
 AND2 = "AND2x2_ASAP7_75t_SL"
+AND3 = "AND3x1_ASAP7_75t_SL"
 AND5 = "AND5x1_ASAP7_75t_SL"
 AND4 = "AND4x1_ASAP7_75t_SL"
 NAND3 = "NAND3x1_ASAP7_75t_SL"
@@ -44,6 +46,7 @@ class Locator:
         self.reference_values = reference_values
         self.mask = mask
         self.by_value = None
+        self.notes = []
 
     def signal(self, name):
         return self.reference_values[self.reference.netlist.resolve(name)]
@@ -95,6 +98,42 @@ class Locator:
         distance, tied = best
         net, polarity = min(tied, key=lambda item: (len(self.start.cone([item[0]])), item[0]))
         return self.root(net), polarity, distance
+
+    def find_product(self, value, candidates, label, most=3):
+        """Nets whose AND, each in either polarity, has exactly this value, for a signal that synthesis
+        folded into a complex cell with other terms and kept no net of its own. Each factor must be set
+        wherever the value is, so the search runs over those nets alone: products of two over all of
+        them, of three over the 300 that are set on the fewest patterns."""
+        weight = min(bin(value).count("1"), bin(~value & self.mask).count("1"))
+        if weight < 8:
+            raise SystemExit(f"eco_patch: no product for {label} (weight {weight})")
+        covers = {}
+        for net in candidates:
+            have = self.values.get(net)
+            if have is None:
+                continue
+            for polarity, bits in ((1, have), (0, ~have & self.mask)):
+                if value & ~bits == 0 and bits != self.mask:
+                    covers.setdefault(bits, (net, polarity))
+        order = sorted(covers, key=lambda bits: bin(bits).count("1"))
+        found = []
+        for size, pool in ((2, order), (3, order[:300])):
+            for picked in itertools.combinations(pool, size):
+                product = self.mask
+                for bits in picked:
+                    product &= bits
+                if product == value:
+                    found.append([(self.root(covers[bits][0]), covers[bits][1]) for bits in picked])
+        if not found:
+            raise SystemExit(f"eco_patch: no product of {most} nets for {label} ({len(covers)} nets cover it)")
+        # As in find, the product with the smallest cone wins: a factor that is itself a wider function
+        # (the complex cell that folded the signal in, say) can agree with it on every pattern by chance.
+        ranked = sorted(found, key=lambda factors: (len(self.start.cone([net for net, _ in factors])), len(factors),
+                                                    sorted(factors)))
+        self.notes.append(f"{label}: {len(found)} exact products of {len(covers)} covering nets; smallest cones: " + "; ".join(
+            " & ".join(("" if positive else "!") + net + f" ({bin(self.values[net]).count('1')})" for net, positive in factors)
+            + f" [{len(self.start.cone([net for net, _ in factors]))} cells]" for factors in ranked[:4]))
+        return ranked[0]
 
 
 def flop(model, name):
@@ -192,6 +231,30 @@ def bank_patch(patch, locate, start, bank, free_copy=None):
         report.append(f"bank {bank}: {label} is {'' if polarity else 'the complement of '}{net}"
                       + (f" ({distance} patterns differ)" if distance else ""))
         return net, polarity
+
+    def find_built(label, value, candidates):
+        """The net for a signal, or where synthesis folded it into a complex cell with other terms and
+        kept no net of its own (bank 2's release_yield and rename_active in eco-b-18), a new AND or NAND
+        of two or three nets that have exactly its values together."""
+        try:
+            return find(label, value, candidates)
+        except SystemExit as error:
+            reason = str(error)
+        for inverted in (False, True):
+            target = ~value & locate.mask if inverted else value
+            try:
+                factors = locate.find_product(target, candidates, f"bank {bank} {label}")
+            except SystemExit:
+                continue
+            finally:
+                report.extend(locate.notes)
+                locate.notes.clear()
+            inputs = [polar(net, positive, True) for net, positive in factors]
+            master = {(2, False): AND2, (3, False): AND3, (2, True): NAND2, (3, True): NAND3}[(len(inputs), inverted)]
+            report.append(f"bank {bank}: {label} has no net of its own; it is the {'NAND' if inverted else 'AND'} of "
+                          + ", ".join(("" if positive else "the complement of ") + net for net, positive in factors))
+            return patch.cell(master, f"b{bank}_{label}", **dict(zip("ABC", inputs))), True
+        raise SystemExit(reason + "; no product of up to three nets either")
 
     def copies(label, value=None, optional=False, net=None):
         """The database's net for a reference signal and every other net with exactly its values. The
@@ -346,8 +409,8 @@ def bank_patch(patch, locate, start, bank, free_copy=None):
     hold_copies = copies("release_hold")
     hold, polarity = hold_copies[0]
     behind = start.fanout([hold])
-    ready, ready_positive = find("free_ready", signal("free_ready"), (region | set(start.driver)) - behind)
-    yielding, yield_positive = find("release_yield", signal("release_yield"), region - behind)
+    ready, ready_positive = find_built("free_ready", signal("free_ready"), (region | set(start.driver)) - behind)
+    yielding, yield_positive = find_built("release_yield", signal("release_yield"), region - behind)
     active, active_positive = find("release_active", signal("release_active"), region - behind)
     active_values = locate.values[active] if active_positive else ~locate.values[active] & locate.mask
     hold_values = locate.values[hold] if polarity else ~locate.values[hold] & locate.mask
@@ -416,8 +479,8 @@ def bank_patch(patch, locate, start, bank, free_copy=None):
 
     # RENAME PORT
     # A rename that supersedes an idle version (status 0xA0 with no read added) frees it in revision B.
-    rename_active, active_positive = find("rename_active", signal("rename_active"), region)
-    reads, reads_positive = find("rename_reads", signal("rename_reads"), region)
+    rename_active, active_positive = find_built("rename_active", signal("rename_active"), region)
+    reads, reads_positive = find_built("rename_reads", signal("rename_reads"), region)
     # The status bits 7 and 5 are kept unless the rest of 0xA0 is there and no read is added, four
     # stages from the status data (NOR3, NAND3, OA21). eco-b-15 took them through NOR3, AND5, INV and
     # AND2, six stages, and missed setup at SS on these data pins by 21 to 34 ps in every bank.
