@@ -94,7 +94,8 @@ REVB_ECO_ROUTE = $(REVB_ORFS) TSU_ECO_ROUTE=1 TSU_ECO_SDC=5_route_start.sdc
 REVB_SWAP_SESSIONS ?= 3
 
 $(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl flow/eco_common.tcl \
-		flow/eco_window.tcl flow/eco_unwire.tcl flow/eco_splice.tcl flow/eco_report.tcl flow/eco_timing.tcl
+		flow/eco_window.tcl flow/eco_unwire.tcl flow/eco_splice.tcl flow/eco_report.tcl flow/eco_timing.tcl \
+		flow/pdn_repair.py
 	mkdir -p $(REVB_RESULTS)
 	rm -f $@
 	cp $(REVB_START_ODB) $(REVB_RESULTS)/5_route_start.odb
@@ -115,6 +116,11 @@ $(REVB_RESULTS)/5_route.odb: $(REVB_PATCH) $(REVB_START_ODB) flow/eco_b.tcl flow
 		test -f $(REVB_RESULTS)/5_4_eco_swap_more.txt || break; \
 	done
 	$(REVB_ECO_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_routed
+	cp $@ $(REVB_RESULTS)/5_5_pdn_before.odb
+	mkdir -p $(REVB_REPORTS) $(REVB_LOGS)
+	TSU_PDN_IN=$(REVB_RESULTS)/5_5_pdn_before.odb TSU_PDN_OUT=$@ TSU_PDN_REPORT=$(REVB_REPORTS)/5_5_pdn_repair.txt \
+		openroad -python -exit flow/pdn_repair.py > $(REVB_LOGS)/5_5_pdn_repair.log 2>&1 \
+		|| { tail -5 $(REVB_LOGS)/5_5_pdn_repair.log; exit 1; }
 	test -f $@
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/5_route.odb

@@ -55,7 +55,8 @@ $(TSU_STAMPS)/route: $(TSU_RESULTS)/5_1_grt.odb tsu-stage-inputs
 $(TSU_STAMPS)/eco: $(TSU_RESULTS)/5_3_fillcell.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE) TSU_ECO_ROUTE=$(TSU_ECO_ROUTE)" $(TSU_RESULTS)/5_3_fillcell.odb \
 		$(TSU_RESULTS)/5_1_grt.sdc $(TSU_REPORTS)/5_route_drc.rpt flow/eco.tcl flow/eco_timing.tcl \
-		flow/eco_common.tcl flow/eco_route.tcl flow/eco_window.tcl flow/eco_unwire.tcl flow/eco_splice.tcl flow/eco_report.tcl
+		flow/eco_common.tcl flow/eco_route.tcl flow/eco_window.tcl flow/eco_unwire.tcl flow/eco_splice.tcl flow/eco_report.tcl \
+		flow/pdn_repair.py
 
 $(TSU_STAMPS)/final: $(TSU_RESULTS)/5_route.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/5_route.odb flow/layer_rc.tcl
@@ -107,6 +108,15 @@ TSU_ECO_ROUND_2 = \
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco_timing_routed_2 \
 		TSU_ECO_SWAP_IN=5_route.odb TSU_ECO_SWAP_SPEF=5_4_eco_routed.spef TSU_ECO_SWAP_OUT=5_route.odb && \
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_routed_2
+# SUPPLY RAILS
+# The last rail below a macro's halo is joined to the grid where pdngen trimmed the straps short of it
+# (flow/pdn_repair.py: strap joins and rail stitches on free tracks). The script changes no signal wire and
+# fails if a rail stays beyond reach of the grid. It runs on the ECO stage's database in place, since the
+# finish reads 5_route.odb; the database before it is kept as 5_5_pdn_before.odb.
+TSU_PDN_REPAIR = cp $(TSU_RESULTS)/5_route.odb $(TSU_RESULTS)/5_5_pdn_before.odb && \
+	TSU_PDN_IN=$(TSU_RESULTS)/5_5_pdn_before.odb TSU_PDN_OUT=$(TSU_RESULTS)/5_route.odb \
+	TSU_PDN_REPORT=$(TSU_REPORTS)/5_5_pdn_repair.txt openroad -python -exit flow/pdn_repair.py \
+	> $(TSU_LOGS)/5_5_pdn_repair.log 2>&1 || { tail -5 $(TSU_LOGS)/5_5_pdn_repair.log; exit 1; }
 $(TSU_RESULTS)/5_route.odb: $(TSU_STAMPS)/eco
 	rm -f $(TSU_RESULTS)/5_4_eco_slew_left.txt
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
@@ -130,6 +140,7 @@ $(TSU_RESULTS)/5_route.odb: $(TSU_STAMPS)/eco
 		$(TSU_ECO_ROUND_2); \
 	fi
 	$(TSU_ORFS) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=5_4_eco_report_fast CORNERS=fast
+	$(TSU_PDN_REPAIR)
 	$(TSU_ORFS) do-5_route.sdc
 
 $(TSU_RESULTS)/6_final.gds: $(TSU_STAMPS)/final
