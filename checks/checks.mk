@@ -15,7 +15,7 @@ CHECKS_ESTIMATE ?= global_routing
 CHECKS_FLOORPLAN_ODB ?= $(CHECKS_RESULTS)/2_floorplan.odb
 CHECKS_FLOORPLAN_REPORT ?= $(CHECKS_REPORTS)/floorplan_outline.txt
 
-CHECKS = scan_shift xprop clock_tree clock_slew slvt_share utilization
+CHECKS = scan_shift xprop clock_tree clock_slew slvt_share utilization pdn_rails pdn_drc
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
 .PHONY: own-checks $(addprefix check-,$(CHECKS)) check-xprop-synth check-assertions
@@ -77,3 +77,19 @@ check-utilization:
 	CHECKS_FLOORPLAN_ODB=$(CHECKS_FLOORPLAN_ODB) CHECKS_FLOORPLAN_REPORT=$(CHECKS_FLOORPLAN_REPORT) \
 	CHECKS_FINAL_ODB=$(CHECKS_ODB) CHECKS_OUT=$(CHECKS_OUT) \
 	  $(CHECKS_DIR)/run.sh utilization $(CHECKS_OUT) 600 $(CHECKS_OPENROAD) $(CHECKS_DIR)/utilization.tcl
+
+# SUPPLY RAILS
+# Every followpin rail within reach of a grid connection (flow/pdn_repair.py in check mode, on the final
+# database), and the kit's DRC deck on clips around the repair's joins and stitches, before and after it.
+check-pdn_rails:
+	@mkdir -p $(CHECKS_OUT)
+	TSU_PDN_CHECK=1 TSU_PDN_IN=$(CHECKS_ODB) TSU_PDN_OUT=/dev/null TSU_PDN_REPORT=$(CHECKS_OUT)/pdn_rails_report.txt \
+	  $(CHECKS_DIR)/run.sh pdn_rails $(CHECKS_OUT) 900 sh -c 'openroad -python -exit flow/pdn_repair.py; \
+	  status=$$?; summary=$$(tail -1 $(CHECKS_OUT)/pdn_rails_report.txt 2>/dev/null); \
+	  if [ $$status -eq 0 ] && [ -n "$$summary" ]; then echo "CHECK pdn_rails PASS $$summary"; \
+	  else echo "CHECK pdn_rails FAIL $${summary:-no report}"; fi > $(CHECKS_OUT)/pdn_rails.txt; exit $$status'
+
+check-pdn_drc:
+	CHECKS_RESULTS=$(CHECKS_RESULTS) CHECKS_REPORTS=$(CHECKS_REPORTS) CHECKS_OUT=$(CHECKS_OUT) CHECKS_DIR=$(CHECKS_DIR) \
+	  $(CHECKS_DIR)/run.sh pdn_drc $(CHECKS_OUT) 1800 $(CHECKS_DIR)/pdn_drc.sh
+

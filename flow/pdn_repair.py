@@ -14,7 +14,8 @@ nearest V2 connection (the grid's own rails come within 5.6 um). Such a rail is 
   on M1 alone (the detailed placer's check takes a supply wire on M3 over a cell with M2 shapes as a blocked
   layer).
 Every new shape keeps clear of the shapes of other nets on its layers (signal wires and vias, the other supply,
-cell pins and obstructions); a join or stitch that would not is left out and reported. The script fails if any
+cell pins and obstructions), and a stitch also keeps the M3 and V2 spacing rules to the grid's own pads and
+cuts; a join or stitch that would not is left out and reported. The script fails if any
 rail keeps a point beyond REACH after the repair, so a rail that it cannot mend stops the flow. It changes no
 signal wire and no cell.
 
@@ -40,7 +41,7 @@ SEEK = 600            # a stitch may move this far from its place to find a free
 M3_SIDE = 18          # M3 spacing to a wire on the next track
 M3_END = 31           # M3 end-to-end spacing
 M3_CORNER = 20        # M3 corner spacing
-V2_SPACE = 18
+V2_SPACE = 27          # V2 to V2 on tracks beside each other when not aligned (18 nm when aligned)
 NETS = ("VDD", "VSS")
 STACK = ("VIA23", "VIA34", "VIA45")
 ROUTING = ("M2", "M3", "M4", "M5", "V2", "V3", "V4")
@@ -186,6 +187,9 @@ def main():
     foreign = {}  # layer -> list of (x1, y1, x2, y2, owner, window nets)
     master_layers = {}
     above_m1_cells = []
+    # The grid's own M3 pads and V2 cuts: a stitch keeps the spacing rules to them as well, since a cut
+    # beside a stack's cut breaks V2 spacing and an M3 wire merged with a pad changes the cuts' enclosure.
+    own = {name: {} for name in NETS}
 
     def consider(owner, layer, x1, y1, x2, y2):
         if layer not in ROUTING:
@@ -220,10 +224,13 @@ def main():
                     if box.isVia():
                         via = box.getBlockVia() or box.getTechVia()
                         x, y = box.getViaXY()
-                        for layer, a, b, c, d in via_boxes(via, x, y):
-                            consider(name, layer, a, b, c, d)
+                        shapes = via_boxes(via, x, y)
                     else:
-                        consider(name, box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                        shapes = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+                    for layer, a, b, c, d in shapes:
+                        consider(name, layer, a, b, c, d)
+                        if layer in ("M3", "V2"):
+                            own[name].setdefault(layer, []).append((a, b, c, d, name))
         # A cell counts as a block over its whole outline on each routing layer that its master draws on.
         # Cells that draw above M1 are also kept apart from the stitches: the detailed placer's check
         # (check_placement, DPL-0010) takes a vertical M2 or M3 wire of a supply net over such a cell as a
@@ -275,6 +282,9 @@ def main():
         for kind in STACK:
             odb.dbSBox_create(g["swire"], vias[kind], j["x"], j["y"], "STRIPE")
         g["v2"].setdefault(j["y"], []).append(j["x"])
+        for layer, x1, y1, x2, y2 in j["shapes"]:
+            if layer in ("M3", "V2"):
+                own[j["net"]].setdefault(layer, []).append((x1, y1, x2, y2, j["net"]))
         added_joins += 1
         lines.append(f"joined: {where}, strap extended from {b / 1000:.3f} to {d / 1000:.3f} um")
 
@@ -333,6 +343,9 @@ def main():
                         shapes += via_boxes(cut, x, y) + via_boxes(cut, x, other)
                         if blockers(name, shapes, stitch_rule):
                             continue
+                        if any(stitch_rule(layer, (x1, y1, x2, y2), f) for layer, x1, y1, x2, y2 in shapes
+                               for f in own[name].get(layer, [])):
+                            continue
                         site_lo = core.xMin() + (x - m3_width // 2 - core.xMin()) // site * site
                         site_hi = core.xMin() + -(-(x + m3_width // 2 - core.xMin()) // site) * site
                         if any(c[0] < site_hi and c[2] > site_lo and c[1] < high and c[3] > low
@@ -352,7 +365,8 @@ def main():
                     odb.dbSBox_create(g["swire"], cut, x, other, "STRIPE")
                     g["stitches"].setdefault(y, []).append(x)
                     for layer, fx1, fy1, fx2, fy2 in shapes:
-                        foreign.setdefault(layer, []).append((fx1, fy1, fx2, fy2, name))
+                        if layer in ("M3", "V2"):
+                            own[name].setdefault(layer, []).append((fx1, fy1, fx2, fy2, name))
                     placed += 1
                 target += STEP
             added_stitches += placed
