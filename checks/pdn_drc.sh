@@ -20,7 +20,8 @@ fi
 def=$CHECKS_RESULTS/5_5_pdn_before.def
 echo "read_db $before_odb; write_def $def" | openroad -exit -no_init -no_splash -threads 2 > "$work/write_def.log" 2>&1 \
   || { echo "CHECK pdn_drc FAIL write_def failed, see $work/write_def.log" > "$out"; exit 1; }
-klayout -zz -rd design_name=tsu -rd in_def="$def" \
+# The macros have no layout in the kit; the platform lets the stream leave them empty, as the flow's GDS step does.
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsu -rd in_def="$def" \
   -rd in_files="$(ls "$FLOW_HOME"/platforms/asap7/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds | tr '\n' ' ')" \
   -rd seal_file="" -rd out_file="$work/before.gds" -rd tech_file="$lyt" -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py" > "$work/stream.log" 2>&1 \

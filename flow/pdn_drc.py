@@ -56,6 +56,8 @@ def clip(gds, windows, path):
 
 
 def markers(deck, gds, report, log):
+    # the deck takes a relative report path from the layout's folder
+    gds, report = os.path.abspath(gds), os.path.abspath(report)
     with open(log, "w") as handle:
         result = subprocess.run(["klayout", "-b", "-zz", "-rd", f"in_gds={gds}", "-rd", f"report_file={report}",
                                  "-r", deck], stdout=handle, stderr=subprocess.STDOUT)
