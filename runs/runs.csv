@@ -201,4 +201,7 @@ route-10,fc657ca (signoff-20),detailed route: violations 85525 18488 16555 593 1
 eco-18,fc657ca (signoff-20),ECO stage first round: 111 threshold swaps; routed repair with 2 far-load buffers; window route of 400 nets (one DRT-1231 retry); after the splice 14 SE pins over the slew limit (up to 0.3608 ns),0.0054,0.0,0.0049,,0,,152151,signoff_20.rst
 eco-18b,fc657ca (signoff-20),ECO stage second round on the spliced database: one buffer for the 14 far SE loads of net31307; window route (one DRT-1231 retry); no slew miss,0.0054,0.0,0.0055,,0,,152154,signoff_20.rst
 final-5,fc657ca (signoff-20),fill and GDS after eco-18b,,,,,,,,signoff_20.rst
-signoff-20,fc657ca (signoff-20),sign-off run of revision A: ir fails (VSS drop 4.05% at one row end); electrical, slack, drc, lvs, macros, gatesim, mutants and the rest that finished pass; routing and rtl still running at landing,,,,,,,,signoff_20.rst
+signoff-20,fc657ca (signoff-20),sign-off run of revision A (final-5): ir failed (VSS drop 4.05% at the east end of the last rail below VST bank 3); every other finished check passed; the run ended with the session before its routing check and wrote no record,,,,,,,,signoff_20.rst
+final-6,fc657ca (signoff-20; pdn_repair.py of 7c8abfe run by hand on the ECO database),supply rail repair (16 strap joins; 68 stitches; no rail stretch left beyond 8.1 um of a connection); fill; GDS,,,,,,,,signoff_20.rst
+signoff-20b,fc657ca (final-6; configuration of 4038c45; lock passed at the project folder),sign-off run of revision A: SIGNOFF PASS (27 passed); VSS drop 1.67% and VDD 2.03%; 148.39 mW,0.005431,,0.005582,,,22574.5,152154,signoff_20.rst
+views-6,fc657ca (final-6; make views-one TSU_CORES=2),hand-off views of revision A: three view checks pass; func at SS setup +0.005 ns and hold +0.024 ns from the netlist with its SPEF and SDC,,,,,,,,signoff_20.rst

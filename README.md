@@ -4,11 +4,11 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 ![Routed TSU](runs/route_20.png)
 
-The picture is revision A's final database of signoff-20 (`6_final.odb`), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
+The picture is revision A's final database of signoff-20 before its supply rail repair (`6_final.odb` of final-5), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick. The repair adds only supply shapes, which the picture leaves out.
 
-**Status: revision A of the current RTL (signoff-20) fails sign-off on one check, the static IR drop on VSS; revision B has not been made on it, and release 1.0 is not signed off.**
+**Status: revision A of the current RTL is signed off (signoff-20b, SIGNOFF PASS); revision B is being made on it and is not signed off; release 1.0 is not signed off.**
 
-The layout figures in this file are those of signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540, which its second ECO round ran by hand with the same commands (`runs/signoff_20.rst`). Its sign-off run passed every check but one at the time of this commit: ir failed with 4.05% static drop on VSS, and routing and rtl were still running. The RTL figures are of 95685d5 (the RTL of fc657ca), and each row names its run.
+The layout figures in this file are those of signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). Its first sign-off run (signoff-20) failed ir with 4.05% static drop on VSS, at the end of a rail that the grid's straps did not reach. After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS. The RTL figures are of 95685d5 (the RTL of fc657ca), and each row names its run.
 
 The current RTL mends five faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -23,24 +23,24 @@ The current RTL mends five faults of the earlier one, and the constraints, the f
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | met at SS, TT and FF by sign-off's extraction (slack, 48 of 48 items); +0.0054 ns at SS by the flow's extraction after the ECO stage; -0.017 ns after placement | signoff-20; eco-18b; place-22 |
-| hold, 8 ps uncertainty | no negative slack | met by sign-off's extraction; +0.0055 ns at FF by the flow's extraction | signoff-20; eco-18b |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.005431 ns at SS by sign-off's extraction (slack, 48 of 48 items); +0.0054 ns by the flow's extraction after the ECO stage; -0.017 ns after placement | signoff-20b; eco-18b; place-22 |
+| hold, 8 ps uncertainty | no negative slack | +0.005582 ns by sign-off's extraction; +0.0055 ns at FF by the flow's extraction | signoff-20b; eco-18b |
 | sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every window of seeds 1 to 1000 of the core run times at 425.17 (768 versions, 8 credits), and of seeds 1 to 200 at 1,024 versions and 15 credits; a run below 425.0 fails | bench and revision B bench at 95685d5; rate draws on fc657ca's logic (`runs/throughput_4.rst`) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench at 95685d5 |
 | completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, the producer's row pushed out of the row buffer included | bench at 95685d5 |
 | cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | 149,787 synthesized, 147,957 after placement, 152,154 in the final database | synth-26, place-22, eco-18b |
 | die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | core 200.448 x 319.680 um, die 204.768 x 324.000 um, 66,345 um2 | place-22 |
-| starting utilization | 52% | 52.1% on signoff-20's floorplan database, 53.9% in its final database | signoff-20 (own check) |
-| SLVT share | at most 35% of cells | 15.9% (24,205 of 152,154 cells) | signoff-20 (own check) |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 61.6 ps and **insertion 372.4 ps, missed**; FF 52.9 ps and 279.8 ps | signoff-20 (own check, pending row `clock_tree`) |
-| clock slew | at most 60 ps at TT on every clock pin | register and macro clock pins pass sign-off's clocks check; **45 of 26,033 pins inside the tree over 60 ps**, worst 110.55 ps at a branch buffer input | signoff-20 (sign-off, and own check with pending row `clock_slew`) |
+| starting utilization | 52% | 52.1% on signoff-20's floorplan database, 53.9% in its final database | own check on final-6 |
+| SLVT share | at most 35% of cells | 15.9% (24,205 of 152,154 cells) | own check on final-6 |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 61.5 ps and **insertion 372.4 ps, missed**; FF 52.9 ps and 279.8 ps | own check on final-6, pending row `clock_tree` |
+| clock slew | at most 60 ps at TT on every clock pin | register and macro clock pins pass sign-off's clocks check; **45 of 26,033 pins inside the tree over 60 ps**, worst 110.55 ps at a branch buffer input | signoff-20b, and own check on final-6 with pending row `clock_slew` |
 | congestion | routable, no overflow | no overflow at global route (31.03% of resources); 0 router violations after 8 passes; the ECO stage's window routes 0 after their second attempts | grt-21, route-10, eco-18b |
-| signal slew | at most 0.32 ns | no pin over the limit (electrical, 13 of 13 items); the ECO stage's second round buffered 14 clock-gate SE pins that reached 0.3608 ns after its first | signoff-20 |
-| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | DRC and LVS pass (LVS traces metal and vias to the cells' pins, as ASAP7 has no LVS deck); **static drop 4.05% on VSS, missed**, at the east end of one row section (25 of 374,635 nodes over 2%); VDD 2.03% | signoff-20 |
-| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20 (`runs/checks_2.rst`) |
-| four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on signoff-20's final netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | signoff-20 (own checks) |
+| signal slew | at most 0.32 ns | no pin over the limit (electrical, 13 of 13 items); the ECO stage's second round buffered 14 clock-gate SE pins that reached 0.3608 ns after its first | signoff-20b |
+| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | DRC and LVS pass (LVS traces metal and vias to the cells' pins, as ASAP7 has no LVS deck); static drop 1.67% on VSS and 2.03% on VDD, after the supply rail repair (4.05% on VSS before it); the repair's joins and stitches add no DRC marker in a rule that the layout before it keeps (own check `pdn_drc`) | signoff-20b; signoff-20; own checks on final-6 |
+| macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20b (`runs/checks_2.rst`) |
+| four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on final-6's netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | own checks on final-6 |
 | line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,728), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage at 95685d5, mutants at ce0ced9 on fc657ca's RTL, `make check-assertions` at b8e4a5f |
-| sign-off | SIGNOFF PASS | **none**: signoff-20 fails ir on revision A (routing and rtl still running at this commit); revision B not made on this layout | signoff-20 |
+| sign-off | SIGNOFF PASS | revision A: SIGNOFF PASS, 27 items passed, 148.39 mW at TT on the workload; **revision B: not yet made on this layout** | signoff-20b |
 
 ## Closed and open
 
@@ -52,13 +52,15 @@ Closed:
 - the RTL's assertions, which sign-off's bench never evaluated, run in `make check-assertions` and in CI;
 - the macro check derate, the outline with the scan swap and the timing of scan_en in shift mode (`runs/checks_2.rst`), with the reset pins' crossing entries for shift mode that sign-off needs since scan_en is free there (4a07644);
 - the ECO stage: swap rounds ahead of the routed repair end after two single-cell rounds (a436747), the swap sessions after a splice mend slew misses by threshold swaps (c139596), and a second routed repair round buffers the far loads of a rerouted wire whose slew no swap can mend (f406a1f, 0f96540, `runs/signoff_20.rst`).
+- the static IR drop on VSS: the last VSS rail below each macro row lay on the halo's edge, where pdngen had trimmed the M5 straps one rail short, so beside each VST bank up to 23 um of rail was fed from one end (4.05% at its far end in signoff-20). The flow now joins such rails to the grid after the ECO stage (`flow/pdn_repair.py`: strap joins and M3 stitches on free tracks), and our own checks `pdn_rails` and `pdn_drc` check the rails' reach and run the kit's DRC deck on the repaired windows before and after; signoff-20b reads 1.67% on VSS (`runs/signoff_20.rst`);
+- revision B's patch finder builds a signal that synthesis folded into a complex cell from two or three nets whose AND gives it exactly (dd85202); on signoff-20's database it stopped on bank 2's release yield before.
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- static IR drop on VSS in signoff-20: 4.05% (28.4 mV, limit 3%) on the M1 rail of one row section at y 247.32 um, x 162 to 166 um, which ends at the row's east edge beside a macro and feeds a clock branch buffer and a placement buffer. Only 25 of 374,635 nodes are over 2%, and VDD reads 2.03%, against 1.87% and 1.46% on signoff-19. The cause has not been traced;
-- revision B: not yet made on signoff-20's revision A. The pending row `tsu_revb:slack` describes the layouts of earlier RTL;
+- revision B: its ECO stage on signoff-20b's revision A was running at this commit. The pending row `tsu_revb:slack` describes the layouts of earlier RTL;
+- the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
 - clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above);
-- hand-off views of signoff-20 are not built, and the integration notes still give the figures of signoff-14's layout of the earlier RTL;
+- revision A's views of final-6 were built (views-6) and pass their checks; revision B's are not;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
@@ -68,9 +70,9 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 | `bash .ci/run` | the test command: installs what it uses, runs the bench, coverage, the mutants and the RTL's assertions, then the flow through placement with its checks and `signoff run --early` |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make check-assertions` | the bench's twelve runs built with Verilator's `--assert`, since sign-off builds its bench without it and so never evaluates the RTL's assertions (our own check) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back, and runs that routed repair once more on the spliced database when the swaps after the splice leave slew misses; `TSU_ECO_ROUTE=0` leaves the swaps alone |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back, and runs that routed repair once more on the spliced database when the swaps after the splice leave slew misses; `TSU_ECO_ROUTE=0` leaves the swaps alone. Last, it joins every supply rail that lies more than 8.1 um from a grid connection to the straps or to the next rail of its net (`flow/pdn_repair.py`, report `5_5_pdn_repair.txt`) and fails if one stays |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-20 (12 threads) revision A took 3 h 48 min to its GDS: 7 min synthesis, 19 min floorplan and placement, 6 min clock tree, 16 min global route, 1 h 1 min detailed route, 1 h 11 min for the ECO stage's first round and 31 min for its second, 6 min fill and GDS (the stage was stopped for 11 min in between); its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min, an 8-round swap session took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15), so the whole command takes about 6.5 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization, the supply rails' reach and the kit's DRC deck on the supply rail repair's windows before and after it); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-20 (12 threads) revision A took 3 h 48 min to its GDS: 7 min synthesis, 19 min floorplan and placement, 6 min clock tree, 16 min global route, 1 h 1 min detailed route, 1 h 11 min for the ECO stage's first round and 31 min for its second, 6 min fill and GDS (the stage was stopped for 11 min in between); its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min, an 8-round swap session took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15), so the whole command takes about 6.5 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells, the hold as the old hold or a full free FIFO, the new free from the status data; `TSU_FREE_COPY_CELLS` copies revision B's free decision from the resynthesized netlist where it takes that many cells, 0 by default) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
