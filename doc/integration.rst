@@ -3,7 +3,7 @@ Salmon-TSU integration notes
 
 The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
-The figures below are of the layout of an earlier RTL (4245d6c) and do not describe the current one. The current RTL clears ``in_ready``, ``cpl_ready`` and ``dsp_valid`` asynchronously at the core reset, holds an AHB transfer through a core reset, and offers a woken task 9 cycles after its last input's completion in every case. Its revision A has been laid out (signoff-20, ``runs/signoff_20.rst``) with a larger outline of 204.768 by 324.000 um (66,345 um2), because the scan flops are counted at 52%, but its views have not been built and revision B has not been made on it. Until they are, the die must not be planned from the figures below. They come from revision A, the routed database that one ``make signoff`` built from a clean checkout of commit 35d1f55 (RTL 4245d6c), judged in that command by sign-off run signoff-14, which gave SIGNOFF PASS, and by our own checks (``runs/signoff_14.rst``). The views were built from the same database by run views-3 (``make views-one TSU_CORES=2`` in the same build folder).
+The figures below are of revision A of the current RTL (fc657ca), and each names the run that made it. The layout is signoff-20's (``runs/signoff_20.rst``) with the ECO stage of eco-18 and eco-18b, and its outline is larger than the previous RTL's because the scan flops are counted at 52%. The supply rail repair of commits 157c2a5 and 7c8abfe (``flow/pdn_repair.py``) was then run on it, and the result is the final database of run final-6. The views were built from final-6 by run views-6 (``make views-one TSU_CORES=2`` in the same build folder). Final-6 was judged by sign-off run signoff-20b (``signoff run signoff/tsu.toml --record -j 8``), which gave SIGNOFF PASS, and by our own checks. Two things are still open. The second ECO round and the rail repair came from commits later than signoff-20's, so no ``make signoff`` from one clean checkout has yet built final-6. Revision B has not yet been made on this layout, so its paragraphs still describe revision B of the previous RTL (4245d6c) on signoff-14's layout.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ Each Liberty view, each extraction and each mode's constraints are written in an
 Outline and placement
 ---------------------
 
-The block is a rectangle of 196.992 by 313.200 um (61,698 um2), and its core of 192.672 by 308.880 um is inset by 2.16 um on every side (floorplan of signoff-14). Eight instances take 493,583 um2 of die area before any channel between them.
+The block is a rectangle of 204.768 by 324.000 um (66,345 um2), and its core of 200.448 by 319.680 um is inset by 2.16 um on every side (floorplan of signoff-20, as read from the database of final-6). Eight instances take 530,759 um2 of die area before any channel between them.
 
 The abstract blocks every layer from M1 to M9 over the whole outline, so no die wire or cell may lie over the block. Every signal is reached at the block's edge from outside the outline. The block's own keep-outs (macro halos of 1.08 um and the soft blockages along the macro pin edges) lie inside it and need nothing from the die.
 
@@ -51,7 +51,7 @@ All our checks were made on the block in its own orientation (R0). The pin edges
 Pins
 ----
 
-Every signal pin is a 24 nm wide rectangle on a routing track, reaching 0.384 um into the block from its edge. West and east pins are on M4, north and south pins on M5. The order runs from south to north on the west and east edges and from west to east on the north and south edges. ``pin_order.csv`` gives each port's edge, layer, span and position in that order. The team keeps that file, the flow places the pins from it (``flow/pins.tcl``), and the flow's plan check fails when a placed pin leaves it.
+Every signal pin is a 24 nm wide rectangle on a routing track, reaching 0.384 um into the block from its edge. West and east pins are on M4, north and south pins on M5. The order runs from south to north on the west and east edges and from west to east on the north and south edges. ``pin_order.csv`` gives each port's edge, layer, span and position in that order. The team keeps that file, the flow places the pins from it (``flow/pins.tcl``), and the flow's plan check fails when a placed pin leaves it. The order is unchanged from the previous layout, but the pins are spread over the larger outline, and the positions below are those of ``tsu.lef`` in views-6.
 
 .. list-table::
    :header-rows: 1
@@ -64,27 +64,27 @@ Every signal pin is a 24 nm wide rectangle on a routing track, reaching 0.384 um
    * - west
      - ``cpl_tag[0]`` to ``cpl_tag[11]``, ``cpl_valid``, ``cpl_ready``, ``in_desc[0]`` to ``in_desc[223]``, ``in_valid``, ``in_ready``
      - M4
-     - y 2.796 to 310.380
-     - 1.287
+     - y 2.844 to 321.180
+     - 1.332
    * - east
      - ``dsp_credit``, ``dsp_valid``, ``dsp_data[0]`` to ``dsp_data[47]``
      - M4
-     - y 80.940 to 232.284
-     - 3.089
+     - y 83.676 to 240.300
+     - 3.196
    * - south
      - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``, ``haddr``, ``hwdata``, ``hrdata`` (each bus from bit 0), ``hreadyout``, ``hresp``
      - M5
-     - x 2.700 to 97.932
-     - 1.095
+     - x 2.748 to 101.820
+     - 1.139
    * - north
      - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
      - M5
-     - x 84.924 to 140.028
-     - 1.621
+     - x 87.996 to 147.708
+     - 1.756
    * - north-east corner
      - ``clk``
      - M5
-     - x 193.980
+     - x 201.756
      -
 
 The AHB-Lite pins stay west of the block's vertical centre line, and the north pins lie over the centre band, between the map and VST macro columns.
@@ -102,32 +102,32 @@ Clock
      - FF
      - Source
    * - latest arrival at a register or macro clock pin (insertion delay)
-     - 369.1
-     - 277.2
-     - own clock tree check in signoff-14
+     - 372.4
+     - 279.8
+     - own clock tree check on final-6
    * - skew
-     - 59.0
-     - 51.7
-     - own clock tree check in signoff-14
+     - 61.5
+     - 52.9
+     - own clock tree check on final-6
    * - mean arrival, from which the port budgets count
-     - 330.9
-     - 243.8
-     - views-3, functional mode
+     - 333.9
+     - 246.9
+     - views-6, functional mode
    * - clock tree path in the Liberty view, minimum and maximum (rise)
-     - 288.9, 359.1
-     - 213.2, 272.7
-     - views-3
+     - 289.2, 362.3
+     - 214.1, 275.2
+     - views-6
 
-The clock tree check counts 23,708 sinks from the ``clk`` pin, with the SDC's BUFx4 driver on the pin and without the OCV derates. The mean arrival is taken with the derates, and the Liberty's clock tree paths without the pin's driver, so the three sets of figures differ. In the Liberty views of views-3 every input timed against ``clk`` needs hold at the pin: 131.8 ps (``cpl_valid``) to 231.5 ps (``cpl_tag[4]``) at SS and 114.1 to 192.4 ps at FF; ``in_valid`` needs 137.2 ps at SS and 114.9 ps at FF (views-2, on signoff-4's database, gave 13.8 ps and -11.2 ps for ``in_valid``; the two builds have different clock trees, and their input paths were not compared). The 66 outputs clocked by ``clk`` change 479.6 to 668.6 ps after the edge at the pin at SS and 317.6 to 492.7 ps at FF at the smallest load. A neighbour whose launching registers see the spine's edge much earlier than the block's mean arrival will miss hold into the TSU.
+The clock tree check counts 23,759 sinks from the ``clk`` pin, with the SDC's BUFx4 driver on the pin and without the OCV derates. The mean arrival is taken with the derates, and the Liberty's clock tree paths without the pin's driver, so the three sets of figures differ. In the Liberty views of views-6 every input timed against ``clk`` needs hold at the pin, taken as the larger of the rise and fall constraints: 135.7 ps (``in_valid``) to 267.7 ps (``cpl_tag[5]``) at SS and 113.2 ps (``in_valid``) to 200.1 ps (``scan_in[14]``) at FF. The 66 outputs clocked by ``clk`` change 469.8 to 729.3 ps after the edge at the pin at SS and 313.9 to 506.0 ps at FF at the smallest load. A neighbour whose launching registers see the spine's edge much earlier than the block's mean arrival will miss hold into the TSU.
 
-``hclk`` enters at the south edge, as the first pin of the AHB-Lite span. Its tree is short (clock tree path 61.5 to 73.1 ps at SS in views-3), and it is asynchronous to ``clk``.
+``hclk`` enters at the south edge, as the first pin of the AHB-Lite span. Its tree is short (clock tree path 68.2 to 76.3 ps at SS and 47.3 to 53.1 ps at FF in views-6), and it is asynchronous to ``clk``.
 
 Power
 -----
 
-The block's supply pins are on M9 only. ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 311.049 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. A grid of Pad straps with a macro grid that only connects M9 to Pad joined the abstract's pins in a scratch top (views-1). The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
+The block's supply pins are on M9 only. In ``tsu.lef`` of views-6, ``VDD`` and ``VSS`` each have nine vertical straps, 1.6 um wide, from y 2.151 to 321.849 um, at a pitch of 21.6 um. ``VSS`` straps start at x 9.46 um and ``VDD`` straps at x 12.66 um. The die's grid must reach every strap, from the Pad layer through V9 or by M9 straps on the same positions. A grid of Pad straps with a macro grid that only connects M9 to Pad joined the abstract's pins in a scratch top (views-1). The netlist has no supply ports, and the Liberty views list ``VDD`` and ``VSS`` as plain inputs with no timing, so a die netlist for timing leaves them open.
 
-Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-14 measured a static drop of 10.6 mV on ``VDD`` (1.515%) and 11.3 mV on ``VSS`` (1.608%) of 0.70 V, and 147.6 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 10.4 mV on ``VDD`` and 9.7 mV on ``VSS`` up to the block's pins. Eight instances draw 1.181 W at TT on that workload.
+Inside the block, fed at the M9 pins with the workload's activity and 3 mW per 256x64 macro and 2 mW per 256x32 macro, signoff-20b measured a static drop of 14.2 mV on ``VDD`` (2.031%) and 11.7 mV on ``VSS`` (1.667%) of 0.70 V, and 148.4 mW at TT. Drops at the die and in the block add, and the limit is 3% (21 mV) on each rail, so the die's grid may drop at most 6.8 mV on ``VDD`` and 9.3 mV on ``VSS`` up to the block's pins. Eight instances draw 1.187 W at TT on that workload.
 
 Resets
 ------
@@ -140,20 +140,20 @@ A reset of one domain alone leaves the other running. Both resets may come from 
 Scan
 ----
 
-Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``, so the tester must drive both clocks. The stitch of signoff-14's build gives chains 0 to 14 lengths from 1,558 to 1,598 flops and chain 15 a length of 55, 23,739 flops in all, and our scan shift check flushed every chain in simulation of the final netlist. The ASAP7 scan flop has only an inverted output, and each flop passes it to the next flop's scan input, so the value inverts at every stage of a chain. The shift-mode constraints give every scan port 3,000 ps of budget at each end.
+Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``, so the tester must drive both clocks. The stitch of final-6 gives chains 0 to 14 lengths from 1,566 to 1,600 flops and chain 15 a length of 55, 23,787 flops in all, and our scan shift check on final-6 flushed every chain in simulation of the final netlist. The ASAP7 scan flop has only an inverted output, and each flop passes it to the next flop's scan input, so the value inverts at every stage of a chain. The shift-mode constraints give every scan port 3,000 ps of budget at each end.
 
 In functional use ``scan_en`` and ``test_mode`` must be held at 0. No logic reads ``test_mode``, which is kept as a port for the tester.
 
 Timing models
 -------------
 
-The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-3 the clock-to-output arcs of the FF view were 0.63 to 0.74 times those of the SS view at the smallest load on all 66 outputs clocked by ``clk``.
+The Liberty views model the block as one cell ``tsu`` with setup and hold checks at its inputs, clock-to-output arcs at its outputs and the clock tree paths of ``clk`` and ``hclk``. They were written from the functional constraints at SS and at FF. In views-6 the clock-to-output arcs of the FF view were 0.64 to 0.73 times those of the SS view at the smallest load on all 66 outputs clocked by ``clk``.
 
 The models leave out the following:
 
 - The outside driver. The models were written from a copy of the functional constraints without ``set_driving_cell``, because the model generator counts the clock port's driver into every arc. The die's own drivers and wires come on top.
 - The TT corner and the shift mode. Shift timing is given by the shift SDC files for the block alone.
-- Timing inside the block. It meets setup and hold at every corner in signoff-14 with little margin (0.9 ps of setup at SS, 5.4 ps of hold at FF).
+- Timing inside the block. It meets setup and hold at every corner in signoff-20b with little margin (5.4 ps of setup at SS, 5.6 ps of hold at FF).
 - Separate SS and FF parasitics. The ASAP7 platform's extraction rules hold one model, so the two SPEF files differ only in their date.
 - True macro timing. The SRAM macros have only a typical view at 0.7 V and 25 C, which serves both corners with a 10% derate, so every path through a macro is an estimate.
 - Power, noise and crossings. The asynchronous resets and the AHB crossing are bounded inside the block and appear at the pins only as plain checks.
@@ -170,18 +170,20 @@ The ECO adds at most 150 cells, moves at most 1% of the placed cells, and keeps 
 - the scan chains may grow by the new flops, and the tester must take the chain lengths from revision B's own stitch report,
 - software sees versions freed earlier, so ``POOL_FREE`` recovers sooner.
 
-Revision B's ECO stage patches revision A's final database (signoff-14's) with 149 cells, 147 added and 2 spares, and moves none (eco-b-15). Sign-off run signoff-15 on its final database found it equal to the resynthesized netlist of revision B's RTL on every register, its ports, pins, pin order, outline, clock tree and placement frozen as revision A's, no slew, DRC, LVS or routing miss, and hold met, but setup at SS missed by 0.127 ns on 410 of 49,769 endpoints, in the VST banks' hold and done paths (``runs/revb_timing_1.rst``). Revision B is therefore not signed off. Its views (views-4) were built from that database by ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``, so that the die can be planned with them, and they carry that miss: a die that takes them must not assume 850 MHz at SS for revision B. The patch adds no register, so the scan chains keep revision A's lengths.
+Revision B of the current RTL is being made, and its figures will replace those of the next paragraph, which describes revision B of the previous RTL on signoff-14's layout.
+
+Revision B's ECO stage patches revision A's final database (signoff-14's) with 149 cells, 147 added and 2 spares, and moves none (eco-b-15). Sign-off run signoff-15 on its final database found it equal to the resynthesized netlist of revision B's RTL on every register, its ports, pins, pin order, outline, clock tree and placement frozen as revision A's, no slew, DRC, LVS or routing miss, and hold met, but setup at SS missed by 0.127 ns on 410 of 49,769 endpoints, in the VST banks' hold and done paths (``runs/revb_timing_1.rst``). Revision B is therefore not signed off. Its views (views-4) were built from that database by ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``, so that the die can be planned with them, and they carry that miss: a die that takes them must not assume 850 MHz at SS for revision B. The patch adds no register, so the scan chains keep the lengths of signoff-14's revision A.
 
 What is not signed off
 ----------------------
 
-Revision A is signed off: one ``make signoff`` from a clean checkout of 35d1f55 gave SIGNOFF PASS for it (signoff-14). Two of our own checks fail on it and stand in ``signoff/pending`` with their figures; the first changes what the die can assume:
+Sign-off run signoff-20b gave SIGNOFF PASS for revision A on final-6, with 27 checks passed and 7 not applicable. Its ir check passed with 1.667% on ``VSS``, where signoff-20 had read 4.05% before the rail repair. Final-6 has not yet been rebuilt by one ``make signoff`` from a clean checkout. Two of our own checks fail on final-6 and stand in ``signoff/pending`` with their figures. The first changes what the die can assume:
 
-- for the die, clock insertion at SS: 369.1 ps against 350 (skew 59.0 ps meets; FF meets both), so the spine must be balanced to the figures of the clock table above, not to 350 ps,
-- clock slew over 60 ps at TT on 19 pins inside the clock tree (branch buffer inputs, the root's input, two leaf buffer inputs and two clock gate clock pins), worst 100.46 ps; no register or macro clock pin is over.
+- for the die, clock insertion at SS: 372.4 ps against 350 (skew 61.5 ps meets, and FF meets both), so the spine must be balanced to the figures of the clock table above, not to 350 ps,
+- clock slew over 60 ps at TT on 45 pins inside the clock tree (42 branch buffer inputs, the root's input and two clock gate clock pins), worst 110.55 ps. No register or macro clock pin is over (worst 51.61 ps).
 
 Also to note:
 
-- the RTL comparison, in which 56 of 73,137 compare points rest on 20,000 random cycles and not on a proof,
-- the cell count, 142,710 synthesized against the requirements' estimate of about 50,000,
-- revision B, which is not signed off: setup at SS misses by 0.127 ns on 410 endpoints (signoff-15); its other sign-off checks pass.
+- the RTL comparison, in which 57 of 73,297 compare points rest on 20,000 random cycles and not on a proof (signoff-20b),
+- the cell count, 149,787 synthesized (synth-26) against the requirements' estimate of about 50,000,
+- revision B of the previous RTL, which is not signed off: setup at SS misses by 0.127 ns on 410 endpoints (signoff-15), and its other sign-off checks pass.
