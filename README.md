@@ -61,6 +61,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
 - clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above);
 - revision A's views of final-6 were built (views-6) and pass their checks; revision B's are not;
+- final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe); no `make signoff` from one clean checkout of the current commit has built it;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
