@@ -3,7 +3,7 @@ Salmon-TSU integration notes
 
 The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
-The figures below are of revision A of the current RTL (fc657ca), and each names the run that made it. The layout is signoff-20's (``runs/signoff_20.rst``) with the ECO stage of eco-18 and eco-18b, and its outline is larger than the previous RTL's because the scan flops are counted at 52%. The supply rail repair of commits 157c2a5 and 7c8abfe (``flow/pdn_repair.py``) was then run on it, and the result is the final database of run final-6. The views were built from final-6 by run views-6 (``make views-one TSU_CORES=2`` in the same build folder). Final-6 was judged by sign-off run signoff-20b (``signoff run signoff/tsu.toml --record -j 8``), which gave SIGNOFF PASS, and by our own checks. Two things are still open. The second ECO round and the rail repair came from commits later than signoff-20's, so no ``make signoff`` from one clean checkout has yet built final-6. Revision B has not yet been made on this layout, so its paragraphs still describe revision B of the previous RTL (4245d6c) on signoff-14's layout.
+The figures below are of revision A of the current RTL (fc657ca), and each names the run that made it. The layout is signoff-20's (``runs/signoff_20.rst``) with the ECO stage of eco-18 and eco-18b, and its outline is larger than the previous RTL's because the scan flops are counted at 52%. The supply rail repair of commits 157c2a5 and 7c8abfe (``flow/pdn_repair.py``) was then run on it, and the result is the final database of run final-6. The views were built from final-6 by run views-6 (``make views-one TSU_CORES=2`` in the same build folder). Final-6 was judged by sign-off run signoff-20b (``signoff run signoff/tsu.toml --record -j 8``), which gave SIGNOFF PASS, and by our own checks. Revision B was made on final-6 (eco-b-18), signed off by signoff-21b, and its views were built by views-7. The second ECO round and the rail repair came from commits later than signoff-20's, so no ``make signoff`` from one clean checkout has yet built final-6 or revision B's database.
 
 Hand-off views
 --------------
@@ -170,14 +170,12 @@ The ECO adds at most 150 cells, moves at most 1% of the placed cells, and keeps 
 - the scan chains may grow by the new flops, and the tester must take the chain lengths from revision B's own stitch report,
 - software sees versions freed earlier, so ``POOL_FREE`` recovers sooner.
 
-Revision B of the current RTL is being made, and its figures will replace those of the next paragraph, which describes revision B of the previous RTL on signoff-14's layout.
-
-Revision B's ECO stage patches revision A's final database (signoff-14's) with 149 cells, 147 added and 2 spares, and moves none (eco-b-15). Sign-off run signoff-15 on its final database found it equal to the resynthesized netlist of revision B's RTL on every register, its ports, pins, pin order, outline, clock tree and placement frozen as revision A's, no slew, DRC, LVS or routing miss, and hold met, but setup at SS missed by 0.127 ns on 410 of 49,769 endpoints, in the VST banks' hold and done paths (``runs/revb_timing_1.rst``). Revision B is therefore not signed off. Its views (views-4) were built from that database by ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B``, so that the die can be planned with them, and they carry that miss: a die that takes them must not assume 850 MHz at SS for revision B. The patch adds no register, so the scan chains keep the lengths of signoff-14's revision A.
+Revision B's ECO stage patched final-6, revision A's signed-off database, with 152 cells, 149 added and 3 spares, and moved none (eco-b-18, ``runs/revb_2.rst``). After its window route and splice, setup at SS missed by 0.0865 ns on 437 endpoints in the VST banks' done paths, and three sessions of threshold swaps left +0.2 ps by the flow's extraction. Sign-off run signoff-21 on its final database gave SIGNOFF PASS, with setup at SS met by 0.174 ps (signoff-21b). Its views (views-7) were built by ``make views-one TSU_VIEWS_RESULTS=<its results folder> TSU_VIEWS_REVISION=B`` and pass their three checks (functional mode at SS from the netlist, SPEF and SDC: setup +0.000 ns, hold +0.024 ns). Its LEF and pin order are the same files as revision A's. Its Liberty views differ from revision A's by less than 1 ps in the input hold needs (135.6 to 268.4 ps at SS, 113.8 to 200.3 ps at FF) and clock-to-output (470.2 to 730.1 ps at SS, 314.2 to 506.6 ps at FF). The patch adds no register, so the scan chains keep revision A's lengths, which our scan shift check flushed on revision B's final netlist as well. Our own checks on it give the same two misses as on revision A (clock insertion at SS 372.8 ps, 45 tree pins over 60 ps).
 
 What is not signed off
 ----------------------
 
-Sign-off run signoff-20b gave SIGNOFF PASS for revision A on final-6, with 27 checks passed and 7 not applicable. Its ir check passed with 1.667% on ``VSS``, where signoff-20 had read 4.05% before the rail repair. Final-6 has not yet been rebuilt by one ``make signoff`` from a clean checkout. Two of our own checks fail on final-6 and stand in ``signoff/pending`` with their figures. The first changes what the die can assume:
+Sign-off run signoff-20b gave SIGNOFF PASS for revision A on final-6, with 27 checks passed and 7 not applicable, and signoff-21b gave SIGNOFF PASS for revision B, with 28 passed. Its ir check passed with 1.667% on ``VSS``, where signoff-20 had read 4.05% before the rail repair. Final-6 has not yet been rebuilt by one ``make signoff`` from a clean checkout. Two of our own checks fail on final-6 and stand in ``signoff/pending`` with their figures. The first changes what the die can assume:
 
 - for the die, clock insertion at SS: 372.4 ps against 350 (skew 61.5 ps meets, and FF meets both), so the spine must be balanced to the figures of the clock table above, not to 350 ps,
 - clock slew over 60 ps at TT on 45 pins inside the clock tree (42 branch buffer inputs, the root's input and two clock gate clock pins), worst 110.55 ps. No register or macro clock pin is over (worst 51.61 ps).
@@ -186,4 +184,4 @@ Also to note:
 
 - the RTL comparison, in which 57 of 73,297 compare points rest on 20,000 random cycles and not on a proof (signoff-20b),
 - the cell count, 149,787 synthesized (synth-26) against the requirements' estimate of about 50,000,
-- revision B of the previous RTL, which is not signed off: setup at SS misses by 0.127 ns on 410 endpoints (signoff-15), and its other sign-off checks pass.
+- revision B's setup at SS, met by 0.174 ps only (signoff-21b), since its ECO stage closed a 0.0865 ns miss by threshold swaps alone.

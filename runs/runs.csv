@@ -205,3 +205,7 @@ signoff-20,fc657ca (signoff-20),sign-off run of revision A (final-5): ir failed 
 final-6,fc657ca (signoff-20; pdn_repair.py of 7c8abfe run by hand on the ECO database),supply rail repair (16 strap joins; 68 stitches; no rail stretch left beyond 8.1 um of a connection); fill; GDS,,,,,,,,signoff_20.rst
 signoff-20b,fc657ca (final-6; configuration of 4038c45; lock passed at the project folder),sign-off run of revision A: SIGNOFF PASS (27 passed); VSS drop 1.67% and VDD 2.03%; 148.39 mW,0.005431,,0.005582,,,22574.5,152154,signoff_20.rst
 views-6,fc657ca (final-6; make views-one TSU_CORES=2),hand-off views of revision A: three view checks pass; func at SS setup +0.005 ns and hold +0.024 ns from the netlist with its SPEF and SDC,,,,,,,,signoff_20.rst
+eco-b-18,fc657ca with eco/revb.patch (final-6; make eco-b of dd85202 with the rail repair of 157c2a5; 12 threads),ECO-B: 152 patch cells (149 added; 3 spares); bank 2 yield and rename_active built from three nets; window route of 967 nets clean in one attempt (7 passes); after the splice -0.0865 ns on 437 endpoints; three swap sessions (21 rounds) to +0.0002 ns; rail repair added nothing; fill; GDS,0.0002,0.0,0.0244,,0,,,revb_2.rst
+signoff-21,fc657ca with eco/revb.patch (eco-b-18; configuration of 4038c45),revision B sign-off: stopped after slack failed on the stale pending row tsu_revb:slack (nothing failed under it); every item reached passed,,,,,,,,revb_2.rst
+signoff-21b,fc657ca with eco/revb.patch (eco-b-18; pending row removed),revision B sign-off: SIGNOFF PASS (28 passed); 148.58 mW,0.000174,,0.005582,,,22589.8,152303,revb_2.rst
+views-7,fc657ca with eco/revb.patch (eco-b-18; make views-one TSU_VIEWS_REVISION=B TSU_CORES=2),hand-off views of revision B: three view checks pass; func at SS setup +0.000 ns and hold +0.024 ns; LEF and pin order the same files as revision A's,,,,,,,,revb_2.rst

@@ -18,16 +18,16 @@ tsu,wire_length_um,1.53206e+06
 tsu_revb,bench_intake_latency_cycles,10
 tsu_revb,bench_mtasks_per_s,425.17
 tsu_revb,bench_wake_latency_cycles,9
-tsu_revb,cell_area_um2,21734.3
-tsu_revb,core_area_um2,59512.5
-tsu_revb,die_area_um2,61697.9
-tsu_revb,excepted_endpoints,356
+tsu_revb,cell_area_um2,22589.8
+tsu_revb,core_area_um2,64079.2
+tsu_revb,die_area_um2,66344.8
+tsu_revb,excepted_endpoints,51028
 tsu_revb,exceptions,10
-tsu_revb,hold_slack_ns,0.001397
+tsu_revb,hold_slack_ns,0.005582
 tsu_revb,max_delays_ns,13.176
 tsu_revb,period_ns,1.176
-tsu_revb,power_mw,147.577
-tsu_revb,setup_slack_ns,-0.006714
-tsu_revb,synth_cells,142131
-tsu_revb,timed_endpoints,99748
-tsu_revb,wire_length_um,1.52082e+06
+tsu_revb,power_mw,148.577
+tsu_revb,setup_slack_ns,0.000174
+tsu_revb,synth_cells,150081
+tsu_revb,timed_endpoints,125606
+tsu_revb,wire_length_um,1.53428e+06

@@ -6,9 +6,9 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-20 before its supply rail repair (`6_final.odb` of final-5), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick. The repair adds only supply shapes, which the picture leaves out.
 
-**Status: revision A of the current RTL is signed off (signoff-20b, SIGNOFF PASS); revision B is being made on it and is not signed off; release 1.0 is not signed off.**
+**Status: both revisions of the current RTL are signed off: revision A by signoff-20b and revision B, the functional ECO on it, by signoff-21b (SIGNOFF PASS each). Release 1.0 is not signed off.**
 
-The layout figures in this file are those of signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). Its first sign-off run (signoff-20) failed ir with 4.05% static drop on VSS, at the end of a rail that the grid's straps did not reach. After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS. The RTL figures are of 95685d5 (the RTL of fc657ca), and each row names its run.
+The layout figures in this file are those of signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). Its first sign-off run (signoff-20) failed ir with 4.05% static drop on VSS, at the end of a rail that the grid's straps did not reach. After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS. Revision B's ECO stage then ran on final-6 (eco-b-18) and signoff-21b gave SIGNOFF PASS for it (`runs/revb_2.rst`). The RTL figures are of 95685d5 (the RTL of fc657ca), and each row names its run.
 
 The current RTL mends five faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -40,7 +40,7 @@ The current RTL mends five faults of the earlier one, and the constraints, the f
 | macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20b (`runs/checks_2.rst`) |
 | four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on final-6's netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | own checks on final-6 |
 | line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,728), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage at 95685d5, mutants at ce0ced9 on fc657ca's RTL, `make check-assertions` at b8e4a5f |
-| sign-off | SIGNOFF PASS | revision A: SIGNOFF PASS, 27 items passed, 148.39 mW at TT on the workload; **revision B: not yet made on this layout** | signoff-20b |
+| sign-off | SIGNOFF PASS | revision A: SIGNOFF PASS, 27 items passed, 148.39 mW at TT on the workload; revision B: SIGNOFF PASS, 28 items passed, setup +0.000174 ns at SS, 148.58 mW | signoff-20b; signoff-21b |
 
 ## Closed and open
 
@@ -53,15 +53,14 @@ Closed:
 - the macro check derate, the outline with the scan swap and the timing of scan_en in shift mode (`runs/checks_2.rst`), with the reset pins' crossing entries for shift mode that sign-off needs since scan_en is free there (4a07644);
 - the ECO stage: swap rounds ahead of the routed repair end after two single-cell rounds (a436747), the swap sessions after a splice mend slew misses by threshold swaps (c139596), and a second routed repair round buffers the far loads of a rerouted wire whose slew no swap can mend (f406a1f, 0f96540, `runs/signoff_20.rst`).
 - the static IR drop on VSS: the last VSS rail below each macro row lay on the halo's edge, where pdngen had trimmed the M5 straps one rail short, so beside each VST bank up to 23 um of rail was fed from one end (4.05% at its far end in signoff-20). The flow now joins such rails to the grid after the ECO stage (`flow/pdn_repair.py`: strap joins and M3 stitches on free tracks), and our own checks `pdn_rails` and `pdn_drc` check the rails' reach and run the kit's DRC deck on the repaired windows before and after; signoff-20b reads 1.67% on VSS (`runs/signoff_20.rst`);
-- revision B's patch finder builds a signal that synthesis folded into a complex cell from two or three nets whose AND gives it exactly (dd85202); on signoff-20's database it stopped on bank 2's release yield before.
+- revision B on the current layout: the patch finder builds a signal that synthesis folded into a complex cell from two or three nets whose AND gives it exactly (dd85202), since on signoff-20's database it stopped on bank 2's release yield; the ECO stage on final-6 (eco-b-18) met setup after three swap sessions and signoff-21b passed, and its views (views-7) pass their checks (`runs/revb_2.rst`).
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- revision B: its ECO stage on signoff-20b's revision A was running at this commit. The pending row `tsu_revb:slack` describes the layouts of earlier RTL;
+- revision B meets setup at SS by 0.174 ps only: its ECO stage's threshold swaps closed a miss of 0.0865 ns on 437 endpoints that the patch's done inverters set, and do not size cells;
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
 - clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above);
-- revision A's views of final-6 were built (views-6) and pass their checks; revision B's are not;
-- final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe); no `make signoff` from one clean checkout of the current commit has built it;
+- final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe), and revision B's stage and both sign-off runs were started by hand on it; no `make signoff` from one clean checkout of the current commit has built them;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
@@ -73,7 +72,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 | `make check-assertions` | the bench's twelve runs built with Verilator's `--assert`, since sign-off builds its bench without it and so never evaluates the RTL's assertions (our own check) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back, and runs that routed repair once more on the spliced database when the swaps after the splice leave slew misses; `TSU_ECO_ROUTE=0` leaves the swaps alone. Last, it joins every supply rail that lies more than 8.1 um from a grid connection to the straps or to the next rail of its net (`flow/pdn_repair.py`, report `5_5_pdn_repair.txt`) and fails if one stays |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization, the supply rails' reach and the kit's DRC deck on the supply rail repair's windows before and after it); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-20 (12 threads) revision A took 3 h 48 min to its GDS: 7 min synthesis, 19 min floorplan and placement, 6 min clock tree, 16 min global route, 1 h 1 min detailed route, 1 h 11 min for the ECO stage's first round and 31 min for its second, 6 min fill and GDS (the stage was stopped for 11 min in between); its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-15 its ECO stage reached the spliced database's extraction in 36 min, an 8-round swap session took 20 min, finish and GDS 12 min, and its sign-off 49 min (signoff-15), so the whole command takes about 6.5 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization, the supply rails' reach and the kit's DRC deck on the supply rail repair's windows before and after it); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-20 (12 threads) revision A took 3 h 48 min to its GDS: 7 min synthesis, 19 min floorplan and placement, 6 min clock tree, 16 min global route, 1 h 1 min detailed route, 1 h 11 min for the ECO stage's first round and 31 min for its second, 6 min fill and GDS (the stage was stopped for 11 min in between); its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-18 its ECO stage reached the spliced database's extraction in 35 min, its three swap sessions took 43 min, the rail repair, finish and GDS 13 min, and its sign-off 47 min (signoff-21b), so the whole command takes about 7 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells, the hold as the old hold or a full free FIFO, the new free from the status data; `TSU_FREE_COPY_CELLS` copies revision B's free decision from the resynthesized netlist where it takes that many cells, 0 by default) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
