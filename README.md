@@ -51,7 +51,7 @@ Closed:
 - mutant 93, which only costs rate, is caught by read-write chains in each VST bank with an intake bound derived from the specification, in place of the stream run's draw of core run times (`runs/mutants_6.rst`);
 - the RTL's assertions, which sign-off's bench never evaluated, run in `make check-assertions` and in CI;
 - the macro check derate, the outline with the scan swap and the timing of scan_en in shift mode (`runs/checks_2.rst`), with the reset pins' crossing entries for shift mode that sign-off needs since scan_en is free there (4a07644);
-- the ECO stage: swap rounds ahead of the routed repair end after two single-cell rounds (a436747), the swap sessions after a splice mend slew misses by threshold swaps (c139596), and a second routed repair round buffers the far loads of a rerouted wire whose slew no swap can mend (f406a1f, 0f96540, `runs/signoff_20.rst`).
+- the ECO stage: swap rounds ahead of the routed repair end after two single-cell rounds (a436747), the swap sessions after a splice mend slew misses by threshold swaps (c139596), and a second routed repair round buffers the far loads of a rerouted wire whose slew no swap can mend (f406a1f, 0f96540, `runs/signoff_20.rst`);
 - the static IR drop on VSS: the last VSS rail below each macro row lay on the halo's edge, where pdngen had trimmed the M5 straps one rail short, so beside each VST bank up to 23 um of rail was fed from one end (4.05% at its far end in signoff-20). The flow now joins such rails to the grid after the ECO stage (`flow/pdn_repair.py`: strap joins and M3 stitches on free tracks), and our own checks `pdn_rails` and `pdn_drc` check the rails' reach and run the kit's DRC deck on the repaired windows before and after; signoff-20b reads 1.67% on VSS (`runs/signoff_20.rst`);
 - revision B on the current layout: the patch finder builds a signal that synthesis folded into a complex cell from two or three nets whose AND gives it exactly (dd85202), since on signoff-20's database it stopped on bank 2's release yield; the ECO stage on final-6 (eco-b-18) met setup after three swap sessions and signoff-21b passed, and its views (views-7) pass their checks (`runs/revb_2.rst`).
 
