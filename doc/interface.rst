@@ -166,7 +166,7 @@ The credit count starts at ``DSP_CREDITS`` after reset. Each flit spends one cre
 
 A task is offered once all the versions it reads have been written, that is once the tasks it depends on have completed. Each accepted task is dispatched exactly once. The order among tasks that are ready at the same time is free.
 
-Without contention means that no other task is renamed, released or woken in those cycles, at most two used operands of the task fall in one map bank, at most one of the versions that the completion makes ready for it falls in one VST bank, and the task's rename does not meet the release of a version that it reads. Latency without contention, counted in clk cycles from the edge that takes the transfer to the edge at which ``dsp_valid`` is high:
+Without contention means that no other task is renamed, released or woken in those cycles, at most two used operands of the task fall in one map bank, the completion makes ready at most two versions, no two of them in one VST bank, and the task's rename does not meet the release of a version that it reads. Latency without contention, counted in clk cycles from the edge that takes the transfer to the edge at which ``dsp_valid`` is high:
 
 .. list-table::
    :header-rows: 1

@@ -569,13 +569,13 @@ Release
 
 A completion register sits behind ``cpl_ready``, which comes from a register and is low during reset and the map clear and while the completion pipeline is full. The release unit checks the slot's state in ``tsu_wake``. An idle or completed slot gives a duplicate and a pending slot an early completion. For a dispatched slot the table row is read, and the completion is stale when ``task_id[11:9]`` in the row differs from ``cpl_tag[11:9]``. Dropped completions are counted by reason and logged.
 
-A valid completion marks the slot completed and counts in ``TASKS_DONE``. Its used operands then go to the release queues of their banks, one operand per lane slot and two per cycle:
+A valid completion marks the slot completed and counts in ``TASKS_DONE``. Its used operands then go to the release queues of their banks, one operand per lane slot and two per cycle, the writes first and then the reads, each in operand order:
 
 - a read sends ``REL_R(V)`` when its entry holds a version,
 - a write sends ``REL_W(N, 0)``, paired with ``REL_NWD(P)`` when it has a predecessor,
 - a read-write sends ``REL_W(N, 1)``.
 
-A pair takes one lane slot and one release queue entry, and P is in N's bank, because both are versions of one address. These operations are decoded from the table row on its way into the drain queue, so the lane pick starts at flops. When the last one has gone, the slot is idle again.
+A pair takes one lane slot and one release queue entry, and P is in N's bank, because both are versions of one address. The writes go first because a VST bank's release port carries out its queue in order. A read of the same bank sent ahead of a write would hold the write's walk back a cycle, and its retire row read would fill the macro FIFO, so the walk could not read its row early. These operations are decoded from the table row on its way into the drain queue, so the lane pick starts at flops. When the last one has gone, the slot is idle again.
 
 The drain queue holds three tasks, and a completion's table read starts while the queue and the row on its way leave an entry free. The lanes send a task with four operands in two cycles, which is the whole lane budget at the rate, so the next task's row must already be in the queue when the current task's last lane slot goes. With two entries, a table write that took the next task's half in the first cycle of a release cost a lane cycle.
 
@@ -911,7 +911,7 @@ The limits are 10 cycles from intake to the flit of a task with no pending input
    * - total
      - 9
 
-The same count holds for any woken slot, and for two versions of one producer in different VST banks, whose wake events are counted on one edge. It holds whatever rows the row buffer holds, because the release port reads the walk's row from the macro when it queues the walk into an empty FIFO. A slot taken when its fetch was refused, or after another slot's fetch, reads its task ID from the table, which adds a cycle.
+The same count holds for any woken slot and whatever the producer reads, and for two versions of one producer in different VST banks, whose wake events are counted on one edge. It holds whatever rows the row buffer holds, because the release port reads the walk's row from the macro when it queues the walk into an empty FIFO, and the producer's reads reach the bank after its writes. A completion that makes ready three or four versions, or two in one VST bank, needs a second cycle in the lanes or the release port. A slot taken when its fetch was refused, or after another slot's fetch, reads its task ID from the table, which adds a cycle.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -1170,7 +1170,7 @@ What the models found, and what it means for the RTL:
 - The paired release entry (with a ``REL_PRED`` between its halves), a row read in the read stage while the buffer is full and a fresh row written back from a full buffer are reached in both revisions, and no check fails.
 - The four review cases on a half-renamed task, a read during retirement, revision B's next-writer-done event and two frees on one port hold in both models, and each of their covers is reached.
 
-The cycle model measures the bank, port and queue occupancy of the contract at 1024 versions over 20,000 cycles after 2,000 cycles of warm-up. A lost cycle is one in which the rename lanes moved fewer than two operands. At a lag of 32 cycles no read waits; at 100 every read waits with one reader per version. The figures are from ``python3 model/cycle_model.py --suite`` at commit e566f69, and the run of ``make model`` at c79fa95 gave the same.
+The cycle model measures the bank, port and queue occupancy of the contract at 1024 versions over 20,000 cycles after 2,000 cycles of warm-up. A lost cycle is one in which the rename lanes moved fewer than two operands. At a lag of 32 cycles no read waits; at 100 every read waits with one reader per version. The figures are from ``python3 model/cycle_model.py --suite`` at commit e566f69, and the run of ``make model`` at c79fa95 gave the same. With the release lanes' writes first (``--writes-first``, in the configuration with the changes) the random rows move by less than 0.01 and no figure of the table changes.
 
 .. list-table::
    :header-rows: 1

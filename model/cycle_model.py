@@ -915,9 +915,10 @@ class Dispatch:
 # RELEASE
 
 class Release:
-    def __init__(self, model, paired_next_writer):
+    def __init__(self, model, paired_next_writer, writes_first):
         self.model = model
         self.combined = paired_next_writer
+        self.writes_first = writes_first
         self.accepted = None
         self.requested = False
         self.data_ready = collections.deque()
@@ -946,7 +947,10 @@ class Release:
             task = self.data_ready.popleft()
             self.lane_slot = task.slot
             entries = model.entries.pop(task.slot)
-            for k in range(4):
+            order = range(4)
+            if self.writes_first:
+                order = sorted(order, key=lambda k: task.operands[k]["mode"] == 1)
+            for k in order:
                 mode = task.operands[k]["mode"]
                 if not mode:
                     continue
@@ -1011,7 +1015,7 @@ class Model:
         self.alloc = Allocator(self, options.versions)
         self.wake = Wake(self)
         self.dispatch = Dispatch(self)
-        self.release = Release(self, options.paired_next_writer)
+        self.release = Release(self, options.paired_next_writer, options.writes_first)
         self.completion_next = 0
         self.slots_peak = 0
         self.slot_task = [None] * SLOTS
@@ -1211,8 +1215,8 @@ def report(model, out):
 
 
 CONTRACT = []
-PROPOSED = ["--paired-next-writer", "--clear-credits", "--row-buffer", "16", "--row-reads-bypass", "--fresh-rows-last",
-            "--alternate-ways", "--posted-both-ways"]
+PROPOSED = ["--paired-next-writer", "--writes-first", "--clear-credits", "--row-buffer", "16", "--row-reads-bypass",
+            "--fresh-rows-last", "--alternate-ways", "--posted-both-ways"]
 PATTERNS = ("recurring", "once", "random-recurring", "random-once")
 
 
@@ -1278,6 +1282,7 @@ def parser():
     parser.add_argument("--warmup", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--paired-next-writer", action="store_true")
+    parser.add_argument("--writes-first", action="store_true")
     parser.add_argument("--posted-both-ways", action="store_true")
     parser.add_argument("--clear-credits", action="store_true")
     parser.add_argument("--alternate-ways", action="store_true")

@@ -510,6 +510,72 @@ def latency(case):
     case.wait_dispatched(dependent)
     case.quiet(40)
 
+    # producer that reads, with the write that the dependent waits on in map bank k
+    # Its inputs' completion is not sampled, because some shapes make ready three versions at once. Shapes
+    # 0 to 2 put the write behind two used operands or behind a read of its own VST bank, where the write
+    # must still reach its release queue first; shape 3 and the write-first shapes are the controls.
+    def bank_lines(base):
+        lines = {bank: [] for bank in range(4)}
+        for j in range(2048):
+            address = base + 64 * j
+            lines[ref.map_location(address)[0]].append(address)
+        return lines
+
+    def reading_producer(inputs, operands, address, base, traffic=0, held=0):
+        source = alone([(ref.WRITE, x) for x in inputs], group=2)
+        case.wait_held(source)
+        producer = alone(operands, group=2)
+        case.not_dispatched(producer)
+        case.emit("LATENCY", 0)
+        case.push(source)
+        case.wait_dispatched(producer)
+        case.quiet(40)
+        case.emit("LATENCY", 1)
+        case.wait_held(producer)
+        dependent = alone([(ref.READ, address), (ref.WRITE, base + 0x8000)])
+        if traffic:
+            bank = ref.map_location(address)[0]
+            fresh = bank_lines(base + 0x1_0000)[bank][:2 * traffic]
+            case.emit("LATENCY", 0)
+            for k in range(0, len(fresh), 2):
+                case.task([(ref.WRITE, fresh[k]), (ref.WRITE, fresh[k + 1])], exec_cycles=rng.randint(4, 12))
+                case.task([(ref.READ, fresh[k]), (ref.READ, fresh[k + 1])], group=held,
+                          exec_cycles=rng.randint(4, 12))
+                case.offer()
+                case.quiet(40)
+            if held:
+                case.open(held)
+                case.quiet(200)
+                case.close(held)
+            case.emit("LATENCY", 1)
+        wake(producer, dependent, quiet=1000 if traffic else 30)
+
+    for k in range(4):
+        base = 0x7_0100_0000 + 0x10_0000 * k
+        lines = bank_lines(base)
+        a, b, e, f = (lines[(k + n) % 4][0] for n in range(4))
+        x0, y0, y1 = lines[k][1], lines[(k + 2) % 4][1], lines[(k + 2) % 4][2]
+        reading_producer([b, e], [(ref.READ, b), (ref.READ, e), (ref.WRITE, a), (ref.WRITE, f)], a, base + 0x1000)
+        reading_producer([b, e, f], [(ref.READ, b), (ref.READ, e), (ref.READ, f), (ref.WRITE, a)], a, base + 0x2000)
+        reading_producer([x0, y0], [(ref.READ, x0), (ref.READ, y0), (ref.WRITE, a), (ref.WRITE, y1)], a,
+                         base + 0x3000)
+        reading_producer([b], [(ref.READ, b), (ref.WRITE, a)], a, base + 0x4000)
+        reading_producer([x0], [(ref.READ, x0), (ref.WRITE, a)], a, base + 0x5000)
+        reading_producer([x0], [(ref.WRITE, a), (ref.READ, x0)], a, base + 0x6000)
+
+    # the same with 80 later versions of the write's VST bank in between, read by tasks that complete at
+    # once or that are held until all are in; held readers keep the rows, so the write's row leaves the
+    # row buffer, and a read released ahead of the write would queue a retire row read ahead of the walk
+    for k in (0, 3):
+        base = 0x7_0200_0000 + 0x10_0000 * k
+        lines = bank_lines(base)
+        a, x0 = lines[k][0], lines[k][1]
+        for held in (0, 1):
+            reading_producer([x0], [(ref.READ, x0), (ref.WRITE, a)], a, base + 0x1000 + 0x8_0000 * held,
+                             traffic=40, held=held)
+            reading_producer([x0], [(ref.WRITE, a), (ref.READ, x0)], a, base + 0x5000 + 0x8_0000 * held,
+                             traffic=40, held=held)
+
     # producer's row pushed out of the row buffer by 80 later versions of its VST bank, each read by
     # a waiting task that is held until all are in, so the versions keep their rows; the fillers
     # meet in one VST bank, so only the last wake is measured

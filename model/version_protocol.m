@@ -960,13 +960,10 @@ ruleset s: slot_t do
     undefine none;
     none.valid := false;
     assert forall t: slot_t do !slots[s].depends[t] end "task dispatched before a producer completed";
+    -- writes first, then reads, each in operand order
     for k: op_t do
       alias operand: slots[s].ops[k] do
         switch operand.mode
-        case 1:
-          if operand.v.valid then
-            push_release(REL_R, operand.v, false, none);
-          end;
         case 2:
           if operand.pred.valid & PAIRED_RELEASE = 1 then
             push_release(REL_W, operand.n, false, operand.pred);
@@ -980,7 +977,13 @@ ruleset s: slot_t do
           push_release(REL_W, operand.n, true, none);
         else
         end;
-
+      end;
+    end;
+    for k: op_t do
+      alias operand: slots[s].ops[k] do
+        if operand.mode = 1 & operand.v.valid then
+          push_release(REL_R, operand.v, false, none);
+        end;
       end;
     end;
     for a: address_t do

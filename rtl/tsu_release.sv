@@ -300,7 +300,12 @@ module tsu_release
 
   // LANE PICK
 
+  // Writes go out ahead of reads, lowest operand first. A read sent first
+  // reaches its VST bank's release queue ahead of a write of the same bank,
+  // and the write's walk then waits behind it and behind its retire row read.
   logic [3:0]      remaining;
+  logic [3:0]      op_write;
+  logic [7:0]      pick_order;       // writes 0 to 3, then reads 0 to 3
   logic [1:0]      lane_found;
   logic [1:0][1:0] lane_op;
   logic [3:0]      lane_sent;
@@ -309,15 +314,23 @@ module tsu_release
   assign remaining = op_valid & ~source_sent;
 
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      op_write[k] = op_kind[k] != REL_R;
+    end
+  end
+
+  assign pick_order = {remaining & ~op_write, remaining & op_write};
+
+  always_comb begin
     lane_found = 2'b00;
     lane_op[0] = 2'd0;
     lane_op[1] = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (remaining[i]) begin
+    for (int i = 7; i >= 0; i--) begin
+      if (pick_order[i]) begin
         lane_found[1] = lane_found[0];
         lane_op[1] = lane_op[0];
         lane_found[0] = 1'b1;
-        lane_op[0] = 2'(i);
+        lane_op[0] = 2'(i % 4);
       end
     end
   end
