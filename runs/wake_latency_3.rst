@@ -58,9 +58,9 @@ At 1,024 versions and 15 credits a scratch copy of the RTL and bench with the tw
 
 On the mended RTL:
 
-- ``make coverage``: 3 of 3 items pass,
+- ``make coverage``: 3 of 3 items pass, lines 100% (1,731 of 1,731) and branches 100% (553 of 553),
 - ``make mutants JOBS=6``: 30 of 30 caught, control 20 of 20,
 - ``make check-assertions``: ``CHECK assertions PASS 12 of 12 runs passed with the RTL's assertions on``,
 - ``make model-murphi`` with the message model's new order: all sixteen variants give their expected result, and ``python3 model/cycle_model.py --suite`` gives the reference patterns 0.5 tasks per cycle at every lag, with the random rows within the ranges of the specification's table.
 
-Not run on this RTL: the rate draws of ``model/rate_draws.py`` over many seeds. The lane order changes only the order within one completion's operations, and the bench's three rate windows read 425.17 as before.
+The rate draws of ``model/rate_draws.py`` (method of *Rate draws on the current RTL*, benches built without sign-off's probe module) over seeds 1 to 200 read 425.17 M tasks/s and PASS in all 600 windows, both at 768 versions with 8 credits and at 1,024 versions with 15 credits (the scratch copy above). Seeds 201 to 1000 were not drawn on this RTL.

@@ -6,16 +6,15 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-20 before its supply rail repair (`6_final.odb` of final-5), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick. The repair adds only supply shapes, which the picture leaves out.
 
-**Status: both revisions of the current RTL are signed off: revision A by signoff-20b and revision B, the functional ECO on it, by signoff-21b (SIGNOFF PASS each). Release 1.0 is not signed off.**
+**Status: not signed off.** The current RTL (dace334) has not yet been laid out. Its layout, both revisions from one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of dace334 (signoff-22), was started and has not finished, so no figure below comes from it. The layout figures in this file are those of the previous RTL (fc657ca): signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS for revision A, and revision B's ECO stage on final-6 (eco-b-18) was signed off by signoff-21b (`runs/revb_2.rst`). That layout was put together by hand and our own clock tree and clock slew checks fail on both revisions, so it does not sign off either RTL. The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
 
-The layout figures in this file are those of signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). Its first sign-off run (signoff-20) failed ir with 4.05% static drop on VSS, at the end of a rail that the grid's straps did not reach. After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS. Revision B's ECO stage then ran on final-6 (eco-b-18) and signoff-21b gave SIGNOFF PASS for it (`runs/revb_2.rst`). The RTL figures are of 95685d5 (the RTL of fc657ca), and each row names its run.
-
-The current RTL mends five faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
+The current RTL mends six faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
 - in_ready, cpl_ready and dsp_valid are cleared asynchronously by the core reset, so none of them is high at the first clk edge after rst_n falls (`runs/reset_ports_1.rst`);
 - an AHB transfer in flight when rst_n falls is held with hreadyout low through the core reset by a copy of the core reset in hclk, and is then carried out (`runs/reset_ports_1.rst`);
 - dispatch fetches the task ID of the slot that wake counted down at the last edge, and wake counts two events of one slot in one cycle, so every dependent is offered 9 cycles after its last input's completion (`runs/wake_latency_1.rst`);
 - the release port reads a walk's row from the VST macro in the cycle that it queues the walk into an empty FIFO, so the walk finishes at the head whether its row is in the row buffer or not, and the 9 cycles hold whatever rows the buffer holds (`runs/wake_latency_2.rst`);
+- the release lanes send a completion's writes before its reads, so a producer's reads never hold back the walk of the version that a dependent waits on, and the dependent of a producer that reads is offered in 9 cycles as well (`runs/wake_latency_3.rst`);
 - a VST bank puts a new version's fresh row into its row buffer beside the head operation instead of queuing it at the macro, a push reads the macro only after its lookup missed, and fresh rows go back last, so the written-once reference pattern sustains 425.17 M tasks/s (`runs/throughput_3.rst`, `runs/area_1.rst`);
 - the macros' setup and hold checks carry the 10% derate (55 ps of hold), the outline counts the scan swap, so placement starts at 52%, and scan_en is timed in shift mode (`runs/checks_2.rst`).
 
@@ -25,9 +24,9 @@ The current RTL mends five faults of the earlier one, and the constraints, the f
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.005431 ns at SS by sign-off's extraction (slack, 48 of 48 items); +0.0054 ns by the flow's extraction after the ECO stage; -0.017 ns after placement | signoff-20b; eco-18b; place-22 |
 | hold, 8 ps uncertainty | no negative slack | +0.005582 ns by sign-off's extraction; +0.0055 ns at FF by the flow's extraction | signoff-20b; eco-18b |
-| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every window of seeds 1 to 1000 of the core run times at 425.17 (768 versions, 8 credits), and of seeds 1 to 200 at 1,024 versions and 15 credits; a run below 425.0 fails | bench and revision B bench at 95685d5; rate draws on fc657ca's logic (`runs/throughput_4.rst`) |
-| intake to dispatch, no contention | at most 10 cycles | 10 | bench at 95685d5 |
-| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, the producer's row pushed out of the row buffer included | bench at 95685d5 |
+| sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every window of seeds 1 to 200 of the core run times at 425.17, at 768 versions with 8 credits and at 1,024 versions with 15 credits (seeds 201 to 1000 at 425.17 on fc657ca's logic); a run below 425.0 fails | bench and revision B bench at dace334; rate draws on dace334 (`runs/wake_latency_3.rst`) and on fc657ca's logic (`runs/throughput_4.rst`) |
+| intake to dispatch, no contention | at most 10 cycles | 10 | bench at dace334 |
+| completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, producers that read and the producer's row pushed out of the row buffer included; also at 1,024 versions and 15 credits | bench at dace334 |
 | cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | 149,787 synthesized, 147,957 after placement, 152,154 in the final database | synth-26, place-22, eco-18b |
 | die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | core 200.448 x 319.680 um, die 204.768 x 324.000 um, 66,345 um2 | place-22 |
 | starting utilization | 52% | 52.1% on signoff-20's floorplan database, 53.9% in its final database | own check on final-6 |
@@ -39,7 +38,7 @@ The current RTL mends five faults of the earlier one, and the constraints, the f
 | DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | DRC and LVS pass (LVS traces metal and vias to the cells' pins, as ASAP7 has no LVS deck); static drop 1.67% on VSS and 2.03% on VDD, after the supply rail repair (4.05% on VSS before it); the repair's joins and stitches add no DRC marker in a rule that the layout before it keeps (own check `pdn_drc`) | signoff-20b; signoff-20; own checks on final-6 |
 | macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20b (`runs/checks_2.rst`) |
 | four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on final-6's netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | own checks on final-6 |
-| line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,728), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage at 95685d5, mutants at ce0ced9 on fc657ca's RTL, `make check-assertions` at b8e4a5f |
+| line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,731), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage, mutants and `make check-assertions` at dace334 |
 | sign-off | SIGNOFF PASS | revision A: SIGNOFF PASS, 27 items passed, 148.39 mW at TT on the workload; revision B: SIGNOFF PASS, 28 items passed, setup +0.000174 ns at SS, 148.58 mW | signoff-20b; signoff-21b |
 
 ## Closed and open
@@ -47,6 +46,7 @@ The current RTL mends five faults of the earlier one, and the constraints, the f
 Closed:
 
 - the core reset at the cluster ports and the AHB transfer held through it (`runs/reset_ports_1.rst`), and the 9-cycle wake latency for every dependent, whether or not it was the last task loaded (`runs/wake_latency_1.rst`) and whatever rows the VST row buffer holds (`runs/wake_latency_2.rst`), each with a run that fails on the unmended RTL;
+- the 9-cycle wake latency behind a producer that reads: the release lanes send a completion's writes first, and the latency run's new producers that read fail on the previous lane order (10 and 11 cycles) and pass on dace334, at both configurations (`runs/wake_latency_3.rst`);
 - the sustained rate on the written-once pattern: 425.17 M tasks/s in every window of seeds 1 to 1000 of the core run times at 768 versions with 8 credits and of seeds 1 to 200 at 1,024 versions with 15 credits, on fc657ca's logic (`runs/throughput_4.rst`). The early walk read's first form (0d88bb0) read 424.91 on seed 161, which fc657ca mends. The mend's first form took the die to 67,210 um2; its row buffer entries were then split so that the outline stays under the cap (`runs/area_1.rst`);
 - mutant 93, which only costs rate, is caught by read-write chains in each VST bank with an intake bound derived from the specification, in place of the stream run's draw of core run times (`runs/mutants_6.rst`);
 - the RTL's assertions, which sign-off's bench never evaluated, run in `make check-assertions` and in CI;
@@ -60,7 +60,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 - revision B meets setup at SS by 0.174 ps only: its ECO stage's threshold swaps closed a miss of 0.0865 ns on 437 endpoints that the patch's done inverters set, and do not size cells;
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
 - clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above);
-- final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe), and revision B's stage and both sign-off runs were started by hand on it; no `make signoff` from one clean checkout of the current commit has built them;
+- the current RTL (dace334) has no finished layout: signoff-22, one `make signoff` from a clean clone of it, has not finished, so neither revision of it is signed off. The layout figures above are of fc657ca's RTL, whose final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe), with revision B's stage and both sign-off runs started by hand on it;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
