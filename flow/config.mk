@@ -72,7 +72,8 @@ export POST_CTS_TCL = $(TSU_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TSU_CLOCK_TRUNK ?= 2
 export TSU_CLOCK_BRANCHES ?= 2 2 4
-export TSU_CLOCK_CLUSTER ?= 12
+# Clusters of up to 16 leaf drivers, so that each lowest branch net drives about eight cluster buffers.
+export TSU_CLOCK_CLUSTER ?= 16
 export TSU_CLOCK_LEAF ?= 24
 export TSU_CLOCK_GATE ?= ICGx4_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets hclk \
@@ -84,5 +85,6 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TSU_ROOT)/flow/grt_pre.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(TSU_ROOT)/flow/layer_rc.tcl

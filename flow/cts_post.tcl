@@ -60,10 +60,12 @@ detailed_placement
 check_placement -verbose
 
 # TRUNK RULE
-# Double spacing at the layers' own width on the nets above the leaf level, from M5 up. A double-width rule
+# Double spacing at the layers' own width on the nets above the cluster level, from M5 up. A double-width rule
 # (route-1) left 108 rect-only markers on M5 where the wide wire meets a via, and the kit's rules M5.W.3 and
 # M6.W.3 forbid a width that is an even multiple of the minimum (signoff-1); the wider spacing keeps the
-# trunk's coupling low.
+# trunk's coupling low. The cluster nets, one level above the leaf nets, keep the default rule: with the
+# clock nets on M6 and M7 (flow/grt_pre.tcl), the rule on them left overflow that the global router cleared
+# only by dropping the rule net by net, with 30 more iterations for each (grt-22a).
 set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
@@ -74,7 +76,7 @@ foreach name {M5 M6 M7} {
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 lassign [tree_nets [$block findNet clk]] levels leaves
 set trunk 0
-foreach level $levels {
+foreach level [lrange $levels 0 end-2] {
   foreach net $level {
     if {$net in $leaves} continue
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -47,7 +47,8 @@ $(TSU_STAMPS)/cts: $(TSU_RESULTS)/3_place.odb tsu-stage-inputs
 		constraints/tsu_func.sdc constraints/tsu_common.sdc flow/cts_pre.tcl flow/clock_tree.tcl flow/scan_stitch.tcl flow/cts_post.tcl
 
 $(TSU_STAMPS)/grt: $(TSU_RESULTS)/4_cts.odb tsu-stage-inputs
-	@flow/stamp.sh $@ "MACROS CORNERS CTS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/4_cts.odb $(TSU_RESULTS)/4_cts.sdc
+	@flow/stamp.sh $@ "MACROS CORNERS CTS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/4_cts.odb $(TSU_RESULTS)/4_cts.sdc \
+		flow/grt_pre.tcl
 
 $(TSU_STAMPS)/route: $(TSU_RESULTS)/5_1_grt.odb tsu-stage-inputs
 	@flow/stamp.sh $@ "MACROS CORNERS ROUTING" "$(TSU_DONT_USE)" $(TSU_RESULTS)/5_1_grt.odb

@@ -209,3 +209,12 @@ eco-b-18,fc657ca with eco/revb.patch (final-6; make eco-b of dd85202 with the ra
 signoff-21,fc657ca with eco/revb.patch (eco-b-18; configuration of 4038c45),revision B sign-off: stopped after slack failed on the stale pending row tsu_revb:slack (nothing failed under it); every item reached passed,,,,,,,,revb_2.rst
 signoff-21b,fc657ca with eco/revb.patch (eco-b-18; pending row removed),revision B sign-off: SIGNOFF PASS (28 passed); 148.58 mW,0.000174,,0.005582,,,22589.8,152303,revb_2.rst
 views-7,fc657ca with eco/revb.patch (eco-b-18; make views-one TSU_VIEWS_REVISION=B TSU_CORES=2),hand-off views of revision B: three view checks pass; func at SS setup +0.000 ns and hold +0.024 ns; LEF and pin order the same files as revision A's,,,,,,,,revb_2.rst
+grt-22a,fc657ca (place-22 and cts-22; scratch clone of c3cb966 with flow/grt_pre.tcl; 4 threads),global route with the clock nets on M6 and M7 and the trunk rule on 202 nets: the router dropped the rule net by net to clear overflow (two dropped in 30 min); stopped,,,,,,,,clock_tree_6.rst
+cts-23b,fc657ca (place-22; scratch clone of c3cb966; branches 2 2 8; 4 threads),clock tree and repair: 1695 hold buffers; setup misses on the scan chain end nets (scan_out[0]),-0.397,-3.329,0.0099,,,,,clock_tree_6.rst
+grt-22b,fc657ca (cts-23b; clock nets on M6 and M7; 4 threads),global route: the router dropped the trunk rule net by net to clear overflow; stopped,,,,,,,,clock_tree_6.rst
+cts-23c,fc657ca (place-22; scratch clone of c3cb966; trunk rule above the cluster level; 4 threads),clock tree and repair: 1804 hold buffers; 26 nets with the trunk rule,-0.405,-3.282,0.0096,,,,,clock_tree_6.rst
+grt-22c,fc657ca (cts-23c; clock nets on M6 and M7; 4 threads),global route and repair: 259 slew buffers in 99 nets; 313 setup endpoints repaired; 104 hold buffers; 31.12% usage; 25 min; SS skew 60.5 ps and insertion 380.2 ps; 39 tree pins over 60 ps at TT (global route estimates),0.000591,0.0,0.0100,none,,,,clock_tree_6.rst
+cts-23d,fc657ca (place-22; as cts-23c with clusters of 16; 4 threads),clock tree and repair: 1729 hold buffers; 26 nets with the trunk rule,-0.403,-3.230,0.0098,,,,,clock_tree_6.rst
+grt-22d,fc657ca (cts-23d; clock nets on M6 and M7; 4 threads),global route and repair: 226 slew buffers in 82 nets; 311 setup endpoints repaired; 97 hold buffers; 31.04% usage; 24 min; SS skew 59.0 ps and insertion 378.7 ps; 17 tree pins over 60 ps at TT (global route estimates),0.000217,0.0,0.0100,none,,,,clock_tree_6.rst
+cts-23e,fc657ca (place-22; as cts-23d with clusters also bounded to 50 um of half perimeter; 4 threads),clock tree and repair: 1595 hold buffers; 154 cluster buffers,-0.410,-3.252,0.0086,,,,,clock_tree_6.rst
+grt-22e,fc657ca (cts-23e; clock nets on M6 and M7; 4 threads),global route and repair: 226 slew buffers in 81 nets; 244 setup endpoints repaired; 75 hold buffers; 31.03% usage; 24 min; SS skew 67.9 ps and insertion 386.1 ps; 40 tree pins over 60 ps at TT (global route estimates); the span bound was taken out again,0.000241,0.0,0.0100,none,,,,clock_tree_6.rst
