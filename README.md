@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-20 before its supply rail repair (`6_final.odb` of final-5), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick. The repair adds only supply shapes, which the picture leaves out.
 
-**Status: not signed off.** The current RTL (dace334) has not yet been laid out. Its layout, both revisions from one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of dace334 (signoff-22), was started and has not finished, so no figure below comes from it. The layout figures in this file are those of the previous RTL (fc657ca): signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS for revision A, and revision B's ECO stage on final-6 (eco-b-18) was signed off by signoff-21b (`runs/revb_2.rst`). That layout was put together by hand and our own clock tree and clock slew checks fail on both revisions, so it does not sign off either RTL. The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
+**Status: not signed off.** The current RTL (dace334) and clock tree (884405e) have not yet been laid out. Their layout, both revisions from one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 86ac5bb (signoff-23), was started and has not finished, so no layout figure below comes from it. The layout figures in this file are those of the previous RTL (fc657ca): signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS for revision A, and revision B's ECO stage on final-6 (eco-b-18) was signed off by signoff-21b (`runs/revb_2.rst`). That layout was put together by hand and our own clock tree and clock slew checks fail on both revisions, so it does not sign off either RTL. The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
 
 The current RTL mends six faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -59,8 +59,8 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 
 - revision B meets setup at SS by 0.174 ps only: its ECO stage's threshold swaps closed a miss of 0.0865 ns on 437 endpoints that the patch's done inverters set, and do not size cells;
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
-- clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above);
-- the current RTL (dace334) has no finished layout: signoff-22, one `make signoff` from a clean clone of it, has not finished, so neither revision of it is signed off. The layout figures above are of fc657ca's RTL, whose final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe), with revision B's stage and both sign-off runs started by hand on it;
+- clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above). The tree of 884405e routes the clock nets above the leaf drivers on M6 and M7 and takes clusters of up to 16 leaf drivers; on place-22's database it read 378.7 ps of insertion at SS and 17 tree pins over 60 ps (worst 80.73 ps) by global route estimates, against 438.2 ps and 104 pins (108.57 ps) for the tree of final-6 read the same way (`runs/clock_tree_6.rst`), and it has not been routed or extracted yet;
+- the current RTL (dace334) has no finished layout: signoff-23, one `make signoff` from a clean clone of 86ac5bb, has not finished, so neither revision of it is signed off. signoff-22, the same command on dace334 with the earlier clock tree, was stopped in its ECO stage when the tree change was made. The layout figures above are of fc657ca's RTL, whose final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe), with revision B's stage and both sign-off runs started by hand on it;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
