@@ -218,8 +218,15 @@ cts-23d,fc657ca (place-22; as cts-23c with clusters of 16; 4 threads),clock tree
 grt-22d,fc657ca (cts-23d; clock nets on M6 and M7; 4 threads),global route and repair: 226 slew buffers in 82 nets; 311 setup endpoints repaired; 97 hold buffers; 31.04% usage; 24 min; SS skew 59.0 ps and insertion 378.7 ps; 17 tree pins over 60 ps at TT (global route estimates),0.000217,0.0,0.0100,none,,,,clock_tree_6.rst
 cts-23e,fc657ca (place-22; as cts-23d with clusters also bounded to 50 um of half perimeter; 4 threads),clock tree and repair: 1595 hold buffers; 154 cluster buffers,-0.410,-3.252,0.0086,,,,,clock_tree_6.rst
 grt-22e,fc657ca (cts-23e; clock nets on M6 and M7; 4 threads),global route and repair: 226 slew buffers in 81 nets; 244 setup endpoints repaired; 75 hold buffers; 31.03% usage; 24 min; SS skew 67.9 ps and insertion 386.1 ps; 40 tree pins over 60 ps at TT (global route estimates); the span bound was taken out again,0.000241,0.0,0.0100,none,,,,clock_tree_6.rst
-synth-27,dace334 (signoff-22),synthesis,,,,,,19793.9,150560,
-place-23,dace334 (signoff-22),floorplan and placement: core 200.448 x 319.680 um; die 66345 um2,-0.024,-0.273,0.014,,,21923.0,149159,
-cts-24,dace334 (signoff-22),clock tree of c3cb966 and repair: 327 clock gates and 1278 copies; 455 leaf buffers; 2082 leaf drivers; 1632 hold buffers; 7 min,,,,,,,,
-grt-23,dace334 (signoff-22),global route and repair: 233 slew buffers in 85 nets; 252 setup endpoints repaired to none; 336 hold buffers; 32.56% usage; 16 min,,,,none,,,,
-route-11,dace334 (signoff-22),detailed route: 1 h 4 min; 29.7 GB; no antenna violation; signoff-22 was stopped early in the ECO stage when the clock tree change (884405e) was made,,,,,,,,
+synth-27,dace334 (signoff-22),synthesis,,,,,,19793.9,150560,signoff_23.rst
+place-23,dace334 (signoff-22),floorplan and placement: core 200.448 x 319.680 um; die 66345 um2,-0.024,-0.273,0.014,,,21923.0,149159,signoff_23.rst
+cts-24,dace334 (signoff-22),clock tree of c3cb966 and repair: 327 clock gates and 1278 copies; 455 leaf buffers; 2082 leaf drivers; 1632 hold buffers; 7 min,,,,,,,,signoff_23.rst
+grt-23,dace334 (signoff-22),global route and repair: 233 slew buffers in 85 nets; 252 setup endpoints repaired to none; 336 hold buffers; 32.56% usage; 16 min,,,,none,,,,signoff_23.rst
+route-11,dace334 (signoff-22),detailed route: 1 h 4 min; 29.7 GB; no antenna violation; signoff-22 was stopped early in the ECO stage when the clock tree change (884405e) was made,,,,,,,,signoff_23.rst
+synth-28,dace334 (signoff-23 at 86ac5bb),synthesis,,,,,,19793.9,150560,signoff_23.rst
+place-24,dace334 (signoff-23),floorplan and placement: core 200.448 x 319.680 um; die 66345 um2,-0.024,-0.273,0.014,,,21923.0,149159,signoff_23.rst
+cts-25,dace334 (signoff-23),clock tree of 884405e and repair: 327 clock gates and 1278 copies; 455 leaf buffers; 2082 leaf drivers; 26 nets with the trunk rule; 1870 hold buffers; 6 min,,,,,,,,signoff_23.rst
+grt-24,dace334 (signoff-23),global route and repair: clock nets above the leaf drivers on M6 and M7; trunk rule dropped on one branch net; 585 slew buffers in 254 nets; 402 setup endpoints repaired to none; 197 hold buffers; 33.02% usage; 26 min,,,,none,,,,signoff_23.rst
+route-12,dace334 (signoff-23),detailed route: violations 85350 19485 ... 0; 30.3 GB; 53 min,,,,,0,,,signoff_23.rst
+eco-19,dace334 (signoff-23),ECO stage: 124 threshold swaps in 8 setup rounds; routed repair with 6 far-load buffers and 93 slew misses mended; window route of 272 nets clean; one round; 49 min,0.0003,0.0,0.0052,,0,,153831,signoff_23.rst
+final-7,dace334 (signoff-23),supply rail repair (13 stretches: 5 strap joins and 93 stitches; none left); fill; GDS,,,,,,,,signoff_23.rst

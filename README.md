@@ -2,11 +2,11 @@
 
 Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core processor. It takes task descriptors in program order, renames every written operand to a fresh version so that tasks wait only on true dependences, holds each task until the versions it reads are written, and offers ready tasks to the cluster dispatcher over a credit link. It is built flat in ASAP7 for 850 MHz with 22 SRAM macros (eight map ways and four version state banks of 256x64, ten task table columns of 256x32) and a 32-bit AHB-Lite register port at 500 MHz. The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review record in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
-![Routed TSU](runs/route_20.png)
+![Routed TSU](runs/route_23.png)
 
-The picture is revision A's final database of signoff-20 before its supply rail repair (`6_final.odb` of final-5), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick. The repair adds only supply shapes, which the picture leaves out.
+The picture is revision A's final database of signoff-23 (`6_final.odb` of final-7), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: not signed off.** The current RTL (dace334) and clock tree (884405e) have not yet been laid out. Their layout, both revisions from one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 86ac5bb (signoff-23), was started and has not finished, so no layout figure below comes from it. The layout figures in this file are those of the previous RTL (fc657ca): signoff-20, one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of fc657ca, moved to 4038c45 (no flow input changed) and finished by the ECO stage changes f406a1f and 0f96540 and the supply rail repair of 7c8abfe, which were run by hand on its build with the commands of the current recipes (`runs/signoff_20.rst`). After the repair (final-6), sign-off run signoff-20b gave SIGNOFF PASS for revision A, and revision B's ECO stage on final-6 (eco-b-18) was signed off by signoff-21b (`runs/revb_2.rst`). That layout was put together by hand and our own clock tree and clock slew checks fail on both revisions, so it does not sign off either RTL. The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
+**Status: not signed off.** The current RTL (dace334) with the clock tree of 884405e was laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 86ac5bb (signoff-23, `runs/signoff_23.rst`). Revision A reached its GDS with one ECO round (final-7), and its sign-off run fails one check: `clocks`, where three register clock pins under one leaf buffer read 76.15 ps of slew at TT against 60. Every other check of it that had finished at this commit passed, setup at SS by +0.0003 ns in the flow's extraction included. Our own clock tree check passes on final-7 (insertion 347.5 ps at SS), and our clock slew check fails (22 of 26,085 pins over 60 ps, worst 100.85 ps). Revision B's part of the same command had not finished at this commit. Rows marked final-7 or signoff-23 below are of this layout, and the other layout rows are still those of the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
 
 The current RTL mends six faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -22,30 +22,31 @@ The current RTL mends six faults of the earlier one, and the constraints, the fl
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.005431 ns at SS by sign-off's extraction (slack, 48 of 48 items); +0.0054 ns by the flow's extraction after the ECO stage; -0.017 ns after placement | signoff-20b; eco-18b; place-22 |
-| hold, 8 ps uncertainty | no negative slack | +0.005582 ns by sign-off's extraction; +0.0055 ns at FF by the flow's extraction | signoff-20b; eco-18b |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | met by sign-off's extraction (slack, 48 of 48 items); +0.0003 ns at SS by the flow's extraction after the ECO stage; -0.024 ns after placement | signoff-23; eco-19; place-24 |
+| hold, 8 ps uncertainty | no negative slack | met by sign-off's extraction (slack, 48 of 48 items); +0.0052 ns at FF by the flow's extraction | signoff-23; eco-19 |
 | sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every window of seeds 1 to 200 of the core run times at 425.17, at 768 versions with 8 credits and at 1,024 versions with 15 credits (seeds 201 to 1000 at 425.17 on fc657ca's logic); a run below 425.0 fails | bench and revision B bench at dace334; rate draws on dace334 (`runs/wake_latency_3.rst`) and on fc657ca's logic (`runs/throughput_4.rst`) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench at dace334 |
 | completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, producers that read and the producer's row pushed out of the row buffer included; also at 1,024 versions and 15 credits | bench at dace334 |
-| cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | 149,787 synthesized, 147,957 after placement, 152,154 in the final database | synth-26, place-22, eco-18b |
+| cells | about 50,000 in the requirements, an estimate; planned 140,000, at most 1.5 times that synthesized | 150,560 synthesized, 149,159 after placement, 153,831 in the final database (without fill, taps and macros) | synth-28, place-24, eco-19 |
 | die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | core 200.448 x 319.680 um, die 204.768 x 324.000 um, 66,345 um2 | place-22 |
 | starting utilization | 52% | 52.1% on signoff-20's floorplan database, 53.9% in its final database | own check on final-6 |
 | SLVT share | at most 35% of cells | 15.9% (24,205 of 152,154 cells) | own check on final-6 |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 61.5 ps and **insertion 372.4 ps, missed**; FF 52.9 ps and 279.8 ps | own check on final-6, pending row `clock_tree` |
-| clock slew | at most 60 ps at TT on every clock pin | register and macro clock pins pass sign-off's clocks check; **45 of 26,033 pins inside the tree over 60 ps**, worst 110.55 ps at a branch buffer input | signoff-20b, and own check on final-6 with pending row `clock_slew` |
-| congestion | routable, no overflow | no overflow at global route (31.03% of resources); 0 router violations after 8 passes; the ECO stage's window routes 0 after their second attempts | grt-21, route-10, eco-18b |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 55.2 ps and insertion 347.5 ps; FF 45.4 ps and 254.9 ps | own check on final-7 (by hand; the command's own run of it had not finished) |
+| clock slew | at most 60 ps at TT on every clock pin | **22 of 26,085 clock pins over 60 ps**, worst 100.85 ps at a macro leaf buffer input; **three register clock pins at 76.15 ps fail sign-off's clocks check** | own check on final-7 with pending row `clock_slew`; signoff-23 |
+| congestion | routable, no overflow | no overflow at global route (33.02% of resources); 0 router violations at the end of detailed routing; the ECO stage's window route 0 | grt-24, route-12, eco-19 |
 | signal slew | at most 0.32 ns | no pin over the limit (electrical, 13 of 13 items); the ECO stage's second round buffered 14 clock-gate SE pins that reached 0.3608 ns after its first | signoff-20b |
-| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | DRC and LVS pass (LVS traces metal and vias to the cells' pins, as ASAP7 has no LVS deck); static drop 1.67% on VSS and 2.03% on VDD, after the supply rail repair (4.05% on VSS before it); the repair's joins and stitches add no DRC marker in a rule that the layout before it keeps (own check `pdn_drc`) | signoff-20b; signoff-20; own checks on final-6 |
+| DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | DRC and LVS pass (LVS traces metal and vias to the cells' pins, as ASAP7 has no LVS deck); static drop 1.65% on VSS and 2.01% on VDD after the supply rail repair (13 rail stretches: 5 strap joins, 93 stitches) | signoff-23; final-7 |
 | macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20b (`runs/checks_2.rst`) |
 | four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on final-6's netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | own checks on final-6 |
 | line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,731), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage, mutants and `make check-assertions` at dace334 |
-| sign-off | SIGNOFF PASS | revision A: SIGNOFF PASS, 27 items passed, 148.39 mW at TT on the workload; revision B: SIGNOFF PASS, 28 items passed, setup +0.000174 ns at SS, 148.58 mW | signoff-20b; signoff-21b |
+| sign-off | SIGNOFF PASS | **revision A fails `clocks`** (14 of 16 items; three register clock pins at 76.15 ps at TT); every other check that had finished at this commit passed; revision B not yet run | signoff-23 |
 
 ## Closed and open
 
 Closed:
 
 - the core reset at the cluster ports and the AHB transfer held through it (`runs/reset_ports_1.rst`), and the 9-cycle wake latency for every dependent, whether or not it was the last task loaded (`runs/wake_latency_1.rst`) and whatever rows the VST row buffer holds (`runs/wake_latency_2.rst`), each with a run that fails on the unmended RTL;
+- clock insertion at SS: our clock tree check passes on final-7 (347.5 ps at SS, skew 55.2 ps; FF 254.9 and 45.4 ps) with the tree of 884405e, which routes the clock nets above the leaf drivers on M6 and M7 and takes clusters of up to 16 leaf drivers (`runs/clock_tree_6.rst`, `runs/signoff_23.rst`);
 - the 9-cycle wake latency behind a producer that reads: the release lanes send a completion's writes first, and the latency run's new producers that read fail on the previous lane order (10 and 11 cycles) and pass on dace334, at both configurations (`runs/wake_latency_3.rst`);
 - the sustained rate on the written-once pattern: 425.17 M tasks/s in every window of seeds 1 to 1000 of the core run times at 768 versions with 8 credits and of seeds 1 to 200 at 1,024 versions with 15 credits, on fc657ca's logic (`runs/throughput_4.rst`). The early walk read's first form (0d88bb0) read 424.91 on seed 161, which fc657ca mends. The mend's first form took the die to 67,210 um2; its row buffer entries were then split so that the outline stays under the cap (`runs/area_1.rst`);
 - mutant 93, which only costs rate, is caught by read-write chains in each VST bank with an intake bound derived from the specification, in place of the stream run's draw of core run times (`runs/mutants_6.rst`);
@@ -57,10 +58,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- revision B meets setup at SS by 0.174 ps only: its ECO stage's threshold swaps closed a miss of 0.0865 ns on 437 endpoints that the patch's done inverters set, and do not size cells;
+- revision A of signoff-23 fails sign-off's `clocks` check, and our clock slew check fails on it (pending row `clock_slew`): three register clock pins at 76.15 ps at TT on one leaf net (`clk_leaf_366_net`, six flops within 15 um, whose extraction holds a single 1.49 kohm resistor, so its wire has not been read yet), and 22 clock pins over 60 ps in all, nine of them the loads of one cluster net beside the north-east macros (`runs/signoff_23.rst`). A new layout is needed for the mend, and the previous figures (19 pins, none over 100.46 ps) are not yet met;
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
-- clock insertion at SS and clock slew inside the tree (pending rows `clock_tree` and `clock_slew`, figures above). The tree of 884405e routes the clock nets above the leaf drivers on M6 and M7 and takes clusters of up to 16 leaf drivers; on place-22's database it read 378.7 ps of insertion at SS and 17 tree pins over 60 ps (worst 80.73 ps) by global route estimates, against 438.2 ps and 104 pins (108.57 ps) for the tree of final-6 read the same way (`runs/clock_tree_6.rst`), and it has not been routed or extracted yet;
-- the current RTL (dace334) has no finished layout: signoff-23, one `make signoff` from a clean clone of 86ac5bb, has not finished, so neither revision of it is signed off. signoff-22, the same command on dace334 with the earlier clock tree, was stopped in its ECO stage when the tree change was made. The layout figures above are of fc657ca's RTL, whose final-6 was built from signoff-20's clean-clone build with the second ECO round and the supply rail repair run by hand from later commits (f406a1f, 0f96540, 7c8abfe), with revision B's stage and both sign-off runs started by hand on it;
+- revision B of signoff-23: the same command goes on into revision B's ECO stage and sign-off after revision A's own checks, and had not reached them at this commit. On the previous layout revision B met setup at SS by 0.174 ps only (signoff-21b). signoff-22, the same command on dace334 with the earlier clock tree, was stopped in its ECO stage when the tree change was made;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
@@ -72,7 +72,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 | `make check-assertions` | the bench's twelve runs built with Verilator's `--assert`, since sign-off builds its bench without it and so never evaluates the RTL's assertions (our own check) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back, and runs that routed repair once more on the spliced database when the swaps after the splice leave slew misses; `TSU_ECO_ROUTE=0` leaves the swaps alone. Last, it joins every supply rail that lies more than 8.1 um from a grid connection to the straps or to the next rail of its net (`flow/pdn_repair.py`, report `5_5_pdn_repair.txt`) and fails if one stays |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization, the supply rails' reach and the kit's DRC deck on the supply rail repair's windows before and after it); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-20 (12 threads) revision A took 3 h 48 min to its GDS: 7 min synthesis, 19 min floorplan and placement, 6 min clock tree, 16 min global route, 1 h 1 min detailed route, 1 h 11 min for the ECO stage's first round and 31 min for its second, 6 min fill and GDS (the stage was stopped for 11 min in between); its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-18 its ECO stage reached the spliced database's extraction in 35 min, its three swap sessions took 43 min, the rail repair, finish and GDS 13 min, and its sign-off 47 min (signoff-21b), so the whole command takes about 7 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization, the supply rails' reach and the kit's DRC deck on the supply rail repair's windows before and after it); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-23 (12 threads) revision A took 2 h 45 min to its GDS: 7 min synthesis, 16 min floorplan and placement, 6 min clock tree, 26 min global route, 53 min detailed route, 49 min for the ECO stage (one round) and 8 min for the rail repair, fill and GDS; its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-18 its ECO stage reached the spliced database's extraction in 35 min, its three swap sessions took 43 min, the rail repair, finish and GDS 13 min, and its sign-off 47 min (signoff-21b), so the whole command takes about 7 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells, the hold as the old hold or a full free FIFO, the new free from the status data; `TSU_FREE_COPY_CELLS` copies revision B's free decision from the resynthesized netlist where it takes that many cells, 0 by default) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
