@@ -95,7 +95,16 @@ The command's ``signoff run signoff/tsu.toml --record -j 8`` started at 08:26 on
            fail slew/func/TT: 76.153 ps (at most 60), u_rename.entry_data[203]$_DFF_P_/CLK; 3 of 23796 pins over
            fail slew/shift/TT: 76.153 ps (at most 60), u_rename.entry_data[203]$_DFF_P_/CLK; 3 of 23796 pins over
 
-The three pins are flops of ``u_rename.entry_data`` on leaf net ``clk_leaf_366_net``, which a BUFx12f drives to six flops within 14.6 by 8.1 um. Its extraction in ``6_final.spef`` holds 13.1 fF and 4.35 kohm in 34 resistors, one of them 1.49 kohm, where the leaf nets beside it hold 0.8 to 2.4 fF and 0.55 to 0.77 kohm. The net was not among the 280 nets that the ECO stage touched, so the wire comes from the detailed route; which layer and path give that resistor has not been read. Revision A of signoff-23 is not signed off.
+The three pins are flops of ``u_rename.entry_data`` on leaf net ``clk_leaf_366_net``, which a BUFx12f drives to six flops within 14.6 by 8.1 um. Its extraction in ``6_final.spef`` holds 13.1 fF and 4.35 kohm in 34 resistors, one of them 1.49 kohm, where the leaf nets beside it hold 0.8 to 2.4 fF and 0.55 to 0.77 kohm. The net was not among the 280 nets that the ECO stage touched, so the wire comes from the detailed route. A read of its wire on final-7 (odb's wire decoder, after landing the first figures) shows the cause:
+
+.. code-block:: text
+
+   clk_leaf_366_net vias 32 {'M4': 0.1, 'M3': 103.8, 'M2': 15.4, 'M5': 4.6}
+      long ('M3', 176.409, 96.93, 176.409, 144.603)
+      long ('M2', 166.977, 96.885, 175.005, 96.885)
+      long ('M3', 166.977, 96.885, 166.977, 139.116)
+
+The leaf buffer stands at x 176.7 um, east of the task table's macro column (``u_optable.g_half[0]``, x 167.2 to 175.5 um, three macros from y 54 to 182.4 um with 1.2 um gaps), and its flops lie west of it at x 164 um. The leaf group was formed by bisection of register locations, which does not see the macros, so the group straddles the column, its buffer was legalized on the east side, and the router took the net on M3 and M2 through the gap at y 96.9 um: 119 um of wire for a span of 15 um. The cluster net with nine of the other pins over the limit (``clk_branch_1_1_2_5_net``, loads at x 147 to 184 um) straddles the same column further north. The mend belongs in the tree script: groups that do not cross a macro column, and a new layout. Revision A of signoff-23 is not signed off.
 
 Not finished at this record
 ---------------------------

@@ -58,7 +58,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- revision A of signoff-23 fails sign-off's `clocks` check, and our clock slew check fails on it (pending row `clock_slew`): three register clock pins at 76.15 ps at TT on one leaf net (`clk_leaf_366_net`, six flops within 15 um, whose extraction holds a single 1.49 kohm resistor, so its wire has not been read yet), and 22 clock pins over 60 ps in all, nine of them the loads of one cluster net beside the north-east macros (`runs/signoff_23.rst`). A new layout is needed for the mend, and the previous figures (19 pins, none over 100.46 ps) are not yet met;
+- revision A of signoff-23 fails sign-off's `clocks` check, and our clock slew check fails on it (pending row `clock_slew`): three register clock pins at 76.15 ps at TT on one leaf net (`clk_leaf_366_net`), whose group of flops straddles the task table's macro column, so that its buffer stands on the far side and the router took its wire 119 um round the macros for a span of 15 um; 22 clock pins over 60 ps in all, nine of them the loads of one cluster net that straddles the same column further north (`runs/signoff_23.rst`). The tree script forms its groups by register location without regard to the macros. A new layout is needed for the mend, and the previous figures (19 pins, none over 100.46 ps) are not yet met;
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
 - revision B of signoff-23: the same command goes on into revision B's ECO stage and sign-off after revision A's own checks, and had not reached them at this commit. On the previous layout revision B met setup at SS by 0.174 ps only (signoff-21b). signoff-22, the same command on dace334 with the earlier clock tree, was stopped in its ECO stage when the tree change was made;
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
