@@ -95,7 +95,7 @@ The command's ``signoff run signoff/tsu.toml --record -j 8`` started at 08:26 on
            fail slew/func/TT: 76.153 ps (at most 60), u_rename.entry_data[203]$_DFF_P_/CLK; 3 of 23796 pins over
            fail slew/shift/TT: 76.153 ps (at most 60), u_rename.entry_data[203]$_DFF_P_/CLK; 3 of 23796 pins over
 
-The three pins are flops of ``u_rename.entry_data`` on leaf net ``clk_leaf_366_net``, which a BUFx12f drives to six flops within 14.6 by 8.1 um. Its extraction in ``6_final.spef`` holds 13.1 fF and 4.35 kohm in 34 resistors, one of them 1.49 kohm, where the leaf nets beside it hold 0.8 to 2.4 fF and 0.55 to 0.77 kohm. The net was not among the 280 nets that the ECO stage touched, so the wire comes from the detailed route. A read of its wire on final-7 (odb's wire decoder, after landing the first figures) shows the cause:
+The three pins are flops of ``u_rename.entry_data`` on leaf net ``clk_leaf_366_net``, which a BUFx12f drives to six flops within 14.6 by 8.1 um. Its extraction in ``6_final.spef`` holds 13.1 fF and 4.35 kohm in 34 resistors, one of them 1.49 kohm, where the leaf nets beside it hold 0.8 to 2.4 fF and 0.55 to 0.77 kohm. The net was not among the 280 nets that the ECO stage touched, so the wire comes from the detailed route. A read of its wire on final-7 with odb's wire decoder (a scratch script, not committed) shows the cause:
 
 .. code-block:: text
 
