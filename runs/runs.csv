@@ -230,3 +230,4 @@ grt-24,dace334 (signoff-23),global route and repair: clock nets above the leaf d
 route-12,dace334 (signoff-23),detailed route: violations 85350 19485 ... 0; 30.3 GB; 53 min,,,,,0,,,signoff_23.rst
 eco-19,dace334 (signoff-23),ECO stage: 124 threshold swaps in 8 setup rounds; routed repair with 6 far-load buffers and 93 slew misses mended; window route of 272 nets clean; one round; 49 min,0.0003,0.0,0.0052,,0,,153831,signoff_23.rst
 final-7,dace334 (signoff-23),supply rail repair (13 stretches: 5 strap joins and 93 stitches; none left); fill; GDS,,,,,,,,signoff_23.rst
+signoff-23,dace334 (final-7; make signoff of 86ac5bb),sign-off run of revision A: SIGNOFF FAIL (26 passed; clocks failed on three register clock pins at 76.15 ps at TT); VDD drop 2.01% and VSS 1.65%; 148.53 mW,0.000341,,0.005244,,,22811,,signoff_23.rst

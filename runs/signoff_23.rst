@@ -89,7 +89,7 @@ Insertion now meets 350 ps at SS. Clock slew is better than on final-6 but misse
 Sign-off of revision A
 ----------------------
 
-The command's ``signoff run signoff/tsu.toml --record -j 8`` started at 08:26 on final-7. At 09:00 it had passed 24 checks, among them slack (48 of 48 items), corners, parasitics, electrical (13 of 13), power, ir (static drop 2.01% on ``VDD`` and 1.65% on ``VSS``), drc, lvs, macros, gatesim and equiv, and failed one::
+The command's ``signoff run signoff/tsu.toml --record -j 8`` ran from 08:26 to 09:07 on final-7 and gave ``SIGNOFF FAIL tsu (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, with setup +0.000341 ns at SS, hold +0.005244 ns and 148.53 mW. The passed checks include slack (48 of 48 items), corners, parasitics, electrical (13 of 13), power, ir (static drop 2.01% on ``VDD`` and 1.65% on ``VSS``), drc, lvs, macros, gatesim and equiv, and failed one::
 
    FAIL  clocks       14 of 16 items passed, 1958 s
            fail slew/func/TT: 76.153 ps (at most 60), u_rename.entry_data[203]$_DFF_P_/CLK; 3 of 23796 pins over
@@ -109,5 +109,5 @@ The leaf buffer stands at x 176.7 um, east of the task table's macro column (``u
 Not finished at this record
 ---------------------------
 
-- The rest of the command: sign-off's routing check and the items after it, our own checks in the command (the clock checks above were run by hand), then revision B's ECO stage, its sign-off and own checks.
+- The rest of the command: our own checks in the command (the clock checks above were run by hand), then revision B's ECO stage, its sign-off and own checks.
 - Views of final-7, which ``make signoff`` does not build.

@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-23 (`6_final.odb` of final-7), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: not signed off.** The current RTL (dace334) with the clock tree of 884405e was laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 86ac5bb (signoff-23, `runs/signoff_23.rst`). Revision A reached its GDS with one ECO round (final-7), and its sign-off run fails one check: `clocks`, where three register clock pins under one leaf buffer read 76.15 ps of slew at TT against 60. Every other check of it that had finished at this commit passed, setup at SS by +0.0003 ns in the flow's extraction included. Our own clock tree check passes on final-7 (insertion 347.5 ps at SS), and our clock slew check fails (22 of 26,085 pins over 60 ps, worst 100.85 ps). Revision B's part of the same command had not finished at this commit. Rows marked final-7 or signoff-23 below are of this layout, and the other layout rows are still those of the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
+**Status: not signed off.** The current RTL (dace334) with the clock tree of 884405e was laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 86ac5bb (signoff-23, `runs/signoff_23.rst`). Revision A reached its GDS with one ECO round (final-7), and its sign-off run gives SIGNOFF FAIL with one failed check, `clocks`, where three register clock pins under one leaf buffer read 76.15 ps of slew at TT against 60. The other 26 checks pass, setup at SS by +0.000341 ns and hold by +0.005244 ns, at 148.53 mW. Our own clock tree check passes on final-7 (insertion 347.5 ps at SS), and our clock slew check fails (22 of 26,085 pins over 60 ps, worst 100.85 ps). Revision B's part of the same command had not finished at this commit. Rows marked final-7 or signoff-23 below are of this layout, and the other layout rows are still those of the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
 
 The current RTL mends six faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -22,8 +22,8 @@ The current RTL mends six faults of the earlier one, and the constraints, the fl
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | met by sign-off's extraction (slack, 48 of 48 items); +0.0003 ns at SS by the flow's extraction after the ECO stage; -0.024 ns after placement | signoff-23; eco-19; place-24 |
-| hold, 8 ps uncertainty | no negative slack | met by sign-off's extraction (slack, 48 of 48 items); +0.0052 ns at FF by the flow's extraction | signoff-23; eco-19 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns (850 MHz); after placement no worse than -0.059 ns | +0.000341 ns at SS by sign-off's extraction (slack, 48 of 48 items); +0.0003 ns by the flow's extraction after the ECO stage; -0.024 ns after placement | signoff-23; eco-19; place-24 |
+| hold, 8 ps uncertainty | no negative slack | +0.005244 ns by sign-off's extraction; +0.0052 ns at FF by the flow's extraction | signoff-23; eco-19 |
 | sustained rate, reference mix | at least 425.0 M tasks/s on both patterns | 425.17 M tasks/s in both halves of the workload run and in the stream run, on revisions A and B; every window of seeds 1 to 200 of the core run times at 425.17, at 768 versions with 8 credits and at 1,024 versions with 15 credits (seeds 201 to 1000 at 425.17 on fc657ca's logic); a run below 425.0 fails | bench and revision B bench at dace334; rate draws on dace334 (`runs/wake_latency_3.rst`) and on fc657ca's logic (`runs/throughput_4.rst`) |
 | intake to dispatch, no contention | at most 10 cycles | 10 | bench at dace334 |
 | completion to dependent's dispatch | at most 9 cycles | 9, in every latency case, producers that read and the producer's row pushed out of the row buffer included; also at 1,024 versions and 15 credits | bench at dace334 |
@@ -39,7 +39,7 @@ The current RTL mends six faults of the earlier one, and the constraints, the fl
 | macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20b (`runs/checks_2.rst`) |
 | four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on final-6's netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | own checks on final-6 |
 | line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,731), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage, mutants and `make check-assertions` at dace334 |
-| sign-off | SIGNOFF PASS | **revision A fails `clocks`** (14 of 16 items; three register clock pins at 76.15 ps at TT); every other check that had finished at this commit passed; revision B not yet run | signoff-23 |
+| sign-off | SIGNOFF PASS | revision A: **SIGNOFF FAIL**, 26 checks passed and `clocks` failed (14 of 16 items; three register clock pins at 76.15 ps at TT), 148.53 mW at TT on the workload; revision B not yet run | signoff-23 |
 
 ## Closed and open
 
