@@ -1048,7 +1048,7 @@ Intake and completion pins are on the west edge, dispatch on the east, AHB-Lite 
 Clocking
 ~~~~~~~~
 
-``clk`` enters at the north-east corner, where the cluster's clock spine ends. That is the corner farthest from most sinks, about 420 um from the south-west corner of a 160 by 257 um core. A trunk with double spacing at the layers' own width on M5 to M7 runs to the centre of the core (the kit forbids wire widths that are even multiples of the minimum on these layers), and the tree below it is built by our own script rather than the stock builder. Each clock gate is copied next to its registers, so that no copy drives more than 24, ungated registers and every macro clock pin get leaf buffers of their own, and even branches of SLVT buffers join clusters of up to 16 leaf drivers to the trunk. Global route keeps every clock net above the leaf drivers on M6 and M7, whose resistance is about 60% of M4 and M5's, and the leaf nets on the signal layers. The spacing rule covers the nets above the cluster level only. The targets are 80 ps of skew and 350 ps of insertion delay, measured over the registers and the macro clock pins. A tree of about 300 ps and a trunk of about 50 ps leave no margin on the insertion. A larger outline lengthens the trunk, and the tree must then be faster by as much.
+``clk`` enters at the north-east corner, where the cluster's clock spine ends. That is the corner farthest from most sinks, about 420 um from the south-west corner of a 160 by 257 um core. A trunk with double spacing at the layers' own width on M5 to M7 runs to the centre of the core (the kit forbids wire widths that are even multiples of the minimum on these layers), and the tree below it is built by our own script rather than the stock builder. Each clock gate is copied next to its registers, so that no copy drives more than 24, ungated registers and every macro clock pin get leaf buffers of their own, and even branches of SLVT buffers join clusters of up to 16 leaf drivers to the trunk. A leaf group or a cluster whose pins lie on both sides of a macro is split at that macro, so that no leaf or cluster net has to be routed round one. Global route keeps every clock net above the leaf drivers on M6 and M7, whose resistance is about 60% of M4 and M5's, and the leaf nets on the signal layers. The spacing rule covers the nets above the cluster level only. The targets are 80 ps of skew and 350 ps of insertion delay, measured over the registers and the macro clock pins. A tree of about 300 ps and a trunk of about 50 ps leave no margin on the insertion. A larger outline lengthens the trunk, and the tree must then be faster by as much.
 
 ``hclk`` enters at the south edge and clocks only the AHB side of the crossing.
 

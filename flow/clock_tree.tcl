@@ -29,6 +29,35 @@ proc term_location {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# MACROS
+# Every macro's box, so that no group of terms reaches round a macro. The bisection below saw only the
+# terms: a leaf group of six registers west of the task table's macro column had its buffer east of it,
+# and the router took the wire 119 um round the column through a 1.2 um gap for a 15 um span, which gave
+# three register clock pins 76.15 ps at TT against 60 (signoff-23).
+set ::clock_dbu $dbu
+set ::clock_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::clock_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A macro lies between the terms where their box holds its whole width and overlaps it in height, or holds
+# its whole height and overlaps it in width. The answer is the axis and the cut through the macro's middle.
+proc macro_cut {xmin ymin xmax ymax} {
+  foreach macro $::clock_macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$xmin < $mx0 && $xmax > $mx1 && $ymin < $my1 && $ymax > $my0} {
+      return [list 0 [expr {($mx0 + $mx1) / 2}]]
+    }
+    if {$ymin < $my0 && $ymax > $my1 && $xmin < $mx1 && $xmax > $mx0} {
+      return [list 1 [expr {($my0 + $my1) / 2}]]
+    }
+  }
+  return {}
+}
+
 # Groups of terms by recursive bisection across the longer side of their box. The groups hold at most the
 # given number of terms and span at most the limit (half the perimeter of their box), however few they hold:
 # a group of three whose third register lay 27 um from the other two was let through by an earlier
@@ -47,6 +76,20 @@ proc bisect {terms size span} {
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
   set count [llength $terms]
+  set cut [macro_cut [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+  if {$cut ne {}} {
+    lassign $cut axis at
+    set near {}
+    set far {}
+    foreach term $terms {
+      if {[lindex [term_location $term] $axis] < $at} {
+        lappend near $term
+      } else {
+        lappend far $term
+      }
+    }
+    return [concat [bisect $near $size $span] [bisect $far $size $span]]
+  }
   if {$count <= $size && $width + $height <= $span} {
     return [list $terms]
   }
@@ -107,7 +150,25 @@ proc centroid {terms} {
     set y [expr {$y + $ty}]
   }
   set count [llength $terms]
-  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+  set x [expr {int($x / $count)}]
+  set y [expr {int($y / $count)}]
+  # A centroid on a macro (an L-shaped group round its corner) moves to the nearest term, so that the
+  # legalizer does not carry the driver to whichever side of the macro is nearer.
+  foreach macro $::clock_macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x >= $mx0 - $::clock_dbu && $x <= $mx1 + $::clock_dbu && $y >= $my0 - $::clock_dbu && $y <= $my1 + $::clock_dbu} {
+      set best {}
+      foreach term $terms {
+        lassign [term_location $term] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $tx $ty]
+        }
+      }
+      return [lrange $best 1 2]
+    }
+  }
+  return [list $x $y]
 }
 
 # A driver of the given master takes the terms off their net and drives them on a net of its own. The net
