@@ -106,8 +106,7 @@ The three pins are flops of ``u_rename.entry_data`` on leaf net ``clk_leaf_366_n
 
 The leaf buffer stands at x 176.7 um, east of the task table's macro column (``u_optable.g_half[0]``, x 167.2 to 175.5 um, three macros from y 54 to 182.4 um with 1.2 um gaps), and its flops lie west of it at x 164 um. The leaf group was formed by bisection of register locations, which does not see the macros, so the group straddles the column, its buffer was legalized on the east side, and the router took the net on M3 and M2 through the gap at y 96.9 um: 119 um of wire for a span of 15 um. The cluster net with nine of the other pins over the limit (``clk_branch_1_1_2_5_net``, loads at x 147 to 184 um) straddles the same column further north. The mend belongs in the tree script: groups that do not cross a macro column, and a new layout. Revision A of signoff-23 is not signed off.
 
-Not finished at this record
----------------------------
+Where the command stopped
+-------------------------
 
-- The rest of the command: our own checks in the command (the clock checks above were run by hand), then revision B's ECO stage, its sign-off and own checks.
-- Views of final-7, which ``make signoff`` does not build.
+The command stopped at 09:07, when the session that ran it ended, in the first of our own checks (``scan_shift``, which had read the 16 chains of ``6_final.v`` and had started its simulation). The rest of our own checks, revision B's ECO stage, its sign-off and its own checks were never run on final-7. Views of final-7 were not built. The layout of signoff-23 is superseded by signoff-24, which lays the design out again with the mended tree script (``runs/signoff_24.rst``).
