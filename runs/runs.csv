@@ -231,3 +231,8 @@ route-12,dace334 (signoff-23),detailed route: violations 85350 19485 ... 0; 30.3
 eco-19,dace334 (signoff-23),ECO stage: 124 threshold swaps in 8 setup rounds; routed repair with 6 far-load buffers and 93 slew misses mended; window route of 272 nets clean; one round; 49 min,0.0003,0.0,0.0052,,0,,153831,signoff_23.rst
 final-7,dace334 (signoff-23),supply rail repair (13 stretches: 5 strap joins and 93 stitches; none left); fill; GDS,,,,,,,,signoff_23.rst
 signoff-23,dace334 (final-7; make signoff of 86ac5bb),sign-off run of revision A: SIGNOFF FAIL (26 passed; clocks failed on three register clock pins at 76.15 ps at TT); VDD drop 2.01% and VSS 1.65%; 148.53 mW,0.000341,,0.005244,,,22811,,signoff_23.rst
+synth-29,dace334 (signoff-24 at bc9ff4f),synthesis; 13 min,,,,,,19793.9,150560,signoff_24.rst
+place-25,dace334 (signoff-24),floorplan and placement: core 200.448 x 319.680 um; die 66345 um2; 35 min with its report,-0.024,-0.273,0.014,,,21923.0,149159,signoff_24.rst
+cts-26,dace334 (signoff-24),clock tree of bc9ff4f (groups split at macros) and repair: 327 clock gates and 1145 copies; 420 leaf buffers; 1914 leaf drivers; 26 nets with the trunk rule; 286 buffers and 1722 hold buffers; 22 min,,,,,,,,signoff_24.rst
+cts-26o,dace334 (scratch on place-25),clock tree of the commit before bc9ff4f on the same placement for comparison: 1278 copies; 455 leaf buffers; 2082 leaf drivers; 1870 hold buffers,,,,,,,,clock_tree_7.rst
+grt-25,dace334 (signoff-24),global route and repair: trunk rule dropped on one branch net; 616 slew buffers in 265 nets; 577 setup endpoints repaired to none (+0.764 ps); 116 hold buffers; 33.02% usage; 46 min,0.0008,,0.0100,none,,,,signoff_24.rst

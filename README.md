@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-23 (`6_final.odb` of final-7), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: not signed off.** The current RTL (dace334) with the clock tree of 884405e was laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of 86ac5bb (signoff-23, `runs/signoff_23.rst`). Revision A reached its GDS with one ECO round (final-7), and its sign-off run gives SIGNOFF FAIL with one failed check, `clocks`, where three register clock pins under one leaf buffer read 76.15 ps of slew at TT against 60. The other 26 checks pass, setup at SS by +0.000341 ns and hold by +0.005244 ns, at 148.53 mW. Our own clock tree check passes on final-7 (insertion 347.5 ps at SS), and our clock slew check fails (22 of 26,085 pins over 60 ps, worst 100.85 ps). Revision B's part of the same command had not finished at this commit. Rows marked final-7 or signoff-23 below are of this layout, and the other layout rows are still those of the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
+**Status: not signed off.** The current RTL (dace334) with the clock tree of bc9ff4f, which splits clock groups at the macros, is being laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of bc9ff4f (signoff-24, `runs/signoff_24.rst`); at this commit it has passed global route, with the same placement as signoff-23. Until it ends, the layout figures below are those of signoff-23, the same command on 86ac5bb with the previous tree script: its revision A reached GDS (final-7), and its sign-off run gives SIGNOFF FAIL with one failed check, `clocks`, where three register clock pins under one leaf buffer read 76.15 ps of slew at TT against 60. The other 26 checks pass, setup at SS by +0.000341 ns and hold by +0.005244 ns, at 148.53 mW. Our own clock tree check passes on final-7 (insertion 347.5 ps at SS), and our clock slew check fails (22 of 26,085 pins over 60 ps, worst 100.85 ps). signoff-23 stopped in its first own check when its session ended, so revision B was not built on final-7 (`runs/signoff_23.rst`). Rows marked final-7 or signoff-23 below are of that layout, and the other layout rows are still those of the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
 
 The current RTL mends six faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -58,9 +58,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- revision A of signoff-23 fails sign-off's `clocks` check, and our clock slew check fails on it (pending row `clock_slew`): three register clock pins at 76.15 ps at TT on one leaf net (`clk_leaf_366_net`), whose group of flops straddles the task table's macro column, so that its buffer stands on the far side and the router took its wire 119 um round the macros for a span of 15 um; 22 clock pins over 60 ps in all, nine of them the loads of one cluster net that straddles the same column further north (`runs/signoff_23.rst`). The tree script forms its groups by register location without regard to the macros. A new layout is needed for the mend, and the previous figures (19 pins, none over 100.46 ps) are not yet met;
+- revision A of signoff-23 fails sign-off's `clocks` check, and our clock slew check fails on it (pending row `clock_slew`): three register clock pins at 76.15 ps at TT on one leaf net (`clk_leaf_366_net`), whose group of flops straddles the task table's macro column, so that its buffer stands on the far side and the router took its wire 119 um round the macros for a span of 15 um; 22 clock pins over 60 ps in all, nine of them the loads of one cluster net that straddles the same column further north (`runs/signoff_23.rst`). The tree script forms its groups by register location without regard to the macros. bc9ff4f splits every gate copy, leaf group and cluster at a macro between its pins, and signoff-24 lays the design out with it (`runs/clock_tree_7.rst`); until it ends, the previous figures (19 pins, none over 100.46 ps) are not met;
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
-- revision B of signoff-23: the same command goes on into revision B's ECO stage and sign-off after revision A's own checks, and had not reached them at this commit. On the previous layout revision B met setup at SS by 0.174 ps only (signoff-21b). signoff-22, the same command on dace334 with the earlier clock tree, was stopped in its ECO stage when the tree change was made;
+- revision B of the current RTL: signoff-23 stopped before revision B's ECO stage, and signoff-24 goes on into it after revision A's sign-off and own checks. On the previous layout revision B met setup at SS by 0.174 ps only (signoff-21b);
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
 - the rate has no margin in cycles: every draw holds one task every two cycles exactly, and any lost cycle in a 4,096-task window after the fourth reads under 425.0;
 - the cell count stays far above the requirements' estimate of about 50,000.
