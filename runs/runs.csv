@@ -236,3 +236,4 @@ place-25,dace334 (signoff-24),floorplan and placement: core 200.448 x 319.680 um
 cts-26,dace334 (signoff-24),clock tree of bc9ff4f (groups split at macros) and repair: 327 clock gates and 1145 copies; 420 leaf buffers; 1914 leaf drivers; 26 nets with the trunk rule; 286 buffers and 1722 hold buffers; 22 min,,,,,,,,signoff_24.rst
 cts-26o,dace334 (scratch on place-25),clock tree of the commit before bc9ff4f on the same placement for comparison: 1278 copies; 455 leaf buffers; 2082 leaf drivers; 1870 hold buffers,,,,,,,,clock_tree_7.rst
 grt-25,dace334 (signoff-24),global route and repair: trunk rule dropped on one branch net; 616 slew buffers in 265 nets; 577 setup endpoints repaired to none (+0.764 ps); 116 hold buffers; 33.02% usage; 46 min,0.0008,,0.0100,none,,,,signoff_24.rst
+route-13,dace334 (signoff-24),detailed route: violations 85209 19351 16712 728 40 11 11 0; no antenna violation; 30.2 GB; 1 h 58 min,,,,,0,,,signoff_24.rst

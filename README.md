@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-23 (`6_final.odb` of final-7), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: not signed off.** The current RTL (dace334) with the clock tree of bc9ff4f, which splits clock groups at the macros, is being laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of bc9ff4f (signoff-24, `runs/signoff_24.rst`); at this commit it has passed global route, with the same placement as signoff-23. Until it ends, the layout figures below are those of signoff-23, the same command on 86ac5bb with the previous tree script: its revision A reached GDS (final-7), and its sign-off run gives SIGNOFF FAIL with one failed check, `clocks`, where three register clock pins under one leaf buffer read 76.15 ps of slew at TT against 60. The other 26 checks pass, setup at SS by +0.000341 ns and hold by +0.005244 ns, at 148.53 mW. Our own clock tree check passes on final-7 (insertion 347.5 ps at SS), and our clock slew check fails (22 of 26,085 pins over 60 ps, worst 100.85 ps). signoff-23 stopped in its first own check when its session ended, so revision B was not built on final-7 (`runs/signoff_23.rst`). Rows marked final-7 or signoff-23 below are of that layout, and the other layout rows are still those of the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
+**Status: not signed off.** The current RTL (dace334) with the clock tree of bc9ff4f, which splits clock groups at the macros, is being laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of bc9ff4f (signoff-24, `runs/signoff_24.rst`). At this commit revision A has been routed with no router violation (route-13) and is in the ECO stage, whose threshold swaps met setup at SS; its GDS, its sign-off run, our own checks in the command and all of revision B are still to come. On route-13's database with the ECO stage's extraction, no register or macro clock pin reads over 46.12 ps at TT (final-7 had three at 76.15 ps, which failed sign-off's `clocks` check), but our clock checks fail: insertion at SS is 354.7 ps against 350, and 20 of 25,915 tree pins read over 60 ps, worst 95.76 ps. The other layout figures below are those of signoff-23, the same command on 86ac5bb with the previous tree script and the same placement: its revision A reached GDS (final-7) and its sign-off run gave SIGNOFF FAIL on `clocks` alone, setup at SS +0.000341 ns, hold +0.005244 ns, 148.53 mW; it stopped in its first own check when its session ended, so revision B was not built on it (`runs/signoff_23.rst`). Rows older than signoff-23 name the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
 
 The current RTL mends six faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
@@ -31,22 +31,22 @@ The current RTL mends six faults of the earlier one, and the constraints, the fl
 | die area | at most 67,000 um2, outline at 52% with the scan flops and 1.6:1 | core 200.448 x 319.680 um, die 204.768 x 324.000 um, 66,345 um2 | place-22 |
 | starting utilization | 52% | 52.1% on signoff-20's floorplan database, 53.9% in its final database | own check on final-6 |
 | SLVT share | at most 35% of cells | 15.9% (24,205 of 152,154 cells) | own check on final-6 |
-| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | SS skew 55.2 ps and insertion 347.5 ps; FF 45.4 ps and 254.9 ps | own check on final-7 (by hand; the command's own run of it had not finished) |
-| clock slew | at most 60 ps at TT on every clock pin | **22 of 26,085 clock pins over 60 ps**, worst 100.85 ps at a macro leaf buffer input; **three register clock pins at 76.15 ps fail sign-off's clocks check** | own check on final-7 with pending row `clock_slew`; signoff-23 |
+| clock skew and insertion delay, registers and macro clock pins | 80 ps and 350 ps at SS and FF | **SS insertion 354.7 ps** and skew 63.8 ps; FF 261.9 ps and 53.9 ps (final-7, previous tree: SS 347.5 ps and 55.2 ps) | own check on route-13 with the ECO stage's extraction, by hand (pending row `clock_tree`); final-7 |
+| clock slew | at most 60 ps at TT on every clock pin | **20 of 25,915 clock pins over 60 ps**, worst 95.76 ps at a cluster buffer input; every register and macro clock pin at 46.12 ps or less (final-7: 22 of 26,085, worst 100.85 ps, three register clock pins at 76.15 ps that fail sign-off's clocks check) | own check on route-13 with the ECO stage's extraction, by hand (pending row `clock_slew`); final-7 and signoff-23 |
 | congestion | routable, no overflow | no overflow at global route (33.02% of resources); 0 router violations at the end of detailed routing; the ECO stage's window route 0 | grt-24, route-12, eco-19 |
 | signal slew | at most 0.32 ns | no pin over the limit (electrical, 13 of 13 items); the ECO stage's second round buffered 14 clock-gate SE pins that reached 0.3608 ns after its first | signoff-20b |
 | DRC, LVS, IR drop | no class of error beyond a stock block's; 3% static drop | DRC and LVS pass (LVS traces metal and vias to the cells' pins, as ASAP7 has no LVS deck); static drop 1.65% on VSS and 2.01% on VDD after the supply rail repair (13 rail stretches: 5 strap joins, 93 stitches) | signoff-23; final-7 |
 | macro setup and hold checks | derated by 10%, 55 ps of hold | derated by `-cell_check` at 1.10; macros 11 of 11 items pass | signoff-20b (`runs/checks_2.rst`) |
 | four-state check, scan shift | no unknown control output after reset; every chain flushed | both pass on final-6's netlist (697 clk and 402 hclk cycles; 16 chains, 23,787 flops) | own checks on final-6 |
 | line and branch coverage, mutants, assertions | 90%, mutant bars | lines 100% (1,731), branches 100% (553); mutants 100% (30 of 30), control 100% (20 of 20); the RTL's assertions hold in all twelve runs | coverage, mutants and `make check-assertions` at dace334 |
-| sign-off | SIGNOFF PASS | revision A: **SIGNOFF FAIL**, 26 checks passed and `clocks` failed (14 of 16 items; three register clock pins at 76.15 ps at TT), 148.53 mW at TT on the workload; revision B not yet run | signoff-23 |
+| sign-off | SIGNOFF PASS | not yet run on signoff-24; signoff-23's revision A: **SIGNOFF FAIL**, 26 checks passed and `clocks` failed (14 of 16 items; three register clock pins at 76.15 ps at TT), 148.53 mW at TT on the workload; revision B of the current RTL not yet built | signoff-23 |
 
 ## Closed and open
 
 Closed:
 
 - the core reset at the cluster ports and the AHB transfer held through it (`runs/reset_ports_1.rst`), and the 9-cycle wake latency for every dependent, whether or not it was the last task loaded (`runs/wake_latency_1.rst`) and whatever rows the VST row buffer holds (`runs/wake_latency_2.rst`), each with a run that fails on the unmended RTL;
-- clock insertion at SS: our clock tree check passes on final-7 (347.5 ps at SS, skew 55.2 ps; FF 254.9 and 45.4 ps) with the tree of 884405e, which routes the clock nets above the leaf drivers on M6 and M7 and takes clusters of up to 16 leaf drivers (`runs/clock_tree_6.rst`, `runs/signoff_23.rst`);
+- the clock groups that reached round a macro: the tree script splits every gate copy, leaf group and cluster at a macro that lies between its pins (bc9ff4f). On the same placement it leaves 1 of 2,064 such nets across a macro where the previous script left 42, and on signoff-24's routed database no register or macro clock pin reads over 46.12 ps at TT, where final-7 had three at 76.15 ps (`runs/clock_tree_7.rst`, `runs/signoff_24.rst`);
 - the 9-cycle wake latency behind a producer that reads: the release lanes send a completion's writes first, and the latency run's new producers that read fail on the previous lane order (10 and 11 cycles) and pass on dace334, at both configurations (`runs/wake_latency_3.rst`);
 - the sustained rate on the written-once pattern: 425.17 M tasks/s in every window of seeds 1 to 1000 of the core run times at 768 versions with 8 credits and of seeds 1 to 200 at 1,024 versions with 15 credits, on fc657ca's logic (`runs/throughput_4.rst`). The early walk read's first form (0d88bb0) read 424.91 on seed 161, which fc657ca mends. The mend's first form took the die to 67,210 um2; its row buffer entries were then split so that the outline stays under the cap (`runs/area_1.rst`);
 - mutant 93, which only costs rate, is caught by read-write chains in each VST bank with an intake bound derived from the specification, in place of the stream run's draw of core run times (`runs/mutants_6.rst`);
@@ -58,7 +58,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure where sign-off or our own checks judge it):
 
-- revision A of signoff-23 fails sign-off's `clocks` check, and our clock slew check fails on it (pending row `clock_slew`): three register clock pins at 76.15 ps at TT on one leaf net (`clk_leaf_366_net`), whose group of flops straddles the task table's macro column, so that its buffer stands on the far side and the router took its wire 119 um round the macros for a span of 15 um; 22 clock pins over 60 ps in all, nine of them the loads of one cluster net that straddles the same column further north (`runs/signoff_23.rst`). The tree script forms its groups by register location without regard to the macros. bc9ff4f splits every gate copy, leaf group and cluster at a macro between its pins, and signoff-24 lays the design out with it (`runs/clock_tree_7.rst`); until it ends, the previous figures (19 pins, none over 100.46 ps) are not met;
+- clock insertion and slew inside the tree (pending rows `clock_tree` and `clock_slew`): on signoff-24's routed database (route-13, the ECO stage's extraction, read by hand before the command's own checks) insertion at SS is 354.7 ps against 350, and 20 of 25,915 tree pins read over 60 ps at TT, worst 95.76 ps. The previous figures to meet were 369.1 ps and 19 pins with none over 100.46 ps, so insertion and the worst pin meet them and the count misses by one. The latest register at SS hangs below `clk_branch_0_0_3_net`, which with `clk_branch_0_1_3_net` holds 10 of the 20 pins: each drives cluster buffers on both sides of a macro column (beside map bank 1, six loads at 72.16 to 95.76 ps, and beside the task table, four loads at 64.88 to 80.28 ps), and six are the intake's head and tail gates and their copies (66.73 to 72.00 ps). The branch levels above the clusters are split in equal groups that do not see the macros (`runs/clock_tree_7.rst`);
 - the supply rail repair runs after routing, in place on the routed database; the floorplan's grid still trims the straps short of those rails, and the repair's strap joins copy the grid's via stacks, which break the kit deck's via-width rules V2.M3.AUX.2 and V4.M5.AUX.2 as the grid's own stacks do at every crossing;
 - revision B of the current RTL: signoff-23 stopped before revision B's ECO stage, and signoff-24 goes on into it after revision A's sign-off and own checks. On the previous layout revision B met setup at SS by 0.174 ps only (signoff-21b);
 - an hclk edge that samples `done` inside the window in which rst_n falls: the flops that take it can resolve differently, and no test covers it (`runs/reset_ports_1.rst`);
