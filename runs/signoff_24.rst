@@ -52,7 +52,7 @@ Clock figures at global route are in ``runs/clock_tree_7.rst``.
 Clock tree and clock slew on the routed database
 ------------------------------------------------
 
-Our clock tree and clock slew checks were run by hand on route-13's ``5_3_fillcell.odb`` with the ECO stage's extraction of it (``5_4_eco.spef``) and the global route's SDC, while the ECO stage ran (``make -k -f checks/checks.mk check-clock_tree check-clock_slew CHECKS_ODB=... CHECKS_SDC=... CHECKS_SPEF=... CHECKS_THREADS=2`` in the same clone). The ECO stage's swaps touch no clock net; its routed repair and window route may, so the command's own run of these checks on the final database is the one that counts::
+Our clock tree and clock slew checks were run by hand on route-13's ``5_3_fillcell.odb`` with the ECO stage's extraction of it (``5_4_eco.spef``) and the global route's SDC, while the ECO stage ran (``make -k -f checks/checks.mk check-clock_tree check-clock_slew CHECKS_ODB=... CHECKS_SDC=... CHECKS_SPEF=... CHECKS_THREADS=2`` in the same clone). The ECO stage's swaps keep every wire but may change a cell on a clock path, and its routed repair and window route may reroute nets, so the command's own run of these checks on the final database is the one that counts::
 
    clock_tree: latest 354.7 ps at u_map.g_bank[1].u_bank.pwb_data[46]$_DFF_P_/CLK
    CHECK clock_tree FAIL slow skew 63.8 ps (limit 80), insertion 354.7 ps (limit 350), 23759 sinks; fast skew 53.9 ps (limit 80), insertion 261.9 ps (limit 350), 23759 sinks
