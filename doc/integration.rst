@@ -3,7 +3,7 @@ Salmon-TSU integration notes
 
 The die carries eight TSUs, one per 16-core cluster. Every instance is the same hardened block ``tsu``, a flat ASAP7 layout with 22 SRAM macros, and the die sees it only through its hand-off views. The ports and their protocols are specified in *Salmon-TSU interface*.
 
-The figures below are of revision A of the RTL of fc657ca, the last RTL that has been laid out, and each names the run that made it. The current RTL (dace334) sends a completion's writes to the release queues before its reads, which changes no port, pin or protocol. Its first layout (signoff-23, with a clock tree whose upper nets run on M6 and M7) fails sign-off's clock slew check, so no views have been built from it, and its views will differ from these in timing, clock figures and power only. The layout is signoff-20's (``runs/signoff_20.rst``) with the ECO stage of eco-18 and eco-18b, and its outline is larger than the previous RTL's because the scan flops are counted at 52%. The supply rail repair of commits 157c2a5 and 7c8abfe (``flow/pdn_repair.py``) was then run on it, and the result is the final database of run final-6. The views were built from final-6 by run views-6 (``make views-one TSU_CORES=2`` in the same build folder). Final-6 was judged by sign-off run signoff-20b (``signoff run signoff/tsu.toml --record -j 8``), which gave SIGNOFF PASS, and by our own checks. Revision B was made on final-6 (eco-b-18), signed off by signoff-21b, and its views were built by views-7. The second ECO round and the rail repair came from commits later than signoff-20's, so no ``make signoff`` from one clean checkout has yet built final-6 or revision B's database.
+The figures below are of revision A of the RTL of fc657ca, the last RTL that has been laid out, and each names the run that made it. The current RTL (dace334) sends a completion's writes to the release queues before its reads, which changes no port, pin or protocol. Its first layout (signoff-23, with a clock tree whose upper nets run on M6 and M7) failed sign-off's clock slew check, and its second (signoff-24, with the clock groups split at the macros) had not reached its sign-off run at this commit, so no views have been built from either; they will differ from these in timing, clock figures and power only. The layout is signoff-20's (``runs/signoff_20.rst``) with the ECO stage of eco-18 and eco-18b, and its outline is larger than the previous RTL's because the scan flops are counted at 52%. The supply rail repair of commits 157c2a5 and 7c8abfe (``flow/pdn_repair.py``) was then run on it, and the result is the final database of run final-6. The views were built from final-6 by run views-6 (``make views-one TSU_CORES=2`` in the same build folder). Final-6 was judged by sign-off run signoff-20b (``signoff run signoff/tsu.toml --record -j 8``), which gave SIGNOFF PASS, and by our own checks. Revision B was made on final-6 (eco-b-18), signed off by signoff-21b, and its views were built by views-7. The second ECO round and the rail repair came from commits later than signoff-20's, so no ``make signoff`` from one clean checkout has yet built final-6 or revision B's database.
 
 Hand-off views
 --------------
@@ -92,7 +92,7 @@ The AHB-Lite pins stay west of the block's vertical centre line, and the north p
 Clock
 -----
 
-``clk`` enters on M5 at the north-east corner, 3.012 um from the east edge, where the cluster's clock spine ends. The specification asks for 350 ps of insertion delay to match the neighbours. The routed block meets it at FF but not at SS, so the spine and the neighbours must be balanced to the block's own figures below.
+``clk`` enters on M5 at the north-east corner, 3.012 um from the east edge, where the cluster's clock spine ends. The specification asks for 350 ps of insertion delay to match the neighbours. The routed block meets it at FF but not at SS (372.4 ps on final-6, below; 354.7 ps on signoff-24's routed database by our clock tree check, ``runs/signoff_24.rst``), so the spine and the neighbours must be balanced to the block's own figures.
 
 .. list-table::
    :header-rows: 1
