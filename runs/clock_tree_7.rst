@@ -9,7 +9,7 @@ Runs
 ----
 
 - cts-26: the clock tree stage of signoff-24 (``make signoff`` in a clean clone of bc9ff4f, ``runs/signoff_24.rst``) on place-25, whose placement equals place-24 of signoff-23 to the figure (setup -0.024 ns, TNS -0.273 ns, 149,159 cells).
-- cts-26o: the same stage with the tree script of the commit before bc9ff4f, ``make cts TSU_CORES=2`` in a scratch clone on a copy of place-25's database. Its counts equal cts-25 of signoff-23 (1,278 copies, 455 leaf buffers, 2,082 leaf drivers, 1,870 hold buffers). Its global route was started for comparison and stopped in the router at 13:18 UTC to free the cores, so no global route figure of the old tree on this placement exists; final-7 is the routed result of that tree on the same placement.
+- cts-26o: the same stage with the tree script of the commit before bc9ff4f, ``make cts TSU_CORES=2`` in a scratch clone on a copy of place-25's database. Its counts equal cts-25 of signoff-23 (1,278 copies, 455 leaf buffers, 2,082 leaf drivers, 1,870 hold buffers). Its global route was started for comparison and stopped in the router at about 12:58 UTC to free its cores for the run below, so no global route figure of the old tree on this placement exists; final-7 is the routed result of that tree on the same placement.
 
 Clock nets that straddle a macro
 --------------------------------
@@ -50,3 +50,13 @@ Our clock tree and clock slew checks with ``CHECKS_ESTIMATE=global_routing`` on 
    CHECK clock_slew FAIL typical 32 of 25915 clock pins over 60 ps, worst 104.35 ps at clk_branch_0_0_3_1/A
 
 These are estimates and read higher than the extraction of the routed database (in ``runs/clock_tree_6.rst`` the estimates read about 15% above the extracted insertion). No register or macro clock pin reads over 44.83 ps. Of the 32 pins over 60 ps, 18 are cluster buffer inputs, ten of them on two branch nets: ``clk_branch_0_0_3_net`` (six of its ten loads at 80.20 to 104.35 ps) and ``clk_branch_0_1_3_net`` (four at 72.22 to 87.21 ps). The driver of ``clk_branch_0_0_3_net`` stands at x 93.7 um, east of map bank 1's way 1 macro (x 70.4 to 87.1 um), and six of its loads stand west of it at x 63 to 73 um. The others are the intake's head and tail gates and their copies (six pins, 66.44 to 72.16 ps), three gate copies in VST bank 1, four leaf buffers and the second trunk stage. The figures of the routed database are in ``runs/signoff_24.rst``.
+
+A scratch split of the branch level at macros (not taken)
+---------------------------------------------------------
+
+Since the pins over 60 ps at global route sit on branch nets whose cluster buffers stand on both sides of a macro, a scratch change of the tree script split each group of the last branch level (whose drivers drive the cluster buffers) at any macro between its pins, each part with a driver of its own at the same depth. It ran as cts-26b and grt-25b (``make grt TSU_CORES=2`` in a scratch clone on a copy of place-25, about 13:01 to 16:00 UTC, beside signoff-24) and was read with the same checks at global route::
+
+   CHECK clock_tree FAIL slow skew 98.8 ps (limit 80), insertion 410.9 ps (limit 350), 23759 sinks; fast skew 84.0 ps (limit 80), insertion 308.5 ps (limit 350), 23759 sinks
+   CHECK clock_slew FAIL typical 59 of 25947 clock pins over 60 ps, worst 208.47 ps at clk_branch_1_0_7/A
+
+The split took the last branch level from 16 to 48 drivers, so each net one level up drove about 12 branch buffers in place of 4, and those inputs now hold the worst slews. The tree stage needed 2,217 hold buffers in place of 1,722 and global route 828 in place of 116. Against grt-25 (382.5 ps, skew 68.5 ps, 32 pins, worst 104.35 ps) every figure is worse, so the change was not committed.

@@ -237,3 +237,6 @@ cts-26,dace334 (signoff-24),clock tree of bc9ff4f (groups split at macros) and r
 cts-26o,dace334 (scratch on place-25),clock tree of the commit before bc9ff4f on the same placement for comparison: 1278 copies; 455 leaf buffers; 2082 leaf drivers; 1870 hold buffers,,,,,,,,clock_tree_7.rst
 grt-25,dace334 (signoff-24),global route and repair: trunk rule dropped on one branch net; 616 slew buffers in 265 nets; 577 setup endpoints repaired to none (+0.764 ps); 116 hold buffers; 33.02% usage; 46 min,0.0008,,0.0100,none,,,,signoff_24.rst
 route-13,dace334 (signoff-24),detailed route: violations 85209 19351 16712 728 40 11 11 0; no antenna violation; 30.2 GB; 1 h 58 min,,,,,0,,,signoff_24.rst
+cts-26b,dace334 (scratch on place-25),clock tree with the last branch level also split at macros (not committed): 48 drivers at that level in place of 16; 2217 hold buffers,,,,,,,,clock_tree_7.rst
+grt-25b,dace334 (scratch on cts-26b),global route and repair: 570 slew buffers in 240 nets; 828 hold buffers; 32.99% usage; at global route SS insertion 410.9 ps and skew 98.8 ps; 59 tree pins over 60 ps (worst 208.47 ps); not taken,0.0001,,0.0100,none,,,,clock_tree_7.rst
+eco-20,dace334 (signoff-24),ECO stage (not ended at this record): 127 threshold swaps in 8 setup rounds; routed repair on 312 nets (+0.0051 ns at SS; hold +0.0064 ns at FF); window route of 316 nets clean in 28 min and spliced,,,,,0,,,signoff_24.rst

@@ -3,7 +3,7 @@ Layout with the clock groups split at macros (signoff-24)
 
 signoff-24 is ``make signoff TSU_CORES=12 JOBS=8`` in a fresh clone of bc9ff4f with no ``build`` folder, started at 10:36 UTC on a new machine of 15 cores and 47 GB. It lays out revision A of the RTL of dace334 with the clock tree script of bc9ff4f, which splits the gate copies, leaf groups and clusters at any macro that lies between their pins (``runs/clock_tree_7.rst``), and then revision B on it. Synthesis, floorplan and placement are the same as signoff-23's to the figure, since bc9ff4f changes nothing before the clock tree.
 
-This machine ran each stage more slowly than signoff-23's: synthesis took 13 min against 7 and placement with its report 35 min against 16, with the same inputs, results and thread count. From 11:24 to 13:18 a scratch clock tree and global route with two threads (cts-26o, ``runs/clock_tree_7.rst``) ran beside the command, within the machine's 15 cores.
+This machine ran each stage more slowly than signoff-23's: synthesis took 13 min against 7 and placement with its report 35 min against 16, with the same inputs, results and thread count. From 11:24 to 12:58 and from 13:01 to 16:00 scratch clock tree and global route runs with two threads each (cts-26o, cts-26b and grt-25b, ``runs/clock_tree_7.rst``) ran beside the command, within the machine's 15 cores.
 
 Stages
 ------
@@ -45,7 +45,7 @@ Stages
      - eco-20
      - 
      - 
-     - running at this record; before its first round setup -0.067 ns at SS (TNS -11.431 ns), hold +0.017 ns at SS and +0.003 ns at FF, no slew miss, by the flow's extraction of the routed database
+     - running at this record. Before its first round setup -0.067 ns at SS (TNS -11.431 ns), hold +0.017 ns at SS and +0.003 ns at FF, no slew miss, by the flow's extraction of the routed database; swaps: 127 cells in 8 setup rounds to +0.000 ns, no hold round needed; routed repair: +0.0051 ns at SS, hold +0.0064 ns at FF, no slew miss by estimate, 312 touched nets; window route of 316 nets clean (0 violations, 28 min, 27.2 GB) and spliced with no untouched net changed at 16:08; the spliced database's extraction and checks, the supply rail repair, fill and GDS had not ended
 
 Clock figures at global route are in ``runs/clock_tree_7.rst``.
 
@@ -79,3 +79,8 @@ Our clock tree and clock slew checks were run by hand on route-13's ``5_3_fillce
      - 46.12 ps
 
 The mend did what it was for: no register or macro clock pin is near the limit that sign-off's ``clocks`` check judges. Insertion at SS rose by 7.2 ps and misses 350 again. The latest register, ``u_map.g_bank[1].u_bank.pwb_data[46]``, is clocked through gate ``g_posted_entry[1].u_gate.u_icg``, cluster buffer ``clk_branch_0_0_3_2`` and branch buffer ``clk_branch_0_0_3`` (read with a scratch odb script from the register's clock pin up to the port). That branch net drives ten cluster buffers; its driver stands at x 93.7 um, east of map bank 1's way 1 macro (x 70.4 to 87.1 um), six of its loads stand west of the macro at x 63 to 73 um, and those six read 72.16 to 95.76 ps. Four more of the 20 pins are loads of ``clk_branch_0_1_3_net``, which straddles the task table's column in the same way, and six are the intake's head and tail gates and their copies (66.73 to 72.00 ps). The split at macros of bc9ff4f stops at the clusters, and the branch levels above them are split in equal groups without regard to the macros, so the cluster groups that it now splits at a macro column can end up under one branch driver on one side of it.
+
+Not finished at this record
+---------------------------
+
+At 16:10 UTC the command was in revision A's ECO stage, after the splice. Revision A's final database, its GDS, its sign-off run, our own checks in the command (including the clock checks on the final database) and all of revision B had not run. This record is extended when they end.
