@@ -72,7 +72,7 @@ Open (each stands in `signoff/pending` with its figure where sign-off or our own
 | `make check-assertions` | the bench's twelve runs built with Verilator's `--assert`, since sign-off builds its bench without it and so never evaluates the RTL's assertions (our own check) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages into `build/flow`; each stage reruns only when the content of its inputs changes. `make eco` repairs the last setup and hold misses on the routed database by threshold swaps, which keep every wire; by default (`TSU_ECO_ROUTE=1`) it then repairs slew, setup and hold by sizing and buffering on the extraction, routes the touched nets and the nets over the changed cells in a window copy and splices them back, and runs that routed repair once more on the spliced database when the swaps after the splice leave slew misses; `TSU_ECO_ROUTE=0` leaves the swaps alone. Last, it joins every supply rail that lies more than 8.1 um from a grid connection to the straps or to the next rail of its net (`flow/pdn_repair.py`, report `5_5_pdn_repair.txt`) and fails if one stays |
 | `make flow-check` | the tools' own checks on the placed design, `signoff run --early`, and the floorplan and scan targets |
-| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization, the supply rails' reach and the kit's DRC deck on the supply rail repair's windows before and after it); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. In signoff-23 (12 threads) revision A took 2 h 45 min to its GDS: 7 min synthesis, 16 min floorplan and placement, 6 min clock tree, 26 min global route, 53 min detailed route, 49 min for the ECO stage (one round) and 8 min for the rail repair, fill and GDS; its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-18 its ECO stage reached the spliced database's extraction in 35 min, its three swap sessions took 43 min, the rail repair, finish and GDS 13 min, and its sign-off 47 min (signoff-21b), so the whole command takes about 7 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
+| `make signoff` | the flow to GDS, with revision B's synthesis beside it (log `build/revb_synth.log`), then `signoff run signoff/tsu.toml --record` in both modes, which writes `runs/signoff.csv`, and our own checks (`make own-checks`: scan shift simulation, four-state X check, clock skew and insertion, clock slew at TT on every pin of the clock trees, SLVT share, utilization, the supply rails' reach and the kit's DRC deck on the supply rail repair's windows before and after it); after them `make eco-b` (log `build/eco_b.log`), then `signoff run signoff/tsu_revb.toml --record` and the same own checks on revision B. On signoff-24's machine the same stages took about twice as long (synthesis 13 min, placement 35 min, detailed route 1 h 58 min, `runs/signoff_24.rst`). In signoff-23 (12 threads) revision A took 2 h 45 min to its GDS: 7 min synthesis, 16 min floorplan and placement, 6 min clock tree, 26 min global route, 53 min detailed route, 49 min for the ECO stage (one round) and 8 min for the rail repair, fill and GDS; its sign-off run takes about 40 min and our own checks 9 min beside it. Revision B's part has not yet run in one command: in eco-b-18 its ECO stage reached the spliced database's extraction in 35 min, its three swap sessions took 43 min, the rail repair, finish and GDS 13 min, and its sign-off 47 min (signoff-21b), so the whole command takes about 7 hours. It needs the machine's memory to itself: detailed routing peaks at 28.6 GB, each window route of the ECO stages at 22 to 25 GB, and sign-off's run holds about 11 GB in its main process and about 10 GB in each routing tile |
 | `make signoff-b` | revision B's ECO stage and sign-off alone, on the revision A database of the build folder |
 | `make eco-b` | revision B: patches a copy of the RTL (`eco/revb.patch`), synthesizes it, finds the patch (`flow/eco_patch.py`: SLVT cells, the hold as the old hold or a full free FIFO, the new free from the status data; `TSU_FREE_COPY_CELLS` copies revision B's free decision from the resynthesized netlist where it takes that many cells, 0 by default) and applies it to revision A's `6_final.odb` as the flow variant `revb` (`flow/eco_b.tcl`: each new cell at the centre of its nets' pins and sized for its loads, spares taken within 40 um), routes the touched nets in a window copy (retried up to six times after a DRT-1231 stop on an untouched net) and splices them back, extracts, swaps thresholds where the rerouted nets cost setup (sessions of 8 rounds, at most `REVB_SWAP_SESSIONS` = 3), then fills and writes GDS, at `REVB_CORES` threads (the flow's count by default); `make revb-bench` runs its bench. The window route stops after 12 router passes (`TSU_ECO_ROUTE_PASSES`, `runs/signoff_9.rst`) |
 | `make views` | the hand-off views of both revisions' final databases (`make views-one` for one): GDS, LEF, netlist, SS and FF Liberty and SPEF, each mode's SDC and the pin order file; it fails where a revision's final database is missing |
