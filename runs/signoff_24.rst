@@ -45,7 +45,7 @@ Stages
      - eco-20
      - 
      - 
-     - running at this record. Before its first round setup -0.067 ns at SS (TNS -11.431 ns), hold +0.017 ns at SS and +0.003 ns at FF, no slew miss, by the flow's extraction of the routed database; swaps: 127 cells in 8 setup rounds to +0.000 ns, no hold round needed; routed repair: +0.0051 ns at SS, hold +0.0064 ns at FF, no slew miss by estimate, 312 touched nets; window route of 316 nets clean (0 violations, 28 min, 27.2 GB) and spliced with no untouched net changed at 16:08; the spliced database's extraction and checks, the supply rail repair, fill and GDS had not ended
+     - running at this record. Before its first round setup -0.067 ns at SS (TNS -11.431 ns), hold +0.017 ns at SS and +0.003 ns at FF, no slew miss, by the flow's extraction of the routed database; swaps: 127 cells in 8 setup rounds to +0.000 ns, no hold round needed; routed repair: +0.0051 ns at SS, hold +0.0064 ns at FF, no slew miss by estimate, 312 touched nets; window route of 316 nets clean (0 violations, 28 min, 27.2 GB) and spliced with no untouched net changed at 16:08; the spliced database's extraction read setup -0.001 ns at SS (TNS -0.001 ns), hold +0.017 ns at SS and +0.006 ns at FF, and 11 slew misses, so the swaps after the splice (and a second routed repair round if slew misses stay) were running at 16:21, and the supply rail repair, fill and GDS had not started
 
 Clock figures at global route are in ``runs/clock_tree_7.rst``.
 
@@ -83,4 +83,4 @@ The mend did what it was for: no register or macro clock pin is near the limit t
 Not finished at this record
 ---------------------------
 
-At 16:10 UTC the command was in revision A's ECO stage, after the splice. Revision A's final database, its GDS, its sign-off run, our own checks in the command (including the clock checks on the final database) and all of revision B had not run. This record is extended when they end.
+At 16:21 UTC the command was in revision A's ECO stage, in the swaps after the splice. Revision A's final database, its GDS, its sign-off run, our own checks in the command (including the clock checks on the final database) and all of revision B had not run. This record is extended when they end.
