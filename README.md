@@ -6,7 +6,7 @@ Salmon-TSU is the task scheduling unit of one 16-core cluster of a many-core pro
 
 The picture is revision A's final database of signoff-23 (`6_final.odb` of final-7), drawn by `flow/final_image.tcl` without its supply grid and fill, and scaled to 400 pixels wide with 64 colours by ImageMagick.
 
-**Status: not signed off.** The current RTL (dace334) with the clock tree of bc9ff4f, which splits clock groups at the macros, is being laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of bc9ff4f (signoff-24, `runs/signoff_24.rst`). At this commit revision A has been routed with no router violation (route-13) and is in the ECO stage, whose threshold swaps met setup at SS and whose window route of 316 nets was clean and spliced; the spliced database's extraction, the rail repair and GDS, its sign-off run, our own checks in the command and all of revision B are still to come. On route-13's database with the ECO stage's extraction, no register or macro clock pin reads over 46.12 ps at TT (final-7 had three at 76.15 ps, which failed sign-off's `clocks` check), but our clock checks fail: insertion at SS is 354.7 ps against 350, and 20 of 25,915 tree pins read over 60 ps, worst 95.76 ps. The other layout figures below are those of signoff-23, the same command on 86ac5bb with the previous tree script and the same placement: its revision A reached GDS (final-7) and its sign-off run gave SIGNOFF FAIL on `clocks` alone, setup at SS +0.000341 ns, hold +0.005244 ns, 148.53 mW; it stopped in its first own check when its session ended, so revision B was not built on it (`runs/signoff_23.rst`). Rows older than signoff-23 name the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
+**Status: not signed off.** The current RTL (dace334) with the clock tree of bc9ff4f, which splits clock groups at the macros, is being laid out by one `make signoff TSU_CORES=12 JOBS=8` in a clean clone of bc9ff4f (signoff-24, `runs/signoff_24.rst`). At this commit revision A has been routed with no router violation (route-13) and is in the ECO stage, whose threshold swaps met setup at SS and whose window route of 316 nets was clean and spliced; the spliced database read -0.001 ns at SS and 11 slew misses, so its swaps after the splice, the rail repair and GDS, its sign-off run, our own checks in the command and all of revision B are still to come. On route-13's database with the ECO stage's extraction, no register or macro clock pin reads over 46.12 ps at TT (final-7 had three at 76.15 ps, which failed sign-off's `clocks` check), but our clock checks fail: insertion at SS is 354.7 ps against 350, and 20 of 25,915 tree pins read over 60 ps, worst 95.76 ps. The other layout figures below are those of signoff-23, the same command on 86ac5bb with the previous tree script and the same placement: its revision A reached GDS (final-7) and its sign-off run gave SIGNOFF FAIL on `clocks` alone, setup at SS +0.000341 ns, hold +0.005244 ns, 148.53 mW; it stopped in its first own check when its session ended, so revision B was not built on it (`runs/signoff_23.rst`). Rows older than signoff-23 name the previous RTL's layout (fc657ca, final-6, put together by hand from signoff-20's build and later scripts, `runs/signoff_20.rst`). The RTL figures are of dace334, and each row names its run. Release 1.0 is not signed off.
 
 The current RTL mends six faults of the earlier one, and the constraints, the flow and our own checks restore three checks that were weaker than the specification:
 
